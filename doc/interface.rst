@@ -1,0 +1,148 @@
+Interface
+=========
+
+This chapter describes what is seen at the ports of ``kdbf`` and ``kdbf_part``, and the outcome wherever two requests
+can meet on one resource. The data formats and the rules for windows, pulses and lines are in :doc:`plan`.
+
+Top level ports
+---------------
+
+========================  ===  =====  ===================================================================
+port                      dir  edge   description
+========================  ===  =====  ===================================================================
+``clk``                   in   north  core clock, 125 MHz (25 MHz in mode ``shift``)
+``rst_n``                 in   north  asynchronous reset of both domains, active low
+``scan_en``               in   north  scan shift enable; opens every clock gate
+``scan_mode``             in   north  test mode: ``clk`` for the word-clock domain, reset synchronizers
+                                      bypassed
+``scan_in[27:0]``         in   north  chain inputs; 0 to 15 partition chains, 16 to 27 top chains
+``scan_out[27:0]``        out  north  chain outputs
+``desc_data[31:0]``       in   west   descriptor word
+``desc_valid``            in   west   descriptor word valid
+``desc_ready``            out  west   the decoder takes the word in this cycle if valid is high
+``out_data[31:0]``        out  east   compressed sample or status word
+``out_tag[7:0]``          out  east   kind, beam or status code, sequence number bits
+``out_valid``             out  east   output word valid
+``out_ready``             in   east   the data-out block takes the word in this cycle if valid is high
+``phy_rx_p[3:0]``         in   south  link pads, straight to ``u_phy/RX_P``
+``phy_rx_n[3:0]``         in   south  link pads, straight to ``u_phy/RX_N``
+========================  ===  =====  ===================================================================
+
+The supplies are VDD and VSS, fed at the west and east ends of the TopMetal2 straps, and AVDD and AVSS, which enter
+on the south edge and reach only the PHY.
+
+Both streams are valid/ready. A word is transferred at a rising edge of ``clk`` at which valid and ready are both
+high. The sender holds its word and valid until the transfer, and ready may change at any time. Every descriptor and
+output port goes straight to or comes straight from a register at the port.
+
+Timing at the ports, from the specification's limits:
+
+==============  ===========================  ==============================================================
+interface       budget                       note
+==============  ===========================  ==============================================================
+``desc_*``      3.2 ns input and output      from the abutting controller, whose registers sit at 5.1 ns
+``out_*``       4.0 ns input and output      across a channel to the data-out block
+==============  ===========================  ==============================================================
+
+Partition ports
+---------------
+
+All four copies of ``kdbf_part`` are the same module with no parameter override. Every input goes to a register at
+the port and every output comes from one, except ``cq_ready``, which passes through the FIFO read logic.
+
+=========================  ===  ================================================================================
+port                       dir  description
+=========================  ===  ================================================================================
+``clk``                    in   core clock
+``rst_n``                  in   reset, already synchronized by the top, taken synchronously, active low
+``scan_en``                in   scan shift enable
+``scan_mode``              in   test mode
+``scan_in[3:0]``           in   chain inputs
+``scan_out[3:0]``          out  chain outputs
+``bw_valid``               in   a steered-beam pair is written this cycle
+``bw_pair``                in   0: local beams 0 and 1 into A, 1: local beams 2 and 3 into B
+``bw_gate[8:0]``           in   gate index, the SRAM address
+``bw_data[63:0]``          in   two complex samples, the lower beam in bits 31:0, I in the low half of each
+``cfg_start``              in   one cycle: a new line opens in a free half
+``cfg_gates[9:0]``         in   N of the new line, valid with ``cfg_start``
+``cfg_short[9:0]``         in   S of the new line
+``cfg_shift[4:0]``         in   output shift of the new line
+``cfg_seq[1:0]``           in   low bits of the sequence number of the new line
+``cfg_abort``              in   one cycle: the line being written is discarded and its half freed
+``cfg_coef_we``            in   coefficient word write
+``cfg_coef_addr[5:0]``     in   coefficient word address (tap index)
+``cfg_coef_data[63:0]``    in   long-pulse tap in bits 31:0, short-pulse tap in bits 63:32
+``cq_valid``               out  compressed sample valid
+``cq_ready``               in   the merger takes the word in this cycle if valid is high
+``cq_data[31:0]``          out  compressed sample, I in bits 15:0
+``cq_beam[1:0]``           out  local beam
+``cq_last``                out  the sample is gate N-1 of its line
+``cq_seq[1:0]``            out  sequence number bits stored with the line
+``st_free``                out  a buffer half is free for the next line
+``st_idle``                out  both halves free and no line being written, waiting or compressed
+=========================  ===  ================================================================================
+
+Sequence of one line at a partition's ports:
+
+1. ``cfg_start`` with the line's parameters, while ``st_free`` is high. The partition takes the free half; if both are
+   free it takes the one that it did not write last.
+2. For every gate ``g`` from 0 to N-1, ``bw_valid`` with ``bw_pair`` 0 and then, in the next cycle, with ``bw_pair``
+   1, both with ``bw_gate`` = ``g``. A write presented before rising edge E is in the SRAM after edge E+1.
+3. The write of pair 1 at gate N-1 completes the line. It is compressed as soon as the other half's compression, if any,
+   has ended, and the half is free again when its compression ends.
+4. ``cfg_abort`` instead of the last writes discards the line.
+
+``st_free`` and ``st_idle`` are registered and lag the events that change them by at most two cycles. The top makes its
+decisions at least 40 cycles apart, so the lag is never seen. The compressed samples of one gate leave in local beam
+order, and a gate starts only when the FIFO has room for its samples and those of the gate before it, so backpressure
+on ``cq_ready`` stalls the compression between gates and never loses a sample.
+
+Where requests meet
+-------------------
+
+=======================================  ==========================================================================
+case                                     outcome
+=======================================  ==========================================================================
+COEFS against a line in any state        COEFS waits at its header until no line is armed, received, waiting or
+                                         compressed. The taps apply from the next PULSE.
+WEIGHTS against a pending dwell copy     WEIGHTS waits at its header until the copy has been made at the window
+                                         start of the dwell PULSE.
+WEIGHTS or COEFS held for 131,072        The armed pulse is disarmed, its dwell copy made, DISARMED sent, and the
+cycles behind an armed pulse             packet goes on.
+PULSE against a running window           The PULSE arms the next window; the running window keeps its parameters.
+PULSE against an armed PULSE             The new PULSE replaces the armed one, the dwell flags are ORed, and
+                                         REPLACED is sent.
+window start against full halves         The pulse is dropped in all four partitions and one OVERRUN is sent, so a
+                                         pulse leaves with all 16 beams or none.
+window start with no armed pulse         The window is discarded whole and UNARMED is sent.
+output backpressure against compression  Compression stalls between gates. The halves stay occupied, so a long stall
+                                         ends in OVERRUN at a later window start.
+status words against a full queue        The word is lost and counted in REPORT.
+PHY packet with link reset               The word-clock domain is held in reset until a PHY packet clears the bit; a
+                                         line in progress is cut.
+lock loss against a running window       As for link reset, for as long as LOCK is low.
+descriptor in the first cycle after      Taken normally if ``desc_ready`` is high; it is low throughout the reset.
+reset
+samples and status in one cycle          The merger serves sources round-robin, so the order between the beams of
+                                         different partitions and the status words is free. Within one beam's line
+                                         gates leave in order. A LINE_DONE may leave before or after the samples of
+                                         its own pulse.
+=======================================  ==========================================================================
+
+Registers
+---------
+
+The block has no register map. Its settings are written by descriptors:
+
+=======================  ================  ======================  =========================================
+setting                  written by        reset value             effect
+=======================  ================  ======================  =========================================
+shadow weights 16 x 3    WEIGHTS           w1 = 1.0, w0 = w2 = 0   copied to the active set by a dwell PULSE
+active weights 16 x 3    dwell PULSE       w1 = 1.0, w0 = w2 = 0   used by the interpolator
+coefficients 64 x 2      COEFS             none (SRAM)             used by the lanes from the next PULSE
+``CFG_LINK_RST``         PHY bit 31        0                       resets the word-clock domain while 1
+``CFG_LANE_EN[3:0]``     PHY bits 27:24    0xF                     PHY lane enables
+``CFG_POLARITY[3:0]``    PHY bits 23:20    0x0                     PHY lane polarity
+``CFG_EQ[15:0]``         PHY bits 15:0     0x0000                  PHY equalizer setting
+armed pulse              PULSE             none armed              N, S, shift, sequence number, dwell flag
+=======================  ================  ======================  =========================================

@@ -1,0 +1,496 @@
+Kuressaare-DBF specification
+============================
+
+Kuressaare-DBF is the receive beamformer for one 16-element column of a gap-filler weather radar panel. It takes the
+samples of 16 elements from four sample-link PHY lanes, forms 16 orthogonal beams with a 16-point spatial FFT,
+interpolates 16 steered beams from three adjacent orthogonal beams each, and compresses the range line of every steered
+beam with a matched filter of up to 64 taps. The block is built in IHP SG13G2 at 125 MHz as one top level, ``kdbf``, and
+four placements of one hardened partition, ``kdbf_part``. The sample-link PHY, ``slink_phy``, is a black box whose views
+this project writes.
+
+This document is the specification. The port and register level description is in :doc:`interface`, and the findings
+of the plan review are in :doc:`design_review`.
+
+Names
+-----
+
+========================================  ======================================================================
+item                                      name
+========================================  ======================================================================
+top level                                 ``kdbf``
+partition                                 ``kdbf_part``, instances ``u_part0`` (north-west), ``u_part1``
+                                          (north-east), ``u_part2`` (south-west), ``u_part3`` (south-east)
+PHY                                       module ``slink_phy``, instance ``u_phy``
+core clock                                ``clk`` on port ``clk``, 8.0 ns in mode ``func``, 40.0 ns in mode ``shift``
+PHY word clock                            ``wclk`` on pin ``u_phy/WCLK``, 20.0 ns, mode ``func`` only
+reset                                     ``rst_n``, active low, asserted asynchronously
+sizing parameter                          ``LANES`` of ``kdbf_part``, 4 (accepted 2 to 4)
+========================================  ======================================================================
+
+Data flow
+---------
+
+A snapshot is one sample of all 16 elements. At 2.5 MS/s a snapshot arrives every 400 ns, which is 50 core cycles or
+20 word-clock cycles. Each PHY lane carries four elements as eight 16-bit words per snapshot, with the frame strobe on
+the first word. Lane ``L`` carries elements ``4L`` to ``4L+3`` in the order I0, Q0, I1, Q1, I2, Q2, I3, Q3, so element
+``4L+m`` has its I part in word ``2m`` and its Q part in word ``2m+1``. The eight words of a lane are consecutive with
+valid high, and valid is low for the remaining 12 word-clock cycles of the snapshot period.
+
+==================  =======  ===============================================================================
+unit                level    function
+==================  =======  ===============================================================================
+``kdbf_lane_rx``    top      captures one lane at the PHY pins on ``wclk``, 8-entry dual-clock FIFO with
+                             Gray-coded pointers (four instances)
+``kdbf_deskew``     top      aligns the four lanes on their frame strobes, assembles 16 complex elements,
+                             finds window starts and gaps
+``kdbf_fft16``      top      16-point radix-2 FFT with two butterfly units and 4-bit twiddles
+``kdbf_interp``     top      16 steered beams from three orthogonal beams each, two complex
+                             multiply-accumulate units, double-buffered weights
+``kdbf_beam_dist``  top      carries steered-beam pairs and line control up the spine to the partitions
+``kdbf_desc_dec``   top      decodes descriptor packets and makes the one swap-or-drop decision for all
+                             partitions at each window start
+``kdbf_out_merge``  top      round-robin merge of the four ``cq_`` streams and the status queue
+``kdbf_phy_ctrl``   top      PHY setting registers, lock synchronizer, link reset sequence
+``kdbf_ct_buffer``  part     ping-pong corner turn in four 512x64 SRAMs (A0, A1, B0, B1)
+``kdbf_coef_store`` part     64x64 SRAM, word k holds long-pulse tap k in bits 31:0 and short-pulse tap k
+                             in bits 63:32
+``kdbf_pc_lane``    part     complex 16x16 multiply and 40-bit accumulate, shift, round, saturate
+``kdbf_pc_seq``     part     gate and tap counters, buffer half ownership, pulse parameters per half
+``kdbf_cq_fifo``    part     16-word output FIFO toward the merger
+==================  =======  ===============================================================================
+
+Every arithmetic step below is exact integer arithmetic on two's complement numbers. ``>>`` is an arithmetic shift
+right (rounding toward minus infinity), and ``sat16`` clips to the range -32768 to 32767. The Python reference model
+in ``model/`` implements these rules bit for bit.
+
+Spatial FFT
+~~~~~~~~~~~
+
+The FFT computes ``X[k] = (1/16) * sum over n of x[n] * W^(n*k)`` with ``W = exp(-j*2*pi/16)``, where ``x[n]`` is
+element ``n``. It is a radix-2 decimation-in-time FFT with its input in bit-reversed order and its output in natural
+order, so ``X[k]`` is orthogonal beam ``k``. The twiddle factors are quantized to 4 bits in each of their real and
+imaginary parts, a sign and three magnitude bits in units of 1/8, as proposed in *Area-Power Analysis of FFT Based
+Digital Beamforming for GEO, MEO, and LEO Scenarios*, sections II.C and III. Each product is then a sum of at most two
+shifted copies of the operand, and the trivial twiddles 1 and -j are exact.
+
+=======  ==========  ===========  ===============================
+m        ``c8[m]``   ``s8[m]``    ``W^m`` as quantized
+=======  ==========  ===========  ===============================
+0        8           0            1 (exact)
+1        7           3            (7 - 3j) / 8
+2        6           6            (6 - 6j) / 8
+3        3           7            (3 - 7j) / 8
+4        0           8            -j (exact)
+5        -3          7            (-3 - 7j) / 8
+6        -6          6            (-6 - 6j) / 8
+7        -7          3            (-7 - 3j) / 8
+=======  ==========  ===========  ===============================
+
+``c8[m]`` and ``s8[m]`` are ``round(8*cos(2*pi*m/16))`` and ``round(8*sin(2*pi*m/16))``. The array ``a`` starts as
+``a[i] = x[bitrev4(i)]``. Stage ``s`` (1 to 4) has span ``M = 2^s``. For every group base ``g`` (a multiple of ``M``) and
+every ``k`` below ``M/2``, with ``p = g + k``, ``q = p + M/2`` and ``m = k * 16 / M``:
+
+.. code-block:: text
+
+   tr8 = c8[m] * a[q].re + s8[m] * a[q].im
+   ti8 = c8[m] * a[q].im - s8[m] * a[q].re
+   a[p].re = sat16((8 * a[p].re + tr8 + 8) >> 4)      a[p].im likewise with ti8
+   a[q].re = sat16((8 * a[p].re - tr8 + 8) >> 4)      a[q].im likewise, both from the old a[p]
+
+Each stage therefore scales by one half with rounding, and the four stages scale by 1/16. The quantized twiddles of
+m = 2 and 6 have a magnitude of 1.06, so a stage output can exceed 16 bits and is saturated. The two butterfly units
+take the eight butterflies of a stage in four cycles, and the four stages depend on each other.
+
+Beam interpolation
+~~~~~~~~~~~~~~~~~~
+
+Steered beam ``b`` (0 to 15) is ``Y[b] = w0 * X[b-1] + w1 * X[b] + w2 * X[b+1]``, with indices modulo 16. The
+weights are complex with 16-bit signed parts in units of 2^-14 (1.0 is 16384). With ``X0 = X[b-1]``, ``X1 = X[b]`` and
+``X2 = X[b+1]``:
+
+.. code-block:: text
+
+   yr = sum over j of (wj.re * Xj.re - wj.im * Xj.im)
+   yi = sum over j of (wj.re * Xj.im + wj.im * Xj.re)
+   Y[b].re = sat16((yr + 8192) >> 14)        Y[b].im = sat16((yi + 8192) >> 14)
+
+The interpolator holds two weight sets, active and shadow, each of 16 beams by 3 weights. WEIGHTS packets write the
+shadow set. A PULSE with the dwell flag copies the shadow set into the active set at the start of its window, before
+its gate 0 enters the interpolator, so no snapshot mixes two sets. After reset both sets hold ``w1 = 1.0`` and
+``w0 = w2 = 0``, so the steered beams equal the orthogonal beams. Unit 0 forms beams 0 to 7 and unit 1 beams 8 to 15,
+each one complex product a cycle.
+
+Pulse compression
+~~~~~~~~~~~~~~~~~
+
+Partition ``p`` holds steered beams ``4p`` to ``4p+3`` as its local beams 0 to 3. For local beam ``b``, output gate
+``g`` (0 to N-1) and the tap set ``h`` (the short-pulse taps if ``g < S``, else the long-pulse taps):
+
+.. code-block:: text
+
+   acc.re = sum over k = 0..63 of (h[k].re * x[g-k].re - h[k].im * x[g-k].im)
+   acc.im = sum over k = 0..63 of (h[k].re * x[g-k].im + h[k].im * x[g-k].re)
+   y[g].re = sat16((acc.re + r) >> shift)    r = 2^(shift-1) for shift > 0, else 0
+
+``x[n]`` is the beam's sample at gate ``n``, and a sample at ``n < 0`` reads as zero. The accumulators are 40 bits wide,
+which holds the 128 products of a gate without wrapping. Tap values are plain 16-bit signed integers, and the PULSE's
+output shift (0 to 31) sets the scale. Unused taps are loaded as zero, and every gate takes 64 cycles whatever the
+number of nonzero taps.
+
+The lanes run in lockstep. For gate ``g`` and tap ``k`` one read of A at address ``g-k`` feeds lanes 0 and 1 (local
+beams 0 and 1), one read of B feeds lanes 2 and 3, and one read of the coefficient SRAM at word ``k`` feeds all lanes.
+With four lanes a partition compresses its four 512-gate lines in 512 * 64 = 32,768 cycles (262 us). With two lanes
+it compresses beams 0 and 1 and then beams 2 and 3, in 65,536 cycles. Three lanes take as long as two with this buffer
+organization, so ``LANES`` is 2 or 4.
+
+Windows, pulses and lines
+-------------------------
+
+The link carries only receive windows. ``kdbf_deskew`` keeps a quiet count of the core cycles in which no lane FIFO
+delivered a word. The count is cleared by every delivered word and whenever the FIFO read sides are released from
+reset. Within a window the longest quiet time is 12 word-clock cycles (30 core cycles), and between windows valid is
+low for at least one snapshot period, so the count passes 40 only in a gap.
+
+* A snapshot that completes while the quiet count had reached 40 since the previous delivered word is a window start,
+  and it is gate 0 of the window. The following snapshots are gates 1, 2 and so on.
+* After ``rst_n``, a link reset or a loss of lock, snapshots are discarded until a full quiet period has been seen from
+  the release of the FIFO read sides. A link that recovers inside a window therefore never creates a false gate 0.
+* When the quiet count reaches 40 the window ends.
+
+A PULSE descriptor arms the next window with its gate count N (1 to 512), short-pulse gate count S (0 to 512; S of N
+or more makes every gate short), output shift, pulse sequence number and dwell flag. A PULSE that arrives while a
+window is running arms the window after it. A PULSE that arrives while another PULSE is armed replaces it: the new
+parameters apply, the dwell flag is the OR of both, and a REPLACED status word is sent. The controller must send each
+PULSE only after the window of the previous one has started.
+
+At each window start ``kdbf_desc_dec`` decides once for all four partitions:
+
+1. No pulse is armed: the whole window is discarded, and an UNARMED status word is sent.
+2. A pulse is armed and every partition has a free buffer half: the line is written. Each partition stores N, S,
+   shift and sequence number with the half that it writes.
+3. A pulse is armed and some partition has no free half: the pulse is dropped in all partitions, and one OVERRUN
+   status word is sent.
+
+In cases 2 and 3 the armed pulse is consumed, and its dwell copy, if flagged, is made at this window start. Snapshots of
+a window beyond its N gates are discarded, and one EXCESS status word with their count is sent when the window ends.
+When gate N-1 has been written into the partitions a LINE_DONE status word is sent, and each partition starts
+compressing that line as soon as it is free to, with the parameters stored with its half. Lines are compressed in
+arrival order. A half is free again when its compression ends.
+
+A line whose window is cut short is discarded in all four partitions. This happens when the window ends before gate
+N-1, when the word-clock domain is reset, and when ``kdbf_deskew`` finds a framing or skew error. The half is freed,
+none of its samples are sent, and a CUT status word reports the number of gates written.
+
+At four lanes the sustained rate is one line per 32,768 cycles (3.8 kHz). A half can be reused safely while two pulse
+intervals are at least 25,600 + 32,768 cycles (a full 512-gate window plus one compression).
+
+Lane deskew and framing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``kdbf_deskew`` holds an 8-word assembly register for each lane. A lane fills its register from its FIFO, starting with
+a word that carries the frame strobe, and stops reading once the register holds eight words. When all four registers
+are full, the 16 elements go to the FFT as one snapshot and the registers are emptied. The following are framing
+errors: a frame strobe on any of words 1 to 7, a word without the strobe where word 0 is expected, and a snapshot whose
+last lane completes more than 24 core cycles after its first lane. On a framing error the partial snapshot is dropped,
+a FRAMING status word is sent, the lanes discard words until each has a frame strobe at its head, and a window in
+progress is cut. Lane skew of up to 8 word-clock cycles is absorbed. Skew beyond the FIFO depth gives a framing error
+on every snapshot and no samples.
+
+Descriptors
+-----------
+
+Descriptors arrive on ``desc_data[31:0]`` with ``desc_valid`` and ``desc_ready``, and a word is taken in a cycle in
+which both are high. They are taken strictly in order. A packet is a header word followed by a payload of fixed length.
+
+Header word:
+
+=========  ====================================================================================
+bits       content
+=========  ====================================================================================
+31:24      sync pattern 0xA5
+23:20      type: 1 PULSE, 2 WEIGHTS, 3 COEFS, 4 PHY, 5 STATUS
+19:1       arguments of the type (zero where unused)
+0          parity: the 32 bits of the header have an even number of ones
+=========  ====================================================================================
+
+========  ======  ==============================================================================================
+type      words   content
+========  ======  ==============================================================================================
+PULSE     2       header bit 19 dwell flag, bits 18:14 output shift, bits 13:6 sequence number; payload bits
+                  25:16 N, bits 9:0 S
+WEIGHTS   49      payload word ``3b + j`` is weight ``wj`` of steered beam ``b``: bits 31:16 imaginary part,
+                  bits 15:0 real part
+COEFS     129     payload word ``2k`` is long-pulse tap ``k``, word ``2k+1`` short-pulse tap ``k``: bits 31:16
+                  imaginary part, bits 15:0 real part
+PHY       2       payload bit 31 link reset, bits 27:24 lane enable, bits 23:20 lane polarity, bits 15:0
+                  equalizer setting
+STATUS    1       no payload; a REPORT status word is sent
+========  ======  ==============================================================================================
+
+A header with a wrong sync pattern, wrong parity or an unknown type is a header error. The decoder then discards words
+until a valid header arrives, and sends one HEADER_ERROR status word for the run of discarded words. Because every
+length is fixed, a payload word is never read as a header. A PULSE with N of 0 or over 512 is consumed, arms nothing
+and is reported by a BAD_PARAM status word.
+
+Holds. The decoder holds a packet at its header, with ``desc_ready`` low, in these cases:
+
+* WEIGHTS waits while a dwell copy is pending, so the shadow set is never overwritten before the copy.
+* COEFS waits until no line is armed, being received, waiting or being compressed in any partition. The new taps then
+  apply from the next PULSE, and every line uses one coefficient set. COEFS writes all four coefficient SRAMs.
+* If a WEIGHTS or COEFS packet has waited 131,072 core cycles (1.05 ms, longer than any pulse interval) while a pulse is
+  armed and no window is running, the pulse is disarmed, its pending dwell copy is made, a DISARMED status word is sent,
+  and the packet goes on. A link that has failed can therefore be repaired by a PHY packet sent behind it.
+
+Output stream
+-------------
+
+``out_data[31:0]`` and ``out_tag[7:0]`` are valid with ``out_valid`` and are taken in a cycle in which ``out_ready`` is
+also high. A sample word has the I part in bits 15:0 and the Q part in bits 31:16.
+
+=========  =========================================================================================
+bits       content of ``out_tag``
+=========  =========================================================================================
+7:6        kind: 0 sample, 1 sample of gate N-1 (last of its line), 2 status, 3 not used
+5:2        global beam index 0 to 15 for samples, status code for status words
+1:0        low two bits of the pulse sequence number (status: of the pulse concerned, else 0)
+=========  =========================================================================================
+
+Within one beam's line the gates leave in order. The merger takes words round-robin from the four partitions and
+the status queue, one word per grant. The status queue holds 8 words, and status words that find it full are lost and
+counted.
+
+======  ============  =================================================================================
+code    name          ``out_data``
+======  ============  =================================================================================
+0       REPORT        bit 31 lock, bit 30 word-clock domain in reset, bit 29 pulse armed, bit 28 window
+                      running, bit 27 all partitions idle, bits 23:16 armed sequence number, bits 15:0
+                      lost status words
+1       LINE_DONE     bits 31:24 sequence number, bits 15:0 time stamp of the write of gate N-1
+2       OVERRUN       bits 31:24 sequence number of the dropped pulse
+3       CUT           bits 31:24 sequence number, bits 9:0 gates written
+4       UNARMED       zero
+5       EXCESS        bits 31:24 sequence number, bits 15:0 snapshots discarded
+6       HEADER_ERROR  the first discarded word
+7       FRAMING       bits 3:0 lanes that were complete when the error was found
+8       REPLACED      bits 31:24 new sequence number, bits 23:16 replaced sequence number
+9       DISARMED      bits 31:24 sequence number
+10      BAD_PARAM     bits 31:24 sequence number
+======  ============  =================================================================================
+
+The time stamp is a 16-bit count of core cycles that is 0 in the first cycle after the core reset ends. LINE_DONE
+carries its value in the cycle whose rising edge writes the last steered-beam pair of gate N-1 into the partitions'
+SRAMs, so the controller and the testbench can measure the fixed latency.
+
+Latency budget
+--------------
+
+The requirement counts from the PHY word that carries a snapshot's last element to the last steered beam written into
+a partition buffer, and allows 100 core cycles.
+
+================================================  ======
+stage                                             cycles
+================================================  ======
+lane capture, FIFO and pointer synchronizer       10
+deskew and unpacking                              4
+FFT: 32 butterflies on 2 units, 4 stages          24
+interpolation: 48 complex products on 2 units     30
+distribution through the spine and buffer write   10
+total                                             78
+================================================  ======
+
+That leaves 22 cycles. With one interpolation unit the sum would be exactly 100.
+
+Memories
+--------
+
+=================================  =====  =======================================
+macro                              count  use
+=================================  =====  =======================================
+``RM_IHPSG13_1P_512x64_c2_bm_bist``  16     corner-turn buffers A0, A1, B0, B1
+``RM_IHPSG13_1P_64x64_c2_bm_bist``   4      coefficients
+=================================  =====  =======================================
+
+They are reached only through ``kdbf_sram_512x64`` and ``kdbf_sram_64x64``, which tie the BIST inputs inactive and
+``A_DLY`` high as the datasheet recommends. An A word holds local beam 0 in bits 31:0 and beam 1 in bits 63:32, a B word
+beams 2 and 3, each with I in the low half. Half ``h`` is the pair A\ ``h`` and B\ ``h``. The 512x64 read takes 6.4 to
+6.6 ns from clock at the slow corner, so each data output drives exactly one flip-flop placed at its pin, clocked from
+the same leaf as the SRAM and never earlier. That capture register is the first stage of the lane pipeline. The
+multiplier takes two more stages, and the 40-bit accumulate closes in one cycle after them. The SRAM inputs need 0.3 to
+1.05 ns of hold, so about 75 hold buffers per SRAM are counted in the channel area and the cell estimate.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+============  ==========  ====================================================================
+clock         period      sinks
+============  ==========  ====================================================================
+``clk``       8.0 ns      every flop of the core domain, the 20 SRAMs, the PHY's ``CCLK``
+``wclk``      20.0 ns     the 72 lane capture flops and the write side of the four lane FIFOs
+``clk``       40.0 ns     mode ``shift``: every flop, through ``kdbf_clock_mux`` for the word-clock domain
+============  ==========  ====================================================================
+
+Every core-clock sink (flip-flop, SRAM clock pin, and the PHY's internal flops at ``CCLK`` plus 1.1 ns) is targeted at
+4.45 to 4.85 ns from the ``clk`` port at the slow corner without derates. With the 5% derates and common-path credit the
+latest arrival is then at most 5.1 ns and the spread at most 0.8 ns, which is how the project's clock report measures
+both targets. A sink at 4.85 ns reads 5.09 ns with the late derate, and the window's 0.4 ns spreads to about 0.65 ns.
+The descriptor and output registers sit near the top of the window, within about 0.25 ns of the neighbours' 5.1 ns,
+and that difference is counted against the port budgets.
+
+The partition's own tree is held to 2.2 ns of insertion and 0.3 ns of skew, SRAM clock pins included. The top's trunk
+runs from the north port down the spine and brings each partition's clock pin to about 2.6 ns and the PHY's ``CCLK`` to
+about 3.5 ns, so the PHY's internal flops land at 4.6 ns.
+
+The lane capture flops hang on a two-level branch of ``wclk`` next to the PHY. The PHY's outputs change 0.4 ns after
+``WCLK`` at the earliest, and hold on the paths behind the capture flops is repaired in the flow.
+
+Crossings
+~~~~~~~~~
+
+Each crossing is bounded by ``set_max_delay`` of 8.0 ns with ``-ignore_clock_latency`` and has no hold check.
+
+=================================  ==========  ===================================================
+from                               to          scheme
+=================================  ==========  ===================================================
+FIFO write pointers (``wclk``)     ``clk``     Gray code, two-flop synchronizer
+FIFO read pointers (``clk``)       ``wclk``    Gray code, two-flop synchronizer
+FIFO data                          ``clk``     qualified by the synchronized write pointer
+PHY ``LOCK``                       ``clk``     two-flop synchronizer
+``rst_n``                          each domain reset synchronizer
+link reset (``clk`` register)      ``wclk``    reset synchronizer
+=================================  ==========  ===================================================
+
+Resets
+~~~~~~
+
+``rst_n`` resets both domains through a reset synchronizer for each. It clears all state, returns the PHY settings to
+their defaults (link reset 0, lane enable 0xF, polarity 0, equalizer 0), sets both weight sets to the identity, frees
+every buffer half and empties the status queue. The coefficient SRAMs keep no defined content, so the controller loads
+COEFS before the first PULSE. The partitions take the top's synchronized reset as a synchronous input.
+
+The word-clock domain alone is reset by the link reset setting or by the loss of ``LOCK``, always from the core side
+first. The read side of every lane FIFO and its pointer synchronizers are held in reset, and then the word-clock reset
+is asserted through its synchronizer. On release the word-clock side comes out first, and the read side follows once
+the synchronized write pointers have read zero for two cycles. ``kdbf_deskew`` drops its partial snapshot, a line in
+progress is cut, an armed pulse stays armed, and work resumes at the next window start that follows a full quiet period.
+
+No port accepts a transfer while the logic behind it is in reset. ``desc_ready`` and ``out_valid`` are low while the
+core domain is in reset and may rise in the first cycle after it ends.
+
+Test
+~~~~
+
+Scan is full, with clock gating. In mode ``shift`` ``clk`` runs at 25 MHz, ``scan_mode`` is held at 1 and selects
+``clk`` for the word-clock domain through ``kdbf_clock_mux``, and the reset synchronizers are bypassed. ``scan_en`` is
+left free in that mode, so shift and capture are both timed, and while it is high every clock gate
+(``kdbf_clock_gate`` around ``sg13g2_slgcp_1``) is open. The top has 28 chains: ``scan_in[4p+c]`` and
+``scan_out[4p+c]`` are chain ``c`` of partition ``p``, running straight to the partition's ports, and chains 16 to 27
+are the top's own. No chain exceeds 1,000 flops, and none ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The die is a landscape rectangle of about 2,940 by 2,245 um (6.6 mm2 against the 7 mm2 reservation, aspect 1.31). The
+exact outline follows from the partition size that trial synthesis gives.
+
+.. code-block:: text
+
+                        north: clk, rst_n, scan
+    +-----------------+------------+-----------------+
+    | u_part0 (R0)    |            |    u_part1 (MY) |
+    | SRAMs     lanes |   spine    | lanes     SRAMs |
+    +-----------------+  top logic +-----------------+  25 um plain channel
+    | u_part2 (R0)    |  and clock |    u_part3 (MY) |
+    | SRAMs     lanes |   trunk    | lanes     SRAMs |
+    |                 |  +------+  |                 |
+    +-----------------+  | PHY  |  +-----------------+
+    | west: desc_ regs|  |      |  | east: out_ regs |  100 um south strip
+    +-----------------+--+------+--+-----------------+
+                     south: PHY pads, AVDD, AVSS
+
+==============  ===================  ===================================================================
+region          size (um)            contents
+==============  ===================  ===================================================================
+partition       1,250 x 1,060 each   SRAM column on the outer side, lanes and pins facing the spine
+spine           440 wide             PHY at the south edge with its 20 um keep-out, lane receivers north
+                                     of the keep-out, deskew, FFT, interpolation, decoder, merger, beam
+                                     distribution and the clock trunk
+south strip     100 high             port registers only: descriptor interface west, output interface east
+plain channel   25                   between the upper and lower partitions, routing and repeaters only
+==============  ===================  ===================================================================
+
+The width is 2 x 1,250 + 440 = 2,940 um and the height 2 x 1,060 + 25 + 100 = 2,245 um. Each south strip reaches the
+spine through the 30 um corridor beside the PHY (10 um of row and the 20 um keep-out), which holds about 130 vertical
+tracks for 35 and 42 signals.
+
+Inside a partition, as placed at R0, the SRAMs stand in one column against the outer (west) edge. From the top: A0
+(R0, pins down), a 70 um channel, A1 (MX, pins up), B0 (R0, pins down), a 70 um channel, B1 (MX, pins up), C (R0, pins
+down) and a 60 um channel at the bottom edge. Each macro is 784.48 um wide, the 512x64 macros 191.34 um high and the
+64x64 macro 64.36 um high, so the column takes 4 x 191.34 + 64.36 + 70 + 70 + 60 = 1,030 um of the 1,060. Each pin
+channel holds the capture registers and write drivers of the SRAMs facing it. The four lanes fill the 445 um column
+between the SRAMs and the pin edge, lanes 0 and 1 beside the first channel and lanes 2 and 3 beside the second. The
+sequencer, the output FIFO, the lanes' input registers and the coefficient register stage go into the pin channels,
+so the lane column stays at or below 65% local density. Coefficients travel from the bottom channel up through that
+register stage. The eastern copies are mirrored so that every partition's pins face the spine.
+
+Partition utilization is the standard-cell area, fill excluded, over the core area left after the macros and their
+halos. At 62% and about 26,000 cells (0.34 to 0.39 mm2 with scan and clock tree) the partition is about 1.32 mm2.
+Counting the SRAMs as placed area would need 1.6 mm2 per partition and a die over 7 mm2.
+
+Power
+-----
+
+The partition grid is Metal1 rails, horizontal Metal5 straps that also cross the SRAMs' Metal4 supply pins, and
+vertical TopMetal1 straps that are the partition's VDD and VSS pins. The top lays horizontal TopMetal2 straps over the
+die and connects them to the partitions' TopMetal1 and to the PHY. Its own standard-cell regions add Metal5 and
+TopMetal1 straps. VDD and VSS are fed at the TopMetal2 strap ends on the west and east edges.
+
+The 3% static drop on VDD is shared as 2.0% for the top grid and 1.0% inside a partition, since the drops of the two
+levels add. AVDD and AVSS enter at south-edge pins and run on TopMetal2 to the PHY's TopMetal1 supply pins, and touch
+nothing else. Those PHY pins lie in a band along its south edge, and the die-wide TopMetal2 straps start north of that
+band, so no VDD or VSS strap crosses an AVDD or AVSS strap. Their limit is 2%. The PHY draws 20 mA from AVDD and 15 mA
+from VDD.
+
+PHY views
+---------
+
+``slink_phy`` is 380 by 360 um, class BLOCK, with obstructions on Metal1 to Metal5, digital pins on the north edge,
+``RX_P[3:0]`` and ``RX_N[3:0]`` on the south edge, VDD and VSS on TopMetal1 in its northern part, and AVDD and AVSS on
+TopMetal1 in a band along its south edge. It needs a 20 um keep-out on its three inner sides.
+
+=========================  =========  =================================================================
+pin                        direction  timing
+=========================  =========  =================================================================
+``WCLK``                   output     50 MHz word clock
+``LANEn_DATA[15:0]``       output     0.4 to 1.6 ns after ``WCLK`` rises (n = 0 to 3)
+``LANEn_VALID``            output     as data
+``LANEn_FRAME``            output     as data
+``LOCK``                   output     asynchronous level
+``CCLK``                   input      core clock, 1.1 ns of internal insertion
+``CFG_LINK_RST``           input      2.0 ns setup and 0.3 ns hold to ``CCLK``
+``CFG_LANE_EN[3:0]``       input      as above
+``CFG_POLARITY[3:0]``      input      as above
+``CFG_EQ[15:0]``           input      as above
+``RX_P[3:0]``, ``RX_N[3:0]`` input    analog, straight to the pads
+=========================  =========  =================================================================
+
+The project writes a LEF, Liberty at the slow, typical and fast corners, a SystemVerilog model that the testbench feeds
+from a package, a GDS that holds only pin and obstruction shapes, and an empty SPICE subcircuit, so that DRC and LVS
+see its pins and keep AVDD on its own net. All are generated by a committed script.
+
+Size
+----
+
+=========  ==========================  =================================================================
+level      cells (estimate)            notes
+=========  ==========================  =================================================================
+partition  26,500 to 28,000 at 4 lanes  each lane about 6,100 (four 16x16 multipliers), plus about 1,500
+                                        SRAM hold buffers
+top        20,000 to 25,000            FFT about 6,000, interpolator with double-buffered weights about
+                                        14,000
+=========  ==========================  =================================================================
+
+Trial synthesis counts the logic cells, buffers and ties aside, with the synthesis settings that the flow keeps, and
+``LANES`` is set to the allowed value that comes nearest 26,000 per partition. Both counts are recorded in ``runs/``.

@@ -1,0 +1,1 @@
+design = "designs/kdbf_part.json"

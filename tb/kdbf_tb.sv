@@ -1,0 +1,874 @@
+`timescale 1ns / 1ps
+
+module kdbf_tb;
+
+  import slink_pkg::*;
+
+  localparam int BEAMS = 16;
+  localparam int SNAPSHOT_VALUES = 32;
+  localparam int DEFAULT_GAP = 2;
+  localparam int QUIET_CYCLES = 1000;
+  localparam int STALL_CYCLES = 200000;
+  localparam int ERROR_LIMIT = 20;
+  localparam int LINK_RESET_CYCLES = 250;
+  localparam int SETTING_CYCLES = 64;
+
+  localparam int KIND_SAMPLE = 0;
+  localparam int KIND_LAST = 1;
+  localparam int KIND_STATUS = 2;
+
+  localparam int REPORT = 0;
+  localparam int LINE_DONE = 1;
+  localparam int OVERRUN = 2;
+  localparam int CUT = 3;
+  localparam int UNARMED = 4;
+  localparam int EXCESS = 5;
+  localparam int REPLACED = 8;
+  localparam int DISARMED = 9;
+  localparam int BAD_PARAM = 10;
+
+  localparam int TYPE_PHY = 4;
+
+  typedef enum {DESC, HELD, WINDOW, GAP, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW} record_kind;
+
+  typedef struct {
+    record_kind kind;
+    int         first;
+    int         count;
+    int         at;
+    int         length;
+    int         delay[LANES];
+    int         line_number;
+  } record_t;
+
+  typedef enum {READY_ALWAYS, READY_RANDOM, READY_HELD} ready_mode_t;
+
+  // design under test
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [27:0] scan_in = '0;
+  wire  [27:0] scan_out;
+  logic [31:0] desc_data = '0;
+  logic        desc_valid = 1'b0;
+  wire         desc_ready;
+  wire  [31:0] out_data;
+  wire  [7:0]  out_tag;
+  wire         out_valid;
+  logic        out_ready = 1'b0;
+  logic [3:0]  phy_rx_p = 4'h0;
+  logic [3:0]  phy_rx_n = 4'hf;
+
+  kdbf dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .desc_data  (desc_data),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .out_data   (out_data),
+    .out_tag    (out_tag),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .phy_rx_p   (phy_rx_p),
+    .phy_rx_n   (phy_rx_n)
+  );
+
+  string       test = "";
+  real         period_ns = 8.0;
+  int          errors = 0;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  bit          overrun_allowed = 1'b0;
+
+  // case file contents
+  record_t     records[$];
+  bit          prefetched[$];
+  bit [31:0]   packet_words[$];
+  bit [15:0]   snapshot_values[$];
+  int          snapshot_total = 0;
+
+  int          line_seq[$];
+  int          line_beam[$];
+  int          line_gates[$];
+  int          line_first[$];
+  int          line_pulse[$];
+  bit [31:0]   line_words[$];
+  longint      line_end[$];
+  bit          line_excused[$];
+  int          beam_lines[BEAMS][$];
+  int          beam_position[BEAMS] = '{default: 0};
+
+  int          pulse_seq[$];
+  int          pulse_gates[$];
+  int          pulse_lines[$];
+  int          pulse_window[$];
+  int          pulse_latency[$];
+  bit          pulse_excused[$];
+
+  int          status_code[$];
+  int          status_seq[$];
+  int          status_line[$];
+  bit          status_seen[$];
+
+  // played windows
+  int          window_first[$];
+  int          window_count[$];
+  int          window_epoch[$];
+
+  // timing and progress
+  longint      reset_end_cycle = 0;
+  bit          in_reset = 1'b1;
+  bit          reset_applied = 1'b0;
+  int          epoch = 0;
+  longint      last_activity = 0;
+  longint      last_output = 0;
+  longint      cycle_limit = 0;
+  bit          finishing = 1'b0;
+
+  // descriptor driver state
+  bit [31:0]   desc_queue[$];
+  longint      desc_pushed = 0;
+  longint      desc_accepted = 0;
+  longint      desc_target = 0;
+  bit [31:0]   idle_pattern = 32'h1d87_2b41;
+
+  // output checks
+  bit          out_pending = 1'b0;
+  bit [31:0]   out_pending_data = '0;
+  bit [7:0]    out_pending_tag = '0;
+  longint      samples_checked = 0;
+  longint      statuses_checked = 0;
+  bit [15:0]   ready_pattern = 16'hace1;
+
+  bit          link_reset_allowed = 1'b0;
+  bit          link_reset_reported = 1'b0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("BENCH ERROR at cycle %0d: %s", core_cycle, text);
+  endfunction
+
+  // case file reading
+  function automatic void split(input string text, output string tokens[$]);
+    int start = -1;
+    tokens.delete();
+    for (int position = 0; position <= text.len(); position++) begin
+      byte character = position < text.len() ? text.getc(position) : 8'h20;
+      bit  blank = character == 8'h20 || character == 8'h09 || character == 8'h0a || character == 8'h0d;
+      if (blank && start >= 0) begin
+        tokens.push_back(text.substr(start, position - 1));
+        start = -1;
+      end else if (!blank && start < 0) begin
+        start = position;
+      end
+    end
+  endfunction
+
+  function automatic void case_error(int line_number, string text);
+    $fatal(1, "BENCH FAIL: tests/cases/%s.case line %0d: %s", test, line_number, text);
+  endfunction
+
+  function automatic void read_case();
+    string     name = {"tests/cases/", test, ".case"};
+    string     text;
+    string     tokens[$];
+    int        handle;
+    int        line_number = 0;
+    int        window_left = 0;
+    int        pending_line = -1;
+    int        pending_seq = 0;
+    int        pending_beam = 0;
+    int        pending_gates = 0;
+    record_t   record;
+    bit [15:0] values[SNAPSHOT_VALUES];
+
+    handle = $fopen(name, "r");
+    if (handle == 0)
+      $fatal(1, "BENCH FAIL: cannot read %s", name);
+
+    while (!$feof(handle)) begin
+      text = "";
+      void'($fgets(text, handle));
+      line_number++;
+      split(text, tokens);
+      if (tokens.size() == 0 || tokens[0].getc(0) == 8'h23)
+        continue;
+
+      if (window_left > 0 && tokens[0] != "snap")
+        case_error(line_number, "fewer snap lines than the window states");
+      if (pending_line >= 0 && tokens[0] != "line")
+        case_error(line_number, "expect without its line");
+
+      record = '{kind: GAP, first: 0, count: 0, at: 0, length: 0, delay: '{0, 0, 0, 0}, line_number: line_number};
+      case (tokens[0])
+        "desc", "held": begin
+          record.kind = tokens[0] == "desc" ? DESC : HELD;
+          record.first = packet_words.size();
+          record.count = tokens.size() - 1;
+          for (int index = 1; index < tokens.size(); index++)
+            packet_words.push_back(tokens[index].atohex());
+          records.push_back(record);
+        end
+        "window": begin
+          record.kind = WINDOW;
+          record.first = snapshot_total;
+          record.count = tokens[1].atoi();
+          window_left = record.count;
+          records.push_back(record);
+        end
+        "snap": begin
+          if (window_left == 0 || tokens.size() != SNAPSHOT_VALUES + 1)
+            case_error(line_number, "snap outside a window or without 32 values");
+          for (int index = 0; index < SNAPSHOT_VALUES; index++)
+            snapshot_values.push_back(tokens[index + 1].atohex());
+          snapshot_total++;
+          window_left--;
+        end
+        "gap": begin
+          record.kind = GAP;
+          record.count = tokens[1].atoi();
+          records.push_back(record);
+        end
+        "expect": begin
+          if (tokens.size() != 4)
+            case_error(line_number, "expect needs SEQ BEAM N");
+          pending_line = line_number;
+          pending_seq = tokens[1].atohex();
+          pending_beam = tokens[2].atoi();
+          pending_gates = tokens[3].atoi();
+        end
+        "line": begin
+          if (pending_line < 0 || tokens.size() != pending_gates + 1 || pending_beam >= BEAMS)
+            case_error(line_number, "line without expect, or with another length than N");
+          add_line(pending_seq, pending_beam, pending_gates, tokens);
+          pending_line = -1;
+        end
+        "status": begin
+          status_code.push_back(tokens[1].atoi());
+          status_seq.push_back(tokens[2] == "--" ? -1 : tokens[2].atohex());
+          status_line.push_back(line_number);
+          status_seen.push_back(1'b0);
+        end
+        "reset": begin
+          record.at = tokens[2].atoi();
+          if (tokens[1] == "core")
+            record.kind = RESET_CORE;
+          else if (tokens[1] == "link")
+            record.kind = RESET_LINK;
+          else if (tokens[1] == "lock" && tokens.size() == 4) begin
+            record.kind = RESET_LOCK;
+            record.length = tokens[3].atoi();
+          end else
+            case_error(line_number, "unknown reset");
+          records.push_back(record);
+        end
+        "skew": begin
+          record.kind = SKEW;
+          for (int lane = 0; lane < LANES; lane++) begin
+            record.delay[lane] = tokens[lane + 1].atoi();
+            if (record.delay[lane] < 0 || record.delay[lane] > MAX_SKEW)
+              case_error(line_number, "skew out of range");
+          end
+          records.push_back(record);
+        end
+        default: case_error(line_number, {"unknown record ", tokens[0]});
+      endcase
+    end
+    $fclose(handle);
+    if (window_left > 0 || pending_line >= 0)
+      case_error(line_number, "file ends inside a record");
+
+    foreach (records[index])
+      prefetched.push_back(1'b0);
+  endfunction
+
+  // a new pulse starts where the sequence number changes or a beam comes round again
+  function automatic void add_line(int seq, int beam, int gates, string tokens[$]);
+    int line = line_seq.size();
+    int pulse = pulse_seq.size() - 1;
+    bit fresh = pulse < 0 || pulse_seq[pulse] != seq;
+
+    for (int other = 0; other < line && !fresh; other++) begin
+      if (line_pulse[other] == pulse && line_beam[other] == beam)
+        fresh = 1'b1;
+    end
+    if (fresh) begin
+      pulse_seq.push_back(seq);
+      pulse_gates.push_back(gates);
+      pulse_lines.push_back(0);
+      pulse_window.push_back(-1);
+      pulse_latency.push_back(-1);
+      pulse_excused.push_back(1'b0);
+      pulse = pulse_seq.size() - 1;
+    end
+    pulse_lines[pulse]++;
+
+    line_seq.push_back(seq);
+    line_beam.push_back(beam);
+    line_gates.push_back(gates);
+    line_first.push_back(line_words.size());
+    line_pulse.push_back(pulse);
+    line_end.push_back(-1);
+    line_excused.push_back(1'b0);
+    for (int index = 1; index <= gates; index++)
+      line_words.push_back(tokens[index].atohex());
+    beam_lines[beam].push_back(line);
+  endfunction
+
+  // clock and cycle count
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) begin
+    core_cycle <= core_cycle + 1;
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else if (in_reset) begin
+      in_reset <= 1'b0;
+      reset_end_cycle <= core_cycle + 1;
+    end
+  end
+
+  function automatic longint stamp_of(longint cycle);
+    return cycle - reset_end_cycle;
+  endfunction
+
+  // descriptor port
+  function automatic void push_packet(int first, int count);
+    for (int index = 0; index < count; index++)
+      desc_queue.push_back(packet_words[first + index]);
+    desc_pushed += count;
+  endfunction
+
+  function automatic bit [31:0] header(int kind);
+    bit [31:0] word = {8'ha5, 4'(kind), 20'h00000};
+    word[0] = ^word;
+    return word;
+  endfunction
+
+  function automatic void push_phy(bit link_reset_bit);
+    desc_queue.push_back(header(TYPE_PHY));
+    desc_queue.push_back({link_reset_bit, 3'b000, 4'hf, 4'h0, 4'h0, 16'h0000});
+    desc_pushed += 2;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (desc_ready !== 1'b0)
+        fail("desc_ready is not low while rst_n is asserted");
+    end else if (reset_applied) begin
+      if (desc_valid && desc_ready === 1'b1) begin
+        void'(desc_queue.pop_front());
+        desc_accepted++;
+        last_activity = core_cycle;
+      end
+    end
+
+    // words without valid carry a changing pattern, which the decoder must ignore
+    idle_pattern = {idle_pattern[30:0], idle_pattern[31] ^ idle_pattern[21] ^ idle_pattern[1] ^ idle_pattern[0]};
+    if (desc_queue.size() > 0) begin
+      desc_valid <= 1'b1;
+      desc_data <= desc_queue[0];
+    end else begin
+      desc_valid <= 1'b0;
+      desc_data <= idle_pattern;
+    end
+  end
+
+  // output port
+  function automatic bit next_ready();
+    ready_pattern = {ready_pattern[14:0], ready_pattern[15] ^ ready_pattern[14] ^ ready_pattern[12] ^ ready_pattern[3]};
+    case (ready_mode)
+      READY_RANDOM: return ready_pattern[1:0] != 2'b00;
+      READY_HELD: return 1'b0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (out_valid !== 1'b0)
+        fail("out_valid is not low while rst_n is asserted");
+      out_pending = 1'b0;
+    end else if (reset_applied) begin
+      if ($isunknown({desc_ready, out_valid, scan_out}))
+        fail($sformatf("unknown control output: desc_ready %b out_valid %b", desc_ready, out_valid));
+      if (out_valid === 1'b1 && $isunknown({out_data, out_tag}))
+        fail($sformatf("unknown output word: data %h tag %h", out_data, out_tag));
+      if (out_pending && (out_valid !== 1'b1 || out_data !== out_pending_data || out_tag !== out_pending_tag))
+        fail($sformatf("output word %h tag %h withdrawn before it was taken", out_pending_data, out_pending_tag));
+      if (out_valid === 1'b1 && out_ready) begin
+        take(out_data, out_tag);
+        last_activity = core_cycle;
+        last_output = core_cycle;
+      end
+      out_pending = out_valid === 1'b1 && !out_ready;
+      out_pending_data = out_data;
+      out_pending_tag = out_tag;
+    end
+    out_ready <= next_ready();
+  end
+
+  function automatic void take(bit [31:0] data, bit [7:0] tag);
+    case (int'(tag[7:6]))
+      KIND_SAMPLE, KIND_LAST: take_sample(data, tag);
+      KIND_STATUS: take_status(data, tag);
+      default: fail($sformatf("output tag %h has the unused kind 3", tag));
+    endcase
+  endfunction
+
+  function automatic void take_sample(bit [31:0] data, bit [7:0] tag);
+    int        beam = int'(tag[5:2]);
+    int        line;
+    int        position;
+    bit        last;
+    bit [31:0] expected;
+
+    samples_checked++;
+    if (beam_lines[beam].size() == 0) begin
+      fail($sformatf("sample %h tag %h for beam %0d, which has no line due", data, tag, beam));
+      return;
+    end
+    line = beam_lines[beam][0];
+    position = beam_position[beam];
+    last = position == line_gates[line] - 1;
+    expected = line_words[line_first[line] + position];
+    if (data !== expected || tag[6] !== last || tag[1:0] !== 2'(line_seq[line]))
+      fail($sformatf("beam %0d seq %02h gate %0d of %0d: got %h tag %h, expected %h tag %h",
+                     beam, line_seq[line], position, line_gates[line], data, tag, expected,
+                     {last ? 2'd1 : 2'd0, 4'(beam), 2'(line_seq[line])}));
+    if (last) begin
+      void'(beam_lines[beam].pop_front());
+      beam_position[beam] = 0;
+      line_end[line] = core_cycle;
+    end else begin
+      beam_position[beam] = position + 1;
+    end
+  endfunction
+
+  function automatic void take_status(bit [31:0] data, bit [7:0] tag);
+    int code = int'(tag[5:2]);
+    int index = -1;
+    int seq;
+
+    statuses_checked++;
+    foreach (status_code[entry]) begin
+      if (index < 0 && !status_seen[entry] && status_code[entry] == code)
+        index = entry;
+    end
+
+    if (index < 0) begin
+      if (code == OVERRUN && overrun_allowed)
+        excuse_pulse(int'(data[31:24]));
+      else
+        fail($sformatf("status code %0d data %h tag %h was not expected", code, data, tag));
+      return;
+    end
+    status_seen[index] = 1'b1;
+
+    seq = status_seq[index];
+    if (seq < 0 && tag[1:0] !== 2'b00)
+      fail($sformatf("status code %0d (case line %0d) has sequence bits %b in its tag, expected none",
+                     code, status_line[index], tag[1:0]));
+    if (seq >= 0 && tag[1:0] !== 2'(seq))
+      fail($sformatf("status code %0d (case line %0d) has sequence bits %b in its tag, expected %02h",
+                     code, status_line[index], tag[1:0], seq));
+    if (seq >= 0 && code inside {LINE_DONE, OVERRUN, CUT, EXCESS, REPLACED, DISARMED, BAD_PARAM} && data[31:24] !== 8'(seq))
+      fail($sformatf("status code %0d (case line %0d) carries sequence number %02h, expected %02h",
+                     code, status_line[index], data[31:24], seq));
+    if (code == UNARMED && data !== 32'h0)
+      fail($sformatf("UNARMED status carries %h, expected zero", data));
+    if (code == EXCESS && data[15:0] == 16'h0)
+      fail("EXCESS status counts no snapshot");
+    if (code == LINE_DONE)
+      note_line_done(int'(data[31:24]), data[15:0]);
+  endfunction
+
+  // an overrun that the case does not foresee drops the pulse in all partitions, so none of its beams may leave
+  function automatic void excuse_pulse(int seq);
+    int pulse = -1;
+    foreach (pulse_seq[index]) begin
+      if (pulse < 0 && !pulse_excused[index] && pulse_window[index] < 0 && pulse_seq[index] == seq && !pulse_started(index))
+        pulse = index;
+    end
+    if (pulse < 0) begin
+      fail($sformatf("OVERRUN for seq %02h, which has no pulse still due or has begun to leave", seq));
+      return;
+    end
+    pulse_excused[pulse] = 1'b1;
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      for (int position = 0; position < beam_lines[beam].size(); position++) begin
+        if (line_pulse[beam_lines[beam][position]] == pulse) begin
+          line_excused[beam_lines[beam][position]] = 1'b1;
+          beam_lines[beam].delete(position);
+          break;
+        end
+      end
+    end
+    foreach (status_code[index]) begin
+      if (!status_seen[index] && status_code[index] == LINE_DONE && status_seq[index] == seq) begin
+        status_seen[index] = 1'b1;
+        break;
+      end
+    end
+  endfunction
+
+  function automatic bit pulse_started(int pulse);
+    foreach (line_pulse[line]) begin
+      if (line_pulse[line] == pulse && (line_end[line] >= 0 ||
+          (beam_lines[line_beam[line]].size() > 0 && beam_lines[line_beam[line]][0] == line && beam_position[line_beam[line]] > 0)))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // latency from the launch of gate N-1's last word to the time stamp of LINE_DONE
+  function automatic void note_line_done(int seq, bit [15:0] stamp);
+    longint now = stamp_of(core_cycle);
+    longint written = now - ((now - longint'(stamp)) & 64'hffff);
+    int     pulse = -1;
+    int     gates;
+
+    foreach (pulse_seq[index]) begin
+      if (pulse < 0 && pulse_window[index] < 0 && !pulse_excused[index] && pulse_seq[index] == seq)
+        pulse = index;
+    end
+    if (pulse < 0)
+      return;
+    gates = pulse_gates[pulse];
+    for (int window = window_first.size() - 1; window >= 0 && window_epoch[window] == epoch; window--) begin
+      int     snapshot = window_first[window] + gates - 1;
+      longint launch;
+      if (window_count[window] < gates || !snapshot_launch.exists(snapshot))
+        continue;
+      launch = stamp_of(snapshot_launch[snapshot]);
+      if (launch <= written) begin
+        pulse_window[pulse] = window;
+        pulse_latency[pulse] = int'(written - launch);
+        return;
+      end
+    end
+  endfunction
+
+  // phy settings
+  always @(posedge clk) begin
+    if (link_reset && !link_reset_allowed && !link_reset_reported) begin
+      fail("CFG_LINK_RST rose although no link reset was sent");
+      link_reset_reported = 1'b1;
+    end
+  end
+
+  function automatic void check_phy_defaults();
+    if (link_reset !== 1'b0 || lane_enable !== 4'hf || polarity !== 4'h0 || equalizer !== 16'h0)
+      fail($sformatf("PHY settings in reset are link reset %b, lanes %h, polarity %h, equalizer %h",
+                     link_reset, lane_enable, polarity, equalizer));
+  endfunction
+
+  // watchdog
+  always @(posedge clk) begin
+    if (!finishing && (core_cycle - last_activity > STALL_CYCLES || core_cycle > cycle_limit && cycle_limit > 0)) begin
+      fail($sformatf("no progress for %0d cycles", core_cycle - last_activity));
+      report_missing();
+      finish_run();
+    end
+    if (errors >= ERROR_LIMIT && !finishing) begin
+      report_missing();
+      finish_run();
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (launched[lane] < pushed[lane])
+        last_activity = core_cycle;
+    end
+  end
+
+  // timeline
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_launched(longint position);
+    while (least_launched() < position)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(longint count);
+    while (desc_accepted < count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_quiet();
+    while (!drained() || core_cycle - last_output < QUIET_CYCLES || desc_accepted < desc_pushed)
+      @(posedge clk);
+  endtask
+
+  task automatic between_edges();
+    @(posedge clk);
+    #(period_ns * 0.3);
+  endtask
+
+  // the next descriptor is presented through the release of rst_n, to be taken in the first cycle after it
+  function automatic void prefetch(int index);
+    if (index < records.size() && records[index].kind == DESC && !prefetched[index]) begin
+      push_packet(records[index].first, records[index].count);
+      prefetched[index] = 1'b1;
+    end
+  endfunction
+
+  task automatic release_reset();
+    wait_cycles(2);
+    check_phy_defaults();
+    between_edges();
+    rst_n = 1'b1;
+    epoch++;
+  endtask
+
+  task automatic initial_reset();
+    #1;
+    rst_n = 1'b0;
+    reset_applied = 1'b1;
+    prefetch(0);
+    wait_cycles(12);
+    release_reset();
+  endtask
+
+  task automatic play_window(int index, int gap, int reset_index, bit skew_change, int delay[LANES]);
+    record_t window = records[index];
+    longint  start;
+
+    if (skew_change) begin
+      while (!drained())
+        @(posedge clk);
+      wait_cycles(8);
+      for (int lane = 0; lane < LANES; lane++)
+        skew[lane] = delay[lane];
+    end
+    if (reset_index >= 0 && records[reset_index].kind == RESET_CORE)
+      wait_quiet();
+    wait_accepted(desc_target);
+
+    push_idle(gap * CYCLES_PER_SNAPSHOT);
+    start = pushed[0];
+    for (int snapshot = 0; snapshot < window.count; snapshot++) begin
+      bit [15:0] values[SNAPSHOT_VALUES];
+      for (int value = 0; value < SNAPSHOT_VALUES; value++)
+        values[value] = snapshot_values[SNAPSHOT_VALUES * (window.first + snapshot) + value];
+      push_snapshot(window.first + snapshot, values);
+    end
+    window_first.push_back(window.first);
+    window_count.push_back(window.count);
+    window_epoch.push_back(epoch);
+
+    if (reset_index >= 0) begin
+      record_t action = records[reset_index];
+      longint  boundary = start + CYCLES_PER_SNAPSHOT * action.at - (action.at > 0 ? CYCLES_PER_SNAPSHOT - WORDS_PER_SNAPSHOT : 0);
+      case (action.kind)
+        RESET_CORE: begin
+          wait_launched(start + CYCLES_PER_SNAPSHOT * action.at + WORDS_PER_SNAPSHOT / 2);
+          #(period_ns * 0.3);
+          rst_n = 1'b0;
+          prefetch(index + 1);
+          wait_launched(start + CYCLES_PER_SNAPSHOT * (action.at + 1) + WORDS_PER_SNAPSHOT);
+          release_reset();
+        end
+        RESET_LINK: begin
+          longint sent;
+          wait_launched(boundary);
+          link_reset_allowed = 1'b1;
+          push_phy(1'b1);
+          wait_accepted(desc_pushed);
+          sent = core_cycle;
+          wait_setting(1'b1);
+          wait_cycles(LINK_RESET_CYCLES - int'(core_cycle - sent));
+          push_phy(1'b0);
+          wait_accepted(desc_pushed);
+          wait_setting(1'b0);
+          link_reset_allowed = 1'b0;
+        end
+        RESET_LOCK: begin
+          longint lost;
+          wait_launched(boundary);
+          lock = 1'b0;
+          lost = word_clock_cycle;
+          while (word_clock_cycle < lost + CYCLES_PER_SNAPSHOT * action.length)
+            @(posedge clk);
+          lock = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+
+    // later descriptors must not reach the decoder before this window has started
+    wait_launched(start + WORDS_PER_SNAPSHOT);
+    wait_cycles(64);
+  endtask
+
+  task automatic wait_setting(bit value);
+    int waited = 0;
+    while (link_reset !== value && waited < SETTING_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (link_reset !== value)
+      fail($sformatf("CFG_LINK_RST did not become %b within %0d cycles of the PHY packet", value, SETTING_CYCLES));
+  endtask
+
+  task automatic play_timeline();
+    int gap = DEFAULT_GAP;
+    int reset_index = -1;
+    bit skew_change = 1'b0;
+    int delay[LANES] = '{0, 0, 0, 0};
+
+    foreach (records[index]) begin
+      record_t record = records[index];
+      case (record.kind)
+        DESC: begin
+          if (!prefetched[index])
+            push_packet(record.first, record.count);
+          desc_target = desc_pushed;
+          wait_accepted(desc_target);
+        end
+        HELD: push_packet(record.first, record.count);
+        GAP: gap = record.count;
+        SKEW: begin
+          skew_change = 1'b1;
+          delay = record.delay;
+        end
+        RESET_CORE, RESET_LINK, RESET_LOCK: reset_index = index;
+        WINDOW: begin
+          play_window(index, gap, reset_index, skew_change, delay);
+          gap = DEFAULT_GAP;
+          reset_index = -1;
+          skew_change = 1'b0;
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // results
+  function automatic bit all_seen();
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      if (beam_lines[beam].size() > 0)
+        return 1'b0;
+    end
+    foreach (status_seen[index]) begin
+      if (!status_seen[index])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void report_missing();
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      if (beam_lines[beam].size() > 0) begin
+        int line = beam_lines[beam][0];
+        fail($sformatf("beam %0d: %0d lines still due, the first seq %02h stopped at gate %0d of %0d",
+                       beam, beam_lines[beam].size(), line_seq[line], beam_position[beam], line_gates[line]));
+      end
+    end
+    foreach (status_seen[index]) begin
+      if (!status_seen[index])
+        fail($sformatf("status code %0d seq %02h (case line %0d) did not appear",
+                       status_code[index], status_seq[index], status_line[index]));
+    end
+  endfunction
+
+  // a pulse leaves with all 16 beams or none
+  function automatic void check_pulses();
+    foreach (pulse_seq[pulse]) begin
+      int complete = 0;
+      foreach (line_pulse[line]) begin
+        if (line_pulse[line] == pulse && line_end[line] >= 0)
+          complete++;
+      end
+      if (complete != 0 && complete != BEAMS)
+        fail($sformatf("pulse seq %02h left with %0d of %0d beams", pulse_seq[pulse], complete, BEAMS));
+    end
+  endfunction
+
+  function automatic void print_figures();
+    int     latency = -1;
+    longint compress = -1;
+    longint previous_end = -1;
+
+    foreach (pulse_seq[pulse]) begin
+      longint finished = -1;
+      longint begun;
+      int     window = pulse_window[pulse];
+      if (pulse_excused[pulse] || window < 0)
+        continue;
+      if (pulse_latency[pulse] > latency)
+        latency = pulse_latency[pulse];
+      foreach (line_pulse[line]) begin
+        if (line_pulse[line] == pulse && line_end[line] > finished)
+          finished = line_end[line];
+      end
+      // lines are compressed in arrival order, so a line that waited for the one before it is timed from that one's end
+      begun = snapshot_launch[window_first[window] + window_count[window] - 1];
+      if (previous_end > begun)
+        begun = previous_end;
+      if (finished - begun > compress)
+        compress = finished - begun;
+      previous_end = finished;
+    end
+    if (latency < 0 || compress < 0) begin
+      fail("the workload gave no line to measure");
+      return;
+    end
+    $display("FIGURE compress_cycles %0d", compress);
+    $display("FIGURE latency_cycles %0d", latency);
+  endfunction
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    if (errors == 0 && test == "workload")
+      print_figures();
+    $display("checked %0d samples in %0d lines and %0d status words", samples_checked, line_seq.size(), statuses_checked);
+    if (errors > 0)
+      $fatal(1, "BENCH FAIL: %0d errors in run %s", errors, test);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      $fatal(1, "BENCH FAIL: no +test=NAME given");
+    read_case();
+
+    // backpressure: none while throughput is measured, held for the overrun, random elsewhere
+    case (test)
+      "workload": ready_mode = READY_ALWAYS;
+      "overrun": begin
+        ready_mode = READY_HELD;
+        overrun_allowed = 1'b1;
+      end
+      default: ready_mode = READY_RANDOM;
+    endcase
+    cycle_limit = 64'd400000 + 64'd60 * (snapshot_total + records.size() * CYCLES_PER_SNAPSHOT) + 64'd70000 * pulse_seq.size();
+
+    initial_reset();
+    play_timeline();
+
+    while (!drained())
+      @(posedge clk);
+    if (ready_mode == READY_HELD)
+      ready_mode = READY_ALWAYS;
+
+    while (!(all_seen() && core_cycle - last_output >= QUIET_CYCLES && desc_accepted == desc_pushed))
+      @(posedge clk);
+    check_pulses();
+    finish_run();
+  end
+
+endmodule

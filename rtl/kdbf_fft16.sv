@@ -1,0 +1,195 @@
+module kdbf_fft16 (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         snap_valid,
+  input  logic [511:0] snap_data,
+  input  logic [44:0]  snap_tag,
+
+  output logic         fft_valid,
+  output logic [511:0] fft_data,
+  output logic [44:0]  fft_tag,
+  output logic         busy
+);
+
+  localparam logic [4:0] LAST_WRITE = 5'd18;
+
+  typedef struct packed {
+    logic [1:0] stage;
+    logic [1:0] slot;
+  } slot_t;
+
+  logic [4:0]  count;
+  logic        issue;
+  slot_t       issue_slot;
+  slot_t       write_slot;
+  logic        tag_clk;
+
+  logic [31:0] element [16];
+
+  logic [3:0]  read_p [2];
+  logic [3:0]  read_q [2];
+  logic [2:0]  twiddle [2];
+  logic [3:0]  write_p [2];
+  logic [3:0]  write_q [2];
+  logic        result_valid [2];
+  logic [31:0] result_p [2];
+  logic [31:0] result_q [2];
+
+  // stages 1 to 3 issue back to back; stage 4 waits one cycle more because
+  // its first pairs need the upper half of stage 3
+  function automatic logic scheduled(input logic [4:0] cycle);
+    return cycle < 5'd12 || (cycle >= 5'd13 && cycle <= 5'd16);
+  endfunction
+
+  function automatic slot_t schedule(input logic [4:0] cycle);
+    slot_t result;
+
+    if (cycle < 5'd12) begin
+      result.stage = cycle[3:2];
+      result.slot = cycle[1:0];
+    end else begin
+      result.stage = 2'd3;
+      result.slot = 2'(cycle - 5'd13);
+    end
+    return result;
+  endfunction
+
+  // butterfly j of a stage of span 2^(stage+1): p has a zero inserted at
+  // bit stage of j, q a one, and the twiddle index is k * 16 / span
+  function automatic logic [3:0] index_p(input logic [1:0] stage, input logic [2:0] j);
+    case (stage)
+      2'd0: return {j, 1'b0};
+      2'd1: return {j[2:1], 1'b0, j[0]};
+      2'd2: return {j[2], 1'b0, j[1:0]};
+      default: return {1'b0, j};
+    endcase
+  endfunction
+
+  function automatic logic [3:0] index_q(input logic [1:0] stage, input logic [2:0] j);
+    case (stage)
+      2'd0: return {j, 1'b1};
+      2'd1: return {j[2:1], 1'b1, j[0]};
+      2'd2: return {j[2], 1'b1, j[1:0]};
+      default: return {1'b1, j};
+    endcase
+  endfunction
+
+  function automatic logic [2:0] twiddle_index(input logic [1:0] stage, input logic [2:0] j);
+    case (stage)
+      2'd0: return 3'd0;
+      2'd1: return {j[0], 2'b00};
+      2'd2: return {j[1:0], 1'b0};
+      default: return j;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] bit_reverse(input logic [3:0] value);
+    return {value[0], value[1], value[2], value[3]};
+  endfunction
+
+  // control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      count <= 5'd0;
+      fft_valid <= 1'b0;
+    end else begin
+      fft_valid <= busy && count == LAST_WRITE;
+      if (snap_valid) begin
+        busy <= 1'b1;
+        count <= 5'd0;
+      end else if (fft_valid) begin
+        busy <= 1'b0;
+      end else if (busy) begin
+        count <= count + 5'd1;
+      end
+    end
+  end
+
+  assign issue = busy && scheduled(count);
+  assign issue_slot = schedule(count);
+  assign write_slot = schedule(count - 5'd2);
+
+  // butterfly units, unit u takes the odd or even butterflies of a slot
+  for (genvar unit = 0; unit < 2; unit++) begin : g_unit
+    logic [2:0] issue_j;
+    logic [2:0] write_j;
+
+    assign issue_j = {issue_slot.slot, 1'(unit)};
+    assign write_j = {write_slot.slot, 1'(unit)};
+    assign read_p[unit] = index_p(issue_slot.stage, issue_j);
+    assign read_q[unit] = index_q(issue_slot.stage, issue_j);
+    assign twiddle[unit] = twiddle_index(issue_slot.stage, issue_j);
+    assign write_p[unit] = index_p(write_slot.stage, write_j);
+    assign write_q[unit] = index_q(write_slot.stage, write_j);
+
+    kdbf_fft_butterfly u_butterfly (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (issue),
+      .in_twiddle(twiddle[unit]),
+      .in_p      (element[read_p[unit]]),
+      .in_q      (element[read_q[unit]]),
+      .out_valid (result_valid[unit]),
+      .out_p     (result_p[unit]),
+      .out_q     (result_q[unit])
+    );
+  end
+
+  // working array, loaded in bit-reversed order and updated in place
+  for (genvar i = 0; i < 16; i++) begin : g_element
+    logic        hit_p0;
+    logic        hit_q0;
+    logic        hit_p1;
+    logic        hit_q1;
+    logic        element_clk;
+    logic [31:0] value;
+
+    assign hit_p0 = result_valid[0] && write_p[0] == 4'(i);
+    assign hit_q0 = result_valid[0] && write_q[0] == 4'(i);
+    assign hit_p1 = result_valid[1] && write_p[1] == 4'(i);
+    assign hit_q1 = result_valid[1] && write_q[1] == 4'(i);
+
+    kdbf_clock_gate u_element_gate (
+      .clk    (clk),
+      .enable (snap_valid || hit_p0 || hit_q0 || hit_p1 || hit_q1),
+      .scan_en(scan_en),
+      .gclk   (element_clk)
+    );
+
+    always_ff @(posedge element_clk) begin
+      if (snap_valid) begin
+        value <= snap_data[32*bit_reverse(4'(i)) +: 32];
+      end else if (hit_p0) begin
+        value <= result_p[0];
+      end else if (hit_q0) begin
+        value <= result_q[0];
+      end else if (hit_p1) begin
+        value <= result_p[1];
+      end else begin
+        value <= result_q[1];
+      end
+    end
+
+    assign element[i] = value;
+    assign fft_data[32*i +: 32] = value;
+  end
+
+  // tag
+  kdbf_clock_gate u_tag_gate (
+    .clk    (clk),
+    .enable (snap_valid),
+    .scan_en(scan_en),
+    .gclk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    fft_tag <= snap_tag;
+  end
+
+  assert property (@(posedge clk) snap_valid |-> !busy);
+
+endmodule

@@ -1,0 +1,216 @@
+module kdbf_interp (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         fft_valid,
+  input  logic [511:0] fft_data,
+  input  logic [44:0]  fft_tag,
+
+  output logic         beam_valid,
+  output logic [511:0] beam_data,
+  output logic [44:0]  beam_tag,
+  output logic         busy,
+
+  input  logic         wt_we,
+  input  logic [5:0]   wt_addr,
+  input  logic [31:0]  wt_data,
+  input  logic         copy_req,
+  output logic         copy_done
+);
+
+  localparam logic [31:0] UNIT_WEIGHT = 32'h0000_4000;
+
+  logic [31:0] sample [16];
+  logic [31:0] active [48];
+  logic [31:0] shadow [48];
+
+  logic [2:0]  beam;
+  logic [1:0]  term;
+  logic [4:0]  weight_index;
+  logic        issuing;
+  logic        copy_pending;
+  logic        copy_now;
+  logic        tag_clk;
+
+  logic        result_valid [2];
+  logic [31:0] result [2];
+  logic [2:0]  result_beam;
+
+  // snapshot of orthogonal beams
+  for (genvar k = 0; k < 16; k++) begin : g_sample
+    logic        sample_clk;
+    logic [31:0] value;
+
+    kdbf_clock_gate u_sample_gate (
+      .clk    (clk),
+      .enable (fft_valid),
+      .scan_en(scan_en),
+      .gclk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      value <= fft_data[32*k +: 32];
+    end
+
+    assign sample[k] = value;
+  end
+
+  kdbf_clock_gate u_tag_gate (
+    .clk    (clk),
+    .enable (fft_valid),
+    .scan_en(scan_en),
+    .gclk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    beam_tag <= fft_tag;
+  end
+
+  // weights, shadow written by the decoder and copied whole into the active set
+  assign copy_now = !busy && (copy_pending || copy_req || (fft_valid && fft_tag[2]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_pending <= 1'b0;
+      copy_done <= 1'b0;
+    end else begin
+      copy_pending <= (copy_pending || copy_req) && !copy_now;
+      copy_done <= copy_now;
+    end
+  end
+
+  for (genvar w = 0; w < 48; w++) begin : g_shadow
+    logic        shadow_clk;
+    logic [31:0] value;
+
+    kdbf_clock_gate u_shadow_gate (
+      .clk    (clk),
+      .enable (wt_we && wt_addr == 6'(w)),
+      .scan_en(scan_en),
+      .gclk   (shadow_clk)
+    );
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= w % 3 == 1 ? UNIT_WEIGHT : 32'd0;
+      end else begin
+        value <= wt_data;
+      end
+    end
+
+    assign shadow[w] = value;
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_active
+    logic        active_clk;
+    logic [95:0] value;
+
+    kdbf_clock_gate u_active_gate (
+      .clk    (clk),
+      .enable (copy_now),
+      .scan_en(scan_en),
+      .gclk   (active_clk)
+    );
+
+    always_ff @(posedge active_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= {32'd0, UNIT_WEIGHT, 32'd0};
+      end else begin
+        value <= {shadow[3*b+2], shadow[3*b+1], shadow[3*b]};
+      end
+    end
+
+    assign active[3*b] = value[31:0];
+    assign active[3*b+1] = value[63:32];
+    assign active[3*b+2] = value[95:64];
+  end
+
+  // issue: beam b of unit u takes w0, w1, w2 with X[b-1], X[b], X[b+1]
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issuing <= 1'b0;
+      beam <= 3'd0;
+      term <= 2'd0;
+      weight_index <= 5'd0;
+    end else if (fft_valid) begin
+      issuing <= 1'b1;
+      beam <= 3'd0;
+      term <= 2'd0;
+      weight_index <= 5'd0;
+    end else if (issuing) begin
+      weight_index <= weight_index + 5'd1;
+      if (term == 2'd2) begin
+        term <= 2'd0;
+        beam <= beam + 3'd1;
+        if (beam == 3'd7) begin
+          issuing <= 1'b0;
+        end
+      end else begin
+        term <= term + 2'd1;
+      end
+    end
+  end
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_unit
+    logic [3:0] sample_index;
+
+    assign sample_index = {1'(unit), beam} + {2'd0, term} - 4'd1;
+
+    kdbf_interp_cmac u_cmac (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .in_valid (issuing),
+      .in_first (term == 2'd0),
+      .in_last  (term == 2'd2),
+      .in_sample(sample[sample_index]),
+      .in_weight(active[24*unit + weight_index]),
+      .out_valid(result_valid[unit]),
+      .out_beam (result[unit])
+    );
+  end
+
+  // steered beams; both units finish their beams in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_beam <= 3'd0;
+      beam_valid <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      beam_valid <= result_valid[0] && result_beam == 3'd7;
+      if (fft_valid) begin
+        result_beam <= 3'd0;
+        busy <= 1'b1;
+      end else begin
+        if (result_valid[0]) begin
+          result_beam <= result_beam + 3'd1;
+        end
+        if (beam_valid) begin
+          busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_beam
+    logic        beam_clk;
+    logic [31:0] value;
+
+    kdbf_clock_gate u_beam_gate (
+      .clk    (clk),
+      .enable (result_valid[b / 8] && result_beam == 3'(b % 8)),
+      .scan_en(scan_en),
+      .gclk   (beam_clk)
+    );
+
+    always_ff @(posedge beam_clk) begin
+      value <= result[b / 8];
+    end
+
+    assign beam_data[32*b +: 32] = value;
+  end
+
+  assert property (@(posedge clk) fft_valid |-> !busy);
+
+endmodule

@@ -1,0 +1,6 @@
+create_clock -name clk -period 8.0 [get_ports clk]
+set_clock_uncertainty -setup 0.24 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# scan_en and scan_mode stay free here, so that hold repair also sees the shift paths
+source [file join [file dirname [info script]] kdbf_part.ports.sdc]

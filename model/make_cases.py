@@ -1,0 +1,337 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from kdbf_model import (BEAMS, ELEMENTS, TAPS, WEIGHT_ONE, WEIGHTS, CoefficientSet, PhySettings, Pulse,
+                        encode_coefs, encode_phy, encode_pulse, encode_status, encode_weights, execute, fft16,
+                        format_records, header, with_parity)
+
+ROOT = Path(__file__).resolve().parent.parent
+GENERATOR = "model/make_cases.py"
+
+LONG_TAP_PEAK = 120
+SHORT_TAP_PEAK = 240
+NOISE = 40.0
+
+
+@dataclass
+class Waveform:
+    long_chirp: np.ndarray
+    short_chirp: np.ndarray
+    coefficients: CoefficientSet
+
+
+def chirp(length, bandwidth):
+    time = np.arange(length) - (length - 1) / 2
+    return np.exp(1j * np.pi * bandwidth * time ** 2 / length)
+
+
+def matched_taps(samples, peak):
+    length = len(samples)
+    taps = np.conj(samples[::-1]) * np.hamming(length) * peak
+    quantized = np.zeros((TAPS, 2), dtype=np.int64)
+    quantized[:length, 0] = np.rint(taps.real)
+    quantized[:length, 1] = np.rint(taps.imag)
+    return quantized
+
+
+def waveform(bandwidth):
+    long_chirp = chirp(TAPS, bandwidth)
+    short_chirp = chirp(8, bandwidth)
+    coefficients = CoefficientSet(long_taps=matched_taps(long_chirp, LONG_TAP_PEAK),
+                                  short_taps=matched_taps(short_chirp, SHORT_TAP_PEAK))
+    return Waveform(long_chirp, short_chirp, coefficients)
+
+
+# up-chirp for the normal dwell, down-chirp of another bandwidth for the second set
+FIRST_WAVEFORM = waveform(0.75)
+SECOND_WAVEFORM = waveform(-0.6)
+
+
+def steering_weights(rng):
+    weights = np.zeros((BEAMS, 3, 2), dtype=np.int64)
+    for beam in range(BEAMS):
+        phase = rng.uniform(-math.pi, math.pi)
+        offset = rng.uniform(-0.4, 0.4)
+        tilt = rng.uniform(-0.5, 0.5)
+        values = [(0.25 + 0.15 * offset) * np.exp(1j * (phase - tilt)),
+                  (1.0 + 0.1 * rng.uniform(-1.0, 1.0)) * np.exp(1j * phase),
+                  (0.25 - 0.15 * offset) * np.exp(1j * (phase + tilt))]
+        for j, value in enumerate(values):
+            weights[beam, j] = [round(value.real * WEIGHT_ONE), round(value.imag * WEIGHT_ONE)]
+    return weights
+
+
+def random_targets(rng, gates, count, low=60.0, high=300.0):
+    targets = []
+    for _ in range(count):
+        targets.append((int(rng.integers(0, gates)), float(rng.uniform(0.0, ELEMENTS)), float(rng.uniform(low, high)),
+                        float(rng.uniform(-math.pi, math.pi))))
+    return targets
+
+
+def receive(rng, gates, short_gates, shape, targets):
+    element = np.arange(ELEMENTS)
+    signal = np.zeros((gates, ELEMENTS), dtype=complex)
+
+    # echoes inside the short-pulse gates come from the short pulse
+    for gate, direction, amplitude, phase in targets:
+        echo = shape.short_chirp if gate < short_gates else shape.long_chirp
+        end = min(gates, gate + len(echo))
+        steering = np.exp(2j * np.pi * direction * element / ELEMENTS)
+        signal[gate:end] += amplitude * np.exp(1j * phase) * np.outer(echo[:end - gate], steering)
+
+    signal += NOISE * (rng.standard_normal(signal.shape) + 1j * rng.standard_normal(signal.shape))
+    samples = np.stack([signal.real, signal.imag], axis=-1)
+    return np.clip(np.rint(samples), -32768, 32767).astype(np.int64)
+
+
+class Timeline:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.records = [("comment", f"written by {GENERATOR}"), ("comment", summary)]
+
+    def desc(self, *packets):
+        for words in packets:
+            self.records.append(("desc", list(words)))
+
+    def held(self, words):
+        self.records.append(("held", list(words)))
+
+    def window(self, gates, short_gates=0, shape=FIRST_WAVEFORM, targets=4, extra=()):
+        scene = random_targets(self.rng, gates, targets) + list(extra)
+        self.records.append(("window", receive(self.rng, gates, short_gates, shape, scene)))
+
+    def pulse_window(self, pulse, gates=None, shape=FIRST_WAVEFORM, extra=()):
+        self.desc(encode_pulse(pulse))
+        self.window(pulse.gates if gates is None else gates, pulse.short_gates, shape, extra=extra)
+
+    def add(self, *record):
+        self.records.append(record)
+
+
+def workload():
+    case = Timeline("workload", 1, "sustained workload: three 512-gate pulses, dwell on the first")
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+    case.pulse_window(Pulse(512, 40, 6, 1, dwell=True))
+    case.pulse_window(Pulse(512, 40, 6, 2))
+    case.pulse_window(Pulse(512, 40, 6, 3))
+    return case
+
+
+def pulse_mix():
+    case = Timeline("pulse_mix", 2, "N and S at their limits, changing parameters, a PULSE behind other packets, EXCESS")
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+    case.pulse_window(Pulse(1, 0, 6, 0x3C, dwell=True))
+
+    # full-scale echo: saturates at the 45-degree twiddles and in the lanes
+    strong = [(200, 1.0, 32500.0, 0.0)]
+    case.pulse_window(Pulse(512, 512, 7, 0x81), extra=strong)
+
+    case.pulse_window(Pulse(64, 600, 6, 0xA7))
+    case.pulse_window(Pulse(512, 0, 6, 0x00))
+    case.pulse_window(Pulse(512, 40, 6, 5))
+    case.pulse_window(Pulse(300, 0, 8, 6))
+
+    # extreme weight codes on beams 7 and 8
+    weights = steering_weights(case.rng)
+    weights[7, 1] = [-32768, 0]
+    weights[8, 1] = [0, 32767]
+    case.desc(encode_weights(weights), encode_status())
+    case.pulse_window(Pulse(96, 16, 6, 0xFE, dwell=True))
+
+    case.pulse_window(Pulse(48, 8, 6, 0xFF), gates=80)
+    return case
+
+
+def pause():
+    case = Timeline("pause", 3, "one pulse and then nothing: the last line must still come out")
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients))
+    case.pulse_window(Pulse(128, 16, 6, 0x31))
+    return case
+
+
+def coef_dwell():
+    case = Timeline("coef_dwell", 4, "coefficient sets on both sides of a dwell change, each line with its own set")
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+    case.pulse_window(Pulse(96, 12, 6, 0x41, dwell=True))
+
+    # the decoder holds this set until line 41 has been compressed
+    case.desc(encode_coefs(SECOND_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+    case.pulse_window(Pulse(96, 12, 6, 0x42, dwell=True), shape=SECOND_WAVEFORM)
+    return case
+
+
+def weights_dwell():
+    case = Timeline("weights_dwell", 5, "WEIGHTS right behind a dwell PULSE waits for the dwell copy")
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+    case.desc(encode_pulse(Pulse(64, 24, 6, 0x51, dwell=True)))
+    case.held(encode_weights(steering_weights(case.rng)))
+    case.window(64, 24)
+    case.pulse_window(Pulse(64, 24, 6, 0x52, dwell=True))
+    return case
+
+
+def overrun():
+    case = Timeline("overrun", 6, "six 512-gate pulses back to back for the output backpressure run")
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+    case.pulse_window(Pulse(512, 40, 6, 0x61, dwell=True))
+    for sequence in range(0x62, 0x67):
+        case.pulse_window(Pulse(512, 40, 6, sequence))
+    return case
+
+
+def reset_core():
+    case = Timeline("reset_core", 7, "rst_n in the middle of a window, then a reload and a clean pulse")
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+    case.pulse_window(Pulse(32, 4, 6, 0x71, dwell=True))
+
+    # the gap lets line 71 leave the block before the reset
+    case.desc(encode_pulse(Pulse(64, 24, 6, 0x72)))
+    case.add("gap", 60)
+    case.add("reset", "core", 16, None)
+    case.window(64, 24)
+
+    case.desc(encode_coefs(SECOND_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+    case.pulse_window(Pulse(64, 24, 6, 0x73, dwell=True), shape=SECOND_WAVEFORM)
+    return case
+
+
+def link_reset():
+    case = Timeline("link_reset", 8, "link reset in the middle of a window, then a clean pulse")
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+    case.desc(encode_pulse(Pulse(64, 24, 6, 0x81, dwell=True)))
+    case.add("reset", "link", 24, None)
+    case.window(64, 24)
+    case.pulse_window(Pulse(64, 24, 6, 0x82))
+    return case
+
+
+def lock_loss():
+    case = Timeline("lock_loss", 9, "lock lost inside and ahead of windows, no false gate 0 after recovery")
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+    case.desc(encode_pulse(Pulse(256, 16, 6, 0x91, dwell=True)))
+    case.add("reset", "lock", 2, 38)
+    case.window(512, 16)
+
+    # lost before gate 0: pulse 92 stays armed for the window after
+    case.desc(encode_pulse(Pulse(64, 24, 6, 0x92)))
+    case.add("reset", "lock", 0, 20)
+    case.window(64, 24)
+    case.window(64, 24)
+
+    case.pulse_window(Pulse(64, 24, 6, 0x93))
+    return case
+
+
+def malformed():
+    case = Timeline("malformed", 10, "header errors, a payload that looks like a link reset, N out of range")
+
+    # payload words 81 and 82 equal a PHY packet with link reset 1
+    words = encode_coefs(FIRST_WAVEFORM.coefficients)
+    words[82:84] = encode_phy(PhySettings(link_reset=True))
+    case.desc(words)
+
+    good = encode_pulse(Pulse(64, 48, 10, 0xA1))
+    wrong_sync = [with_parity(good[0] & 0x00FFFFFF | 0xA4 << 24), good[1]]
+    wrong_parity = header(WEIGHTS) ^ 1
+    unknown = header(7)
+    case.desc(wrong_sync)
+    case.desc(encode_status())
+    case.desc([wrong_parity])
+    case.desc(encode_pulse(Pulse(0, 0, 6, 0xA2)))
+    case.desc([unknown, 0x12345678] + encode_pulse(Pulse(513, 8, 6, 0xA3)))
+    case.desc(good)
+    case.window(64, 48)
+    return case
+
+
+def unarmed():
+    case = Timeline("unarmed", 11, "a window with nothing armed, a replaced PULSE, a PULSE disarmed by the timeout")
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients))
+    case.window(32)
+
+    case.desc(encode_weights(steering_weights(case.rng)))
+    case.desc(encode_pulse(Pulse(64, 24, 6, 0xB1, dwell=True)))
+    case.pulse_window(Pulse(48, 24, 6, 0xB2))
+
+    # COEFS behind an armed PULSE with no window: disarmed after 131,072 cycles, dwell copy made
+    case.desc(encode_weights(steering_weights(case.rng)))
+    case.desc(encode_pulse(Pulse(64, 24, 6, 0xB3, dwell=True)))
+    case.desc(encode_coefs(SECOND_WAVEFORM.coefficients))
+    case.pulse_window(Pulse(64, 24, 6, 0xB4), shape=SECOND_WAVEFORM)
+    return case
+
+
+def skew():
+    case = Timeline("skew", 12, "lane skew inside the limit, beyond it, and removed again")
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+    case.add("skew", (0, 3, 8, 5))
+    case.pulse_window(Pulse(64, 24, 6, 0xC1, dwell=True))
+
+    # no snapshot completes, so pulse c2 stays armed and c3 replaces it
+    case.add("skew", (0, 5, 10, 15))
+    case.pulse_window(Pulse(64, 24, 6, 0xC2))
+    case.add("skew", (0, 0, 0, 0))
+    case.pulse_window(Pulse(64, 24, 6, 0xC3))
+    return case
+
+
+CASES = [workload, pulse_mix, pause, coef_dwell, weights_dwell, overrun, reset_core, link_reset, lock_loss, malformed,
+         unarmed, skew]
+
+
+def check_saturation(records):
+    clips = [0] * 8
+    lane_clips = 0
+    for record in records:
+        if record[0] == "window":
+            fft16(record[1], clips)
+        if record[0] == "expect":
+            values = np.array([[word & 0xFFFF, word >> 16] for word in record[3]])
+            lane_clips += int(np.count_nonzero((values == 0x7FFF) | (values == 0x8000)))
+    return clips, lane_clips
+
+
+def build(case_function):
+    case = case_function()
+    records = execute(case.records)
+    clips, lane_clips = check_saturation(records)
+    saturating = case.name == "pulse_mix"
+    if saturating and (clips[2] + clips[6] == 0 or lane_clips == 0):
+        raise RuntimeError("pulse_mix does not reach saturation")
+    if not saturating and (sum(clips) or lane_clips):
+        raise RuntimeError(f"{case.name} saturates")
+    return case.name, records
+
+
+def write_cases(directory):
+    directory = Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    written = []
+    for case_function in CASES:
+        name, records = build(case_function)
+        path = directory / f"{name}.case"
+        path.write_text(format_records(records))
+        written.append(path)
+    return written
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("directory", nargs="?", default=str(ROOT / "tests" / "cases"))
+    arguments = parser.parse_args()
+    for path in write_cases(arguments.directory):
+        print(path)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,139 @@
+Reference model
+===============
+
+The reference model ``model/kdbf_model.py`` computes what the block sends for a timeline of descriptor packets and
+receive windows, bit for bit, from the rules of :doc:`plan`. It was written from the specification alone, without
+reference to the RTL. ``model/make_cases.py`` uses it to write the case files in ``tests/cases/``, which the testbench
+reads for the expected samples and status words of each run.
+
+Arithmetic
+----------
+
+All arithmetic is exact on 64-bit integers, with ``>>`` as an arithmetic shift.
+
+==========================  ===========================================================================================
+function                    computes
+==========================  ===========================================================================================
+``twiddles``                ``c8[m]`` and ``s8[m]`` from ``round(8*cos)`` and ``round(8*sin)``, rounding half up
+``fft16``                   the 16-point DIT FFT from bit-reversed input, with the per-stage rounding and saturation of
+                            the butterfly rule, over any number of snapshots at once
+``interpolate``             the three-beam sum with weights in units of 2^-14, rounded and saturated
+``compress``                the 64-tap filter of one line, short taps for gates below S, then shift, round and saturate
+``encode_*``, ``decode_*``  descriptor packets with sync 0xA5, even header parity and the fixed lengths
+``DescriptorDecoder``       the word stream, with one header error for each run of discarded words
+==========================  ===========================================================================================
+
+The 40-bit accumulator cannot wrap with 16-bit operands and 128 products, and ``compress`` raises an error if a sum
+ever leaves 40 bits.
+
+Timeline
+--------
+
+``execute`` takes the records of a case file and returns them with the expected status words and lines put in after
+the record that causes them. It has no notion of time. Every packet before a window has been decoded when the window
+starts, every window finds a free buffer half, and nothing is reset unless a ``reset`` record says so. The rules below
+are those of the specification, and the rows marked with an asterisk settle points that the specification leaves
+open.
+
+==============================================  ======================================================================
+event                                           outcome
+==============================================  ======================================================================
+PULSE with nothing armed                        The pulse is armed.
+PULSE with a pulse armed                        The new pulse is armed with the OR of both dwell flags, and REPLACED
+                                                is listed with the new sequence number.
+PULSE with N of 0 or over 512                   BAD_PARAM. An armed pulse stays armed (*).
+PULSE with S of N or more, up to 1,023          Accepted, and every gate uses the short taps (*).
+nonzero unused header bits                      Ignored, and the header is valid (*).
+WEIGHTS                                         The shadow set is written.
+COEFS                                           The taps are written and apply from the next PULSE.
+``desc`` packet held by an armed PULSE          A WEIGHTS packet behind a dwell PULSE, or a COEFS packet behind any
+                                                PULSE. The testbench waits for it, so it runs into the timeout:
+                                                DISARMED is listed, the dwell copy is made if flagged, and the packet
+                                                is applied.
+``held`` packet                                 Applied right after the next window start and its dwell copy.
+STATUS                                          REPORT is listed, with no contents.
+window with nothing armed                       UNARMED, and no line.
+window with a pulse armed                       The pulse is consumed and its dwell copy made. With at least N
+                                                snapshots, LINE_DONE, then EXCESS if there are more, and the 16 lines
+                                                are listed. With fewer, CUT is listed.
+``reset link`` or ``reset lock`` at AT > 0      CUT for the window's pulse.
+``reset link`` or ``reset lock`` at AT = 0      The window never starts. Nothing is listed and the armed pulse stays
+                                                armed (*).
+``reset core``                                  All state is cleared, and nothing is listed for the window.
+skew spread of at most 8 word-clock cycles      Absorbed.
+skew beyond 8 word-clock cycles                 No snapshot completes, so no window starts and the armed pulse stays
+                                                armed. One FRAMING is listed for the window, however many are sent
+                                                (*).
+PHY packet with link reset 1                    Windows are not seen until a PHY packet clears the bit.
+==============================================  ======================================================================
+
+A lane skew of more than 8 word-clock cycles can pair lanes across snapshots, because each lane repeats every 20
+word-clock cycles. The model therefore accepts only skews whose lanes, taken around the 20-cycle period, spread over at
+least 12 word-clock cycles (30 core cycles, clear of the 24-cycle framing limit), and raises an error for any other skew
+beyond 8.
+
+Status words are listed in the order of the timeline. A status caused by a packet that follows a window is listed
+after that window's LINE_DONE, EXCESS or CUT, which holds only if the testbench sends the packet after the window has
+ended. Time stamps, REPORT contents, the counts in CUT, EXCESS and FRAMING, and OVERRUN are not predicted. The model
+lists every pulse of the overrun run, and the testbench must accept an OVERRUN word and the absence of all 16 lines in
+place of a pulse's LINE_DONE and lines.
+
+Case files
+----------
+
+``python3 model/make_cases.py`` writes the twelve files, each from its own fixed seed, and refuses any case but
+``pulse_mix`` that saturates anywhere. Every window holds chirp echoes of four targets at random gates and directions
+(60 to 300 LSB per element) in element noise of 40 LSB rms per component. An echo at a gate below S is the 8-sample
+short pulse, else the 64-sample long pulse. The first coefficient set is the Hamming-weighted matched filter of an
+up-chirp of bandwidth 0.75 (long taps up to 120, short taps up to 240). The second set, used after a change, is that of
+a down-chirp of bandwidth 0.6. Weights lie near (0.25, 1.0, 0.25) with a phase for each beam. In ``pulse_mix`` a
+full-scale echo (32,500 per element at beam 1) saturates the 45-degree butterflies and the lanes, and beams 7 and 8 get
+the weight codes -2.0 and 2.0j.
+
+==============  =======  =========  =====  ========  ========================================================
+run             windows  snapshots  lines  size KiB  statuses listed
+==============  =======  =========  =====  ========  ========================================================
+workload        3        1,536      48     466       LINE_DONE x 3
+pulse_mix       8        2,077      128    627       LINE_DONE x 8, REPORT, EXCESS
+pause           1        128        16     40        LINE_DONE
+coef_dwell      2        192        32     62        LINE_DONE x 2
+weights_dwell   2        128        32     41        LINE_DONE x 2
+overrun         6        3,072      96     931       LINE_DONE x 6
+reset_core      3        160        32     43        LINE_DONE x 2
+link_reset      2        128        16     32        CUT, LINE_DONE
+lock_loss       4        704        32     134       CUT, LINE_DONE x 2
+malformed       1        64         16     21        HEADER_ERROR x 3, REPORT, BAD_PARAM x 2, LINE_DONE
+unarmed         3        144        32     43        UNARMED, REPLACED, LINE_DONE x 2, DISARMED
+skew            3        192        32     51        LINE_DONE x 2, FRAMING, REPLACED
+==============  =======  =========  =====  ========  ========================================================
+
+After any change to the model or the generator, the files are written again and committed with the change.
+
+Tests
+-----
+
+``python3 -m pytest tests/test_model.py`` runs 35 tests in about 5 seconds, and all 35 pass.
+
+============================================  ======================================================================
+test                                          reference
+============================================  ======================================================================
+twiddles                                      the specification's table, typed in
+FFT, bit for bit                              the butterfly rule in complex floating point, random and full-scale
+                                              plane-wave inputs, with saturation at m = 2 or 6 required
+FFT rounding                                  the FFT with the same twiddles and no rounding, within 2.88 LSB
+FFT against the DFT                           ``numpy.fft``, within 0.066 of the input norm plus the rounding bound
+interpolation                                 a complex sum, rounded half up
+compression                                   ``numpy.convolve`` of complex lines at shifts 0, 1, 9, 17 and 31
+descriptors                                   round trips of every type, header resynchronization, a payload equal
+                                              to a PHY packet
+timeline rules                                BAD_PARAM keeps the armed pulse, a disarm makes the dwell copy
+case files                                    a fresh run of the generator, and the executor run on each file's inputs
+============================================  ======================================================================
+
+The rounding bound follows from each stage rounding by half an LSB and passing on at most 20/16 of the error before
+it. The DFT bound follows from the largest twiddle error, 0.061 at m = 2 and 6, which raises each stage's gain from
+1/sqrt(2) to at most 1.061/sqrt(2).
+
+Each test was seen to fail on a copy of the model with one fault put in, such as twiddles rounded down, the bit
+reversal left out, truncation in the butterflies, short taps on gate S, odd header parity, swapped interpolation
+neighbours or an edited case file.

@@ -1,0 +1,284 @@
+module kdbf_status_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        ev_done,
+  input  logic [7:0]  ev_done_seq,
+  input  logic [15:0] ev_done_stamp,
+  input  logic        ev_cut,
+  input  logic [9:0]  ev_cut_gates,
+  input  logic        ev_excess,
+  input  logic [15:0] ev_excess_count,
+  input  logic        ev_framing,
+  input  logic [3:0]  ev_framing_lanes,
+  input  logic [7:0]  line_seq,
+
+  input  logic        window_status,
+  input  logic        window_overrun,
+  input  logic [7:0]  window_seq,
+
+  input  logic        decoder_status,
+  input  logic [3:0]  decoder_code,
+  input  logic [1:0]  decoder_seq,
+  input  logic [31:0] decoder_data,
+  output logic        decoder_hold,
+
+  output logic        st_valid,
+  input  logic        st_ready,
+  output logic [3:0]  st_code,
+  output logic [1:0]  st_seq,
+  output logic [31:0] st_data
+);
+
+  localparam logic [3:0] CODE_REPORT = 4'd0;
+  localparam logic [3:0] CODE_LINE_DONE = 4'd1;
+  localparam logic [3:0] CODE_OVERRUN = 4'd2;
+  localparam logic [3:0] CODE_CUT = 4'd3;
+  localparam logic [3:0] CODE_UNARMED = 4'd4;
+  localparam logic [3:0] CODE_EXCESS = 4'd5;
+  localparam logic [3:0] CODE_FRAMING = 4'd7;
+
+  // pending events
+  logic        done_pending;
+  logic [7:0]  done_seq;
+  logic [15:0] done_stamp;
+  logic        cut_pending;
+  logic [7:0]  cut_seq;
+  logic [9:0]  cut_gates;
+  logic        excess_pending;
+  logic [7:0]  excess_seq;
+  logic [15:0] excess_count;
+  logic        framing_pending;
+  logic [3:0]  framing_lanes;
+  logic        window_pending;
+  logic        window_dropped;
+  logic [7:0]  window_line;
+  logic        decoder_pending;
+  logic [3:0]  decoder_kind;
+  logic [1:0]  decoder_tag;
+  logic [31:0] decoder_word;
+
+  logic        done_clk;
+  logic        cut_clk;
+  logic        excess_clk;
+  logic        framing_clk;
+  logic        window_clk;
+  logic        decoder_clk;
+
+  logic        take_done;
+  logic        take_cut;
+  logic        take_excess;
+  logic        take_framing;
+  logic        take_window;
+  logic        take_decoder;
+
+  logic        select_valid;
+  logic [3:0]  select_code;
+  logic [1:0]  select_seq;
+  logic [31:0] select_data;
+
+  // queue
+  logic [37:0] entry [8];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [3:0]  count;
+  logic        full;
+  logic        push;
+  logic        pop;
+  logic [15:0] lost;
+
+  assign decoder_hold = decoder_pending;
+
+  // fixed priority, the decoder last because only it can wait
+  assign take_done = done_pending;
+  assign take_cut = cut_pending & !done_pending;
+  assign take_excess = excess_pending & !done_pending & !cut_pending;
+  assign take_framing = framing_pending & !done_pending & !cut_pending & !excess_pending;
+  assign take_window = window_pending & !done_pending & !cut_pending & !excess_pending & !framing_pending;
+  assign take_decoder = decoder_pending & !done_pending & !cut_pending & !excess_pending & !framing_pending
+                        & !window_pending;
+
+  always_comb begin
+    select_valid = 1'b1;
+    select_code = decoder_kind;
+    select_seq = decoder_tag;
+    select_data = decoder_word;
+    if (decoder_kind == CODE_REPORT) begin
+      select_data[15:0] = lost;
+    end
+    if (take_done) begin
+      select_code = CODE_LINE_DONE;
+      select_seq = done_seq[1:0];
+      select_data = {done_seq, 8'd0, done_stamp};
+    end else if (take_cut) begin
+      select_code = CODE_CUT;
+      select_seq = cut_seq[1:0];
+      select_data = {cut_seq, 14'd0, cut_gates};
+    end else if (take_excess) begin
+      select_code = CODE_EXCESS;
+      select_seq = excess_seq[1:0];
+      select_data = {excess_seq, 8'd0, excess_count};
+    end else if (take_framing) begin
+      select_code = CODE_FRAMING;
+      select_seq = 2'd0;
+      select_data = {28'd0, framing_lanes};
+    end else if (take_window) begin
+      select_code = window_dropped ? CODE_OVERRUN : CODE_UNARMED;
+      select_seq = window_dropped ? window_line[1:0] : 2'd0;
+      select_data = window_dropped ? {window_line, 24'd0} : 32'd0;
+    end else if (!take_decoder) begin
+      select_valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_pending <= 1'b0;
+      cut_pending <= 1'b0;
+      excess_pending <= 1'b0;
+      framing_pending <= 1'b0;
+      window_pending <= 1'b0;
+      decoder_pending <= 1'b0;
+    end else begin
+      done_pending <= ev_done | (done_pending & !take_done);
+      cut_pending <= ev_cut | (cut_pending & !take_cut);
+      excess_pending <= ev_excess | (excess_pending & !take_excess);
+      framing_pending <= ev_framing | (framing_pending & !take_framing);
+      window_pending <= window_status | (window_pending & !take_window);
+      decoder_pending <= decoder_status | (decoder_pending & !take_decoder);
+    end
+  end
+
+  // event words, each register clocked only by its own event
+  kdbf_clock_gate u_done_gate (
+    .clk    (clk),
+    .enable (ev_done),
+    .scan_en(scan_en),
+    .gclk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    done_seq <= ev_done_seq;
+    done_stamp <= ev_done_stamp;
+  end
+
+  kdbf_clock_gate u_cut_gate (
+    .clk    (clk),
+    .enable (ev_cut),
+    .scan_en(scan_en),
+    .gclk   (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk) begin
+    cut_seq <= line_seq;
+    cut_gates <= ev_cut_gates;
+  end
+
+  kdbf_clock_gate u_excess_gate (
+    .clk    (clk),
+    .enable (ev_excess),
+    .scan_en(scan_en),
+    .gclk   (excess_clk)
+  );
+
+  always_ff @(posedge excess_clk) begin
+    excess_seq <= line_seq;
+    excess_count <= ev_excess_count;
+  end
+
+  kdbf_clock_gate u_framing_gate (
+    .clk    (clk),
+    .enable (ev_framing),
+    .scan_en(scan_en),
+    .gclk   (framing_clk)
+  );
+
+  always_ff @(posedge framing_clk) begin
+    framing_lanes <= ev_framing_lanes;
+  end
+
+  kdbf_clock_gate u_window_gate (
+    .clk    (clk),
+    .enable (window_status),
+    .scan_en(scan_en),
+    .gclk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_dropped <= window_overrun;
+    window_line <= window_seq;
+  end
+
+  kdbf_clock_gate u_decoder_gate (
+    .clk    (clk),
+    .enable (decoder_status),
+    .scan_en(scan_en),
+    .gclk   (decoder_clk)
+  );
+
+  always_ff @(posedge decoder_clk) begin
+    decoder_kind <= decoder_code;
+    decoder_tag <= decoder_seq;
+    decoder_word <= decoder_data;
+  end
+
+  // words that find the queue full are counted and dropped
+  assign full = count[3];
+  assign push = select_valid & !full;
+  assign pop = st_valid & st_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      count <= 4'd0;
+      lost <= 16'd0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      if (push & !pop) begin
+        count <= count + 4'd1;
+      end else if (pop & !push) begin
+        count <= count - 4'd1;
+      end
+      if (select_valid & full & (lost != 16'hffff)) begin
+        lost <= lost + 16'd1;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_entry
+    logic        entry_clk;
+    logic [37:0] value;
+
+    kdbf_clock_gate u_entry_gate (
+      .clk    (clk),
+      .enable (push & (write_pointer == 3'(slot))),
+      .scan_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {select_code, select_seq, select_data};
+    end
+
+    assign entry[slot] = value;
+  end
+
+  assign st_valid = (count != 4'd0);
+  assign {st_code, st_seq, st_data} = entry[read_pointer];
+
+  // a channel must be drained before its next event
+  assert property (@(posedge clk) !ev_done | !done_pending | take_done);
+  assert property (@(posedge clk) !ev_cut | !cut_pending | take_cut);
+  assert property (@(posedge clk) !ev_excess | !excess_pending | take_excess);
+  assert property (@(posedge clk) !ev_framing | !framing_pending | take_framing);
+  assert property (@(posedge clk) !window_status | !window_pending | take_window);
+  assert property (@(posedge clk) !decoder_status | !decoder_pending);
+
+endmodule

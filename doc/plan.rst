@@ -156,6 +156,10 @@ low for at least one snapshot period, so the count passes 40 only in a gap.
 * After ``rst_n``, a link reset or a loss of lock, snapshots are discarded until a full quiet period has been seen from
   the release of the FIFO read sides. A link that recovers inside a window therefore never creates a false gate 0.
 * When the quiet count reaches 40 the window ends.
+* A link reset or loss of lock that ends before the window's first snapshot completes leaves the window unseen, and an
+  armed pulse stays armed for the next window.
+* A reset that arrives after gate N-1 has been written ends the window. The line is complete and is compressed, and
+  EXCESS is sent if snapshots beyond N had been discarded.
 
 A PULSE descriptor arms the next window with its gate count N (1 to 512), short-pulse gate count S (0 to 512; S of N
 or more makes every gate short), output shift, pulse sequence number and dwell flag. A PULSE that arrives while a
@@ -193,8 +197,16 @@ are full, the 16 elements go to the FFT as one snapshot and the registers are em
 errors: a frame strobe on any of words 1 to 7, a word without the strobe where word 0 is expected, and a snapshot whose
 last lane completes more than 24 core cycles after its first lane. On a framing error the partial snapshot is dropped,
 a FRAMING status word is sent, the lanes discard words until each has a frame strobe at its head, and a window in
-progress is cut. Lane skew of up to 8 word-clock cycles is absorbed. Skew beyond the FIFO depth gives a framing error
-on every snapshot and no samples.
+progress is cut. One FRAMING status word is sent for each error.
+
+Lane skew of up to 8 word-clock cycles is absorbed. The lanes carry no snapshot number, so a skew of a whole snapshot
+period cannot be seen, and the link must keep its lanes within 8 word-clock cycles. Skew beyond the FIFO depth whose
+lanes complete over a spread of 12 or more word-clock cycles (30 core cycles) modulo the snapshot period gives a
+framing error on every snapshot and no samples. No snapshot then completes, so no window starts and an armed pulse
+stays armed.
+
+After the FIFO read sides are released from reset, each lane discards words until its first frame strobe without
+reporting an error, since the link may restart in the middle of a snapshot.
 
 Descriptors
 -----------
@@ -228,9 +240,10 @@ STATUS    1       no payload; a REPORT status word is sent
 ========  ======  ==============================================================================================
 
 A header with a wrong sync pattern, wrong parity or an unknown type is a header error. The decoder then discards words
-until a valid header arrives, and sends one HEADER_ERROR status word for the run of discarded words. Because every
-length is fixed, a payload word is never read as a header. A PULSE with N of 0 or over 512 is consumed, arms nothing
-and is reported by a BAD_PARAM status word.
+until a valid header arrives, and sends one HEADER_ERROR status word for the run of discarded words, at its first
+word. Because every length is fixed, a payload word is never read as a header. Argument bits that a type does not
+use are ignored. A PULSE with N of 0 or over 512 is consumed, arms nothing, leaves an armed pulse armed and is
+reported by a BAD_PARAM status word. S is not range-checked.
 
 Holds. The decoder holds a packet at its header, with ``desc_ready`` low, in these cases:
 
@@ -276,6 +289,10 @@ code    name          ``out_data``
 9       DISARMED      bits 31:24 sequence number
 10      BAD_PARAM     bits 31:24 sequence number
 ======  ============  =================================================================================
+
+Status words from different sources (the decoder, the window logic and the line-done event) meet in the status
+queue, and their order across sources is free. A packet that follows a window on the descriptor stream can therefore
+report before that window's LINE_DONE, EXCESS or CUT.
 
 The time stamp is a 16-bit count of core cycles that is 0 in the first cycle after the core reset ends. LINE_DONE
 carries its value in the cycle whose rising edge writes the last steered-beam pair of gate N-1 into the partitions'

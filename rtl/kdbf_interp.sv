@@ -22,12 +22,13 @@ module kdbf_interp (
   localparam logic [31:0] UNIT_WEIGHT = 32'h0000_4000;
 
   logic [31:0] sample [16];
-  logic [31:0] active [48];
   logic [31:0] shadow [48];
+  logic [31:0] active_w0 [16];
+  logic [31:0] active_w1 [16];
+  logic [31:0] active_w2 [16];
 
   logic [2:0]  beam;
   logic [1:0]  term;
-  logic [4:0]  weight_index;
   logic        issuing;
   logic        copy_pending;
   logic        copy_now;
@@ -121,25 +122,22 @@ module kdbf_interp (
       end
     end
 
-    assign active[3*b] = value[31:0];
-    assign active[3*b+1] = value[63:32];
-    assign active[3*b+2] = value[95:64];
+    assign active_w0[b] = value[31:0];
+    assign active_w1[b] = value[63:32];
+    assign active_w2[b] = value[95:64];
   end
 
-  // issue: beam b of unit u takes w0, w1, w2 with X[b-1], X[b], X[b+1]
+  // beam b takes w0, w1 and w2 with X[b-1], X[b] and X[b+1]
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       beam <= 3'd0;
       term <= 2'd0;
-      weight_index <= 5'd0;
     end else if (fft_valid) begin
       issuing <= 1'b1;
       beam <= 3'd0;
       term <= 2'd0;
-      weight_index <= 5'd0;
     end else if (issuing) begin
-      weight_index <= weight_index + 5'd1;
       if (term == 2'd2) begin
         term <= 2'd0;
         beam <= beam + 3'd1;
@@ -153,9 +151,13 @@ module kdbf_interp (
   end
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit
-    logic [3:0] sample_index;
+    logic [3:0]  steered;
+    logic [3:0]  sample_index;
+    logic [31:0] weight;
 
-    assign sample_index = {1'(unit), beam} + {2'd0, term} - 4'd1;
+    assign steered = {1'(unit), beam};
+    assign sample_index = steered + {2'd0, term} - 4'd1;
+    assign weight = term == 2'd0 ? active_w0[steered] : term == 2'd1 ? active_w1[steered] : active_w2[steered];
 
     kdbf_interp_cmac u_cmac (
       .clk      (clk),
@@ -165,13 +167,13 @@ module kdbf_interp (
       .in_first (term == 2'd0),
       .in_last  (term == 2'd2),
       .in_sample(sample[sample_index]),
-      .in_weight(active[24*unit + weight_index]),
+      .in_weight(weight),
       .out_valid(result_valid[unit]),
       .out_beam (result[unit])
     );
   end
 
-  // steered beams; both units finish their beams in the same cycle
+  // steered beams
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_beam <= 3'd0;

@@ -29,10 +29,14 @@ module kdbf_interp_cmac (
   logic               product_first;
   logic               product_last;
   logic               product_clk;
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
+  logic signed [23:0] high_rr;
+  logic signed [23:0] high_ii;
+  logic signed [23:0] high_ri;
+  logic signed [23:0] high_ir;
+  logic signed [24:0] low_rr;
+  logic signed [24:0] low_ii;
+  logic signed [24:0] low_ri;
+  logic signed [24:0] low_ir;
 
   logic               sum_valid;
   logic               sum_clk;
@@ -68,7 +72,9 @@ module kdbf_interp_cmac (
     weight_im <= in_weight[31:16];
   end
 
-  // products
+  // partial products
+  // the sample splits into a signed high byte and an unsigned low byte, so
+  // each multiplier stays well inside one cycle
   kdbf_clock_gate u_product_gate (
     .clk    (clk),
     .enable (operand_valid),
@@ -79,10 +85,14 @@ module kdbf_interp_cmac (
   always_ff @(posedge product_clk) begin
     product_first <= operand_first;
     product_last <= operand_last;
-    product_rr <= weight_re * sample_re;
-    product_ii <= weight_im * sample_im;
-    product_ri <= weight_re * sample_im;
-    product_ir <= weight_im * sample_re;
+    high_rr <= weight_re * signed'(sample_re[15:8]);
+    high_ii <= weight_im * signed'(sample_im[15:8]);
+    high_ri <= weight_re * signed'(sample_im[15:8]);
+    high_ir <= weight_im * signed'(sample_re[15:8]);
+    low_rr <= weight_re * signed'({1'b0, sample_re[7:0]});
+    low_ii <= weight_im * signed'({1'b0, sample_im[7:0]});
+    low_ri <= weight_re * signed'({1'b0, sample_im[7:0]});
+    low_ir <= weight_im * signed'({1'b0, sample_re[7:0]});
   end
 
   // accumulate the three weighted beams
@@ -94,8 +104,8 @@ module kdbf_interp_cmac (
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_re <= (product_first ? ROUNDING : sum_re) + 34'(product_rr) - 34'(product_ii);
-    sum_im <= (product_first ? ROUNDING : sum_im) + 34'(product_ri) + 34'(product_ir);
+    sum_re <= (product_first ? ROUNDING : sum_re) + (34'(high_rr) <<< 8) + 34'(low_rr) - (34'(high_ii) <<< 8) - 34'(low_ii);
+    sum_im <= (product_first ? ROUNDING : sum_im) + (34'(high_ri) <<< 8) + 34'(low_ri) + (34'(high_ir) <<< 8) + 34'(low_ir);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -217,10 +217,10 @@ module kdbf_beam_dist (
     end
   end
 
-  // line done: pair 1 of the last gate sits in the partitions' input
-  // registers three cycles after it is selected, and the edge that ends
-  // that cycle writes the SRAMs; the stamp is the one of the cycle that
-  // edge starts
+  // line done
+  // pair 1 of the last gate sits in the partitions' input registers three
+  // cycles after it is selected, and the edge that ends that cycle writes
+  // the SRAMs. The stamp reported is the one of the cycle that edge starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_delay <= 3'd0;

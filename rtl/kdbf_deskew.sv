@@ -103,8 +103,8 @@ module kdbf_deskew (
     assign frame = head[lane][16];
     assign done[lane] = count[lane] == 4'd8;
 
-    // word 0 must carry the strobe and words 1 to 7 must not; a lane that
-    // hunts drops words until the strobe is at its head
+    // word 0 must carry the strobe and words 1 to 7 must not. A lane that
+    // hunts drops words until a strobe is at its head.
     assign take[lane] = !lane_empty[lane] & !done[lane] & (count[lane] == 4'd0 ? frame | hunt[lane] : !frame);
     assign lane_error[lane] = !lane_empty[lane] & !done[lane] & (count[lane] == 4'd0 ? !frame & !hunt[lane] : frame);
     assign lane_pop[lane] = take[lane] & !framing_error & !rd_rst;
@@ -140,6 +140,7 @@ module kdbf_deskew (
   assign issue = grant_taken || (all_done && state == LINE && !reset_hold);
   assign cut = state == LINE && (reset_hold || framing_error || window_end);
   assign excess_report = state == OVER && (reset_hold || window_end) && excess != 16'd0;
+
   // a window-start snapshot stays in the lanes while it waits for a pending
   // abort or for the grant
   assign keep_snapshot = state == HOLD ? !win_grant : state == IDLE && pending && !discard;

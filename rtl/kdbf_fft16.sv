@@ -37,8 +37,8 @@ module kdbf_fft16 (
   logic [31:0] result_p [2];
   logic [31:0] result_q [2];
 
-  // stages 1 to 3 issue back to back; stage 4 waits one cycle more because
-  // its first pairs need the upper half of stage 3
+  // stages 1 to 3 issue back to back, and stage 4 starts one cycle later
+  // because its first pairs need the upper half of stage 3
   function automatic logic scheduled(input logic [4:0] cycle);
     return cycle < 5'd12 || (cycle >= 5'd13 && cycle <= 5'd16);
   endfunction
@@ -56,8 +56,8 @@ module kdbf_fft16 (
     return result;
   endfunction
 
-  // butterfly j of a stage of span 2^(stage+1): p has a zero inserted at
-  // bit stage of j, q a one, and the twiddle index is k * 16 / span
+  // in a stage of span 2^(stage+1), butterfly j has p = j with a zero
+  // inserted at bit stage, q the same with a one, and twiddle k * 16 / span
   function automatic logic [3:0] index_p(input logic [1:0] stage, input logic [2:0] j);
     case (stage)
       2'd0: return {j, 1'b0};

@@ -122,7 +122,7 @@ module kdbf_fft_butterfly (
     sine_im <= times(in_q[31:16], sine_factor(in_twiddle));
   end
 
-  // twiddled q: tr8 = c8 re + s8 im, ti8 = c8 im - s8 re
+  // twiddled q, tr8 = c8 re + s8 im and ti8 = c8 im - s8 re
   kdbf_clock_gate u_twiddled_gate (
     .clk    (clk),
     .enable (product_valid),

@@ -33,7 +33,7 @@ module kdbf_lane_rx (
 
   logic [16:0] entry [8];
 
-  // capture at the phy pins
+  // capture at the PHY pins
   always_ff @(posedge wclk) begin
     capture_data <= phy_data;
     capture_frame <= phy_frame;

@@ -1,0 +1,93 @@
+module kdbf_pc_lane (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        load,
+  input  logic        zero,
+  input  logic [31:0] sample,
+  input  logic [31:0] coefficient,
+  input  logic        partial_enable,
+  input  logic        combine_enable,
+  input  logic        accumulate_enable,
+  input  logic        first_tap,
+  input  logic        result_enable,
+  input  logic [4:0]  shift,
+  output logic [31:0] result
+);
+
+  logic               input_clk;
+  logic               accumulate_clk;
+  logic               result_clk;
+  logic [31:0]        sample_q;
+  logic [31:0]        coefficient_q;
+  logic signed [32:0] product_re;
+  logic signed [32:0] product_im;
+  logic signed [39:0] round_constant;
+  logic signed [39:0] base_re;
+  logic signed [39:0] base_im;
+  logic signed [39:0] accumulator_re;
+  logic signed [39:0] accumulator_im;
+  logic signed [39:0] scaled_re;
+  logic signed [39:0] scaled_im;
+
+  function automatic logic [15:0] saturate(input logic signed [39:0] value);
+    if (value[39:15] == {25{value[15]}})
+      return value[15:0];
+    return value[39] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  // lane input registers
+  kdbf_clock_gate u_input_gate (
+    .clk,
+    .enable  (load),
+    .scan_en,
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    sample_q <= zero ? 32'd0 : sample;
+    coefficient_q <= coefficient;
+  end
+
+  kdbf_pc_mult u_mult (
+    .clk,
+    .scan_en,
+    .partial_enable,
+    .combine_enable,
+    .sample      (sample_q),
+    .coefficient (coefficient_q),
+    .product_re,
+    .product_im
+  );
+
+  // the rounding half is loaded with the first tap, so the result stage only shifts and clips
+  assign round_constant = (40'sd1 <<< shift) >>> 1;
+  assign base_re = first_tap ? round_constant : accumulator_re;
+  assign base_im = first_tap ? round_constant : accumulator_im;
+
+  kdbf_clock_gate u_accumulate_gate (
+    .clk,
+    .enable  (accumulate_enable),
+    .scan_en,
+    .gclk    (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    accumulator_re <= base_re + 40'(product_re);
+    accumulator_im <= base_im + 40'(product_im);
+  end
+
+  // shift and saturate
+  assign scaled_re = accumulator_re >>> shift;
+  assign scaled_im = accumulator_im >>> shift;
+
+  kdbf_clock_gate u_result_gate (
+    .clk,
+    .enable  (result_enable),
+    .scan_en,
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk)
+    result <= {saturate(scaled_im), saturate(scaled_re)};
+
+endmodule

@@ -1,0 +1,47 @@
+module kdbf_coef_store (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        write,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read,
+  input  logic [5:0]  read_address,
+  input  logic        select_enable,
+  input  logic        short_taps,
+  output logic [31:0] coefficient
+);
+
+  logic        select_clk;
+  logic [63:0] read_data;
+  logic [63:0] captured;
+
+  kdbf_sram_64x64 u_c (
+    .clk,
+    .write,
+    .read       (read && !write),
+    .address    (write ? write_address : read_address),
+    .write_data,
+    .read_data
+  );
+
+  // ungated capture on the macro's clock
+  always_ff @(posedge clk)
+    captured <= read_data;
+
+  // tap set select, the stage that carries taps to the lanes
+  kdbf_clock_gate u_select_gate (
+    .clk,
+    .enable  (select_enable),
+    .scan_en,
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk)
+    coefficient <= short_taps ? captured[63:32] : captured[31:0];
+
+  // coefficient writes come only while the partition is idle
+  always_ff @(posedge clk)
+    if (write)
+      assert (!read);
+
+endmodule

@@ -1,0 +1,87 @@
+module kdbf_ct_buffer (
+  input  logic        clk,
+  input  logic        write_valid,
+  input  logic        write_pair,
+  input  logic [8:0]  write_gate,
+  input  logic [63:0] write_data,
+  input  logic        writing,
+  input  logic        write_half,
+  input  logic        read_half,
+  input  logic        read_a,
+  input  logic        read_b,
+  input  logic [8:0]  read_address,
+  output logic [63:0] data_a,
+  output logic [63:0] data_b
+);
+
+  logic        select_half0;
+  logic        select_half1;
+  logic        write_a0;
+  logic        write_a1;
+  logic        write_b0;
+  logic        write_b1;
+  logic [63:0] read_data_a0;
+  logic [63:0] read_data_a1;
+  logic [63:0] read_data_b0;
+  logic [63:0] read_data_b1;
+  logic [63:0] captured_a0;
+  logic [63:0] captured_a1;
+  logic [63:0] captured_b0;
+  logic [63:0] captured_b1;
+
+  // the half being written takes the write address
+  assign select_half0 = writing && !write_half;
+  assign select_half1 = writing && write_half;
+  assign write_a0 = write_valid && select_half0 && !write_pair;
+  assign write_a1 = write_valid && select_half1 && !write_pair;
+  assign write_b0 = write_valid && select_half0 && write_pair;
+  assign write_b1 = write_valid && select_half1 && write_pair;
+
+  kdbf_sram_512x64 u_a0 (
+    .clk,
+    .write      (write_a0),
+    .read       (read_a && !read_half),
+    .address    (select_half0 ? write_gate : read_address),
+    .write_data,
+    .read_data  (read_data_a0)
+  );
+
+  kdbf_sram_512x64 u_a1 (
+    .clk,
+    .write      (write_a1),
+    .read       (read_a && read_half),
+    .address    (select_half1 ? write_gate : read_address),
+    .write_data,
+    .read_data  (read_data_a1)
+  );
+
+  kdbf_sram_512x64 u_b0 (
+    .clk,
+    .write      (write_b0),
+    .read       (read_b && !read_half),
+    .address    (select_half0 ? write_gate : read_address),
+    .write_data,
+    .read_data  (read_data_b0)
+  );
+
+  kdbf_sram_512x64 u_b1 (
+    .clk,
+    .write      (write_b1),
+    .read       (read_b && read_half),
+    .address    (select_half1 ? write_gate : read_address),
+    .write_data,
+    .read_data  (read_data_b1)
+  );
+
+  // capture registers stay ungated on the macros' clock, so the capture edge is never earlier than the read edge
+  always_ff @(posedge clk) begin
+    captured_a0 <= read_data_a0;
+    captured_a1 <= read_data_a1;
+    captured_b0 <= read_data_b0;
+    captured_b1 <= read_data_b1;
+  end
+
+  assign data_a = read_half ? captured_a1 : captured_a0;
+  assign data_b = read_half ? captured_b1 : captured_b0;
+
+endmodule

@@ -1,0 +1,321 @@
+module kdbf_pc_seq #(
+  parameter int LANES = 4,
+  parameter int LANE_BITS = 2
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+
+  input  logic       start,
+  input  logic [9:0] gates,
+  input  logic [9:0] short_gates,
+  input  logic [4:0] shift_in,
+  input  logic [1:0] seq_in,
+  input  logic       abort,
+  input  logic       write_valid,
+  input  logic       write_pair,
+  input  logic [8:0] write_gate,
+  input  logic       pop,
+
+  output logic       writing,
+  output logic       write_half,
+  output logic       read_half,
+  output logic       coefficient_read,
+  output logic [5:0] tap,
+  output logic       read_a,
+  output logic       read_b,
+  output logic [8:0] read_address,
+  output logic       coefficient_select,
+  output logic       short_taps,
+  output logic       lane_load,
+  output logic       zero,
+  output logic       lane_pass,
+  output logic       partial_enable,
+  output logic       combine_enable,
+  output logic       accumulate_enable,
+  output logic       first_tap,
+  output logic       result_enable,
+  output logic [4:0] shift,
+
+  output logic       push,
+  output logic [LANE_BITS-1:0] push_lane,
+  output logic [1:0] push_beam,
+  output logic       push_last,
+  output logic [1:0] push_seq,
+
+  output logic       st_free,
+  output logic       st_idle
+);
+
+  localparam int PASSES = 4 / LANES;
+
+  // output fifo capacity, its output register included
+  localparam logic [4:0] FIFO_WORDS = 5'd16;
+
+  typedef enum logic [1:0] {
+    FREE,
+    WRITING,
+    WAITING,
+    COMPRESSING
+  } half_state_t;
+
+  half_state_t state [2];
+  half_state_t state_next [2];
+  logic        parameter_clk [2];
+  logic [8:0]  last_gate [2];
+  logic [9:0]  short_count [2];
+  logic [4:0]  half_shift [2];
+  logic [1:0]  half_seq [2];
+  logic        free0;
+  logic        free1;
+  logic        take_half;
+  logic        accept;
+  logic        last_written;
+  logic        line_written;
+  logic        compressing;
+  logic        begin_line;
+  logic        end_line;
+  logic [8:0]  line_last_gate;
+  logic [9:0]  line_short;
+  logic [8:0]  gate;
+  logic        pass;
+  logic        issuing;
+  logic        issue_done;
+  logic        gate_end;
+  logic        final_gate;
+  logic        launch;
+  logic        no_sample;
+  logic        pipe_empty;
+  logic [4:0]  credit;
+  logic [7:1]  valid_pipe;
+  logic [6:1]  first_pipe;
+  logic [7:1]  last_pipe;
+  logic [3:1]  zero_pipe;
+  logic [2:1]  short_pipe;
+  logic [7:1]  last_gate_pipe;
+  logic        read_a_next;
+  logic        read_b_next;
+  logic        serializing;
+
+  // half states
+  assign free0 = state[0] == FREE;
+  assign free1 = state[1] == FREE;
+  assign writing = state[0] == WRITING || state[1] == WRITING;
+  assign write_half = state[1] == WRITING;
+  assign compressing = state[0] == COMPRESSING || state[1] == COMPRESSING;
+  assign read_half = state[1] == COMPRESSING;
+
+  assign take_half = (free0 && free1) ? !last_written : free1;
+  assign accept = start && (free0 || free1);
+  assign line_written = write_valid && write_pair && writing && write_gate == last_gate[write_half];
+  assign begin_line = !compressing && (state[0] == WAITING || state[1] == WAITING);
+  assign end_line = compressing && issue_done && pipe_empty;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      state_next[half] = state[half];
+      case (state[half])
+        FREE:
+          if (accept && take_half == half[0])
+            state_next[half] = WRITING;
+        WRITING:
+          if (abort)
+            state_next[half] = FREE;
+          else if (line_written)
+            state_next[half] = WAITING;
+        WAITING:
+          if (begin_line)
+            state_next[half] = COMPRESSING;
+        default:
+          if (end_line)
+            state_next[half] = FREE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      state[0] <= FREE;
+      state[1] <= FREE;
+      last_written <= 1'b1;
+    end else begin
+      state[0] <= state_next[0];
+      state[1] <= state_next[1];
+      if (accept)
+        last_written <= take_half;
+    end
+
+  // line parameters kept with each half
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [8:0] stored_last_gate;
+    logic [9:0] stored_short;
+    logic [4:0] stored_shift;
+    logic [1:0] stored_seq;
+
+    kdbf_clock_gate u_parameter_gate (
+      .clk,
+      .enable  (accept && take_half == half),
+      .scan_en,
+      .gclk    (parameter_clk[half])
+    );
+
+    always_ff @(posedge parameter_clk[half]) begin
+      stored_last_gate <= 9'(gates - 10'd1);
+      stored_short <= short_gates;
+      stored_shift <= shift_in;
+      stored_seq <= seq_in;
+    end
+
+    assign last_gate[half] = stored_last_gate;
+    assign short_count[half] = stored_short;
+    assign half_shift[half] = stored_shift;
+    assign half_seq[half] = stored_seq;
+  end
+
+  assign line_last_gate = last_gate[read_half];
+  assign line_short = short_count[read_half];
+  assign shift = half_shift[read_half];
+  assign push_seq = half_seq[read_half];
+
+  // gate and tap counters
+  assign gate_end = issuing && tap == 6'd63;
+  assign final_gate = gate == line_last_gate && pass == 1'(PASSES - 1);
+  assign launch = compressing && !issue_done && credit >= 5'(LANES) && (!issuing || (gate_end && !final_gate));
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      issuing <= 1'b0;
+      issue_done <= 1'b0;
+    end else begin
+      issuing <= launch || (issuing && !gate_end);
+      if (begin_line)
+        issue_done <= 1'b0;
+      else if (gate_end && final_gate)
+        issue_done <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (launch)
+      tap <= 6'd0;
+    else if (issuing)
+      tap <= tap + 6'd1;
+
+  if (PASSES == 2) begin : g_two_passes
+    logic [7:1] pass_pipe;
+    logic       push_pass;
+
+    always_ff @(posedge clk)
+      if (begin_line) begin
+        gate <= 9'd0;
+        pass <= 1'b0;
+      end else if (gate_end && gate == line_last_gate) begin
+        gate <= 9'd0;
+        pass <= 1'b1;
+      end else if (gate_end) begin
+        gate <= gate + 9'd1;
+      end
+
+    always_ff @(posedge clk) begin
+      pass_pipe <= {pass_pipe[6:1], pass};
+      if (result_enable)
+        push_pass <= pass_pipe[7];
+    end
+
+    assign lane_pass = pass_pipe[3];
+    assign push_beam = {push_pass, push_lane};
+  end else begin : g_one_pass
+    assign pass = 1'b0;
+    assign lane_pass = 1'b0;
+    assign push_beam = push_lane;
+
+    always_ff @(posedge clk)
+      if (begin_line)
+        gate <= 9'd0;
+      else if (gate_end)
+        gate <= gate + 9'd1;
+  end
+
+  // output words reserved at gate start, returned as they leave
+  always_ff @(posedge clk)
+    if (!rst_n)
+      credit <= FIFO_WORDS;
+    else
+      credit <= credit - (launch ? 5'(LANES) : 5'd0) + (pop ? 5'd1 : 5'd0);
+
+  // read issue
+  assign no_sample = 9'(tap) > gate;
+  assign read_a_next = issuing && !no_sample && (PASSES == 1 || !pass);
+  assign read_b_next = issuing && !no_sample && (PASSES == 1 || pass);
+  assign coefficient_read = issuing;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      read_a <= 1'b0;
+      read_b <= 1'b0;
+      valid_pipe <= '0;
+    end else begin
+      read_a <= read_a_next;
+      read_b <= read_b_next;
+      valid_pipe <= {valid_pipe[6:1], issuing};
+    end
+
+  always_ff @(posedge clk) begin
+    read_address <= gate - 9'(tap);
+    first_pipe <= {first_pipe[5:1], tap == 6'd0};
+    last_pipe <= {last_pipe[6:1], tap == 6'd63};
+    zero_pipe <= {zero_pipe[2:1], no_sample};
+    short_pipe <= {short_pipe[1], 10'(gate) < line_short};
+    last_gate_pipe <= {last_gate_pipe[6:1], gate == line_last_gate};
+  end
+
+  // stage enables
+  assign coefficient_select = valid_pipe[2];
+  assign short_taps = short_pipe[2];
+  assign lane_load = valid_pipe[3];
+  assign zero = zero_pipe[3];
+  assign partial_enable = valid_pipe[4];
+  assign combine_enable = valid_pipe[5];
+  assign accumulate_enable = valid_pipe[6];
+  assign first_tap = first_pipe[6];
+  assign result_enable = valid_pipe[7] && last_pipe[7];
+
+  // lane results into the fifo in local beam order
+  always_ff @(posedge clk)
+    if (!rst_n)
+      serializing <= 1'b0;
+    else if (result_enable)
+      serializing <= 1'b1;
+    else if (push_lane == '1)
+      serializing <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (result_enable) begin
+      push_lane <= '0;
+      push_last <= last_gate_pipe[7];
+    end else if (serializing) begin
+      push_lane <= push_lane + 1'b1;
+    end
+
+  assign push = serializing;
+  assign pipe_empty = !issuing && valid_pipe == '0 && !serializing;
+
+  // status
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      st_free <= 1'b0;
+      st_idle <= 1'b0;
+    end else begin
+      st_free <= free0 || free1;
+      st_idle <= free0 && free1 && credit == FIFO_WORDS;
+    end
+
+  // a line opens only in a free half, after the previous one was completed or aborted
+  always_ff @(posedge clk)
+    if (rst_n && start)
+      assert (!writing && (free0 || free1) && gates != 10'd0 && gates <= 10'd512);
+
+  always_ff @(posedge clk)
+    if (rst_n && write_valid)
+      assert (writing);
+
+endmodule

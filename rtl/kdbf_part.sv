@@ -1,0 +1,244 @@
+module kdbf_part #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out,
+
+  input  logic        bw_valid,
+  input  logic        bw_pair,
+  input  logic [8:0]  bw_gate,
+  input  logic [63:0] bw_data,
+
+  input  logic        cfg_start,
+  input  logic [9:0]  cfg_gates,
+  input  logic [9:0]  cfg_short,
+  input  logic [4:0]  cfg_shift,
+  input  logic [1:0]  cfg_seq,
+  input  logic        cfg_abort,
+  input  logic        cfg_coef_we,
+  input  logic [5:0]  cfg_coef_addr,
+  input  logic [63:0] cfg_coef_data,
+
+  output logic        cq_valid,
+  input  logic        cq_ready,
+  output logic [31:0] cq_data,
+  output logic [1:0]  cq_beam,
+  output logic        cq_last,
+  output logic [1:0]  cq_seq,
+
+  output logic        st_free,
+  output logic        st_idle
+);
+
+  // three lanes take as long as two with this buffer organization, so they are built as two
+  localparam int LANE_COUNT = (LANES >= 4) ? 4 : 2;
+  localparam int LANE_BITS = (LANE_COUNT == 4) ? 2 : 1;
+
+  logic        reset_n;
+  logic        bw_valid_q;
+  logic        bw_pair_q;
+  logic [8:0]  bw_gate_q;
+  logic [63:0] bw_data_q;
+  logic        cfg_start_q;
+  logic [9:0]  cfg_gates_q;
+  logic [9:0]  cfg_short_q;
+  logic [4:0]  cfg_shift_q;
+  logic [1:0]  cfg_seq_q;
+  logic        cfg_abort_q;
+  logic        cfg_coef_we_q;
+  logic [5:0]  cfg_coef_addr_q;
+  logic [63:0] cfg_coef_data_q;
+
+  logic        writing;
+  logic        write_half;
+  logic        read_half;
+  logic        coefficient_read;
+  logic [5:0]  tap;
+  logic        read_a;
+  logic        read_b;
+  logic [8:0]  read_address;
+  logic        coefficient_select;
+  logic        short_taps;
+  logic        lane_load;
+  logic        zero;
+  logic        lane_pass;
+  logic        partial_enable;
+  logic        combine_enable;
+  logic        accumulate_enable;
+  logic        first_tap;
+  logic        result_enable;
+  logic [4:0]  shift;
+  logic        push;
+  logic [LANE_BITS-1:0] push_lane;
+  logic [1:0]  push_beam;
+  logic        push_last;
+  logic [1:0]  push_seq;
+  logic        pop;
+  logic [63:0] data_a;
+  logic [63:0] data_b;
+  logic [31:0] coefficient;
+  logic [31:0] lane_sample [LANE_COUNT];
+  logic [31:0] lane_result [LANE_COUNT];
+  logic [31:0] push_data;
+  logic [36:0] fifo_word;
+
+  // port registers
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      bw_valid_q <= 1'b0;
+      cfg_start_q <= 1'b0;
+      cfg_abort_q <= 1'b0;
+      cfg_coef_we_q <= 1'b0;
+    end else begin
+      bw_valid_q <= bw_valid;
+      cfg_start_q <= cfg_start;
+      cfg_abort_q <= cfg_abort;
+      cfg_coef_we_q <= cfg_coef_we;
+    end
+
+  always_ff @(posedge clk) begin
+    bw_pair_q <= bw_pair;
+    bw_gate_q <= bw_gate;
+    bw_data_q <= bw_data;
+    cfg_gates_q <= cfg_gates;
+    cfg_short_q <= cfg_short;
+    cfg_shift_q <= cfg_shift;
+    cfg_seq_q <= cfg_seq;
+    cfg_coef_addr_q <= cfg_coef_addr;
+    cfg_coef_data_q <= cfg_coef_data;
+  end
+
+  // chains are stitched in the layout
+  assign scan_out = 4'b0;
+
+  kdbf_pc_seq #(
+    .LANES     (LANE_COUNT),
+    .LANE_BITS (LANE_BITS)
+  ) u_seq (
+    .clk,
+    .rst_n        (reset_n),
+    .scan_en,
+    .start        (cfg_start_q),
+    .gates        (cfg_gates_q),
+    .short_gates  (cfg_short_q),
+    .shift_in     (cfg_shift_q),
+    .seq_in       (cfg_seq_q),
+    .abort        (cfg_abort_q),
+    .write_valid  (bw_valid_q),
+    .write_pair   (bw_pair_q),
+    .write_gate   (bw_gate_q),
+    .pop,
+    .writing,
+    .write_half,
+    .read_half,
+    .coefficient_read,
+    .tap,
+    .read_a,
+    .read_b,
+    .read_address,
+    .coefficient_select,
+    .short_taps,
+    .lane_load,
+    .zero,
+    .lane_pass,
+    .partial_enable,
+    .combine_enable,
+    .accumulate_enable,
+    .first_tap,
+    .result_enable,
+    .shift,
+    .push,
+    .push_lane,
+    .push_beam,
+    .push_last,
+    .push_seq,
+    .st_free,
+    .st_idle
+  );
+
+  kdbf_ct_buffer u_ct (
+    .clk,
+    .write_valid  (bw_valid_q),
+    .write_pair   (bw_pair_q),
+    .write_gate   (bw_gate_q),
+    .write_data   (bw_data_q),
+    .writing,
+    .write_half,
+    .read_half,
+    .read_a,
+    .read_b,
+    .read_address,
+    .data_a,
+    .data_b
+  );
+
+  kdbf_coef_store u_coef (
+    .clk,
+    .scan_en,
+    .write          (cfg_coef_we_q),
+    .write_address  (cfg_coef_addr_q),
+    .write_data     (cfg_coef_data_q),
+    .read           (coefficient_read),
+    .read_address   (tap),
+    .select_enable  (coefficient_select),
+    .short_taps,
+    .coefficient
+  );
+
+  // lane inputs: A feeds beams 0 and 1, B beams 2 and 3
+  if (LANE_COUNT == 4) begin : g_four_lanes
+    assign lane_sample[0] = data_a[31:0];
+    assign lane_sample[1] = data_a[63:32];
+    assign lane_sample[2] = data_b[31:0];
+    assign lane_sample[3] = data_b[63:32];
+  end else begin : g_two_lanes
+    assign lane_sample[0] = lane_pass ? data_b[31:0] : data_a[31:0];
+    assign lane_sample[1] = lane_pass ? data_b[63:32] : data_a[63:32];
+  end
+
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
+    kdbf_pc_lane u_lane (
+      .clk,
+      .scan_en,
+      .load               (lane_load),
+      .zero,
+      .sample             (lane_sample[lane]),
+      .coefficient,
+      .partial_enable,
+      .combine_enable,
+      .accumulate_enable,
+      .first_tap,
+      .result_enable,
+      .shift,
+      .result             (lane_result[lane])
+    );
+  end
+
+  // output fifo
+  assign push_data = lane_result[push_lane];
+  assign pop = cq_valid && cq_ready;
+
+  kdbf_cq_fifo u_fifo (
+    .clk,
+    .rst_n      (reset_n),
+    .scan_en,
+    .push,
+    .push_word  ({push_data, push_beam, push_last, push_seq}),
+    .ready      (cq_ready),
+    .valid      (cq_valid),
+    .word       (fifo_word)
+  );
+
+  assign cq_data = fifo_word[36:5];
+  assign cq_beam = fifo_word[4:3];
+  assign cq_last = fifo_word[2];
+  assign cq_seq = fifo_word[1:0];
+
+endmodule

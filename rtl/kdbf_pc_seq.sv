@@ -62,6 +62,7 @@ module kdbf_pc_seq #(
   half_state_t state [2];
   half_state_t state_next [2];
   logic        parameter_clk [2];
+  logic        line_clk;
   logic [8:0]  last_gate [2];
   logic [9:0]  short_count [2];
   logic [4:0]  half_shift [2];
@@ -73,6 +74,7 @@ module kdbf_pc_seq #(
   logic        last_written;
   logic        line_written;
   logic        compressing;
+  logic        waiting_half;
   logic        begin_line;
   logic        end_line;
   logic [8:0]  line_last_gate;
@@ -104,6 +106,7 @@ module kdbf_pc_seq #(
   assign write_half = state[1] == WRITING;
   assign compressing = state[0] == COMPRESSING || state[1] == COMPRESSING;
   assign read_half = state[1] == COMPRESSING;
+  assign waiting_half = state[1] == WAITING;
 
   assign take_half = (free0 && free1) ? !last_written : free1;
   assign accept = start && (free0 || free1);
@@ -172,10 +175,20 @@ module kdbf_pc_seq #(
     assign half_seq[half] = stored_seq;
   end
 
-  assign line_last_gate = last_gate[read_half];
-  assign line_short = short_count[read_half];
-  assign shift = half_shift[read_half];
-  assign push_seq = half_seq[read_half];
+  // copied at line start, so the lanes never see the half select
+  kdbf_clock_gate u_line_gate (
+    .clk,
+    .enable  (begin_line),
+    .scan_en,
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_last_gate <= last_gate[waiting_half];
+    line_short <= short_count[waiting_half];
+    shift <= half_shift[waiting_half];
+    push_seq <= half_seq[waiting_half];
+  end
 
   // gate and tap counters
   assign gate_end = issuing && tap == 6'd63;

@@ -1,0 +1,39 @@
+report_clock_latency -digits 3 > $reports/clock_latency.txt
+report_clock_skew -setup -digits 3 > $reports/clock_skew.txt
+report_clock_skew -hold -digits 3 >> $reports/clock_skew.txt
+
+# clock arrivals at the registers that an SRAM output reaches through buffers
+proc capture_arrivals {pin} {
+  set arrivals {}
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return $arrivals
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set clock [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    if {$clock ne ""} {
+      lappend arrivals [get_property $clock arrival_max_rise]
+    } elseif {[get_property [get_property $cell liberty_cell] is_buffer]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend arrivals {*}[capture_arrivals $output]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# each SRAM's clock arrival beside its capture flops', which must not come earlier
+set sram_report [open $reports/sram_clock.txt w]
+foreach inst [get_cells -filter "is_memory"] {
+  set name [get_full_name $inst]
+  set sram_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  set captures {}
+  foreach out [get_pins $name/A_DOUT*] {
+    lappend captures {*}[capture_arrivals $out]
+  }
+  set captures [lsort -real $captures]
+  puts $sram_report [format "%-28s clock %.3f ns, %d capture flops %.3f to %.3f ns" $name $sram_arrival \
+    [llength $captures] [lindex $captures 0] [lindex $captures end]]
+}
+close $sram_report

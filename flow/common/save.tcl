@@ -1,0 +1,2 @@
+write_db $::env(DB_OUT)
+write_def [file rootname $::env(DB_OUT)].def

@@ -1,0 +1,138 @@
+SHELL = /bin/bash
+
+include tools/tools.mk
+include $(CONFIG)
+
+BUILD = build/$(DESIGN)
+REPORTS_DIR = $(BUILD)/reports
+SIGNATURE = python3 flow/common/signature.py
+CORNERS = slow fast
+DB_IN =
+
+export DESIGN RTL_FILES SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF MACROS MACRO_LEFS
+export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES SITE DONT_USE_CELLS SYNTH_PARAMETERS THREADS
+export DIE_AREA CORE_AREA MACRO_HALO PIN_LAYER SIGNAL_LAYERS LANE_COLUMN_DENSITY
+export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH
+export SCAN_CHAINS SCAN_ENABLE PLACE_DENSITY SETUP_MARGIN
+export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS
+export SCAN_TWINS SCAN_MAX_LENGTH SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH CTS_TOOL_ARGS
+export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN
+export CORNERS DB_IN REPORTS_DIR
+
+KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
+
+CORNER_NAMES = slow typ fast
+
+.PHONY: synth floorplan place cts global_route route final gds abstract FORCE
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.png
+place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
+cts: $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
+gds: $(BUILD)/6_final.gds
+abstract: $(BUILD)/$(DESIGN).lef $(foreach corner,$(CORNER_NAMES),$(BUILD)/$(DESIGN)_$(corner).lib)
+
+# one layout stage a session, its log beside its database
+define layout
+	DB_OUT=$@ STAGE=$(basename $(notdir $@)) $(2) $(PNR_RUN) $(1) 2>&1 | tee $(basename $@).log; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+# each stage reruns when the content of its inputs or settings changes
+.SECONDEXPANSION:
+$(BUILD)/%.sig: $$(INPUTS_$$*) FORCE
+	@$(SIGNATURE) $@ $(INPUTS_$*) -- $(foreach name,$(SETTINGS_$*),$(name)=$($(name)))
+FORCE:
+
+# synthesis
+INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(KIT_FILES)
+SETTINGS_1_synth = DONT_USE_CELLS SYNTH_PARAMETERS
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
+	@mkdir -p $(REPORTS_DIR)
+	NETLIST=$@ SYNTH_STAGES_DIR=$(BUILD)/synth_stages \
+	  $(SYNTH_RUN) 2>&1 | tee $(BUILD)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+	python3 flow/common/cell_count.py $@ > $(REPORTS_DIR)/synth_count.txt
+
+# floorplan, scan swap and power grid
+INPUTS_2_floorplan = $(BUILD)/1_synth.v $(SDC_INPUTS) $(COMMON_TCL) flow/common/tracks.tcl \
+  flow/common/scan_swap.tcl flow/common/netlist.py flow/$(DESIGN)/floorplan.py \
+  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(KIT_FILES)
+SETTINGS_2_floorplan = DIE_AREA CORE_AREA MACRO_HALO PIN_LAYER SIGNAL_LAYERS LANE_COLUMN_DENSITY \
+  RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH \
+  SCAN_TWINS SCAN_CHAINS SCAN_ENABLE
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sig
+	python3 flow/$(DESIGN)/floorplan.py $(BUILD)/1_synth.v $(BUILD)/floorplan_plan.tcl
+	$(call layout,flow/$(DESIGN)/floorplan.tcl,NETLIST=$(BUILD)/1_synth.v FLOORPLAN_PLAN=$(BUILD)/floorplan_plan.tcl)
+
+# a first placement and the scan chains in its order
+INPUTS_3_1_scan = $(BUILD)/2_floorplan.odb $(SDC_INPUTS) $(COMMON_TCL) \
+  flow/$(DESIGN)/scan_place.tcl flow/common/scan_chains.py
+SETTINGS_3_1_scan = PLACE_DENSITY SCAN_TWINS SCAN_CHAINS SCAN_MAX_LENGTH
+$(BUILD)/3_1_scan.odb: $(BUILD)/3_1_scan.sig
+	$(call layout,flow/$(DESIGN)/scan_place.tcl,DB_IN=$(BUILD)/2_floorplan.odb)
+	python3 flow/common/scan_chains.py $(BUILD)/3_1_scan.def $(BUILD)/scan_chains.txt
+$(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
+
+# placement with timing repair
+INPUTS_3_place = $(BUILD)/3_1_scan.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
+  flow/common/scan_stitch.tcl flow/common/report.tcl flow/$(DESIGN)/place.tcl
+SETTINGS_3_place = PLACE_DENSITY SETUP_MARGIN SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
+$(BUILD)/3_place.odb: $(BUILD)/3_place.sig
+	$(call layout,flow/$(DESIGN)/place.tcl,DB_IN=$(BUILD)/3_1_scan.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)
+
+# clock tree with hold repair
+INPUTS_4_cts = $(BUILD)/3_place.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
+  flow/common/clock_report.tcl flow/$(DESIGN)/cts.tcl
+SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
+	$(call layout,flow/$(DESIGN)/cts.tcl,DB_IN=$(BUILD)/3_place.odb)
+
+# global route, repair, antennas and fill
+INPUTS_5_1_global_route = $(BUILD)/4_cts.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
+  flow/$(DESIGN)/global_route.tcl
+SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN \
+  ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
+	$(call layout,flow/$(DESIGN)/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb)
+
+# detailed route
+INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
+  flow/$(DESIGN)/detail_route.tcl
+SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sig
+	$(call layout,flow/$(DESIGN)/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb)
+
+# extracted timing and the final netlist
+INPUTS_6_final = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
+  flow/common/clock_report.tcl flow/$(DESIGN)/final.tcl
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sig
+	$(call layout,flow/$(DESIGN)/final.tcl,DB_IN=$(BUILD)/5_route.odb)
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
+
+# GDS merged by KLayout
+INPUTS_6_final_gds = $(BUILD)/6_final.def flow/common/def2gds.py $(KIT_FILES) $(MACRO_GDS)
+$(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
+	klayout -zz -r flow/common/def2gds.py -rd def=$(BUILD)/6_final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	  -rd gds="$(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACRO_GDS)" > $(BUILD)/6_final_gds.log 2>&1
+
+# abstract: one Liberty a corner, each in a session with that corner alone, from an SDC
+# without the driving cells, which name the slow library
+$(BUILD)/abstract.sdc: $(SDC_INPUTS)
+	grep -v set_driving_cell $(SDC_FILE) > $@
+INPUTS_abstract = $(BUILD)/6_final.odb $(BUILD)/abstract.sdc flow/common/open.tcl flow/$(DESIGN)/abstract.tcl
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/abstract.sig
+	$(call layout,flow/$(DESIGN)/abstract.tcl,DB_IN=$(BUILD)/6_final.odb CORNERS=$* \
+	  ABSTRACT_SDC=$(BUILD)/abstract.sdc ABSTRACT_LIB=$@ \
+	  ABSTRACT_LEF=$(if $(filter slow,$*),$(BUILD)/$(DESIGN).lef))
+$(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_slow.lib ;
+
+# pictures, drawn by OpenROAD from the DEF
+IMAGE_RESOLUTION = 1.2
+export IMAGE_RESOLUTION
+$(BUILD)/%.png: $(BUILD)/%.odb flow/common/picture.tcl
+	DEF_IN=$(BUILD)/$*.def IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/$*.png.log 2>&1

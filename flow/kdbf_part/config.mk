@@ -1,0 +1,84 @@
+DESIGN = kdbf_part
+
+# sources
+RTL_FILES = \
+  rtl/kdbf_part.sv \
+  rtl/kdbf_ct_buffer.sv \
+  rtl/kdbf_coef_store.sv \
+  rtl/kdbf_pc_lane.sv \
+  rtl/kdbf_pc_mult.sv \
+  rtl/kdbf_pc_seq.sv \
+  rtl/kdbf_cq_fifo.sv \
+  rtl/kdbf_sram_512x64.sv \
+  rtl/kdbf_sram_64x64.sv \
+  rtl/kdbf_clock_gate.sv
+SDC_FILE = constraints/kdbf_part.sdc
+SDC_INPUTS = $(SDC_FILE) constraints/kdbf_part.ports.sdc
+
+# kit
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+MACRO_GDS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+TYP_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+# the SRAMs are characterized at -55 C only, against -40 C for the cells
+FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+SITE = CoreSite
+
+# synthesis
+DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+SYNTH_PARAMETERS =
+
+# floorplan
+# 1,339 um wide in place of 1,250: the synthesized cells with their scan twins take 0.433 mm2,
+# which needs 0.698 mm2 of rows at 62% against 0.592 mm2 at 1,250 um, and 1,339 um is the
+# widest that keeps the die (2 x 1,339 + 440 um by 2,245 um) within 7.0 mm2
+DIE_AREA = 0 0 1339 1060
+CORE_AREA = 2.88 3.78 1336.12 1056.22
+MACRO_HALO = 10
+PIN_LAYER = Metal3
+SIGNAL_LAYERS = Metal2-Metal5
+LANE_COLUMN_DENSITY = 65
+
+# power grid
+RAIL_WIDTH = 0.44
+STRAP_M5_WIDTH = 2.2
+STRAP_M5_PITCH = 30.24
+STRAP_TM1_WIDTH = 2.2
+STRAP_TM1_PITCH = 75.6
+
+# scan
+SCAN_TWINS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+SCAN_CHAINS = 4
+SCAN_MAX_LENGTH = 1000
+SCAN_ENABLE = scan_en
+SCAN_IN = scan_in
+SCAN_OUT = scan_out
+
+# placement
+PLACE_DENSITY = 0.68
+TIE_LOW = sg13g2_tielo/L_LO
+TIE_HIGH = sg13g2_tiehi/L_HI
+SETUP_MARGIN = 0.0
+
+# clock tree
+CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_MAX_SKEW = 0.15
+HOLD_MARGIN = 0.1
+
+# routing
+ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_MARGIN = 10
+# no decap cells, which break Metal1 spacing beside some cells
+FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,24 @@
+source flow/common/open.tcl
+
+# clock tree, SRAM clock pins among the sinks
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_TOOL_ARGS)
+repair_clock_nets
+detailed_placement
+
+# port delays count from the mean clock arrival once the tree stands, so the SDC is read again
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# the SRAMs' data and address inputs need 0.3 to 1.05 ns of hold
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+source flow/common/report.tcl
+source flow/common/clock_report.tcl
+source flow/common/save.tcl

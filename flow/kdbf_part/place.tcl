@@ -1,0 +1,30 @@
+source flow/common/open.tcl
+
+source flow/common/scan_stitch.tcl
+buffer_ports
+
+# timing-driven placement from the first one
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -skip_initial_place
+
+# the density cap on the lane column steers global placement alone; the legalizer would
+# take its area for blocked rows (DPL-0038)
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 $::env(TIE_LOW)
+repair_tie_fanout -separation 2 $::env(TIE_HIGH)
+detailed_placement
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+source flow/common/report.tcl
+source flow/common/save.tcl

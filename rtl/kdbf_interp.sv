@@ -32,6 +32,7 @@ module kdbf_interp (
   logic        issuing;
   logic        copy_pending;
   logic        copy_now;
+  logic        weight_reset;
   logic        tag_clk;
 
   logic        result_valid [2];
@@ -69,6 +70,9 @@ module kdbf_interp (
   end
 
   // weights, shadow written by the decoder and copied whole into the active set
+  // the weight gates are held open during reset, so that a simulator that
+  // sees no edge on rst_n still clocks the reset values in
+  assign weight_reset = !rst_n;
   assign copy_now = !busy && (copy_pending || copy_req || (fft_valid && fft_tag[2]));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,7 +91,7 @@ module kdbf_interp (
 
     kdbf_clock_gate u_shadow_gate (
       .clk    (clk),
-      .enable (wt_we && wt_addr == 6'(w)),
+      .enable (weight_reset || (wt_we && wt_addr == 6'(w))),
       .scan_en(scan_en),
       .gclk   (shadow_clk)
     );
@@ -109,7 +113,7 @@ module kdbf_interp (
 
     kdbf_clock_gate u_active_gate (
       .clk    (clk),
-      .enable (copy_now),
+      .enable (weight_reset || copy_now),
       .scan_en(scan_en),
       .gclk   (active_clk)
     );

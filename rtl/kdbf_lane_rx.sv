@@ -122,9 +122,13 @@ module kdbf_lane_rx (
   // is released
   assign wptr_sync_zero = write_gray_sync == 4'd0;
 
-  // write side in reset only while the read side is held
+  // the read side is held before the write side enters reset and released
+  // only after the write side has left it, so the write side is never in
+  // reset under a running reader. Edges are checked, not levels, because
+  // both sides start from unknown states before the first reset.
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) !wrst_n |-> rd_rst);
+  assert property (@(posedge clk) $fell(wrst_n) |-> rd_rst);
+  assert property (@(posedge clk) $fell(rd_rst) |-> wrst_n);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

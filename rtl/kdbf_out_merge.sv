@@ -47,7 +47,6 @@ module kdbf_out_merge (
   logic               port_pop;
   logic               port_load;
   logic               port_skid_load;
-  logic               port_clk;
   logic               port_skid_clk;
 
   // round robin over four partitions and the status queue
@@ -146,19 +145,13 @@ module kdbf_out_merge (
     end
   end
 
-  kdbf_clock_gate u_port_gate (
-    .clk    (clk),
-    .enable (port_load),
-    .scan_en(scan_en),
-    .gclk   (port_clk)
-  );
-
-  // reset so that the port never shows an unknown word
-  always_ff @(posedge port_clk or negedge rst_n) begin
+  // reset so that the port never shows an unknown word, and clocked plainly because a two-state simulation
+  // that starts with the reset already low resets a gated flop only at its first enable
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_tag <= 8'd0;
       out_data <= 32'd0;
-    end else begin
+    end else if (port_load) begin
       {out_tag, out_data} <= port_skid_valid ? port_skid_word : merge_word;
     end
   end

@@ -1,7 +1,6 @@
 module kdbf_phy_ctrl (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        phy_we,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -37,23 +36,15 @@ module kdbf_phy_ctrl (
   logic [3:0]  wait_count;
   logic        zero_seen;
   logic        all_zero;
-  logic        setting_clk;
 
   // setting registers
-  kdbf_clock_gate u_setting_gate (
-    .clk    (clk),
-    .enable (phy_we),
-    .scan_en(scan_en),
-    .gclk   (setting_clk)
-  );
-
-  always_ff @(posedge setting_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_link_rst <= 1'b0;
       cfg_lane_en <= 4'hf;
       cfg_polarity <= 4'h0;
       cfg_eq <= 16'h0000;
-    end else begin
+    end else if (phy_we) begin
       cfg_link_rst <= phy_data[31];
       cfg_lane_en <= phy_data[27:24];
       cfg_polarity <= phy_data[23:20];

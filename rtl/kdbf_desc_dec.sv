@@ -62,8 +62,9 @@ module kdbf_desc_dec (
   localparam logic [6:0] LAST_WEIGHT = 7'd47;
   localparam logic [6:0] LAST_TAP = 7'd127;
 
-  // the partitions' st_free shows a granted line only after its cfg_start has passed the spine, the partition
-  // port and the top's register, so every partition counts as busy for this many cycles after a grant
+  // a granted line's cfg_start leaves the distribution about 51 cycles after the grant, and st_free follows
+  // within 8 cycles. partitions count as busy for 90 cycles after a grant, still short of the 100 cycles
+  // between two window starts
   localparam logic [6:0] FREE_HOLD = 7'd90;
   localparam logic [3:0] IDLE_TAIL = 4'd8;
 

@@ -12,6 +12,7 @@ module kdbf_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int LINK_RESET_CYCLES = 250;
   localparam int SETTING_CYCLES = 64;
+  localparam int REPORT_SETTLE_CYCLES = 200;
 
   localparam int KIND_SAMPLE = 0;
   localparam int KIND_LAST = 1;
@@ -38,6 +39,7 @@ module kdbf_tb;
     int         at;
     int         length;
     int         delay[LANES];
+    bit         phy;
     int         line_number;
   } record_t;
 
@@ -105,7 +107,8 @@ module kdbf_tb;
   int          pulse_seq[$];
   int          pulse_gates[$];
   int          pulse_lines[$];
-  int          pulse_window[$];
+  int          pulse_record[$];
+  bit          pulse_stamped[$];
   int          pulse_latency[$];
   bit          pulse_excused[$];
 
@@ -117,13 +120,12 @@ module kdbf_tb;
   // played windows
   int          window_first[$];
   int          window_count[$];
-  int          window_epoch[$];
+  int          window_played[int];
 
   // timing and progress
   longint      reset_end_cycle = 0;
   bit          in_reset = 1'b1;
   bit          reset_applied = 1'b0;
-  int          epoch = 0;
   longint      last_activity = 0;
   longint      last_output = 0;
   longint      cycle_limit = 0;
@@ -144,8 +146,12 @@ module kdbf_tb;
   longint      statuses_checked = 0;
   bit [15:0]   ready_pattern = 16'hace1;
 
-  bit          link_reset_allowed = 1'b0;
-  bit          link_reset_reported = 1'b0;
+  // settings as link reset, lane enable, polarity and equalizer
+  bit [24:0]   settings_default = {1'b0, 4'hf, 4'h0, 16'h0000};
+  bit [24:0]   settings_expected = {1'b0, 4'hf, 4'h0, 16'h0000};
+  bit          settings_settling = 1'b1;
+  bit          settings_reported = 1'b0;
+  longint      link_up_since = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -184,6 +190,7 @@ module kdbf_tb;
     int        pending_seq = 0;
     int        pending_beam = 0;
     int        pending_gates = 0;
+    int        last_window = -1;
     record_t   record;
     bit [15:0] values[SNAPSHOT_VALUES];
 
@@ -204,7 +211,7 @@ module kdbf_tb;
       if (pending_line >= 0 && tokens[0] != "line")
         case_error(line_number, "expect without its line");
 
-      record = '{kind: GAP, first: 0, count: 0, at: 0, length: 0, delay: '{0, 0, 0, 0}, line_number: line_number};
+      record = '{kind: GAP, first: 0, count: 0, at: 0, length: 0, delay: '{0, 0, 0, 0}, phy: 1'b0, line_number: line_number};
       case (tokens[0])
         "desc", "held": begin
           record.kind = tokens[0] == "desc" ? DESC : HELD;
@@ -212,6 +219,7 @@ module kdbf_tb;
           record.count = tokens.size() - 1;
           for (int index = 1; index < tokens.size(); index++)
             packet_words.push_back(tokens[index].atohex());
+          record.phy = record.count == 2 && packet_words[record.first] == header(TYPE_PHY);
           records.push_back(record);
         end
         "window": begin
@@ -219,6 +227,7 @@ module kdbf_tb;
           record.first = snapshot_total;
           record.count = tokens[1].atoi();
           window_left = record.count;
+          last_window = records.size();
           records.push_back(record);
         end
         "snap": begin
@@ -245,7 +254,7 @@ module kdbf_tb;
         "line": begin
           if (pending_line < 0 || tokens.size() != pending_gates + 1 || pending_beam >= BEAMS)
             case_error(line_number, "line without expect, or with another length than N");
-          add_line(pending_seq, pending_beam, pending_gates, tokens);
+          add_line(pending_seq, pending_beam, pending_gates, last_window, tokens);
           pending_line = -1;
         end
         "status": begin
@@ -287,8 +296,8 @@ module kdbf_tb;
       prefetched.push_back(1'b0);
   endfunction
 
-  // a new pulse starts where the sequence number changes or a beam comes round again
-  function automatic void add_line(int seq, int beam, int gates, string tokens[$]);
+  // a new pulse starts where the sequence number changes or a beam comes round again, and belongs to the window before it
+  function automatic void add_line(int seq, int beam, int gates, int window, string tokens[$]);
     int line = line_seq.size();
     int pulse = pulse_seq.size() - 1;
     bit fresh = pulse < 0 || pulse_seq[pulse] != seq;
@@ -301,7 +310,8 @@ module kdbf_tb;
       pulse_seq.push_back(seq);
       pulse_gates.push_back(gates);
       pulse_lines.push_back(0);
-      pulse_window.push_back(-1);
+      pulse_record.push_back(window);
+      pulse_stamped.push_back(1'b0);
       pulse_latency.push_back(-1);
       pulse_excused.push_back(1'b0);
       pulse = pulse_seq.size() - 1;
@@ -354,10 +364,12 @@ module kdbf_tb;
     return word;
   endfunction
 
-  function automatic void push_phy(bit link_reset_bit);
-    desc_queue.push_back(header(TYPE_PHY));
-    desc_queue.push_back({link_reset_bit, 3'b000, 4'hf, 4'h0, 4'h0, 16'h0000});
-    desc_pushed += 2;
+  function automatic bit [24:0] settings_of(bit [31:0] payload);
+    return {payload[31], payload[27:24], payload[23:20], payload[15:0]};
+  endfunction
+
+  function automatic bit [24:0] settings_seen();
+    return {link_reset, lane_enable, polarity, equalizer};
   endfunction
 
   always @(posedge clk) begin
@@ -484,6 +496,8 @@ module kdbf_tb;
     if (seq >= 0 && code inside {LINE_DONE, OVERRUN, CUT, EXCESS, REPLACED, DISARMED, BAD_PARAM} && data[31:24] !== 8'(seq))
       fail($sformatf("status code %0d (case line %0d) carries sequence number %02h, expected %02h",
                      code, status_line[index], data[31:24], seq));
+    if (code == REPORT)
+      check_report(data);
     if (code == UNARMED && data !== 32'h0)
       fail($sformatf("UNARMED status carries %h, expected zero", data));
     if (code == EXCESS && data[15:0] == 16'h0)
@@ -492,11 +506,20 @@ module kdbf_tb;
       note_line_done(int'(data[31:24]), data[15:0]);
   endfunction
 
+  // the report's lock and link bits are judged only on a link that has been up for a while
+  function automatic void check_report(bit [31:0] data);
+    if (core_cycle - link_up_since > REPORT_SETTLE_CYCLES && data[31:30] !== 2'b10)
+      fail($sformatf("REPORT %h shows lock %b and word-clock reset %b on a link up for %0d cycles",
+                     data, data[31], data[30], core_cycle - link_up_since));
+    if (!overrun_allowed && data[15:0] !== 16'h0)
+      fail($sformatf("REPORT %h counts %0d lost status words", data, data[15:0]));
+  endfunction
+
   // an overrun that the case does not foresee drops the pulse in all partitions, so none of its beams may leave
   function automatic void excuse_pulse(int seq);
     int pulse = -1;
     foreach (pulse_seq[index]) begin
-      if (pulse < 0 && !pulse_excused[index] && pulse_window[index] < 0 && pulse_seq[index] == seq && !pulse_started(index))
+      if (pulse < 0 && !pulse_excused[index] && !pulse_stamped[index] && pulse_seq[index] == seq && !pulse_started(index))
         pulse = index;
     end
     if (pulse < 0) begin
@@ -535,42 +558,73 @@ module kdbf_tb;
     longint now = stamp_of(core_cycle);
     longint written = now - ((now - longint'(stamp)) & 64'hffff);
     int     pulse = -1;
-    int     gates;
+    int     snapshot;
 
     foreach (pulse_seq[index]) begin
-      if (pulse < 0 && pulse_window[index] < 0 && !pulse_excused[index] && pulse_seq[index] == seq)
+      if (pulse < 0 && !pulse_stamped[index] && !pulse_excused[index] && pulse_seq[index] == seq)
         pulse = index;
     end
-    if (pulse < 0)
+    if (pulse < 0 || !window_played.exists(pulse_record[pulse]))
       return;
-    gates = pulse_gates[pulse];
-    for (int window = window_first.size() - 1; window >= 0 && window_epoch[window] == epoch; window--) begin
-      int     snapshot = window_first[window] + gates - 1;
-      longint launch;
-      if (window_count[window] < gates || !snapshot_launch.exists(snapshot))
-        continue;
-      launch = stamp_of(snapshot_launch[snapshot]);
-      if (launch <= written) begin
-        pulse_window[pulse] = window;
-        pulse_latency[pulse] = int'(written - launch);
-        return;
+    pulse_stamped[pulse] = 1'b1;
+    snapshot = window_first[window_played[pulse_record[pulse]]] + pulse_gates[pulse] - 1;
+    if (snapshot_launch.exists(snapshot))
+      pulse_latency[pulse] = int'(written - stamp_of(snapshot_launch[snapshot]));
+  endfunction
+
+  function automatic bit pulse_complete(int pulse);
+    foreach (line_pulse[line]) begin
+      if (line_pulse[line] == pulse && line_end[line] < 0 && !line_excused[line])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // two buffer halves: before a window starts, every line but the one received last must have left
+  task automatic wait_free_half(int index);
+    int latest = -1;
+    foreach (pulse_record[pulse]) begin
+      if (pulse_record[pulse] < index && pulse_record[pulse] > latest)
+        latest = pulse_record[pulse];
+    end
+    foreach (pulse_record[pulse]) begin
+      if (pulse_record[pulse] < latest) begin
+        while (!pulse_complete(pulse))
+          @(posedge clk);
       end
     end
-  endfunction
+  endtask
 
   // phy settings
+  // Only a well-formed PHY packet of the case, or the bench's own link reset, may change the settings, so a payload
+  // that a decoder reads as a header shows up here.
   always @(posedge clk) begin
-    if (link_reset && !link_reset_allowed && !link_reset_reported) begin
-      fail("CFG_LINK_RST rose although no link reset was sent");
-      link_reset_reported = 1'b1;
+    if (!settings_settling && settings_seen() !== settings_expected && !settings_reported) begin
+      fail($sformatf("PHY settings changed to %h, expected %h", settings_seen(), settings_expected));
+      settings_reported = 1'b1;
     end
+    if (!lock || link_reset || !rst_n)
+      link_up_since = core_cycle;
   end
 
-  function automatic void check_phy_defaults();
-    if (link_reset !== 1'b0 || lane_enable !== 4'hf || polarity !== 4'h0 || equalizer !== 16'h0)
-      fail($sformatf("PHY settings in reset are link reset %b, lanes %h, polarity %h, equalizer %h",
-                     link_reset, lane_enable, polarity, equalizer));
-  endfunction
+  task automatic send_settings(bit [31:0] payload, bit own);
+    int waited = 0;
+    settings_settling = 1'b1;
+    settings_expected = settings_of(payload);
+    if (own) begin
+      desc_queue.push_back(header(TYPE_PHY));
+      desc_queue.push_back(payload);
+      desc_pushed += 2;
+    end
+    wait_accepted(desc_pushed);
+    while (settings_seen() !== settings_expected && waited < SETTING_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (settings_seen() !== settings_expected)
+      fail($sformatf("PHY settings are %h %0d cycles after the PHY packet, expected %h", settings_seen(), waited, settings_expected));
+    settings_settling = 1'b0;
+  endtask
 
   // watchdog
   always @(posedge clk) begin
@@ -627,10 +681,12 @@ module kdbf_tb;
 
   task automatic release_reset();
     wait_cycles(2);
-    check_phy_defaults();
+    if (settings_seen() !== settings_default)
+      fail($sformatf("PHY settings in reset are %h, expected %h", settings_seen(), settings_default));
+    settings_expected = settings_default;
+    settings_settling = 1'b0;
     between_edges();
     rst_n = 1'b1;
-    epoch++;
   endtask
 
   task automatic initial_reset();
@@ -655,6 +711,8 @@ module kdbf_tb;
     end
     if (reset_index >= 0 && records[reset_index].kind == RESET_CORE)
       wait_quiet();
+    if (!overrun_allowed)
+      wait_free_half(index);
     wait_accepted(desc_target);
 
     push_idle(gap * CYCLES_PER_SNAPSHOT);
@@ -665,9 +723,9 @@ module kdbf_tb;
         values[value] = snapshot_values[SNAPSHOT_VALUES * (window.first + snapshot) + value];
       push_snapshot(window.first + snapshot, values);
     end
+    window_played[index] = window_first.size();
     window_first.push_back(window.first);
     window_count.push_back(window.count);
-    window_epoch.push_back(epoch);
 
     if (reset_index >= 0) begin
       record_t action = records[reset_index];
@@ -677,23 +735,19 @@ module kdbf_tb;
           wait_launched(start + CYCLES_PER_SNAPSHOT * action.at + WORDS_PER_SNAPSHOT / 2);
           #(period_ns * 0.3);
           rst_n = 1'b0;
+          settings_settling = 1'b1;
           prefetch(index + 1);
           wait_launched(start + CYCLES_PER_SNAPSHOT * (action.at + 1) + WORDS_PER_SNAPSHOT);
           release_reset();
         end
         RESET_LINK: begin
-          longint sent;
+          longint  sent;
+          bit [31:0] payload = {4'h0, settings_expected[23:16], 4'h0, settings_expected[15:0]};
           wait_launched(boundary);
-          link_reset_allowed = 1'b1;
-          push_phy(1'b1);
-          wait_accepted(desc_pushed);
           sent = core_cycle;
-          wait_setting(1'b1);
+          send_settings({1'b1, payload[30:0]}, 1'b1);
           wait_cycles(LINK_RESET_CYCLES - int'(core_cycle - sent));
-          push_phy(1'b0);
-          wait_accepted(desc_pushed);
-          wait_setting(1'b0);
-          link_reset_allowed = 1'b0;
+          send_settings(payload, 1'b1);
         end
         RESET_LOCK: begin
           longint lost;
@@ -713,16 +767,6 @@ module kdbf_tb;
     wait_cycles(64);
   endtask
 
-  task automatic wait_setting(bit value);
-    int waited = 0;
-    while (link_reset !== value && waited < SETTING_CYCLES) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (link_reset !== value)
-      fail($sformatf("CFG_LINK_RST did not become %b within %0d cycles of the PHY packet", value, SETTING_CYCLES));
-  endtask
-
   task automatic play_timeline();
     int gap = DEFAULT_GAP;
     int reset_index = -1;
@@ -736,6 +780,8 @@ module kdbf_tb;
           if (!prefetched[index])
             push_packet(record.first, record.count);
           desc_target = desc_pushed;
+          if (record.phy)
+            send_settings(packet_words[record.first + 1], 1'b0);
           wait_accepted(desc_target);
         end
         HELD: push_packet(record.first, record.count);
@@ -797,6 +843,13 @@ module kdbf_tb;
     end
   endfunction
 
+  function automatic int excused_lines();
+    int count = 0;
+    foreach (line_excused[line])
+      count += line_excused[line];
+    return count;
+  endfunction
+
   function automatic void print_figures();
     int     latency = -1;
     longint compress = -1;
@@ -805,9 +858,10 @@ module kdbf_tb;
     foreach (pulse_seq[pulse]) begin
       longint finished = -1;
       longint begun;
-      int     window = pulse_window[pulse];
-      if (pulse_excused[pulse] || window < 0)
+      int     window;
+      if (pulse_excused[pulse] || !window_played.exists(pulse_record[pulse]) || pulse_latency[pulse] < 0)
         continue;
+      window = window_played[pulse_record[pulse]];
       if (pulse_latency[pulse] > latency)
         latency = pulse_latency[pulse];
       foreach (line_pulse[line]) begin
@@ -834,7 +888,8 @@ module kdbf_tb;
     finishing = 1'b1;
     if (errors == 0 && test == "workload")
       print_figures();
-    $display("checked %0d samples in %0d lines and %0d status words", samples_checked, line_seq.size(), statuses_checked);
+    $display("checked %0d samples and %0d status words, %0d of %0d lines excused by overruns",
+             samples_checked, statuses_checked, excused_lines(), line_seq.size());
     if (errors > 0)
       $fatal(1, "BENCH FAIL: %0d errors in run %s", errors, test);
     $display("BENCH PASS");
@@ -855,7 +910,7 @@ module kdbf_tb;
       end
       default: ready_mode = READY_RANDOM;
     endcase
-    cycle_limit = 64'd400000 + 64'd60 * (snapshot_total + records.size() * CYCLES_PER_SNAPSHOT) + 64'd70000 * pulse_seq.size();
+    cycle_limit = 64'd400000 + 64'd60 * snapshot_total + 64'd70000 * pulse_seq.size();
 
     initial_reset();
     play_timeline();

@@ -106,7 +106,6 @@ module kdbf_tb;
 
   int          pulse_seq[$];
   int          pulse_gates[$];
-  int          pulse_lines[$];
   int          pulse_record[$];
   bit          pulse_stamped[$];
   int          pulse_latency[$];
@@ -192,7 +191,6 @@ module kdbf_tb;
     int        pending_gates = 0;
     int        last_window = -1;
     record_t   record;
-    bit [15:0] values[SNAPSHOT_VALUES];
 
     handle = $fopen(name, "r");
     if (handle == 0)
@@ -309,14 +307,12 @@ module kdbf_tb;
     if (fresh) begin
       pulse_seq.push_back(seq);
       pulse_gates.push_back(gates);
-      pulse_lines.push_back(0);
       pulse_record.push_back(window);
       pulse_stamped.push_back(1'b0);
       pulse_latency.push_back(-1);
       pulse_excused.push_back(1'b0);
       pulse = pulse_seq.size() - 1;
     end
-    pulse_lines[pulse]++;
 
     line_seq.push_back(seq);
     line_beam.push_back(beam);
@@ -825,8 +821,8 @@ module kdbf_tb;
     end
     foreach (status_seen[index]) begin
       if (!status_seen[index])
-        fail($sformatf("status code %0d seq %02h (case line %0d) did not appear",
-                       status_code[index], status_seq[index], status_line[index]));
+        fail($sformatf("status code %0d seq %s (case line %0d) did not appear", status_code[index],
+                       status_seq[index] < 0 ? "--" : $sformatf("%02h", status_seq[index]), status_line[index]));
     end
   endfunction
 

@@ -8,14 +8,54 @@ CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(model).v)
 CHECK_PHY_MODEL = tb/slink_pkg.sv tb/slink_phy_model.sv
 
-.PHONY: checks check-xprop
-checks: check-xprop
+# the newest stitched layout of each level
+CHECK_STAGES = 3_place 4_cts 5_1_global_route 5_route 6_final
+check_newest = $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/$(stage).def)))
+CHECK_DEF_kdbf_part = $(call check_newest,kdbf_part)
+CHECK_DEF_kdbf = $(call check_newest,kdbf)
+CHECK_CHAINS_kdbf_part = 4
+CHECK_CHAINS_kdbf = 28
+CHECK_NETLISTS_kdbf_part = $(CHECK_DIR)/kdbf_part/scan.v
+CHECK_NETLISTS_kdbf = $(CHECK_DIR)/kdbf/scan.v $(CHECK_DIR)/kdbf_part/scan.v
+CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS
+
+.PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf
+checks: check-xprop check-scan-kdbf_part check-scan-kdbf
 
 # a run passes on the simulator's exit status and the bench's own closing line
 define check_simulate
 	$(SIM_GATES) $(SIM_FILE_LIST) $(1)/files.f $(SIM_TOP) $(2) > $(1)/sim.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)|FATAL|[Ee]rror' $(1)/sim.log | tail -40; \
 	  test $$status -eq 0 && grep -q '^PASS $(3)' $(1)/sim.log
+endef
+
+define check_def
+	@test -n "$(CHECK_DEF_$(1))" || { echo "FAIL input: no stitched DEF of $(1) in build/$(1)"; exit 1; }
+endef
+
+# the flow's settings as NAME=VALUE, from its own make file
+define check_settings
+	@mkdir -p $(CHECK_DIR)/$(1)
+	$(MAKE) --no-print-directory -s -f checks/config_values.mk CONFIG=flow/$(1)/config.mk \
+	  NAMES="$(CHECK_SETTINGS)" values > $(CHECK_DIR)/$(1)/settings.txt
+endef
+
+# the netlist of a stitched DEF, written by the router
+define check_netlist
+	$(call check_def,$(1))
+	$(call check_settings,$(1))
+	LEF_FILES="$$(sed -n 's/^\(TECH_LEF\|SC_LEF\|MACRO_LEFS\)=//p' $(CHECK_DIR)/$(1)/settings.txt)" \
+	  DEF_IN=$(CHECK_DEF_$(1)) NETLIST_OUT=$(CHECK_DIR)/$(1)/scan.v \
+	  $(PNR_RUN) checks/def_netlist.tcl > $(CHECK_DIR)/$(1)/netlist.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/$(1)/netlist.log; exit 1; }
+endef
+
+define check_scan
+	python3 checks/chain_trace.py --netlist $(CHECK_NETLISTS_$(1)) --top $(1) --design designs/$(1).json \
+	  --report build/$(1)/scan_chains.txt --chains $(CHECK_CHAINS_$(1)) --header $(CHECK_DIR)/$(1)/design.svh
+	printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_PHY_MODEL) $(CHECK_NETLISTS_$(1)) $(CHECK_DIR)/$(1)/design.svh \
+	  checks/scan_shift_tb.sv > $(CHECK_DIR)/$(1)/files.f
+	$(call check_simulate,$(CHECK_DIR)/$(1),scan_shift_tb,scan shift)
 endef
 
 # four-state reset check on the RTL; XPROP_NETLISTS puts netlists in place of their modules
@@ -25,3 +65,24 @@ check-xprop:
 	python3 checks/sim_files.py $(CHECK_DIR)/xprop/files.f --design designs/kdbf.json --model $(CHECK_PHY_MODEL) \
 	  --netlist $(XPROP_NETLISTS) --library $(CHECK_CELL_MODELS) --bench checks/kdbf_reset_tb.sv
 	$(call check_simulate,$(CHECK_DIR)/xprop,kdbf_reset_tb,reset check)
+
+# scan shift through every chain of a level's stitched netlist
+check-scan-kdbf_part check-scan-kdbf: THREADS = 2
+check-scan-kdbf_part:
+	$(call check_netlist,kdbf_part)
+	$(call check_scan,kdbf_part)
+
+check-scan-kdbf:
+	$(call check_netlist,kdbf_part)
+	$(call check_netlist,kdbf)
+	$(call check_scan,kdbf)
+
+# the same on a small netlist of its own; SCAN_SAMPLE takes one of the faulty ones
+SCAN_SAMPLE = tests/cases/scan_sample.v
+check-scan-sample:
+	@mkdir -p $(CHECK_DIR)/scan_sample
+	python3 checks/chain_trace.py --netlist $(SCAN_SAMPLE) --top scan_sample --design designs/kdbf.json \
+	  --chains 2 --header $(CHECK_DIR)/scan_sample/design.svh
+	printf '%s\n' $(CHECK_CELL_MODELS) $(SCAN_SAMPLE) $(CHECK_DIR)/scan_sample/design.svh checks/scan_shift_tb.sv \
+	  > $(CHECK_DIR)/scan_sample/files.f
+	$(call check_simulate,$(CHECK_DIR)/scan_sample,scan_shift_tb,scan shift)

@@ -13,14 +13,17 @@ CHECK_STAGES = 3_place 4_cts 5_1_global_route 5_route 6_final
 check_newest = $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/$(stage).def)))
 CHECK_DEF_kdbf_part = $(call check_newest,kdbf_part)
 CHECK_DEF_kdbf = $(call check_newest,kdbf)
+CHECK_LEVEL_kdbf_part = partition
+CHECK_LEVEL_kdbf = top
 CHECK_CHAINS_kdbf_part = 4
 CHECK_CHAINS_kdbf = 28
 CHECK_NETLISTS_kdbf_part = $(CHECK_DIR)/kdbf_part/scan.v
 CHECK_NETLISTS_kdbf = $(CHECK_DIR)/kdbf/scan.v $(CHECK_DIR)/kdbf_part/scan.v
 CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS
 
-.PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf
-checks: check-xprop check-scan-kdbf_part check-scan-kdbf
+.PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
+  check-floorplan-kdbf_part check-floorplan-kdbf
+checks: check-xprop check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf
 
 # a run passes on the simulator's exit status and the bench's own closing line
 define check_simulate
@@ -58,6 +61,13 @@ define check_scan
 	$(call check_simulate,$(CHECK_DIR)/$(1),scan_shift_tb,scan shift)
 endef
 
+define check_floorplan
+	$(call check_def,$(1))
+	$(call check_settings,$(1))
+	python3 checks/floorplan_check.py $(CHECK_LEVEL_$(1)) --def $(CHECK_DEF_$(1)) \
+	  --settings $(CHECK_DIR)/$(1)/settings.txt --design designs/$(1).json --report build/$(1)/scan_chains.txt
+endef
+
 # four-state reset check on the RTL; XPROP_NETLISTS puts netlists in place of their modules
 XPROP_NETLISTS =
 check-xprop:
@@ -86,3 +96,10 @@ check-scan-sample:
 	printf '%s\n' $(CHECK_CELL_MODELS) $(SCAN_SAMPLE) $(CHECK_DIR)/scan_sample/design.svh checks/scan_shift_tb.sv \
 	  > $(CHECK_DIR)/scan_sample/files.f
 	$(call check_simulate,$(CHECK_DIR)/scan_sample,scan_shift_tb,scan shift)
+
+# floorplan and scan targets of a level's placed DEF and the flow's settings
+check-floorplan-kdbf_part:
+	$(call check_floorplan,kdbf_part)
+
+check-floorplan-kdbf:
+	$(call check_floorplan,kdbf)

@@ -1,0 +1,408 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import chain_trace  # noqa: E402
+import layout_files  # noqa: E402
+from layout_files import ORIENT_NAMES, layer_number, overlap, placed_box, union_area  # noqa: E402
+
+# targets of the specification
+UTILIZATION_PCT = 62.0
+LANE_COLUMN_DENSITY_PCT = 65.0
+PARTITION_SIGNAL_LAYER = "Metal5"
+PARTITION_SUPPLY_LAYER = "TopMetal1"
+TOP_SIGNAL_LAYER = "TopMetal1"
+TOP_SUPPLY_LAYER = "TopMetal2"
+PARTITION_CHAINS = 4
+TOP_OWN_CHAINS = 12
+PARTITIONS = 4
+DIE_LIMIT_UM2 = 7.0e6
+ASPECT = 1.3
+PLAIN_CHANNEL_UM = 25.0
+PHY_KEEPOUT_UM = 20.0
+
+# floorplan of the specification: the die around four partitions, and the SRAM column from the top
+SPINE_UM = 440.0
+CHANNEL_UM = 25.0
+SOUTH_STRIP_UM = 100.0
+STACK = [
+    ("A0", r"(^|\.)u_a0\.", "R0", 70.0),
+    ("A1", r"(^|\.)u_a1\.", "MX", 0.0),
+    ("B0", r"(^|\.)u_b0\.", "R0", 70.0),
+    ("B1", r"(^|\.)u_b1\.", "MX", 0.0),
+    ("C", r"(^|\.)u_c\.", "R0", 60.0),
+]
+CORNERS = [
+    ("u_part0", "north", "west", "R0"),
+    ("u_part1", "north", "east", "MY"),
+    ("u_part2", "south", "west", "R0"),
+    ("u_part3", "south", "east", "MY"),
+]
+PIN_SIDES = [
+    (r"desc_", "west"),
+    (r"out_", "east"),
+    (r"(clk|rst_n|scan_en|scan_mode|scan_in|scan_out)\b", "north"),
+    (r"phy_rx_", "south"),
+]
+
+DENSITY_WINDOW_UM = 100.0
+DENSITY_STEP_UM = 50.0
+TOLERANCE_UM = 0.05
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def rule(self, name, passed, figure):
+        self.failures += 0 if passed else 1
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {figure}")
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        if "=" in line:
+            name, value = line.split("=", 1)
+            settings[name] = value.strip()
+    return settings
+
+
+def setting(settings, name):
+    value = settings.get(name, "")
+    if not value:
+        raise ValueError(f"the flow sets no {name}")
+    return value
+
+
+def die_box(layout):
+    xs = [x for x, _ in layout.die]
+    ys = [y for _, y in layout.die]
+    rectangle = len(layout.die) == 2 or (len(layout.die) == 4 and len(set(xs)) == 2 and len(set(ys)) == 2)
+    return (min(xs), min(ys), max(xs), max(ys)), rectangle
+
+
+def core_box(layout):
+    if not layout.rows:
+        raise ValueError("the DEF has no rows")
+    heights = sorted({y for _, y, _, _, _, _ in layout.rows})
+    row_height = min(b - a for a, b in zip(heights, heights[1:])) if len(heights) > 1 else 0.0
+    return (min(x for x, _, _, _, _, _ in layout.rows), heights[0],
+            max(x + count * step for x, _, count, _, step, _ in layout.rows), heights[-1] + row_height)
+
+
+def cells(layout, lef):
+    # fill and decaps aside
+    found = []
+    unplaced = 0
+    unknown = sorted({component.master for component in layout.components.values()
+                      if component.master not in lef})
+    if unknown:
+        raise ValueError(f"no LEF for {', '.join(unknown[:5])}")
+    for component in layout.components.values():
+        macro = lef[component.master]
+        if not macro.kind.startswith("CORE") or macro.kind == "CORE SPACER":
+            continue
+        if component.status == "UNPLACED":
+            unplaced += 1
+            continue
+        found.append((component.name, placed_box(component, macro)))
+    return found, unplaced
+
+
+def pin_side(box, die):
+    sides = []
+    if abs(box[0] - die[0]) <= TOLERANCE_UM:
+        sides.append("west")
+    if abs(box[2] - die[2]) <= TOLERANCE_UM:
+        sides.append("east")
+    if abs(box[1] - die[1]) <= TOLERANCE_UM:
+        sides.append("south")
+    if abs(box[3] - die[3]) <= TOLERANCE_UM:
+        sides.append("north")
+    return sides
+
+
+def check_layers(check, layout, settings, top_layer, supply_layer):
+    signal_layers = setting(settings, "SIGNAL_LAYERS")
+    highest = signal_layers.split("-")[-1]
+    check.rule("signal layers", layer_number(highest) <= layer_number(top_layer),
+               f"the router takes {signal_layers}, at most up to {top_layer}")
+
+    pin_layers = {shape[0] for pin in layout.pins.values() if pin.use not in ("POWER", "GROUND")
+                  for shape in pin.shapes}
+    if not pin_layers:
+        raise ValueError("the DEF has no signal pin shapes")
+    worst = max(pin_layers, key=layer_number)
+    check.rule("signal pin layers", layer_number(worst) <= layer_number(top_layer),
+               f"{', '.join(sorted(pin_layers, key=layer_number))}")
+
+    grid_layers = set().union(*layout.special_layers.values()) if layout.special_layers else set()
+    if not grid_layers:
+        check.rule("grid layers", False, "the DEF has no supply wiring")
+    else:
+        worst = max(grid_layers, key=layer_number)
+        check.rule("grid layers", layer_number(worst) <= layer_number(supply_layer),
+                   f"{', '.join(sorted(grid_layers, key=layer_number))}, at most up to {supply_layer}")
+
+
+def check_chains(check, layout, design, report, expected, partition_chains=0):
+    view = chain_trace.from_def(layout)
+    chains = chain_trace.trace_all(view)
+    stages = chain_trace.synchronizer_stages(design)
+    planned = chain_trace.read_report(report) if report else None
+    failures = chain_trace.judge(chains, stages, planned, expected)
+    check.failures += failures
+
+    # the partitions' chains run straight from the top's ports to theirs
+    for chain in chains[:partition_chains]:
+        wanted = [f"u_part{chain.index // PARTITION_CHAINS}:scan_in[{chain.index % PARTITION_CHAINS}]"]
+        check.rule(f"chain {chain.index} route", not chain.error and chain.blocks == wanted and not chain.flops,
+                   f"through {', '.join(chain.blocks) or 'no partition'} with {len(chain.flops)} flops of the top")
+
+
+def check_partition(check, layout, lef, settings, design, report):
+    die, rectangle = die_box(layout)
+    width, height = die[2] - die[0], die[3] - die[1]
+    wanted = [float(value) for value in setting(settings, "DIE_AREA").split()]
+    check.rule("outline", rectangle and all(abs(a - b) <= TOLERANCE_UM for a, b in zip(die, wanted)),
+               f"{width:.2f} x {height:.2f} um, DIE_AREA {' '.join(f'{v:g}' for v in wanted)}")
+
+    die_width = 2 * width + SPINE_UM
+    die_height = 2 * height + CHANNEL_UM + SOUTH_STRIP_UM
+    check.rule("die budget", die_width * die_height <= DIE_LIMIT_UM2,
+               f"{die_width:.0f} x {die_height:.0f} um = {die_width * die_height / 1e6:.3f} mm2 "
+               f"of {DIE_LIMIT_UM2 / 1e6:.1f}, aspect {die_width / die_height:.2f}")
+
+    core = core_box(layout)
+    halo = float(setting(settings, "MACRO_HALO"))
+    srams = {}
+    for name, component in layout.components.items():
+        macro = lef.get(component.master)
+        if macro is not None and macro.kind.startswith("BLOCK"):
+            srams[name] = (component, placed_box(component, macro))
+
+    standard, unplaced = cells(layout, lef)
+    check.rule("placement", unplaced == 0 and standard, f"{len(standard)} cells placed, {unplaced} unplaced")
+
+    # utilization over the rows left beside the macros and their halos
+    cell_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box in standard)
+    blocked = [(max(box[0] - halo, core[0]), max(box[1] - halo, core[1]),
+                min(box[2] + halo, core[2]), min(box[3] + halo, core[3])) for _, box in srams.values()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    free_area = core_area - union_area(blocked)
+    utilization = 100.0 * cell_area / free_area
+    check.rule("utilization", utilization >= UTILIZATION_PCT,
+               f"{utilization:.1f}% ({cell_area / 1e6:.4f} mm2 of cells over {free_area / 1e6:.4f} mm2), "
+               f"target {UTILIZATION_PCT:.0f}%")
+
+    # SRAM column, found by instance name
+    placed = []
+    for label, pattern, orientation, channel in STACK:
+        found = [name for name in srams if re.search(pattern, name)]
+        if len(found) != 1:
+            check.rule(f"sram {label}", False, f"instances {found or 'none'}")
+            continue
+        component, box = srams[found[0]]
+        placed.append((label, channel, box))
+        actual = ORIENT_NAMES.get(component.orient, component.orient)
+        check.rule(f"sram {label}", actual == orientation,
+                   f"{found[0]} {actual} at ({box[0]:.2f}, {box[1]:.2f}), {orientation} wanted")
+    if len(placed) == len(STACK):
+        order = [label for label, _, _ in sorted(placed, key=lambda item: -item[2][1])]
+        check.rule("sram order", order == [label for label, _, _, _ in STACK], f"{' '.join(order)} from the top")
+
+        wests = {round(box[0], 3) for _, _, box in placed}
+        west = min(wests)
+        check.rule("sram west edge", len(wests) == 1 and west - die[0] <= halo,
+                   f"west sides at {', '.join(f'{x:g}' for x in sorted(wests))} um, "
+                   f"{west - die[0]:.2f} um from the outline")
+
+        gaps = []
+        for (label, channel, box), below in zip(placed, placed[1:] + [None]):
+            floor = below[2][3] if below else die[1]
+            gaps.append((label, box[1] - floor, channel))
+        check.rule("sram channels", all(abs(gap - channel) <= TOLERANCE_UM for _, gap, channel in gaps),
+                   ", ".join(f"{gap:.2f} below {label} ({channel:g} wanted)" for label, gap, channel in gaps))
+        check.rule("sram column height", placed[0][2][3] <= core[3] + TOLERANCE_UM,
+                   f"top of A0 at {placed[0][2][3]:.2f} um, core top at {core[3]:.2f} um")
+
+    # keep-outs around the SRAMs
+    halos = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for _, box in srams.values()]
+    intruders = [name for name, box in standard if any(overlap(box, keep) > 1e-6 for keep in halos)]
+    check.rule("sram keep-outs", not intruders,
+               f"{len(intruders)} cells within {halo:g} um of the SRAMs" +
+               (f" ({', '.join(intruders[:3])})" if intruders else ""))
+
+    # lane column: between the SRAM column with its halo and the pin edge
+    if srams:
+        column = (max(box[2] for _, box in srams.values()) + halo, core[1], core[2], core[3])
+        check_density(check, standard, column)
+
+    # pins on the side that faces the spine
+    off_side = []
+    signals = 0
+    for pin in layout.pins.values():
+        if pin.use in ("POWER", "GROUND"):
+            continue
+        signals += 1
+        if not pin.shapes or any("east" not in pin_side(layout_files.pin_box(shape), die) for shape in pin.shapes):
+            off_side.append(pin.name)
+    check.rule("pin side", signals > 0 and not off_side,
+               f"{signals - len(off_side)} of {signals} signal pins on the east edge"
+               + (f", not {', '.join(off_side[:5])}" if off_side else ""))
+    supply = {shape[0] for pin in layout.pins.values() if pin.use in ("POWER", "GROUND") for shape in pin.shapes}
+    check.rule("supply pins", supply == {PARTITION_SUPPLY_LAYER},
+               f"on {', '.join(sorted(supply)) or 'no layer'}, {PARTITION_SUPPLY_LAYER} wanted")
+
+    check_layers(check, layout, settings, PARTITION_SIGNAL_LAYER, PARTITION_SUPPLY_LAYER)
+    check_chains(check, layout, design, report, PARTITION_CHAINS)
+
+
+def check_density(check, standard, column):
+    width = column[2] - column[0]
+    height = column[3] - column[1]
+    inside = [box for _, box in standard if overlap(box, column) > 0]
+    average = 100.0 * sum(overlap(box, column) for box in inside) / (width * height)
+
+    # cells by bins of one step, so that a window looks only at the bins around it
+    bins = {}
+    for box in inside:
+        key = (int((box[0] - column[0]) // DENSITY_STEP_UM), int((box[1] - column[1]) // DENSITY_STEP_UM))
+        bins.setdefault(key, []).append(box)
+    reach = int(DENSITY_WINDOW_UM // DENSITY_STEP_UM) + 1
+
+    worst = -1.0
+    worst_window = None
+    for index_x in range(max(1, math.ceil((width - DENSITY_WINDOW_UM) / DENSITY_STEP_UM) + 1)):
+        for index_y in range(max(1, math.ceil((height - DENSITY_WINDOW_UM) / DENSITY_STEP_UM) + 1)):
+            x = max(column[0], min(column[0] + index_x * DENSITY_STEP_UM, column[2] - DENSITY_WINDOW_UM))
+            y = max(column[1], min(column[1] + index_y * DENSITY_STEP_UM, column[3] - DENSITY_WINDOW_UM))
+            window = (x, y, min(x + DENSITY_WINDOW_UM, column[2]), min(y + DENSITY_WINDOW_UM, column[3]))
+            base_x = int((x - column[0]) // DENSITY_STEP_UM)
+            base_y = int((y - column[1]) // DENSITY_STEP_UM)
+            area = sum(overlap(box, window)
+                       for bin_x in range(base_x - 1, base_x + reach + 1)
+                       for bin_y in range(base_y - 1, base_y + reach + 1)
+                       for box in bins.get((bin_x, bin_y), []))
+            density = 100.0 * area / ((window[2] - window[0]) * (window[3] - window[1]))
+            if density > worst:
+                worst, worst_window = density, window
+    check.rule("lane column density", worst <= LANE_COLUMN_DENSITY_PCT,
+               f"{worst:.1f}% in the densest {DENSITY_WINDOW_UM:g} um window at "
+               f"({worst_window[0]:.0f}, {worst_window[1]:.0f}), {average:.1f}% over the column "
+               f"{width:.1f} um wide, at most {LANE_COLUMN_DENSITY_PCT:.0f}%")
+
+
+def check_top(check, layout, lef, settings, design, report):
+    die, rectangle = die_box(layout)
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    check.rule("outline", rectangle and round(aspect, 1) == ASPECT,
+               f"{width:.2f} x {height:.2f} um, aspect {aspect:.3f}, about {ASPECT} wanted")
+
+    boxes = {}
+    for name, component in layout.components.items():
+        macro = lef.get(component.master)
+        if macro is None:
+            raise ValueError(f"no LEF for {component.master}")
+        if component.status != "UNPLACED":
+            boxes[name] = placed_box(component, macro)
+
+    # partitions at the corners, pins toward the spine
+    parts = {}
+    for name, row, side, orientation in CORNERS:
+        component = layout.components.get(name)
+        if component is None or name not in boxes:
+            check.rule(f"partition {name}", False, "not placed" if component else "missing")
+            continue
+        box = boxes[name]
+        parts[name] = box
+        actual = ORIENT_NAMES.get(component.orient, component.orient)
+        at_side = abs((box[0] - die[0]) if side == "west" else (die[2] - box[2])) <= TOLERANCE_UM
+        at_row = abs(die[3] - box[3]) <= TOLERANCE_UM if row == "north" else box[1] > die[1]
+        check.rule(f"partition {name}", actual == orientation and at_side and at_row,
+                   f"{component.master} {actual} at ({box[0]:.2f}, {box[1]:.2f}), "
+                   f"{orientation} at the {row}-{side} corner wanted")
+    if len(parts) == PARTITIONS:
+        for upper, lower in (("u_part0", "u_part2"), ("u_part1", "u_part3")):
+            gap = parts[upper][1] - parts[lower][3]
+            check.rule(f"channel {upper} {lower}", 0 <= gap <= PLAIN_CHANNEL_UM,
+                       f"{gap:.2f} um, at most {PLAIN_CHANNEL_UM:g}")
+
+    # PHY against the south edge, with its keep-out on the three inner sides
+    phy = layout.components.get("u_phy")
+    if phy is None or "u_phy" not in boxes:
+        check.rule("phy", False, "u_phy missing or not placed")
+    else:
+        box = boxes["u_phy"]
+        west_end = max((parts[name][2] for name in ("u_part0", "u_part2") if name in parts), default=die[0])
+        east_end = min((parts[name][0] for name in ("u_part1", "u_part3") if name in parts), default=die[2])
+        check.rule("phy", abs(box[1] - die[1]) <= TOLERANCE_UM and west_end <= box[0] and box[2] <= east_end,
+                   f"at ({box[0]:.2f}, {box[1]:.2f}), spine {west_end:.2f} to {east_end:.2f} um")
+        keep = (box[0] - PHY_KEEPOUT_UM, box[1], box[2] + PHY_KEEPOUT_UM, box[3] + PHY_KEEPOUT_UM)
+        intruders = [name for name, other in boxes.items() if name != "u_phy" and overlap(other, keep) > 1e-6]
+        check.rule("phy keep-out", not intruders,
+                   f"{len(intruders)} instances within {PHY_KEEPOUT_UM:g} um of the PHY's west, east and north sides"
+                   + (f" ({', '.join(intruders[:3])})" if intruders else ""))
+
+    # pins by interface
+    wrong = []
+    counted = 0
+    for pin in layout.pins.values():
+        if pin.use in ("POWER", "GROUND"):
+            continue
+        side = next((side for pattern, side in PIN_SIDES if re.match(pattern, pin.name)), None)
+        counted += 1
+        if side is None or not pin.shapes or any(side not in pin_side(layout_files.pin_box(shape), die)
+                                                 for shape in pin.shapes):
+            wrong.append(pin.name)
+    check.rule("pin sides", counted > 0 and not wrong,
+               f"{counted - len(wrong)} of {counted} signal pins on their interface's edge"
+               + (f", not {', '.join(wrong[:5])}" if wrong else ""))
+    analog = [pin for pin in layout.pins.values() if pin.name in ("AVDD", "AVSS")]
+    off = [pin.name for pin in analog
+           if not pin.shapes or any("south" not in pin_side(layout_files.pin_box(shape), die) for shape in pin.shapes)]
+    check.rule("analog supply pins", len(analog) == 2 and not off,
+               f"{', '.join(pin.name for pin in analog) or 'none'} found" + (f", off the south edge: {off}" if off else ""))
+
+    check_layers(check, layout, settings, TOP_SIGNAL_LAYER, TOP_SUPPLY_LAYER)
+    check_chains(check, layout, design, report, PARTITIONS * PARTITION_CHAINS + TOP_OWN_CHAINS,
+                 PARTITIONS * PARTITION_CHAINS)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=["partition", "top"])
+    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--settings", required=True, help="the flow's settings, NAME=VALUE a line")
+    parser.add_argument("--design", required=True, help="design file, for the synchronizers in its RTL")
+    parser.add_argument("--report", help="the flow's chain report")
+    args = parser.parse_args()
+
+    check = Checker()
+    try:
+        for path in (args.def_path, args.settings, args.design, args.report):
+            if path and not Path(path).is_file():
+                raise ValueError(f"missing {path}")
+        settings = read_settings(args.settings)
+        lef = layout_files.read_lef([setting(settings, "SC_LEF"), *setting(settings, "MACRO_LEFS").split()])
+        layout = layout_files.read_def(args.def_path)
+        print(f"floorplan: {layout.design} from {args.def_path}")
+        if args.level == "partition":
+            check_partition(check, layout, lef, settings, args.design, args.report)
+        else:
+            check_top(check, layout, lef, settings, args.design, args.report)
+    except (ValueError, KeyError, IndexError, OSError) as error:
+        check.rule("input", False, str(error))
+
+    print(f"floorplan: {check.failures} rules failed" if check.failures else "floorplan: every rule passed")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,17 @@
+# the write pointers are Gray coded and taken in by two-flop synchronizers, so only their skew is bounded
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks wclk] -to [get_cells {g_lane*u_write_pointer_sync.first*}]
+set_false_path -hold -from [get_clocks wclk] -to [get_cells {g_lane*u_write_pointer_sync.first*}]
+
+# the read pointers are Gray coded and taken in by two-flop synchronizers, so only their skew is bounded
+set_max_delay 8.0 -ignore_clock_latency -through [get_pins {g_lane*u_read_pointer_sync.first*/D}] -to [get_clocks wclk]
+set_false_path -hold -through [get_pins {g_lane*u_read_pointer_sync.first*/D}] -to [get_clocks wclk]
+
+# the deskew reads a FIFO entry only after the synchronized write pointer has passed it, by which time the entry has
+# been stable for two core cycles
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks wclk] -to [get_cells {u_deskew.*}]
+set_false_path -hold -from [get_clocks wclk] -to [get_cells {u_deskew.*}]
+
+# the link reset request asserts the word-clock reset asynchronously and is released through its synchronizer, so
+# its path is only bounded
+set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_phy_ctrl.wclk_reset_request*}] -to [get_clocks wclk]
+set_false_path -hold -from [get_cells {u_phy_ctrl.wclk_reset_request*}] -to [get_clocks wclk]

@@ -1,0 +1,15 @@
+create_clock -name clk -period 8.0 [get_ports clk]
+set_clock_uncertainty -setup 0.24 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# the PHY generates the word clock, so it is created on the macro's own output pin
+create_clock -name wclk -period 20.0 [get_pins u_phy/WCLK]
+set_clock_uncertainty -setup 0.24 [get_clocks wclk]
+set_clock_uncertainty -hold 0.05 [get_clocks wclk]
+
+# the scan controls are held low in operation, which selects the PHY's word clock and the synchronized resets
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] kdbf.ports.sdc]
+source [file join [file dirname [info script]] kdbf.crossings.sdc]

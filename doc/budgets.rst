@@ -1,0 +1,97 @@
+Port budgets
+============
+
+Every signal port of ``kdbf_part`` except ``cq_ready`` meets a register on both sides of the partition edge. The
+partition registers each input at its port (``rst_n`` included) and drives each output from a register, and the top
+launches and captures the same signals in registers in the spine. ``cq_ready`` leaves the grant register of
+``kdbf_out_merge`` through one compare and one AND gate, and enters the partition's FIFO read logic. Each of these
+paths is split at the partition pin, and the top's share is written into the partition's constraints as an input or
+output delay. Flat timing of both levels on extracted parasitics is the final check of every such path.
+
+Reference and terms
+-------------------
+
+The delays count from the mean clock arrival at the partition's own registers, so a budget holds for whatever tree
+the partition is given. The top's registers are clocked in the same window as the partition's (4.45 to 4.85 ns from
+the ``clk`` port at the slow corner, without derates), so a register of the top can be clocked up to 0.4 ns later or
+earlier than that mean. The 5% late derate on the roughly 2 ns of the top's clock path that the partition does not
+share adds 0.1 ns.
+
+=================================  ===============  ==================================================================
+term                               value            source
+=================================  ===============  ==================================================================
+period                             8.0 ns           specification
+setup uncertainty                  0.24 ns          specification
+clock term                         0.5 ns           window of 0.4 ns, plus 0.1 ns of derate
+clock to output                    0.30 ns          ``sg13g2_sdfrbpq_1`` into a repeater, slow Liberty
+setup at D                         0.41 ns          ``sg13g2_sdfrbpq_1``, slow Liberty
+buffered route                     0.42 ns per mm   two ``sg13g2_buf_8`` stages of 500 um on the flow's average
+                                                    signal wire (2.07 ohm/um, 0.173 fF/um), slow Liberty
+=================================  ===============  ==================================================================
+
+The flip-flop and route figures were measured in OpenSTA on the kit's slow Liberty, the route with a hand-written
+parasitic file. The route lengths below come from the floorplan, so the top's shares are estimates until the first
+routed top.
+
+=====================================================  ========  =====================================================
+route                                                  longest   reason
+=====================================================  ========  =====================================================
+``kdbf_beam_dist`` output stage to a partition pin     1,000 um  spine registers stand at most 1,000 um apart
+decoder or merger to a partition pin                   1,500 um  keep-out edge to the upper partitions' bottom channel
+                                                                 (870 um), half the spine (220 um) and a pin group
+                                                                 (up to 400 um)
+north edge or reset synchronizer to a partition pin    2,200 um  die height less the south strip
+=====================================================  ========  =====================================================
+
+Budgets
+-------
+
+Each budget is half the period, 4.0 ns, in both directions. The top's share of every port stays below it, and the
+partition keeps 8.0 - 4.0 - 0.24 = 3.76 ns for its side of the path, setup or clock to output included. In the first
+synthesized partition the longest such side is the FIFO read logic behind ``cq_ready``, at 1.6 ns on the slow Liberty
+without wires.
+
+====================================  ===  ======================================  ========  =============  =======
+ports                                 dir  far end in the top                      route     top share      budget
+====================================  ===  ======================================  ========  =============  =======
+``bw_*``, ``cfg_*``                   in   second register stage of                1,000 um  1.22 ns        4.0 ns
+                                           ``kdbf_beam_dist``
+``cq_ready``                          in   grant register of ``kdbf_out_merge``,   1,500 um  1.73 ns        4.0 ns
+                                           compare and AND (0.3 ns)
+``cq_valid``, ``cq_data``,            out  merge register of ``kdbf_out_merge``,   1,500 um  2.74 ns        4.0 ns
+``cq_beam``, ``cq_last``, ``cq_seq``       behind the grant select and skid
+                                           select (1.2 ns)
+``st_free``, ``st_idle``              out  ``part_free`` and ``part_idle``          1,500 um  1.54 ns        4.0 ns
+                                           registers of the top
+``rst_n``                             in   core reset synchronizer, its scan       2,200 um  2.42 ns        4.0 ns
+                                           bypass (0.3 ns) and fanout (0.4 ns)
+``scan_in``                           in   top port at 2.0 ns                      2,200 um  3.42 ns        4.0 ns
+``scan_en``, ``scan_mode``            in   top port at 2.0 ns, fanout (0.3 ns)     2,200 um  3.72 ns        4.0 ns
+``scan_out``                          out  top port at 2.0 ns                      2,200 um  3.42 ns        4.0 ns
+====================================  ===  ======================================  ========  =============  =======
+
+An input's share is the clock term, clock to output and the route, plus any logic named in the table. An output's
+share is the route, any logic, setup at D and the clock term. For the scan ports the top's port budget takes the place
+of the launching or capturing register.
+
+The minimum delays are 0.0 ns in both directions. An input may change from the partition's mean clock arrival on, and
+the partition holds its own port registers against its skew. An output is taken by the top with no hold requirement
+beyond that arrival, so hold at the capturing register is met on the top's side.
+
+Every partition input is driven by ``sg13g2_buf_2`` (``clk`` by ``sg13g2_buf_8``, standing for a clock tree buffer),
+and every output drives 20 fF, the first repeater of a spine route.
+
+Top-level ports
+---------------
+
+The descriptor and output budgets of the top (3.2 and 4.0 ns) are the specification's and are listed in
+:doc:`interface`. The north test ports are budgeted here. ``scan_in``, ``scan_en`` and ``scan_mode`` have 2.0 ns of
+input delay and ``scan_out`` 2.0 ns of output delay, the most that keeps the partition's scan ports within 4.0 ns after
+the 2,200 um route. ``rst_n`` and the PHY's ``LOCK`` are asynchronous and are bounded by a maximum delay of 8.0 ns
+instead. The north ports are driven by ``sg13g2_buf_2``, ``clk`` by ``sg13g2_buf_8``, and ``scan_out`` drives 20 fF.
+
+Test mode
+---------
+
+In mode ``shift`` the same delays apply at the 40 ns period. Shift and capture paths through the ports then have more
+than 30 ns of room, and hold is checked against the same minimum delays.

@@ -1,0 +1,93 @@
+DESIGN = kdbf
+
+# sources: the top's own logic, with the partition and the PHY as black boxes
+RTL_FILES = \
+  rtl/kdbf.sv \
+  rtl/kdbf_lane_rx.sv \
+  rtl/kdbf_deskew.sv \
+  rtl/kdbf_fft16.sv \
+  rtl/kdbf_fft_butterfly.sv \
+  rtl/kdbf_interp.sv \
+  rtl/kdbf_interp_cmac.sv \
+  rtl/kdbf_beam_dist.sv \
+  rtl/kdbf_desc_dec.sv \
+  rtl/kdbf_status_queue.sv \
+  rtl/kdbf_out_merge.sv \
+  rtl/kdbf_phy_ctrl.sv \
+  rtl/kdbf_sync.sv \
+  rtl/kdbf_reset_sync.sv \
+  rtl/kdbf_clock_mux.sv \
+  rtl/kdbf_clock_gate.sv
+SDC_FILE = constraints/kdbf.sdc
+SDC_INPUTS = $(SDC_FILE) constraints/kdbf.ports.sdc constraints/kdbf.crossings.sdc
+
+# kit
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell
+SITE = CoreSite
+
+# the partition, seen through an abstract of its database after the clock tree; until it is
+# routed, the views and all timing through them are estimates
+PART = kdbf_part
+PART_DB = build/kdbf_part/4_cts.odb
+PART_SDC = constraints/kdbf_part.sdc constraints/kdbf_part.ports.sdc
+PART_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+PART_VIEWS = build/kdbf/part
+PART_LEF = $(PART_VIEWS)/$(PART).lef
+
+# the PHY's committed views
+PHY = slink_phy
+PHY_VIEWS = views/slink_phy
+PHY_LEF = $(PHY_VIEWS)/$(PHY).lef
+
+MACROS = $(PART) $(PHY)
+MACRO_LEFS = $(PART_LEF) $(PHY_LEF)
+SLOW_LIB_FILES = $(CELL_LIB)_slow_1p08V_125C.lib $(PHY_VIEWS)/$(PHY)_slow.lib $(PART_VIEWS)/$(PART)_slow.lib
+TYP_LIB_FILES = $(CELL_LIB)_typ_1p20V_25C.lib $(PHY_VIEWS)/$(PHY)_typ.lib $(PART_VIEWS)/$(PART)_typ.lib
+FAST_LIB_FILES = $(CELL_LIB)_fast_1p32V_m40C.lib $(PHY_VIEWS)/$(PHY)_fast.lib $(PART_VIEWS)/$(PART)_fast.lib
+
+# synthesis
+DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+SYNTH_PARAMETERS =
+
+# floorplan: the die follows the partition's outline
+# 2 x partition + spine wide, 2 x partition + channel + south strip high
+SPINE_WIDTH = 440
+CHANNEL_HEIGHT = 25
+STRIP_HEIGHT = 100
+CORE_MARGIN = 0 0
+PART_HALO = 1
+PHY_KEEPOUT = 20
+PIN_LAYER_SIDE = Metal3
+PIN_LAYER_NORTH_SOUTH = Metal2
+SIGNAL_LAYERS = Metal2-TopMetal1
+
+# power grid: rails and straps of the top's rows, and die-wide TopMetal2 straps above
+# the PHY's analog band
+RAIL_WIDTH = 0.44
+STRAP_TM1_WIDTH = 2.2
+STRAP_TM1_PITCH = 75.6
+STRAP_TM2_WIDTH = 10
+STRAP_TM2_PITCH = 80
+STRAP_TM2_START = 40
+ANALOG_STRAP_WIDTH = 10
+
+# scan: the partitions' chains go straight to scan_in/scan_out[15:0], the top's own
+# flops make chains 16 to 27
+SCAN_TWINS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+SCAN_FIRST_CHAIN = 16
+SCAN_CHAINS = 12
+SCAN_MAX_LENGTH = 1000
+SCAN_ENABLE = scan_en
+SCAN_IN = scan_in
+SCAN_OUT = scan_out
+
+# placement
+PLACE_DENSITY = 0.60
+TIE_LOW = sg13g2_tielo/L_LO
+TIE_HIGH = sg13g2_tiehi/L_HI
+SETUP_MARGIN = 0.0

@@ -1,0 +1,122 @@
+SHELL = /bin/bash
+
+include tools/tools.mk
+include flow/kdbf/config.mk
+
+BUILD = build/$(DESIGN)
+REPORTS_DIR = $(BUILD)/reports
+SIGNATURE = python3 flow/common/signature.py
+CORNERS = slow fast
+DB_IN =
+
+export DESIGN RTL_FILES SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF MACROS MACRO_LEFS SITE THREADS
+export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SYNTH_PARAMETERS
+export PART PHY SPINE_WIDTH CHANNEL_HEIGHT STRIP_HEIGHT CORE_MARGIN PART_HALO PHY_KEEPOUT
+export PIN_LAYER_SIDE PIN_LAYER_NORTH_SOUTH SIGNAL_LAYERS
+export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH
+export STRAP_TM2_WIDTH STRAP_TM2_PITCH STRAP_TM2_START ANALOG_STRAP_WIDTH
+export SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_MAX_LENGTH SCAN_ENABLE SCAN_IN SCAN_OUT
+export PLACE_DENSITY TIE_LOW TIE_HIGH SETUP_MARGIN
+export CORNERS DB_IN REPORTS_DIR
+
+KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
+
+.PHONY: views synth floorplan place congestion early picture FORCE
+views: $(PART_LEF)
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.png
+place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
+congestion: $(BUILD)/3_congestion.txt
+
+# one layout stage a session, its log beside its database
+define layout
+	DB_OUT=$@ STAGE=$(basename $(notdir $@)) $(2) $(PNR_RUN) $(1) 2>&1 | tee $(basename $@).log; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+# each stage reruns when the content of its inputs or settings changes
+.SECONDEXPANSION:
+$(BUILD)/%.sig: $$(INPUTS_$$*) FORCE
+	@$(SIGNATURE) $@ $(INPUTS_$*) -- $(foreach name,$(SETTINGS_$*),$(name)=$($(name)))
+FORCE:
+
+# partition abstract, one corner a session; the clock port's driving cell would count
+# into every arc of the timing model, so the views are written without it
+PART_LIBS_slow = $(CELL_LIB)_slow_1p08V_125C.lib \
+  $(foreach macro,$(PART_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+PART_LIBS_typ = $(CELL_LIB)_typ_1p20V_25C.lib \
+  $(foreach macro,$(PART_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+PART_LIBS_fast = $(CELL_LIB)_fast_1p32V_m40C.lib \
+  $(foreach macro,$(PART_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+INPUTS_part_views = $(PART_DB) $(PART_SDC) flow/common/open.tcl flow/kdbf/part_views.tcl
+$(PART_VIEWS)/part_views.sig: $(INPUTS_part_views) FORCE
+	@$(SIGNATURE) $@ $(INPUTS_part_views)
+$(PART_LEF): $(PART_VIEWS)/part_views.sig
+	mkdir -p $(PART_VIEWS)/sdc
+	for sdc in $(PART_SDC); do sed '/set_driving_cell/d' $$sdc > $(PART_VIEWS)/sdc/$$(basename $$sdc); done
+	for corner in slow typ fast; do \
+	  CORNERS=$$corner SLOW_LIB_FILES="$(PART_LIBS_slow)" TYP_LIB_FILES="$(PART_LIBS_typ)" \
+	    FAST_LIB_FILES="$(PART_LIBS_fast)" DB_IN=$(PART_DB) DESIGN=$(PART) \
+	    SDC_FILE=$(PART_VIEWS)/sdc/$(notdir $(firstword $(PART_SDC))) VIEWS_DIR=$(PART_VIEWS) \
+	    $(PNR_RUN) flow/kdbf/part_views.tcl > $(PART_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+$(PART_VIEWS)/$(PART)_slow.lib $(PART_VIEWS)/$(PART)_typ.lib $(PART_VIEWS)/$(PART)_fast.lib: $(PART_LEF) ;
+
+# synthesis
+INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl flow/kdbf/cell_count.py $(KIT_FILES)
+SETTINGS_1_synth = DONT_USE_CELLS SYNTH_PARAMETERS
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
+	@mkdir -p $(REPORTS_DIR)
+	NETLIST=$@ SYNTH_STAGES_DIR=$(BUILD)/synth_stages \
+	  $(SYNTH_RUN) 2>&1 | tee $(BUILD)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+	python3 flow/kdbf/cell_count.py $@ > $(REPORTS_DIR)/synth_count.txt
+
+# floorplan, port strips, scan swap and power grids
+INPUTS_2_floorplan = $(BUILD)/1_synth.v $(SDC_INPUTS) $(COMMON_TCL) flow/common/tracks.tcl \
+  flow/common/scan_swap.tcl flow/common/netlist.py flow/kdbf/floorplan.py flow/kdbf/floorplan.tcl \
+  flow/kdbf/strips.tcl flow/kdbf/pdn.tcl flow/kdbf/analog.tcl $(KIT_FILES)
+SETTINGS_2_floorplan = SPINE_WIDTH CHANNEL_HEIGHT STRIP_HEIGHT CORE_MARGIN PART_HALO PHY_KEEPOUT \
+  PIN_LAYER_SIDE PIN_LAYER_NORTH_SOUTH SIGNAL_LAYERS RAIL_WIDTH \
+  STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM2_WIDTH STRAP_TM2_PITCH STRAP_TM2_START ANALOG_STRAP_WIDTH \
+  SCAN_TWINS SCAN_ENABLE
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sig
+	python3 flow/kdbf/floorplan.py $(BUILD)/1_synth.v $(BUILD)/floorplan_plan.tcl
+	$(call layout,flow/kdbf/floorplan.tcl,NETLIST=$(BUILD)/1_synth.v FLOORPLAN_PLAN=$(BUILD)/floorplan_plan.tcl)
+
+# a first placement and the top's chains in its order
+INPUTS_3_1_scan = $(BUILD)/2_floorplan.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl \
+  flow/kdbf/scan_place.tcl flow/kdbf/scan_chains.py flow/common/scan_chains.py
+SETTINGS_3_1_scan = PLACE_DENSITY SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_MAX_LENGTH
+$(BUILD)/3_1_scan.odb: $(BUILD)/3_1_scan.sig
+	$(call layout,flow/kdbf/scan_place.tcl,DB_IN=$(BUILD)/2_floorplan.odb)
+	python3 flow/kdbf/scan_chains.py $(BUILD)/3_1_scan.def $(BUILD)/scan_chains.txt
+$(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
+
+# placement with timing repair
+INPUTS_3_place = $(BUILD)/3_1_scan.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
+  flow/common/scan_stitch.tcl flow/kdbf/strips.tcl flow/kdbf/report.tcl flow/kdbf/place.tcl
+SETTINGS_3_place = PLACE_DENSITY SETUP_MARGIN SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
+$(BUILD)/3_place.odb: $(BUILD)/3_place.sig
+	$(call layout,flow/kdbf/place.tcl,DB_IN=$(BUILD)/3_1_scan.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)
+
+# global route of the placement, for the corridors beside the PHY
+$(BUILD)/3_congestion.txt: $(BUILD)/3_place.odb flow/kdbf/congestion.tcl
+	DB_IN=$(BUILD)/3_place.odb REPORT=$@ $(PNR_RUN) flow/kdbf/congestion.tcl 2>&1 \
+	  | tee $(BUILD)/3_congestion.log; test $${PIPESTATUS[0]} -eq 0
+
+# the sign-off's constraint and tap checks on the placed DEF
+early: $(BUILD)/3_place.odb
+	signoff run signoff/kdbf.toml -j $(THREADS) --early $(BUILD)/3_place.def --out $(BUILD)/early
+
+# pictures, drawn by OpenROAD from the DEF
+IMAGE_RESOLUTION = 2.0
+export IMAGE_RESOLUTION
+$(BUILD)/%.png: $(BUILD)/%.odb flow/common/picture.tcl
+	DEF_IN=$(BUILD)/$*.def IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/$*.png.log 2>&1
+
+# the small picture of the placed top in the documents
+picture: $(BUILD)/3_place.odb flow/common/picture.tcl
+	DEF_IN=$(BUILD)/3_place.def IMAGE_OUT=doc/images/kdbf.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1

@@ -56,7 +56,7 @@ unit                level    function
                              in bits 63:32
 ``kdbf_pc_lane``    part     complex 16x16 multiply and 40-bit accumulate, shift, round, saturate
 ``kdbf_pc_seq``     part     gate and tap counters, buffer half ownership, pulse parameters per half
-``kdbf_cq_fifo``    part     16-word output FIFO toward the merger
+``kdbf_cq_fifo``    part     8-word output FIFO toward the merger
 ==================  =======  ===============================================================================
 
 Every arithmetic step below is exact integer arithmetic on two's complement numbers. ``>>`` is an arithmetic shift

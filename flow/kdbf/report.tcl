@@ -21,28 +21,54 @@ proc overlap {box x0 y0 x1 y1} {
   return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
 }
 
+# rows and cells by region: each strip, the spine between the partitions, and the plain
+# channels between them
+set spine_west 0
+set spine_east [[$block getDieArea] xMax]
+set centre [expr {$spine_east / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PART)} {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $centre} {
+      set spine_west [expr {max($spine_west, [$box xMax])}]
+    } else {
+      set spine_east [expr {min($spine_east, [$box xMin])}]
+    }
+  }
+}
 set areas {}
 foreach region [$block getRegions] {
   dict set areas [$region getName] [lindex [$region getBoundaries] 0]
 }
-set rows [dict create]
+proc region_of {areas x y spine_west spine_east} {
+  dict for {name box} $areas {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return $name
+    }
+  }
+  return [expr {$x >= $spine_west && $x < $spine_east ? "spine" : "channels"}]
+}
+
+set rows [dict create spine 0.0 channels 0.0]
+set die_height [[$block getDieArea] yMax]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set free [expr {double([$box dx]) * [$box dy]}]
+  set rest [expr {double([$box dx]) * [$box dy]}]
+  dict for {name region} $areas {
+    set inside [overlap $box [$region xMin] [$region yMin] [$region xMax] [$region yMax]]
+    set before [expr {[dict exists $rows $name] ? [dict get $rows $name] : 0.0}]
+    dict set rows $name [expr {$before + $inside}]
+    set rest [expr {$rest - $inside}]
+  }
+  set spine [overlap $box $spine_west 0 $spine_east $die_height]
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
       set hard [$blockage getBBox]
-      set free [expr {$free - [overlap $box [$hard xMin] [$hard yMin] [$hard xMax] [$hard yMax]]}]
+      set spine [expr {$spine - [overlap $box [$hard xMin] [$hard yMin] [$hard xMax] [$hard yMax]]}]
     }
   }
-  set where spine
-  dict for {name region} $areas {
-    if {[overlap $box [$region xMin] [$region yMin] [$region xMax] [$region yMax]] > 0} {
-      set where $name
-    }
-  }
-  set before [expr {[dict exists $rows $where] ? [dict get $rows $where] : 0.0}]
-  dict set rows $where [expr {$before + $free}]
+  dict set rows spine [expr {[dict get $rows spine] + $spine}]
+  dict set rows channels [expr {[dict get $rows channels] + $rest - [overlap $box $spine_west 0 $spine_east $die_height]}]
 }
 set cells [dict create]
 foreach inst [$block getInsts] {
@@ -50,7 +76,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} {
     continue
   }
-  set where [expr {[$inst getGroup] eq "NULL" ? "spine" : [[$inst getGroup] getName]}]
+  lassign [$inst getLocation] x y
+  set where [region_of $areas $x $y $spine_west $spine_east]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set before [expr {[dict exists $cells $where] ? [dict get $cells $where] : 0.0}]
   dict set cells $where [expr {$before + $area}]

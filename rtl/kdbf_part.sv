@@ -80,7 +80,9 @@ module kdbf_part #(
   logic        pop;
   logic [63:0] data_a;
   logic [63:0] data_b;
-  logic [31:0] coefficient;
+  logic [15:0] tap_re;
+  logic [16:0] tap_sum;
+  logic [16:0] tap_difference;
   logic [31:0] lane_sample [LANE_COUNT];
   logic [31:0] lane_result [LANE_COUNT];
   logic [31:0] push_data;
@@ -189,7 +191,9 @@ module kdbf_part #(
     .read_address   (tap),
     .select_enable  (coefficient_select),
     .short_taps,
-    .coefficient
+    .tap_re,
+    .tap_sum,
+    .tap_difference
   );
 
   // lane inputs: A feeds beams 0 and 1, B beams 2 and 3
@@ -210,7 +214,9 @@ module kdbf_part #(
       .load               (lane_load),
       .zero,
       .sample             (lane_sample[lane]),
-      .coefficient,
+      .tap_re,
+      .tap_sum,
+      .tap_difference,
       .partial_enable,
       .combine_enable,
       .accumulate_enable,

@@ -1,24 +1,33 @@
 module kdbf_pc_lane (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic        load,
-  input  logic        zero,
-  input  logic [31:0] sample,
-  input  logic [31:0] coefficient,
-  input  logic        partial_enable,
-  input  logic        combine_enable,
-  input  logic        accumulate_enable,
-  input  logic        first_tap,
-  input  logic        result_enable,
-  input  logic [4:0]  shift,
-  output logic [31:0] result
+  input  logic               clk,
+  input  logic               scan_en,
+  input  logic               load,
+  input  logic               zero,
+  input  logic [31:0]        sample,
+  input  logic signed [15:0] tap_re,
+  input  logic signed [16:0] tap_sum,
+  input  logic signed [16:0] tap_difference,
+  input  logic               partial_enable,
+  input  logic               combine_enable,
+  input  logic               accumulate_enable,
+  input  logic               first_tap,
+  input  logic               result_enable,
+  input  logic [4:0]         shift,
+  output logic [31:0]        result
 );
 
   logic               input_clk;
   logic               accumulate_clk;
   logic               result_clk;
-  logic [31:0]        sample_q;
-  logic [31:0]        coefficient_q;
+  logic signed [15:0] sample_re;
+  logic signed [15:0] sample_im;
+  logic signed [16:0] sample_sum;
+  logic signed [15:0] sample_re_q;
+  logic signed [15:0] sample_im_q;
+  logic signed [16:0] sample_sum_q;
+  logic signed [15:0] tap_re_q;
+  logic signed [16:0] tap_sum_q;
+  logic signed [16:0] tap_difference_q;
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
   logic signed [39:0] round_constant;
@@ -35,6 +44,10 @@ module kdbf_pc_lane (
     return value[39] ? 16'h8000 : 16'h7fff;
   endfunction
 
+  assign sample_re = sample[15:0];
+  assign sample_im = sample[31:16];
+  assign sample_sum = sample_re + sample_im;
+
   // lane input registers
   kdbf_clock_gate u_input_gate (
     .clk,
@@ -44,8 +57,12 @@ module kdbf_pc_lane (
   );
 
   always_ff @(posedge input_clk) begin
-    sample_q <= zero ? 32'd0 : sample;
-    coefficient_q <= coefficient;
+    sample_re_q <= zero ? 16'sd0 : sample_re;
+    sample_im_q <= zero ? 16'sd0 : sample_im;
+    sample_sum_q <= zero ? 17'sd0 : sample_sum;
+    tap_re_q <= tap_re;
+    tap_sum_q <= tap_sum;
+    tap_difference_q <= tap_difference;
   end
 
   kdbf_pc_mult u_mult (
@@ -53,8 +70,12 @@ module kdbf_pc_lane (
     .scan_en,
     .partial_enable,
     .combine_enable,
-    .sample      (sample_q),
-    .coefficient (coefficient_q),
+    .sample_re      (sample_re_q),
+    .sample_im      (sample_im_q),
+    .sample_sum     (sample_sum_q),
+    .tap_re         (tap_re_q),
+    .tap_sum        (tap_sum_q),
+    .tap_difference (tap_difference_q),
     .product_re,
     .product_im
   );

@@ -3,39 +3,40 @@ module kdbf_pc_mult (
   input  logic               scan_en,
   input  logic               partial_enable,
   input  logic               combine_enable,
-  input  logic [31:0]        sample,
-  input  logic [31:0]        coefficient,
+  input  logic signed [15:0] sample_re,
+  input  logic signed [15:0] sample_im,
+  input  logic signed [16:0] sample_sum,
+  input  logic signed [15:0] tap_re,
+  input  logic signed [16:0] tap_sum,
+  input  logic signed [16:0] tap_difference,
   output logic signed [32:0] product_re,
   output logic signed [32:0] product_im
 );
 
   logic               partial_clk;
   logic               combine_clk;
-  logic signed [15:0] coefficient_re;
-  logic signed [15:0] coefficient_im;
-  logic signed [7:0]  sample_re_high;
-  logic signed [7:0]  sample_im_high;
-  logic signed [8:0]  sample_re_low;
-  logic signed [8:0]  sample_im_low;
-  logic signed [23:0] re_re_high;
-  logic signed [23:0] re_re_low;
-  logic signed [23:0] im_im_high;
-  logic signed [23:0] im_im_low;
-  logic signed [23:0] re_im_high;
-  logic signed [23:0] re_im_low;
-  logic signed [23:0] im_re_high;
-  logic signed [23:0] im_re_low;
+  logic signed [8:0]  sum_high;
+  logic signed [8:0]  sum_low;
+  logic signed [7:0]  re_high;
+  logic signed [8:0]  re_low;
+  logic signed [7:0]  im_high;
+  logic signed [8:0]  im_low;
+  logic signed [24:0] common_high;
+  logic signed [24:0] common_low;
+  logic signed [24:0] im_term_high;
+  logic signed [24:0] im_term_low;
+  logic signed [24:0] re_term_high;
+  logic signed [24:0] re_term_low;
 
-  assign coefficient_re = coefficient[15:0];
-  assign coefficient_im = coefficient[31:16];
+  // the low byte of a sample term is unsigned, so it gets a zero sign bit
+  assign sum_high = sample_sum[16:8];
+  assign sum_low = {1'b0, sample_sum[7:0]};
+  assign re_high = sample_re[15:8];
+  assign re_low = {1'b0, sample_re[7:0]};
+  assign im_high = sample_im[15:8];
+  assign im_low = {1'b0, sample_im[7:0]};
 
-  // the low byte of a sample is unsigned, so it gets a zero sign bit
-  assign sample_re_high = sample[15:8];
-  assign sample_re_low = {1'b0, sample[7:0]};
-  assign sample_im_high = sample[31:24];
-  assign sample_im_low = {1'b0, sample[23:16]};
-
-  // 16x8 partial products
+  // byte partial products of c(a+b), a(d-c) and b(c+d)
   kdbf_clock_gate u_partial_gate (
     .clk,
     .enable  (partial_enable),
@@ -44,17 +45,15 @@ module kdbf_pc_mult (
   );
 
   always_ff @(posedge partial_clk) begin
-    re_re_high <= coefficient_re * sample_re_high;
-    re_re_low <= coefficient_re * sample_re_low;
-    im_im_high <= coefficient_im * sample_im_high;
-    im_im_low <= coefficient_im * sample_im_low;
-    re_im_high <= coefficient_re * sample_im_high;
-    re_im_low <= coefficient_re * sample_im_low;
-    im_re_high <= coefficient_im * sample_re_high;
-    im_re_low <= coefficient_im * sample_re_low;
+    common_high <= tap_re * sum_high;
+    common_low <= tap_re * sum_low;
+    im_term_high <= tap_difference * re_high;
+    im_term_low <= tap_difference * re_low;
+    re_term_high <= tap_sum * im_high;
+    re_term_low <= tap_sum * im_low;
   end
 
-  // byte halves and complex combine
+  // byte halves and complex combine: re = ac - bd, im = ad + bc
   kdbf_clock_gate u_combine_gate (
     .clk,
     .enable  (combine_enable),
@@ -63,8 +62,8 @@ module kdbf_pc_mult (
   );
 
   always_ff @(posedge combine_clk) begin
-    product_re <= (33'(re_re_high) <<< 8) + 33'(re_re_low) - (33'(im_im_high) <<< 8) - 33'(im_im_low);
-    product_im <= (33'(re_im_high) <<< 8) + 33'(re_im_low) + (33'(im_re_high) <<< 8) + 33'(im_re_low);
+    product_re <= (33'(common_high) <<< 8) + 33'(common_low) - (33'(re_term_high) <<< 8) - 33'(re_term_low);
+    product_im <= (33'(common_high) <<< 8) + 33'(common_low) + (33'(im_term_high) <<< 8) + 33'(im_term_low);
   end
 
 endmodule

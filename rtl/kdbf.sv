@@ -62,9 +62,11 @@ module kdbf (
   logic             snap_valid;
   logic [511:0]     snap_data;
   logic [44:0]      snap_tag;
+  logic             snap_ready;
   logic             fft_valid;
   logic [511:0]     fft_data;
   logic [44:0]      fft_tag;
+  logic             fft_hold;
   logic             fft_busy;
   logic             beam_valid;
   logic [511:0]     beam_data;
@@ -244,6 +246,7 @@ module kdbf (
     .snap_valid      (snap_valid),
     .snap_data       (snap_data),
     .snap_tag        (snap_tag),
+    .snap_ready      (snap_ready),
     .pipe_busy       (pipe_busy),
     .line_abort      (line_abort),
     .window_running  (window_running),
@@ -262,9 +265,11 @@ module kdbf (
     .snap_valid(snap_valid),
     .snap_data (snap_data),
     .snap_tag  (snap_tag),
+    .snap_ready(snap_ready),
     .fft_valid (fft_valid),
     .fft_data  (fft_data),
     .fft_tag   (fft_tag),
+    .hold      (fft_hold),
     .busy      (fft_busy)
   );
 
@@ -275,6 +280,7 @@ module kdbf (
     .fft_valid (fft_valid),
     .fft_data  (fft_data),
     .fft_tag   (fft_tag),
+    .fft_hold  (fft_hold),
     .beam_valid(beam_valid),
     .beam_data (beam_data),
     .beam_tag  (beam_tag),

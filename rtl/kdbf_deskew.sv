@@ -23,6 +23,7 @@ module kdbf_deskew (
   output logic         snap_valid,
   output logic [511:0] snap_data,
   output logic [44:0]  snap_tag,
+  input  logic         snap_ready,
 
   input  logic         pipe_busy,
   output logic         line_abort,
@@ -135,15 +136,17 @@ module kdbf_deskew (
   assign reset_hold = rd_rst && state != HOLD;
 
   // window decision
-  assign hold_request = all_done && state == IDLE && pending && !discard && !abort_pending && !reset_hold;
+  // the fft stays ready from the request to the grant, since only this unit loads it
+  assign hold_request = all_done && state == IDLE && pending && !discard && !abort_pending && !reset_hold
+                        && snap_ready;
   assign grant_taken = state == HOLD && win_grant && win_accept;
-  assign issue = grant_taken || (all_done && state == LINE && !reset_hold);
+  assign issue = grant_taken || (all_done && state == LINE && !reset_hold && snap_ready);
   assign cut = state == LINE && (reset_hold || framing_error || window_end);
   assign excess_report = state == OVER && (reset_hold || window_end) && excess != 16'd0;
 
   // a window-start snapshot stays in the lanes while it waits for a pending
-  // abort or for the grant
-  assign keep_snapshot = state == HOLD ? !win_grant : state == IDLE && pending && !discard;
+  // abort or for the grant, and any snapshot of a line while the fft is held
+  assign keep_snapshot = state == HOLD ? !win_grant : state == IDLE ? pending && !discard : state == LINE && !snap_ready;
   assign clear_lanes = reset_hold || framing_error || window_end || (all_done && !keep_snapshot);
 
   always_comb begin
@@ -359,6 +362,11 @@ module kdbf_deskew (
   end
 
   assert property (@(posedge clk) win_grant |-> state == HOLD);
+
+  // the fft and the interpolator let a snapshot go 44 cycles after taking it, inside the 50-cycle
+  // snapshot period, so a snapshot of a line never waits and the lane fifos never fill
+  assert property (@(posedge clk) all_done && state == LINE |-> snap_ready);
+
   assert property (@(posedge clk) line_abort |-> !pipe_busy);
 
 endmodule

@@ -6,10 +6,12 @@ module kdbf_fft16 (
   input  logic         snap_valid,
   input  logic [511:0] snap_data,
   input  logic [44:0]  snap_tag,
+  output logic         snap_ready,
 
   output logic         fft_valid,
   output logic [511:0] fft_data,
   output logic [44:0]  fft_tag,
+  input  logic         hold,
   output logic         busy
 );
 
@@ -108,6 +110,9 @@ module kdbf_fft16 (
     end
   end
 
+  // the result stays in the working array until the interpolator has read it
+  assign snap_ready = !busy && !hold;
+
   assign issue = busy && scheduled(count);
   assign issue_slot = schedule(count);
   assign write_slot = schedule(count - 5'd2);
@@ -190,6 +195,6 @@ module kdbf_fft16 (
     fft_tag <= snap_tag;
   end
 
-  assert property (@(posedge clk) snap_valid |-> !busy);
+  assert property (@(posedge clk) snap_valid |-> !busy && !hold);
 
 endmodule

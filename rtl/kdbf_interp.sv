@@ -6,6 +6,7 @@ module kdbf_interp (
   input  logic         fft_valid,
   input  logic [511:0] fft_data,
   input  logic [44:0]  fft_tag,
+  output logic         fft_hold,
 
   output logic         beam_valid,
   output logic [511:0] beam_data,
@@ -21,7 +22,6 @@ module kdbf_interp (
 
   localparam logic [31:0] UNIT_WEIGHT = 32'h0000_4000;
 
-  logic [31:0] sample [16];
   logic [31:0] shadow [48];
   logic [31:0] active_w0 [16];
   logic [31:0] active_w1 [16];
@@ -38,25 +38,6 @@ module kdbf_interp (
   logic        result_valid [2];
   logic [31:0] result [2];
   logic [2:0]  result_beam;
-
-  // snapshot of orthogonal beams
-  for (genvar k = 0; k < 16; k++) begin : g_sample
-    logic        sample_clk;
-    logic [31:0] value;
-
-    kdbf_clock_gate u_sample_gate (
-      .clk    (clk),
-      .enable (fft_valid),
-      .scan_en(scan_en),
-      .gclk   (sample_clk)
-    );
-
-    always_ff @(posedge sample_clk) begin
-      value <= fft_data[32*k +: 32];
-    end
-
-    assign sample[k] = value;
-  end
 
   kdbf_clock_gate u_tag_gate (
     .clk    (clk),
@@ -154,6 +135,11 @@ module kdbf_interp (
     end
   end
 
+  // the orthogonal beams are read in place from the fft's working array. The fft
+  // loads its next snapshot one cycle after it is let go, at the edge that takes
+  // the last operands, so the hold ends one cycle before the last issue.
+  assign fft_hold = issuing && !(beam == 3'd7 && term != 2'd0);
+
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit
     logic [3:0]  steered;
     logic [3:0]  sample_index;
@@ -170,7 +156,7 @@ module kdbf_interp (
       .in_valid (issuing),
       .in_first (term == 2'd0),
       .in_last  (term == 2'd2),
-      .in_sample(sample[sample_index]),
+      .in_sample(fft_data[32*sample_index +: 32]),
       .in_weight(weight),
       .out_valid(result_valid[unit]),
       .out_beam (result[unit])

@@ -66,7 +66,7 @@ module kdbf_part #(
   logic        lane_load;
   logic        zero;
   logic        lane_pass;
-  logic        partial_enable;
+  logic        product_enable;
   logic        combine_enable;
   logic        accumulate_enable;
   logic        first_tap;
@@ -150,7 +150,7 @@ module kdbf_part #(
     .lane_load,
     .zero,
     .lane_pass,
-    .partial_enable,
+    .product_enable,
     .combine_enable,
     .accumulate_enable,
     .first_tap,
@@ -217,7 +217,7 @@ module kdbf_part #(
       .tap_re,
       .tap_sum,
       .tap_difference,
-      .partial_enable,
+      .product_enable,
       .combine_enable,
       .accumulate_enable,
       .first_tap,

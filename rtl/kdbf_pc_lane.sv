@@ -7,7 +7,7 @@ module kdbf_pc_lane (
   input  logic signed [15:0] tap_re,
   input  logic signed [16:0] tap_sum,
   input  logic signed [16:0] tap_difference,
-  input  logic               partial_enable,
+  input  logic               product_enable,
   input  logic               combine_enable,
   input  logic               accumulate_enable,
   input  logic               first_tap,
@@ -68,7 +68,7 @@ module kdbf_pc_lane (
   kdbf_pc_mult u_mult (
     .clk,
     .scan_en,
-    .partial_enable,
+    .product_enable,
     .combine_enable,
     .sample_re      (sample_re_q),
     .sample_im      (sample_im_q),

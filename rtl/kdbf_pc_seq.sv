@@ -30,7 +30,7 @@ module kdbf_pc_seq #(
   output logic       lane_load,
   output logic       zero,
   output logic       lane_pass,
-  output logic       partial_enable,
+  output logic       product_enable,
   output logic       combine_enable,
   output logic       accumulate_enable,
   output logic       first_tap,
@@ -286,7 +286,7 @@ module kdbf_pc_seq #(
   assign short_taps = short_pipe[2];
   assign lane_load = valid_pipe[3];
   assign zero = zero_pipe[3];
-  assign partial_enable = valid_pipe[4];
+  assign product_enable = valid_pipe[4];
   assign combine_enable = valid_pipe[5];
   assign accumulate_enable = valid_pipe[6];
   assign first_tap = first_pipe[6];

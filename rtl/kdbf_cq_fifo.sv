@@ -9,20 +9,20 @@ module kdbf_cq_fifo (
   output logic [36:0] word
 );
 
-  // fifteen stored words and the output register make sixteen
-  localparam int ENTRIES = 15;
+  // seven stored words and the output register make eight
+  localparam int ENTRIES = 7;
 
   logic        entry_clk [ENTRIES];
   logic [36:0] entry [ENTRIES];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [3:0]  stored;
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [2:0]  stored;
   logic        refill;
   logic        head_clk;
   logic [36:0] head_word;
 
-  function automatic logic [3:0] advance(input logic [3:0] pointer);
-    return (pointer == 4'(ENTRIES - 1)) ? 4'd0 : pointer + 4'd1;
+  function automatic logic [2:0] advance(input logic [2:0] pointer);
+    return (pointer == 3'(ENTRIES - 1)) ? 3'd0 : pointer + 3'd1;
   endfunction
 
   // storage
@@ -43,20 +43,20 @@ module kdbf_cq_fifo (
   end
 
   // output register, loaded when empty or taken
-  assign refill = stored != 4'd0 && (!valid || ready);
+  assign refill = stored != 3'd0 && (!valid || ready);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
-      stored <= 4'd0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      stored <= 3'd0;
       valid <= 1'b0;
     end else begin
       if (push)
         write_pointer <= advance(write_pointer);
       if (refill)
         read_pointer <= advance(read_pointer);
-      stored <= stored + 4'(push) - 4'(refill);
+      stored <= stored + 3'(push) - 3'(refill);
       if (refill)
         valid <= 1'b1;
       else if (ready)
@@ -70,11 +70,11 @@ module kdbf_cq_fifo (
     .gclk    (head_clk)
   );
 
-  // pointer value 15 never occurs, and the loop keeps the read defined for it
+  // pointer value 7 never occurs, and the loop keeps the read defined for it
   always_comb begin
     head_word = '0;
     for (int index = 0; index < ENTRIES; index++)
-      if (read_pointer == 4'(index))
+      if (read_pointer == 3'(index))
         head_word = entry[index];
   end
 
@@ -87,6 +87,6 @@ module kdbf_cq_fifo (
   // reserved words never exceed the fifo
   always_ff @(posedge clk)
     if (rst_n && push)
-      assert (stored != 4'(ENTRIES) || refill);
+      assert (stored != 3'(ENTRIES) || refill);
 
 endmodule

@@ -50,7 +50,7 @@ module kdbf_pc_seq #(
   localparam int PASSES = 4 / LANES;
 
   // output fifo capacity, its output register included
-  localparam logic [4:0] FIFO_WORDS = 5'd16;
+  localparam logic [3:0] FIFO_WORDS = 4'd8;
 
   typedef enum logic [1:0] {
     FREE,
@@ -88,7 +88,7 @@ module kdbf_pc_seq #(
   logic        launch;
   logic        no_sample;
   logic        pipe_empty;
-  logic [4:0]  credit;
+  logic [3:0]  credit;
   logic [7:1]  valid_pipe;
   logic [6:1]  first_pipe;
   logic [7:1]  last_pipe;
@@ -193,7 +193,7 @@ module kdbf_pc_seq #(
   // gate and tap counters
   assign gate_end = issuing && tap == 6'd63;
   assign final_gate = gate == line_last_gate && pass == 1'(PASSES - 1);
-  assign launch = compressing && !issue_done && credit >= 5'(LANES) && (!issuing || (gate_end && !final_gate));
+  assign launch = compressing && !issue_done && credit >= 4'(LANES) && (!issuing || (gate_end && !final_gate));
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -253,7 +253,7 @@ module kdbf_pc_seq #(
     if (!rst_n)
       credit <= FIFO_WORDS;
     else
-      credit <= credit - (launch ? 5'(LANES) : 5'd0) + (pop ? 5'd1 : 5'd0);
+      credit <= credit - (launch ? 4'(LANES) : 4'd0) + (pop ? 4'd1 : 4'd0);
 
   // read issue
   assign no_sample = 9'(tap) > gate;

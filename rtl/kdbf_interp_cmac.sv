@@ -25,18 +25,12 @@ module kdbf_interp_cmac (
   logic signed [15:0] weight_re;
   logic signed [15:0] weight_im;
 
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
-  logic               product_clk;
-  logic signed [23:0] high_rr;
-  logic signed [23:0] high_ii;
-  logic signed [23:0] high_ri;
-  logic signed [23:0] high_ir;
-  logic signed [24:0] low_rr;
-  logic signed [24:0] low_ii;
-  logic signed [24:0] low_ri;
-  logic signed [24:0] low_ir;
+  logic signed [16:0] sample_sum;
+  logic signed [16:0] weight_sum;
+  logic signed [16:0] weight_difference;
+  logic signed [32:0] common;
+  logic signed [32:0] real_term;
+  logic signed [32:0] imag_term;
 
   logic               sum_valid;
   logic               sum_clk;
@@ -72,51 +66,35 @@ module kdbf_interp_cmac (
     weight_im <= in_weight[31:16];
   end
 
-  // partial products
-  // the sample splits into a signed high byte and an unsigned low byte, so
-  // each multiplier stays well inside one cycle
-  kdbf_clock_gate u_product_gate (
-    .clk    (clk),
-    .enable (operand_valid),
-    .scan_en(scan_en),
-    .gclk   (product_clk)
-  );
-
-  always_ff @(posedge product_clk) begin
-    product_first <= operand_first;
-    product_last <= operand_last;
-    high_rr <= weight_re * signed'(sample_re[15:8]);
-    high_ii <= weight_im * signed'(sample_im[15:8]);
-    high_ri <= weight_re * signed'(sample_im[15:8]);
-    high_ir <= weight_im * signed'(sample_re[15:8]);
-    low_rr <= weight_re * signed'({1'b0, sample_re[7:0]});
-    low_ii <= weight_im * signed'({1'b0, sample_im[7:0]});
-    low_ri <= weight_re * signed'({1'b0, sample_im[7:0]});
-    low_ir <= weight_im * signed'({1'b0, sample_re[7:0]});
-  end
+  // complex product from three real products (Gauss): the real part is
+  // common - real_term and the imaginary part common + imag_term
+  assign sample_sum = 17'(sample_re) + 17'(sample_im);
+  assign weight_sum = 17'(weight_re) + 17'(weight_im);
+  assign weight_difference = 17'(weight_im) - 17'(weight_re);
+  assign common = 33'(weight_re) * 33'(sample_sum);
+  assign real_term = 33'(sample_im) * 33'(weight_sum);
+  assign imag_term = 33'(sample_re) * 33'(weight_difference);
 
   // accumulate the three weighted beams
   kdbf_clock_gate u_sum_gate (
     .clk    (clk),
-    .enable (product_valid),
+    .enable (operand_valid),
     .scan_en(scan_en),
     .gclk   (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_re <= (product_first ? ROUNDING : sum_re) + (34'(high_rr) <<< 8) + 34'(low_rr) - (34'(high_ii) <<< 8) - 34'(low_ii);
-    sum_im <= (product_first ? ROUNDING : sum_im) + (34'(high_ri) <<< 8) + 34'(low_ri) + (34'(high_ir) <<< 8) + 34'(low_ir);
+    sum_re <= (operand_first ? ROUNDING : sum_re) + 34'(common) - 34'(real_term);
+    sum_im <= (operand_first ? ROUNDING : sum_im) + 34'(common) + 34'(imag_term);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
-      product_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
       operand_valid <= in_valid;
-      product_valid <= operand_valid;
-      sum_valid <= product_valid && product_last;
+      sum_valid <= operand_valid && operand_last;
     end
   end
 

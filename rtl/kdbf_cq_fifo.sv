@@ -1,62 +1,92 @@
-module kdbf_cq_fifo (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        push,
-  input  logic [36:0] push_word,
-  input  logic        ready,
-  output logic        valid,
-  output logic [36:0] word
+module kdbf_cq_fifo #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   push,
+  input  logic [LANES-1:0][31:0] push_data,
+  input  logic                   push_pass,
+  input  logic                   push_last,
+  input  logic [1:0]             push_seq,
+  input  logic                   ready,
+  output logic                   valid,
+  output logic [36:0]            word
 );
 
-  // seven stored words and the output register make eight
-  localparam int ENTRIES = 7;
+  // eight words in slots of one gate each, a word a lane; a word leaves through the output register
+  localparam int WORDS = 8;
+  localparam int SLOTS = WORDS / LANES;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int LANE_BITS = $clog2(LANES);
 
-  logic        entry_clk [ENTRIES];
-  logic [36:0] entry [ENTRIES];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [2:0]  stored;
-  logic        refill;
-  logic        head_clk;
-  logic [36:0] head_word;
-
-  function automatic logic [2:0] advance(input logic [2:0] pointer);
-    return (pointer == 3'(ENTRIES - 1)) ? 3'd0 : pointer + 3'd1;
-  endfunction
+  logic                   slot_clk [SLOTS];
+  logic [LANES-1:0][31:0] slot_data [SLOTS];
+  logic                   slot_pass [SLOTS];
+  logic                   slot_last [SLOTS];
+  logic [1:0]             slot_seq [SLOTS];
+  logic [SLOT_BITS-1:0]   write_slot;
+  logic [SLOT_BITS-1:0]   read_slot;
+  logic [LANE_BITS-1:0]   read_lane;
+  logic [3:0]             stored;
+  logic                   refill;
+  logic                   head_clk;
+  logic [1:0]             head_beam;
 
   // storage
-  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
-    logic [36:0] stored_word;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic [LANES-1:0][31:0] stored_data;
+    logic                   stored_last;
+    logic [1:0]             stored_seq;
 
-    kdbf_clock_gate u_entry_gate (
+    kdbf_clock_gate u_slot_gate (
       .clk,
-      .enable  (push && write_pointer == index),
+      .enable  (push && write_slot == slot),
       .scan_en,
-      .gclk    (entry_clk[index])
+      .gclk    (slot_clk[slot])
     );
 
-    always_ff @(posedge entry_clk[index])
-      stored_word <= push_word;
+    always_ff @(posedge slot_clk[slot]) begin
+      stored_data <= push_data;
+      stored_last <= push_last;
+      stored_seq <= push_seq;
+    end
 
-    assign entry[index] = stored_word;
+    // two lanes take beams 2 and 3 in a second pass
+    if (LANES == 2) begin : g_pass
+      logic stored_pass;
+
+      always_ff @(posedge slot_clk[slot])
+        stored_pass <= push_pass;
+
+      assign slot_pass[slot] = stored_pass;
+    end else begin : g_no_pass
+      assign slot_pass[slot] = 1'b0;
+    end
+
+    assign slot_data[slot] = stored_data;
+    assign slot_last[slot] = stored_last;
+    assign slot_seq[slot] = stored_seq;
   end
 
   // output register, loaded when empty or taken
-  assign refill = stored != 3'd0 && (!valid || ready);
+  assign refill = stored != 4'd0 && (!valid || ready);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      stored <= 3'd0;
+      write_slot <= '0;
+      read_slot <= '0;
+      read_lane <= '0;
+      stored <= 4'd0;
       valid <= 1'b0;
     end else begin
       if (push)
-        write_pointer <= advance(write_pointer);
+        write_slot <= write_slot + 1'b1;
       if (refill)
-        read_pointer <= advance(read_pointer);
-      stored <= stored + 3'(push) - 3'(refill);
+        read_lane <= read_lane + 1'b1;
+      if (refill && read_lane == LANE_BITS'(LANES - 1))
+        read_slot <= read_slot + 1'b1;
+      stored <= stored + (push ? 4'(LANES) : 4'd0) - 4'(refill);
       if (refill)
         valid <= 1'b1;
       else if (ready)
@@ -70,23 +100,17 @@ module kdbf_cq_fifo (
     .gclk    (head_clk)
   );
 
-  // pointer value 7 never occurs, and the loop keeps the read defined for it
-  always_comb begin
-    head_word = '0;
-    for (int index = 0; index < ENTRIES; index++)
-      if (read_pointer == 3'(index))
-        head_word = entry[index];
-  end
+  assign head_beam = 2'({slot_pass[read_slot], read_lane});
 
   always_ff @(posedge head_clk)
     if (!rst_n)
       word <= '0;
     else
-      word <= head_word;
+      word <= {slot_data[read_slot][read_lane], head_beam, slot_last[read_slot], slot_seq[read_slot]};
 
-  // reserved words never exceed the fifo
+  // the sequencer's credit keeps a slot empty for every gate it pushes
   always_ff @(posedge clk)
     if (rst_n && push)
-      assert (stored != 3'(ENTRIES) || refill);
+      assert (stored <= 4'(WORDS - LANES));
 
 endmodule

@@ -36,7 +36,6 @@ module kdbf_part #(
 
   // three lanes take as long as two with this buffer organization, so they are built as two
   localparam int LANE_COUNT = (LANES >= 4) ? 4 : 2;
-  localparam int LANE_BITS = (LANE_COUNT == 4) ? 2 : 1;
 
   logic        reset_n;
   logic        bw_valid_q;
@@ -70,11 +69,9 @@ module kdbf_part #(
   logic        combine_enable;
   logic        accumulate_enable;
   logic        first_tap;
-  logic        result_enable;
   logic [4:0]  shift;
   logic        push;
-  logic [LANE_BITS-1:0] push_lane;
-  logic [1:0]  push_beam;
+  logic        push_pass;
   logic        push_last;
   logic [1:0]  push_seq;
   logic        pop;
@@ -84,8 +81,7 @@ module kdbf_part #(
   logic [16:0] tap_sum;
   logic [16:0] tap_difference;
   logic [31:0] lane_sample [LANE_COUNT];
-  logic [31:0] lane_result [LANE_COUNT];
-  logic [31:0] push_data;
+  logic [LANE_COUNT-1:0][31:0] lane_result;
   logic [36:0] fifo_word;
 
   // port registers
@@ -121,8 +117,7 @@ module kdbf_part #(
   assign scan_out = 4'b0;
 
   kdbf_pc_seq #(
-    .LANES     (LANE_COUNT),
-    .LANE_BITS (LANE_BITS)
+    .LANES (LANE_COUNT)
   ) u_seq (
     .clk,
     .rst_n        (reset_n),
@@ -154,11 +149,9 @@ module kdbf_part #(
     .combine_enable,
     .accumulate_enable,
     .first_tap,
-    .result_enable,
     .shift,
     .push,
-    .push_lane,
-    .push_beam,
+    .push_pass,
     .push_last,
     .push_seq,
     .st_free,
@@ -221,22 +214,25 @@ module kdbf_part #(
       .combine_enable,
       .accumulate_enable,
       .first_tap,
-      .result_enable,
       .shift,
       .result             (lane_result[lane])
     );
   end
 
   // output fifo
-  assign push_data = lane_result[push_lane];
   assign pop = cq_valid && cq_ready;
 
-  kdbf_cq_fifo u_fifo (
+  kdbf_cq_fifo #(
+    .LANES (LANE_COUNT)
+  ) u_fifo (
     .clk,
     .rst_n      (reset_n),
     .scan_en,
     .push,
-    .push_word  ({push_data, push_beam, push_last, push_seq}),
+    .push_data  (lane_result),
+    .push_pass,
+    .push_last,
+    .push_seq,
     .ready      (cq_ready),
     .valid      (cq_valid),
     .word       (fifo_word)

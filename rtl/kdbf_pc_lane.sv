@@ -11,14 +11,12 @@ module kdbf_pc_lane (
   input  logic               combine_enable,
   input  logic               accumulate_enable,
   input  logic               first_tap,
-  input  logic               result_enable,
   input  logic [4:0]         shift,
   output logic [31:0]        result
 );
 
   logic               input_clk;
   logic               accumulate_clk;
-  logic               result_clk;
   logic signed [15:0] sample_re;
   logic signed [15:0] sample_im;
   logic signed [16:0] sample_sum;
@@ -97,18 +95,9 @@ module kdbf_pc_lane (
     accumulator_im <= base_im + 40'(product_im);
   end
 
-  // shift and saturate
+  // shift and saturate, taken by the fifo after the last tap
   assign scaled_re = accumulator_re >>> shift;
   assign scaled_im = accumulator_im >>> shift;
-
-  kdbf_clock_gate u_result_gate (
-    .clk,
-    .enable  (result_enable),
-    .scan_en,
-    .gclk    (result_clk)
-  );
-
-  always_ff @(posedge result_clk)
-    result <= {saturate(scaled_im), saturate(scaled_re)};
+  assign result = {saturate(scaled_im), saturate(scaled_re)};
 
 endmodule

@@ -1,6 +1,5 @@
 module kdbf_pc_seq #(
-  parameter int LANES = 4,
-  parameter int LANE_BITS = 2
+  parameter int LANES = 4
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -34,12 +33,10 @@ module kdbf_pc_seq #(
   output logic       combine_enable,
   output logic       accumulate_enable,
   output logic       first_tap,
-  output logic       result_enable,
   output logic [4:0] shift,
 
   output logic       push,
-  output logic [LANE_BITS-1:0] push_lane,
-  output logic [1:0] push_beam,
+  output logic       push_pass,
   output logic       push_last,
   output logic [1:0] push_seq,
 
@@ -90,14 +87,11 @@ module kdbf_pc_seq #(
   logic        pipe_empty;
   logic [3:0]  credit;
   logic [7:1]  valid_pipe;
-  logic [6:1]  first_pipe;
   logic [7:1]  last_pipe;
   logic [3:1]  zero_pipe;
   logic [2:1]  short_pipe;
-  logic [7:1]  last_gate_pipe;
   logic        read_a_next;
   logic        read_b_next;
-  logic        serializing;
 
   // half states
   assign free0 = state[0] == FREE;
@@ -175,7 +169,7 @@ module kdbf_pc_seq #(
     assign half_seq[half] = stored_seq;
   end
 
-  // copied at line start, so the lanes never see the half select
+  // the shift is copied at line start, so the lanes never see the half select
   kdbf_clock_gate u_line_gate (
     .clk,
     .enable  (begin_line),
@@ -183,12 +177,12 @@ module kdbf_pc_seq #(
     .gclk    (line_clk)
   );
 
-  always_ff @(posedge line_clk) begin
-    line_last_gate <= last_gate[waiting_half];
-    line_short <= short_count[waiting_half];
+  always_ff @(posedge line_clk)
     shift <= half_shift[waiting_half];
-    push_seq <= half_seq[waiting_half];
-  end
+
+  assign line_last_gate = last_gate[read_half];
+  assign line_short = short_count[read_half];
+  assign push_seq = half_seq[read_half];
 
   // gate and tap counters
   assign gate_end = issuing && tap == 6'd63;
@@ -214,8 +208,7 @@ module kdbf_pc_seq #(
       tap <= tap + 6'd1;
 
   if (PASSES == 2) begin : g_two_passes
-    logic [7:1] pass_pipe;
-    logic       push_pass;
+    logic [3:1] pass_pipe;
 
     always_ff @(posedge clk)
       if (begin_line) begin
@@ -228,18 +221,19 @@ module kdbf_pc_seq #(
         gate <= gate + 9'd1;
       end
 
-    always_ff @(posedge clk) begin
-      pass_pipe <= {pass_pipe[6:1], pass};
-      if (result_enable)
-        push_pass <= pass_pipe[7];
-    end
+    always_ff @(posedge clk)
+      pass_pipe <= {pass_pipe[2:1], pass};
+
+    // a gate's result leaves 7 cycles after its last tap, long before the next gate ends
+    always_ff @(posedge clk)
+      if (gate_end)
+        push_pass <= pass;
 
     assign lane_pass = pass_pipe[3];
-    assign push_beam = {push_pass, push_lane};
   end else begin : g_one_pass
     assign pass = 1'b0;
     assign lane_pass = 1'b0;
-    assign push_beam = push_lane;
+    assign push_pass = 1'b0;
 
     always_ff @(posedge clk)
       if (begin_line)
@@ -274,12 +268,22 @@ module kdbf_pc_seq #(
 
   always_ff @(posedge clk) begin
     read_address <= gate - 9'(tap);
-    first_pipe <= {first_pipe[5:1], tap == 6'd0};
     last_pipe <= {last_pipe[6:1], tap == 6'd63};
     zero_pipe <= {zero_pipe[2:1], no_sample};
     short_pipe <= {short_pipe[1], 10'(gate) < line_short};
-    last_gate_pipe <= {last_gate_pipe[6:1], gate == line_last_gate};
   end
+
+  // held from a gate's last tap until its result is pushed
+  always_ff @(posedge clk)
+    if (gate_end)
+      push_last <= gate == line_last_gate;
+
+  // taps reach the accumulator in order, so tap 0 follows tap 63
+  always_ff @(posedge clk)
+    if (!rst_n)
+      first_tap <= 1'b1;
+    else if (accumulate_enable)
+      first_tap <= last_pipe[6];
 
   // stage enables
   assign coefficient_select = valid_pipe[2];
@@ -289,28 +293,10 @@ module kdbf_pc_seq #(
   assign product_enable = valid_pipe[4];
   assign combine_enable = valid_pipe[5];
   assign accumulate_enable = valid_pipe[6];
-  assign first_tap = first_pipe[6];
-  assign result_enable = valid_pipe[7] && last_pipe[7];
 
-  // lane results into the fifo in local beam order
-  always_ff @(posedge clk)
-    if (!rst_n)
-      serializing <= 1'b0;
-    else if (result_enable)
-      serializing <= 1'b1;
-    else if (push_lane == '1)
-      serializing <= 1'b0;
-
-  always_ff @(posedge clk)
-    if (result_enable) begin
-      push_lane <= '0;
-      push_last <= last_gate_pipe[7];
-    end else if (serializing) begin
-      push_lane <= push_lane + 1'b1;
-    end
-
-  assign push = serializing;
-  assign pipe_empty = !issuing && valid_pipe == '0 && !serializing;
+  // all lane results of a gate enter the fifo together
+  assign push = valid_pipe[7] && last_pipe[7];
+  assign pipe_empty = !issuing && valid_pipe == '0;
 
   // status
   always_ff @(posedge clk)

@@ -5,10 +5,7 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF_IN)
 
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal1" visible false
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_OUT)
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+  -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE_OUT)

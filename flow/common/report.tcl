@@ -1,6 +1,5 @@
 set reports $::env(REPORTS_DIR)/$::env(STAGE)
 file mkdir $reports
-estimate_parasitics -placement
 
 report_worst_slack -max -digits 3 > $reports/setup_wns.txt
 report_tns -digits 3 > $reports/setup_tns.txt

@@ -11,7 +11,7 @@ DB_IN =
 
 export DESIGN RTL_FILES SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF MACROS MACRO_LEFS
 export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES SITE DONT_USE_CELLS SYNTH_PARAMETERS THREADS
-export DIE_AREA CORE_AREA MACRO_HALO PIN_LAYER SIGNAL_LAYERS LANE_COLUMN_DENSITY
+export DIE_AREA CORE_AREA MACRO_HALO PIN_LAYER SIGNAL_LAYERS LANE_COLUMN_DENSITY CHANNEL_DENSITY CAPTURE_ROWS
 export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export SCAN_CHAINS SCAN_ENABLE PLACE_DENSITY SETUP_MARGIN
 export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS
@@ -58,9 +58,9 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 
 # floorplan, scan swap and power grid
 INPUTS_2_floorplan = $(BUILD)/1_synth.v $(SDC_INPUTS) $(COMMON_TCL) flow/common/tracks.tcl \
-  flow/common/scan_swap.tcl flow/common/netlist.py flow/$(DESIGN)/floorplan.py \
+  flow/common/scan_swap.tcl flow/common/capture_flops.tcl flow/common/netlist.py flow/$(DESIGN)/floorplan.py \
   flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(KIT_FILES)
-SETTINGS_2_floorplan = DIE_AREA CORE_AREA MACRO_HALO PIN_LAYER SIGNAL_LAYERS LANE_COLUMN_DENSITY \
+SETTINGS_2_floorplan = DIE_AREA CORE_AREA MACRO_HALO PIN_LAYER SIGNAL_LAYERS LANE_COLUMN_DENSITY CHANNEL_DENSITY CAPTURE_ROWS \
   RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH \
   SCAN_TWINS SCAN_CHAINS SCAN_ENABLE
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sig
@@ -99,7 +99,7 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 	$(call layout,flow/$(DESIGN)/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb)
 
 # detailed route
-INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
+INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) \
   flow/$(DESIGN)/detail_route.tcl
 SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig

@@ -37,15 +37,17 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_PARAMETERS =
 
 # floorplan
-# 1,339 um wide in place of 1,250: the synthesized cells with their scan twins take 0.433 mm2,
-# which needs 0.698 mm2 of rows at 62% against 0.592 mm2 at 1,250 um, and 1,339 um is the
-# widest that keeps the die (2 x 1,339 + 440 um by 2,245 um) within 7.0 mm2
-DIE_AREA = 0 0 1339 1060
-CORE_AREA = 2.88 3.78 1336.12 1056.22
+# 1,460 um wide in place of 1,250 um: the synthesized cells take 0.393 mm2, 0.437 mm2 once the
+# flops are scan flops, and the tree and repairs add about 15% more, so 62% needs 0.81 mm2 of
+# rows, against 0.59 mm2 at 1,250 um
+DIE_AREA = 0 0 1460 1060
+CORE_AREA = 2.88 3.78 1457.12 1056.22
 MACRO_HALO = 10
 PIN_LAYER = Metal3
 SIGNAL_LAYERS = Metal2-Metal5
 LANE_COLUMN_DENSITY = 65
+CHANNEL_DENSITY = 35
+CAPTURE_ROWS = 3
 
 # power grid
 RAIL_WIDTH = 0.44
@@ -77,7 +79,7 @@ CTS_MAX_SKEW = 0.15
 HOLD_MARGIN = 0.1
 
 # routing
-ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 10
 # no decap cells, which break Metal1 spacing beside some cells

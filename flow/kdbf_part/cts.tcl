@@ -19,6 +19,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
+estimate_parasitics -placement
 source flow/common/report.tcl
 source flow/common/clock_report.tcl
 source flow/common/save.tcl

@@ -3,8 +3,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics
+# extracted parasitics reach the timer through a SPEF
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file rootname $::env(DB_OUT)].spef
+read_spef [file rootname $::env(DB_OUT)].spef
 source flow/common/report.tcl
 source flow/common/clock_report.tcl
 

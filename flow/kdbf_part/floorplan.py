@@ -117,6 +117,23 @@ def main(netlist_path, out_path):
     lines.append("# lane column density")
     lines.append(f"create_blockage -region {{{column_east} {core[1]} {core[2]} {core[3]}}} "
                  f"-max_density {os.environ['LANE_COLUMN_DENSITY']}")
+
+    # a channel is closed by macros above and below, so all its wires leave through its east
+    # end on the horizontal layers; a low density keeps it to the SRAMs' own registers and
+    # buffers, which their pins draw there
+    lines.append("")
+    lines.append("# pin channels")
+    edges = sorted([core[1]] + [y for _, _, _, _, _, y in places] +
+                   [y + sizes[macro][1] for _, _, macro, _, _, y in places])
+    for low, high in zip(edges[0::2], edges[1::2]):
+        if high - low > 1.0:
+            lines.append(f"create_blockage -region {{{core[0]} {low} {column_east} {high}}} "
+                         f"-max_density {os.environ['CHANNEL_DENSITY']}")
+
+    # the strip above the column reaches the rest only round the top macro, so it stays empty
+    lines.append("")
+    lines.append("# strip above the column")
+    lines.append(f"create_blockage -region {{{core[0]} {edges[-1]} {column_east} {core[3]}}}")
     lines.append("")
     lines.append("# pins on the spine side")
     for port, y in pin_slots(groups, core[1] + 10.0, core[3] - 10.0):

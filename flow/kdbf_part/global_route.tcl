@@ -25,5 +25,6 @@ check_placement -verbose
 # fill before detailed routing, which then routes around it
 filler_placement $::env(FILL_CELLS)
 
+estimate_parasitics -global_routing
 source flow/common/report.tcl
 source flow/common/save.tcl

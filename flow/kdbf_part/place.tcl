@@ -26,5 +26,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+estimate_parasitics -placement
 source flow/common/report.tcl
 source flow/common/save.tcl

@@ -41,16 +41,9 @@ module kdbf_status_queue (
 
   // pending events
   logic        done_pending;
-  logic [7:0]  done_seq;
-  logic [15:0] done_stamp;
   logic        cut_pending;
-  logic [7:0]  cut_seq;
-  logic [9:0]  cut_gates;
   logic        excess_pending;
-  logic [7:0]  excess_seq;
-  logic [15:0] excess_count;
   logic        framing_pending;
-  logic [3:0]  framing_lanes;
   logic        window_pending;
   logic        window_dropped;
   logic [7:0]  window_line;
@@ -59,10 +52,6 @@ module kdbf_status_queue (
   logic [1:0]  decoder_tag;
   logic [31:0] decoder_word;
 
-  logic        done_clk;
-  logic        cut_clk;
-  logic        excess_clk;
-  logic        framing_clk;
   logic        window_clk;
   logic        decoder_clk;
 
@@ -109,20 +98,20 @@ module kdbf_status_queue (
     end
     if (take_done) begin
       select_code = CODE_LINE_DONE;
-      select_seq = done_seq[1:0];
-      select_data = {done_seq, 8'd0, done_stamp};
+      select_seq = ev_done_seq[1:0];
+      select_data = {ev_done_seq, 8'd0, ev_done_stamp};
     end else if (take_cut) begin
       select_code = CODE_CUT;
-      select_seq = cut_seq[1:0];
-      select_data = {cut_seq, 14'd0, cut_gates};
+      select_seq = line_seq[1:0];
+      select_data = {line_seq, 14'd0, ev_cut_gates};
     end else if (take_excess) begin
       select_code = CODE_EXCESS;
-      select_seq = excess_seq[1:0];
-      select_data = {excess_seq, 8'd0, excess_count};
+      select_seq = line_seq[1:0];
+      select_data = {line_seq, 8'd0, ev_excess_count};
     end else if (take_framing) begin
       select_code = CODE_FRAMING;
       select_seq = 2'd0;
-      select_data = {28'd0, framing_lanes};
+      select_data = {28'd0, ev_framing_lanes};
     end else if (take_window) begin
       select_code = window_dropped ? CODE_OVERRUN : CODE_UNARMED;
       select_seq = window_dropped ? window_line[1:0] : 2'd0;
@@ -150,54 +139,9 @@ module kdbf_status_queue (
     end
   end
 
-  // event words, each register clocked only by its own event
-  kdbf_clock_gate u_done_gate (
-    .clk    (clk),
-    .enable (ev_done),
-    .scan_en(scan_en),
-    .gclk   (done_clk)
-  );
-
-  always_ff @(posedge done_clk) begin
-    done_seq <= ev_done_seq;
-    done_stamp <= ev_done_stamp;
-  end
-
-  kdbf_clock_gate u_cut_gate (
-    .clk    (clk),
-    .enable (ev_cut),
-    .scan_en(scan_en),
-    .gclk   (cut_clk)
-  );
-
-  always_ff @(posedge cut_clk) begin
-    cut_seq <= line_seq;
-    cut_gates <= ev_cut_gates;
-  end
-
-  kdbf_clock_gate u_excess_gate (
-    .clk    (clk),
-    .enable (ev_excess),
-    .scan_en(scan_en),
-    .gclk   (excess_clk)
-  );
-
-  always_ff @(posedge excess_clk) begin
-    excess_seq <= line_seq;
-    excess_count <= ev_excess_count;
-  end
-
-  kdbf_clock_gate u_framing_gate (
-    .clk    (clk),
-    .enable (ev_framing),
-    .scan_en(scan_en),
-    .gclk   (framing_clk)
-  );
-
-  always_ff @(posedge framing_clk) begin
-    framing_lanes <= ev_framing_lanes;
-  end
-
+  // line-done, cut, excess and framing words are read in place, since their
+  // sources hold them until their next event. The window and decoder words are
+  // registered here because their sources move on.
   kdbf_clock_gate u_window_gate (
     .clk    (clk),
     .enable (window_status),
@@ -274,11 +218,17 @@ module kdbf_status_queue (
   assign {st_code, st_seq, st_data} = entry[read_pointer];
 
   // a channel must be drained before its next event
-  assert property (@(posedge clk) !ev_done | !done_pending | take_done);
-  assert property (@(posedge clk) !ev_cut | !cut_pending | take_cut);
-  assert property (@(posedge clk) !ev_excess | !excess_pending | take_excess);
-  assert property (@(posedge clk) !ev_framing | !framing_pending | take_framing);
+  assert property (@(posedge clk) !ev_done | !done_pending);
+  assert property (@(posedge clk) !ev_cut | !cut_pending);
+  assert property (@(posedge clk) !ev_excess | !excess_pending);
+  assert property (@(posedge clk) !ev_framing | !framing_pending);
   assert property (@(posedge clk) !window_status | !window_pending | take_window);
   assert property (@(posedge clk) !decoder_status | !decoder_pending);
+
+  // words read in place stay put until they are taken
+  assert property (@(posedge clk) ev_done | (done_pending & !take_done) |=> $stable({ev_done_seq, ev_done_stamp}));
+  assert property (@(posedge clk) ev_cut | (cut_pending & !take_cut) |=> $stable({line_seq, ev_cut_gates}));
+  assert property (@(posedge clk) ev_excess | (excess_pending & !take_excess) |=> $stable({line_seq, ev_excess_count}));
+  assert property (@(posedge clk) ev_framing | (framing_pending & !take_framing) |=> $stable(ev_framing_lanes));
 
 endmodule

@@ -78,7 +78,7 @@ module kdbf_pc_lane (
     .product_im
   );
 
-  // the rounding half is loaded with the first tap, so the result stage only shifts and clips
+  // the rounding half is loaded with the first tap, so the result only shifts and clips
   assign round_constant = (40'sd1 <<< shift) >>> 1;
   assign base_re = first_tap ? round_constant : accumulator_re;
   assign base_im = first_tap ? round_constant : accumulator_im;

@@ -16,10 +16,11 @@ module kdbf_pc_mult (
   logic               product_clk;
   logic               combine_clk;
   logic signed [32:0] common;
+  // a(d-c) stays below 2^31 in magnitude, so it is held in 32 bits
   logic signed [31:0] im_term;
   logic signed [32:0] re_term;
 
-  // c(a+b), a(d-c) and b(c+d); only a(d-c) stays within 32 bits
+  // three real products c(a+b), a(d-c) and b(c+d)
   kdbf_clock_gate u_product_gate (
     .clk,
     .enable  (product_enable),

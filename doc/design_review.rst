@@ -146,3 +146,24 @@ Second review
      - A new PULSE replaces an armed one, the dwell flags are ORed, and REPLACED is sent. The controller sends each
        PULSE only after the previous window has started.
      - bench run ``unarmed`` (PULSE replaced before its window)
+
+Changes after the first synthesis
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The first synthesis at full size gave 0.39 mm2 per partition and 0.69 mm2 at the top, and the first layouts
+       needed a 1,460 um partition (a 7.54 mm2 die) while the top overflowed its 440 um spine into the plain channels.
+     - serious
+     - Lanes with three real products and whole products in one stage, an 8-word output FIFO, fewer delay flops in
+       the partition and at the top, a 502 um spine, a 60 um south strip and 1,117.5 um tall partitions, within
+       7 mm2 at an aspect of 1.30.
+     - floorplan check and ``die_area_um2`` goal of each layout run

@@ -304,6 +304,8 @@ class Beamformer:
         self.reset()
 
     def reset(self):
+        self.window_length = None
+        self.line_gates = 0
         self.shadow = identity_weights()
         self.active = identity_weights()
         self.coefficients = None
@@ -372,7 +374,14 @@ class Beamformer:
 
         return statuses
 
+    def after(self, sent):
+        # packets sent inside a window may only meet its excess snapshots, after its line is complete
+        if self.window_length is None or not self.line_gates < sent <= self.window_length:
+            raise ValueError("an after record must point past the last line's gates and into its window")
+
     def window(self, snapshots, skew, reset):
+        self.window_length = len(snapshots)
+        self.line_gates = 0
         reset_kind, reset_at = (reset[1], reset[2]) if reset is not None else (None, None)
         if reset is not None and reset_at >= len(snapshots):
             raise ValueError("a reset must fall inside its window")
@@ -417,6 +426,7 @@ class Beamformer:
         if len(snapshots) < pulse.gates:
             return statuses + [status(CUT, pulse.sequence)]
 
+        self.line_gates = pulse.gates
         statuses.append(status(LINE_DONE, pulse.sequence))
         if len(snapshots) > pulse.gates:
             statuses.append(status(EXCESS, pulse.sequence))
@@ -447,6 +457,8 @@ def execute(records):
             skew_outcome(skew)
         elif kind == "reset":
             reset = record
+        elif kind == "after":
+            block.after(record[1])
         elif kind == "window":
             output += block.window(record[1], skew, reset)
             reset = None
@@ -469,8 +481,8 @@ def format_records(records):
             for snapshot in record[1]:
                 values = [f"{int(value) & 0xFFFF:04x}" for value in np.asarray(snapshot).reshape(-1)]
                 lines.append(" ".join(["snap"] + values))
-        elif kind == "gap":
-            lines.append(f"gap {record[1]}")
+        elif kind in ("gap", "after"):
+            lines.append(f"{kind} {record[1]}")
         elif kind == "reset":
             lines.append(" ".join(["reset", record[1]] + [str(value) for value in record[2:] if value is not None]))
         elif kind == "skew":
@@ -504,11 +516,12 @@ def parse_records(text):
                     raise ValueError("a window must be followed by its snapshots")
                 snapshots.append([to_signed16(int(value, 16)) for value in values[1:]])
             records.append(("window", np.array(snapshots, dtype=np.int64).reshape(-1, ELEMENTS, 2)))
-        elif kind == "gap":
-            records.append(("gap", int(tokens[1])))
+        elif kind in ("gap", "after"):
+            records.append((kind, int(tokens[1])))
         elif kind == "reset":
             periods = int(tokens[3]) if tokens[1] == "lock" else None
-            records.append(("reset", tokens[1], int(tokens[2]), periods))
+            blip = tuple(int(token) for token in tokens[4:])
+            records.append(("reset", tokens[1], int(tokens[2]), periods) + blip)
         elif kind == "skew":
             records.append(("skew", tuple(int(token) for token in tokens[1:])))
         elif kind == "expect":

@@ -230,6 +230,17 @@ def test_disarm_makes_dwell_copy():
     assert np.array_equal(block.active, weights)
 
 
+def test_after_points_into_excess_snapshots():
+    zero_taps = np.zeros((64, 2), dtype=np.int64)
+    records = [("desc", model.encode_coefs(model.CoefficientSet(zero_taps, zero_taps))),
+               ("desc", model.encode_pulse(model.Pulse(8, 0, 0, 1))),
+               ("window", np.zeros((16, 16, 2), dtype=np.int64))]
+    assert run_timeline(*records, ("after", 12)) == [("status", model.LINE_DONE, 1), ("status", model.EXCESS, 1)]
+    for sent in (8, 17):
+        with pytest.raises(ValueError):
+            run_timeline(*records, ("after", sent))
+
+
 def test_skew_outcomes():
     assert model.skew_outcome((0, 3, 8, 5)) == "absorbed"
     assert model.skew_outcome((0, 5, 10, 15)) == "framing"

@@ -91,3 +91,27 @@ PLACE_DENSITY = 0.60
 TIE_LOW = sg13g2_tielo/L_LO
 TIE_HIGH = sg13g2_tiehi/L_HI
 SETUP_MARGIN = 0.0
+
+# clock tree: the core clock's sinks in the middle of the window of 4.45 to 4.85 ns, reached
+# through a trunk of delay cells from the north port; the word-clock capture flops on a
+# two-level branch of their own
+CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_MAX_SKEW = 0.3
+CLOCK_TARGET = 4.65
+TRUNK_CELL = sg13g2_dlygate4sd1_1
+CAPTURE_BUFFER = sg13g2_buf_4
+CAPTURE_LEAF_FANOUT = 6
+HOLD_MARGIN = 0.05
+
+# routing
+ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.1
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_MARGIN = 10
+# no decap cells, which break Metal1 spacing beside some cells
+FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# layouts merged into the GDS
+PART_GDS = build/kdbf_part/6_final.gds
+PHY_GDS = build/slink_phy/$(PHY).gds

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: scan_chains.py PLACED.def OUT.txt   (settings from the environment)
+# usage: scan_chains.py PLACED.def WORD_CLOCK_FLOPS.txt OUT.txt   (settings from the environment)
 import math
 import os
 import re
@@ -36,7 +36,7 @@ def inside(flop, box):
     return box[0] <= flop[1] < box[2] and box[1] <= flop[2] < box[3]
 
 
-def main(def_path, out_path):
+def main(def_path, word_path, out_path):
     masters = {pair.split(":")[1] for pair in os.environ["SCAN_TWINS"].split()}
     first_chain = int(os.environ["SCAN_FIRST_CHAIN"])
     chains = int(os.environ["SCAN_CHAINS"])
@@ -45,24 +45,33 @@ def main(def_path, out_path):
     flops = scan_flops(def_path, masters)
     if not flops:
         sys.exit("scan: no scan flip-flops in the placement")
-    strips = [[flop for flop in flops if inside(flop, box)] for box in regions(def_path).values()]
+    with open(word_path) as text:
+        word_clock = {line.strip() for line in text if line.strip()}
+    word = [flop for flop in flops if flop[0].replace("\\", "") in word_clock]
+    if len(word) != len(word_clock):
+        sys.exit(f"scan: {len(word_clock)} word-clock flops listed, {len(word)} found in the placement")
+    core = [flop for flop in flops if flop[0].replace("\\", "") not in word_clock]
+    strips = [[flop for flop in core if inside(flop, box)] for box in regions(def_path).values()]
     fenced = {flop[0] for strip in strips for flop in strip}
-    spine = sorted((flop for flop in flops if flop[0] not in fenced), key=lambda flop: -flop[2])
+    spine = sorted((flop for flop in core if flop[0] not in fenced), key=lambda flop: -flop[2])
 
-    # spine chains from north to south; the southern ones go on into the strips
-    length = math.ceil(len(flops) / chains)
-    if length > longest:
-        sys.exit(f"scan: {len(flops)} flip-flops need chains of {length}, over {longest}")
-    tails = [[] for _ in range(chains - len(strips))] + strips
+    # the last chain holds the word-clock flops; the others run through the spine from north to
+    # south, and the southern ones go on into the strips
+    core_chains = chains - 1
+    length = math.ceil(len(core) / core_chains)
+    if max(length, len(word)) > longest:
+        sys.exit(f"scan: chains of {length} and {len(word)} flip-flops, over {longest}")
+    tails = [[] for _ in range(core_chains - len(strips))] + strips
     members = []
     start = 0
-    for chain in range(chains):
-        share = max(0, length - len(tails[chain])) if chain < chains - 1 else len(spine) - start
+    for chain in range(core_chains):
+        share = max(0, length - len(tails[chain])) if chain < core_chains - 1 else len(spine) - start
         ordered = order_chain(spine[start:start + share]) if share else []
         if tails[chain]:
             ordered += order_chain(tails[chain])
         members.append(ordered)
         start += share
+    members.append(order_chain(word))
 
     with open(out_path, "w") as out:
         for chain, ordered in enumerate(members):

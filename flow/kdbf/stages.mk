@@ -17,17 +17,24 @@ export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export STRAP_TM2_WIDTH STRAP_TM2_PITCH STRAP_TM2_START ANALOG_STRAP_WIDTH
 export SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_MAX_LENGTH SCAN_ENABLE SCAN_IN SCAN_OUT
 export PLACE_DENSITY TIE_LOW TIE_HIGH SETUP_MARGIN
+export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELL
+export CAPTURE_BUFFER CAPTURE_LEAF_FANOUT HOLD_MARGIN ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
 export CORNERS DB_IN REPORTS_DIR
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
 
-.PHONY: views synth floorplan place congestion early picture FORCE
+.PHONY: views synth floorplan place congestion cts global_route route final gds early picture FORCE
 views: $(PART_LEF)
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.png
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
 congestion: $(BUILD)/3_congestion.txt
+cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts.png
+global_route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # one layout stage a session, its log beside its database
 define layout
@@ -89,8 +96,8 @@ INPUTS_3_1_scan = $(BUILD)/2_floorplan.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf
   flow/kdbf/scan_place.tcl flow/kdbf/scan_chains.py flow/common/scan_chains.py
 SETTINGS_3_1_scan = PLACE_DENSITY SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_MAX_LENGTH
 $(BUILD)/3_1_scan.odb: $(BUILD)/3_1_scan.sig
-	$(call layout,flow/kdbf/scan_place.tcl,DB_IN=$(BUILD)/2_floorplan.odb)
-	python3 flow/kdbf/scan_chains.py $(BUILD)/3_1_scan.def $(BUILD)/scan_chains.txt
+	$(call layout,flow/kdbf/scan_place.tcl,DB_IN=$(BUILD)/2_floorplan.odb WORD_CLOCK_FLOPS=$(BUILD)/word_clock_flops.txt)
+	python3 flow/kdbf/scan_chains.py $(BUILD)/3_1_scan.def $(BUILD)/word_clock_flops.txt $(BUILD)/scan_chains.txt
 $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
 
 # placement with timing repair
@@ -104,6 +111,47 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
 $(BUILD)/3_congestion.txt: $(BUILD)/3_place.odb flow/kdbf/congestion.tcl
 	DB_IN=$(BUILD)/3_place.odb REPORT=$@ $(PNR_RUN) flow/kdbf/congestion.tcl 2>&1 \
 	  | tee $(BUILD)/3_congestion.log; test $${PIPESTATUS[0]} -eq 0
+
+# clock tree, trunk and timing repair
+INPUTS_4_cts = $(BUILD)/3_place.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl flow/kdbf/clock.tcl \
+  flow/kdbf/report.tcl flow/kdbf/clock_report.tcl flow/kdbf/cts.tcl
+SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELL \
+  CAPTURE_BUFFER CAPTURE_LEAF_FANOUT SETUP_MARGIN HOLD_MARGIN
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
+	$(call layout,flow/kdbf/cts.tcl,DB_IN=$(BUILD)/3_place.odb)
+
+# global route with repairs, antenna diodes and fill
+INPUTS_5_1_global_route = $(BUILD)/4_cts.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl \
+  flow/kdbf/report.tcl flow/kdbf/global_route.tcl
+SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ANTENNA_DIODE \
+  ANTENNA_MARGIN FILL_CELLS
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
+	$(call layout,flow/kdbf/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb)
+
+# detailed route
+INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(COMMON_TCL) flow/kdbf/detail_route.tcl
+SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sig
+	$(call layout,flow/kdbf/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb)
+
+# extracted timing and the final netlist
+INPUTS_6_final = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/clock_report.tcl \
+  flow/kdbf/final.tcl
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sig
+	$(call layout,flow/kdbf/final.tcl,DB_IN=$(BUILD)/5_route.odb)
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
+
+# the PHY's pin-only layout, written by its view script
+$(PHY_GDS): scripts/phy_views.py
+	python3 scripts/phy_views.py $(dir $@)
+
+# GDS merged with the partitions', the SRAMs' (inside the partition's) and the PHY's layouts
+INPUTS_6_final_gds = $(BUILD)/6_final.def flow/common/def2gds.py $(KIT_FILES) $(PART_GDS) $(PHY_GDS)
+$(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
+	klayout -zz -r flow/common/def2gds.py -rd def=$(BUILD)/6_final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	  -rd gds="$(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PART_GDS) $(PHY_GDS)" \
+	  > $(BUILD)/6_final_gds.log 2>&1
 
 # the sign-off's constraint and tap checks on the placed DEF
 early: $(BUILD)/3_place.odb

@@ -1,0 +1,125 @@
+proc centre {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc place_of {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin]
+}
+
+proc driver_input {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  return [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+}
+
+# a two-level branch of buffers to the clock pins of the flops given, leaves sorted west to
+# east; returns the branch's nets, which the tree builder must leave as they are
+proc branch {flops fanout cell name} {
+  set sinks {}
+  foreach flop $flops {
+    lappend sinks [place_of [get_pins -of_objects $flop -filter "is_register_clock"]]
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set leaves {}
+  set nets {}
+  for {set first 0} {$first < [llength $sinks]} {incr first $fanout} {
+    set group [lrange $sinks $first [expr {$first + $fanout - 1}]]
+    set pins [lmap sink $group {lindex $sink 2}]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [centre $group] \
+      -buffer_name ${name}_leaf -net_name ${name}_leaf
+    lappend nets [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    lappend leaves [place_of [driver_input [lindex $pins 0]]]
+  }
+  set pins [lmap leaf $leaves {lindex $leaf 2}]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [centre $leaves] \
+    -buffer_name $name -net_name $name
+  lappend nets [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+  puts "clock: $name drives [llength $sinks] flops through [llength $leaves] leaf buffers"
+  return $nets
+}
+
+# the tree builder balances the first buffers of a branch against the rest of their clock;
+# moving them onto the net of the clock's root takes the branch back to its own two levels
+proc reroot {first_level root_pin} {
+  set block [ord::get_db_block]
+  set root [$block findNet [get_full_name [get_nets -of_objects [get_pins $root_pin]]]]
+  foreach name $first_level {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm A]
+        if {[$input getNet] ne $root} {
+          $input disconnect
+          $input connect $root
+        }
+      }
+    }
+  }
+}
+
+# mean arrival at the top's own flops of the clock at the port, without derates
+proc mean_arrival {port} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set other {}
+  foreach clock [all_clocks] {
+    if {[get_full_name $clock] ne $port} {
+      foreach cell [all_registers -clock $clock] {
+        dict set other [get_full_name $cell] 1
+      }
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach cell [all_registers -clock $port] {
+    if {![dict exists $other [get_full_name $cell]] && [string match sg13g2_* [get_property $cell ref_name]]} {
+      set pin [get_pins -of_objects $cell -filter is_register_clock]
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# delay cells between the port and the tree's root, added one at a time at the port until the
+# mean arrival reaches the target, then spread evenly from the port toward the root
+proc trunk {port target cell} {
+  set block [ord::get_db_block]
+  set start [mean_arrival $port]
+  set cells {}
+  while {[set mean [mean_arrival $port]] < $target} {
+    set step [expr {[llength $cells] > 0 ? ($mean - $start) / [llength $cells] : 0.0}]
+    if {$step > 0 && $mean + $step / 2 > $target} {
+      break
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $port]] \
+      -buffer_name ${port}_trunk -net_name ${port}_trunk
+    set load [lindex [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"] 0]
+    lappend cells [$block findInst [get_full_name [get_cells -of_objects $load]]]
+  }
+
+  set loads {}
+  foreach iterm [[[[lindex $cells 0] findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y]
+    }
+  }
+  lassign [centre $loads] x_root y_root
+  set pin [[$block findBTerm $port] getBBox]
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {($index + 1.0) / ($count + 1)}]
+    [lindex $cells $index] setLocation [expr {int($x_root + $share * ([$pin xCenter] - $x_root))}] \
+      [expr {int($y_root + $share * ([$pin yCenter] - $y_root))}]
+  }
+  puts [format "clock: %d trunk cells take the mean arrival from %.3f to %.3f ns" $count $start [mean_arrival $port]]
+}

@@ -1,0 +1,53 @@
+source flow/common/open.tcl
+source flow/kdbf/strips.tcl
+source flow/kdbf/clock.tcl
+set block [ord::get_db_block]
+
+# word-clock capture flops on a two-level branch beside the PHY, one first-level buffer a lane,
+# so that their clock comes before the PHY's outputs change
+set capture [get_cells g_lane*capture_*]
+set word_root [get_full_name [get_pins -of_objects [get_nets -of_objects \
+  [get_pins -of_objects [lindex $capture 0] -filter is_register_clock]] -filter "direction == output"]]
+set capture_nets {}
+set first_level {}
+foreach lane {0 1 2 3} {
+  set nets [branch [get_cells "g_lane\\\[$lane\\\].u_lane_rx.capture_*"] $::env(CAPTURE_LEAF_FANOUT) \
+    $::env(CAPTURE_BUFFER) wclk_capture$lane]
+  lappend capture_nets {*}$nets
+  lappend first_level [lindex $nets end]
+}
+set_cts_config -skip_nets $capture_nets
+
+# core and word clock trees, the partitions' and the PHY's internal delays counted in
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_TOOL_ARGS)
+reroot $first_level $word_root
+repair_clock_nets
+adopt_strip_cells $block
+detailed_placement
+
+# trunk from the north port down the spine: delay cells ahead of the tree's root bring the
+# mean arrival at the top's flops to the middle of the window
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+trunk clk $::env(CLOCK_TARGET) $::env(TRUNK_CELL)
+adopt_strip_cells $block
+detailed_placement
+
+# port delays count from the mean clock arrival once the tree stands, so the SDC is read again
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+adopt_strip_cells $block
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source flow/kdbf/report.tcl
+source flow/kdbf/clock_report.tcl
+source flow/common/save.tcl

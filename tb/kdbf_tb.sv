@@ -31,7 +31,7 @@ module kdbf_tb;
 
   localparam int TYPE_PHY = 4;
 
-  typedef enum {DESC, HELD, WINDOW, GAP, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW} record_kind;
+  typedef enum {DESC, HELD, WINDOW, GAP, AFTER, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW} record_kind;
 
   typedef struct {
     record_kind kind;
@@ -39,6 +39,7 @@ module kdbf_tb;
     int         count;
     int         at;
     int         length;
+    int         blip;
     int         delay[LANES];
     bit         phy;
     int         line_number;
@@ -121,6 +122,7 @@ module kdbf_tb;
   int          window_first[$];
   int          window_count[$];
   int          window_played[int];
+  longint      window_start = 0;
 
   // timing and progress
   longint      reset_end_cycle = 0;
@@ -210,7 +212,8 @@ module kdbf_tb;
       if (pending_line >= 0 && tokens[0] != "line")
         case_error(line_number, "expect without its line");
 
-      record = '{kind: GAP, first: 0, count: 0, at: 0, length: 0, delay: '{0, 0, 0, 0}, phy: 1'b0, line_number: line_number};
+      record = '{kind: GAP, first: 0, count: 0, at: 0, length: 0, blip: 0, delay: '{0, 0, 0, 0}, phy: 1'b0,
+                 line_number: line_number};
       case (tokens[0])
         "desc", "held": begin
           record.kind = tokens[0] == "desc" ? DESC : HELD;
@@ -218,7 +221,7 @@ module kdbf_tb;
           record.count = tokens.size() - 1;
           for (int index = 1; index < tokens.size(); index++)
             packet_words.push_back(tokens[index].atohex());
-          record.phy = record.count == 2 && packet_words[record.first] == header(TYPE_PHY);
+          record.phy = record.count >= 2 && packet_words[record.first] == header(TYPE_PHY);
           records.push_back(record);
         end
         "window": begin
@@ -237,8 +240,8 @@ module kdbf_tb;
           snapshot_total++;
           window_left--;
         end
-        "gap": begin
-          record.kind = GAP;
+        "gap", "after": begin
+          record.kind = tokens[0] == "gap" ? GAP : AFTER;
           record.count = tokens[1].atoi();
           records.push_back(record);
         end
@@ -268,9 +271,11 @@ module kdbf_tb;
             record.kind = RESET_CORE;
           else if (tokens[1] == "link")
             record.kind = RESET_LINK;
-          else if (tokens[1] == "lock" && tokens.size() == 4) begin
+          else if (tokens[1] == "lock" && tokens.size() inside {4, 5}) begin
             record.kind = RESET_LOCK;
             record.length = tokens[3].atoi();
+            if (tokens.size() == 5)
+              record.blip = tokens[4].atoi();
           end else
             case_error(line_number, "unknown reset");
           records.push_back(record);
@@ -722,6 +727,7 @@ module kdbf_tb;
 
     push_idle(gap * CYCLES_PER_SNAPSHOT);
     start = pushed[0];
+    window_start = start;
     for (int snapshot = 0; snapshot < window.count; snapshot++) begin
       bit [15:0] values[SNAPSHOT_VALUES];
       for (int value = 0; value < SNAPSHOT_VALUES; value++)
@@ -759,6 +765,17 @@ module kdbf_tb;
           wait_launched(boundary);
           lock = 1'b0;
           lost = word_clock_cycle;
+
+          // a blip brings the lock back for a few word-clock cycles after the first snapshot period
+          if (action.blip > 0) begin
+            while (word_clock_cycle < lost + CYCLES_PER_SNAPSHOT)
+              @(posedge clk);
+            lock = 1'b1;
+            while (word_clock_cycle < lost + CYCLES_PER_SNAPSHOT + action.blip)
+              @(posedge clk);
+            lock = 1'b0;
+          end
+
           while (word_clock_cycle < lost + CYCLES_PER_SNAPSHOT * action.length)
             @(posedge clk);
           lock = 1'b1;
@@ -791,6 +808,7 @@ module kdbf_tb;
         end
         HELD: push_packet(record.first, record.count);
         GAP: gap = record.count;
+        AFTER: wait_launched(window_start + CYCLES_PER_SNAPSHOT * record.count);
         SKEW: begin
           skew_change = 1'b1;
           delay = record.delay;

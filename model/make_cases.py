@@ -190,7 +190,7 @@ def overrun():
 
 
 def reset_core():
-    case = Timeline("reset_core", 7, "rst_n in the middle of a window, then a reload and a clean pulse")
+    case = Timeline("reset_core", 7, "rst_n inside a window, a reload, a pulse on the reset weights and a dwell pulse")
     case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
     case.pulse_window(Pulse(32, 4, 6, 0x71, dwell=True))
 
@@ -200,18 +200,29 @@ def reset_core():
     case.add("reset", "core", 16, None)
     case.window(64, 24)
 
-    case.desc(encode_coefs(SECOND_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
-    case.pulse_window(Pulse(64, 24, 6, 0x73, dwell=True), shape=SECOND_WAVEFORM)
+    # pulse 73 still uses the reset weights, pulse 74 copies the new set, which the COEFS behind it leaves intact
+    case.desc(encode_weights(steering_weights(case.rng)), encode_coefs(SECOND_WAVEFORM.coefficients))
+    case.pulse_window(Pulse(64, 24, 6, 0x73), shape=SECOND_WAVEFORM)
+    case.pulse_window(Pulse(64, 24, 6, 0x74, dwell=True), shape=SECOND_WAVEFORM)
     return case
 
 
 def link_reset():
-    case = Timeline("link_reset", 8, "link reset in the middle of a window, then a clean pulse")
+    case = Timeline("link_reset", 8, "link reset inside a window, a clean pulse, two resets among excess snapshots")
     case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
     case.desc(encode_pulse(Pulse(64, 24, 6, 0x81, dwell=True)))
     case.add("reset", "link", 24, None)
     case.window(64, 24)
     case.pulse_window(Pulse(64, 24, 6, 0x82))
+
+    # link reset among the excess snapshots: the line stays complete and EXCESS is sent. The status words behind
+    # the PHY packet reach the status queue with EXCESS, and the BAD_PARAM pulse moves them by one cycle.
+    for sequence, behind in ((0x83, encode_pulse(Pulse(0, 0, 6, 0x84)) + encode_status() * 4),
+                             (0x85, encode_status() * 5)):
+        case.pulse_window(Pulse(8, 4, 6, sequence), gates=16)
+        case.add("after", 12)
+        case.desc(encode_phy(PhySettings(link_reset=True)) + behind)
+        case.desc(encode_phy(PhySettings()))
     return case
 
 
@@ -222,9 +233,9 @@ def lock_loss():
     case.add("reset", "lock", 2, 38)
     case.window(512, 16)
 
-    # lost before gate 0: pulse 92 stays armed for the window after
+    # lost before gate 0, back for two word-clock cycles, lost again: pulse 92 stays armed for the window after
     case.desc(encode_pulse(Pulse(64, 24, 6, 0x92)))
-    case.add("reset", "lock", 0, 20)
+    case.add("reset", "lock", 0, 20, 2)
     case.window(64, 24)
     case.window(64, 24)
 

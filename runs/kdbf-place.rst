@@ -78,6 +78,28 @@ In the second run the worst paths are the top's own arithmetic, spread over the 
   twiddle factor, and the shift-and-add product follows in the same cycle. The select nets fan out over the element
   registers, and two of them take 0.9 ns each.
 
+Later placements
+----------------
+
+The RTL shrank while the flow ran, and each change reran the whole flow. The word-clock flops were also given a
+chain of their own (chain 27, 682 flops), since a chain that ran from core-clock flops into word-clock flops made a
+``clk`` to ``wclk`` path at a scan data pin in operation.
+
+=======================  ==============  ==============  ==============
+figure                   third           fourth          fifth
+=======================  ==============  ==============  ==============
+logic cells, flops       30,012, 9,039   29,449, 8,641   28,824, 8,416
+spine, channels          97.1%, 43.1%    97.2%, 0.6%     93.9%, 0.4%
+setup WNS (ns)           -0.285          -0.248          -0.520
+setup TNS (ns)           -21.9           -15.7           -46.2
+hold WNS (ns)            -0.202          -0.211          -0.186
+=======================  ==============  ==============  ==============
+
+In these runs every violating path starts at ``scan_mode`` or ``scan_en``. In the third run 145 endpoints fail from
+those ports and two from the logic, the worst ``u_interp.g_unit[0].u_cmac.weight_im[14]`` to ``low_ii[23]`` at
+-0.014 ns. ``scan_mode`` reaches the resets of the lane receivers through the reset synchronizers' bypass and is
+timed there as a recovery check against ``wclk``. Both ports are constant in each sign-off mode.
+
 Corridors at global route
 -------------------------
 

@@ -78,8 +78,38 @@ The worst hold paths run from the lane FIFO entries (``wclk``) to the read point
 ``g_lane[2].u_lane_rx.g_entry[0].value[16]`` to ``read_binary[0]``, -2.08 ns. The crossing constraints name
 these paths by the entries' ``Q`` pins, and still the timer reports them, so the exception does not reach them.
 
+Global route
+------------
+
+A later RTL (29,463 logic cells, 8,443 flops) went through once more, up to global routing. The tree again fitted
+only by filling the channels.
+
+=================================  ==============  ==============
+figure                             first tree      second tree
+=================================  ==============  ==============
+spine, channels after the tree     99.5%, 83.0%    99.1%, 96.8%
+clock buffers, trunk cells         2,859, 11       2,862, 10
+mean arrival, top flops (ns)       4.481           4.489
+partition pins, PHY ``CCLK`` (ns)  3.33, 3.66      3.29, 3.55
+setup WNS, hold WNS, flow's SDC    -4.20, -3.76    -5.43, -3.80
+=================================  ==============  ==============
+
+Global routing then failed:
+
+.. code-block:: text
+
+   Metal3          845619        158344           18.73%             8 /  0 / 13718
+   Metal5         1583715        252409           15.94%             7 /  0 / 15302
+   Total          4301230        860990           20.02%            15 / 15 / 33266
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 12,352 congested gcell edges, 11,459 lie over the partitions, 551 in the plain channels, 215 in the spine and
+123 in the two corridors. The nets over the partitions are the spine's own (deskew words, FFT elements), which the
+router pushed out of the spine, where the abstract leaves the top almost no horizontal layer. The spine is as short
+of tracks as it is of rows.
+
 Not run
 -------
 
 Detailed routing, extraction and the GDS merge did not run on a layout of the specification's floorplan. The merge
-needs the partition's routed GDS, which does not exist yet. No figure here is signed off.
+also needs the partition's routed GDS, which does not exist yet. No figure here is signed off.

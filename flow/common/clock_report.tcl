@@ -1,6 +1,18 @@
-report_clock_latency -digits 3 > $reports/clock_latency.txt
-report_clock_skew -setup -digits 3 > $reports/clock_skew.txt
-report_clock_skew -hold -digits 3 >> $reports/clock_skew.txt
+report_clock_latency -corner slow -digits 3 > $reports/clock_latency.txt
+report_clock_skew -setup -corner slow -digits 3 > $reports/clock_skew.txt
+report_clock_skew -hold -corner fast -digits 3 >> $reports/clock_skew.txt
+
+# insertion and spread at the slow corner over every register and macro clock pin, clock
+# gates aside, as the tree's targets count them
+set arrivals {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_register_clock"]] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real -unique $arrivals]
+set tree [open $reports/clock_tree.txt w]
+puts $tree [format "clock pins %d, insertion %.3f to %.3f ns, spread %.3f ns" [llength [all_registers -clock_pins]] \
+  [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+close $tree
 
 # clock arrivals at the registers that an SRAM output reaches through buffers
 proc capture_arrivals {pin} {

@@ -16,7 +16,7 @@ export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export SCAN_CHAINS SCAN_ENABLE PLACE_DENSITY SETUP_MARGIN
 export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS
 export SCAN_TWINS SCAN_MAX_LENGTH SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH CTS_TOOL_ARGS
-export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN
+export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN PORT_BUFFER
 export CORNERS DB_IN REPORTS_DIR
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
@@ -79,7 +79,7 @@ $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
 # placement with timing repair
 INPUTS_3_place = $(BUILD)/3_1_scan.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
   flow/common/scan_stitch.tcl flow/common/report.tcl flow/$(DESIGN)/place.tcl
-SETTINGS_3_place = PLACE_DENSITY SETUP_MARGIN SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
+SETTINGS_3_place = PLACE_DENSITY PORT_BUFFER SETUP_MARGIN SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
 	$(call layout,flow/$(DESIGN)/place.tcl,DB_IN=$(BUILD)/3_1_scan.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)
 
@@ -113,11 +113,11 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.sig
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 
 # GDS merged by KLayout
-INPUTS_6_final_gds = $(BUILD)/6_final.def flow/common/def2gds.py $(KIT_FILES) $(MACRO_GDS)
+INPUTS_6_final_gds = $(BUILD)/6_final.def flow/common/def2gds.py $(KIT_FILES) $(SC_GDS) $(MACRO_GDS)
 $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
 	klayout -zz -r flow/common/def2gds.py -rd def=$(BUILD)/6_final.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
-	  -rd gds="$(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACRO_GDS)" > $(BUILD)/6_final_gds.log 2>&1
+	  -rd gds="$(SC_GDS) $(MACRO_GDS)" > $(BUILD)/6_final_gds.log 2>&1
 
 # abstract: one Liberty a corner, each in a session with that corner alone, from an SDC
 # without the driving cells, which name the slow library

@@ -15,21 +15,21 @@ RTL_FILES = \
 SDC_FILE = constraints/kdbf_part.sdc
 SDC_INPUTS = $(SDC_FILE) constraints/kdbf_part.ports.sdc
 
-# kit
-KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# kit: the flow platform's copies of the kit's views, which the sign-off reads too
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
-SC_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SC_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
-MACRO_GDS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
-SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-TYP_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_GDS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 # the SRAMs are characterized at -55 C only, against -40 C for the cells
-FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 SITE = CoreSite
 
 # synthesis
@@ -37,11 +37,11 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_PARAMETERS =
 
 # floorplan
-# 1,460 um wide in place of 1,250 um: the synthesized cells take 0.393 mm2, 0.437 mm2 once the
-# flops are scan flops, and the tree and repairs add about 15% more, so 62% needs 0.81 mm2 of
-# rows, against 0.59 mm2 at 1,250 um
-DIE_AREA = 0 0 1460 1060
-CORE_AREA = 2.88 3.78 1457.12 1056.22
+# 1,330 um wide in place of 1,250 um: the synthesized cells take 0.318 mm2, and the scan flops,
+# the tree and the repairs have added 27%, so they need 0.65 mm2 of rows at 62%, and 0.55 mm2 of
+# lane column at 65%, against 0.59 and 0.47 mm2 at 1,250 um
+DIE_AREA = 0 0 1330 1060
+CORE_AREA = 2.88 3.78 1327.12 1056.22
 MACRO_HALO = 10
 PIN_LAYER = Metal3
 SIGNAL_LAYERS = Metal2-Metal5
@@ -67,6 +67,7 @@ SCAN_OUT = scan_out
 
 # placement
 PLACE_DENSITY = 0.68
+PORT_BUFFER = sg13g2_buf_2
 TIE_LOW = sg13g2_tielo/L_LO
 TIE_HIGH = sg13g2_tiehi/L_HI
 SETUP_MARGIN = 0.0
@@ -75,8 +76,8 @@ SETUP_MARGIN = 0.0
 CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
-CTS_MAX_SKEW = 0.15
-HOLD_MARGIN = 0.1
+CTS_MAX_SKEW = 0.08
+HOLD_MARGIN = 0.15
 
 # routing
 ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1

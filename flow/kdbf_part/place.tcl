@@ -1,7 +1,7 @@
 source flow/common/open.tcl
 
 source flow/common/scan_stitch.tcl
-buffer_ports
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
 # timing-driven placement from the first one
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \

@@ -55,9 +55,9 @@ SYNTH_PARAMETERS =
 
 # floorplan: the die follows the partition's outline
 # 2 x partition + spine wide, 2 x partition + channel + south strip high
-SPINE_WIDTH = 440
+SPINE_WIDTH = 502
 CHANNEL_HEIGHT = 25
-STRIP_HEIGHT = 100
+STRIP_HEIGHT = 60
 CORE_MARGIN = 0 0
 PART_HALO = 1
 PHY_KEEPOUT = 20

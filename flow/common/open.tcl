@@ -19,6 +19,13 @@ if {$::env(DB_IN) ne ""} {
   link_design $::env(DESIGN)
 }
 
+# once the tree stands, port delays count from the mean clock arrival
+if {$::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {$::env(CLOCK_TREE_BUILT)} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

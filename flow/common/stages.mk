@@ -8,6 +8,7 @@ REPORTS_DIR = $(BUILD)/reports
 SIGNATURE = python3 flow/common/signature.py
 CORNERS = slow fast
 DB_IN =
+CLOCK_TREE_BUILT = 0
 
 export DESIGN RTL_FILES SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF MACROS MACRO_LEFS
 export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES SITE DONT_USE_CELLS SYNTH_PARAMETERS THREADS
@@ -17,7 +18,7 @@ export SCAN_CHAINS SCAN_ENABLE PLACE_DENSITY SETUP_MARGIN
 export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS
 export SCAN_TWINS SCAN_MAX_LENGTH SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH CTS_TOOL_ARGS
 export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN PORT_BUFFER
-export CORNERS DB_IN REPORTS_DIR
+export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
@@ -96,37 +97,39 @@ INPUTS_5_1_global_route = $(BUILD)/4_cts.odb $(SDC_INPUTS) $(COMMON_TCL) flow/co
 SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
-	$(call layout,flow/$(DESIGN)/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb)
+	$(call layout,flow/$(DESIGN)/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1)
 
 # detailed route
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) \
   flow/$(DESIGN)/detail_route.tcl
 SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
-	$(call layout,flow/$(DESIGN)/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb)
+	$(call layout,flow/$(DESIGN)/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
 
 # extracted timing and the final netlist
 INPUTS_6_final = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
   flow/common/clock_report.tcl flow/$(DESIGN)/final.tcl
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sig
-	$(call layout,flow/$(DESIGN)/final.tcl,DB_IN=$(BUILD)/5_route.odb)
+	$(call layout,flow/$(DESIGN)/final.tcl,DB_IN=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1)
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 
 # GDS merged by KLayout
 INPUTS_6_final_gds = $(BUILD)/6_final.def flow/common/def2gds.py $(KIT_FILES) $(SC_GDS) $(MACRO_GDS)
 $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
-	klayout -zz -r flow/common/def2gds.py -rd def=$(BUILD)/6_final.def -rd out=$@ \
+	klayout -zz -r flow/common/def2gds.py -rd layout=$(BUILD)/6_final.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	  -rd gds="$(SC_GDS) $(MACRO_GDS)" > $(BUILD)/6_final_gds.log 2>&1
 
 # abstract: one Liberty a corner, each in a session with that corner alone, from an SDC
 # without the driving cells, which name the slow library
-$(BUILD)/abstract.sdc: $(SDC_INPUTS)
-	grep -v set_driving_cell $(SDC_FILE) > $@
-INPUTS_abstract = $(BUILD)/6_final.odb $(BUILD)/abstract.sdc flow/common/open.tcl flow/$(DESIGN)/abstract.tcl
+$(BUILD)/abstract/$(notdir $(SDC_FILE)): $(SDC_INPUTS)
+	mkdir -p $(BUILD)/abstract
+	for file in $(SDC_INPUTS); do grep -v set_driving_cell $$file > $(BUILD)/abstract/$$(basename $$file); done
+INPUTS_abstract = $(BUILD)/6_final.odb $(BUILD)/abstract/$(notdir $(SDC_FILE)) flow/common/open.tcl \
+  flow/$(DESIGN)/abstract.tcl
 $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/abstract.sig
-	$(call layout,flow/$(DESIGN)/abstract.tcl,DB_IN=$(BUILD)/6_final.odb CORNERS=$* \
-	  ABSTRACT_SDC=$(BUILD)/abstract.sdc ABSTRACT_LIB=$@ \
+	$(call layout,flow/$(DESIGN)/abstract.tcl,DB_IN=$(BUILD)/6_final.odb CORNERS=$* CLOCK_TREE_BUILT=1 \
+	  SDC_FILE=$(BUILD)/abstract/$(notdir $(SDC_FILE)) ABSTRACT_LIB=$@ \
 	  ABSTRACT_LEF=$(if $(filter slow,$*),$(BUILD)/$(DESIGN).lef))
 $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_slow.lib ;
 

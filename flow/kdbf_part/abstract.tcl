@@ -1,7 +1,4 @@
 source flow/common/open.tcl
-set ::clock_tree_built 1
-read_sdc $::env(ABSTRACT_SDC)
-set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $::env(ABSTRACT_LIB)].spef

@@ -37,8 +37,8 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_PARAMETERS =
 
 # floorplan
-# 1,330 um wide in place of 1,250 um: the synthesized cells take 0.318 mm2, and the scan flops,
-# the tree and the repairs have added 27%, so they need 0.65 mm2 of rows at 62%, and 0.55 mm2 of
+# 1,330 um wide in place of 1,250 um: the synthesized cells take 0.317 mm2, and the scan flops,
+# the tree and the repairs add a third, so they need 0.67 mm2 of rows at 62%, and 0.56 mm2 of
 # lane column at 65%, against 0.59 and 0.47 mm2 at 1,250 um
 DIE_AREA = 0 0 1330 1060
 CORE_AREA = 2.88 3.78 1327.12 1056.22

@@ -1,7 +1,4 @@
 source flow/common/open.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # extracted parasitics reach the timer through a SPEF
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -119,14 +119,8 @@ module kdbf (
   logic [3:0][8:0]  bw_gate;
   logic [3:0][63:0] bw_data;
   logic [3:0]       cfg_start;
-  logic [3:0][9:0]  cfg_gates;
-  logic [3:0][9:0]  cfg_short;
-  logic [3:0][4:0]  cfg_shift;
-  logic [3:0][1:0]  cfg_seq;
   logic [3:0]       cfg_abort;
   logic [3:0]       cfg_coef_we;
-  logic [3:0][5:0]  cfg_coef_addr;
-  logic [3:0][63:0] cfg_coef_data;
   logic [3:0]       cq_valid;
   logic [3:0]       cq_ready;
   logic [3:0][31:0] cq_data;
@@ -310,14 +304,8 @@ module kdbf (
     .bw_gate      (bw_gate),
     .bw_data      (bw_data),
     .cfg_start    (cfg_start),
-    .cfg_gates    (cfg_gates),
-    .cfg_short    (cfg_short),
-    .cfg_shift    (cfg_shift),
-    .cfg_seq      (cfg_seq),
     .cfg_abort    (cfg_abort),
     .cfg_coef_we  (cfg_coef_we),
-    .cfg_coef_addr(cfg_coef_addr),
-    .cfg_coef_data(cfg_coef_data),
     .ev_done      (ev_done),
     .ev_done_seq  (ev_done_seq),
     .ev_done_stamp(ev_done_stamp),
@@ -440,14 +428,8 @@ module kdbf (
     .bw_gate      (bw_gate[0]),
     .bw_data      (bw_data[0]),
     .cfg_start    (cfg_start[0]),
-    .cfg_gates    (cfg_gates[0]),
-    .cfg_short    (cfg_short[0]),
-    .cfg_shift    (cfg_shift[0]),
-    .cfg_seq      (cfg_seq[0]),
     .cfg_abort    (cfg_abort[0]),
     .cfg_coef_we  (cfg_coef_we[0]),
-    .cfg_coef_addr(cfg_coef_addr[0]),
-    .cfg_coef_data(cfg_coef_data[0]),
     .cq_valid     (cq_valid[0]),
     .cq_ready     (cq_ready[0]),
     .cq_data      (cq_data[0]),
@@ -470,14 +452,8 @@ module kdbf (
     .bw_gate      (bw_gate[1]),
     .bw_data      (bw_data[1]),
     .cfg_start    (cfg_start[1]),
-    .cfg_gates    (cfg_gates[1]),
-    .cfg_short    (cfg_short[1]),
-    .cfg_shift    (cfg_shift[1]),
-    .cfg_seq      (cfg_seq[1]),
     .cfg_abort    (cfg_abort[1]),
     .cfg_coef_we  (cfg_coef_we[1]),
-    .cfg_coef_addr(cfg_coef_addr[1]),
-    .cfg_coef_data(cfg_coef_data[1]),
     .cq_valid     (cq_valid[1]),
     .cq_ready     (cq_ready[1]),
     .cq_data      (cq_data[1]),
@@ -500,14 +476,8 @@ module kdbf (
     .bw_gate      (bw_gate[2]),
     .bw_data      (bw_data[2]),
     .cfg_start    (cfg_start[2]),
-    .cfg_gates    (cfg_gates[2]),
-    .cfg_short    (cfg_short[2]),
-    .cfg_shift    (cfg_shift[2]),
-    .cfg_seq      (cfg_seq[2]),
     .cfg_abort    (cfg_abort[2]),
     .cfg_coef_we  (cfg_coef_we[2]),
-    .cfg_coef_addr(cfg_coef_addr[2]),
-    .cfg_coef_data(cfg_coef_data[2]),
     .cq_valid     (cq_valid[2]),
     .cq_ready     (cq_ready[2]),
     .cq_data      (cq_data[2]),
@@ -530,14 +500,8 @@ module kdbf (
     .bw_gate      (bw_gate[3]),
     .bw_data      (bw_data[3]),
     .cfg_start    (cfg_start[3]),
-    .cfg_gates    (cfg_gates[3]),
-    .cfg_short    (cfg_short[3]),
-    .cfg_shift    (cfg_shift[3]),
-    .cfg_seq      (cfg_seq[3]),
     .cfg_abort    (cfg_abort[3]),
     .cfg_coef_we  (cfg_coef_we[3]),
-    .cfg_coef_addr(cfg_coef_addr[3]),
-    .cfg_coef_data(cfg_coef_data[3]),
     .cq_valid     (cq_valid[3]),
     .cq_ready     (cq_ready[3]),
     .cq_data      (cq_data[3]),

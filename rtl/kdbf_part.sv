@@ -14,14 +14,8 @@ module kdbf_part #(
   input  logic [63:0] bw_data,
 
   input  logic        cfg_start,
-  input  logic [9:0]  cfg_gates,
-  input  logic [9:0]  cfg_short,
-  input  logic [4:0]  cfg_shift,
-  input  logic [1:0]  cfg_seq,
   input  logic        cfg_abort,
   input  logic        cfg_coef_we,
-  input  logic [5:0]  cfg_coef_addr,
-  input  logic [63:0] cfg_coef_data,
 
   output logic        cq_valid,
   input  logic        cq_ready,
@@ -43,14 +37,8 @@ module kdbf_part #(
   logic [8:0]  bw_gate_q;
   logic [63:0] bw_data_q;
   logic        cfg_start_q;
-  logic [9:0]  cfg_gates_q;
-  logic [9:0]  cfg_short_q;
-  logic [4:0]  cfg_shift_q;
-  logic [1:0]  cfg_seq_q;
   logic        cfg_abort_q;
   logic        cfg_coef_we_q;
-  logic [5:0]  cfg_coef_addr_q;
-  logic [63:0] cfg_coef_data_q;
 
   logic        writing;
   logic        write_half;
@@ -105,13 +93,12 @@ module kdbf_part #(
     bw_pair_q <= bw_pair;
     bw_gate_q <= bw_gate;
     bw_data_q <= bw_data;
-    cfg_gates_q <= cfg_gates;
-    cfg_short_q <= cfg_short;
-    cfg_shift_q <= cfg_shift;
-    cfg_seq_q <= cfg_seq;
-    cfg_coef_addr_q <= cfg_coef_addr;
-    cfg_coef_data_q <= cfg_coef_data;
   end
+
+  // the write bus carries one kind of word a cycle
+  always_ff @(posedge clk)
+    if (reset_n)
+      assert ($onehot0({bw_valid_q, cfg_start_q, cfg_coef_we_q}));
 
   // chains are stitched in the layout
   assign scan_out = 4'b0;
@@ -123,10 +110,10 @@ module kdbf_part #(
     .rst_n        (reset_n),
     .scan_en,
     .start        (cfg_start_q),
-    .gates        (cfg_gates_q),
-    .short_gates  (cfg_short_q),
-    .shift_in     (cfg_shift_q),
-    .seq_in       (cfg_seq_q),
+    .gates        (bw_data_q[9:0]),
+    .short_gates  (bw_data_q[19:10]),
+    .shift_in     (bw_data_q[24:20]),
+    .seq_in       (bw_data_q[26:25]),
     .abort        (cfg_abort_q),
     .write_valid  (bw_valid_q),
     .write_pair   (bw_pair_q),
@@ -178,8 +165,8 @@ module kdbf_part #(
     .clk,
     .scan_en,
     .write          (cfg_coef_we_q),
-    .write_address  (cfg_coef_addr_q),
-    .write_data     (cfg_coef_data_q),
+    .write_address  (bw_gate_q[5:0]),
+    .write_data     (bw_data_q),
     .read           (coefficient_read),
     .read_address   (tap),
     .select_enable  (coefficient_select),

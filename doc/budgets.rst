@@ -54,14 +54,14 @@ without wires.
 ====================================  ===  ======================================  ========  =============  =======
 ports                                 dir  far end in the top                      route     top share      budget
 ====================================  ===  ======================================  ========  =============  =======
-``bw_*``, ``cfg_*``                   in   second register stage of                1,000 um  1.22 ns        4.0 ns
-                                           ``kdbf_beam_dist``
+``bw_*``, ``cfg_start``,              in   second register stage of                1,000 um  1.22 ns        4.0 ns
+``cfg_abort``, ``cfg_coef_we``             ``kdbf_beam_dist``
 ``cq_ready``                          in   grant register of ``kdbf_out_merge``,   1,500 um  1.73 ns        4.0 ns
                                            compare and AND (0.3 ns)
 ``cq_valid``, ``cq_data``,            out  merge register of ``kdbf_out_merge``,   1,500 um  2.74 ns        4.0 ns
 ``cq_beam``, ``cq_last``, ``cq_seq``       behind the grant select and skid
                                            select (1.2 ns)
-``st_free``, ``st_idle``              out  ``part_free`` and ``part_idle``          1,500 um  1.54 ns        4.0 ns
+``st_free``, ``st_idle``              out  ``part_free`` and ``part_idle``         1,500 um  1.54 ns        4.0 ns
                                            registers of the top
 ``rst_n``                             in   core reset synchronizer, its scan       2,200 um  2.42 ns        4.0 ns
                                            bypass (0.3 ns) and fanout (0.4 ns)

@@ -61,17 +61,12 @@ port                       dir  description
 ``scan_out[3:0]``          out  chain outputs
 ``bw_valid``               in   a steered-beam pair is written this cycle
 ``bw_pair``                in   0: local beams 0 and 1 into A, 1: local beams 2 and 3 into B
-``bw_gate[8:0]``           in   gate index, the SRAM address
-``bw_data[63:0]``          in   two complex samples, the lower beam in bits 31:0, I in the low half of each
+``bw_gate[8:0]``           in   gate index, the SRAM address; with ``cfg_coef_we``, the tap index in bits 5:0
+``bw_data[63:0]``          in   two complex samples, the lower beam in bits 31:0, I in the low half of each;
+                                with ``cfg_start`` the line parameters, with ``cfg_coef_we`` a coefficient word
 ``cfg_start``              in   one cycle: a new line opens in a free half
-``cfg_gates[9:0]``         in   N of the new line, valid with ``cfg_start``
-``cfg_short[9:0]``         in   S of the new line
-``cfg_shift[4:0]``         in   output shift of the new line
-``cfg_seq[1:0]``           in   low bits of the sequence number of the new line
 ``cfg_abort``              in   one cycle: the line being written is discarded and its half freed
 ``cfg_coef_we``            in   coefficient word write
-``cfg_coef_addr[5:0]``     in   coefficient word address (tap index)
-``cfg_coef_data[63:0]``    in   long-pulse tap in bits 31:0, short-pulse tap in bits 63:32
 ``cq_valid``               out  compressed sample valid
 ``cq_ready``               in   the merger takes the word in this cycle if valid is high
 ``cq_data[31:0]``          out  compressed sample, I in bits 15:0
@@ -82,15 +77,33 @@ port                       dir  description
 ``st_idle``                out  both halves free and no line being written, waiting or compressed
 =========================  ===  ================================================================================
 
+The write bus (``bw_gate`` and ``bw_data``) also carries the parameters of a new line and the coefficient words,
+because neither meets a beam write. ``bw_valid``, ``cfg_start`` and ``cfg_coef_we`` are never high in the same cycle.
+
+=================  ===========  =================================================================================
+qualifier          bus          content
+=================  ===========  =================================================================================
+``cfg_start``      ``bw_data``  bits 9:0 N, 19:10 S, 24:20 output shift, 26:25 low bits of the sequence number,
+                                63:27 zero
+``cfg_coef_we``    ``bw_gate``  bits 5:0 tap index k, 8:6 zero
+``cfg_coef_we``    ``bw_data``  bits 31:0 long-pulse tap k, 63:32 short-pulse tap k, each with the real part in
+                                the low half
+=================  ===========  =================================================================================
+
+The partition ignores ``bw_pair`` and ``bw_gate`` with ``cfg_start``, and ``bw_pair`` with ``cfg_coef_we``.
+
 Sequence of one line at a partition's ports:
 
-1. ``cfg_start`` with the line's parameters, while ``st_free`` is high. The partition takes the free half; if both are
-   free it takes the one that it did not write last.
+1. ``cfg_start`` with the line's parameters on ``bw_data``, while ``st_free`` is high. The partition takes the free
+   half; if both are free it takes the one that it did not write last.
 2. For every gate ``g`` from 0 to N-1, ``bw_valid`` with ``bw_pair`` 0 and then, in the next cycle, with ``bw_pair``
    1, both with ``bw_gate`` = ``g``. A write presented before rising edge E is in the SRAM after edge E+1.
 3. The write of pair 1 at gate N-1 completes the line. It is compressed as soon as the other half's compression, if any,
    has ended, and the half is free again when its compression ends.
 4. ``cfg_abort`` instead of the last writes discards the line.
+
+Coefficient words are written only while ``st_idle`` is high in all four partitions, and no line opens until the last
+word has been written. A word presented before rising edge E is in the coefficient SRAM after edge E+1.
 
 ``st_free`` and ``st_idle`` are registered and lag the events that change them by at most two cycles. The top makes its
 decisions at least 40 cycles apart, so the lag is never seen. The compressed samples of one gate leave in local beam

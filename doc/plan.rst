@@ -46,7 +46,8 @@ unit                level    function
 ``kdbf_fft16``      top      16-point radix-2 FFT with two butterfly units and 4-bit twiddles
 ``kdbf_interp``     top      16 steered beams from three orthogonal beams each, two complex
                              multiply-accumulate units, double-buffered weights
-``kdbf_beam_dist``  top      carries steered-beam pairs and line control up the spine to the partitions
+``kdbf_beam_dist``  top      carries steered-beam pairs, line parameters and coefficient words up the spine,
+                             on one write bus to each partition
 ``kdbf_desc_dec``   top      decodes descriptor packets and makes the one swap-or-drop decision for all
                              partitions at each window start
 ``kdbf_out_merge``  top      round-robin merge of the four ``cq_`` streams and the status queue
@@ -123,6 +124,20 @@ each one complex product a cycle.
 The interpolator reads the orthogonal beams in place from the FFT's working array. The FFT therefore keeps its result
 until the last product has been issued, and takes the next snapshot 44 cycles after the previous one at the earliest.
 That is within the 50-cycle snapshot period, so a snapshot of a line never waits in the assembly registers.
+
+Beam distribution
+~~~~~~~~~~~~~~~~~
+
+``kdbf_beam_dist`` writes each partition through one bus (``bw_gate`` and ``bw_data``), which carries the steered-beam
+pairs, the parameters of a new line and the coefficient words. A line's parameters are sent in the cycle before its
+gate 0, and coefficients only while every partition is idle, so neither meets a beam pair. The formats are in
+:doc:`interface`.
+
+The bus has two register stages between the interpolator and every partition. Two stages keep each segment of the route
+to the upper partitions at 1,000 um or less, and the lower partitions get the same two, so that all four take a word in
+the same cycle and one LINE_DONE time stamp is exact for all of them. The near stage holds the control bits, the pair
+bit and the gate once for all four partitions, and a data word for each. The far stage is repeated for each partition
+beside its pins.
 
 Pulse compression
 ~~~~~~~~~~~~~~~~~

@@ -32,6 +32,9 @@ REPLACED = 8
 DISARMED = 9
 BAD_PARAM = 10
 
+# output ready from the testbench: held low, random or always high
+READY_MODES = ("held", "random", "always")
+
 # lane skew in word-clock cycles; a snapshot period is 20 of them
 SNAPSHOT_WORD_CLOCKS = 20
 ABSORBED_SKEW = 8
@@ -481,8 +484,10 @@ def format_records(records):
             for snapshot in record[1]:
                 values = [f"{int(value) & 0xFFFF:04x}" for value in np.asarray(snapshot).reshape(-1)]
                 lines.append(" ".join(["snap"] + values))
-        elif kind in ("gap", "after"):
+        elif kind in ("gap", "after", "ready"):
             lines.append(f"{kind} {record[1]}")
+        elif kind == "uneven":
+            lines.append(kind)
         elif kind == "reset":
             lines.append(" ".join(["reset", record[1]] + [str(value) for value in record[2:] if value is not None]))
         elif kind == "skew":
@@ -518,6 +523,12 @@ def parse_records(text):
             records.append(("window", np.array(snapshots, dtype=np.int64).reshape(-1, ELEMENTS, 2)))
         elif kind in ("gap", "after"):
             records.append((kind, int(tokens[1])))
+        elif kind == "ready":
+            if tokens[1] not in READY_MODES:
+                raise ValueError(f"unknown ready mode {tokens[1]}")
+            records.append((kind, tokens[1]))
+        elif kind == "uneven":
+            records.append((kind,))
         elif kind == "reset":
             periods = int(tokens[3]) if tokens[1] == "lock" else None
             blip = tuple(int(token) for token in tokens[4:])

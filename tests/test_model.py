@@ -241,6 +241,12 @@ def test_after_points_into_excess_snapshots():
             run_timeline(*records, ("after", sent))
 
 
+def test_ready_modes_are_checked():
+    assert model.parse_records("ready held\nuneven\n") == [("ready", "held"), ("uneven",)]
+    with pytest.raises(ValueError):
+        model.parse_records("ready sometimes\n")
+
+
 def test_skew_outcomes():
     assert model.skew_outcome((0, 3, 8, 5)) == "absorbed"
     assert model.skew_outcome((0, 5, 10, 15)) == "framing"

@@ -5,6 +5,8 @@ module kdbf_tb;
   import slink_pkg::*;
 
   localparam int BEAMS = 16;
+  localparam int PARTITIONS = 4;
+  localparam int PARTITION_BEAMS = BEAMS / PARTITIONS;
   localparam int SNAPSHOT_VALUES = 32;
   localparam int DEFAULT_GAP = 2;
   localparam int QUIET_CYCLES = 1000;
@@ -13,6 +15,9 @@ module kdbf_tb;
   localparam int LINK_RESET_CYCLES = 250;
   localparam int SETTING_CYCLES = 64;
   localparam int REPORT_SETTLE_CYCLES = 200;
+  localparam int STALL_SETTLE_CYCLES = 400;
+  localparam int OUTPUT_PATH_CYCLES = 6;
+  localparam int UNEVEN_WORD_LIMIT = 24;
 
   localparam int KIND_SAMPLE = 0;
   localparam int KIND_LAST = 1;
@@ -31,7 +36,7 @@ module kdbf_tb;
 
   localparam int TYPE_PHY = 4;
 
-  typedef enum {DESC, HELD, WINDOW, GAP, AFTER, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW} record_kind;
+  typedef enum {DESC, HELD, WINDOW, GAP, AFTER, READY, UNEVEN, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW} record_kind;
 
   typedef struct {
     record_kind kind;
@@ -147,6 +152,7 @@ module kdbf_tb;
   longint      samples_checked = 0;
   longint      statuses_checked = 0;
   bit [15:0]   ready_pattern = 16'hace1;
+  bit          single_word = 1'b0;
 
   // settings as link reset, lane enable, polarity and equalizer
   bit [24:0]   settings_default = {1'b0, 4'hf, 4'h0, 16'h0000};
@@ -239,6 +245,20 @@ module kdbf_tb;
             snapshot_values.push_back(tokens[index + 1].atohex());
           snapshot_total++;
           window_left--;
+        end
+        "ready": begin
+          record.kind = READY;
+          case (tokens[1])
+            "always": record.count = READY_ALWAYS;
+            "random": record.count = READY_RANDOM;
+            "held": record.count = READY_HELD;
+            default: case_error(line_number, "unknown ready mode");
+          endcase
+          records.push_back(record);
+        end
+        "uneven": begin
+          record.kind = UNEVEN;
+          records.push_back(record);
         end
         "gap", "after": begin
           record.kind = tokens[0] == "gap" ? GAP : AFTER;
@@ -402,7 +422,13 @@ module kdbf_tb;
     ready_pattern = {ready_pattern[14:0], ready_pattern[15] ^ ready_pattern[14] ^ ready_pattern[12] ^ ready_pattern[3]};
     case (ready_mode)
       READY_RANDOM: return ready_pattern[1:0] != 2'b00;
-      READY_HELD: return 1'b0;
+      READY_HELD: begin
+        if (single_word) begin
+          single_word = 1'b0;
+          return 1'b1;
+        end
+        return 1'b0;
+      end
       default: return 1'b1;
     endcase
   endfunction
@@ -789,6 +815,41 @@ module kdbf_tb;
     wait_cycles(64);
   endtask
 
+  // The output is held once all but the last three gates of the line in progress have left, so that every
+  // partition stops before its last gate. Single words are then taken until the partition whose word waits at
+  // the port has released one word fewer than each other one. The output path holds one word of every
+  // partition, so the others can start their last gate and free their half, and that one cannot.
+  task automatic stage_uneven();
+    int taken[PARTITIONS] = '{default: 0};
+    int pulse;
+    int last;
+    bit behind = 1'b0;
+
+    if (beam_lines[0].size() == 0)
+      return;
+    pulse = line_pulse[beam_lines[0][0]];
+    last = pulse_gates[pulse] - 1;
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      while (beam_lines[beam].size() > 0 && line_pulse[beam_lines[beam][0]] == pulse && beam_position[beam] < last - 2)
+        @(posedge clk);
+    end
+    ready_mode = READY_HELD;
+    wait_cycles(STALL_SETTLE_CYCLES);
+
+    for (int word = 0; word < UNEVEN_WORD_LIMIT && !behind && out_valid === 1'b1; word++) begin
+      bit sample = out_tag[7:6] != 2'(KIND_STATUS);
+      int partition = int'(out_tag[5:2]) / PARTITION_BEAMS;
+      behind = sample && taken[partition] == PARTITION_BEAMS - 2;
+      for (int other = 0; other < PARTITIONS; other++)
+        behind &= other == partition || taken[other] == PARTITION_BEAMS - 1;
+      if (!behind) begin
+        single_word = 1'b1;
+        wait_cycles(OUTPUT_PATH_CYCLES);
+        taken[partition] += int'(sample);
+      end
+    end
+  endtask
+
   task automatic play_timeline();
     int gap = DEFAULT_GAP;
     int reset_index = -1;
@@ -809,6 +870,8 @@ module kdbf_tb;
         HELD: push_packet(record.first, record.count);
         GAP: gap = record.count;
         AFTER: wait_launched(window_start + CYCLES_PER_SNAPSHOT * record.count);
+        READY: ready_mode = ready_mode_t'(record.count);
+        UNEVEN: stage_uneven();
         SKEW: begin
           skew_change = 1'b1;
           delay = record.delay;

@@ -181,9 +181,24 @@ def weights_dwell():
 
 
 def overrun():
-    case = Timeline("overrun", 6, "six 512-gate pulses back to back for the output backpressure run")
+    case = Timeline("overrun", 6, "one partition behind the others at a window start, then six 512-gate pulses "
+                    "back to back for the output backpressure run")
     case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+
+    # a window starts while one partition still compresses and the other three have a free half, so its pulse
+    # must be dropped whole; the four line lengths vary which partition is behind
+    case.add("ready", "always")
+    for attempt, gates in enumerate((7, 8, 9, 10)):
+        sequence = 0x10 * (attempt + 1)
+        case.pulse_window(Pulse(gates, 0, 6, sequence))
+        case.pulse_window(Pulse(2, 0, 6, sequence + 1))
+        case.add("uneven")
+        case.pulse_window(Pulse(2, 0, 6, sequence + 2))
+        case.add("ready", "always")
+        case.add("gap", 20)
+
     case.pulse_window(Pulse(512, 40, 6, 0x61, dwell=True))
+    case.add("ready", "held")
     for sequence in range(0x62, 0x67):
         case.pulse_window(Pulse(512, 40, 6, sequence))
     return case

@@ -26,7 +26,6 @@ module kdbf_fft16 (
   logic        issue;
   slot_t       issue_slot;
   slot_t       write_slot;
-  logic        tag_clk;
 
   logic [31:0] element [16];
 
@@ -183,18 +182,10 @@ module kdbf_fft16 (
     assign fft_data[32*i +: 32] = value;
   end
 
-  // tag
-  kdbf_clock_gate u_tag_gate (
-    .clk    (clk),
-    .enable (snap_valid),
-    .scan_en(scan_en),
-    .gclk   (tag_clk)
-  );
-
-  always_ff @(posedge tag_clk) begin
-    fft_tag <= snap_tag;
-  end
+  // the deskew holds the tag until it issues the next snapshot, which waits for the fft
+  assign fft_tag = snap_tag;
 
   assert property (@(posedge clk) snap_valid |-> !busy && !hold);
+  assert property (@(posedge clk) busy |-> $stable(snap_tag));
 
 endmodule

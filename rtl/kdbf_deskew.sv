@@ -146,7 +146,9 @@ module kdbf_deskew (
 
   // a window-start snapshot stays in the lanes while it waits for a pending
   // abort or for the grant, and any snapshot of a line while the fft is held
-  assign keep_snapshot = state == HOLD ? !win_grant : state == IDLE ? pending && !discard : state == LINE && !snap_ready;
+  assign keep_snapshot = state == HOLD ? !win_grant
+                       : state == IDLE ? pending && !discard
+                       : state == LINE && !snap_ready;
   assign clear_lanes = reset_hold || framing_error || window_end || (all_done && !keep_snapshot);
 
   always_comb begin
@@ -340,26 +342,22 @@ module kdbf_deskew (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_cut <= 1'b0;
-      ev_cut_gates <= 10'd0;
       ev_excess <= 1'b0;
-      ev_excess_count <= 16'd0;
       ev_framing <= 1'b0;
       ev_framing_lanes <= 4'd0;
     end else begin
       ev_cut <= cut;
       ev_excess <= excess_report;
       ev_framing <= framing_error;
-      if (cut) begin
-        ev_cut_gates <= issued;
-      end
-      if (excess_report) begin
-        ev_excess_count <= excess;
-      end
       if (framing_error) begin
         ev_framing_lanes <= done;
       end
     end
   end
+
+  // a cut or an excess report leaves the line, and both counts stay put until the next grant
+  assign ev_cut_gates = issued;
+  assign ev_excess_count = excess;
 
   assert property (@(posedge clk) win_grant |-> state == HOLD);
 

@@ -185,24 +185,31 @@ module kdbf_interp (
     end
   end
 
+  // the last beam of each unit stays in its accumulator until the next snapshot
+  // is issued, so it needs no register of its own
   for (genvar b = 0; b < 16; b++) begin : g_beam
-    logic        beam_clk;
-    logic [31:0] value;
+    if (b % 8 == 7) begin : g_last
+      assign beam_data[32*b +: 32] = result[b / 8];
+    end else begin : g_held
+      logic        beam_clk;
+      logic [31:0] value;
 
-    kdbf_clock_gate u_beam_gate (
-      .clk    (clk),
-      .enable (result_valid[b / 8] && result_beam == 3'(b % 8)),
-      .scan_en(scan_en),
-      .gclk   (beam_clk)
-    );
+      kdbf_clock_gate u_beam_gate (
+        .clk    (clk),
+        .enable (result_valid[b / 8] && result_beam == 3'(b % 8)),
+        .scan_en(scan_en),
+        .gclk   (beam_clk)
+      );
 
-    always_ff @(posedge beam_clk) begin
-      value <= result[b / 8];
+      always_ff @(posedge beam_clk) begin
+        value <= result[b / 8];
+      end
+
+      assign beam_data[32*b +: 32] = value;
     end
-
-    assign beam_data[32*b +: 32] = value;
   end
 
   assert property (@(posedge clk) fft_valid |-> !busy);
+  assert property (@(posedge clk) beam_valid |-> !issuing);
 
 endmodule

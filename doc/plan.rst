@@ -122,7 +122,7 @@ its gate 0 enters the interpolator, so no snapshot mixes two sets. After reset b
 each one complex product a cycle.
 
 The interpolator reads the orthogonal beams in place from the FFT's working array. The FFT therefore keeps its result
-until the last product has been issued, and takes the next snapshot 44 cycles after the previous one at the earliest.
+until the last product has been issued, and takes the next snapshot 42 cycles after the previous one at the earliest.
 That is within the 50-cycle snapshot period, so a snapshot of a line never waits in the assembly registers.
 
 Beam distribution

@@ -361,7 +361,7 @@ module kdbf_deskew (
 
   assert property (@(posedge clk) win_grant |-> state == HOLD);
 
-  // the fft and the interpolator let a snapshot go 44 cycles after taking it, inside the 50-cycle
+  // the fft and the interpolator let a snapshot go 42 cycles after taking it, inside the 50-cycle
   // snapshot period, so a snapshot of a line never waits and the lane fifos never fill
   assert property (@(posedge clk) all_done && state == LINE |-> snap_ready);
 

@@ -15,7 +15,7 @@ module kdbf_fft16 (
   output logic         busy
 );
 
-  localparam logic [4:0] LAST_WRITE = 5'd18;
+  localparam logic [4:0] LAST_WRITE = 5'd16;
 
   typedef struct packed {
     logic [1:0] stage;
@@ -37,25 +37,6 @@ module kdbf_fft16 (
   logic        result_valid [2];
   logic [31:0] result_p [2];
   logic [31:0] result_q [2];
-
-  // stages 1 to 3 issue back to back, and stage 4 starts one cycle later
-  // because its first pairs need the upper half of stage 3
-  function automatic logic scheduled(input logic [4:0] cycle);
-    return cycle < 5'd12 || (cycle >= 5'd13 && cycle <= 5'd16);
-  endfunction
-
-  function automatic slot_t schedule(input logic [4:0] cycle);
-    slot_t result;
-
-    if (cycle < 5'd12) begin
-      result.stage = cycle[3:2];
-      result.slot = cycle[1:0];
-    end else begin
-      result.stage = 2'd3;
-      result.slot = 2'(cycle - 5'd13);
-    end
-    return result;
-  endfunction
 
   // in a stage of span 2^(stage+1), butterfly j has p = j with a zero
   // inserted at bit stage, q the same with a one, and twiddle k * 16 / span
@@ -112,9 +93,11 @@ module kdbf_fft16 (
   // the result stays in the working array until the interpolator has read it
   assign snap_ready = !busy && !hold;
 
-  assign issue = busy && scheduled(count);
-  assign issue_slot = schedule(count);
-  assign write_slot = schedule(count - 5'd2);
+  // the four stages issue back to back, each butterfly's result is written
+  // in the cycle after its issue and read by the next stage one cycle later
+  assign issue = busy && count < 5'd16;
+  assign issue_slot = count[3:0];
+  assign write_slot = 4'(count - 5'd1);
 
   // butterfly units, unit u takes the odd or even butterflies of a slot
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit

@@ -13,16 +13,12 @@ module kdbf_fft_butterfly (
   output logic [31:0] out_q
 );
 
-  logic               product_valid;
-  logic               product_clk;
-  logic [31:0]        product_p;
+  logic               twiddled_clk;
   logic               cosine_negative;
   logic signed [18:0] cosine_re;
   logic signed [18:0] cosine_im;
   logic signed [18:0] sine_re;
   logic signed [18:0] sine_im;
-
-  logic               twiddled_clk;
   logic [31:0]        twiddled_p;
   logic signed [19:0] twiddled_re;
   logic signed [19:0] twiddled_im;
@@ -105,33 +101,22 @@ module kdbf_fft_butterfly (
     return saturate(17'(sum >>> 4));
   endfunction
 
-  // products
-  kdbf_clock_gate u_product_gate (
-    .clk    (clk),
-    .enable (in_valid),
-    .scan_en(scan_en),
-    .gclk   (product_clk)
-  );
-
-  always_ff @(posedge product_clk) begin
-    product_p <= in_p;
-    cosine_negative <= in_twiddle > 3'd4;
-    cosine_re <= times(in_q[15:0], cosine_factor(in_twiddle));
-    cosine_im <= times(in_q[31:16], cosine_factor(in_twiddle));
-    sine_re <= times(in_q[15:0], sine_factor(in_twiddle));
-    sine_im <= times(in_q[31:16], sine_factor(in_twiddle));
-  end
-
   // twiddled q, tr8 = c8 re + s8 im and ti8 = c8 im - s8 re
+  assign cosine_negative = in_twiddle > 3'd4;
+  assign cosine_re = times(in_q[15:0], cosine_factor(in_twiddle));
+  assign cosine_im = times(in_q[31:16], cosine_factor(in_twiddle));
+  assign sine_re = times(in_q[15:0], sine_factor(in_twiddle));
+  assign sine_im = times(in_q[31:16], sine_factor(in_twiddle));
+
   kdbf_clock_gate u_twiddled_gate (
     .clk    (clk),
-    .enable (product_valid),
+    .enable (in_valid),
     .scan_en(scan_en),
     .gclk   (twiddled_clk)
   );
 
   always_ff @(posedge twiddled_clk) begin
-    twiddled_p <= product_p;
+    twiddled_p <= in_p;
     if (cosine_negative) begin
       twiddled_re <= 20'(sine_im) - 20'(cosine_re);
       twiddled_im <= -20'(cosine_im) - 20'(sine_re);
@@ -143,11 +128,9 @@ module kdbf_fft_butterfly (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      product_valid <= in_valid;
-      out_valid <= product_valid;
+      out_valid <= in_valid;
     end
   end
 

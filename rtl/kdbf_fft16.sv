@@ -27,7 +27,7 @@ module kdbf_fft16 (
   slot_t       issue_slot;
   slot_t       write_slot;
 
-  logic [31:0] element [16];
+  logic [31:0] element_by_parity [2][8];
 
   logic [3:0]  read_p [2];
   logic [3:0]  read_q [2];
@@ -99,13 +99,16 @@ module kdbf_fft16 (
   assign issue_slot = count[3:0];
   assign write_slot = 4'(count - 5'd1);
 
-  // butterfly units, unit u takes the odd or even butterflies of a slot
+  // butterfly units. Of the two butterflies of a slot, unit u takes the one
+  // whose index j has parity u, so its p element always has parity u and its q
+  // element the other parity. Each unit then reads from half of the array, and
+  // each element is written by one result of each unit at most.
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit
     logic [2:0] issue_j;
     logic [2:0] write_j;
 
-    assign issue_j = {issue_slot.slot, 1'(unit)};
-    assign write_j = {write_slot.slot, 1'(unit)};
+    assign issue_j = {issue_slot.slot, 1'(unit) ^ ^issue_slot.slot};
+    assign write_j = {write_slot.slot, 1'(unit) ^ ^write_slot.slot};
     assign read_p[unit] = index_p(issue_slot.stage, issue_j);
     assign read_q[unit] = index_q(issue_slot.stage, issue_j);
     assign twiddle[unit] = twiddle_index(issue_slot.stage, issue_j);
@@ -118,8 +121,8 @@ module kdbf_fft16 (
       .scan_en   (scan_en),
       .in_valid  (issue),
       .in_twiddle(twiddle[unit]),
-      .in_p      (element[read_p[unit]]),
-      .in_q      (element[read_q[unit]]),
+      .in_p      (element_by_parity[unit][read_p[unit][3:1]]),
+      .in_q      (element_by_parity[1 - unit][read_q[unit][3:1]]),
       .out_valid (result_valid[unit]),
       .out_p     (result_p[unit]),
       .out_q     (result_q[unit])
@@ -128,21 +131,19 @@ module kdbf_fft16 (
 
   // working array, loaded in bit-reversed order and updated in place
   for (genvar i = 0; i < 16; i++) begin : g_element
-    logic        hit_p0;
-    logic        hit_q0;
-    logic        hit_p1;
-    logic        hit_q1;
+    localparam int PARITY = (i ^ (i >> 1) ^ (i >> 2) ^ (i >> 3)) & 1;
+
+    logic        hit_p;
+    logic        hit_q;
     logic        element_clk;
     logic [31:0] value;
 
-    assign hit_p0 = result_valid[0] && write_p[0] == 4'(i);
-    assign hit_q0 = result_valid[0] && write_q[0] == 4'(i);
-    assign hit_p1 = result_valid[1] && write_p[1] == 4'(i);
-    assign hit_q1 = result_valid[1] && write_q[1] == 4'(i);
+    assign hit_p = result_valid[PARITY] && write_p[PARITY][3:1] == 3'(i >> 1);
+    assign hit_q = result_valid[1 - PARITY] && write_q[1 - PARITY][3:1] == 3'(i >> 1);
 
     kdbf_clock_gate u_element_gate (
       .clk    (clk),
-      .enable (snap_valid || hit_p0 || hit_q0 || hit_p1 || hit_q1),
+      .enable (snap_valid || hit_p || hit_q),
       .scan_en(scan_en),
       .gclk   (element_clk)
     );
@@ -150,18 +151,14 @@ module kdbf_fft16 (
     always_ff @(posedge element_clk) begin
       if (snap_valid) begin
         value <= snap_data[32*bit_reverse(4'(i)) +: 32];
-      end else if (hit_p0) begin
-        value <= result_p[0];
-      end else if (hit_q0) begin
-        value <= result_q[0];
-      end else if (hit_p1) begin
-        value <= result_p[1];
+      end else if (hit_p) begin
+        value <= result_p[PARITY];
       end else begin
-        value <= result_q[1];
+        value <= result_q[1 - PARITY];
       end
     end
 
-    assign element[i] = value;
+    assign element_by_parity[PARITY][i >> 1] = value;
     assign fft_data[32*i +: 32] = value;
   end
 

@@ -140,13 +140,23 @@ module kdbf_interp (
   // the last operands, so the hold ends one cycle before the last issue.
   assign fft_hold = issuing && !(beam == 3'd7 && term != 2'd0);
 
+  // a unit reads only the ten orthogonal beams from X[8u-1] to X[8u+8]
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit
     logic [3:0]  steered;
-    logic [3:0]  sample_index;
+    logic [3:0]  offset;
+    logic [31:0] window [16];
     logic [31:0] weight;
 
+    for (genvar k = 0; k < 16; k++) begin : g_window
+      if (k < 10) begin : g_beam
+        assign window[k] = fft_data[32*((8*unit + k + 15) % 16) +: 32];
+      end else begin : g_unused
+        assign window[k] = 32'd0;
+      end
+    end
+
     assign steered = {1'(unit), beam};
-    assign sample_index = steered + {2'd0, term} - 4'd1;
+    assign offset = {1'b0, beam} + {2'd0, term};
     assign weight = term == 2'd0 ? active_w0[steered] : term == 2'd1 ? active_w1[steered] : active_w2[steered];
 
     kdbf_interp_cmac u_cmac (
@@ -156,7 +166,7 @@ module kdbf_interp (
       .in_valid (issuing),
       .in_first (term == 2'd0),
       .in_last  (term == 2'd2),
-      .in_sample(fft_data[32*sample_index +: 32]),
+      .in_sample(window[offset]),
       .in_weight(weight),
       .out_valid(result_valid[unit]),
       .out_beam (result[unit])

@@ -106,14 +106,10 @@ module kdbf_desc_dec (
   logic [4:0]  header_shift;
   logic [7:0]  header_seq;
   logic [31:0] long_tap;
-  logic [31:0] payload;
-  logic [5:0]  address;
   logic        header_load;
   logic        long_load;
-  logic        payload_load;
   logic        header_clk;
   logic        long_clk;
-  logic        payload_clk;
 
   // armed pulse
   logic        armed;
@@ -306,7 +302,6 @@ module kdbf_desc_dec (
 
   assign header_load = take & in_header & word_pulse;
   assign long_load = take & in_coefs & !index[0];
-  assign payload_load = take & (in_weights | (in_coefs & index[0]) | in_phy);
 
   kdbf_clock_gate u_header_gate (
     .clk    (clk),
@@ -332,36 +327,15 @@ module kdbf_desc_dec (
     long_tap <= word;
   end
 
-  kdbf_clock_gate u_payload_gate (
-    .clk    (clk),
-    .enable (payload_load),
-    .scan_en(scan_en),
-    .gclk   (payload_clk)
-  );
-
-  always_ff @(posedge payload_clk) begin
-    payload <= word;
-    address <= in_coefs ? index[6:1] : index[5:0];
-  end
-
-  // payload writes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wt_we <= 1'b0;
-      coef_we <= 1'b0;
-      phy_we <= 1'b0;
-    end else begin
-      wt_we <= take & in_weights;
-      coef_we <= take & in_coefs & index[0];
-      phy_we <= take & in_phy;
-    end
-  end
-
-  assign wt_addr = address;
-  assign wt_data = payload;
-  assign coef_addr = address;
-  assign coef_data = {payload, long_tap};
-  assign phy_data = payload;
+  // payload writes, in the cycle that takes the word
+  assign wt_we = take & in_weights;
+  assign wt_addr = index[5:0];
+  assign wt_data = word;
+  assign coef_we = take & in_coefs & index[0];
+  assign coef_addr = index[6:1];
+  assign coef_data = {word, long_tap};
+  assign phy_we = take & in_phy;
+  assign phy_data = word;
 
   // armed pulse
   assign decide = win_req;

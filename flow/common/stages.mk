@@ -15,9 +15,9 @@ export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES SITE DONT_USE_CELLS SYNTH_PAR
 export DIE_AREA CORE_AREA MACRO_HALO PIN_LAYER SIGNAL_LAYERS LANE_COLUMN_DENSITY CHANNEL_DENSITY CAPTURE_ROWS
 export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export SCAN_CHAINS SCAN_ENABLE PLACE_DENSITY SETUP_MARGIN
-export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN FILL_CELLS
+export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
 export SCAN_TWINS SCAN_MAX_LENGTH SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH CTS_TOOL_ARGS
-export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN PORT_BUFFER
+export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN PORT_BUFFER SLEW_MARGIN CAP_MARGIN
 export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
@@ -25,7 +25,7 @@ COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
 
 CORNER_NAMES = slow typ fast
 
-.PHONY: synth floorplan place cts global_route route final gds abstract FORCE
+.PHONY: synth floorplan place cts global_route route final gds abstract picture FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.png
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
@@ -80,7 +80,7 @@ $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
 # placement with timing repair
 INPUTS_3_place = $(BUILD)/3_1_scan.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
   flow/common/scan_stitch.tcl flow/common/report.tcl flow/$(DESIGN)/place.tcl
-SETTINGS_3_place = PLACE_DENSITY PORT_BUFFER SETUP_MARGIN SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
+SETTINGS_3_place = PLACE_DENSITY PORT_BUFFER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
 	$(call layout,flow/$(DESIGN)/place.tcl,DB_IN=$(BUILD)/3_1_scan.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)
 
@@ -94,7 +94,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
 # global route, repair, antennas and fill
 INPUTS_5_1_global_route = $(BUILD)/4_cts.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
   flow/$(DESIGN)/global_route.tcl
-SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN \
+SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 	$(call layout,flow/$(DESIGN)/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1)
@@ -102,7 +102,7 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 # detailed route
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) \
   flow/$(DESIGN)/detail_route.tcl
-SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS
+SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTED_HOLD_MARGIN
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/$(DESIGN)/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
 
@@ -136,6 +136,13 @@ $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_slow.lib ;
 # pictures, drawn by OpenROAD from the DEF
 IMAGE_RESOLUTION = 1.2
 export IMAGE_RESOLUTION
+# the document's picture, coarser than the stages' own
+picture: doc/images/$(DESIGN).png
+doc/images/$(DESIGN).png: $(BUILD)/6_final.odb flow/common/picture.tcl
+	mkdir -p doc/images
+	DEF_IN=$(BUILD)/6_final.def IMAGE_OUT=$@ IMAGE_RESOLUTION=2.2 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
+
 $(BUILD)/%.png: $(BUILD)/%.odb flow/common/picture.tcl
 	DEF_IN=$(BUILD)/$*.def IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/$*.png.log 2>&1

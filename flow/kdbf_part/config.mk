@@ -68,6 +68,9 @@ SCAN_OUT = scan_out
 # placement
 PLACE_DENSITY = 0.68
 PORT_BUFFER = sg13g2_buf_2
+# routed wires came out up to 40% heavier than the estimates on the long write-data nets
+SLEW_MARGIN = 20
+CAP_MARGIN = 30
 TIE_LOW = sg13g2_tielo/L_LO
 TIE_HIGH = sg13g2_tiehi/L_HI
 SETUP_MARGIN = 0.0
@@ -78,6 +81,7 @@ CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.08
 HOLD_MARGIN = 0.15
+ROUTED_HOLD_MARGIN = 0.05
 
 # routing
 ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1

@@ -8,7 +8,7 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

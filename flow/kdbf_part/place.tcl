@@ -16,7 +16,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_tie_fanout -separation 2 $::env(TIE_LOW)
 repair_tie_fanout -separation 2 $::env(TIE_HIGH)
 detailed_placement

@@ -38,6 +38,22 @@ module kdbf_status_queue (
   localparam logic [3:0] CODE_UNARMED = 4'd4;
   localparam logic [3:0] CODE_EXCESS = 4'd5;
   localparam logic [3:0] CODE_FRAMING = 4'd7;
+  localparam logic [3:0] CODE_REPLACED = 4'd8;
+  localparam logic [3:0] CODE_DISARMED = 4'd9;
+  localparam logic [3:0] CODE_BAD_PARAM = 4'd10;
+
+  // words of these codes carry their pulse's sequence number in bits 31:24,
+  // so the tag's two bits are taken from there rather than stored
+  function automatic logic carries_seq(input logic [3:0] code);
+    case (code)
+      CODE_LINE_DONE, CODE_OVERRUN, CODE_CUT, CODE_EXCESS, CODE_REPLACED, CODE_DISARMED, CODE_BAD_PARAM: begin
+        return 1'b1;
+      end
+      default: begin
+        return 1'b0;
+      end
+    endcase
+  endfunction
 
   // pending events
   logic        done_pending;
@@ -49,7 +65,6 @@ module kdbf_status_queue (
   logic [7:0]  window_line;
   logic        decoder_pending;
   logic [3:0]  decoder_kind;
-  logic [1:0]  decoder_tag;
   logic [31:0] decoder_word;
 
   logic        window_clk;
@@ -64,11 +79,10 @@ module kdbf_status_queue (
 
   logic        select_valid;
   logic [3:0]  select_code;
-  logic [1:0]  select_seq;
   logic [31:0] select_data;
 
   // queue
-  logic [37:0] entry [8];
+  logic [35:0] entry [8];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [3:0]  count;
@@ -91,30 +105,24 @@ module kdbf_status_queue (
   always_comb begin
     select_valid = 1'b1;
     select_code = decoder_kind;
-    select_seq = decoder_tag;
     select_data = decoder_word;
     if (decoder_kind == CODE_REPORT) begin
       select_data[15:0] = lost;
     end
     if (take_done) begin
       select_code = CODE_LINE_DONE;
-      select_seq = ev_done_seq[1:0];
       select_data = {ev_done_seq, 8'd0, ev_done_stamp};
     end else if (take_cut) begin
       select_code = CODE_CUT;
-      select_seq = line_seq[1:0];
       select_data = {line_seq, 14'd0, ev_cut_gates};
     end else if (take_excess) begin
       select_code = CODE_EXCESS;
-      select_seq = line_seq[1:0];
       select_data = {line_seq, 8'd0, ev_excess_count};
     end else if (take_framing) begin
       select_code = CODE_FRAMING;
-      select_seq = 2'd0;
       select_data = {28'd0, ev_framing_lanes};
     end else if (take_window) begin
       select_code = window_dropped ? CODE_OVERRUN : CODE_UNARMED;
-      select_seq = window_dropped ? window_line[1:0] : 2'd0;
       select_data = window_dropped ? {window_line, 24'd0} : 32'd0;
     end else if (!take_decoder) begin
       select_valid = 1'b0;
@@ -163,7 +171,6 @@ module kdbf_status_queue (
 
   always_ff @(posedge decoder_clk) begin
     decoder_kind <= decoder_code;
-    decoder_tag <= decoder_seq;
     decoder_word <= decoder_data;
   end
 
@@ -198,7 +205,7 @@ module kdbf_status_queue (
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_entry
     logic        entry_clk;
-    logic [37:0] value;
+    logic [35:0] value;
 
     kdbf_clock_gate u_entry_gate (
       .clk    (clk),
@@ -208,14 +215,15 @@ module kdbf_status_queue (
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= {select_code, select_seq, select_data};
+      value <= {select_code, select_data};
     end
 
     assign entry[slot] = value;
   end
 
   assign st_valid = (count != 4'd0);
-  assign {st_code, st_seq, st_data} = entry[read_pointer];
+  assign {st_code, st_data} = entry[read_pointer];
+  assign st_seq = carries_seq(st_code) ? st_data[25:24] : 2'd0;
 
   // a channel must be drained before its next event
   assert property (@(posedge clk) !ev_done | !done_pending);
@@ -224,6 +232,8 @@ module kdbf_status_queue (
   assert property (@(posedge clk) !ev_framing | !framing_pending);
   assert property (@(posedge clk) !window_status | !window_pending | take_window);
   assert property (@(posedge clk) !decoder_status | !decoder_pending);
+  assert property (@(posedge clk)
+    decoder_status |-> decoder_seq == (carries_seq(decoder_code) ? decoder_data[25:24] : 2'd0));
 
   // words read in place stay put until they are taken
   assert property (@(posedge clk) ev_done | (done_pending & !take_done) |=> $stable({ev_done_seq, ev_done_stamp}));

@@ -3,8 +3,12 @@ set_timing_derate -late 1.05
 set_max_fanout 8 [current_design]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n scan_en scan_mode scan_in[*] bw_* cfg_* cq_ready}]
+# the partition's timing views are written with PORT_DRIVERS=0 in the environment, because the clock driver would
+# count into every arc of the views
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n scan_en scan_mode scan_in[*] bw_* cfg_* cq_ready}]
+}
 set_load 0.020 [get_ports {scan_out[*] cq_valid cq_data[*] cq_beam[*] cq_last cq_seq[*] st_free st_idle}]
 
 source /opt/signoff/sdc.tcl

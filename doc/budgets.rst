@@ -79,7 +79,9 @@ the partition holds its own port registers against its skew. An output is taken 
 beyond that arrival, so hold at the capturing register is met on the top's side.
 
 Every partition input is driven by ``sg13g2_buf_2`` (``clk`` by ``sg13g2_buf_8``, standing for a clock tree buffer),
-and every output drives 20 fF, the first repeater of a spine route.
+and every output drives 20 fF, the first repeater of a spine route. The partition's timing views are written without
+these driving cells, because the clock driver would otherwise count into every arc of the views.
+``constraints/kdbf_part.ports.sdc`` leaves them out when the environment sets ``PORT_DRIVERS=0``.
 
 Top-level ports
 ---------------

@@ -6,10 +6,10 @@ set_false_path -hold -from [get_clocks wclk] -to [get_cells {g_lane*u_write_poin
 set_max_delay 8.0 -ignore_clock_latency -through [get_pins {g_lane*u_read_pointer_sync.first*/D}] -to [get_clocks wclk]
 set_false_path -hold -through [get_pins {g_lane*u_read_pointer_sync.first*/D}] -to [get_clocks wclk]
 
-# the deskew reads a FIFO entry only after the synchronized write pointer has passed it, by which time the entry has
-# been stable for two core cycles
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks wclk] -to [get_cells {u_deskew.*}]
-set_false_path -hold -from [get_clocks wclk] -to [get_cells {u_deskew.*}]
+# a FIFO entry is read only after the synchronized write pointer has passed it, when it has been stable for a core
+# cycle. Its paths into clk, through the deskew and into the read pointers, are only bounded
+set_max_delay 8.0 -ignore_clock_latency -from [get_cells {g_lane*.u_lane_rx.g_entry*.value*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {g_lane*.u_lane_rx.g_entry*.value*}] -to [get_clocks clk]
 
 # the link reset request asserts the word-clock reset asynchronously and is released through its synchronizer, so
 # its path is only bounded

@@ -15,3 +15,8 @@ set_false_path -hold -from [get_cells {g_lane*.u_lane_rx.g_entry*.value*}] -to [
 # its path is only bounded
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_phy_ctrl.wclk_reset_request*}] -to [get_clocks wclk]
 set_false_path -hold -from [get_cells {u_phy_ctrl.wclk_reset_request*}] -to [get_clocks wclk]
+
+# the word-clock flops shift only in test, on clk through the mux. In operation their chain's scan_out is launched
+# by wclk and only bounded
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks wclk] -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_clocks wclk] -to [get_ports {scan_out[*]}]

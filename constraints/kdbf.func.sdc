@@ -11,5 +11,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks wclk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# scan_in reaches only scan data pins, which a low scan_en leaves unused, so it is held too. Otherwise the chain of
+# word-clock flops would be timed from its clk port against wclk
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
 source [file join [file dirname [info script]] kdbf.ports.sdc]
 source [file join [file dirname [info script]] kdbf.crossings.sdc]

@@ -101,3 +101,29 @@ Test mode
 
 In mode ``shift`` the same delays apply at the 40 ns period. Shift and capture paths through the ports then have more
 than 30 ns of room, and hold is checked against the same minimum delays.
+
+Layout constraints
+------------------
+
+The layout flow reads one SDC for each level, ``constraints/kdbf.sdc`` and ``constraints/kdbf_part.sdc``, which time
+both modes at once at the functional period. Both leave ``scan_en`` free, so that placement and hold repair also see
+the shift paths, which are then timed at 8.0 ns instead of 40 ns.
+
+At the top ``scan_mode`` is left free as well, so that the word-clock mux passes both of its clocks. ``clk`` is created
+again as ``wclk_test`` on the mux input, and ``wclk`` and ``wclk_test`` are physically exclusive, so no path between
+word-clock flops is timed from one of them to the other. The generated clock stands on the mux input and not on its
+output, because two clocks created on one pin stop the tree builder. The flow's SDC adds these exceptions to those of
+mode ``func``:
+
+=====================================  ===============================================================================
+false path                             reason
+=====================================  ===============================================================================
+from ``scan_mode``                     static in each mode, so the reset synchronizers' bypass is never timed against a
+                                       running clock
+``scan_en``, ``scan_in`` to ``wclk``   neither is used while ``wclk`` runs, since the word-clock flops shift only on
+                                       ``wclk_test``
+link reset request to ``wclk_test``    ``scan_mode`` masks the request in test
+=====================================  ===============================================================================
+
+The bound on the FIFO entries names the entry registers, so it also takes in their paths on ``wclk_test``, and hold on
+those paths is judged only by sign-off's mode ``shift``.

@@ -90,7 +90,8 @@ The descriptor and output budgets of the top (3.2 and 4.0 ns) are the specificat
 :doc:`interface`. The north test ports are budgeted here. ``scan_in``, ``scan_en`` and ``scan_mode`` have 2.0 ns of
 input delay and ``scan_out`` 2.0 ns of output delay, the most that keeps the partition's scan ports within 4.0 ns after
 the 2,200 um route. ``rst_n`` and the PHY's ``LOCK`` are asynchronous and are bounded by a maximum delay of 8.0 ns
-instead. The north ports are driven by ``sg13g2_buf_2``, ``clk`` by ``sg13g2_buf_8``, and ``scan_out`` drives 20 fF.
+instead. The PHY's view has no arc to ``LOCK``, so the timer starts that bound at the pin itself. The north ports are
+driven by ``sg13g2_buf_2``, ``clk`` by ``sg13g2_buf_8``, and ``scan_out`` drives 20 fF.
 
 In mode ``func`` a low ``scan_en`` leaves every scan data pin unused, so ``scan_in`` is held at 0 together with the scan
 controls. The chain of word-clock flops still drives its ``scan_out`` pin from ``wclk`` in operation, and that path is

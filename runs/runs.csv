@@ -7,3 +7,29 @@ kdbf-place-5,kdbf,3_place,-0.520,-46.2,-0.186,,,781591,runs/kdbf-place.rst
 kdbf-wide-cts,kdbf,5_1_global_route,-4.325,,-3.332,4,,995229,runs/kdbf-cts.rst
 kdbf-cts-1,kdbf,4_cts,-4.199,-4430.8,-3.760,,,873501,runs/kdbf-cts.rst
 kdbf-cts-2,kdbf,5_1_global_route,-5.430,-5470.0,-3.800,33266,,877963,runs/kdbf-cts.rst
+kdbf_part-1,kdbf_part,3_place,0.167,0.000,-0.700,,,472758,runs/kdbf_part-channel-congestion.rst
+kdbf_part-1,kdbf_part,4_cts,0.067,0.000,0.100,,,500898,runs/kdbf_part-channel-congestion.rst
+kdbf_part-1,kdbf_part,5_1_global_route,,,,20502,,,runs/kdbf_part-channel-congestion.rst
+kdbf_part-2,kdbf_part,3_place,0.246,0.000,-0.701,,,464116,runs/kdbf_part-channel-congestion.rst
+kdbf_part-2,kdbf_part,4_cts,0.218,0.000,0.100,,,490336,runs/kdbf_part-channel-congestion.rst
+kdbf_part-2,kdbf_part,5_1_global_route,,,,894,,,runs/kdbf_part-channel-congestion.rst
+kdbf_part-2,kdbf_part,5_route,,,,,0,,runs/kdbf_part-channel-congestion.rst
+kdbf_part-3,kdbf_part,3_place,0.667,0.000,-0.655,,,465958,runs/kdbf_part-capture-flops.rst
+kdbf_part-3,kdbf_part,4_cts,0.529,0.000,0.100,,,493784,runs/kdbf_part-capture-flops.rst
+kdbf_part-3,kdbf_part,5_1_global_route,0.224,0.000,0.101,1020,,498666,runs/kdbf_part-capture-flops.rst
+kdbf_part-3,kdbf_part,6_final,-0.802,-3.293,-0.045,,0,498666,runs/kdbf_part-extracted-timing.rst
+kdbf_part-4,kdbf_part,3_place,0.547,0.000,-0.703,,,388755,runs/kdbf_part-extracted-timing.rst
+kdbf_part-4,kdbf_part,4_cts,0.322,0.000,0.100,,,409617,runs/kdbf_part-extracted-timing.rst
+kdbf_part-4,kdbf_part,5_1_global_route,0.322,0.000,0.047,86,,412890,runs/kdbf_part-extracted-timing.rst
+kdbf_part-4,kdbf_part,6_final,0.294,0.000,-0.032,,0,412890,runs/kdbf_part-extracted-timing.rst
+kdbf_part-5,kdbf_part,3_place,-0.176,-1.943,-0.693,,,392110,runs/kdbf_part-extracted-timing.rst
+kdbf_part-5,kdbf_part,4_cts,0.477,0.000,0.150,,,413329,runs/kdbf_part-extracted-timing.rst
+kdbf_part-5,kdbf_part,5_1_global_route,0.286,0.000,0.148,165,,417399,runs/kdbf_part-extracted-timing.rst
+kdbf_part-5,kdbf_part,6_final,0.279,0.000,0.052,,0,417405,runs/kdbf_part-extracted-timing.rst
+kdbf_part-5,kdbf_part,signoff,0.091,,0.013,,,,runs/kdbf_part-extracted-timing.rst
+kdbf_part-6,kdbf_part,3_place,0.039,0.000,-0.693,,,391230,runs/kdbf_part-extracted-timing.rst
+kdbf_part-6,kdbf_part,4_cts,0.477,0.000,0.150,,,411577,runs/kdbf_part-extracted-timing.rst
+kdbf_part-6,kdbf_part,5_1_global_route,0.424,0.000,0.145,113,,414536,runs/kdbf_part-extracted-timing.rst
+kdbf_part-6,kdbf_part,6_final,0.309,0.000,0.118,,0,414536,runs/kdbf_part-extracted-timing.rst
+kdbf_part-7,kdbf_part,6_final,0.309,0.000,0.129,,0,414540,runs/kdbf_part-extracted-timing.rst
+kdbf_part-7,kdbf_part,signoff,0.100,,0.106,,0,414540,runs/kdbf_part-extracted-timing.rst

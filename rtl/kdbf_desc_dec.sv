@@ -219,7 +219,8 @@ module kdbf_desc_dec (
   assign held = word_valid & in_header & word_header
                 & ((word_weights & copy_pending) | (word_coefs & coefs_busy));
 
-  // the armed pulse must stay put under a window decision, and the status channel holds one word
+  // the armed pulse must stay put under a window decision, and a status word is
+  // sent only while the queue can take it at once
   assign stall = win_req | (decoder_hold & (in_header | in_pulse));
   assign take = word_valid & !held & !stall;
 

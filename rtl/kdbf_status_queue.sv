@@ -63,19 +63,14 @@ module kdbf_status_queue (
   logic        window_pending;
   logic        window_dropped;
   logic [7:0]  window_line;
-  logic        decoder_pending;
-  logic [3:0]  decoder_kind;
-  logic [31:0] decoder_word;
 
   logic        window_clk;
-  logic        decoder_clk;
 
   logic        take_done;
   logic        take_cut;
   logic        take_excess;
   logic        take_framing;
   logic        take_window;
-  logic        take_decoder;
 
   logic        select_valid;
   logic [3:0]  select_code;
@@ -91,22 +86,21 @@ module kdbf_status_queue (
   logic        pop;
   logic [15:0] lost;
 
-  assign decoder_hold = decoder_pending;
+  // fixed priority. The decoder, which can wait, sends a word only in a cycle
+  // in which nothing else is pending, so its word goes straight into the queue.
+  assign decoder_hold = done_pending | cut_pending | excess_pending | framing_pending | window_pending;
 
-  // fixed priority, the decoder last because only it can wait
   assign take_done = done_pending;
   assign take_cut = cut_pending & !done_pending;
   assign take_excess = excess_pending & !done_pending & !cut_pending;
   assign take_framing = framing_pending & !done_pending & !cut_pending & !excess_pending;
   assign take_window = window_pending & !done_pending & !cut_pending & !excess_pending & !framing_pending;
-  assign take_decoder = decoder_pending & !done_pending & !cut_pending & !excess_pending & !framing_pending
-                        & !window_pending;
 
   always_comb begin
     select_valid = 1'b1;
-    select_code = decoder_kind;
-    select_data = decoder_word;
-    if (decoder_kind == CODE_REPORT) begin
+    select_code = decoder_code;
+    select_data = decoder_data;
+    if (decoder_code == CODE_REPORT) begin
       select_data[15:0] = lost;
     end
     if (take_done) begin
@@ -124,7 +118,7 @@ module kdbf_status_queue (
     end else if (take_window) begin
       select_code = window_dropped ? CODE_OVERRUN : CODE_UNARMED;
       select_data = window_dropped ? {window_line, 24'd0} : 32'd0;
-    end else if (!take_decoder) begin
+    end else if (!decoder_status) begin
       select_valid = 1'b0;
     end
   end
@@ -136,20 +130,18 @@ module kdbf_status_queue (
       excess_pending <= 1'b0;
       framing_pending <= 1'b0;
       window_pending <= 1'b0;
-      decoder_pending <= 1'b0;
     end else begin
       done_pending <= ev_done | (done_pending & !take_done);
       cut_pending <= ev_cut | (cut_pending & !take_cut);
       excess_pending <= ev_excess | (excess_pending & !take_excess);
       framing_pending <= ev_framing | (framing_pending & !take_framing);
       window_pending <= window_status | (window_pending & !take_window);
-      decoder_pending <= decoder_status | (decoder_pending & !take_decoder);
     end
   end
 
   // line-done, cut, excess and framing words are read in place, since their
-  // sources hold them until their next event. The window and decoder words are
-  // registered here because their sources move on.
+  // sources hold them until their next event. The window word is registered
+  // here because the armed pulse may change before the word is taken.
   kdbf_clock_gate u_window_gate (
     .clk    (clk),
     .enable (window_status),
@@ -160,18 +152,6 @@ module kdbf_status_queue (
   always_ff @(posedge window_clk) begin
     window_dropped <= window_overrun;
     window_line <= window_seq;
-  end
-
-  kdbf_clock_gate u_decoder_gate (
-    .clk    (clk),
-    .enable (decoder_status),
-    .scan_en(scan_en),
-    .gclk   (decoder_clk)
-  );
-
-  always_ff @(posedge decoder_clk) begin
-    decoder_kind <= decoder_code;
-    decoder_word <= decoder_data;
   end
 
   // words that find the queue full are counted and dropped
@@ -231,7 +211,7 @@ module kdbf_status_queue (
   assert property (@(posedge clk) !ev_excess | !excess_pending);
   assert property (@(posedge clk) !ev_framing | !framing_pending);
   assert property (@(posedge clk) !window_status | !window_pending | take_window);
-  assert property (@(posedge clk) !decoder_status | !decoder_pending);
+  assert property (@(posedge clk) decoder_status |-> !decoder_hold);
   assert property (@(posedge clk)
     decoder_status |-> decoder_seq == (carries_seq(decoder_code) ? decoder_data[25:24] : 2'd0));
 

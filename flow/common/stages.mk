@@ -120,17 +120,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	  -rd gds="$(SC_GDS) $(MACRO_GDS)" > $(BUILD)/6_final_gds.log 2>&1
 
-# abstract: one Liberty a corner, each in a session with that corner alone, from an SDC
-# without the driving cells, which name the slow library
-$(BUILD)/abstract/$(notdir $(SDC_FILE)): $(SDC_INPUTS)
-	mkdir -p $(BUILD)/abstract
-	for file in $(SDC_INPUTS); do grep -v set_driving_cell $$file > $(BUILD)/abstract/$$(basename $$file); done
-INPUTS_abstract = $(BUILD)/6_final.odb $(BUILD)/abstract/$(notdir $(SDC_FILE)) flow/common/open.tcl \
-  flow/$(DESIGN)/abstract.tcl
+# abstract: one Liberty a corner, each in a session with that corner alone, and without the
+# ports' driving cells, which name the slow library
+INPUTS_abstract = $(BUILD)/6_final.odb $(SDC_INPUTS) flow/common/open.tcl flow/$(DESIGN)/abstract.tcl
 $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/abstract.sig
 	$(call layout,flow/$(DESIGN)/abstract.tcl,DB_IN=$(BUILD)/6_final.odb CORNERS=$* CLOCK_TREE_BUILT=1 \
-	  SDC_FILE=$(BUILD)/abstract/$(notdir $(SDC_FILE)) ABSTRACT_LIB=$@ \
-	  ABSTRACT_LEF=$(if $(filter slow,$*),$(BUILD)/$(DESIGN).lef))
+	  PORT_DRIVERS=0 ABSTRACT_LIB=$@ ABSTRACT_LEF=$(if $(filter slow,$*),$(BUILD)/$(DESIGN).lef))
 $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_slow.lib ;
 
 # pictures, drawn by OpenROAD from the DEF

@@ -46,7 +46,7 @@ MACRO_HALO = 10
 PIN_LAYER = Metal3
 SIGNAL_LAYERS = Metal2-Metal5
 LANE_COLUMN_DENSITY = 65
-CHANNEL_DENSITY = 35
+CHANNEL_DENSITY = 20
 CAPTURE_ROWS = 3
 
 # power grid
@@ -73,7 +73,7 @@ SLEW_MARGIN = 20
 CAP_MARGIN = 30
 TIE_LOW = sg13g2_tielo/L_LO
 TIE_HIGH = sg13g2_tiehi/L_HI
-SETUP_MARGIN = 0.0
+SETUP_MARGIN = 0.1
 
 # clock tree
 CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
@@ -83,7 +83,10 @@ CTS_MAX_SKEW = 0.08
 HOLD_MARGIN = 0.15
 ROUTED_HOLD_MARGIN = 0.05
 
-# routing
+# routing and extraction; the sign-off takes max and min wires about 11% from nominal
+RC_SCALE_SLOW = 1.11
+RC_SCALE_TYP = 1.0
+RC_SCALE_FAST = 0.89
 ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 10

@@ -7,14 +7,13 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 global_route
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
 
-# the routed wires of a few long nets come out heavier than any estimate, so slew, load
-# and hold are repaired once more on extracted parasitics and the changed nets rerouted
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file rootname $::env(DB_OUT)].spef
-read_spef [file rootname $::env(DB_OUT)].spef
+# the routed wires of a few long nets come out heavier than any estimate, so slew, load,
+# setup and hold are repaired once more on extracted parasitics and the changed nets rerouted
+source flow/common/extract.tcl
 global_route -start_incremental
 remove_fillers
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
 detailed_placement
 filler_placement $::env(FILL_CELLS)

@@ -93,8 +93,8 @@ module kdbf_fft16 (
   // the result stays in the working array until the interpolator has read it
   assign snap_ready = !busy && !hold;
 
-  // the four stages issue back to back, each butterfly's result is written
-  // in the cycle after its issue and read by the next stage one cycle later
+  // the four stages issue back to back. A result is written in the cycle after
+  // its issue, which is in time for the next stage's reads.
   assign issue = busy && count < 5'd16;
   assign issue_slot = count[3:0];
   assign write_slot = 4'(count - 5'd1);

@@ -151,6 +151,7 @@ module kdbf_interp (
       if (k < 10) begin : g_beam
         assign window[k] = fft_data[32*((8*unit + k + 15) % 16) +: 32];
       end else begin : g_unused
+        // beam plus term never exceeds 9
         assign window[k] = 32'd0;
       end
     end

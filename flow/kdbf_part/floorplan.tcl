@@ -12,6 +12,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 # scan flops, before the grid is built
 source flow/common/scan_swap.tcl
 source flow/common/capture_flops.tcl
+source flow/common/channel_drivers.tcl
 
 source flow/kdbf_part/pdn.tcl
 

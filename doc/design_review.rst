@@ -164,6 +164,6 @@ Changes after the first synthesis
        needed a 1,460 um partition (a 7.54 mm2 die) while the top overflowed its 440 um spine into the plain channels.
      - serious
      - Lanes with three real products and whole products in one stage, an 8-word output FIFO, fewer delay flops in
-       the partition and at the top, a 502 um spine, a 60 um south strip and 1,117.5 um tall partitions, within
-       7 mm2 at an aspect of 1.30.
+       the partition and at the top, 1,330 x 1,060 um partitions, a 502 um spine and a 60 um south strip, within
+       7 mm2 at an aspect of 1.43 (the 1.3 target stays open).
      - floorplan check and ``die_area_um2`` goal of each layout run

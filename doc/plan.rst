@@ -428,8 +428,9 @@ are the top's own. No chain exceeds 1,000 flops, and none ends on a synchronizer
 Floorplan
 ---------
 
-The die is a landscape rectangle of 3,010 by 2,320 um (6.98 mm2 against the 7 mm2 reservation, aspect 1.30). The
-outline follows from the areas that synthesis gives, derived below.
+The die is a landscape rectangle of 3,162 by 2,205 um (6.97 mm2 against the 7 mm2 reservation, aspect 1.43). The
+outline follows from the areas that synthesis gives, derived below. The requirement asks for about 1.3:1, which this
+outline misses (see the last paragraph of this section).
 
 .. code-block:: text
 
@@ -449,7 +450,7 @@ outline follows from the areas that synthesis gives, derived below.
 ==============  ===================  ===================================================================
 region          size (um)            contents
 ==============  ===================  ===================================================================
-partition       1,254 x 1,117.5      SRAM column on the outer side, lanes and pins facing the spine
+partition       1,330 x 1,060        SRAM column on the outer side, lanes and pins facing the spine
 spine           502 wide             PHY at the south edge with its 20 um keep-out, lane receivers north
                                      of the keep-out, deskew, FFT, interpolation, decoder, merger, beam
                                      distribution and the clock trunk
@@ -457,7 +458,7 @@ south strip     60 high              port registers only: descriptor interface w
 plain channel   25                   between the upper and lower partitions, routing and repeaters only
 ==============  ===================  ===================================================================
 
-The width is 2 x 1,254 + 502 = 3,010 um and the height 2 x 1,117.5 + 25 + 60 = 2,320 um. Each south strip reaches
+The width is 2 x 1,330 + 502 = 3,162 um and the height 2 x 1,060 + 25 + 60 = 2,205 um. Each south strip reaches
 the spine through the 61 um corridor beside the PHY (41 um of rows and the 20 um keep-out), which holds far more than
 the 35 and 42 signals of the port registers.
 
@@ -465,16 +466,18 @@ The first synthesis at full size gave about 0.39 mm2 of partition cells and 0.69
 over a third of the one and two thirds of the other, against the 0.34 to 0.39 mm2 (with scan and clock tree) and
 20,000 cells that the first outline of 2 x 1,250 + 440 by 2 x 1,060 + 125 um assumed. The lanes were then built with
 three real products each and whole products in one stage, and the output FIFO reduced to 8 words, which took a
-partition to 0.32 mm2 (0.35 mm2 with scan flops, about 0.405 mm2 with the clock tree and repair). At 62% that needs
-0.653 mm2 of rows beside the 0.748 mm2 that the SRAMs and their halos take, 1.401 mm2 in all. The spine is widened
-from 440 to 502 um for the top's own cells, and the south strip, which holds only port registers, is cut from 100 to
-60 um. Within 7 mm2 at an aspect of 1.3 the die is then 3,010 by 2,320 um, and the partition 1,254 by 1,117.5 um.
+partition to 0.32 mm2 (0.35 mm2 with scan flops, about 0.41 mm2 with the clock tree and repair). At 62% that needs
+about 0.66 mm2 of rows beside the SRAMs and their halos, which the partition's first layout found at 1,330 by
+1,060 um. The spine is widened from 440 to 502 um for the top's own cells, and the south strip, which holds only port
+registers, is cut from 100 to 60 um. That gives 3,162 by 2,205 um within 7 mm2. A partition of 1,254 by 1,117.5 um
+would give the same rows in a die of 3,010 by 2,320 um at an aspect of 1.30. It needs a taller SRAM column layout and
+a narrower lane column, and it has not been laid out yet, so the aspect target stays open.
 
 Inside a partition, as placed at R0, the SRAMs stand in one column against the outer (west) edge. From the top: A0
 (R0, pins down), a 70 um channel, A1 (MX, pins up), B0 (R0, pins down), a 70 um channel, B1 (MX, pins up), C (R0, pins
 down) and a 60 um channel at the bottom edge. Each macro is 784.48 um wide, the 512x64 macros 191.34 um high and the
-64x64 macro 64.36 um high, so the column takes 4 x 191.34 + 64.36 + 70 + 70 + 60 = 1,030 um of the 1,117.5. Each pin
-channel holds the capture registers and write drivers of the SRAMs facing it. The four lanes fill the column of about 450 um
+64x64 macro 64.36 um high, so the column takes 4 x 191.34 + 64.36 + 70 + 70 + 60 = 1,030 um of the 1,060. Each pin
+channel holds the capture registers and write drivers of the SRAMs facing it. The four lanes fill the column of about 530 um
 between the SRAMs and the pin edge, lanes 0 and 1 beside the first channel and lanes 2 and 3 beside the second. The
 sequencer, the output FIFO, the lanes' input registers and the coefficient register stage go into the pin channels,
 so the lane column stays at or below 65% local density. Coefficients travel from the bottom channel up through that

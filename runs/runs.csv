@@ -33,3 +33,21 @@ kdbf_part-6,kdbf_part,5_1_global_route,0.424,0.000,0.145,113,,414536,runs/kdbf_p
 kdbf_part-6,kdbf_part,6_final,0.309,0.000,0.118,,0,414536,runs/kdbf_part-extracted-timing.rst
 kdbf_part-7,kdbf_part,6_final,0.309,0.000,0.129,,0,414540,runs/kdbf_part-extracted-timing.rst
 kdbf_part-7,kdbf_part,signoff,0.100,,0.106,,0,414540,runs/kdbf_part-extracted-timing.rst
+kdbf_part-8,kdbf_part,3_place,0.556,0.000,-0.618,,,383586,runs/kdbf_part-routed-signoff.rst
+kdbf_part-8,kdbf_part,4_cts,0.467,0.000,0.150,,,403604,runs/kdbf_part-routed-signoff.rst
+kdbf_part-8,kdbf_part,5_1_global_route,0.403,0.000,0.148,405,,407032,runs/kdbf_part-routed-signoff.rst
+kdbf_part-8,kdbf_part,6_final,0.298,0.000,0.121,,0,407079,runs/kdbf_part-routed-signoff.rst
+kdbf_part-9,kdbf_part,3_place,0.545,0.000,-0.474,,,384308,runs/kdbf_part-routed-signoff.rst
+kdbf_part-9,kdbf_part,4_cts,0.476,0.000,0.150,,,402897,runs/kdbf_part-routed-signoff.rst
+kdbf_part-9,kdbf_part,5_1_global_route,0.419,0.000,0.150,23,,405411,runs/kdbf_part-routed-signoff.rst
+kdbf_part-9,kdbf_part,6_final,0.441,0.000,0.133,,0,405471,runs/kdbf_part-routed-signoff.rst
+kdbf_part-9,kdbf_part,signoff,0.036,,0.101,,0,405470,runs/kdbf_part-routed-signoff.rst
+kdbf_part-10,kdbf_part,6_final,0.296,0.000,0.109,,0,406727,runs/kdbf_part-routed-signoff.rst
+kdbf_part-10,kdbf_part,signoff,-0.019,-0.019,0.080,,0,406730,runs/kdbf_part-routed-signoff.rst
+kdbf_part-11,kdbf_part,6_final,0.092,0.000,0.107,,0,406776,runs/kdbf_part-routed-signoff.rst
+kdbf_part-11,kdbf_part,signoff,0.058,,0.080,,0,406780,runs/kdbf_part-routed-signoff.rst
+kdbf_part-12,kdbf_part,3_place,-0.901,-67.646,-0.520,,,381209,runs/kdbf_part-routed-signoff.rst
+kdbf_part-12,kdbf_part,4_cts,0.422,0.000,0.150,,,395325,runs/kdbf_part-routed-signoff.rst
+kdbf_part-12,kdbf_part,5_1_global_route,0.353,0.000,0.146,8,,397027,runs/kdbf_part-routed-signoff.rst
+kdbf_part-12,kdbf_part,6_final,0.150,0.000,0.114,,0,397201,runs/kdbf_part-routed-signoff.rst
+kdbf_part-12,kdbf_part,signoff,0.223,,0.115,,0,397200,runs/kdbf_part-routed-signoff.rst

@@ -16,5 +16,6 @@ CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 # simulation and equivalence
 SIM = poppy
 EQUIV = eqcheck
+EQUIV_RUN = tools/equiv.sh
 
 endif

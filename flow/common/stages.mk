@@ -27,7 +27,7 @@ COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
 
 CORNER_NAMES = slow typ fast
 
-.PHONY: synth floorplan place cts global_route route final gds abstract picture FORCE
+.PHONY: synth floorplan place cts global_route route final gds abstract picture equiv FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.png
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
@@ -55,8 +55,7 @@ INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(KIT_FILES)
 SETTINGS_1_synth = DONT_USE_CELLS SYNTH_PARAMETERS
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 	@mkdir -p $(REPORTS_DIR)
-	NETLIST=$@ SYNTH_STAGES_DIR=$(BUILD)/synth_stages \
-	  $(SYNTH_RUN) 2>&1 | tee $(BUILD)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+	NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(BUILD)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 	python3 flow/common/cell_count.py $@ > $(REPORTS_DIR)/synth_count.txt
 
 # floorplan, scan swap and power grid
@@ -135,6 +134,13 @@ $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/abstract.sig
 	$(call layout,flow/$(DESIGN)/abstract.tcl,DB_IN=$(BUILD)/6_final.odb CORNERS=$* CLOCK_TREE_BUILT=1 \
 	  PORT_DRIVERS=0 ABSTRACT_LIB=$@ ABSTRACT_LEF=$(if $(filter slow,$*),$(BUILD)/$(DESIGN).lef))
 $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_slow.lib ;
+
+# the final netlist against the RTL, with the scan chains held off
+SYNTH_STAGES_DIR = $(BUILD)/synth_stages
+export SYNTH_STAGES_DIR
+equiv: $(BUILD)/equiv/report.json
+$(BUILD)/equiv/report.json: $(BUILD)/6_final.v $(RTL_FILES) flow/common/remove_port.py $(EQUIV_RUN)
+	$(EQUIV_RUN) $(BUILD)/6_final.v $(BUILD)/equiv > $(BUILD)/equiv.log 2>&1 || (tail -5 $(BUILD)/equiv.log; exit 1)
 
 # pictures, drawn by OpenROAD from the DEF
 IMAGE_RESOLUTION = 1.2

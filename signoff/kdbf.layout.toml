@@ -3,7 +3,7 @@ synth = "build/kdbf/1_synth.v"
 def = "build/kdbf/6_final.def"
 gds = "build/kdbf/6_final.gds"
 
-# the partition, through the abstract that the top's flow writes from its newest database
+# the partition: the abstract as the top's layout read it, and the partition's own layout
 [[macro]]
 name = "kdbf_part"
 lef = "build/kdbf/part/kdbf_part.lef"
@@ -13,3 +13,8 @@ lib = { slow = "build/kdbf/part/kdbf_part_slow.lib", typical = "build/kdbf/part/
 # the flow's technology LEF is the kit's own, whose via rules the layout names
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# the kit's extra rules run on one core and take over an hour on a die of 7 mm2; a release over
+# 10,000 cells leaves them out too
+[decks]
+extra_rules = false

@@ -29,12 +29,10 @@ SC_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 CELL_LIB = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell
 SITE = CoreSite
 
-# the partition, seen through an abstract of its database after the clock tree; until it is
-# routed, the views and all timing through them are estimates
+# the partition's abstract from its own flow, copied so that a rerun there cannot change the
+# views under a layout midway; the die follows its LEF
 PART = kdbf_part
-PART_DB = build/kdbf_part/4_cts.odb
-PART_SDC = constraints/kdbf_part.sdc constraints/kdbf_part.ports.sdc
-PART_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+PART_SOURCE = build/kdbf_part
 PART_VIEWS = build/kdbf/part
 PART_LEF = $(PART_VIEWS)/$(PART).lef
 
@@ -105,13 +103,15 @@ CAPTURE_BUFFER = sg13g2_buf_4
 CAPTURE_LEAF_FANOUT = 6
 HOLD_MARGIN = 0.05
 
-# routing
-ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.1
+# routing and extraction; the sign-off takes max and min wires about 11% from nominal
+RC_SCALE_SLOW = 1.11
+RC_SCALE_FAST = 0.89
+ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 10
 # no decap cells, which break Metal1 spacing beside some cells
 FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # layouts merged into the GDS
-PART_GDS = build/kdbf_part/6_final.gds
+PART_GDS = $(PART_VIEWS)/$(PART).gds
 PHY_GDS = build/slink_phy/$(PHY).gds

@@ -1,10 +1,6 @@
 source flow/common/open.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source flow/common/extract.tcl
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics
 set reports $::env(REPORTS_DIR)/$::env(STAGE)
 file mkdir $reports
 report_worst_slack -max -digits 3 > $reports/setup_wns.txt

@@ -122,6 +122,15 @@ def main(netlist_path, out_path):
     lines.append(f"create_blockage -region {{{round(phy_x - keepout, 3)} 0 "
                  f"{round(phy_x + phy_width + keepout, 3)} {phy_height + keepout}}}")
 
+    # the corridors carry the strips' signals past the PHY; spine logic placed in their rows
+    # fills their vertical tracks with its own nets, so they are kept for repeaters
+    lines.append("")
+    lines.append("# corridors beside the PHY, for repeaters only")
+    corridor_top = round(phy_height + keepout, 3)
+    lines.append(f"create_blockage -region {{{spine_west} 0 {round(phy_x - keepout, 3)} {corridor_top}}} -soft")
+    lines.append(f"create_blockage -region {{{round(phy_x + phy_width + keepout, 3)} 0 {spine_east} "
+                 f"{corridor_top}}} -soft")
+
     lines.append("")
     lines.append("# plain channels between the partitions, for repeaters only")
     for west, east in ((0, spine_west), (spine_east, width)):

@@ -1,9 +1,6 @@
 source flow/common/open.tcl
 source flow/kdbf/strips.tcl
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # capacity held back on the crowded lower layers, which speeds the detailed route
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)

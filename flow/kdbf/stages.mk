@@ -8,6 +8,7 @@ REPORTS_DIR = $(BUILD)/reports
 SIGNATURE = python3 flow/common/signature.py
 CORNERS = slow fast
 DB_IN =
+CLOCK_TREE_BUILT = 0
 
 export DESIGN RTL_FILES SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF MACROS MACRO_LEFS SITE THREADS
 export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SYNTH_PARAMETERS
@@ -19,7 +20,8 @@ export SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_MAX_LENGTH SCAN_ENABLE SCAN_
 export PLACE_DENSITY TIE_LOW TIE_HIGH SETUP_MARGIN
 export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELL
 export CAPTURE_BUFFER CAPTURE_LEAF_FANOUT HOLD_MARGIN ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
-export CORNERS DB_IN REPORTS_DIR
+export RC_SCALE_SLOW RC_SCALE_FAST
+export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
@@ -48,27 +50,17 @@ $(BUILD)/%.sig: $$(INPUTS_$$*) FORCE
 	@$(SIGNATURE) $@ $(INPUTS_$*) -- $(foreach name,$(SETTINGS_$*),$(name)=$($(name)))
 FORCE:
 
-# partition abstract, one corner a session; the clock port's driving cell would count
-# into every arc of the timing model, so the views are written without it
-PART_LIBS_slow = $(CELL_LIB)_slow_1p08V_125C.lib \
-  $(foreach macro,$(PART_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-PART_LIBS_typ = $(CELL_LIB)_typ_1p20V_25C.lib \
-  $(foreach macro,$(PART_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
-PART_LIBS_fast = $(CELL_LIB)_fast_1p32V_m40C.lib \
-  $(foreach macro,$(PART_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
-INPUTS_part_views = $(PART_DB) $(PART_SDC) flow/common/open.tcl flow/kdbf/part_views.tcl
+# the partition's abstract and layout, taken whole from its flow whenever they change there
+PART_FILES = $(PART).lef $(PART)_slow.lib $(PART)_typ.lib $(PART)_fast.lib
+INPUTS_part_views = $(addprefix $(PART_SOURCE)/,$(PART_FILES)) $(PART_SOURCE)/6_final.gds
 $(PART_VIEWS)/part_views.sig: $(INPUTS_part_views) FORCE
 	@$(SIGNATURE) $@ $(INPUTS_part_views)
 $(PART_LEF): $(PART_VIEWS)/part_views.sig
-	mkdir -p $(PART_VIEWS)/sdc
-	for sdc in $(PART_SDC); do sed '/set_driving_cell/d' $$sdc > $(PART_VIEWS)/sdc/$$(basename $$sdc); done
-	for corner in slow typ fast; do \
-	  CORNERS=$$corner SLOW_LIB_FILES="$(PART_LIBS_slow)" TYP_LIB_FILES="$(PART_LIBS_typ)" \
-	    FAST_LIB_FILES="$(PART_LIBS_fast)" DB_IN=$(PART_DB) DESIGN=$(PART) \
-	    SDC_FILE=$(PART_VIEWS)/sdc/$(notdir $(firstword $(PART_SDC))) VIEWS_DIR=$(PART_VIEWS) \
-	    $(PNR_RUN) flow/kdbf/part_views.tcl > $(PART_VIEWS)/$$corner.log 2>&1 || exit 1; \
-	done
-$(PART_VIEWS)/$(PART)_slow.lib $(PART_VIEWS)/$(PART)_typ.lib $(PART_VIEWS)/$(PART)_fast.lib: $(PART_LEF) ;
+	mkdir -p $(PART_VIEWS)
+	cp $(addprefix $(PART_SOURCE)/,$(PART_FILES)) $(PART_VIEWS)/
+	cp $(PART_SOURCE)/6_final.gds $(PART_GDS)
+	grep -m1 SIZE $@
+$(addprefix $(PART_VIEWS)/,$(filter %.lib,$(PART_FILES))) $(PART_GDS): $(PART_LEF) ;
 
 # synthesis
 INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl flow/kdbf/cell_count.py $(KIT_FILES)
@@ -126,19 +118,20 @@ INPUTS_5_1_global_route = $(BUILD)/4_cts.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kd
 SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ANTENNA_DIODE \
   ANTENNA_MARGIN FILL_CELLS
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
-	$(call layout,flow/kdbf/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb)
+	$(call layout,flow/kdbf/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1)
 
 # detailed route
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(COMMON_TCL) flow/kdbf/detail_route.tcl
 SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
-	$(call layout,flow/kdbf/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb)
+	$(call layout,flow/kdbf/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
 
 # extracted timing and the final netlist
-INPUTS_6_final = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/clock_report.tcl \
-  flow/kdbf/final.tcl
+INPUTS_6_final = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
+  flow/common/scale_spef.py flow/kdbf/clock_report.tcl flow/kdbf/final.tcl
+SETTINGS_6_final = RC_SCALE_SLOW RC_SCALE_FAST
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sig
-	$(call layout,flow/kdbf/final.tcl,DB_IN=$(BUILD)/5_route.odb)
+	$(call layout,flow/kdbf/final.tcl,DB_IN=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1)
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 
 # the PHY's pin-only layout, written by its view script
@@ -148,7 +141,7 @@ $(PHY_GDS): scripts/phy_views.py
 # GDS merged with the partitions', the SRAMs' (inside the partition's) and the PHY's layouts
 INPUTS_6_final_gds = $(BUILD)/6_final.def flow/common/def2gds.py $(KIT_FILES) $(PART_GDS) $(PHY_GDS)
 $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
-	klayout -zz -r flow/common/def2gds.py -rd def=$(BUILD)/6_final.def -rd out=$@ \
+	klayout -zz -r flow/common/def2gds.py -rd layout=$(BUILD)/6_final.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	  -rd gds="$(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PART_GDS) $(PHY_GDS)" \
 	  > $(BUILD)/6_final_gds.log 2>&1
@@ -164,7 +157,7 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/common/picture.tcl
 	DEF_IN=$(BUILD)/$*.def IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/$*.png.log 2>&1
 
-# the small picture of the placed top in the documents
-picture: $(BUILD)/3_place.odb flow/common/picture.tcl
-	DEF_IN=$(BUILD)/3_place.def IMAGE_OUT=doc/images/kdbf.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen \
+# the document's picture, of the routed top
+picture: $(BUILD)/6_final.odb flow/common/picture.tcl
+	DEF_IN=$(BUILD)/6_final.def IMAGE_OUT=doc/images/kdbf.png IMAGE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1

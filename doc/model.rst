@@ -65,6 +65,15 @@ skew beyond 8 word-clock cycles                 No snapshot completes, so no win
                                                 armed. One FRAMING is listed for the window, however many are sent
                                                 (*).
 PHY packet with link reset 1                    Windows are not seen until a PHY packet clears the bit.
+``after S``                                     The next packets are sent among the excess snapshots of the window,
+                                                S snapshots past gate N-1; a record that reaches back into the line is
+                                                refused.
+``ready held``, ``random`` or ``always``        Sets the testbench's output ready; the expected lines do not change.
+``uneven``                                      Holds one partition's output behind the others', so that it still
+                                                compresses while the others have a free half; the next window start is
+                                                an OVERRUN for every pulse so staged.
+``reset lock AT K B``                           As ``reset lock``, with the lock back for B word-clock cycles inside
+                                                the loss.
 ==============================================  ======================================================================
 
 A lane skew of more than 8 word-clock cycles can pair lanes across snapshots, because each lane repeats every 20
@@ -112,7 +121,7 @@ After any change to the model or the generator, the files are written again and 
 Tests
 -----
 
-``python3 -m pytest tests/test_model.py`` runs 35 tests in about 5 seconds, and all 35 pass.
+``python3 -m pytest tests/test_model.py`` runs 37 tests in about 5 seconds, and all 37 pass.
 
 ============================================  ======================================================================
 test                                          reference

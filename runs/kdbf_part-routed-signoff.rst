@@ -67,7 +67,10 @@ lane column               59.8%       61.9%       62.0%       62.0%       62.1%
 
 Run 12 passed all eight checks. Its insertion runs from 1.19 to 1.36 ns. The sign-off's power and drop checks,
 run on the top's workload with this netlist in the partitions, gave 34.3 mW and a static drop of 1.1 mV (0.095%)
-with the supplies fed where the top's TopMetal2 straps cross the partition's TopMetal1 pins.
+with the supplies fed where the top's TopMetal2 straps cross the partition's TopMetal1 pins. Its DRC (23 minutes,
+density not checked) and LVS passed, with the kit's SRAMs as black boxes. The final netlist proved equal to the
+RTL with the scan enable held at 0 (``make kdbf_part-equiv``, 22 s), and a copy with one NAND made a NOR failed.
+The function checks, the RTL and structure checks and the full sign-off run were not run on this layout.
 
 Open
 ----

@@ -8,6 +8,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import pending  # noqa: E402
 import verilog_netlist  # noqa: E402
 
 MAX_CHAIN = 1000
@@ -218,11 +219,14 @@ def read_report(path):
     return chains
 
 
-def judge(chains, first_stages, report=None, expected=None, scan_in="scan_in", scan_out="scan_out"):
+def judge(chains, first_stages, report=None, expected=None, scan_in="scan_in", scan_out="scan_out", verdict=None):
     failures = 0
 
     def rule(passed, text):
         nonlocal failures
+        if verdict is not None:
+            failures += verdict(passed, text)
+            return
         failures += 0 if passed else 1
         print(f"{'PASS' if passed else 'FAIL'} {text}")
 
@@ -273,11 +277,11 @@ def main():
     view = from_verilog(modules, args.top)
     chains = trace_all(view)
     report = read_report(args.report) if args.report else None
-    failures = judge(chains, synchronizer_stages(args.design), report, args.chains)
+    check = pending.Judge("scan", args.top)
+    judge(chains, synchronizer_stages(args.design), report, args.chains, verdict=check.text_rule)
     if not chains:
-        print(f"FAIL chains: {args.top} has no scan_in port")
-        failures += 1
-    if failures:
+        check.rule("chains", False, f"{args.top} has no scan_in port")
+    if check.finish() or not chains:
         return 1
 
     lengths = ", ".join(str(len(chain.flops)) for chain in chains)

@@ -8,6 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import chain_trace  # noqa: E402
 import layout_files  # noqa: E402
+import pending  # noqa: E402
 from layout_files import ORIENT_NAMES, layer_number, overlap, placed_box, union_area  # noqa: E402
 
 # targets of the specification
@@ -52,15 +53,6 @@ PIN_SIDES = [
 DENSITY_WINDOW_UM = 100.0
 DENSITY_STEP_UM = 50.0
 TOLERANCE_UM = 0.05
-
-
-class Checker:
-    def __init__(self):
-        self.failures = 0
-
-    def rule(self, name, passed, figure):
-        self.failures += 0 if passed else 1
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {figure}")
 
 
 def read_settings(path):
@@ -155,8 +147,7 @@ def check_chains(check, layout, design, report, expected, partition_chains=0):
     chains = chain_trace.trace_all(view)
     stages = chain_trace.synchronizer_stages(design)
     planned = chain_trace.read_report(report) if report else None
-    failures = chain_trace.judge(chains, stages, planned, expected)
-    check.failures += failures
+    chain_trace.judge(chains, stages, planned, expected, verdict=check.text_rule)
 
     # the partitions' chains run straight from the top's ports to theirs
     for chain in chains[:partition_chains]:
@@ -384,7 +375,7 @@ def main():
     parser.add_argument("--report", help="the flow's chain report")
     args = parser.parse_args()
 
-    check = Checker()
+    check = pending.Judge("floorplan")
     try:
         for path in (args.def_path, args.settings, args.design, args.report):
             if path and not Path(path).is_file():
@@ -392,6 +383,7 @@ def main():
         settings = read_settings(args.settings)
         lef = layout_files.read_lef([setting(settings, "SC_LEF"), *setting(settings, "MACRO_LEFS").split()])
         layout = layout_files.read_def(args.def_path)
+        check.level = layout.design
         print(f"floorplan: {layout.design} from {args.def_path}")
         if args.level == "partition":
             check_partition(check, layout, lef, settings, args.design, args.report)
@@ -400,8 +392,10 @@ def main():
     except (ValueError, KeyError, IndexError, OSError) as error:
         check.rule("input", False, str(error))
 
-    print(f"floorplan: {check.failures} rules failed" if check.failures else "floorplan: every rule passed")
-    return 1 if check.failures else 0
+    failures = check.finish()
+    print(f"floorplan: {failures} rules failed, {check.open} open in signoff/pending" if failures or check.open
+          else f"floorplan: every rule passed")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

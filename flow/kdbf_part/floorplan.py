@@ -83,9 +83,10 @@ def main(netlist_path, out_path):
 
     places = stack_places(sizes, design.instances, core)
     column_east = core[0] + max(sizes[macro][0] for macro in sizes) + halo
-    channel_mid = {label: y for _, label, _, _, _, y in places}
-    a_channel = channel_mid["A0"] - 35.0
-    b_channel = channel_mid["B0"] - 35.0
+    # middles of the A and B channels, 70 um below the macros whose pins face down into them
+    bottom = {label: y for _, label, _, _, _, y in places}
+    a_channel = bottom["A0"] - 35.0
+    b_channel = bottom["B0"] - 35.0
 
     # interfaces by where their logic sits
     bits = design.port_bits

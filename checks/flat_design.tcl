@@ -1,0 +1,52 @@
+set failures 0
+proc rule {passed text} {
+  if {!$passed} {
+    incr ::failures
+  }
+  puts "[expr {$passed ? "PASS" : "FAIL"}] $text"
+}
+
+foreach name {FLAT_LIBS FLAT_LEFS FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF FLAT_SDC} {
+  foreach file $::env($name) {
+    if {![file readable $file]} {
+      rule 0 "input: $file cannot be read"
+      exit 1
+    }
+  }
+}
+
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+
+# the partitions stay instances of their own, so that each one takes the partition's parasitics by path
+read_verilog $::env(FLAT_PART_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier $::env(FLAT_TOP)
+set partitions [lmap cell [get_cells -filter "is_hierarchical == 1" *] {get_full_name $cell}]
+if {![llength $partitions]} {
+  rule 0 "input: $::env(FLAT_TOP_NETLIST) holds no partition instance"
+  exit 1
+}
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path $partition $::env(FLAT_PART_SPEF)
+}
+
+# port delays count from the mean clock arrival of the routed tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# a driver left without its wires, or with loads missing from them, means the files do not belong together
+with_output_to_variable annotation {report_parasitic_annotation}
+if {[regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> bare partial]} {
+  rule [expr {$bare == 0 && $partial == 0}] \
+    "parasitics: $bare drivers without and $partial with incomplete parasitics, [llength $partitions] partitions read by path"
+} else {
+  rule 0 "parasitics: no annotation count in the timer's report"
+}

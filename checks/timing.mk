@@ -1,0 +1,43 @@
+FLAT_DIR = build/flat
+FLAT_TOP = kdbf
+FLAT_TOP_DIR = build/kdbf
+FLAT_PART_DIR = build/kdbf_part
+FLAT_TOP_NETLIST = $(FLAT_TOP_DIR)/6_final.v
+FLAT_PART_NETLIST = $(FLAT_PART_DIR)/6_final.v
+FLAT_SDC_func = constraints/kdbf.func.sdc
+FLAT_SDC_shift = constraints/kdbf.shift.sdc
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+
+# kit views; the sign-off times the cells with the flow platform's copy of their Liberty, an older revision than
+# the kit's own, so the flat run reads the same copy
+FLAT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLAT_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+FLAT_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+FLAT_SRAM_LIB = $(foreach sram,$(FLAT_SRAMS),$(FLAT_KIT)/sg13g2_sram/lib/$(sram)_$(1).lib)
+FLAT_LIBS_slow = $(FLAT_CELL_LIB)_slow_1p08V_125C.lib $(call FLAT_SRAM_LIB,slow_1p08V_125C) \
+  views/slink_phy/slink_phy_slow.lib
+FLAT_LIBS_fast = $(FLAT_CELL_LIB)_fast_1p32V_m40C.lib $(call FLAT_SRAM_LIB,fast_1p32V_m55C) \
+  views/slink_phy/slink_phy_fast.lib
+FLAT_LEFS = $(FLAT_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(FLAT_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(FLAT_SRAMS),$(FLAT_KIT)/sg13g2_sram/lef/$(sram).lef) views/slink_phy/slink_phy.lef
+
+# both levels' files for one mode and corner
+flat_env = FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
+  FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_MODE=$(1) FLAT_SDC=$(FLAT_SDC_$(1)) \
+  FLAT_CORNER=$(2) FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/6_final_$(2).spef FLAT_PART_SPEF=$(FLAT_PART_DIR)/6_final_$(2).spef
+
+# one session for each mode and corner; all of them run, and a session fails unless it reaches its last rule
+flat_session = $(call flat_env,$(1),$(2)) FLAT_REPORTS=$(FLAT_DIR)/$(1)_$(2) \
+  $(PNR_RUN) checks/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL)' $(FLAT_DIR)/$(1)_$(2).log || tail -5 $(FLAT_DIR)/$(1)_$(2).log; \
+  grep -q '^PASS $(1) $(2) hold' $(FLAT_DIR)/$(1)_$(2).log || status=1;
+
+.PHONY: check-flat
+check-flat: THREADS = 4
+
+check-flat:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
+	exit $$status

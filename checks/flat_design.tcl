@@ -45,8 +45,8 @@ set_propagated_clock [all_clocks]
 # a driver left without its wires, or with loads missing from them, means the files do not belong together
 with_output_to_variable annotation {report_parasitic_annotation}
 if {[regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> bare partial]} {
-  rule [expr {$bare == 0 && $partial == 0}] \
-    "parasitics: $bare drivers without and $partial with incomplete parasitics, [llength $partitions] partitions read by path"
+  rule [expr {$bare == 0 && $partial == 0}] "parasitics: $bare drivers without and $partial with incomplete\
+    parasitics, [llength $partitions] partitions read by path"
 } else {
   rule 0 "parasitics: no annotation count in the timer's report"
 }

@@ -22,6 +22,16 @@ FLAT_LIBS_fast = $(FLAT_CELL_LIB)_fast_1p32V_m40C.lib $(call FLAT_SRAM_LIB,fast_
 FLAT_LEFS = $(FLAT_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(FLAT_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(FLAT_SRAMS),$(FLAT_KIT)/sg13g2_sram/lef/$(sram).lef) views/slink_phy/slink_phy.lef
 
+# targets of the core clock's sinks
+SINK_DIR = $(FLAT_DIR)/clock
+SINK_CLOCK = clk
+SINK_LATEST = 5.1
+SINK_SPREAD = 0.8
+SINK_WINDOW = 4.45 4.85
+SINK_PHY = slink_phy CCLK 1.1
+SINK_NEIGHBOURS = 5.1
+SINK_PORTS = desc_ out_
+
 # both levels' files for one mode and corner
 flat_env = FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
   FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_MODE=$(1) FLAT_SDC=$(FLAT_SDC_$(1)) \
@@ -33,11 +43,21 @@ flat_session = $(call flat_env,$(1),$(2)) FLAT_REPORTS=$(FLAT_DIR)/$(1)_$(2) \
   grep -E '^(PASS|FAIL)' $(FLAT_DIR)/$(1)_$(2).log || tail -5 $(FLAT_DIR)/$(1)_$(2).log; \
   grep -q '^PASS $(1) $(2) hold' $(FLAT_DIR)/$(1)_$(2).log || status=1;
 
-.PHONY: check-flat
-check-flat: THREADS = 4
+.PHONY: check-flat check-clock
+check-flat check-clock: THREADS = 4
 
 check-flat:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
+	exit $$status
+
+check-clock:
+	@mkdir -p $(SINK_DIR)
+	@$(call flat_env,func,slow) FLAT_REPORTS=$(SINK_DIR) SINK_CLOCK=$(SINK_CLOCK) SINK_LATEST=$(SINK_LATEST) \
+	  SINK_SPREAD=$(SINK_SPREAD) SINK_WINDOW="$(SINK_WINDOW)" SINK_PHY="$(SINK_PHY)" \
+	  SINK_NEIGHBOURS=$(SINK_NEIGHBOURS) SINK_PORTS="$(SINK_PORTS)" \
+	  $(PNR_RUN) checks/clock_report.tcl > $(SINK_DIR)/clock_report.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|window)' $(SINK_DIR)/clock_report.log || tail -5 $(SINK_DIR)/clock_report.log; \
+	grep -q '^window' $(SINK_DIR)/clock_report.log || status=1; \
 	exit $$status

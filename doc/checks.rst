@@ -162,3 +162,112 @@ The turned DEF was made with::
      build/kdbf_part/3_place.def > build/checks/bad/turned.def
 
 The rule that a chain holds at most 1,000 flops has not been seen to fail on an input.
+
+Flat timing
+-----------
+
+``checks/flat_timing.tcl`` times the top and the four partitions as one design. It reads the final netlists of both
+levels (``build/kdbf/6_final.v`` and ``build/kdbf_part/6_final.v``) and links the top with ``u_part0`` to
+``u_part3`` kept as hierarchical instances. The top's SPEF is read for the top, and the partition's SPEF once for
+each instance under its path, so a net that crosses a partition pin carries the wires of both levels. The
+constraints are the top's sign-off modes, ``constraints/kdbf.func.sdc`` and ``constraints/kdbf.shift.sdc``, with
+their 5% derates, uncertainties and port delays. The clocks are propagated, and the port delays count from the mean
+clock arrival of the whole design. Each mode is timed at the slow and at the fast corner, each in a session of its
+own, on the extraction that each level's flow scaled for that corner (``6_final_slow.spef`` and
+``6_final_fast.spef``).
+
+==============  ==================================================================================================
+views           source
+==============  ==================================================================================================
+cells           the flow platform's copy of the kit's Liberty, which the sign-off reads. The kit's own files are a
+                later revision, on which this design reads slower.
+SRAMs           the kit's Liberty, the fast view characterized at -55 C
+PHY             ``views/slink_phy``
+==============  ==================================================================================================
+
+=========================  ===========================================================================================
+rule                       passes when
+=========================  ===========================================================================================
+parasitics                 every driver has parasitics, and they reach all of its loads
+``<mode> <corner> setup``  the worst setup slack is 0 or more
+``<mode> <corner> hold``   the worst hold slack is 0 or more
+=========================  ===========================================================================================
+
+Each setup and hold line also gives the total negative slack, the number of failing endpoints and the worst slack of
+the paths through a partition pin other than its clock. ``build/flat/<mode>_<corner>/summary.txt`` lists the worst of
+those paths into and out of the partitions with the level at each end. The files beside it hold the worst paths in
+full, overall (``setup.txt``, ``hold.txt``) and across the partition edge (``setup_into.txt``, ``setup_out_of.txt``
+and the same for hold).
+
+Clock sinks
+-----------
+
+``checks/clock_report.tcl`` loads the same design in mode ``func`` at the slow corner and follows ``clk`` from its
+port through the trunk, the tree buffers, the clock gates and the partitions' clock pins to every sink. A sink is
+the clock pin of a flip-flop at either level, the clock pin of an SRAM, or the PHY's ``CCLK``. The PHY's 1.1 ns of
+internal insertion is added to the arrival at ``CCLK`` as its view gives it, without a derate.
+
+The arrivals carry the 5% derates of the constraints. The latest arrival is the largest late arrival at any sink,
+and the earliest is the smallest early one. The spread is taken over every pair of sinks as the late arrival at one
+less the early arrival at the other, less their common-path credit. The credit is the late less the early arrival
+at the last clock driver that the two sinks share, as the timer credits it between a launching and a capturing
+register. The derates are then set to 1.0, and the sinks outside the window of 4.45 to 4.85 ns are counted. The
+window is reported, not judged.
+
+==============  ======================================================================================================
+rule            passes when
+==============  ======================================================================================================
+parasitics      as in flat timing
+sinks           every register that ``clk`` reaches is one of the sinks
+macros          the clock pins of every SRAM of the design and the PHY's ``CCLK`` are among the sinks
+latest          the latest arrival is at most 5.1 ns
+spread          the spread is at most 0.8 ns
+==============  ======================================================================================================
+
+``build/flat/clock/clock_report.txt`` gives the earliest and latest arrival of each kind of sink with and without
+derates, the 20 sinks furthest outside the window, the clock loads that are neither tree cells nor sinks, and the
+arrivals at the registers that meet the ``desc_`` and ``out_`` ports against the 5.1 ns of the neighbours'
+registers. ``sinks.txt`` lists every sink with its early and late arrival with and without derates.
+
+Running the timing checks
+-------------------------
+
+``make check-flat`` runs the four sessions of flat timing, and ``make check-clock`` the clock report. Both read only
+the files that the flows wrote and write into ``build/flat``, and each session runs in the layout tool
+(``PNR_RUN`` of ``tools/tools.mk``) on 4 threads, in under 10 s. Their inputs and limits are variables of
+``checks/timing.mk``, so that another netlist, constraint file or output folder can be named on the command line.
+An input that is missing fails, and so does a session that stops before its last rule.
+
+Flat timing covers the slow and fast corners, not the typical one, on the flow's extraction rather than the
+sign-off's own. The clock report covers rising edges of ``clk`` in mode ``func``. The word-clock flops and mode
+``shift`` are left out. The parasitics, sinks and macros rules have not been seen to fail on an input.
+
+Each check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - result
+   * - the top's netlist with ``clkbuf_leaf_0_clk``, the leaf buffer that drives ``u_part0/clk``, turned from
+       ``sg13g2_buf_8`` into ``sg13g2_dlygate4sd3_1``
+     - clock report: ``FAIL latest: 5.764 ns`` and ``FAIL spread: 1.234 ns``. Flat timing: hold fails in all four
+       sessions, in ``func`` at the slow corner at -0.039 ns from ``u_dist`` into ``u_part0/bw_gate_q[6]``, and in
+       ``shift`` at -0.177 ns from ``scan_in[1]`` into ``u_part0``
+   * - ``kdbf.func.sdc`` with a period of 7.5 ns
+     - ``FAIL func slow setup: worst -0.349 ns``, with 932 failing endpoints
+   * - a top netlist that does not exist
+     - ``FAIL input: ... cannot be read``
+
+The delay cell has the pins of the buffer, so the SPEF still fits the netlist. The bad inputs were made and run
+with::
+
+   mkdir -p build/flat/bad/sdc
+   sed 's/^ sg13g2_buf_8 clkbuf_leaf_0_clk (/ sg13g2_dlygate4sd3_1 clkbuf_leaf_0_clk (/' build/kdbf/6_final.v \
+     > build/flat/bad/delayed.v
+   make -k check-clock check-flat FLAT_TOP_NETLIST=build/flat/bad/delayed.v FLAT_DIR=build/flat/bad
+   cp constraints/kdbf.ports.sdc constraints/kdbf.crossings.sdc build/flat/bad/sdc/
+   sed 's/-period 8.0/-period 7.5/' constraints/kdbf.func.sdc > build/flat/bad/sdc/kdbf.func.sdc
+   make check-flat FLAT_SDC_func=build/flat/bad/sdc/kdbf.func.sdc FLAT_MODES=func FLAT_CORNERS=slow \
+     FLAT_DIR=build/flat/bad/period

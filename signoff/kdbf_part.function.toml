@@ -11,3 +11,8 @@ name = "slink_phy"
 lef = "views/slink_phy/slink_phy.lef"
 lib = { slow = "views/slink_phy/slink_phy_slow.lib", typical = "views/slink_phy/slink_phy_typ.lib", fast = "views/slink_phy/slink_phy_fast.lib" }
 model = ["tb/slink_pkg.sv", "tb/slink_phy_model.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no clock mux and takes its reset synchronized, so its test-mode input reaches nothing; the port keeps the test interface of every level the same"

@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 8
 LEVELS = kdbf_part kdbf
 HANDOFF = build/handoff
 
-.PHONY: handoff views model-test views-check function early ci signoff FORCE
+.PHONY: handoff views model-test views-check function early signoff FORCE
 
 # PHY views: LEF and Liberty are committed, GDS and SPICE are built
 views: build/slink_phy/slink_phy.gds
@@ -26,15 +26,25 @@ views-check:
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-# bench, design description and mutants on the RTL, both levels
-function:
-	$(SIGNOFF) run signoff/kdbf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/kdbf.function
-	$(SIGNOFF) run signoff/kdbf_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/kdbf_part.function
+# bench, design description, coverage and mutants on the RTL, each level
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+function: function-kdbf_part function-kdbf
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
 
-# constraints and taps of each placed level
-early: kdbf_part-place kdbf-place
-	$(SIGNOFF) run signoff/kdbf_part.toml --early build/kdbf_part/3_place.def --out build/signoff/kdbf_part.early
-	$(SIGNOFF) run signoff/kdbf.toml --early build/kdbf/3_place.def --out build/signoff/kdbf.early
+# constraints and taps of each level's placed DEF
+early: early-kdbf_part early-kdbf
+early-%:
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/$*.early
+
+# the gate on a level's last stage, and the proof of its last netlist against the RTL
+LEVEL_STAGES_kdbf_part = STAGES=flow/common/stages.mk CONFIG=flow/kdbf_part/config.mk
+LEVEL_STAGES_kdbf = STAGES=flow/kdbf/stages.mk
+CI_LEVEL = $(MAKE) --no-print-directory -f flow/common/ci.mk $(LEVEL_STAGES_$*)
+gate-%:
+	$(CI_LEVEL) gate
+equiv-%:
+	$(CI_LEVEL) equivalence
 
 # hand-off views of both levels
 HANDOFF_FILES = \
@@ -49,8 +59,27 @@ handoff: kdbf_part-abstract kdbf-gds views
 	cp constraints/*.sdc $(HANDOFF)/
 	cp build/kdbf_part/6_final.spef build/kdbf/6_final.spef $(HANDOFF)/
 
-# the checks of every landing
-ci: model-test views-check function kdbf_part-route kdbf-route early checks
+# the checks of every landing: the function runs go beside the flow, which takes the partition
+# through its final stage and abstract before the top; each level's gate, proof and early
+# constraint check follow its own flow, the project's checks both
+CI_TARGET_kdbf_part = final
+CI_STAGE_kdbf_part = 6_final
+CI_TARGET_kdbf = final
+CI_STAGE_kdbf = 6_final
+.PHONY: ci ci-flow-kdbf_part ci-flow-kdbf ci-checks
+ci: model-test views-check function ci-level-kdbf_part ci-level-kdbf ci-checks
+ci-flow-kdbf_part:
+	$(KDBF_PART) $(CI_TARGET_kdbf_part)
+ci-flow-kdbf: ci-flow-kdbf_part
+	$(KDBF_PART) abstract gds
+	$(KDBF) $(CI_TARGET_kdbf)
+ci-level-%: ci-flow-%
+	status=0; \
+	  $(MAKE) --no-print-directory gate-$* CI_STAGE=$(CI_STAGE_$*) || status=1; \
+	  $(MAKE) --no-print-directory -k equiv-$* early-$* CI_STAGE=$(CI_STAGE_$*) || status=1; \
+	  exit $$status
+ci-checks: ci-flow-kdbf_part ci-flow-kdbf
+	$(MAKE) --no-print-directory -k checks
 
 # every level from a clean checkout to GDS, then the whole sign-off of each and the project's own checks
 signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds checks

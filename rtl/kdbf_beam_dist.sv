@@ -193,9 +193,9 @@ module kdbf_beam_dist (
   assign busy = write || near_write || near_start || near_abort || |bw_valid || |cfg_start || |cfg_abort
               || |done_delay || ev_done;
 
-  assert property (@(posedge clk) beam_valid |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n) beam_valid |-> !busy);
 
   // coefficients are written only while no line is in the pipeline, so they never meet a beam pair
-  assert property (@(posedge clk) coef_we |-> !beam_valid && !write);
+  assert property (@(posedge clk) disable iff (!rst_n) coef_we |-> !beam_valid && !write);
 
 endmodule

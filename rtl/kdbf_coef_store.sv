@@ -51,9 +51,4 @@ module kdbf_coef_store (
     tap_difference <= selected_im - selected_re;
   end
 
-  // coefficient writes come only while the partition is idle
-  always_ff @(posedge clk)
-    if (write)
-      assert (!read);
-
 endmodule

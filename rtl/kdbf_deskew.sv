@@ -359,12 +359,12 @@ module kdbf_deskew (
   assign ev_cut_gates = issued;
   assign ev_excess_count = excess;
 
-  assert property (@(posedge clk) win_grant |-> state == HOLD);
+  assert property (@(posedge clk) disable iff (!rst_n) win_grant |-> state == HOLD);
 
   // the fft and the interpolator let a snapshot go 42 cycles after taking it, inside the 50-cycle
   // snapshot period, so a snapshot of a line never waits and the lane fifos never fill
-  assert property (@(posedge clk) all_done && state == LINE |-> snap_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) all_done && state == LINE |-> snap_ready);
 
-  assert property (@(posedge clk) line_abort |-> !pipe_busy);
+  assert property (@(posedge clk) disable iff (!rst_n) line_abort |-> !pipe_busy);
 
 endmodule

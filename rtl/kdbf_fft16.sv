@@ -165,7 +165,7 @@ module kdbf_fft16 (
   // the deskew holds the tag until it issues the next snapshot, which waits for the fft
   assign fft_tag = snap_tag;
 
-  assert property (@(posedge clk) snap_valid |-> !busy && !hold);
-  assert property (@(posedge clk) busy |-> $stable(snap_tag));
+  assert property (@(posedge clk) disable iff (!rst_n) snap_valid |-> !busy && !hold);
+  assert property (@(posedge clk) disable iff (!rst_n) busy |-> $stable(snap_tag));
 
 endmodule

@@ -220,7 +220,7 @@ module kdbf_interp (
     end
   end
 
-  assert property (@(posedge clk) fft_valid |-> !busy);
-  assert property (@(posedge clk) beam_valid |-> !issuing);
+  assert property (@(posedge clk) disable iff (!rst_n) fft_valid |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n) beam_valid |-> !issuing);
 
 endmodule

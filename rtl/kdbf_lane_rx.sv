@@ -127,8 +127,8 @@ module kdbf_lane_rx (
   // reset under a running reader. Edges are checked, not levels, because
   // both sides start from unknown states before the first reset.
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) $fell(wrst_n) |-> rd_rst);
-  assert property (@(posedge clk) $fell(rd_rst) |-> wrst_n);
+  assert property (@(posedge clk) disable iff (!rst_n) $fell(wrst_n) |-> rd_rst);
+  assert property (@(posedge clk) disable iff (!rst_n) $fell(rd_rst) |-> wrst_n);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

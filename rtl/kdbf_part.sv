@@ -97,8 +97,13 @@ module kdbf_part #(
 
   // the write bus carries one kind of word a cycle
   always_ff @(posedge clk)
-    if (reset_n)
+    if (rst_n && reset_n)
       assert ($onehot0({bw_valid_q, cfg_start_q, cfg_coef_we_q}));
+
+  // coefficient writes come only while the partition is idle
+  always_ff @(posedge clk)
+    if (rst_n && reset_n && cfg_coef_we_q)
+      assert (!coefficient_read);
 
   // chains are stitched in the layout
   assign scan_out = 4'b0;

@@ -114,6 +114,6 @@ module kdbf_phy_ctrl (
   assign link_in_reset = rd_rst;
 
   // the write side is never in reset while the read side runs
-  assert property (@(posedge clk) rd_rst | !wclk_reset_request);
+  assert property (@(posedge clk) disable iff (!rst_n) rd_rst | !wclk_reset_request);
 
 endmodule

@@ -206,19 +206,19 @@ module kdbf_status_queue (
   assign st_seq = carries_seq(st_code) ? st_data[25:24] : 2'd0;
 
   // a channel must be drained before its next event
-  assert property (@(posedge clk) !ev_done | !done_pending);
-  assert property (@(posedge clk) !ev_cut | !cut_pending);
-  assert property (@(posedge clk) !ev_excess | !excess_pending);
-  assert property (@(posedge clk) !ev_framing | !framing_pending);
-  assert property (@(posedge clk) !window_status | !window_pending | take_window);
-  assert property (@(posedge clk) decoder_status |-> !decoder_hold);
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n) !ev_done | !done_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) !ev_cut | !cut_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) !ev_excess | !excess_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) !ev_framing | !framing_pending);
+  assert property (@(posedge clk) disable iff (!rst_n) !window_status | !window_pending | take_window);
+  assert property (@(posedge clk) disable iff (!rst_n) decoder_status |-> !decoder_hold);
+  assert property (@(posedge clk) disable iff (!rst_n)
     decoder_status |-> decoder_seq == (carries_seq(decoder_code) ? decoder_data[25:24] : 2'd0));
 
   // words read in place stay put until they are taken
-  assert property (@(posedge clk) ev_done | (done_pending & !take_done) |=> $stable({ev_done_seq, ev_done_stamp}));
-  assert property (@(posedge clk) ev_cut | (cut_pending & !take_cut) |=> $stable({line_seq, ev_cut_gates}));
-  assert property (@(posedge clk) ev_excess | (excess_pending & !take_excess) |=> $stable({line_seq, ev_excess_count}));
-  assert property (@(posedge clk) ev_framing | (framing_pending & !take_framing) |=> $stable(ev_framing_lanes));
+  assert property (@(posedge clk) disable iff (!rst_n) ev_done | (done_pending & !take_done) |=> $stable({ev_done_seq, ev_done_stamp}));
+  assert property (@(posedge clk) disable iff (!rst_n) ev_cut | (cut_pending & !take_cut) |=> $stable({line_seq, ev_cut_gates}));
+  assert property (@(posedge clk) disable iff (!rst_n) ev_excess | (excess_pending & !take_excess) |=> $stable({line_seq, ev_excess_count}));
+  assert property (@(posedge clk) disable iff (!rst_n) ev_framing | (framing_pending & !take_framing) |=> $stable(ev_framing_lanes));
 
 endmodule

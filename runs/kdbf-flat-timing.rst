@@ -1,0 +1,115 @@
+Top: flat timing and clock sinks of the routed levels
+=====================================================
+
+The first flat timing and clock report ran on the top's routed layout as committed in 69dbfeb and on the
+partition's run 12 (``runs/kdbf_part-routed-signoff.rst``), from the final netlists and each flow's extraction scaled
+for the corner. Both checks passed. Each of the five sessions took 6 to 9 s on 4 threads.
+
+Flat timing
+-----------
+
+========================  ==========  ==========  ==========  ==========
+figure                    func slow   func fast   shift slow  shift fast
+========================  ==========  ==========  ==========  ==========
+setup WNS, flat           +0.151 ns   +2.617 ns   +1.113 ns   +5.330 ns
+hold WNS, flat            +0.147 ns   +0.015 ns   +0.159 ns   +0.019 ns
+setup across the edge     +1.825 ns   +4.643 ns   +1.485 ns   +5.444 ns
+hold across the edge      +0.838 ns   +0.277 ns   +0.640 ns   +0.205 ns
+setup WNS, partition      +0.223 ns   +2.804 ns   +32.222 ns  +34.607 ns
+hold WNS, partition       +0.309 ns   +0.115 ns   +0.309 ns   +0.115 ns
+========================  ==========  ==========  ==========  ==========
+
+TNS is 0 in every session. The partition's rows are the sign-off's slack figures for run 12 alone, on the
+sign-off's own extraction. The top's sign-off passed its slack check on the same layout (45 of 45 items), timed
+against the partition's Liberty view.
+
+The worst setup path lies inside the partitions, the same in all four copies:
+
+.. code-block:: text
+
+   Startpoint: u_part3/u_seq.state[1][1]$_DFFE_PP_
+   Endpoint: u_part3/g_lane[0].u_lane.sample_sum_q[16]$_DFF_P_
+      0.355   12.458   clock reconvergence pessimism
+              0.151   slack (MET)
+
+The partition reads 0.150 ns on this path in its own flow's final report, on the same extraction, so linking the top
+changes nothing inside a partition once the common-path credit takes out the trunk. The sign-off's extraction gives
+the partition 0.223 ns. Across the partition edge the worst setup path is the core reset into
+``u_part2/reset_n`` (1.825 ns), and the worst hold path leaves ``u_part1`` at the buffer state output:
+
+.. code-block:: text
+
+   func fast hold: worst 0.015 ns, total 0.000 ns, 0 failing endpoints, across the partition edge 0.277 ns
+        0.277  out of  u_part1  top      u_part1/u_seq.st_free$_DFF_P_/Q -> part_free[1]$_DFF_PP0_/D
+
+The worst hold path of the design, 0.015 ns in ``func`` and 0.019 ns in ``shift`` at the fast corner, runs from
+``desc_data[2]`` into ``u_dec.skid_word[2]`` inside the top. The top's own flow reports -0.020 ns on it, because it
+reads a later revision of the cell Liberty (below).
+
+Clock sinks
+-----------
+
+===================  ======  =========  =========  =========  =========  =======
+kind                 sinks   earliest   latest     earliest   latest     outside
+                             derated    derated    no derate  no derate  window
+===================  ======  =========  =========  =========  =========  =======
+top flops            6,620   4.263 ns   4.883 ns   4.487 ns   4.651 ns   0
+partition flops      8,984   4.204 ns   4.871 ns   4.426 ns   4.639 ns   120
+SRAM clock pins      20      4.234 ns   4.798 ns   4.457 ns   4.570 ns   0
+PHY ``CCLK`` + 1.1   1       4.470 ns   4.825 ns   4.648 ns   4.648 ns   0
+===================  ======  =========  =========  =========  =========  =======
+
+.. code-block:: text
+
+   PASS latest: 4.883 ns at u_interp.g_active[0].value[77]$_DFF_PP0_/CLK, limit 5.1 ns
+   PASS spread: 0.375 ns from u_part0/u_coef.captured[4]$_DFF_P_/CLK to u_interp.g_active[0].value[77]$_DFF_PP0_/CLK, limit 0.8 ns
+
+The spread takes 0.304 ns of common-path credit at ``clkbuf_0_clk/X``, where the top's tree and the partitions'
+clock pins part. The same rule gives 0.355 ns at ``u_part3/clkbuf_0_clk/X``, as the timer credits the worst setup
+path above. Every register on ``clk`` was reached, and the one other load of the tree is the word-clock mux input
+``u_wclk_mux.u_cell/A1``, which mode ``func`` holds off. The 120 sinks below the window are partition flops, up to
+0.024 ns early. Nearly all are in ``u_part0``, most of them the multiplier products of lane 1 and the
+coefficient capture registers, and the rest in ``u_part1``.
+
+The port registers are clocked earlier than the plan assumed:
+
+.. code-block:: text
+
+   desc_   67 registers, 4.717 to 4.787 ns with derates (0.313 to 0.383 ns before the neighbours), 4.492 to 4.560 ns without
+   out_    42 registers, 4.727 to 4.770 ns with derates (0.330 to 0.373 ns before the neighbours), 4.502 to 4.543 ns without
+
+The plan counts about 0.25 ns of this difference against the port budgets, and the routed top gives up to 0.383 ns.
+
+Cell Liberty revision
+---------------------
+
+The sign-off and the partition's flow read the cells from the flow platform's copy of the kit's Liberty (revision
+0.1.3), and the top's flow reads the kit's own files (revision 0.1.4). The checks read the sign-off's copy. On the
+kit's own files the same layouts miss:
+
+========================  ==================  ==================
+figure                    platform copy       kit's own files
+========================  ==================  ==================
+func slow setup WNS       +0.151 ns           -0.070 ns (16)
+func fast hold WNS        +0.015 ns           -0.031 ns (12)
+shift fast hold WNS       +0.019 ns           -0.028 ns (12)
+latest arrival            4.883 ns            4.926 ns
+spread                    0.375 ns            0.417 ns
+sinks outside the window  120                 1,986
+========================  ==================  ==================
+
+The counts in brackets are failing endpoints. The setup miss is the partition path above, and the hold misses are
+``desc_data[2]`` into ``u_dec.skid_word[2]``.
+
+Not checked
+-----------
+
+The typical corner was not timed, and the sign-off's own extraction, which scales nominal capacitance by 1.12 and
+0.88 where the flows scale by 1.11 and 0.89, was not read. The clock report ran in mode ``func`` only. The
+parasitics, sinks and macros rules have not been seen to fail.
+
+Open
+----
+
+The port registers' 0.31 to 0.38 ns before the neighbours' 5.1 ns, against the 0.25 ns that the port budgets count.
+The two revisions of the cell Liberty, on one of which the routed layouts miss setup by 0.070 ns and hold by 0.031 ns.

@@ -42,11 +42,18 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# a driver left without its wires, or with loads missing from them, means the files do not belong together
-with_output_to_variable annotation {report_parasitic_annotation}
-if {[regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> bare partial]} {
-  rule [expr {$bare == 0 && $partial == 0}] "parasitics: $bare drivers without and $partial with incomplete\
-    parasitics, [llength $partitions] partitions read by path"
+# a driver left without its wires, or with loads missing from them, means the files do not belong together or the
+# net has no load
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {[regexp {Found (\d+) unannotated drivers.(.*)Found (\d+) partially unannotated drivers.(.*)} $annotation -> \
+    bare bare_names partial partial_names]} {
+  set text "parasitics: $bare drivers without and $partial with incomplete parasitics, [llength $partitions]\
+    partitions read by path"
+  set names [lrange [concat $bare_names $partial_names] 0 2]
+  if {[llength $names]} {
+    append text ", such as [join $names {, }]"
+  }
+  rule [expr {$bare == 0 && $partial == 0}] $text
 } else {
   rule 0 "parasitics: no annotation count in the timer's report"
 }

@@ -240,7 +240,7 @@ An input that is missing fails, and so does a session that stops before its last
 
 Flat timing covers the slow and fast corners, not the typical one, on the flow's extraction rather than the
 sign-off's own. The clock report covers rising edges of ``clk`` in mode ``func``. The word-clock flops and mode
-``shift`` are left out. The parasitics, sinks and macros rules have not been seen to fail on an input.
+``shift`` are left out. The sinks and macros rules have not been seen to fail on an input.
 
 Each check was seen to fail on a bad input:
 
@@ -257,6 +257,10 @@ Each check was seen to fail on a bad input:
        ``shift`` at -0.177 ns from ``scan_in[1]`` into ``u_part0``
    * - ``kdbf.func.sdc`` with a period of 7.5 ns
      - ``FAIL func slow setup: worst -0.349 ns``, with 932 failing endpoints
+   * - the netlist with the delay cell above, read with the SPEF of a later layout of the top
+     - ``FAIL parasitics: 3051 drivers without and 87 with incomplete parasitics``
+   * - a later layout of the top, in which the clock buffer ``clkbuf_leaf_5_clk`` drives no load
+     - ``FAIL parasitics: 1 drivers without and 0 with incomplete parasitics ..., such as clkbuf_leaf_5_clk/X``
    * - a top netlist that does not exist
      - ``FAIL input: ... cannot be read``
 

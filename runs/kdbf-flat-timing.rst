@@ -101,6 +101,42 @@ sinks outside the window  120                 1,986
 The counts in brackets are failing endpoints. The setup miss is the partition path above, and the hold misses are
 ``desc_data[2]`` into ``u_dec.skid_word[2]``.
 
+A later top layout
+------------------
+
+A rerun of the top's flow replaced its final files while this record was written, and both checks were run again on
+it with the same partition. Its trunk is longer, so every sink moved about 1.1 ns later:
+
+========================  ==================  ==================
+figure                    69dbfeb             later layout
+========================  ==================  ==================
+func slow setup WNS       +0.151 ns           +0.151 ns
+func fast hold WNS        +0.015 ns           +0.109 ns
+shift slow hold WNS       +0.159 ns           -0.843 ns (88)
+shift fast hold WNS       +0.019 ns           -0.361 ns (94)
+latest arrival            4.883 ns            6.016 ns
+spread                    0.375 ns            0.344 ns
+sinks outside the window  120                 15,625
+port registers            4.717 to 4.787 ns   5.860 to 5.942 ns
+========================  ==================  ==================
+
+In mode ``shift`` the word-clock flops take ``clk`` through the word-clock mux, which now taps the trunk three delay
+cells before its end. A lane FIFO entry is then clocked at 4.181 ns and the deskew register that it feeds at
+5.984 ns, and the path misses hold:
+
+.. code-block:: text
+
+   Startpoint: g_lane[1].u_lane_rx.g_entry[7].value[4]$_DFF_P_
+   Endpoint: u_deskew.g_lane[1].words[116]$_DFF_P_
+      0.741    3.336 ^ u_wclk_mux.u_cell/X (sg13g2_mux2_2)
+             -0.843   slack (VIOLATED)
+
+Its parasitics rule failed too, on a clock buffer with no load:
+
+.. code-block:: text
+
+   FAIL parasitics: 1 drivers without and 0 with incomplete parasitics, 4 partitions read by path, such as clkbuf_leaf_5_clk/X
+
 Not checked
 -----------
 
@@ -111,5 +147,7 @@ parasitics, sinks and macros rules have not been seen to fail.
 Open
 ----
 
-The port registers' 0.31 to 0.38 ns before the neighbours' 5.1 ns, against the 0.25 ns that the port budgets count.
-The two revisions of the cell Liberty, on one of which the routed layouts miss setup by 0.070 ns and hold by 0.031 ns.
+On the layout of 69dbfeb, the port registers sit 0.31 to 0.38 ns before the neighbours' 5.1 ns, against the 0.25 ns
+that the port budgets count. The two revisions of the cell Liberty give different verdicts, and the routed layouts
+miss setup by 0.070 ns and hold by 0.031 ns on the kit's own files. The later layout misses the 5.1 ns insertion
+limit by 0.916 ns and shift hold by 0.843 ns, and leaves a clock buffer without a load.

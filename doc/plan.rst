@@ -541,3 +541,10 @@ top        20,000 to 25,000            FFT about 6,000, interpolator with double
 
 Trial synthesis counts the logic cells, buffers and ties aside, with the synthesis settings that the flow keeps, and
 ``LANES`` is set to the allowed value that comes nearest 26,000 per partition. Both counts are recorded in ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 8a916bd. At that point the partition's routed layout holds 0.397 mm2 of standard cells
+in an outline of 1,330 by 1,060 um and passes its whole sign-off run, and the die is 3,162 by 2,204.5 um. From then on
+an RTL change needs a reason from a report, a review finding or a failing test, and is recorded with it in ``runs/``.

@@ -1,3 +1,6 @@
+# a die of 7 mm2 with four partitions takes the sign-off tools several times their usual time
+patience = 3
+
 [files]
 synth = "build/kdbf/1_synth.v"
 def = "build/kdbf/6_final.def"

@@ -89,21 +89,21 @@ proc mean_arrival {port} {
   return [expr {$sum / $count}]
 }
 
-# delay cells between the port and the tree's root, added one at a time at the port until the
-# mean arrival reaches the target, then spread evenly from the port toward the root
-proc trunk {port target cell} {
+# delay cells between the port and the tree's root, each kind added at the port while one more
+# still fits under the target, coarse first; then spread evenly from the port toward the root
+proc trunk {port target kinds} {
   set block [ord::get_db_block]
   set start [mean_arrival $port]
   set cells {}
-  while {[set mean [mean_arrival $port]] < $target} {
-    set step [expr {[llength $cells] > 0 ? ($mean - $start) / [llength $cells] : 0.0}]
-    if {$step > 0 && $mean + $step / 2 > $target} {
-      break
+  foreach kind $kinds {
+    set step 0.0
+    while {[set mean [mean_arrival $port]] + $step < $target} {
+      insert_buffer -buffer_cell $kind -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_trunk -net_name ${port}_trunk
+      set load [lindex [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"] 0]
+      lappend cells [$block findInst [get_full_name [get_cells -of_objects $load]]]
+      set step [expr {[mean_arrival $port] - $mean}]
     }
-    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $port]] \
-      -buffer_name ${port}_trunk -net_name ${port}_trunk
-    set load [lindex [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"] 0]
-    lappend cells [$block findInst [get_full_name [get_cells -of_objects $load]]]
   }
 
   set loads {}
@@ -122,4 +122,70 @@ proc trunk {port target cell} {
       [expr {int($y_root + $share * ([$pin yCenter] - $y_root))}]
   }
   puts [format "clock: %d trunk cells take the mean arrival from %.3f to %.3f ns" $count $start [mean_arrival $port]]
+}
+
+proc mean_of {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# the output pin of an ungated core-clock cell whose arrival comes nearest the one wanted,
+# the nearer cell of two alike
+proc nearest_tap {want x y} {
+  set block [ord::get_db_block]
+  set best_cost ""
+  foreach candidate [get_cells -quiet {clkbuf_*_clk clk_trunk*}] {
+    set output [get_pins -of_objects $candidate -filter "direction == output"]
+    lassign [[$block findInst [get_full_name $candidate]] getLocation] tap_x tap_y
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set cost [expr {abs([get_property $output arrival_max_rise] - $want) + 0.0001 * $distance}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best [list $output $tap_x $tap_y]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# feeds a clock input pin through a buffer of its own, which stands at a tap of the core clock
+# and drives the wire to the pin; the tap is chosen again from the mean arrival measured at the
+# flops behind the pin until it lies within 50 ps of the target
+proc tap {pin_name flops target cell} {
+  set block [ord::get_db_block]
+  set pins [lmap flop $flops {get_pins -of_objects $flop -filter is_register_clock}]
+  set before [mean_of $pins]
+  lassign [split $pin_name /] inst_name term_name
+  set inst [$block findInst $inst_name]
+  lassign [$inst getLocation] x y
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${inst_name}_tap]
+  set net [odb::dbNet_create $block ${inst_name}_tap]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  set iterm [$inst findITerm $term_name]
+  $iterm disconnect
+  $iterm connect $net
+
+  set want [expr {[get_property [get_pins $pin_name] arrival_max_rise] - ($before - $target)}]
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [nearest_tap $want $x $y] output tap_x tap_y
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [$block findNet [get_full_name [get_nets -of_objects $output]]]
+    $buffer setLocation $tap_x $tap_y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set error [expr {[mean_of $pins] - $target}]
+    if {abs($error) < 0.05} {
+      break
+    }
+    set want [expr {[get_property $output arrival_max_rise] - $error}]
+  }
+  puts [format "clock: %s taps %s, mean arrival behind it %.3f ns, was %.3f" $pin_name \
+    [get_full_name $output] [mean_of $pins] $before]
 }

@@ -56,6 +56,9 @@ SYNTH_PARAMETERS =
 SPINE_WIDTH = 502
 CHANNEL_HEIGHT = 25
 STRIP_HEIGHT = 60
+STRIP_LENGTH = 300
+FAR_STAGE_WIDTH = 50
+FAR_STAGE_MARGIN = 20
 CORE_MARGIN = 0 0
 PART_HALO = 1
 PHY_KEEPOUT = 20
@@ -90,15 +93,19 @@ TIE_LOW = sg13g2_tielo/L_LO
 TIE_HIGH = sg13g2_tiehi/L_HI
 SETUP_MARGIN = 0.0
 
-# clock tree: the core clock's sinks in the middle of the window of 4.45 to 4.85 ns, reached
-# through a trunk of delay cells from the north port; the word-clock capture flops on a
-# two-level branch of their own
+# clock tree: the core clock's sinks in the window of 4.45 to 4.85 ns, reached through a trunk
+# of delay cells from the north port; the word-clock capture flops on a two-level branch of
+# their own
 CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.3
-CLOCK_TARGET = 4.65
-TRUNK_CELL = sg13g2_dlygate4sd1_1
+# the placement's estimate prices the tree about 0.15 ns slower than the extracted layout, so a
+# mean of 4.72 ns there lands the routed flops near 4.57 ns, with room under 4.85 ns for the
+# partitions' 1.4 ns inside and for the word-clock flops that the mux reaches in test
+CLOCK_TARGET = 4.72
+TRUNK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
+TAP_BUFFER = sg13g2_buf_8
 CAPTURE_BUFFER = sg13g2_buf_4
 CAPTURE_LEAF_FANOUT = 6
 HOLD_MARGIN = 0.05
@@ -106,7 +113,8 @@ HOLD_MARGIN = 0.05
 # routing and extraction; the sign-off takes max and min wires about 11% from nominal
 RC_SCALE_SLOW = 1.11
 RC_SCALE_FAST = 0.89
-ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
+ROUTED_HOLD_MARGIN = 0.05
+ROUTE_ADJUSTMENTS = Metal2 0.25 Metal3 0.15 Metal4 0 Metal5 0.1 TopMetal1 0.1
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 10
 # no decap cells, which break Metal1 spacing beside some cells

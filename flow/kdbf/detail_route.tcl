@@ -1,4 +1,6 @@
 source flow/common/open.tcl
+source flow/kdbf/strips.tcl
+set block [ord::get_db_block]
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
@@ -6,6 +8,20 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
 
+# the routed port nets of the strips come out heavier than any estimate, so slew, load, setup
+# and hold are repaired once more on extracted parasitics and the changed nets rerouted
+source flow/common/extract.tcl
+global_route -start_incremental
+remove_fillers
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+adopt_strip_cells $block
+detailed_placement
+filler_placement $::env(FILL_CELLS)
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
+
+check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
 source flow/common/save.tcl

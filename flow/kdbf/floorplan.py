@@ -131,6 +131,12 @@ def main(netlist_path, out_path):
     lines.append(f"create_blockage -region {{{round(phy_x + phy_width + keepout, 3)} 0 {spine_east} "
                  f"{corridor_top}}} -soft")
 
+    reach = float(os.environ["STRIP_LENGTH"])
+    lines.append("")
+    lines.append("# strips beyond their port registers, for repeaters only")
+    lines.append(f"create_blockage -region {{0 0 {round(spine_west - reach, 3)} {lower_y}}} -soft")
+    lines.append(f"create_blockage -region {{{round(spine_east + reach, 3)} 0 {width} {lower_y}}} -soft")
+
     lines.append("")
     lines.append("# plain channels between the partitions, for repeaters only")
     for west, east in ((0, spine_west), (spine_east, width)):
@@ -174,13 +180,16 @@ def main(netlist_path, out_path):
            spine_east - centre - (len(east_chains) + 1) * NORTH_PIN_PITCH) < 0:
         sys.exit("floorplan: the north pins do not fit over the spine")
 
+    # a pad pin laid on its receiver pin joins it with no wire, which leaves its net nothing to
+    # extract, so each stands one pin step outward and the router joins them along the PHY's edge
     lines.append("")
-    lines.append("# link pads straight below the PHY's receiver pins")
+    lines.append("# link pads below the PHY's receiver pins, P to the west and N to the east of each")
     receivers = lef_pins(phy_lef, r"RX_[PN]\[\d+\]")
     for port in ports(r"phy_rx_[pn]\["):
         lane = re.search(r"\[(\d+)\]", port).group(1)
         phy_pin = f"RX_{port[7].upper()}[{lane}]"
-        lines.append(pin(port, north_layer, round(phy_x + receivers[phy_pin], 3), 0))
+        step = -PHY_GRID if port[7] == "p" else PHY_GRID
+        lines.append(pin(port, north_layer, round(phy_x + receivers[phy_pin] + step, 3), 0))
         placed.add(port)
 
     missing = sorted(set(bits) - placed)

@@ -22,8 +22,56 @@ foreach inst [$block getInsts] {
 set lower [lrange [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $lower] 0 1]
 set lower [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $lower]
 lassign $lower west east
-fence_strip $block desc_strip [list [$core xMin] [$core yMin] [$west xMax] [expr {[$west yMin] - $halo}]] desc_*
-fence_strip $block out_strip [list [$east xMin] [$core yMin] [$core xMax] [expr {[$east yMin] - $halo}]] out_*
+
+# the port registers stand at the spine's end of each strip, where the clock tree reaches them
+# from the corridor; the rest of the strip carries the port wires and their repeaters
+set reach [ord::microns_to_dbu $::env(STRIP_LENGTH)]
+fence_strip $block desc_strip [list [expr {[$west xMax] - $reach}] [$core yMin] [$west xMax] \
+  [expr {[$west yMin] - $halo}]] desc_*
+fence_strip $block out_strip [list [$east xMin] [$core yMin] [expr {[$east xMin] + $reach}] \
+  [expr {[$east yMin] - $halo}]] out_*
+
+# the far stage of the beam distribution beside each partition's write-bus pins
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set width [ord::microns_to_dbu $::env(FAR_STAGE_WIDTH)]
+set margin [ord::microns_to_dbu $::env(FAR_STAGE_MARGIN)]
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne $::env(PART)} {
+    continue
+  }
+  set index [string index [$partition getName] end]
+  set low {}
+  set high {}
+  foreach iterm [$partition getITerms] {
+    if {[string match bw_* [[$iterm getMTerm] getName]]} {
+      lappend low [[$iterm getBBox] yMin]
+      lappend high [[$iterm getBBox] yMax]
+    }
+  }
+  set box [$partition getBBox]
+  if {[$box xMax] <= $centre} {
+    set x0 [expr {[$box xMax] + $halo}]
+    set x1 [expr {$x0 + $width}]
+  } else {
+    set x1 [expr {[$box xMin] - $halo}]
+    set x0 [expr {$x1 - $width}]
+  }
+  set region [odb::dbRegion_create $block far_stage_$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 [expr {[tcl::mathfunc::min {*}$low] - $margin}] \
+    $x1 [expr {[tcl::mathfunc::max {*}$high] + $margin}]
+  set group [odb::dbGroup_create $region far_stage_$index]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "u_dist.g_partition\[$index\].far_" $name] == 0 ||
+        [string first "u_dist.g_partition\[$index\].u_far_gate." $name] == 0} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "floorplan: far_stage_$index holds $count cells beside the write bus of [$partition getName]"
+}
 
 source flow/kdbf/pdn.tcl
 source flow/kdbf/analog.tcl

@@ -2,6 +2,33 @@ source flow/common/open.tcl
 source flow/kdbf/strips.tcl
 set block [ord::get_db_block]
 
+# a diode beside every signal input of the partitions: their abstracts reach the gates inside on
+# Metal5, and a long Metal4 wire of the top to such a pin broke the sign-off's antenna rule while
+# the router's own check passed it
+set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PART)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin_name [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal] || $pin_name eq "clk"} {
+      continue
+    }
+    set cell [odb::dbInst_create $block $diode partition_diode_[incr diodes]]
+    [$cell findITerm A] connect $net
+    set pin [$iterm getBBox]
+    $cell setLocation [$pin xCenter] [$pin yCenter]
+    $cell setPlacementStatus PLACED
+  }
+}
+global_connect
+adopt_strip_cells $block
+detailed_placement
+puts "antenna: $diodes diodes beside the partitions' inputs"
+
 # capacity held back on the crowded lower layers, which speeds the detailed route
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {

@@ -51,7 +51,8 @@ def main(def_path, word_path, out_path):
     if len(word) != len(word_clock):
         sys.exit(f"scan: {len(word_clock)} word-clock flops listed, {len(word)} found in the placement")
     core = [flop for flop in flops if flop[0].replace("\\", "") not in word_clock]
-    strips = [[flop for flop in core if inside(flop, box)] for box in regions(def_path).values()]
+    strips = [[flop for flop in core if inside(flop, box)]
+              for name, box in regions(def_path).items() if name.endswith("_strip")]
     fenced = {flop[0] for strip in strips for flop in strip}
     spine = sorted((flop for flop in core if flop[0] not in fenced), key=lambda flop: -flop[2])
 

@@ -12,14 +12,14 @@ CLOCK_TREE_BUILT = 0
 
 export DESIGN RTL_FILES SDC_FILE PLATFORM_DIR TECH_LEF SC_LEF MACROS MACRO_LEFS SITE THREADS
 export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS SYNTH_PARAMETERS
-export PART PHY SPINE_WIDTH CHANNEL_HEIGHT STRIP_HEIGHT CORE_MARGIN PART_HALO PHY_KEEPOUT
+export PART PHY SPINE_WIDTH CHANNEL_HEIGHT STRIP_HEIGHT STRIP_LENGTH FAR_STAGE_WIDTH FAR_STAGE_MARGIN CORE_MARGIN PART_HALO PHY_KEEPOUT
 export PIN_LAYER_SIDE PIN_LAYER_NORTH_SOUTH SIGNAL_LAYERS
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export STRAP_TM2_WIDTH STRAP_TM2_PITCH STRAP_TM2_START ANALOG_STRAP_WIDTH
 export SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_MAX_LENGTH SCAN_ENABLE SCAN_IN SCAN_OUT
 export PLACE_DENSITY TIE_LOW TIE_HIGH SETUP_MARGIN
-export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELL
-export CAPTURE_BUFFER CAPTURE_LEAF_FANOUT HOLD_MARGIN ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
+export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELLS TAP_BUFFER
+export CAPTURE_BUFFER CAPTURE_LEAF_FANOUT HOLD_MARGIN ROUTED_HOLD_MARGIN ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
 export RC_SCALE_SLOW RC_SCALE_FAST
 export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 
@@ -75,7 +75,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 INPUTS_2_floorplan = $(BUILD)/1_synth.v $(SDC_INPUTS) $(COMMON_TCL) flow/common/tracks.tcl \
   flow/common/scan_swap.tcl flow/common/netlist.py flow/kdbf/floorplan.py flow/kdbf/floorplan.tcl \
   flow/kdbf/strips.tcl flow/kdbf/pdn.tcl flow/kdbf/analog.tcl $(KIT_FILES)
-SETTINGS_2_floorplan = SPINE_WIDTH CHANNEL_HEIGHT STRIP_HEIGHT CORE_MARGIN PART_HALO PHY_KEEPOUT \
+SETTINGS_2_floorplan = SPINE_WIDTH CHANNEL_HEIGHT STRIP_HEIGHT STRIP_LENGTH FAR_STAGE_WIDTH FAR_STAGE_MARGIN CORE_MARGIN PART_HALO PHY_KEEPOUT \
   PIN_LAYER_SIDE PIN_LAYER_NORTH_SOUTH SIGNAL_LAYERS RAIL_WIDTH \
   STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM2_WIDTH STRAP_TM2_PITCH STRAP_TM2_START ANALOG_STRAP_WIDTH \
   SCAN_TWINS SCAN_ENABLE
@@ -107,7 +107,7 @@ $(BUILD)/3_congestion.txt: $(BUILD)/3_place.odb flow/kdbf/congestion.tcl
 # clock tree, trunk and timing repair
 INPUTS_4_cts = $(BUILD)/3_place.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl flow/kdbf/clock.tcl \
   flow/kdbf/report.tcl flow/kdbf/clock_report.tcl flow/kdbf/cts.tcl
-SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELL \
+SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELLS TAP_BUFFER \
   CAPTURE_BUFFER CAPTURE_LEAF_FANOUT SETUP_MARGIN HOLD_MARGIN
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
 	$(call layout,flow/kdbf/cts.tcl,DB_IN=$(BUILD)/3_place.odb)
@@ -120,9 +120,10 @@ SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MA
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 	$(call layout,flow/kdbf/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1)
 
-# detailed route
-INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(COMMON_TCL) flow/kdbf/detail_route.tcl
-SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS
+# detailed route, with a last repair on extracted parasitics
+INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
+  flow/common/scale_spef.py flow/kdbf/strips.tcl flow/kdbf/detail_route.tcl
+SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN ROUTED_HOLD_MARGIN RC_SCALE_SLOW RC_SCALE_FAST
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/kdbf/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
 
@@ -138,11 +139,13 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 $(PHY_GDS): scripts/phy_views.py
 	python3 scripts/phy_views.py $(dir $@)
 
-# GDS merged with the partitions', the SRAMs' (inside the partition's) and the PHY's layouts
+# GDS merged with the partitions', the SRAMs' (inside the partition's) and the PHY's layouts; the
+# reader takes a relative LEF path from the DEF's folder, and a macro it misses is mirrored about
+# a dummy outline, so every LEF is given by its full path
 INPUTS_6_final_gds = $(BUILD)/6_final.def flow/common/def2gds.py $(KIT_FILES) $(PART_GDS) $(PHY_GDS)
 $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
 	klayout -zz -r flow/common/def2gds.py -rd layout=$(BUILD)/6_final.def -rd out=$@ \
-	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" \
 	  -rd gds="$(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PART_GDS) $(PHY_GDS)" \
 	  > $(BUILD)/6_final_gds.log 2>&1
 

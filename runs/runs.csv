@@ -51,3 +51,14 @@ kdbf_part-12,kdbf_part,4_cts,0.422,0.000,0.150,,,395325,runs/kdbf_part-routed-si
 kdbf_part-12,kdbf_part,5_1_global_route,0.353,0.000,0.146,8,,397027,runs/kdbf_part-routed-signoff.rst
 kdbf_part-12,kdbf_part,6_final,0.150,0.000,0.114,,0,397201,runs/kdbf_part-routed-signoff.rst
 kdbf_part-12,kdbf_part,signoff,0.223,,0.115,,0,397200,runs/kdbf_part-routed-signoff.rst
+kdbf-route-1,kdbf,3_place,0.432,0.000,-0.209,,,698078,runs/kdbf-route.rst
+kdbf-route-1,kdbf,4_cts,0.491,0.000,0.050,,,770942,runs/kdbf-route.rst
+kdbf-route-1,kdbf,5_1_global_route,0.370,0.000,0.067,1500,,779873,runs/kdbf-route.rst
+kdbf-route-2,kdbf,3_place,0.611,0.000,-0.212,,,,runs/kdbf-route.rst
+kdbf-route-2,kdbf,5_1_global_route,0.103,0.000,0.074,339,,,runs/kdbf-route.rst
+kdbf-route-3,kdbf,5_1_global_route,-0.133,0.000,0.073,4,,,runs/kdbf-route.rst
+kdbf-route-3,kdbf,6_final,0.293,0.000,-0.020,,0,,runs/kdbf-route.rst
+kdbf-route-4,kdbf,3_place,0.662,0.000,-0.209,,,701048,runs/kdbf-route.rst
+kdbf-route-4,kdbf,4_cts,0.289,0.000,0.050,,,777360,runs/kdbf-route.rst
+kdbf-route-4,kdbf,5_1_global_route,0.167,0.000,0.065,0,,783979,runs/kdbf-route.rst
+kdbf-route-4,kdbf,6_final,0.204,0.000,0.090,,0,,runs/kdbf-route.rst

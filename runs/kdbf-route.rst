@@ -1,0 +1,115 @@
+Top level, routed
+=================
+
+The top was synthesized from the RTL with the smaller beam distribution, placed, given its clock tree, routed
+globally and in detail, extracted and merged into one GDS. The partition's abstract still has the outline of
+1,330 by 1,060 um, so the die is 2 x 1,330 + 502 = 3,162 um wide and 59.64 + 2 x 1,060 + 24.86 = 2,204.5 um high
+(6.97 mm2, aspect 1.43 instead of the specification's 1.3). The spine keeps its 502 um. Timing through a partition
+rests on the views of the routed partition.
+
+Synthesis gave 26,729 logic cells at the top, 7,302 of them flip-flops and 164 clock gates, against 29,463 and
+8,443 at the end of the first round. The spine then stands at 71% after placement and 80% after the tree and
+repair, against 99% before.
+
+Corridor congestion
+-------------------
+
+The first global route of the new RTL overflowed in the two 61 um corridors beside the PHY:
+
+.. code-block:: text
+
+   Metal2          149972         53660           35.78%             0 /  8 / 914
+   Metal4          303306        132872           43.81%             0 /  3 / 449
+   TopMetal1          24689          2856           11.57%             0 /  1 / 135
+   Total          1038991        359662           34.62%             1 / 12 / 1500
+
+Of the 512 overflowing gcell edges, 399 lay in the corridors and their keep-out, 67 over the PHY, 23 in the spine
+and 20 over the partitions. The placer had filled the corridors' 41 um of rows with spine logic, whose own nets took
+the vertical tracks that the strips' signals need, and some of it served the far partition, so that its nets crossed
+under the PHY. The corridor rows now carry a soft blockage, which leaves them to repeaters, and the overflow fell to
+339, on 256 edges, 242 of them still in the corridors. Those are the strips' signals and the output streams of the
+lower partitions, whose ``cq_`` pins lie 73 to 141 um above the die's edge, level with the corridors. Lighter layer
+adjustments (Metal2 0.5 to 0.3, Metal3 0.3 to 0.15, Metal4 0.15 to 0.1, Metal5 0.15 to 0.1) give the router that
+room back, and took the overflow to 4, at gcells that straddle a partition's edge. Metal2 at 0.25 and Metal4 at 0
+later cleared a crowded gcell among the FFT's element registers.
+
+The last overflowing edge came from the far stage of the beam distribution, whose registers the placer spread along the
+partitions' edges, up to the plain channel. Each partition's far stage (74 registers and its clock gate) is now
+fenced into a box 50 um wide beside its ``bw_`` pins, 20 um past them at each end, as the specification places it.
+The port registers of each strip are fenced into the 300 um next to its corridor, and the rest of the strip is left
+to repeaters, so the tree reaches them from the spine's corner wherever the placer would have put them. The global
+route then has no overflow, and the tightest gcell sits at 105% of what detailed routing can fill, in the spine at
+(1771, 907) um.
+
+Clock tree
+----------
+
+The placement's estimate prices the tree's wires 0.11 to 0.18 ns slower than the extracted layout, so the trunk aims
+at a mean of 4.72 ns on the estimate. Its delay cells move the mean 0.27 ns each, so it now ends with a plain buffer,
+and it stopped at 4.688 ns. The word-clock flops take ``clk`` through the mux in test, about 1.2 ns behind its input,
+and without a tap of their own their latest stood at 4.89 to 4.96 ns. The mux's clock input now has a buffer of its
+own at the tap of the core tree that brings their mean to the core flops' target.
+
+Arrivals at the slow corner without derates, on extracted parasitics (``reports/6_final/clock_arrivals.txt``):
+
+======================================  =====  ========  =====  ======
+sinks                                   count  earliest  mean   latest
+======================================  =====  ========  =====  ======
+top flops and clock gates on ``clk``    6,620  4.505     4.581  4.670
+descriptor port registers, west strip   67     4.524     4.571  4.622
+output port registers, east strip       42     4.505     4.518  4.534
+partition clock pins                    4      3.337     3.355  3.373
+PHY ``CCLK``                            1      3.508     3.508  3.508
+capture flops, from ``WCLK``            72     0.831     0.847  0.860
+word-clock flops, from ``WCLK``         682    0.831     1.233  1.309
+word-clock flops on ``clk``, in test    682    4.092     4.495  4.571
+======================================  =====  ========  =====  ======
+
+With the partition's 1.37 to 1.40 ns inside and the PHY's 1.1 ns, their flops land at 4.72 to 4.77 and 4.61 ns.
+Every core-clock sink in operation is inside the window of 4.45 to 4.85 ns. In test the capture flops, which hang on
+their short branch 0.4 ns ahead of the other word-clock flops, arrive at 4.09 ns, below the window.
+
+Routing and repair
+------------------
+
+A diode now stands beside each of the 344 signal inputs of the partitions. The first whole sign-off found a Metal4
+wire to ``u_part3/scan_in[1]`` at an antenna ratio of 301 against 200, which the router's own check had passed (the
+abstract gives that pin's gate area on Metal5 only). After detailed routing the layout is extracted,
+scaled to the sign-off's slow and fast wires, repaired once more and rerouted. That repair added 603 hold buffers and
+took hold from -0.020 ns (``desc_data[2]`` into ``u_dec.skid_word[2]`` at the fast corner) to +0.090 ns. Each link pad
+now stands one PHY pin step (3.36 um) beside its receiver pin, since a pad laid on the pin joined it with no wire, and
+the sign-off found nothing to extract on those eight nets.
+
+==================================  ====================  ====================
+figure                              first routed layout   last routed layout
+==================================  ====================  ====================
+setup WNS after placement (ns)      +0.432                +0.662
+global route overflow               1,500, then 4         0
+router violations, antenna nets     0, 0                  0, 0
+setup WNS, extracted (ns)           +0.293                +0.204
+hold WNS, extracted (ns)            -0.020                +0.090
+latest core-clock sink (ns)         4.692                 4.670
+latest word-clock flop in test      4.958                 4.571
+==================================  ====================  ====================
+
+Worst paths
+-----------
+
+After placement every path meets the flow's constraints, the worst by +0.66 ns. The worst stay the same after
+routing:
+
+* ``kdbf_interp_cmac``: ``u_interp.g_unit[1].u_cmac.sample_re[1]`` to ``sum_re[25]``, +0.20 ns extracted. The
+  three-product complex multiply does its pre-add (``sample_re + sample_im``), a 16 by 17 bit product and the
+  three-operand accumulate ``sum_re + common - real_term`` in one cycle, about 35 cells deep.
+* ``kdbf_fft16`` into ``kdbf_fft_butterfly``: ``u_fft.count[3]`` to ``u_fft.g_unit[0].u_butterfly.twiddled_re[18]``,
+  +0.37 ns. The slot decoded from ``count`` selects the operand among the 16 element registers and the twiddle, and the
+  shift-and-add product follows in the same cycle.
+* ``scan_en`` into the partitions' ``scan_en`` pins, -0.13 ns at global route in an earlier run. The flow leaves
+  ``scan_en`` free at 8 ns, and the partition's view asks 1.68 ns of setup at the pin, which is early by its own tree.
+  Neither sign-off mode has the path (``scan_en`` is 0 in ``func``, and ``shift`` runs at 40 ns).
+
+Not run
+-------
+
+Flat timing across both levels on extracted parasitics was not run here. The specification's outline, with
+partitions of 1,254 by 1,117.5 um, was not run either, since the partition's abstract has kept its size.

@@ -153,7 +153,7 @@ proc nearest_tap {want x y} {
 # feeds a clock input pin through a buffer of its own, which stands at a tap of the core clock
 # and drives the wire to the pin; the tap is chosen again from the mean arrival measured at the
 # flops behind the pin until it lies within 50 ps of the target
-proc tap {pin_name flops target cell} {
+proc tap {pin_name flops target cell name} {
   set block [ord::get_db_block]
   set pins [lmap flop $flops {get_pins -of_objects $flop -filter is_register_clock}]
   set before [mean_of $pins]
@@ -161,8 +161,8 @@ proc tap {pin_name flops target cell} {
   set inst [$block findInst $inst_name]
   lassign [$inst getLocation] x y
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${inst_name}_tap]
-  set net [odb::dbNet_create $block ${inst_name}_tap]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   set iterm [$inst findITerm $term_name]

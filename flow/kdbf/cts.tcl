@@ -36,7 +36,7 @@ trunk clk $::env(CLOCK_TARGET) $::env(TRUNK_CELLS)
 # in test the word-clock flops take clk through the mux, behind the capture branch and the word
 # tree; the mux's clk input is tapped where their mean arrival meets the core flops' target
 set_case_analysis 1 [get_ports scan_mode]
-tap u_wclk_mux.u_cell/A1 [all_registers -clock wclk] $::env(CLOCK_TARGET) $::env(TAP_BUFFER)
+tap u_wclk_mux.u_cell/A1 [all_registers -clock wclk] $::env(CLOCK_TARGET) $::env(TAP_BUFFER) wclk_test_tap
 unset_case_analysis [get_ports scan_mode]
 adopt_strip_cells $block
 detailed_placement

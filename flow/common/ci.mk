@@ -1,6 +1,7 @@
 # the CI's gate and equivalence proof of one level, on top of that level's own stages
 include $(STAGES)
 include tools/gate.mk
+include tools/equiv.mk
 
 CI_STAGE ?= 6_final
 CI_DIR = build/ci/$(DESIGN)
@@ -20,11 +21,11 @@ gate:
 	python3 flow/common/gate.py --level $(DESIGN) --stage $(CI_STAGE) --reports $(REPORTS_DIR) --gate $(CI_DIR) \
 	  --logs $(BUILD)/$(CI_STAGE).log $(CI_DIR)/gate.log --unmatched '$(UNMATCHED_CONSTRAINT)'
 
-# the last netlist against the RTL; the proof runs in its own folder, so the libraries are
-# given by absolute path
+# the last netlist against the RTL, with the level's own settings of the proof
 equivalence:
 	mkdir -p build/equiv
-	SLOW_LIB_FILES="$(abspath $(SLOW_LIB_FILES))" SYNTH_STAGES_DIR=$(BUILD)/synth_stages \
+	SYNTH_STAGES_DIR=$(BUILD)/synth_stages EQUIV_KEYS="$(EQUIV_KEYS_$(DESIGN))" \
+	  EQUIV_BUDGET=$(EQUIV_BUDGET_$(DESIGN)) \
 	  $(EQUIV_RUN) $(CI_NETLIST) $(EQUIV_DIR) > build/equiv/$(DESIGN).log 2>&1; \
 	  python3 checks/pending.py $(DESIGN)/equivalence/proof --status $$? \
 	    --figure "$(CI_NETLIST) against the RTL, log in build/equiv/$(DESIGN).log"

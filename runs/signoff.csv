@@ -1,4 +1,19 @@
 name,figure,value
+kdbf,bench_compress_cycles,32854
+kdbf,bench_latency_cycles,59
+kdbf,cell_area_um2,788614
+kdbf,core_area_um2,6.9677e+06
+kdbf,die_area_um2,6.97063e+06
+kdbf,excepted_endpoints,7724
+kdbf,exceptions,19
+kdbf,hold_slack_ns,0.097685
+kdbf,max_delays_ns,8
+kdbf,period_ns,8
+kdbf,power_mw,193.448
+kdbf,setup_slack_ns,0.625382
+kdbf,synth_cells,27744
+kdbf,timed_endpoints,44972
+kdbf,wire_length_um,2.32408e+06
 kdbf_part,bench_compress_cycles,32854
 kdbf_part,bench_latency_cycles,59
 kdbf_part,cell_area_um2,397201

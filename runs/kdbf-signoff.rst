@@ -1,0 +1,96 @@
+Top level, whole sign-off
+=========================
+
+The whole sign-off ran three times on the routed top of ``runs/kdbf-route.rst``, each time with
+``signoff run signoff/kdbf.toml -j 8`` and the kit's extra DRC rules left out (``[decks] extra_rules = false``).
+The last run took 25 minutes and was recorded with ``--record`` into ``runs/signoff.csv``. The partition in all
+three is its routed layout of 1,330 by 1,060 um, with the sign-off run that passed on that same GDS. The early run on
+the placed DEF (``--early build/kdbf/3_place.def``) gave SIGNOFF PARTIAL with lock, sdc, constrained and exceptions
+passed.
+
+First run
+---------
+
+On the layout of the third route, five checks failed and DRC was stopped once LVS had shown the GDS to be wrong:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 246 s
+         fail nets: 1 nets break an antenna rule: net871 on Metal4 at u_part3/scan_in[1] (ratio 301.33, at most 200.00)
+   FAIL  parasitics   0 of 3 items passed, 346 s
+         fail slow_1p08V_125C: 8 of 35919 loaded nets have no or partial parasitics (unrouted or open?): phy_rx_n[0], ...
+   FAIL  lvs          1 of 3 items passed, 416 s
+         fail gds/cells: 4 cells differ between the GDS and the database: u_part1 (kdbf_part) is not at (2497.00, 1674.50)
+
+The GDS merge had given the partition's and the PHY's LEF by relative paths, which the reader takes from the DEF's
+folder. It missed them and mirrored the eastern partitions about an empty outline, 1,330 um west of their place. The
+merge now gets full paths. The antenna and parasitics faults were mended in the flow, as the routing record says
+(a diode at every partition input, the link pads one pin step beside the PHY's pins).
+
+The second run passed DRC, LVS, antenna and parasitics on the link pads, but every check that reads the routed
+netlist stopped, because the buffer that feeds the word-clock mux in test had the same name as its net:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 17 s
+         error run: yosys exited with 1: .../layout/final.v:171713: ERROR: Cannot add cell `\u_wclk_mux.u_cell_tap'
+         because a signal with the same name was already created
+
+Last run
+--------
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 272 s
+   PASS  clocks       10 of 10 items passed, 461 s
+   PASS  ir           4 of 4 items passed, 1072 s
+   PASS  lvs          11 of 11 items passed, 1234 s
+   PASS  drc          3 of 3 items passed, 1336 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL kdbf (not signed off): 28 passed; failed: gatesim, crossings; not applicable: frozen, rebuilt, faults, record
+
+=============================  =================  ================  ================
+figure                         first run          second run        last run
+=============================  =================  ================  ================
+checks passed                  22 (DRC stopped)   22                28
+setup slack (ns)               passed             passed            +0.625 (func, slow)
+hold slack (ns)                passed             passed            +0.098 (fast)
+clock latency, skew (ns)       passed             passed            4.590, 0.598
+port skew (ns)                                                      0.488
+antenna nets                   1                  0                 0
+nets without parasitics        8                  1                 0
+LVS                            cells misplaced    passed            passed
+DRC markers                    not run            0                 0
+static IR drop                 passed                               0.25% (3.0 mV)
+power (mW)                                                          193.4
+=============================  =================  ================  ================
+
+The die is 6.97 mm2, with 788,614 um2 of cells at the top and 118,849 cells over both levels.
+
+Open
+----
+
+``gatesim`` fails all 24 runs, on the synthesized and the routed netlist alike, at the first clock edge:
+
+.. code-block:: text
+
+   [4000] %Error: kdbf_pc_seq.sv:314: Assertion failed in kdbf_tb.dut.u_u_part1.u_seq: 'assert' failed.
+
+The assertion (a line opens only in a free half) is qualified by the partition's ``rst_n``, which at the top is the
+core reset synchronizer's output. From a random start that output most likely reads high until the first edge has
+cleared the synchronizer. The partition's own gate runs pass, since its bench drives ``rst_n`` directly. The RTL is
+not changed here.
+
+``crossings`` fails on the word-clock chain's last flip-flop, a lane FIFO entry that drives ``scan_out[27]``:
+
+.. code-block:: text
+
+   fail qualified/g_lane*.u_lane_rx.g_entry*.value: scan_out[27] takes g_lane[*].u_lane_rx.g_entry[*].value with
+   no select, enable or clock gate that follows from a listed synchroniser out of wclk
+
+Any word-clock flip-flop at the end of that chain makes such a crossing into the port, so the port needs a crossing
+entry of its own. The crossing list was left as it is.
+
+The project's own checks on the routed DEF: ``make check-floorplan-kdbf`` passed 111 rules with none failed and one
+open (the aspect of 1.43, listed in ``signoff/pending``), and ``make check-scan-kdbf`` shifted through all 28 chains
+(810 shifts). Flat timing across the levels and the kit's extra DRC rules were not run here.

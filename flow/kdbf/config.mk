@@ -114,6 +114,8 @@ HOLD_MARGIN = 0.05
 RC_SCALE_SLOW = 1.11
 RC_SCALE_FAST = 0.89
 ROUTED_HOLD_MARGIN = 0.05
+# the corridors beside the PHY carry the strips' and the lower partitions' streams upright, so
+# no vertical Metal4 track is held back
 ROUTE_ADJUSTMENTS = Metal2 0.25 Metal3 0.15 Metal4 0 Metal5 0.1 TopMetal1 0.1
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 10

@@ -60,6 +60,12 @@ from = ["g_lane*.u_lane_rx.read_gray"]
 reason = "Gray-coded FIFO read pointer, taken into wclk by a two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["g_lane*.u_lane_rx.g_entry*.value"]
+to = ["scan_out[27]"]
+reason = "the word-clock scan chain ends on a FIFO entry; scan_out[27] carries it only in mode shift, where scan_mode clocks the chain from clk, and it is held by the tester in func"
+
+[[crossing]]
 scheme = "qualified"
 from = ["g_lane*.u_lane_rx.g_entry*.value"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"

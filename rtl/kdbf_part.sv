@@ -113,6 +113,7 @@ module kdbf_part #(
   ) u_seq (
     .clk,
     .rst_n        (reset_n),
+    .port_rst_n   (rst_n),
     .scan_en,
     .start        (cfg_start_q),
     .gates        (bw_data_q[9:0]),

@@ -3,6 +3,8 @@ module kdbf_pc_seq #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  // the partition's reset port, ahead of its register: it qualifies the assertions only
+  input  logic       port_rst_n,
   input  logic       scan_en,
 
   input  logic       start,
@@ -310,11 +312,11 @@ module kdbf_pc_seq #(
 
   // a line opens only in a free half, after the previous one was completed or aborted
   always_ff @(posedge clk)
-    if (rst_n && start)
+    if (port_rst_n && rst_n && start)
       assert (!writing && (free0 || free1) && gates != 10'd0 && gates <= 10'd512);
 
   always_ff @(posedge clk)
-    if (rst_n && write_valid)
+    if (port_rst_n && rst_n && write_valid)
       assert (writing);
 
 endmodule

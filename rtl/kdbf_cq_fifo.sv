@@ -3,6 +3,8 @@ module kdbf_cq_fifo #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  // the partition's reset port, ahead of its register: it qualifies the assertion only
+  input  logic                   port_rst_n,
   input  logic                   scan_en,
   input  logic                   push,
   input  logic [LANES-1:0][31:0] push_data,
@@ -110,7 +112,7 @@ module kdbf_cq_fifo #(
 
   // the sequencer's credit keeps a slot empty for every gate it pushes
   always_ff @(posedge clk)
-    if (rst_n && push)
+    if (port_rst_n && rst_n && push)
       assert (stored <= 4'(WORDS - LANES));
 
 endmodule

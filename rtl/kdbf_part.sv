@@ -220,6 +220,7 @@ module kdbf_part #(
   ) u_fifo (
     .clk,
     .rst_n      (reset_n),
+    .port_rst_n (rst_n),
     .scan_en,
     .push,
     .push_data  (lane_result),

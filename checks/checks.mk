@@ -1,4 +1,5 @@
 include tools/sim.mk
+include checks/timing.mk
 
 CHECK_DIR = build/checks
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -23,7 +24,8 @@ CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS
 
 .PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
   check-floorplan-kdbf_part check-floorplan-kdbf
-checks: check-xprop check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf
+checks: check-xprop check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
+  check-flat check-clock
 
 # a run passes on the simulator's exit status and the bench's own closing line
 define check_simulate

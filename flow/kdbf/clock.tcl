@@ -89,8 +89,26 @@ proc mean_arrival {port} {
   return [expr {$sum / $count}]
 }
 
+# the cell that the port drives, taken out again: its loads go back onto the port's net
+proc unbuffer_port {port} {
+  set block [ord::get_db_block]
+  set port_net [$block findNet [get_full_name [get_nets -of_objects [get_ports $port]]]]
+  set cell [[lindex [$port_net getITerms] 0] getInst]
+  set out_net [[$cell findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out_net
+}
+
 # delay cells between the port and the tree's root, each kind added at the port while one more
-# still fits under the target, coarse first; then spread evenly from the port toward the root
+# still fits under the target, coarse first; the first cell of a finer kind can overshoot, so it
+# stays only where it brings the mean nearer the target; then spread evenly from the port toward
+# the root
 proc trunk {port target kinds} {
   set block [ord::get_db_block]
   set start [mean_arrival $port]
@@ -101,8 +119,13 @@ proc trunk {port target kinds} {
       insert_buffer -buffer_cell $kind -net [get_nets -of_objects [get_ports $port]] \
         -buffer_name ${port}_trunk -net_name ${port}_trunk
       set load [lindex [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"] 0]
+      set after [mean_arrival $port]
+      if {abs($after - $target) > abs($mean - $target)} {
+        unbuffer_port $port
+        break
+      }
       lappend cells [$block findInst [get_full_name [get_cells -of_objects $load]]]
-      set step [expr {[mean_arrival $port] - $mean}]
+      set step [expr {$after - $mean}]
     }
   }
 
@@ -150,6 +173,25 @@ proc nearest_tap {want x y} {
   return $best
 }
 
+# a tree buffer left with no load once its pin was moved goes, with its net, since an
+# unloaded driver has no parasitics to time
+proc remove_unloaded {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    puts "clock: [$driver getName] drives no load and is removed"
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+}
+
 # feeds a clock input pin through a buffer of its own, which stands at a tap of the core clock
 # and drives the wire to the pin; the tap is chosen again from the mean arrival measured at the
 # flops behind the pin until it lies within 50 ps of the target
@@ -166,8 +208,10 @@ proc tap {pin_name flops target cell name} {
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   set iterm [$inst findITerm $term_name]
+  set leaf [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
+  remove_unloaded $leaf
 
   set want [expr {[get_property [get_pins $pin_name] arrival_max_rise] - ($before - $target)}]
   for {set round 0} {$round < 4} {incr round} {

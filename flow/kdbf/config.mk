@@ -100,10 +100,10 @@ CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.3
-# the placement's estimate prices the tree about 0.15 ns slower than the extracted layout, so a
-# mean of 4.72 ns there lands the routed flops near 4.57 ns, with room under 4.85 ns for the
-# partitions' 1.4 ns inside and for the word-clock flops that the mux reaches in test
-CLOCK_TARGET = 4.72
+# the placement's estimate prices the tree about 0.1 ns slower than the extracted layout, and
+# the partitions' flops arrive up to 0.07 ns before the top's, so a mean of 4.82 ns there lands
+# every sink between 4.52 and 4.74 ns once routed
+CLOCK_TARGET = 4.82
 TRUNK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
 TAP_BUFFER = sg13g2_buf_8
 CAPTURE_BUFFER = sg13g2_buf_4

@@ -548,3 +548,13 @@ RTL freeze
 The RTL is frozen as of commit 8a916bd. At that point the partition's routed layout holds 0.397 mm2 of standard cells
 in an outline of 1,330 by 1,060 um and passes its whole sign-off run, and the die is 3,162 by 2,204.5 um. From then on
 an RTL change needs a reason from a report, a review finding or a failing test, and is recorded with it in ``runs/``.
+
+======================  ============================================================================================
+commit                  change and its reason
+======================  ============================================================================================
+4796321, cdae67e        The assertions of ``kdbf_pc_seq`` and ``kdbf_cq_fifo`` are qualified by the partition's
+                        ``rst_n`` port as well as its register. The top's gate simulation from a random start
+                        stopped at the first edge on both, because the register reads random until then
+                        (``runs/kdbf-signoff.rst``). Synthesis reads no assertion, and the partition's netlist is
+                        unchanged.
+======================  ============================================================================================

@@ -137,17 +137,57 @@ Its parasitics rule failed too, on a clock buffer with no load:
 
    FAIL parasitics: 1 drivers without and 0 with incomplete parasitics, 4 partitions read by path, such as clkbuf_leaf_5_clk/X
 
+Layout of route 6
+-----------------
+
+Both checks ran again on the top's layout of route 6 (``runs/kdbf-route.rst``) with the partition's run 12, now as
+part of ``make checks``. On the layout before it (route 4) flat timing passed its timing rules, and both checks
+failed their parasitics rule on ``clkbuf_leaf_4_clk``, a tree buffer left without a load, while the clock report put
+2,226 sinks below the window. Route 6 passes every rule of both:
+
+========================  ==========  ==========  ==========  ==========
+figure                    func slow   func fast   shift slow  shift fast
+========================  ==========  ==========  ==========  ==========
+setup WNS, flat           +0.151 ns   +2.561 ns   +2.248 ns   +5.744 ns
+hold WNS, flat            +0.317 ns   +0.114 ns   +0.316 ns   +0.114 ns
+setup across the edge     +1.856 ns   +4.633 ns   +2.991 ns   +6.012 ns
+hold across the edge      +0.820 ns   +0.302 ns   +0.607 ns   +0.187 ns
+========================  ==========  ==========  ==========  ==========
+
+===================  ======  =========  =========  =========  =========  =======
+kind                 sinks   earliest   latest     earliest   latest     outside
+                             derated    derated    no derate  no derate  window
+===================  ======  =========  =========  =========  =========  =======
+top flops            6,620   4.359 ns   4.979 ns   4.589 ns   4.742 ns   0
+partition flops      8,984   4.291 ns   4.957 ns   4.517 ns   4.721 ns   0
+SRAM clock pins      20      4.321 ns   4.884 ns   4.549 ns   4.651 ns   0
+PHY ``CCLK`` + 1.1   1       4.521 ns   4.881 ns   4.701 ns   4.701 ns   0
+===================  ======  =========  =========  =========  =========  =======
+
+.. code-block:: text
+
+   PASS latest: 4.979 ns at u_fft.g_element[2].value[4]$_DFF_P_/CLK, limit 5.1 ns
+   PASS spread: 0.357 ns from u_part2/u_coef.captured[4]$_DFF_P_/CLK to u_fft.g_element[2].value[4]$_DFF_P_/CLK, limit 0.8 ns
+   window: 0 sinks outside 4.45 to 4.85 ns without derates
+   desc_   67 registers, 4.826 to 4.928 ns with derates (0.172 to 0.274 ns before the neighbours), 4.596 to 4.693 ns without
+   out_    42 registers, 4.818 to 4.856 ns with derates (0.244 to 0.282 ns before the neighbours), 4.589 to 4.625 ns without
+
+The worst setup path is still the partition's own (+0.151 ns), and the worst hold paths, +0.114 ns at the fast
+corner in both modes, now lie inside the partitions as well. The port registers sit 0.17 to 0.28 ns before the
+neighbours' registers, near the 0.25 ns that the port budgets count.
+
 Not checked
 -----------
 
 The typical corner was not timed, and the sign-off's own extraction, which scales nominal capacitance by 1.12 and
 0.88 where the flows scale by 1.11 and 0.89, was not read. The clock report ran in mode ``func`` only. The
-parasitics, sinks and macros rules have not been seen to fail.
+sinks and macros rules have not been seen to fail.
 
 Open
 ----
 
-On the layout of 69dbfeb, the port registers sit 0.31 to 0.38 ns before the neighbours' 5.1 ns, against the 0.25 ns
-that the port budgets count. The two revisions of the cell Liberty give different verdicts, and the routed layouts
-miss setup by 0.070 ns and hold by 0.031 ns on the kit's own files. The later layout misses the 5.1 ns insertion
-limit by 0.916 ns and shift hold by 0.843 ns, and leaves a clock buffer without a load.
+On the layout of route 6 both checks pass. The two revisions of the cell Liberty still give different verdicts:
+the partition is closed on the platform's copy, which the sign-off reads. On the kit's later files
+(``make check-flat check-clock FLAT_CELL_LIB=... FLAT_DIR=build/flat/kit``) route 6 misses setup in ``func`` at the
+slow corner by 0.070 ns at 16 endpoints, all on the partition's path above, and passes every other rule: hold
++0.081 ns, latest sink 5.022 ns, spread 0.395 ns, no sink outside the window.

@@ -92,6 +92,41 @@ latest core-clock sink (ns)         4.692                 4.670
 latest word-clock flop in test      4.958                 4.571
 ==================================  ====================  ====================
 
+Clock window
+------------
+
+The project's clock report on the last routed layout put 2,226 of the 15,625 core-clock sinks below the window of
+4.45 to 4.85 ns, all of them partition flops and two SRAM clock pins, up to 0.053 ns early. The trunk had aimed the
+top's flops at a mean of 4.72 ns on the placement's estimate, which the routed layout brings to 4.58 ns, and the
+partitions' flops arrive up to 0.07 ns before the top's. The same report failed its parasitics rule on
+``clkbuf_leaf_4_clk``, a tree buffer whose only load, the word-clock mux's ``clk`` input, had been moved onto a tap of
+its own.
+
+The trunk now aims at 4.82 ns. Its first attempt (route 5) added a twelfth delay cell and then a ``sg13g2_buf_1``
+that overshot to 4.88 ns, and the routed sinks came to 4.63 to 4.85 ns with a derated latest of 5.089 ns, 11 ps
+under the limit. The trunk now keeps a finer cell only where it brings the mean nearer the target, and a tree buffer
+left without a load is removed (route 6):
+
+.. code-block:: text
+
+   clock: 12 trunk cells take the mean arrival from 2.019 to 4.795 ns
+   clock: clkbuf_leaf_4_clk drives no load and is removed
+
+==================================  ==================  ==================  ==================
+figure                              route 4             route 5             route 6
+==================================  ==================  ==================  ==================
+trunk mean at the tree stage (ns)   4.688               4.881               4.795
+top flops, routed, flow (ns)        4.505 to 4.670      4.723 to 4.888      4.619 to 4.783
+sinks outside 4.45 to 4.85 ns       2,226               0                   0
+latest sink, derated (ns)           4.860               5.089               4.979
+setup WNS, extracted (ns)           +0.204              +0.150              +0.358
+hold WNS, extracted (ns)            +0.090              +0.088              +0.078
+router violations, antenna nets     0, 0                0, 0                0, 0
+==================================  ==================  ==================  ==================
+
+The sink figures are the clock report's, without derates unless marked (``runs/kdbf-flat-timing.rst``). The top's
+flow reports the last global route with one track of overflow on one edge, which detailed routing resolved.
+
 Worst paths
 -----------
 
@@ -111,5 +146,5 @@ routing:
 Not run
 -------
 
-Flat timing across both levels on extracted parasitics was not run here. The specification's outline, with
-partitions of 1,254 by 1,117.5 um, was not run either, since the partition's abstract has kept its size.
+Flat timing across both levels is recorded in ``runs/kdbf-flat-timing.rst``. The specification's outline, with
+partitions of 1,254 by 1,117.5 um, was not run here, since the partition's abstract has kept its size.

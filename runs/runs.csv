@@ -62,6 +62,10 @@ kdbf-route-4,kdbf,3_place,0.662,0.000,-0.209,,,701048,runs/kdbf-route.rst
 kdbf-route-4,kdbf,4_cts,0.289,0.000,0.050,,,777360,runs/kdbf-route.rst
 kdbf-route-4,kdbf,5_1_global_route,0.167,0.000,0.065,0,,783979,runs/kdbf-route.rst
 kdbf-route-4,kdbf,6_final,0.204,0.000,0.090,,0,,runs/kdbf-route.rst
+kdbf-route-5,kdbf,6_final,0.150,0.000,0.088,,0,,runs/kdbf-route.rst
+kdbf-route-6,kdbf,4_cts,0.338,0.000,0.051,,,,runs/kdbf-route.rst
+kdbf-route-6,kdbf,5_1_global_route,0.319,0.000,0.065,1,,,runs/kdbf-route.rst
+kdbf-route-6,kdbf,6_final,0.358,0.000,0.078,,0,,runs/kdbf-route.rst
 kdbf-signoff-1,kdbf,signoff,,,,,,,runs/kdbf-signoff.rst
 kdbf-signoff-2,kdbf,signoff,0.625,,0.098,,0,788610,runs/kdbf-signoff.rst
 kdbf-signoff-3,kdbf,signoff,0.625,,0.098,,0,788614,runs/kdbf-signoff.rst

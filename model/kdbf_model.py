@@ -40,6 +40,9 @@ SNAPSHOT_WORD_CLOCKS = 20
 ABSORBED_SKEW = 8
 CLEAR_SKEW = 12
 
+# idle word-clock cycles behind the eight words of a lane's snapshot
+IDLE_WORDS = SNAPSHOT_WORD_CLOCKS - 8
+
 
 def sat16(values):
     return np.clip(values, -32768, 32767)
@@ -382,12 +385,14 @@ class Beamformer:
         if self.window_length is None or not self.line_gates < sent <= self.window_length:
             raise ValueError("an after record must point past the last line's gates and into its window")
 
-    def window(self, snapshots, skew, reset):
+    def window(self, snapshots, skew, reset, stray=None):
         self.window_length = len(snapshots)
         self.line_gates = 0
         reset_kind, reset_at = (reset[1], reset[2]) if reset is not None else (None, None)
         if reset is not None and reset_at >= len(snapshots):
             raise ValueError("a reset must fall inside its window")
+        if stray is not None and (reset is not None or self.phy.link_reset or self.armed is None):
+            raise ValueError("a stray word needs an armed pulse and a window without a reset")
         framing = skew_outcome(skew) == "framing"
 
         # nothing of the window reaches the deskew
@@ -433,6 +438,15 @@ class Beamformer:
         statuses.append(status(LINE_DONE, pulse.sequence))
         if len(snapshots) > pulse.gates:
             statuses.append(status(EXCESS, pulse.sequence))
+
+        # a stray word behind an excess snapshot is one framing error and leaves the complete line alone
+        if stray is not None:
+            at, lane, delay = stray[1:]
+            if not pulse.gates <= at < len(snapshots) or not 0 <= lane < 4 or not 0 <= delay < IDLE_WORDS:
+                raise ValueError("a stray word must follow an excess snapshot, on a lane, in the idle words")
+            if tuple(skew) != (0, 0, 0, 0):
+                raise ValueError("a stray word needs lanes without skew")
+            statuses.append(status(FRAMING))
         return statuses + expected_lines(snapshots, pulse, weights, coefficients)
 
 
@@ -441,6 +455,7 @@ def execute(records):
     block = Beamformer()
     skew = (0, 0, 0, 0)
     reset = None
+    stray = None
     output = []
 
     for record in records:
@@ -460,14 +475,17 @@ def execute(records):
             skew_outcome(skew)
         elif kind == "reset":
             reset = record
+        elif kind == "stray":
+            stray = record
         elif kind == "after":
             block.after(record[1])
         elif kind == "window":
-            output += block.window(record[1], skew, reset)
+            output += block.window(record[1], skew, reset, stray)
             reset = None
+            stray = None
 
-    if block.held or reset is not None:
-        raise ValueError("the timeline ends with a held packet or a reset and no window")
+    if block.held or reset is not None or stray is not None:
+        raise ValueError("the timeline ends with a held packet, a reset or a stray word and no window")
     return output
 
 
@@ -492,6 +510,8 @@ def format_records(records):
             lines.append(" ".join(["reset", record[1]] + [str(value) for value in record[2:] if value is not None]))
         elif kind == "skew":
             lines.append(" ".join(["skew"] + [str(delay) for delay in record[1]]))
+        elif kind == "stray":
+            lines.append(" ".join(["stray"] + [str(value) for value in record[1:]]))
         elif kind == "expect":
             lines.append(f"expect {record[1]:02x} {record[2]} {len(record[3])}")
             lines.append(" ".join(["line"] + [f"{word:08x}" for word in record[3]]))
@@ -535,6 +555,8 @@ def parse_records(text):
             records.append(("reset", tokens[1], int(tokens[2]), periods) + blip)
         elif kind == "skew":
             records.append(("skew", tuple(int(token) for token in tokens[1:])))
+        elif kind == "stray":
+            records.append(("stray",) + tuple(int(token) for token in tokens[1:4]))
         elif kind == "expect":
             words = next(lines).split(" ")
             if words[0] != "line" or len(words) != int(tokens[3]) + 1:

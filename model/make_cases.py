@@ -259,7 +259,8 @@ def lock_loss():
 
 
 def malformed():
-    case = Timeline("malformed", 10, "header errors, a payload that looks like a link reset, N out of range")
+    case = Timeline("malformed", 10, "header errors, a payload that looks like a link reset, N out of range, "
+                    "stray link words")
 
     # payload words 81 and 82 equal a PHY packet with link reset 1
     words = encode_coefs(FIRST_WAVEFORM.coefficients)
@@ -277,6 +278,13 @@ def malformed():
     case.desc([unknown, 0x12345678] + encode_pulse(Pulse(513, 8, 6, 0xA3)))
     case.desc(good)
     case.window(64, 48)
+
+    # A stray word right behind the first excess snapshot is found as LINE_DONE is sent. The word clock drifts
+    # against clk, so these windows see both events in one cycle as well as one cycle apart.
+    for index in range(24):
+        case.desc(encode_pulse(Pulse(8, 2, 6, 0xA4 + index)))
+        case.add("stray", 8, index % 4, 0)
+        case.window(10, 2)
     return case
 
 

@@ -36,7 +36,8 @@ module kdbf_tb;
 
   localparam int TYPE_PHY = 4;
 
-  typedef enum {DESC, HELD, WINDOW, GAP, AFTER, READY, UNEVEN, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW} record_kind;
+  typedef enum {DESC, HELD, WINDOW, GAP, AFTER, READY, UNEVEN, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW, STRAY}
+    record_kind;
 
   typedef struct {
     record_kind kind;
@@ -298,6 +299,18 @@ module kdbf_tb;
               record.blip = tokens[4].atoi();
           end else
             case_error(line_number, "unknown reset");
+          records.push_back(record);
+        end
+        "stray": begin
+          if (tokens.size() != 4)
+            case_error(line_number, "stray needs AT LANE DELAY");
+          record.kind = STRAY;
+          record.at = tokens[1].atoi();
+          record.count = tokens[2].atoi();
+          record.length = tokens[3].atoi();
+          if (record.count < 0 || record.count >= LANES || record.length < 0 ||
+              record.length >= CYCLES_PER_SNAPSHOT - WORDS_PER_SNAPSHOT)
+            case_error(line_number, "stray lane or delay out of range");
           records.push_back(record);
         end
         "skew": begin
@@ -734,7 +747,15 @@ module kdbf_tb;
     release_reset();
   endtask
 
-  task automatic play_window(int index, int gap, int reset_index, bit skew_change, int delay[LANES]);
+  // a valid word without the strobe in the idle words behind a snapshot, where word 0 is expected
+  function automatic void push_stray(record_t stray);
+    int        lane = stray.count;
+    int        position = lane_queue[lane].size() - (CYCLES_PER_SNAPSHOT - WORDS_PER_SNAPSHOT) + stray.length;
+    lane_word_t word = '{valid: 1'b1, frame: 1'b0, data: 16'h5a5a, snapshot: -1};
+    lane_queue[lane][position] = word;
+  endfunction
+
+  task automatic play_window(int index, int gap, int reset_index, int stray_index, bit skew_change, int delay[LANES]);
     record_t window = records[index];
     longint  start;
 
@@ -759,6 +780,8 @@ module kdbf_tb;
       for (int value = 0; value < SNAPSHOT_VALUES; value++)
         values[value] = snapshot_values[SNAPSHOT_VALUES * (window.first + snapshot) + value];
       push_snapshot(window.first + snapshot, values);
+      if (stray_index >= 0 && records[stray_index].at == snapshot)
+        push_stray(records[stray_index]);
     end
     window_played[index] = window_first.size();
     window_first.push_back(window.first);
@@ -853,6 +876,7 @@ module kdbf_tb;
   task automatic play_timeline();
     int gap = DEFAULT_GAP;
     int reset_index = -1;
+    int stray_index = -1;
     bit skew_change = 1'b0;
     int delay[LANES] = '{0, 0, 0, 0};
 
@@ -877,10 +901,12 @@ module kdbf_tb;
           delay = record.delay;
         end
         RESET_CORE, RESET_LINK, RESET_LOCK: reset_index = index;
+        STRAY: stray_index = index;
         WINDOW: begin
-          play_window(index, gap, reset_index, skew_change, delay);
+          play_window(index, gap, reset_index, stray_index, skew_change, delay);
           gap = DEFAULT_GAP;
           reset_index = -1;
+          stray_index = -1;
           skew_change = 1'b0;
         end
         default: ;

@@ -241,6 +241,21 @@ def test_after_points_into_excess_snapshots():
             run_timeline(*records, ("after", sent))
 
 
+def test_stray_word_is_one_framing_error():
+    zero_taps = np.zeros((64, 2), dtype=np.int64)
+    records = [("desc", model.encode_coefs(model.CoefficientSet(zero_taps, zero_taps))),
+               ("desc", model.encode_pulse(model.Pulse(8, 0, 0, 1)))]
+    window = ("window", np.zeros((10, 16, 2), dtype=np.int64))
+    assert run_timeline(*records, ("stray", 8, 2, 0), window) == [
+        ("status", model.LINE_DONE, 1), ("status", model.EXCESS, 1), ("status", model.FRAMING, None)]
+    assert model.parse_records("stray 8 2 0\n") == [("stray", 8, 2, 0)]
+    for stray in (("stray", 7, 0, 0), ("stray", 10, 0, 0), ("stray", 8, 4, 0), ("stray", 8, 0, 12)):
+        with pytest.raises(ValueError):
+            run_timeline(*records, stray, window)
+    with pytest.raises(ValueError):
+        run_timeline(*records, ("skew", (0, 3, 0, 0)), ("stray", 8, 0, 0), window)
+
+
 def test_ready_modes_are_checked():
     assert model.parse_records("ready held\nuneven\n") == [("ready", "held"), ("uneven",)]
     with pytest.raises(ValueError):

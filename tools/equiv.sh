@@ -1,10 +1,11 @@
 #!/bin/bash
 # usage: tools/equiv.sh NETLIST OUT_DIR   (design settings from the environment, as stages.mk exports them)
-# The checker refuses paths through a link and inputs in its own folder, so it runs in the real
-# folder with its inputs one level below.
+# The checker refuses paths through a link and inputs in its own folder, so both jobs run in the real
+# folder with their inputs one level below.
 set -euo pipefail
 netlist=$1
 out=$(realpath -m "$2")
+synthesized=${SYNTH_NETLIST:-$(dirname "$SYNTH_STAGES_DIR")/1_synth.v}
 rm -rf "$out"
 mkdir -p "$out/in"
 
@@ -14,6 +15,7 @@ for lib in $SLOW_LIB_FILES; do
 done
 gatesyn ref --top "$DESIGN" "${libraries[@]}" --remove-port "$SCAN_OUT" \
   --findings "$out/in/findings.txt" -o "$out/in/ref.v" $RTL_FILES
+python3 flow/common/remove_port.py "$synthesized" "$SCAN_OUT" > "$out/in/synth.v"
 python3 flow/common/remove_port.py "$netlist" "$SCAN_OUT" > "$out/in/net.v"
 
 # where the reference holds an x (a read past the end of an array, say), the netlist may take any value
@@ -22,31 +24,51 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$out/in/findings.txt"; the
   golden_x=dont_care
 fi
 
-# the job runs in its own folder, so the libraries go by absolute path
+# the jobs run in their own folder, so the libraries go by absolute path
 liberty_files=$(realpath $SLOW_LIB_FILES | paste -sd, | sed 's/,/, /g')
 
-cat > "$out/job.yaml" <<JOB
+# usage: write_job NAME GOLDEN CANDIDATE KEYS [KEY: VALUE..], with the level's keys separated by semicolons
+write_job() {
+  local name=$1 golden=$2 candidate=$3 keys=$4
+  shift 4
+  {
+    cat <<JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['$golden', 'in/ref.v.boxes']
+  - ['$candidate', 'in/ref.v.boxes']
 verilog_design1_top: $DESIGN
 verilog_design2_top: $DESIGN
 liberty_files: [$liberty_files]
-mode: replace
-golden_x: $golden_x
-coarse_cells: true
 clock: [clk]
 constants: {$SCAN_ENABLE: 0}
-hints: ['$(realpath "$SYNTH_STAGES_DIR")']
 threads: $THREADS
 budget_wall_s: ${EQUIV_BUDGET:-1800}
-report_json: report.json
-log_file: eqcheck.log
+report_json: $name.json
+log_file: $name.log
 JOB
-# a level's own keys, one a field of EQUIV_KEYS separated by semicolons
-if [ -n "${EQUIV_KEYS:-}" ]; then
-  tr ';' '\n' <<< "$EQUIV_KEYS" >> "$out/job.yaml"
-fi
+    printf '%s\n' "$@"
+    if [ -n "$keys" ]; then
+      tr ';' '\n' <<< "$keys"
+    fi
+  } > "$out/$name.yaml"
+}
+
+# the stages of synthesis lead the checker to the synthesized netlist but not on through the layout's
+# repairs of the large sums, so the RTL is proved against the synthesized netlist, and that netlist against
+# the layout's register by register from any start
+write_job synthesized in/ref.v in/synth.v "${EQUIV_KEYS:-}" \
+  "mode: replace" "golden_x: $golden_x" "coarse_cells: true" "hints: ['$(realpath "$SYNTH_STAGES_DIR")']"
+write_job layout in/synth.v in/net.v "${EQUIV_LAYOUT_KEYS:-}" \
+  "mode: strict" "registers: paired" "golden_x: free" "coarse_cells: false"
 
 cd "$out"
-eqcheck --config job.yaml
+status=0
+for job in synthesized layout; do
+  result=0
+  eqcheck --config $job.yaml || result=$?
+  echo "$job: exit $result"
+  if [ $status -eq 0 ]; then
+    status=$result
+  fi
+done
+exit $status

@@ -275,3 +275,66 @@ with::
    sed 's/-period 8.0/-period 7.5/' constraints/kdbf.func.sdc > build/flat/bad/sdc/kdbf.func.sdc
    make check-flat FLAT_SDC_func=build/flat/bad/sdc/kdbf.func.sdc FLAT_MODES=func FLAT_CORNERS=slow \
      FLAT_DIR=build/flat/bad/period
+
+Equivalence proof
+-----------------
+
+``make equiv-<level>`` proves the last netlist of a level equal to its RTL in two jobs of the equivalence checker,
+which meet at the synthesized netlist of the level (``build/<level>/1_synth.v``). The first job proves that netlist
+against the RTL, guided by the stages that synthesis wrote. The second proves the final netlist against the
+synthesized netlist register by register. A single job from the RTL to the routed top found no relation within its
+budget (up to 1,662 s), because the layout's repairs rebuild the butterflies' and the interpolator's sums in a form
+that no stage of synthesis holds. Both jobs run in ``tools/equiv.sh``, and the proof passes only when both end with
+exit status 0. The job files and reports are written to ``build/equiv/<level>/``, the log to
+``build/equiv/<level>.log``. On 4 threads the top's jobs took 14 s and 2 s on its routed netlist, and the partition's
+10 s and 1 s.
+
+===============  ===================  ===========================================================================
+job              golden, candidate    passes when
+===============  ===================  ===========================================================================
+``synthesized``  RTL, synthesized     every run of the synthesized netlist from power-up is a run of the RTL. At
+                 netlist              the top the runs start after ``rst_n`` has been held low for 4 clock cycles,
+                                      and a register that the reset leaves unset may hold any value chosen then.
+                                      The checker matches the registers by their behaviour, not by name.
+``layout``       synthesized          every register of the final netlist is paired by name with one of the
+                 netlist, final       synthesized netlist, and from any state the next values of every pair, the
+                 netlist              outputs and the pins of the boxes are equal
+===============  ===================  ===========================================================================
+
+The second job holds from any state, so every run of the final netlist is a run of the synthesized netlist that
+starts in the paired state, and the first job covers that run. Together they prove the final netlist against the
+RTL under the conditions of the first job. The second job expects the final netlist to be a layout of the
+synthesized netlist that it is given, so a level synthesized again after its layout can fail it without a fault.
+
+Both jobs leave out the following:
+
+* the scan outputs, which are taken off the reference and off copies of the netlists, with ``scan_en`` held at 0.
+  The scan shift check covers the chains.
+* the partitions and the PHY, which are black boxes compared at their pins. The partition has its own proof.
+* at the top, glitches on clocks and resets, because the word clock comes out of the PHY's box, which the checker
+  does not take for a clock. Crossings are left to the sign-off's crossing check.
+* where the reference holds an x (the top's output merger reads past the end of ``source_valid``), the netlist may
+  take any value.
+* fill cells, which have no output, and antenna diodes, which only load a net.
+
+Each job was seen to fail on a netlist of the routed top with one cell of the first butterfly's twiddled product
+turned from XNOR into XOR:
+
+=================================================  ==============================================================
+input                                              result
+=================================================  ==============================================================
+the final netlist with ``_39081_`` turned          ``layout`` ends with exit status 1 at the data pin of
+                                                   ``u_fft.g_unit[0].u_butterfly.twiddled_re[8]``, naming
+                                                   ``_39081_`` as the cell to mend, and ``synthesized`` passes
+the synthesized netlist with ``_39081_`` turned    ``synthesized`` ends with exit status 2 when its budget runs out
+                                                   after 908 s, giving bit 8 of the same register as a point that
+                                                   differs, and ``layout`` ends with exit status 1 at that register
+=================================================  ==============================================================
+
+The cell name holds for the netlists that were checked. The inputs are made and run with::
+
+   mkdir -p build/equiv/bad
+   sed '/^ sg13g2_xnor2_1 _39081_ (/{s/xnor2_1/xor2_1/;s/\.Y(/.X(/}' build/kdbf/6_final.v > build/equiv/bad/6_final.v
+   make equiv-kdbf EQUIV_DIR=build/equiv/bad/final CI_NETLIST=build/equiv/bad/6_final.v
+   sed '/^  sg13g2_xnor2_1 _39081_ (/{s/xnor2_1/xor2_1/;n;s/\.Y(/.X(/}' build/kdbf/1_synth.v > build/equiv/bad/1_synth.v
+   make equiv-kdbf EQUIV_DIR=build/equiv/bad/synth SYNTH_NETLIST=build/equiv/bad/1_synth.v

@@ -8,6 +8,7 @@ CI_DIR = build/ci/$(DESIGN)
 EQUIV_DIR = build/equiv/$(DESIGN)
 ROUTED = $(if $(filter 5_route 6_final,$(CI_STAGE)),1,0)
 TREE_BUILT = $(if $(filter 2_floorplan 3_1_scan 3_place,$(CI_STAGE)),0,1)
+SYNTH_NETLIST = $(BUILD)/1_synth.v
 CI_NETLIST = $(if $(filter 6_final,$(CI_STAGE)),$(BUILD)/6_final.v,$(CI_DIR)/netlist.v)
 
 .PHONY: gate equivalence
@@ -21,11 +22,11 @@ gate:
 	python3 flow/common/gate.py --level $(DESIGN) --stage $(CI_STAGE) --reports $(REPORTS_DIR) --gate $(CI_DIR) \
 	  --logs $(BUILD)/$(CI_STAGE).log $(CI_DIR)/gate.log --unmatched '$(UNMATCHED_CONSTRAINT)'
 
-# the last netlist against the RTL, with the level's own settings of the proof
+# the last netlist against the RTL through the synthesized netlist, with the level's own settings of the proof
 equivalence:
-	mkdir -p build/equiv
-	SYNTH_STAGES_DIR=$(BUILD)/synth_stages EQUIV_KEYS="$(EQUIV_KEYS_$(DESIGN))" \
-	  EQUIV_BUDGET=$(EQUIV_BUDGET_$(DESIGN)) \
-	  $(EQUIV_RUN) $(CI_NETLIST) $(EQUIV_DIR) > build/equiv/$(DESIGN).log 2>&1; \
+	mkdir -p $(dir $(EQUIV_DIR))
+	SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_STAGES_DIR=$(BUILD)/synth_stages EQUIV_KEYS="$(EQUIV_KEYS_$(DESIGN))" \
+	  EQUIV_LAYOUT_KEYS="$(EQUIV_LAYOUT_KEYS_$(DESIGN))" EQUIV_BUDGET=$(EQUIV_BUDGET_$(DESIGN)) \
+	  $(EQUIV_RUN) $(CI_NETLIST) $(EQUIV_DIR) > $(EQUIV_DIR).log 2>&1; \
 	  python3 checks/pending.py $(DESIGN)/equivalence/proof --status $$? \
-	    --figure "$(CI_NETLIST) against the RTL, log in build/equiv/$(DESIGN).log"
+	    --figure "$(CI_NETLIST) against the RTL, log in $(EQUIV_DIR).log"

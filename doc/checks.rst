@@ -286,8 +286,8 @@ synthesized netlist register by register. A single job from the RTL to the route
 budget (up to 1,662 s), because the layout's repairs rebuild the butterflies' and the interpolator's sums in a form
 that no stage of synthesis holds. Both jobs run in ``tools/equiv.sh``, and the proof passes only when both end with
 exit status 0. The job files and reports are written to ``build/equiv/<level>/``, the log to
-``build/equiv/<level>.log``. On 4 threads the top's jobs took 14 s and 2 s on its routed netlist, and the partition's
-10 s and 1 s.
+``build/equiv/<level>.log``. On 4 threads the top's jobs took 14 to 21 s and 2 to 6 s on its routed netlist, and
+the partition's 10 to 16 s and 1 to 2 s.
 
 ===============  ===================  ===========================================================================
 job              golden, candidate    passes when

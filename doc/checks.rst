@@ -338,3 +338,81 @@ The cell name holds for the netlists that were checked. The inputs are made and 
    make equiv-kdbf EQUIV_DIR=build/equiv/bad/final CI_NETLIST=build/equiv/bad/6_final.v
    sed '/^  sg13g2_xnor2_1 _39081_ (/{s/xnor2_1/xor2_1/;n;s/\.Y(/.X(/}' build/kdbf/1_synth.v > build/equiv/bad/1_synth.v
    make equiv-kdbf EQUIV_DIR=build/equiv/bad/synth SYNTH_NETLIST=build/equiv/bad/1_synth.v
+
+Mutants
+-------
+
+The sign-off's mutant check changes one bit of the RTL at a time and runs the testbench on each mutant. The partition
+is tested through the top, as its bench is. A survivor is a mutant that passes every run and that the check could not
+prove harmless. Each survivor is answered below, either by the run that now fails on it or by the reason why no test
+at the ports can tell it from the design. Both levels were run with
+``signoff run signoff/<level>.toml --only mutants -j 4``.
+
+=========  ====================  ====================  ====================
+level      bar (all, control)    before                after
+=========  ====================  ====================  ====================
+partition  26 of 30, 14 of 20    27 of 30, 18 of 20    27 of 30, 18 of 20
+top        26 of 30, 14 of 20    26 of 30, 17 of 20    26 of 30, 18 of 20
+=========  ====================  ====================  ====================
+
+Killed
+~~~~~~
+
+Top survivor 96 let the status queue take a pending FRAMING word in the cycle in which it takes LINE_DONE, so the
+FRAMING word was lost. The ``malformed`` run now ends with 24 windows of an 8-gate pulse and 10 snapshots. Behind the
+first excess snapshot one lane sends a valid word without the frame strobe, in the word-clock cycle after its eighth
+word. That is a framing error, because word 0 must carry the strobe, and it is found within a cycle of the line's
+LINE_DONE. The word clock drifts against ``clk``, so in several of the windows both words fall due in one cycle. The
+case lists one FRAMING for each window, and a lost word leaves one unmatched. On the mutant the run fails with
+``status code 7 seq -- (case line 897) did not appear``.
+
+The case record is ``stray AT LANE D``. It puts the word D word-clock cycles behind the last word of snapshot AT on
+lane LANE, in the next window. The model lists one FRAMING for it, leaves the line as it is, and accepts it only behind
+an excess snapshot of an armed window without skew or reset.
+
+Not visible at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ======================================================  ==========================================
+survivor           change                                                  reason
+=================  ======================================================  ==========================================
+partition 1        the coefficient SRAM reads in every cycle without a     the tap stage loads read data only two
+                   write (``read && !write`` to ``!write``)                cycles after a read that the sequencer
+                                                                           issued, so no output uses the extra reads
+top 20             the coefficient SRAM reads in the cycle of a write      coefficient words are written only while
+                   (``read && !write`` to ``read``)                        every partition is idle, so a read never
+                                                                           meets a write
+partition 4, 100,  the line takes half 1 whenever both halves are free,    the halves are alike, and a line reads
+top 95             or the first line after a reset takes either half       only gates that it wrote itself (gate
+                                                                           g - k for k up to g), so neither the
+                                                                           samples nor their order depend on the half
+partition 22       ``cfg_start`` is taken with both halves busy            the top grants a line only while every
+                                                                           partition has shown ``st_free`` and none
+                                                                           has been granted for 90 cycles, and at
+                                                                           the partition's ports ``cfg_start`` is
+                                                                           allowed only while ``st_free`` is high
+top 2              the active weights of beam 9 have no reset              the active set's clock gate is open while
+                                                                           the core reset is asserted, and the
+                                                                           shadow set then holds the same identity
+                                                                           values. The synchronizer holds the reset
+                                                                           for at least two clock edges.
+top 107            the lanes' hunt flags have no reset                     the FIFO read sides come out of ``rst_n``
+                                                                           in reset, which sets every hunt flag
+                                                                           before a word can be taken
+top 22             half 0's parameter clock gate runs on the inverted      the parameters are loaded half a cycle
+                   clock                                                   early from the same stable values and are
+                                                                           read only after the half has left FREE
+top 24             the word-clock mux's ``clk`` input is inverted          it shows only with ``scan_mode`` at 1,
+                                                                           which the functional runs hold at 0
+=================  ======================================================  ==========================================
+
+Partition survivor 101 drops the output FIFO from ``st_idle``, which then rises as soon as both halves are free. The
+two differ only while a partition's last samples still wait in its output FIFO, in REPORT bit 27 and in the cycle in
+which a held COEFS goes on. The specification defines ``st_idle`` as both halves free with no line being written,
+waiting or compressed, which the mutant meets as well, so no test from it can tell them apart. It needs the
+specification to say whether samples in a partition's output FIFO keep it busy.
+
+The reasons above are arguments from the RTL and the specification. None of these mutants was proved equivalent by a
+formal tool. A bounded check of partition survivor 1 on the coefficient store alone, with a model of the SRAM, had
+covered four clock cycles after 11 minutes and was stopped. No functional run covers the word-clock mux in test mode,
+which is left to the scan shift check on netlists.

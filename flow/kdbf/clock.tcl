@@ -173,23 +173,42 @@ proc nearest_tap {want x y} {
   return $best
 }
 
-# a tree buffer left with no load once its pin was moved goes, with its net, since an
-# unloaded driver has no parasitics to time
-proc remove_unloaded {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
+# tree buffers left with no load, once the capture branch was rerooted or a pin moved onto a
+# tap, go with their nets, since an unloaded driver has no parasitics to time; a parent that
+# drove only such buffers goes in the next round
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed > 0} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+          continue
+        }
+        set loaded 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            set loaded 1
+            break
+          }
+        }
+        if {$loaded} {
+          continue
+        }
+      }
+      puts "clock: [$inst getName] drives no load and is removed"
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
     }
   }
-  if {[llength [$net getBTerms]] > 0} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    puts "clock: [$driver getName] drives no load and is removed"
-    odb::dbInst_destroy $driver
-  }
-  odb::dbNet_destroy $net
 }
 
 # feeds a clock input pin through a buffer of its own, which stands at a tap of the core clock
@@ -208,10 +227,8 @@ proc tap {pin_name flops target cell name} {
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   set iterm [$inst findITerm $term_name]
-  set leaf [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
-  remove_unloaded $leaf
 
   set want [expr {[get_property [get_pins $pin_name] arrival_max_rise] - ($before - $target)}]
   for {set round 0} {$round < 4} {incr round} {

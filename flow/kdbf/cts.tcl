@@ -38,6 +38,7 @@ trunk clk $::env(CLOCK_TARGET) $::env(TRUNK_CELLS)
 set_case_analysis 1 [get_ports scan_mode]
 tap u_wclk_mux.u_cell/A1 [all_registers -clock wclk] $::env(CLOCK_TARGET) $::env(TAP_BUFFER) wclk_test_tap
 unset_case_analysis [get_ports scan_mode]
+remove_unloaded_buffers
 adopt_strip_cells $block
 detailed_placement
 

@@ -15,20 +15,22 @@ RTL_FILES = \
 SDC_FILE = constraints/kdbf_part.sdc
 SDC_INPUTS = $(SDC_FILE) constraints/kdbf_part.ports.sdc
 
-# kit: the flow platform's copies of the kit's views, which the sign-off reads too
+# kit: the flow platform's copies of the kit's views, which the sign-off reads too, but for the
+# cells' Liberty, whose later revision in the kit is slower; closing on it leaves margin on both
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SC_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_GDS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
-SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLOW_LIB_FILES = $(CELL_LIB)_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
-TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+TYP_LIB_FILES = $(CELL_LIB)_typ_1p20V_25C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 # the SRAMs are characterized at -55 C only, against -40 C for the cells
-FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+FAST_LIB_FILES = $(CELL_LIB)_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 SITE = CoreSite
 

@@ -138,8 +138,8 @@ $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_slow.lib ;
 # the final netlist against the RTL, with the scan chains held off
 SYNTH_STAGES_DIR = $(BUILD)/synth_stages
 export SYNTH_STAGES_DIR
-equiv: $(BUILD)/equiv/report.json
-$(BUILD)/equiv/report.json: $(BUILD)/6_final.v $(RTL_FILES) flow/common/remove_port.py $(EQUIV_RUN)
+equiv: $(BUILD)/equiv/layout.json
+$(BUILD)/equiv/layout.json: $(BUILD)/6_final.v $(BUILD)/1_synth.v $(RTL_FILES) flow/common/remove_port.py $(EQUIV_RUN)
 	$(EQUIV_RUN) $(BUILD)/6_final.v $(BUILD)/equiv > $(BUILD)/equiv.log 2>&1 || (tail -5 $(BUILD)/equiv.log; exit 1)
 
 # pictures, drawn by OpenROAD from the DEF

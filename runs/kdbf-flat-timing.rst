@@ -176,6 +176,37 @@ The worst setup path is still the partition's own (+0.151 ns), and the worst hol
 corner in both modes, now lie inside the partitions as well. The port registers sit 0.17 to 0.28 ns before the
 neighbours' registers, near the 0.25 ns that the port budgets count.
 
+Layout of route 8
+-----------------
+
+Route 8 is the top on the partition's run 13, which closes on the kit's later cell Liberty. Both checks ran on the
+sign-off's copy of the cell Liberty and, with ``FLAT_CELL_LIB`` and ``FLAT_DIR=build/flat/kit``, on the kit's own.
+Every rule of both passes on both:
+
+========================  ==============  ==============
+figure                    platform copy   kit's own
+========================  ==============  ==============
+func slow setup WNS       +0.375 ns       +0.293 ns
+func fast hold WNS        +0.107 ns       +0.057 ns
+shift slow setup WNS      +1.570 ns       +1.534 ns
+shift fast hold WNS       +0.106 ns       +0.056 ns
+setup across the edge     +2.262 ns       +2.086 ns
+hold across the edge      +0.289 ns       +0.259 ns
+latest sink, derated      5.008 ns        5.049 ns
+spread                    0.342 ns        0.377 ns
+sinks outside the window  0               0
+========================  ==============  ==============
+
+.. code-block:: text
+
+   PASS latest: 5.008 ns at u_interp.g_beam[3].g_held.value[0]$_DFF_P_/CLK, limit 5.1 ns
+   window: 0 sinks outside 4.45 to 4.85 ns without derates
+   desc_   67 registers, 4.851 to 4.893 ns with derates (0.207 to 0.249 ns before the neighbours), 4.620 to 4.660 ns without
+   out_    42 registers, 4.849 to 4.906 ns with derates (0.194 to 0.251 ns before the neighbours), 4.618 to 4.672 ns without
+
+The sinks arrive from 4.583 to 4.769 ns without derates. The latest arrival with derates leaves 0.09 ns to the
+limit on the platform copy and 0.05 ns on the kit's own.
+
 Not checked
 -----------
 
@@ -186,8 +217,4 @@ sinks and macros rules have not been seen to fail.
 Open
 ----
 
-On the layout of route 6 both checks pass. The two revisions of the cell Liberty still give different verdicts:
-the partition is closed on the platform's copy, which the sign-off reads. On the kit's later files
-(``make check-flat check-clock FLAT_CELL_LIB=... FLAT_DIR=build/flat/kit``) route 6 misses setup in ``func`` at the
-slow corner by 0.070 ns at 16 endpoints, all on the partition's path above, and passes every other rule: hold
-+0.081 ns, latest sink 5.022 ns, spread 0.395 ns, no sink outside the window.
+Nothing is open on the layout of route 8. The clock report covers mode ``func`` only, as above.

@@ -127,6 +127,33 @@ router violations, antenna nets     0, 0                0, 0                0, 0
 The sink figures are the clock report's, without derates unless marked (``runs/kdbf-flat-timing.rst``). The top's
 flow reports the last global route with one track of overflow on one edge, which detailed routing resolved.
 
+The partition's run 13 (``runs/kdbf_part-routed-signoff.rst``) closes on the kit's later cell Liberty, and the top
+was laid out again on its abstract (route 7). The flat clock report then failed its parasitics rule on
+``clkbuf_leaf_6__00431_``, a leaf of the word clock's tree whose only loads, the capture branch's first buffers, the
+reroot had moved back onto the root. Every tree buffer without a load is now removed after the reroot and the tap,
+a parent that drove only such buffers in the next round (route 8):
+
+.. code-block:: text
+
+   clock: 12 trunk cells take the mean arrival from 2.070 to 4.824 ns
+   clock: u_wclk_mux.u_cell/A1 taps clkbuf_2_1__f_clk/X, mean arrival behind it 4.677 ns, was 4.993
+   clock: clkbuf_leaf_6__00431_ drives no load and is removed
+
+==================================  ==================  ==================
+figure                              route 7             route 8
+==================================  ==================  ==================
+setup, hold WNS at the tree (ns)    +0.166, +0.050      +0.170, +0.050
+setup WNS at global route (ns)      -0.347              -0.161
+global route overflow, last pass    not read            9 tracks on 9 edges
+setup WNS, extracted (ns)           +0.361              +0.351
+hold WNS, extracted (ns)            +0.051              +0.061
+router violations, antenna nets     0, 0                0, 0
+tree buffers without a load         1                   0
+==================================  ==================  ==================
+
+Setup at global route reads worse than at the tree and after extraction, as the estimate prices the long
+partition-edge nets heavily. The last global route's overflow was resolved by detailed routing.
+
 Worst paths
 -----------
 

@@ -66,6 +66,12 @@ kdbf-route-5,kdbf,6_final,0.150,0.000,0.088,,0,,runs/kdbf-route.rst
 kdbf-route-6,kdbf,4_cts,0.338,0.000,0.051,,,,runs/kdbf-route.rst
 kdbf-route-6,kdbf,5_1_global_route,0.319,0.000,0.065,1,,,runs/kdbf-route.rst
 kdbf-route-6,kdbf,6_final,0.358,0.000,0.078,,0,,runs/kdbf-route.rst
+kdbf-route-7,kdbf,4_cts,0.166,0.000,0.050,,,,runs/kdbf-route.rst
+kdbf-route-7,kdbf,5_1_global_route,-0.347,,0.057,,,,runs/kdbf-route.rst
+kdbf-route-7,kdbf,6_final,0.361,0.000,0.051,,0,,runs/kdbf-route.rst
+kdbf-route-8,kdbf,4_cts,0.170,0.000,0.050,,,,runs/kdbf-route.rst
+kdbf-route-8,kdbf,5_1_global_route,-0.161,,0.057,9,,,runs/kdbf-route.rst
+kdbf-route-8,kdbf,6_final,0.351,0.000,0.061,,0,,runs/kdbf-route.rst
 kdbf-signoff-1,kdbf,signoff,,,,,,,runs/kdbf-signoff.rst
 kdbf-signoff-2,kdbf,signoff,0.625,,0.098,,0,788610,runs/kdbf-signoff.rst
 kdbf-signoff-3,kdbf,signoff,0.625,,0.098,,0,788614,runs/kdbf-signoff.rst

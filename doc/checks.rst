@@ -232,7 +232,8 @@ registers. ``sinks.txt`` lists every sink with its early and late arrival with a
 Running the timing checks
 -------------------------
 
-``make check-flat`` runs the four sessions of flat timing, and ``make check-clock`` the clock report. Both read only
+``make check-flat`` runs the four sessions of flat timing, and ``make check-clock`` the clock report. Both are part
+of ``make checks``, and so of ``make ci`` and ``make signoff``, after the top's final stage. Both read only
 the files that the flows wrote and write into ``build/flat``, and each session runs in the layout tool
 (``PNR_RUN`` of ``tools/tools.mk``) on 4 threads, in under 10 s. Their inputs and limits are variables of
 ``checks/timing.mk``, so that another netlist, constraint file or output folder can be named on the command line.

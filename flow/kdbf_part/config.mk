@@ -37,18 +37,20 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_PARAMETERS =
 
 # floorplan
-# 1,330 um wide in place of 1,250 um: the synthesized cells take 0.317 mm2, and the scan flops,
-# the tree and the repairs add a third, so they need 0.67 mm2 of rows at 62%, and 0.56 mm2 of
-# lane column at 65%, against 0.59 and 0.47 mm2 at 1,250 um
-DIE_AREA = 0 0 1330 1060
-CORE_AREA = 2.88 3.78 1327.12 1056.22
+# 1,255 x 1,090 um: the routed cells take 0.40 mm2, which fills the 0.64 mm2 of rows beside the
+# SRAMs to 62% or more, and the die of 3,012 x 2,265 um keeps to an aspect of 1.33; the column's
+# spare height goes to the pin channels, whose mouths carry every wire of their macros
+DIE_AREA = 0 0 1255 1090
+CORE_AREA = 2.88 3.78 1252.12 1086.22
 MACRO_HALO = 10
 PIN_LAYER = Metal3
 SIGNAL_LAYERS = Metal2-Metal5
-LANE_COLUMN_DENSITY = 65
-CHANNEL_DENSITY = 20
+LANE_COLUMN_DENSITY = 62
+CHANNEL_DENSITY = 60
 CAPTURE_ROWS = 3
 CHANNEL_DRIVER = sg13g2_buf_4
+PORT_FENCE_WIDTH = 120
+PORT_FENCE_MARGIN = 10
 
 # power grid
 RAIL_WIDTH = 0.44
@@ -67,7 +69,11 @@ SCAN_IN = scan_in
 SCAN_OUT = scan_out
 
 # placement
-PLACE_DENSITY = 0.68
+# the density caps of the lane column and the channels leave the placer less free area than this
+# asks for, so it takes a uniform density of about 0.85 of that area in its place
+PLACE_DENSITY = 0.63
+REGISTER_PADDING = 1
+CLUMP_PADDING = 5
 PORT_BUFFER = sg13g2_buf_2
 # routed wires came out up to 40% heavier than the estimates on the long write-data nets
 SLEW_MARGIN = 20
@@ -88,7 +94,7 @@ ROUTED_HOLD_MARGIN = 0.05
 RC_SCALE_SLOW = 1.11
 RC_SCALE_TYP = 1.0
 RC_SCALE_FAST = 0.89
-ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1
+ROUTE_ADJUSTMENTS = Metal2 0.2 Metal3 0.05 Metal4 0.1 Metal5 0.05
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 10
 # no decap cells, which break Metal1 spacing beside some cells

@@ -13,11 +13,11 @@ SMALL = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # SRAM column against the west edge, from the top: label, macro, instance pattern,
 # orientation and the channel kept free below it
 STACK = [
-    ("A0", BIG, r"(^|\.)u_a0\.", "R0", 70.0),
+    ("A0", BIG, r"(^|\.)u_a0\.", "R0", 85.0),
     ("A1", BIG, r"(^|\.)u_a1\.", "MX", 0.0),
-    ("B0", BIG, r"(^|\.)u_b0\.", "R0", 70.0),
+    ("B0", BIG, r"(^|\.)u_b0\.", "R0", 85.0),
     ("B1", BIG, r"(^|\.)u_b1\.", "MX", 0.0),
-    ("C", SMALL, r"(^|\.)u_c\.", "R0", 60.0),
+    ("C", SMALL, r"(^|\.)u_c\.", "R0", 80.0),
 ]
 
 # pin groups on the east edge: the y (um) that each group is centred on follows the
@@ -30,7 +30,7 @@ def snap(value, grid):
     return round(round(value / grid) * grid, 3)
 
 
-def stack_places(sizes, instances, core):
+def stack_places(sizes, instances, west, core_top):
     """Lower-left corners of the column, built up from the bottom channel."""
     by_label = {}
     for label, macro, pattern, orientation, _ in STACK:
@@ -39,7 +39,7 @@ def stack_places(sizes, instances, core):
             sys.exit(f"floorplan: {label} matches {found} among {instances.get(macro)}")
         by_label[label] = found[0]
 
-    x = core[0]
+    x = west
     y = 0.0
     places = []
     for label, macro, _, orientation, channel in reversed(STACK):
@@ -47,8 +47,8 @@ def stack_places(sizes, instances, core):
         y = snap(y, 0.005)
         places.append((by_label[label], label, macro, orientation, x, y))
         y += sizes[macro][1]
-    if y > core[3]:
-        sys.exit(f"floorplan: the column ends at {y:.2f}, above the core ({core[3]})")
+    if y > core_top:
+        sys.exit(f"floorplan: the column ends at {y:.2f}, above the core ({core_top})")
     return list(reversed(places))
 
 
@@ -81,12 +81,16 @@ def main(netlist_path, out_path):
     core = [float(value) for value in os.environ["CORE_AREA"].split()]
     halo = float(os.environ["MACRO_HALO"])
 
-    places = stack_places(sizes, design.instances, core)
-    column_east = core[0] + max(sizes[macro][0] for macro in sizes) + halo
-    # middles of the A and B channels, 70 um below the macros whose pins face down into them
+    # the column stands one halo from the west edge, which leaves the nets between two channels
+    # a vertical path round the west end of the macros in place of the 2.88 um beside the core
+    west = die[0] + halo
+    places = stack_places(sizes, design.instances, west, core[3])
+    column_east = west + max(sizes[macro][0] for macro in sizes) + halo
+    # middles of the A and B channels, below the macros whose pins face down into them
     bottom = {label: y for _, label, _, _, _, y in places}
-    a_channel = bottom["A0"] - 35.0
-    b_channel = bottom["B0"] - 35.0
+    channel = {label: height for label, _, _, _, height in STACK}
+    a_channel = bottom["A0"] - channel["A0"] / 2
+    b_channel = bottom["B0"] - channel["B0"] / 2
 
     # interfaces by where their logic sits
     bits = design.port_bits
@@ -120,8 +124,8 @@ def main(netlist_path, out_path):
                  f"-max_density {os.environ['LANE_COLUMN_DENSITY']}")
 
     # a channel is closed by macros above and below, so all its wires leave through its east
-    # end on the horizontal layers; a low density keeps it to the SRAMs' own registers and
-    # buffers, which their pins draw there
+    # end on the horizontal layers; its density cap shares the cells between the channels and
+    # the lane column, whose own cap is only a little higher
     lines.append("")
     lines.append("# pin channels")
     edges = sorted([core[1]] + [y for _, _, _, _, _, y in places] +

@@ -14,6 +14,30 @@ source flow/common/scan_swap.tcl
 source flow/common/capture_flops.tcl
 source flow/common/channel_drivers.tcl
 
+# write-bus port registers beside their pins: the placer drew them to the channel drivers at
+# the west side of the lane column, where they crowded a lane's multiplier
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set pin_ys {}
+foreach bterm [$block getBTerms] {
+  if {[string match bw_* [$bterm getName]]} {
+    lappend pin_ys [[$bterm getBBox] yMin] [[$bterm getBBox] yMax]
+  }
+}
+set margin [ord::microns_to_dbu $::env(PORT_FENCE_MARGIN)]
+set region [odb::dbRegion_create $block write_bus]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {[$core xMax] - [ord::microns_to_dbu $::env(PORT_FENCE_WIDTH)]}] \
+  [expr {[tcl::mathfunc::min {*}$pin_ys] - $margin}] [$core xMax] \
+  [expr {[tcl::mathfunc::max {*}$pin_ys] + $margin}]
+set group [odb::dbGroup_create $region write_bus]
+foreach inst [$block getInsts] {
+  if {[string match bw_* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts "floorplan: write_bus holds [llength [$group getInsts]] port registers"
+
 source flow/kdbf_part/pdn.tcl
 
 report_design_area

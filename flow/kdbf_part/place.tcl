@@ -3,6 +3,14 @@ source flow/common/open.tcl
 source flow/common/scan_stitch.tcl
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
+# the tree and the hold repair add about a tenth of a register's area beside it after placement,
+# so registers are padded to keep that room, and most of all in the output fifo and the lanes'
+# accumulators, which the placer packs into clumps of registers
+set registers [lmap pair $::env(SCAN_TWINS) {lindex [split $pair :] 1}]
+set_placement_padding -masters $registers -left $::env(REGISTER_PADDING) -right $::env(REGISTER_PADDING)
+set_placement_padding -instances [get_cells {u_fifo.* g_lane*.u_lane.accumulator_*}] \
+  -left $::env(CLUMP_PADDING) -right $::env(CLUMP_PADDING)
+
 # timing-driven placement from the first one
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -skip_initial_place

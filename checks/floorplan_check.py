@@ -27,15 +27,15 @@ PLAIN_CHANNEL_UM = 25.0
 PHY_KEEPOUT_UM = 20.0
 
 # floorplan of the specification: the die around four partitions, and the SRAM column from the top
-SPINE_UM = 440.0
+SPINE_UM = 502.0
 CHANNEL_UM = 25.0
-SOUTH_STRIP_UM = 100.0
+SOUTH_STRIP_UM = 60.0
 STACK = [
-    ("A0", r"(^|\.)u_a0\.", "R0", 70.0),
+    ("A0", r"(^|\.)u_a0\.", "R0", 85.0),
     ("A1", r"(^|\.)u_a1\.", "MX", 0.0),
-    ("B0", r"(^|\.)u_b0\.", "R0", 70.0),
+    ("B0", r"(^|\.)u_b0\.", "R0", 85.0),
     ("B1", r"(^|\.)u_b1\.", "MX", 0.0),
-    ("C", r"(^|\.)u_c\.", "R0", 60.0),
+    ("C", r"(^|\.)u_c\.", "R0", 80.0),
 ]
 CORNERS = [
     ("u_part0", "north", "west", "R0"),

@@ -428,9 +428,8 @@ are the top's own. No chain exceeds 1,000 flops, and none ends on a synchronizer
 Floorplan
 ---------
 
-The die is a landscape rectangle of 3,162 by 2,205 um (6.97 mm2 against the 7 mm2 reservation, aspect 1.43). The
-outline follows from the areas that synthesis gives, derived below. The requirement asks for about 1.3:1, which this
-outline misses (see the last paragraph of this section).
+The die is a landscape rectangle of 3,012 by 2,265 um (6.82 mm2 against the 7 mm2 reservation, aspect 1.33). The
+outline follows from the areas that synthesis gives, derived below.
 
 .. code-block:: text
 
@@ -450,7 +449,7 @@ outline misses (see the last paragraph of this section).
 ==============  ===================  ===================================================================
 region          size (um)            contents
 ==============  ===================  ===================================================================
-partition       1,330 x 1,060        SRAM column on the outer side, lanes and pins facing the spine
+partition       1,255 x 1,090        SRAM column on the outer side, lanes and pins facing the spine
 spine           502 wide             PHY at the south edge with its 20 um keep-out, lane receivers north
                                      of the keep-out, deskew, FFT, interpolation, decoder, merger, beam
                                      distribution and the clock trunk
@@ -458,7 +457,7 @@ south strip     60 high              port registers only: descriptor interface w
 plain channel   25                   between the upper and lower partitions, routing and repeaters only
 ==============  ===================  ===================================================================
 
-The width is 2 x 1,330 + 502 = 3,162 um and the height 2 x 1,060 + 25 + 60 = 2,205 um. Each south strip reaches
+The width is 2 x 1,255 + 502 = 3,012 um and the height 2 x 1,090 + 25 + 60 = 2,265 um. Each south strip reaches
 the spine through the 61 um corridor beside the PHY (41 um of rows and the 20 um keep-out), which holds far more than
 the 35 and 42 signals of the port registers.
 
@@ -469,19 +468,25 @@ three real products each and whole products in one stage, and the output FIFO re
 partition to 0.32 mm2 (0.35 mm2 with scan flops, about 0.41 mm2 with the clock tree and repair). At 62% that needs
 about 0.66 mm2 of rows beside the SRAMs and their halos, which the partition's first layout found at 1,330 by
 1,060 um. The spine is widened from 440 to 502 um for the top's own cells, and the south strip, which holds only port
-registers, is cut from 100 to 60 um. That gives 3,162 by 2,205 um within 7 mm2. A partition of 1,254 by 1,117.5 um
-would give the same rows in a die of 3,010 by 2,320 um at an aspect of 1.30. It needs a taller SRAM column layout and
-a narrower lane column, and it has not been laid out yet, so the aspect target stays open.
+registers, is cut from 100 to 60 um. The SRAM column and its halos block 0.70 mm2 in any outline, and the routed
+cells take about 0.40 mm2, so 62% allows at most 0.65 mm2 of rows and a core of at most 1.35 mm2. An aspect that
+rounds to 1.3 then allows a partition of at most about 1,260 um in width at 1,090 um in height. The partition is
+1,255 by 1,090 um, with 0.641 mm2 of rows, and the die 3,012 by 2,265 um.
 
 Inside a partition, as placed at R0, the SRAMs stand in one column against the outer (west) edge. From the top: A0
-(R0, pins down), a 70 um channel, A1 (MX, pins up), B0 (R0, pins down), a 70 um channel, B1 (MX, pins up), C (R0, pins
-down) and a 60 um channel at the bottom edge. Each macro is 784.48 um wide, the 512x64 macros 191.34 um high and the
-64x64 macro 64.36 um high, so the column takes 4 x 191.34 + 64.36 + 70 + 70 + 60 = 1,030 um of the 1,060. Each pin
-channel holds the capture registers and write drivers of the SRAMs facing it. The four lanes fill the column of about 530 um
-between the SRAMs and the pin edge, lanes 0 and 1 beside the first channel and lanes 2 and 3 beside the second. The
-sequencer, the output FIFO, the lanes' input registers and the coefficient register stage go into the pin channels,
-so the lane column stays at or below 65% local density. Coefficients travel from the bottom channel up through that
-register stage. The eastern copies are mirrored so that every partition's pins face the spine.
+(R0, pins down), an 85 um channel, A1 (MX, pins up), B0 (R0, pins down), an 85 um channel, B1 (MX, pins up), C (R0,
+pins down) and an 80 um channel at the bottom edge. Each macro is 784.48 um wide, the 512x64 macros 191.34 um high and
+the 64x64 macro 64.36 um high, so the column takes 4 x 191.34 + 64.36 + 85 + 85 + 80 = 1,080 um of the 1,090. The
+column stands 10 um from the west edge, which leaves the nets between two channels a vertical path round the west
+end of the macros. Every wire of a channel's macros leaves through its east end, so the channels are as tall as the
+column allows. Each pin channel holds the capture registers and write drivers of the SRAMs facing it. The four
+lanes fill the column of about 447 um between the SRAMs and the pin edge, lanes 0 and 1 beside the first channel and
+lanes 2 and 3 beside the second. The lane column must stay at or below 65% local density, so the channels are filled
+to about the same density as the column: besides the SRAMs' own registers they take the sequencer, the coefficient
+register stage, most of the lanes' input registers and some multiplier logic. The output FIFO
+stays in the lane column, and the write-bus port registers in a strip at their pins.
+Coefficients travel from the bottom channel up through the coefficient register stage. The eastern copies are
+mirrored so that every partition's pins face the spine.
 
 Partition utilization is the standard-cell area, fill excluded, over the core area left after the macros and their
 halos. Counting the SRAMs as placed area would need about 1.9 mm2 per partition and a die far over 7 mm2.

@@ -7,23 +7,22 @@ gds = "build/kdbf_part/6_final.gds"
 # apart, and feed the partition only there
 [power]
 sources.VDD = [
-  ["TopMetal1", 59.58, 20], ["TopMetal1", 59.58, 100], ["TopMetal1", 59.58, 180], ["TopMetal1", 59.58, 260], ["TopMetal1", 59.58, 340], ["TopMetal1", 59.58, 420], ["TopMetal1", 59.58, 500], ["TopMetal1", 59.58, 580], ["TopMetal1", 59.58, 660], ["TopMetal1", 59.58, 740], ["TopMetal1", 59.58, 820], ["TopMetal1", 59.58, 900], ["TopMetal1", 59.58, 980],
-  ["TopMetal1", 135.18, 20], ["TopMetal1", 135.18, 100], ["TopMetal1", 135.18, 180], ["TopMetal1", 135.18, 260], ["TopMetal1", 135.18, 340], ["TopMetal1", 135.18, 420], ["TopMetal1", 135.18, 500], ["TopMetal1", 135.18, 580], ["TopMetal1", 135.18, 660], ["TopMetal1", 135.18, 740], ["TopMetal1", 135.18, 820], ["TopMetal1", 135.18, 900], ["TopMetal1", 135.18, 980],
-  ["TopMetal1", 210.78, 20], ["TopMetal1", 210.78, 100], ["TopMetal1", 210.78, 180], ["TopMetal1", 210.78, 260], ["TopMetal1", 210.78, 340], ["TopMetal1", 210.78, 420], ["TopMetal1", 210.78, 500], ["TopMetal1", 210.78, 580], ["TopMetal1", 210.78, 660], ["TopMetal1", 210.78, 740], ["TopMetal1", 210.78, 820], ["TopMetal1", 210.78, 900], ["TopMetal1", 210.78, 980],
-  ["TopMetal1", 286.38, 20], ["TopMetal1", 286.38, 100], ["TopMetal1", 286.38, 180], ["TopMetal1", 286.38, 260], ["TopMetal1", 286.38, 340], ["TopMetal1", 286.38, 420], ["TopMetal1", 286.38, 500], ["TopMetal1", 286.38, 580], ["TopMetal1", 286.38, 660], ["TopMetal1", 286.38, 740], ["TopMetal1", 286.38, 820], ["TopMetal1", 286.38, 900], ["TopMetal1", 286.38, 980],
-  ["TopMetal1", 361.98, 20], ["TopMetal1", 361.98, 100], ["TopMetal1", 361.98, 180], ["TopMetal1", 361.98, 260], ["TopMetal1", 361.98, 340], ["TopMetal1", 361.98, 420], ["TopMetal1", 361.98, 500], ["TopMetal1", 361.98, 580], ["TopMetal1", 361.98, 660], ["TopMetal1", 361.98, 740], ["TopMetal1", 361.98, 820], ["TopMetal1", 361.98, 900], ["TopMetal1", 361.98, 980],
-  ["TopMetal1", 437.58, 20], ["TopMetal1", 437.58, 100], ["TopMetal1", 437.58, 180], ["TopMetal1", 437.58, 260], ["TopMetal1", 437.58, 340], ["TopMetal1", 437.58, 420], ["TopMetal1", 437.58, 500], ["TopMetal1", 437.58, 580], ["TopMetal1", 437.58, 660], ["TopMetal1", 437.58, 740], ["TopMetal1", 437.58, 820], ["TopMetal1", 437.58, 900], ["TopMetal1", 437.58, 980],
-  ["TopMetal1", 513.18, 20], ["TopMetal1", 513.18, 100], ["TopMetal1", 513.18, 180], ["TopMetal1", 513.18, 260], ["TopMetal1", 513.18, 340], ["TopMetal1", 513.18, 420], ["TopMetal1", 513.18, 500], ["TopMetal1", 513.18, 580], ["TopMetal1", 513.18, 660], ["TopMetal1", 513.18, 740], ["TopMetal1", 513.18, 820], ["TopMetal1", 513.18, 900], ["TopMetal1", 513.18, 980],
-  ["TopMetal1", 588.78, 20], ["TopMetal1", 588.78, 100], ["TopMetal1", 588.78, 180], ["TopMetal1", 588.78, 260], ["TopMetal1", 588.78, 340], ["TopMetal1", 588.78, 420], ["TopMetal1", 588.78, 500], ["TopMetal1", 588.78, 580], ["TopMetal1", 588.78, 660], ["TopMetal1", 588.78, 740], ["TopMetal1", 588.78, 820], ["TopMetal1", 588.78, 900], ["TopMetal1", 588.78, 980],
-  ["TopMetal1", 664.38, 20], ["TopMetal1", 664.38, 100], ["TopMetal1", 664.38, 180], ["TopMetal1", 664.38, 260], ["TopMetal1", 664.38, 340], ["TopMetal1", 664.38, 420], ["TopMetal1", 664.38, 500], ["TopMetal1", 664.38, 580], ["TopMetal1", 664.38, 660], ["TopMetal1", 664.38, 740], ["TopMetal1", 664.38, 820], ["TopMetal1", 664.38, 900], ["TopMetal1", 664.38, 980],
-  ["TopMetal1", 739.98, 20], ["TopMetal1", 739.98, 100], ["TopMetal1", 739.98, 180], ["TopMetal1", 739.98, 260], ["TopMetal1", 739.98, 340], ["TopMetal1", 739.98, 420], ["TopMetal1", 739.98, 500], ["TopMetal1", 739.98, 580], ["TopMetal1", 739.98, 660], ["TopMetal1", 739.98, 740], ["TopMetal1", 739.98, 820], ["TopMetal1", 739.98, 900], ["TopMetal1", 739.98, 980],
-  ["TopMetal1", 815.58, 20], ["TopMetal1", 815.58, 100], ["TopMetal1", 815.58, 180], ["TopMetal1", 815.58, 260], ["TopMetal1", 815.58, 340], ["TopMetal1", 815.58, 420], ["TopMetal1", 815.58, 500], ["TopMetal1", 815.58, 580], ["TopMetal1", 815.58, 660], ["TopMetal1", 815.58, 740], ["TopMetal1", 815.58, 820], ["TopMetal1", 815.58, 900], ["TopMetal1", 815.58, 980],
-  ["TopMetal1", 891.18, 20], ["TopMetal1", 891.18, 100], ["TopMetal1", 891.18, 180], ["TopMetal1", 891.18, 260], ["TopMetal1", 891.18, 340], ["TopMetal1", 891.18, 420], ["TopMetal1", 891.18, 500], ["TopMetal1", 891.18, 580], ["TopMetal1", 891.18, 660], ["TopMetal1", 891.18, 740], ["TopMetal1", 891.18, 820], ["TopMetal1", 891.18, 900], ["TopMetal1", 891.18, 980],
-  ["TopMetal1", 966.78, 20], ["TopMetal1", 966.78, 100], ["TopMetal1", 966.78, 180], ["TopMetal1", 966.78, 260], ["TopMetal1", 966.78, 340], ["TopMetal1", 966.78, 420], ["TopMetal1", 966.78, 500], ["TopMetal1", 966.78, 580], ["TopMetal1", 966.78, 660], ["TopMetal1", 966.78, 740], ["TopMetal1", 966.78, 820], ["TopMetal1", 966.78, 900], ["TopMetal1", 966.78, 980],
-  ["TopMetal1", 1042.38, 20], ["TopMetal1", 1042.38, 100], ["TopMetal1", 1042.38, 180], ["TopMetal1", 1042.38, 260], ["TopMetal1", 1042.38, 340], ["TopMetal1", 1042.38, 420], ["TopMetal1", 1042.38, 500], ["TopMetal1", 1042.38, 580], ["TopMetal1", 1042.38, 660], ["TopMetal1", 1042.38, 740], ["TopMetal1", 1042.38, 820], ["TopMetal1", 1042.38, 900], ["TopMetal1", 1042.38, 980],
-  ["TopMetal1", 1117.98, 20], ["TopMetal1", 1117.98, 100], ["TopMetal1", 1117.98, 180], ["TopMetal1", 1117.98, 260], ["TopMetal1", 1117.98, 340], ["TopMetal1", 1117.98, 420], ["TopMetal1", 1117.98, 500], ["TopMetal1", 1117.98, 580], ["TopMetal1", 1117.98, 660], ["TopMetal1", 1117.98, 740], ["TopMetal1", 1117.98, 820], ["TopMetal1", 1117.98, 900], ["TopMetal1", 1117.98, 980],
-  ["TopMetal1", 1193.58, 20], ["TopMetal1", 1193.58, 100], ["TopMetal1", 1193.58, 180], ["TopMetal1", 1193.58, 260], ["TopMetal1", 1193.58, 340], ["TopMetal1", 1193.58, 420], ["TopMetal1", 1193.58, 500], ["TopMetal1", 1193.58, 580], ["TopMetal1", 1193.58, 660], ["TopMetal1", 1193.58, 740], ["TopMetal1", 1193.58, 820], ["TopMetal1", 1193.58, 900], ["TopMetal1", 1193.58, 980],
-  ["TopMetal1", 1269.18, 20], ["TopMetal1", 1269.18, 100], ["TopMetal1", 1269.18, 180], ["TopMetal1", 1269.18, 260], ["TopMetal1", 1269.18, 340], ["TopMetal1", 1269.18, 420], ["TopMetal1", 1269.18, 500], ["TopMetal1", 1269.18, 580], ["TopMetal1", 1269.18, 660], ["TopMetal1", 1269.18, 740], ["TopMetal1", 1269.18, 820], ["TopMetal1", 1269.18, 900], ["TopMetal1", 1269.18, 980],
+  ["TopMetal1", 59.58, 20], ["TopMetal1", 59.58, 100], ["TopMetal1", 59.58, 180], ["TopMetal1", 59.58, 260], ["TopMetal1", 59.58, 340], ["TopMetal1", 59.58, 420], ["TopMetal1", 59.58, 500], ["TopMetal1", 59.58, 580], ["TopMetal1", 59.58, 660], ["TopMetal1", 59.58, 740], ["TopMetal1", 59.58, 820], ["TopMetal1", 59.58, 900], ["TopMetal1", 59.58, 980], ["TopMetal1", 59.58, 1060],
+  ["TopMetal1", 135.18, 20], ["TopMetal1", 135.18, 100], ["TopMetal1", 135.18, 180], ["TopMetal1", 135.18, 260], ["TopMetal1", 135.18, 340], ["TopMetal1", 135.18, 420], ["TopMetal1", 135.18, 500], ["TopMetal1", 135.18, 580], ["TopMetal1", 135.18, 660], ["TopMetal1", 135.18, 740], ["TopMetal1", 135.18, 820], ["TopMetal1", 135.18, 900], ["TopMetal1", 135.18, 980], ["TopMetal1", 135.18, 1060],
+  ["TopMetal1", 210.78, 20], ["TopMetal1", 210.78, 100], ["TopMetal1", 210.78, 180], ["TopMetal1", 210.78, 260], ["TopMetal1", 210.78, 340], ["TopMetal1", 210.78, 420], ["TopMetal1", 210.78, 500], ["TopMetal1", 210.78, 580], ["TopMetal1", 210.78, 660], ["TopMetal1", 210.78, 740], ["TopMetal1", 210.78, 820], ["TopMetal1", 210.78, 900], ["TopMetal1", 210.78, 980], ["TopMetal1", 210.78, 1060],
+  ["TopMetal1", 286.38, 20], ["TopMetal1", 286.38, 100], ["TopMetal1", 286.38, 180], ["TopMetal1", 286.38, 260], ["TopMetal1", 286.38, 340], ["TopMetal1", 286.38, 420], ["TopMetal1", 286.38, 500], ["TopMetal1", 286.38, 580], ["TopMetal1", 286.38, 660], ["TopMetal1", 286.38, 740], ["TopMetal1", 286.38, 820], ["TopMetal1", 286.38, 900], ["TopMetal1", 286.38, 980], ["TopMetal1", 286.38, 1060],
+  ["TopMetal1", 361.98, 20], ["TopMetal1", 361.98, 100], ["TopMetal1", 361.98, 180], ["TopMetal1", 361.98, 260], ["TopMetal1", 361.98, 340], ["TopMetal1", 361.98, 420], ["TopMetal1", 361.98, 500], ["TopMetal1", 361.98, 580], ["TopMetal1", 361.98, 660], ["TopMetal1", 361.98, 740], ["TopMetal1", 361.98, 820], ["TopMetal1", 361.98, 900], ["TopMetal1", 361.98, 980], ["TopMetal1", 361.98, 1060],
+  ["TopMetal1", 437.58, 20], ["TopMetal1", 437.58, 100], ["TopMetal1", 437.58, 180], ["TopMetal1", 437.58, 260], ["TopMetal1", 437.58, 340], ["TopMetal1", 437.58, 420], ["TopMetal1", 437.58, 500], ["TopMetal1", 437.58, 580], ["TopMetal1", 437.58, 660], ["TopMetal1", 437.58, 740], ["TopMetal1", 437.58, 820], ["TopMetal1", 437.58, 900], ["TopMetal1", 437.58, 980], ["TopMetal1", 437.58, 1060],
+  ["TopMetal1", 513.18, 20], ["TopMetal1", 513.18, 100], ["TopMetal1", 513.18, 180], ["TopMetal1", 513.18, 260], ["TopMetal1", 513.18, 340], ["TopMetal1", 513.18, 420], ["TopMetal1", 513.18, 500], ["TopMetal1", 513.18, 580], ["TopMetal1", 513.18, 660], ["TopMetal1", 513.18, 740], ["TopMetal1", 513.18, 820], ["TopMetal1", 513.18, 900], ["TopMetal1", 513.18, 980], ["TopMetal1", 513.18, 1060],
+  ["TopMetal1", 588.78, 20], ["TopMetal1", 588.78, 100], ["TopMetal1", 588.78, 180], ["TopMetal1", 588.78, 260], ["TopMetal1", 588.78, 340], ["TopMetal1", 588.78, 420], ["TopMetal1", 588.78, 500], ["TopMetal1", 588.78, 580], ["TopMetal1", 588.78, 660], ["TopMetal1", 588.78, 740], ["TopMetal1", 588.78, 820], ["TopMetal1", 588.78, 900], ["TopMetal1", 588.78, 980], ["TopMetal1", 588.78, 1060],
+  ["TopMetal1", 664.38, 20], ["TopMetal1", 664.38, 100], ["TopMetal1", 664.38, 180], ["TopMetal1", 664.38, 260], ["TopMetal1", 664.38, 340], ["TopMetal1", 664.38, 420], ["TopMetal1", 664.38, 500], ["TopMetal1", 664.38, 580], ["TopMetal1", 664.38, 660], ["TopMetal1", 664.38, 740], ["TopMetal1", 664.38, 820], ["TopMetal1", 664.38, 900], ["TopMetal1", 664.38, 980], ["TopMetal1", 664.38, 1060],
+  ["TopMetal1", 739.98, 20], ["TopMetal1", 739.98, 100], ["TopMetal1", 739.98, 180], ["TopMetal1", 739.98, 260], ["TopMetal1", 739.98, 340], ["TopMetal1", 739.98, 420], ["TopMetal1", 739.98, 500], ["TopMetal1", 739.98, 580], ["TopMetal1", 739.98, 660], ["TopMetal1", 739.98, 740], ["TopMetal1", 739.98, 820], ["TopMetal1", 739.98, 900], ["TopMetal1", 739.98, 980], ["TopMetal1", 739.98, 1060],
+  ["TopMetal1", 815.58, 20], ["TopMetal1", 815.58, 100], ["TopMetal1", 815.58, 180], ["TopMetal1", 815.58, 260], ["TopMetal1", 815.58, 340], ["TopMetal1", 815.58, 420], ["TopMetal1", 815.58, 500], ["TopMetal1", 815.58, 580], ["TopMetal1", 815.58, 660], ["TopMetal1", 815.58, 740], ["TopMetal1", 815.58, 820], ["TopMetal1", 815.58, 900], ["TopMetal1", 815.58, 980], ["TopMetal1", 815.58, 1060],
+  ["TopMetal1", 891.18, 20], ["TopMetal1", 891.18, 100], ["TopMetal1", 891.18, 180], ["TopMetal1", 891.18, 260], ["TopMetal1", 891.18, 340], ["TopMetal1", 891.18, 420], ["TopMetal1", 891.18, 500], ["TopMetal1", 891.18, 580], ["TopMetal1", 891.18, 660], ["TopMetal1", 891.18, 740], ["TopMetal1", 891.18, 820], ["TopMetal1", 891.18, 900], ["TopMetal1", 891.18, 980], ["TopMetal1", 891.18, 1060],
+  ["TopMetal1", 966.78, 20], ["TopMetal1", 966.78, 100], ["TopMetal1", 966.78, 180], ["TopMetal1", 966.78, 260], ["TopMetal1", 966.78, 340], ["TopMetal1", 966.78, 420], ["TopMetal1", 966.78, 500], ["TopMetal1", 966.78, 580], ["TopMetal1", 966.78, 660], ["TopMetal1", 966.78, 740], ["TopMetal1", 966.78, 820], ["TopMetal1", 966.78, 900], ["TopMetal1", 966.78, 980], ["TopMetal1", 966.78, 1060],
+  ["TopMetal1", 1042.38, 20], ["TopMetal1", 1042.38, 100], ["TopMetal1", 1042.38, 180], ["TopMetal1", 1042.38, 260], ["TopMetal1", 1042.38, 340], ["TopMetal1", 1042.38, 420], ["TopMetal1", 1042.38, 500], ["TopMetal1", 1042.38, 580], ["TopMetal1", 1042.38, 660], ["TopMetal1", 1042.38, 740], ["TopMetal1", 1042.38, 820], ["TopMetal1", 1042.38, 900], ["TopMetal1", 1042.38, 980], ["TopMetal1", 1042.38, 1060],
+  ["TopMetal1", 1117.98, 20], ["TopMetal1", 1117.98, 100], ["TopMetal1", 1117.98, 180], ["TopMetal1", 1117.98, 260], ["TopMetal1", 1117.98, 340], ["TopMetal1", 1117.98, 420], ["TopMetal1", 1117.98, 500], ["TopMetal1", 1117.98, 580], ["TopMetal1", 1117.98, 660], ["TopMetal1", 1117.98, 740], ["TopMetal1", 1117.98, 820], ["TopMetal1", 1117.98, 900], ["TopMetal1", 1117.98, 980], ["TopMetal1", 1117.98, 1060],
+  ["TopMetal1", 1193.58, 20], ["TopMetal1", 1193.58, 100], ["TopMetal1", 1193.58, 180], ["TopMetal1", 1193.58, 260], ["TopMetal1", 1193.58, 340], ["TopMetal1", 1193.58, 420], ["TopMetal1", 1193.58, 500], ["TopMetal1", 1193.58, 580], ["TopMetal1", 1193.58, 660], ["TopMetal1", 1193.58, 740], ["TopMetal1", 1193.58, 820], ["TopMetal1", 1193.58, 900], ["TopMetal1", 1193.58, 980], ["TopMetal1", 1193.58, 1060],
 ]
 sources.VSS = [
   ["TopMetal1", 21.78, 60], ["TopMetal1", 21.78, 140], ["TopMetal1", 21.78, 220], ["TopMetal1", 21.78, 300], ["TopMetal1", 21.78, 380], ["TopMetal1", 21.78, 460], ["TopMetal1", 21.78, 540], ["TopMetal1", 21.78, 620], ["TopMetal1", 21.78, 700], ["TopMetal1", 21.78, 780], ["TopMetal1", 21.78, 860], ["TopMetal1", 21.78, 940], ["TopMetal1", 21.78, 1020],
@@ -43,5 +42,4 @@ sources.VSS = [
   ["TopMetal1", 1080.18, 60], ["TopMetal1", 1080.18, 140], ["TopMetal1", 1080.18, 220], ["TopMetal1", 1080.18, 300], ["TopMetal1", 1080.18, 380], ["TopMetal1", 1080.18, 460], ["TopMetal1", 1080.18, 540], ["TopMetal1", 1080.18, 620], ["TopMetal1", 1080.18, 700], ["TopMetal1", 1080.18, 780], ["TopMetal1", 1080.18, 860], ["TopMetal1", 1080.18, 940], ["TopMetal1", 1080.18, 1020],
   ["TopMetal1", 1155.78, 60], ["TopMetal1", 1155.78, 140], ["TopMetal1", 1155.78, 220], ["TopMetal1", 1155.78, 300], ["TopMetal1", 1155.78, 380], ["TopMetal1", 1155.78, 460], ["TopMetal1", 1155.78, 540], ["TopMetal1", 1155.78, 620], ["TopMetal1", 1155.78, 700], ["TopMetal1", 1155.78, 780], ["TopMetal1", 1155.78, 860], ["TopMetal1", 1155.78, 940], ["TopMetal1", 1155.78, 1020],
   ["TopMetal1", 1231.38, 60], ["TopMetal1", 1231.38, 140], ["TopMetal1", 1231.38, 220], ["TopMetal1", 1231.38, 300], ["TopMetal1", 1231.38, 380], ["TopMetal1", 1231.38, 460], ["TopMetal1", 1231.38, 540], ["TopMetal1", 1231.38, 620], ["TopMetal1", 1231.38, 700], ["TopMetal1", 1231.38, 780], ["TopMetal1", 1231.38, 860], ["TopMetal1", 1231.38, 940], ["TopMetal1", 1231.38, 1020],
-  ["TopMetal1", 1306.98, 60], ["TopMetal1", 1306.98, 140], ["TopMetal1", 1306.98, 220], ["TopMetal1", 1306.98, 300], ["TopMetal1", 1306.98, 380], ["TopMetal1", 1306.98, 460], ["TopMetal1", 1306.98, 540], ["TopMetal1", 1306.98, 620], ["TopMetal1", 1306.98, 700], ["TopMetal1", 1306.98, 780], ["TopMetal1", 1306.98, 860], ["TopMetal1", 1306.98, 940], ["TopMetal1", 1306.98, 1020],
 ]

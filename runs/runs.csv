@@ -65,3 +65,56 @@ kdbf-route-4,kdbf,6_final,0.204,0.000,0.090,,0,,runs/kdbf-route.rst
 kdbf-signoff-1,kdbf,signoff,,,,,,,runs/kdbf-signoff.rst
 kdbf-signoff-2,kdbf,signoff,0.625,,0.098,,0,788610,runs/kdbf-signoff.rst
 kdbf-signoff-3,kdbf,signoff,0.625,,0.098,,0,788614,runs/kdbf-signoff.rst
+kdbf_part-13,kdbf_part,3_place,-1.050,-28.112,-0.536,,,382601,runs/kdbf_part-outline.rst
+kdbf_part-13,kdbf_part,4_cts,0.360,0.000,0.150,,,399311,runs/kdbf_part-outline.rst
+kdbf_part-13,kdbf_part,5_1_global_route,0.397,0.000,0.147,359,,400990,runs/kdbf_part-outline.rst
+kdbf_part-14,kdbf_part,3_place,0.542,0.000,-0.527,,,381224,runs/kdbf_part-outline.rst
+kdbf_part-14,kdbf_part,4_cts,0.423,0.000,0.150,,,399805,runs/kdbf_part-outline.rst
+kdbf_part-14,kdbf_part,5_1_global_route,0.319,0.000,0.150,280,,401810,runs/kdbf_part-outline.rst
+kdbf_part-15,kdbf_part,3_place,0.544,0.000,-0.535,,,380964,runs/kdbf_part-outline.rst
+kdbf_part-15,kdbf_part,4_cts,0.420,0.000,0.150,,,399384,runs/kdbf_part-outline.rst
+kdbf_part-15,kdbf_part,5_1_global_route,0.124,0.000,0.117,550,,401275,runs/kdbf_part-outline.rst
+kdbf_part-16,kdbf_part,3_place,-0.532,-8.429,0.016,,,380826,runs/kdbf_part-outline.rst
+kdbf_part-16,kdbf_part,4_cts,-0.661,-13.712,0.149,,,398014,runs/kdbf_part-outline.rst
+kdbf_part-16,kdbf_part,5_1_global_route,-0.633,-11.114,0.143,175,,400523,runs/kdbf_part-outline.rst
+kdbf_part-17,kdbf_part,3_place,-0.114,-1.079,-0.562,,,381438,runs/kdbf_part-outline.rst
+kdbf_part-17,kdbf_part,4_cts,0.441,0.000,0.150,,,399614,runs/kdbf_part-outline.rst
+kdbf_part-17,kdbf_part,5_1_global_route,0.304,0.000,0.147,502,,401908,runs/kdbf_part-outline.rst
+kdbf_part-18,kdbf_part,3_place,0.541,0.000,-0.496,,,381762,runs/kdbf_part-outline.rst
+kdbf_part-18,kdbf_part,4_cts,0.402,0.000,0.150,,,400716,runs/kdbf_part-outline.rst
+kdbf_part-18,kdbf_part,5_1_global_route,0.356,0.000,0.125,16,,403720,runs/kdbf_part-outline.rst
+kdbf_part-19,kdbf_part,3_place,0.541,0.000,-0.541,,,380824,runs/kdbf_part-outline.rst
+kdbf_part-19,kdbf_part,4_cts,0.381,0.000,0.150,,,399017,runs/kdbf_part-outline.rst
+kdbf_part-19,kdbf_part,5_1_global_route,0.379,0.000,0.126,7,,400692,runs/kdbf_part-outline.rst
+kdbf_part-20,kdbf_part,3_place,0.544,0.000,-0.530,,,380445,runs/kdbf_part-outline.rst
+kdbf_part-20,kdbf_part,4_cts,0.525,0.000,0.150,,,399745,runs/kdbf_part-outline.rst
+kdbf_part-20,kdbf_part,5_1_global_route,0.386,0.000,0.064,15,,401940,runs/kdbf_part-outline.rst
+kdbf_part-21,kdbf_part,5_1_global_route,0.457,0.000,0.149,8,,402038,runs/kdbf_part-outline.rst
+kdbf_part-21,kdbf_part,6_final,0.143,0.000,0.124,,0,402360,runs/kdbf_part-outline.rst
+kdbf_part-22,kdbf_part,5_1_global_route,0.532,0.000,0.146,6,,402062,runs/kdbf_part-outline.rst
+kdbf_part-23,kdbf_part,3_place,-0.314,-6.351,-0.521,,,381147,runs/kdbf_part-outline.rst
+kdbf_part-23,kdbf_part,4_cts,0.451,0.000,0.150,,,400578,runs/kdbf_part-outline.rst
+kdbf_part-23,kdbf_part,5_1_global_route,0.374,0.000,0.147,3,,403105,runs/kdbf_part-outline.rst
+kdbf_part-24,kdbf_part,3_place,-2.024,-166.589,-0.045,,,381652,runs/kdbf_part-outline.rst
+kdbf_part-24,kdbf_part,4_cts,0.438,0.000,0.150,,,398959,runs/kdbf_part-outline.rst
+kdbf_part-24,kdbf_part,5_1_global_route,0.466,0.000,0.113,3,,402427,runs/kdbf_part-outline.rst
+kdbf_part-25,kdbf_part,3_place,-0.565,-15.038,-0.042,,,380677,runs/kdbf_part-outline.rst
+kdbf_part-25,kdbf_part,4_cts,-0.650,-18.015,0.150,,,399718,runs/kdbf_part-outline.rst
+kdbf_part-25,kdbf_part,5_1_global_route,-0.515,-14.256,0.131,5,,402389,runs/kdbf_part-outline.rst
+kdbf_part-26,kdbf_part,3_place,0.540,0.000,-0.141,,,380830,runs/kdbf_part-outline.rst
+kdbf_part-26,kdbf_part,4_cts,0.434,0.000,0.150,,,399065,runs/kdbf_part-outline.rst
+kdbf_part-26,kdbf_part,5_1_global_route,0.457,0.000,0.067,8,,402298,runs/kdbf_part-outline.rst
+kdbf_part-27,kdbf_part,3_place,0.539,0.000,-0.136,,,382603,runs/kdbf_part-outline.rst
+kdbf_part-27,kdbf_part,4_cts,0.502,0.000,0.150,,,400728,runs/kdbf_part-outline.rst
+kdbf_part-27,kdbf_part,5_1_global_route,0.463,0.000,0.149,4,,403688,runs/kdbf_part-outline.rst
+kdbf_part-28,kdbf_part,3_place,-0.575,-5.752,-0.066,,,383082,runs/kdbf_part-outline.rst
+kdbf_part-28,kdbf_part,4_cts,0.408,0.000,0.150,,,399861,runs/kdbf_part-outline.rst
+kdbf_part-28,kdbf_part,5_1_global_route,0.403,0.000,0.148,3,,403258,runs/kdbf_part-outline.rst
+kdbf_part-29,kdbf_part,3_place,0.536,0.000,-0.062,,,381828,runs/kdbf_part-outline.rst
+kdbf_part-29,kdbf_part,4_cts,0.529,0.000,0.150,,,398359,runs/kdbf_part-outline.rst
+kdbf_part-29,kdbf_part,5_1_global_route,0.512,0.000,0.148,40,,400277,runs/kdbf_part-outline.rst
+kdbf_part-30,kdbf_part,3_place,-0.887,-33.545,-0.128,,,383207,runs/kdbf_part-outline.rst
+kdbf_part-30,kdbf_part,4_cts,0.400,0.000,0.150,,,401229,runs/kdbf_part-outline.rst
+kdbf_part-30,kdbf_part,5_1_global_route,0.306,0.000,0.041,3,,404814,runs/kdbf_part-outline.rst
+kdbf_part-30,kdbf_part,6_final,0.104,0.000,0.061,,0,404929,runs/kdbf_part-outline.rst
+kdbf_part-30,kdbf_part,signoff,0.095,,0.089,,0,404930,runs/kdbf_part-outline.rst

@@ -1,0 +1,156 @@
+Partition: outline, utilization and lane-column density
+========================================================
+
+Run 12 routed the partition in a 1,330 x 1,060 um outline and passed the sign-off checks that were run on it, but
+it missed three floorplan targets. Its cells filled 58.0% of the rows left beside the SRAMs against 62%, the
+densest 100 um window of the lane column read 71.4% against 65%, and the die of 3,162 x 2,204.5 um had an aspect
+of 1.43 against about 1.3. Runs 13 to 30 placed the same netlist (23,030 logic cells, ``LANES`` = 4) in other
+outlines and settings on four threads. Each was judged after global routing, and runs 21 and 30 were routed in
+detail.
+
+Outline
+-------
+
+The die is 2 x W + 502 by 2 x H + 85 um. An aspect that rounds to 1.3 within 7 mm2 allows a width of at most about
+1,260 um at H = 1,090 um. The SRAM column is 784.48 um wide and, with its halos, blocks 0.70 mm2 whatever the
+outline, and the routed cells take about 0.40 mm2. At 62% they need at most 0.65 mm2 of rows, so the core may
+hold at most 1.35 mm2. The plan's estimate of 1,254 x 1,117.5 um gives 0.664 mm2 of rows (60.4%), because the
+0.70 mm2 of SRAM and halo stays. The outline chosen is 1,255 x 1,090 um, which gives 0.641 mm2 of rows and a die
+of 3,012 x 2,265 um (6.82 mm2, aspect 1.33). The 50 um of column height that 1,090 um leaves widen the pin
+channels from 70, 70 and 60 um to 85, 85 and 80 um, in the plan's order and orientations.
+
+Cause
+-----
+
+At 62% overall, the narrower lane column keeps every window under 65% only if the channels are filled to about
+60% as well. Three things stood in the way.
+
+The density caps leave the placer less free area than ``PLACE_DENSITY`` asks for, so it raises the target to a
+uniform density of the free area, and the setting had no effect in any run:
+
+.. code-block:: text
+
+   [INFO GPL-0019] Utilization:                    83.133 %
+   [WARNING GPL-0302] Target density 0.6300 is too low for the available free area.
+   [INFO GPL-0023] Placement target density:       0.8400
+
+The channel and lane-column caps alone share the cells. A channel cap of 60% (runs 13 and 14) let lane logic and
+repair buffers into the west end of the channels, and the nets between two channels went round the west end of
+the macros through the 2.88 um beside the core. Most of the overflow of run 14 was vertical there:
+
+.. code-block:: text
+
+   Metal2          129089         27605           21.38%             0 /  2 / 152
+   Metal4          192255         58291           30.32%             0 /  1 /  89
+   comment: capacity:8 usage:11 congestion:3
+   bbox = (0.0000, 302.4000) - (7.2000, 309.6000) on Layer -
+
+A lower channel cap (40%, run 17) or a lower lane-column cap (58%, run 15) moved the load the other way and made
+both the overflow and the densest window worse. Fixing the channel drivers at the channel mouths (run 16) kept
+their branches in their own channel, but the scan enable then missed by 0.63 ns at the bottom channel's capture
+flops and the west-end detour stayed, so that change was dropped.
+
+The densest windows were clumps of registers. The tree and the hold repair add about a tenth of a register's area
+next to it, so a window that placement left at 62% read 70% after the tree. In run 14 the floorplan check gave:
+
+.. code-block:: text
+
+   OPEN lane column density: 70.5% in the densest 100 um window at (1147, 404), 60.7% over the column
+
+Of those 70.5 points, 56 were output FIFO cells, 6 clock buffers, 5 tie cells and 2 hold buffers.
+
+Fix
+---
+
+The SRAM column now stands 10 um (one halo) from the west edge, which gives the nets between two channels a real
+vertical path and took the global route overflow from 280 to 16 (run 18). Registers are padded by one site on
+each side before placement, and the output FIFO and the lanes' accumulators, the two clumps, by five. The write-bus
+port registers are fenced into a 120 um strip at their pins, because the placer drew them to the channel drivers
+at the west side of the lane column, where they crowded a multiplier. A 60 um fence (run 24) packed them to 70%.
+The route adjustments are 0.2, 0.05, 0.1 and 0.05 on Metal2 to Metal5. The lane-column cap is 62% and the channel
+cap 60%.
+
+=================================  ============  ============  ============
+figure                             run 12        run 21        run 30
+=================================  ============  ============  ============
+outline (um)                       1,330x1,060   1,250x1,090   1,255x1,090
+die (um), aspect                   3,162x2,205   3,002x2,265   3,012x2,265
+                                   1.43          1.33          1.33
+pin channels (um)                  70, 70, 60    85, 85, 80    85, 85, 80
+utilization                        58.0%         63.3%         63.2%
+densest window, lane column        71.4%         65.9%         65.8%
+lane column average                62.2%         61.3%         60.0%
+global route overflow, first       8             8             3
+setup WNS, flow final              +0.150 ns     +0.143 ns     +0.104 ns
+hold WNS, flow final               +0.114 ns     +0.124 ns     +0.061 ns
+router DRC markers                 0             0             0
+antenna violations                 0             0             0
+flow's final clock latencies       not kept      1.047-1.338   1.088-1.522
+=================================  ============  ============  ============
+
+Run 30 is the layout of this branch. Its utilization and aspect meet their targets, and
+``make check-floorplan-kdbf_part`` passes every other rule of the partition. The lane column's densest window
+misses by 0.8 points, at the column's west edge beside the channel mouths (lane multipliers and input registers,
+with their tree and tie cells). The global route stage leaves 5 gcell edges over the adjusted capacity, and the
+detailed-route stage's own global route 16, each with free tracks, so the flow's global route is not yet free of
+overflow. The detailed route ends with no violation.
+
+Attempts
+--------
+
+Every run below was judged at global routing. Overflow is the first global route's total and then the count left
+after the repair's incremental route, in tracks over the adjusted capacity. Setup and hold are the flow's WNS
+after the tree and after global routing.
+
+====  ===========  ==================================================  ======  ======  =========  ==============  ==============
+run   outline      change                                              util.   window  overflow   tree            global route
+====  ===========  ==================================================  ======  ======  =========  ==============  ==============
+13    1,250x1,080  channels 80, 80, 80 um, channel cap 60%             63.8%   70.0%   359, 441   +0.360/+0.150   +0.397/+0.147
+14    1,250x1,090  channels 85, 85, 80 um, place density 0.63          62.6%   70.5%   280, 177   +0.423/+0.150   +0.319/+0.150
+15    1,250x1,090  lane-column cap 58%                                 62.5%   69.4%   550, 438   +0.420/+0.150   +0.124/+0.117
+16    1,250x1,090  run 14, channel drivers fixed at the mouths         62.4%   69.7%   175, 202   -0.661/+0.149   -0.633/+0.143
+17    1,250x1,090  run 14, channel cap 40%                             62.6%   74.6%   502, 496   +0.441/+0.150   +0.304/+0.147
+18    1,250x1,090  run 14, column 10 um from the edge, FIFO padding 3  63.5%   67.1%   16, 17     +0.402/+0.150   +0.356/+0.125
+19    1,250x1,090  register padding 1, Metal3 0.1, Metal5 0.05         63.0%   66.5%   7, 8       +0.381/+0.150   +0.379/+0.126
+20    1,250x1,090  write-bus registers padded 3, Metal2 0.2            63.2%   65.8%   15, 12     +0.525/+0.150   +0.386/+0.064
+21    1,250x1,090  Metal3 0.05 (routed)                                63.2%   65.6%   8, 6       +0.525/+0.150   +0.457/+0.149
+22    1,250x1,090  Metal2 0.1, Metal4 0.05                             63.2%   65.7%   6, 7       +0.525/+0.150   +0.532/+0.146
+23    1,250x1,090  run 21, register padding 2                          63.4%   68.2%   3, 5       +0.451/+0.150   +0.374/+0.147
+24    1,250x1,090  run 21, write-bus fence 60 um                       63.3%   70.3%   3, 3       +0.438/+0.150   +0.466/+0.113
+25    1,250x1,090  write-bus fence 120 um                              63.3%   66.8%   5, 2       -0.650/+0.150   -0.515/+0.131
+26    1,250x1,090  lane-column cap 62%                                 63.3%   66.1%   8, 5       +0.434/+0.150   +0.457/+0.067
+27    1,250x1,090  FIFO padding 5                                      63.5%   66.1%   4, 2       +0.502/+0.150   +0.463/+0.149
+28    1,260x1,090  wider                                               62.4%   65.8%   3, 4       +0.408/+0.150   +0.403/+0.148
+29    1,260x1,090  accumulators padded 5 with the FIFO                 61.9%   65.1%   40, 10     +0.529/+0.150   +0.512/+0.148
+30    1,255x1,090  narrower (routed)                                   63.2%   65.8%   3, 5       +0.400/+0.150   +0.306/+0.041
+====  ===========  ==================================================  ======  ======  =========  ==============  ==============
+
+Runs 16 and 25 missed setup only on paths from ``scan_en`` through a chain of a dozen repair buffers, and the
+next runs met it at the same stages. Run 29 came closest on the window, but its cells came out
+3,000 um2 smaller and its utilization fell under 62%. The densest window moved between the FIFO, the
+accumulators, the write-bus registers and the channel mouths from run to run, and in runs 20 to 22 and 25 to 30
+it stayed 0.1 to 1.8 points above the limit.
+
+Sign-off checks
+---------------
+
+The sign-off's placement, routing, antenna, parasitics, slack, electrical and clock checks all passed on run 30
+(``signoff run signoff/kdbf_part.toml --only placement,routing,antenna,parasitics,slack,electrical,clocks -j 4``,
+331 s):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 221 s
+   PASS  clocks       10 of 10 items passed, 331 s
+   figures: ... cell_area_um2=4.0493e+05 ... setup_slack_ns=0.095407 hold_slack_ns=0.088832
+   SIGNOFF PARTIAL kdbf_part (not signed off): 7 passed
+
+Its tree now spreads 0.309 ns over the register and macro clock pins (``clock_skew_ns``), against 0.171 ns in run
+12 and the 0.3 ns that the plan gives the partition's own tree. The earliest pins are the fenced write-bus
+registers next to the clock pin (1.088 ns in the flow's final report) and the latest the C macro's capture flops
+at the far end of the bottom channel (1.522 ns). This is open. ``make check-floorplan-kdbf_part`` passes every rule
+but the lane column's density, which stays listed in ``signoff/pending`` with its new figure.
+
+Not run on this layout: the function, RTL, structure, equivalence, grid, IR drop, DRC and LVS checks, and the
+top, whose die and partition placements still follow the 1,330 x 1,060 um outline. The grid sources in
+``signoff/kdbf_part.layout.toml`` were moved to the TopMetal1 straps of the new outline but not checked.

@@ -119,8 +119,13 @@ def main(netlist_path, out_path):
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x} {y}}} "
                      f"-orientation {orientation} -exact")
     lines.append("")
+    # the strip along the channel mouths is held lower, because the logic that feeds the channels
+    # gathers there and the tree adds its buffers after placement
     lines.append("# lane column density")
-    lines.append(f"create_blockage -region {{{column_east} {core[1]} {core[2]} {core[3]}}} "
+    mouth_east = column_east + float(os.environ["MOUTH_WIDTH"])
+    lines.append(f"create_blockage -region {{{column_east} {core[1]} {mouth_east} {core[3]}}} "
+                 f"-max_density {os.environ['MOUTH_DENSITY']}")
+    lines.append(f"create_blockage -region {{{mouth_east} {core[1]} {core[2]} {core[3]}}} "
                  f"-max_density {os.environ['LANE_COLUMN_DENSITY']}")
 
     # a channel is closed by macros above and below, so all its wires leave through its east

@@ -475,18 +475,18 @@ rounds to 1.3 then allows a partition of at most about 1,260 um in width at 1,09
 
 Inside a partition, as placed at R0, the SRAMs stand in one column against the outer (west) edge. From the top: A0
 (R0, pins down), an 85 um channel, A1 (MX, pins up), B0 (R0, pins down), an 85 um channel, B1 (MX, pins up), C (R0,
-pins down) and an 80 um channel at the bottom edge. Each macro is 784.48 um wide, the 512x64 macros 191.34 um high and
-the 64x64 macro 64.36 um high, so the column takes 4 x 191.34 + 64.36 + 85 + 85 + 80 = 1,080 um of the 1,090. The
-column stands 10 um from the west edge, which leaves the nets between two channels a vertical path round the west
-end of the macros. Every wire of a channel's macros leaves through its east end, so the channels are as tall as the
-column allows. Each pin channel holds the capture registers and write drivers of the SRAMs facing it. The four
+pins down) and an 80 um channel at the bottom edge. Each macro is 784.48 um wide, the 512x64 macros 191.34 um high
+and the 64x64 macro 64.36 um high, so the column takes 4 x 191.34 + 64.36 + 85 + 85 + 80 = 1,080 um of the 1,090.
+The column stands 10 um from the west edge, which leaves the nets between two channels a vertical path round the
+west end of the macros. Every wire of a channel's macros leaves through its east end, so the channels are as tall as
+the column allows. Each pin channel holds the capture registers and write drivers of the SRAMs facing it. The four
 lanes fill the column of about 447 um between the SRAMs and the pin edge, lanes 0 and 1 beside the first channel and
-lanes 2 and 3 beside the second. The lane column must stay at or below 65% local density, so the channels are filled
-to about the same density as the column: besides the SRAMs' own registers they take the sequencer, the coefficient
-register stage, most of the lanes' input registers and some multiplier logic. The output FIFO
-stays in the lane column, and the write-bus port registers in a strip at their pins.
-Coefficients travel from the bottom channel up through the coefficient register stage. The eastern copies are
-mirrored so that every partition's pins face the spine.
+lanes 2 and 3 beside the second. The lane column must stay at or below 65% local density, so its strip along the
+channel mouths is placed at a lower density and the channels are filled to about the same density as the column:
+besides the SRAMs' own registers they take the sequencer, the coefficient register stage, most of the lanes' input
+registers and some multiplier logic. The output FIFO stays in the lane column, and the write-bus port registers in a
+strip at their pins. Coefficients travel from the bottom channel up through the coefficient register stage. The
+eastern copies are mirrored so that every partition's pins face the spine.
 
 Partition utilization is the standard-cell area, fill excluded, over the core area left after the macros and their
 halos. Counting the SRAMs as placed area would need about 1.9 mm2 per partition and a die far over 7 mm2.

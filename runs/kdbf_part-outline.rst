@@ -4,8 +4,8 @@ Partition: outline, utilization and lane-column density
 Run 12 routed the partition in a 1,330 x 1,060 um outline and passed the sign-off checks that were run on it, but
 it missed three floorplan targets. Its cells filled 58.0% of the rows left beside the SRAMs against 62%, the
 densest 100 um window of the lane column read 71.4% against 65%, and the die of 3,162 x 2,204.5 um had an aspect
-of 1.43 against about 1.3. Runs 13 to 30 placed the same netlist (23,030 logic cells, ``LANES`` = 4) in other
-outlines and settings on four threads. Each was judged after global routing, and runs 21 and 30 were routed in
+of 1.43 against about 1.3. Runs 13 to 31 placed the same netlist (23,030 logic cells, ``LANES`` = 4) in other
+outlines and settings on four threads. Each was judged after global routing, and runs 21, 30 and 31 were routed in
 detail.
 
 Outline
@@ -70,30 +70,40 @@ at the west side of the lane column, where they crowded a multiplier. A 60 um fe
 The route adjustments are 0.2, 0.05, 0.1 and 0.05 on Metal2 to Metal5. The lane-column cap is 62% and the channel
 cap 60%.
 
+In run 30 the densest windows (65.8%) lay along the column's west edge, at the channel mouths, where lane
+multipliers and input registers gathered with the logic that feeds the channels. Run 31 holds the first 50 um of
+the column to 55% at placement, and its densest window fell to 64.7%, away from the mouths:
+
+.. code-block:: text
+
+   PASS utilization: 62.9% (0.4033 mm2 of cells over 0.6409 mm2), target 62%
+   PASS lane column density: 64.7% in the densest 100 um window at (954, 4), 59.9% over the column 447.4 um wide, at most 65%
+
 =================================  ============  ============  ============
-figure                             run 12        run 21        run 30
+figure                             run 12        run 30        run 31
 =================================  ============  ============  ============
-outline (um)                       1,330x1,060   1,250x1,090   1,255x1,090
-die (um), aspect                   3,162x2,205   3,002x2,265   3,012x2,265
+outline (um)                       1,330x1,060   1,255x1,090   1,255x1,090
+die (um), aspect                   3,162x2,205   3,012x2,265   3,012x2,265
                                    1.43          1.33          1.33
 pin channels (um)                  70, 70, 60    85, 85, 80    85, 85, 80
-utilization                        58.0%         63.3%         63.2%
-densest window, lane column        71.4%         65.9%         65.8%
-lane column average                62.2%         61.3%         60.0%
-global route overflow, first       8             8             3
-setup WNS, flow final              +0.150 ns     +0.143 ns     +0.104 ns
-hold WNS, flow final               +0.114 ns     +0.124 ns     +0.061 ns
+utilization                        58.0%         63.2%         62.9%
+densest window, lane column        71.4%         65.8%         64.7%
+lane column average                62.2%         60.0%         59.9%
+global route overflow, first       8             3             5
+setup WNS, flow final              +0.150 ns     +0.104 ns     +0.085 ns
+hold WNS, flow final               +0.114 ns     +0.061 ns     +0.125 ns
 router DRC markers                 0             0             0
 antenna violations                 0             0             0
-flow's final clock latencies       not kept      1.047-1.338   1.088-1.522
+flow's final clock latencies       not kept      1.088-1.522   0.999-1.273
 =================================  ============  ============  ============
 
-Run 30 is the layout of this branch. Its utilization and aspect meet their targets, and
-``make check-floorplan-kdbf_part`` passes every other rule of the partition. The lane column's densest window
-misses by 0.8 points, at the column's west edge beside the channel mouths (lane multipliers and input registers,
-with their tree and tie cells). The global route stage leaves 5 gcell edges over the adjusted capacity, and the
-detailed-route stage's own global route 16, each with free tracks, so the flow's global route is not yet free of
-overflow. The detailed route ends with no violation.
+Run 21, the first routed at the new outline, read 63.3%, 65.9%, +0.143 ns and +0.124 ns.
+
+Run 31 is the layout of this branch. Its utilization, lane-column density and aspect meet their targets, and
+``make check-floorplan-kdbf_part`` passes every rule. The global route stage leaves 4 gcell edges over the adjusted
+capacity, at the west end of the bottom channel and its mouth, and the detailed-route stage's own global route 20,
+each with free tracks, so the flow's global route is not yet free of overflow. The detailed route ends with no
+violation.
 
 Attempts
 --------
@@ -123,6 +133,7 @@ run   outline      change                                              util.   w
 28    1,260x1,090  wider                                               62.4%   65.8%   3, 4       +0.408/+0.150   +0.403/+0.148
 29    1,260x1,090  accumulators padded 5 with the FIFO                 61.9%   65.1%   40, 10     +0.529/+0.150   +0.512/+0.148
 30    1,255x1,090  narrower (routed)                                   63.2%   65.8%   3, 5       +0.400/+0.150   +0.306/+0.041
+31    1,255x1,090  channel mouths held to 55% (routed)                 62.9%   64.7%   5, 4       +0.399/+0.150   +0.271/+0.026
 ====  ===========  ==================================================  ======  ======  =========  ==============  ==============
 
 Runs 16 and 25 missed setup only on paths from ``scan_en`` through a chain of a dozen repair buffers, and the
@@ -134,22 +145,21 @@ it stayed 0.1 to 1.8 points above the limit.
 Sign-off checks
 ---------------
 
-The sign-off's placement, routing, antenna, parasitics, slack, electrical and clock checks all passed on run 30
+The sign-off's placement, routing, antenna, parasitics, slack, electrical and clock checks all passed on run 31
 (``signoff run signoff/kdbf_part.toml --only placement,routing,antenna,parasitics,slack,electrical,clocks -j 4``,
-331 s):
+344 s):
 
 .. code-block:: text
 
-   PASS  slack        30 of 30 items passed, 221 s
-   PASS  clocks       10 of 10 items passed, 331 s
-   figures: ... cell_area_um2=4.0493e+05 ... setup_slack_ns=0.095407 hold_slack_ns=0.088832
+   PASS  slack        30 of 30 items passed, 214 s
+   PASS  clocks       10 of 10 items passed, 344 s
+   figures: ... cell_area_um2=4.0333e+05 ... setup_slack_ns=0.13429 hold_slack_ns=0.1344
    SIGNOFF PARTIAL kdbf_part (not signed off): 7 passed
 
-Its tree now spreads 0.309 ns over the register and macro clock pins (``clock_skew_ns``), against 0.171 ns in run
-12 and the 0.3 ns that the plan gives the partition's own tree. The earliest pins are the fenced write-bus
-registers next to the clock pin (1.088 ns in the flow's final report) and the latest the C macro's capture flops
-at the far end of the bottom channel (1.522 ns). This is open. ``make check-floorplan-kdbf_part`` passes every rule
-but the lane column's density, which stays listed in ``signoff/pending`` with its new figure.
+Its tree spreads 0.207 ns over the register and macro clock pins (``clock_skew_ns``) with an insertion of
+1.127 ns (``clock_latency_ns``), within the 0.3 ns that the plan gives the partition's own tree. The same checks also passed on run 30
+(setup +0.095 ns, hold +0.089 ns), whose tree spread 0.309 ns, with the fenced write-bus registers earliest and the
+C macro's capture flops at the far end of the bottom channel latest.
 
 Not run on this layout: the function, RTL, structure, equivalence, grid, IR drop, DRC and LVS checks, and the
 top, whose die and partition placements still follow the 1,330 x 1,060 um outline. The grid sources in

@@ -118,3 +118,8 @@ kdbf_part-30,kdbf_part,4_cts,0.400,0.000,0.150,,,401229,runs/kdbf_part-outline.r
 kdbf_part-30,kdbf_part,5_1_global_route,0.306,0.000,0.041,3,,404814,runs/kdbf_part-outline.rst
 kdbf_part-30,kdbf_part,6_final,0.104,0.000,0.061,,0,404929,runs/kdbf_part-outline.rst
 kdbf_part-30,kdbf_part,signoff,0.095,,0.089,,0,404930,runs/kdbf_part-outline.rst
+kdbf_part-31,kdbf_part,3_place,0.539,0.000,-0.106,,,381136,runs/kdbf_part-outline.rst
+kdbf_part-31,kdbf_part,4_cts,0.399,0.000,0.150,,,399239,runs/kdbf_part-outline.rst
+kdbf_part-31,kdbf_part,5_1_global_route,0.271,0.000,0.026,5,,403058,runs/kdbf_part-outline.rst
+kdbf_part-31,kdbf_part,6_final,0.085,0.000,0.125,,0,403327,runs/kdbf_part-outline.rst
+kdbf_part-31,kdbf_part,signoff,0.134,,0.134,,0,403330,runs/kdbf_part-outline.rst

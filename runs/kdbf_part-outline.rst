@@ -4,7 +4,7 @@ Partition: outline, utilization and lane-column density
 Run 12 routed the partition in a 1,330 x 1,060 um outline and passed the sign-off checks that were run on it, but
 it missed three floorplan targets. Its cells filled 58.0% of the rows left beside the SRAMs against 62%, the
 densest 100 um window of the lane column read 71.4% against 65%, and the die of 3,162 x 2,204.5 um had an aspect
-of 1.43 against about 1.3. Runs 13 to 31 placed the same netlist (23,030 logic cells, ``LANES`` = 4) in other
+of 1.43 against about 1.3. Runs 13 to 32 placed the same netlist (23,030 logic cells, ``LANES`` = 4) in other
 outlines and settings on four threads. Each was judged after global routing, and runs 21, 30 and 31 were routed in
 detail.
 
@@ -103,7 +103,7 @@ Run 31 is the layout of this branch. Its utilization, lane-column density and as
 ``make check-floorplan-kdbf_part`` passes every rule. The global route stage leaves 4 gcell edges over the adjusted
 capacity, at the west end of the bottom channel and its mouth, and the detailed-route stage's own global route 20,
 each with free tracks, so the flow's global route is not yet free of overflow. The detailed route ends with no
-violation.
+violation. A channel cap of 57% (run 32) left 3 edges but pushed the densest window back to 65.9%.
 
 Attempts
 --------
@@ -134,6 +134,7 @@ run   outline      change                                              util.   w
 29    1,260x1,090  accumulators padded 5 with the FIFO                 61.9%   65.1%   40, 10     +0.529/+0.150   +0.512/+0.148
 30    1,255x1,090  narrower (routed)                                   63.2%   65.8%   3, 5       +0.400/+0.150   +0.306/+0.041
 31    1,255x1,090  channel mouths held to 55% (routed)                 62.9%   64.7%   5, 4       +0.399/+0.150   +0.271/+0.026
+32    1,255x1,090  run 31, channel cap 57%                             62.8%   65.9%   3, 3       +0.481/+0.150   +0.423/+0.150
 ====  ===========  ==================================================  ======  ======  =========  ==============  ==============
 
 Runs 16 and 25 missed setup only on paths from ``scan_en`` through a chain of a dozen repair buffers, and the

@@ -468,10 +468,10 @@ three real products each and whole products in one stage, and the output FIFO re
 partition to 0.32 mm2 (0.35 mm2 with scan flops, about 0.41 mm2 with the clock tree and repair). At 62% that needs
 about 0.66 mm2 of rows beside the SRAMs and their halos, which the partition's first layout found at 1,330 by
 1,060 um. The spine is widened from 440 to 502 um for the top's own cells, and the south strip, which holds only port
-registers, is cut from 100 to 60 um. The SRAM column and its halos block 0.70 mm2 in any outline, and the routed
-cells take about 0.40 mm2, so 62% allows at most 0.65 mm2 of rows and a core of at most 1.35 mm2. An aspect that
-rounds to 1.3 then allows a partition of at most about 1,260 um in width at 1,090 um in height. The partition is
-1,255 by 1,090 um, with 0.641 mm2 of rows, and the die 3,012 by 2,265 um.
+registers, is cut from 100 to 60 um. The SRAM column and its halos block about 0.71 mm2 in any outline, and the
+routed cells take about 0.40 mm2, so 62% allows at most 0.65 mm2 of rows and a core of at most 1.36 mm2. At a height
+of 1,090 um that allows a partition of about 1,265 um in width, and an aspect that rounds to 1.3 about 1,275 um. The
+partition is 1,255 by 1,090 um, with 0.641 mm2 of rows, and the die 3,012 by 2,265 um.
 
 Inside a partition, as placed at R0, the SRAMs stand in one column against the outer (west) edge. From the top: A0
 (R0, pins down), an 85 um channel, A1 (MX, pins up), B0 (R0, pins down), an 85 um channel, B1 (MX, pins up), C (R0,

@@ -11,12 +11,12 @@ detail.
 Outline
 -------
 
-The die is 2 x W + 502 by 2 x H + 85 um. An aspect that rounds to 1.3 within 7 mm2 allows a width of at most about
-1,260 um at H = 1,090 um. The SRAM column is 784.48 um wide and, with its halos, blocks 0.70 mm2 whatever the
-outline, and the routed cells take about 0.40 mm2. At 62% they need at most 0.65 mm2 of rows, so the core may
-hold at most 1.35 mm2. The plan's estimate of 1,254 x 1,117.5 um gives 0.664 mm2 of rows (60.4%), because the
-0.70 mm2 of SRAM and halo stays. The outline chosen is 1,255 x 1,090 um, which gives 0.641 mm2 of rows and a die
-of 3,012 x 2,265 um (6.82 mm2, aspect 1.33). The 50 um of column height that 1,090 um leaves widen the pin
+The die is 2 x W + 502 by 2 x H + 85 um. The SRAM column is 784.48 um wide and, with its halos, blocks about
+0.71 mm2 whatever the outline, and the routed cells take about 0.40 mm2. At 62% they need at most 0.65 mm2 of
+rows, so the core may hold at most 1.36 mm2. At H = 1,090 um that allows a width of about 1,265 um, while an
+aspect that rounds to 1.3 would allow about 1,275 um. The plan's estimate of 1,254 x 1,117.5 um gives 0.679 mm2
+of rows (59.4%), because the SRAM column and its halos stay. The outline chosen is 1,255 x 1,090 um, which gives
+0.641 mm2 of rows and a die of 3,012 x 2,265 um (6.82 mm2, aspect 1.33). The 50 um of column height that 1,090 um leaves widen the pin
 channels from 70, 70 and 60 um to 85, 85 and 80 um, in the plan's order and orientations.
 
 Cause

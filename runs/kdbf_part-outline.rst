@@ -4,7 +4,7 @@ Partition: outline, utilization and lane-column density
 Run 12 routed the partition in a 1,330 x 1,060 um outline and passed the sign-off checks that were run on it, but
 it missed three floorplan targets. Its cells filled 58.0% of the rows left beside the SRAMs against 62%, the
 densest 100 um window of the lane column read 71.4% against 65%, and the die of 3,162 x 2,204.5 um had an aspect
-of 1.43 against about 1.3. Runs 13 to 32 placed the same netlist (23,030 logic cells, ``LANES`` = 4) in other
+of 1.43 against about 1.3. Runs 13 to 33 placed the same netlist (23,030 logic cells, ``LANES`` = 4) in other
 outlines and settings on four threads. Each was judged after global routing, and runs 21, 30 and 31 were routed in
 detail.
 
@@ -103,7 +103,10 @@ Run 31 is the layout of this branch. Its utilization, lane-column density and as
 ``make check-floorplan-kdbf_part`` passes every rule. The global route stage leaves 4 gcell edges over the adjusted
 capacity, at the west end of the bottom channel and its mouth, and the detailed-route stage's own global route 20,
 each with free tracks, so the flow's global route is not yet free of overflow. The detailed route ends with no
-violation. A channel cap of 57% (run 32) left 3 edges but pushed the densest window back to 65.9%.
+violation. A channel cap of 57% (run 32) left 3 edges but pushed the densest window back to 65.9%. Setting the
+Metal2 and Metal4 adjustment to 0 over the 10 um west of the SRAMs (run 33, ``set_global_routing_region_adjustment``)
+took 4,361 tracks from the router's resource in place of adding them, and the overflow rose to 579, so it was
+dropped.
 
 Attempts
 --------
@@ -135,6 +138,7 @@ run   outline      change                                              util.   w
 30    1,255x1,090  narrower (routed)                                   63.2%   65.8%   3, 5       +0.400/+0.150   +0.306/+0.041
 31    1,255x1,090  channel mouths held to 55% (routed)                 62.9%   64.7%   5, 4       +0.399/+0.150   +0.271/+0.026
 32    1,255x1,090  run 31, channel cap 57%                             62.8%   65.9%   3, 3       +0.481/+0.150   +0.423/+0.150
+33    1,255x1,090  run 31, no Metal2 and Metal4 reserve west of SRAMs  62.8%   64.6%   579, 181   as run 31       +0.087/+0.086
 ====  ===========  ==================================================  ======  ======  =========  ==============  ==============
 
 Runs 16 and 25 missed setup only on paths from ``scan_en`` through a chain of a dozen repair buffers, and the

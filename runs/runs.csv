@@ -126,3 +126,4 @@ kdbf_part-31,kdbf_part,signoff,0.134,,0.134,,0,403330,runs/kdbf_part-outline.rst
 kdbf_part-32,kdbf_part,3_place,-0.435,-35.533,-0.044,,,382192,runs/kdbf_part-outline.rst
 kdbf_part-32,kdbf_part,4_cts,0.481,0.000,0.150,,,399874,runs/kdbf_part-outline.rst
 kdbf_part-32,kdbf_part,5_1_global_route,0.423,0.000,0.150,3,,402615,runs/kdbf_part-outline.rst
+kdbf_part-33,kdbf_part,5_1_global_route,0.087,0.000,0.086,579,,402748,runs/kdbf_part-outline.rst

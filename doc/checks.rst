@@ -413,7 +413,9 @@ which a held COEFS goes on. The specification defines ``st_idle`` as both halves
 waiting or compressed, which the mutant meets as well, so no test from it can tell them apart. It needs the
 specification to say whether samples in a partition's output FIFO keep it busy.
 
-The reasons above are arguments from the RTL and the specification. None of these mutants was proved equivalent by a
-formal tool. A bounded check of partition survivor 1 on the coefficient store alone, with a model of the SRAM, had
-covered four clock cycles after 11 minutes and was stopped. No functional run covers the word-clock mux in test mode,
-which is left to the scan shift check on netlists.
+The reasons above are arguments from the RTL and the specification, and none of these mutants has been proved
+equivalent. The top was synthesized from a copy of the RTL with survivor 2, and again with survivor 107, and each
+netlist was checked against the RTL from ``rst_n`` with the top's settings of the equivalence proof. Both ended without
+a verdict, having found no relation within 779 s and 754 s of a 900 s budget. A bounded check of partition survivor 1
+on the coefficient store alone, with a model of the SRAM, had covered four clock cycles after 11 minutes and was
+stopped. No functional run covers the word-clock mux in test mode, which is left to the scan shift check on netlists.

@@ -23,6 +23,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# the scan enable reaches its 2,000 and more flops through a tree of its own
+source flow/common/fanout_tree.tcl
+set enable_buffer [get_cells -of_objects [get_pins -of_objects [get_nets $::env(SCAN_ENABLE)] -filter "direction == input"]]
+set enable_net [get_nets -of_objects [get_pins -of_objects $enable_buffer -filter "direction == output"]]
+fanout_tree $enable_net $::env(SCAN_TREE_BUFFER) 8 scan_enable_tree
+
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_tie_fanout -separation 2 $::env(TIE_LOW)

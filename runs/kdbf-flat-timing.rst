@@ -179,7 +179,7 @@ neighbours' registers, near the 0.25 ns that the port budgets count.
 Layout of route 8
 -----------------
 
-Route 8 is the top on the partition's run 13, which closes on the kit's later cell Liberty. Both checks ran on the
+Route 8 is the top on the partition's run 34, which closes on the kit's later cell Liberty. Both checks ran on the
 sign-off's copy of the cell Liberty and, with ``FLAT_CELL_LIB`` and ``FLAT_DIR=build/flat/kit``, on the kit's own.
 Every rule of both passes on both:
 
@@ -207,6 +207,30 @@ sinks outside the window  0               0
 The sinks arrive from 4.583 to 4.769 ns without derates. The latest arrival with derates leaves 0.09 ns to the
 limit on the platform copy and 0.05 ns on the kit's own.
 
+Layout of route 9
+-----------------
+
+Route 9 is the top on the partition's run 39, in the die of 3,012 by 2,264.3 um. On the sign-off's copy of the cell
+Liberty every rule of both checks passes. On the kit's own files the clock report passes and flat timing misses
+setup in ``func`` at the slow corner:
+
+========================  ==============  ==============
+figure                    platform copy   kit's own
+========================  ==============  ==============
+func slow setup WNS       +0.164 ns       -0.135 ns (20)
+func fast hold WNS        +0.089 ns       +0.047 ns
+shift slow setup WNS      +1.477 ns       +1.426 ns
+shift fast hold WNS       +0.087 ns       +0.044 ns
+setup across the edge     +1.790 ns       +1.602 ns
+hold across the edge      +0.299 ns       +0.271 ns
+latest sink, derated      4.943 ns        4.983 ns
+spread                    0.362 ns        0.400 ns
+sinks outside the window  0               0
+========================  ==============  ==============
+
+The sinks arrive from 4.490 to 4.708 ns without derates. The 20 endpoints that miss on the later files lie inside
+the partitions, whose layout closes on the platform's copy (``runs/kdbf_part-outline.rst``).
+
 Not checked
 -----------
 
@@ -217,4 +241,5 @@ sinks and macros rules have not been seen to fail.
 Open
 ----
 
-Nothing is open on the layout of route 8. The clock report covers mode ``func`` only, as above.
+On the layout of route 9 both checks pass on the sign-off's copy of the cell Liberty. On the kit's later files,
+setup inside the partitions misses by 0.135 ns at 20 endpoints. The clock report covers mode ``func`` only.

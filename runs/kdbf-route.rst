@@ -127,7 +127,7 @@ router violations, antenna nets     0, 0                0, 0                0, 0
 The sink figures are the clock report's, without derates unless marked (``runs/kdbf-flat-timing.rst``). The top's
 flow reports the last global route with one track of overflow on one edge, which detailed routing resolved.
 
-The partition's run 13 (``runs/kdbf_part-routed-signoff.rst``) closes on the kit's later cell Liberty, and the top
+The partition's run 34 (``runs/kdbf_part-outline.rst``) closes on the kit's later cell Liberty, and the top
 was laid out again on its abstract (route 7). The flat clock report then failed its parasitics rule on
 ``clkbuf_leaf_6__00431_``, a leaf of the word clock's tree whose only loads, the capture branch's first buffers, the
 reroot had moved back onto the root. Every tree buffer without a load is now removed after the reroot and the tap,
@@ -154,6 +154,34 @@ tree buffers without a load         1                   0
 Setup at global route reads worse than at the tree and after extraction, as the estimate prices the long
 partition-edge nets heavily. The last global route's overflow was resolved by detailed routing.
 
+Outline of 1,255 by 1,090 um
+----------------------------
+
+Route 9 lays the top out on the partition's run 39 (``runs/kdbf_part-outline.rst``), whose outline of 1,255 by
+1,090 um gives a die of 3,012 by 2,264.3 um (6.82 mm2, aspect 1.33). The spine keeps its 502 um, the plain channel
+its 25 um and the south strips their 60 um. The flow ran unchanged from synthesis:
+
+.. code-block:: text
+
+   clock: 11 trunk cells take the mean arrival from 2.031 to 4.860 ns
+   clock: clkbuf_leaf_6__00431_ drives no load and is removed
+   clock: clkbuf_leaf_7__00431_ drives no load and is removed
+   clock: clkbuf_leaf_8__00431_ drives no load and is removed
+
+==================================  ==================
+figure                              route 9
+==================================  ==================
+setup, hold WNS after placement     +0.368, -0.211 ns
+setup, hold WNS at the tree         +0.604, +0.050 ns
+global route overflow, last pass    4 tracks on 2 edges
+setup WNS, extracted (ns)           +0.363
+hold WNS, extracted (ns)            +0.056
+router violations, antenna nets     0, 0
+==================================  ==================
+
+Detailed routing resolved the last global route's overflow. The flow gate passed on the routed database, with the
+two LOCK rows of ``signoff/pending`` open, and ``make check-floorplan-kdbf`` passed every rule.
+
 Worst paths
 -----------
 
@@ -173,5 +201,5 @@ routing:
 Not run
 -------
 
-Flat timing across both levels is recorded in ``runs/kdbf-flat-timing.rst``. The specification's outline, with
-partitions of 1,254 by 1,117.5 um, was not run here, since the partition's abstract has kept its size.
+Flat timing across both levels is recorded in ``runs/kdbf-flat-timing.rst``. The outline of route 9 follows the
+partition's run 39.

@@ -166,6 +166,48 @@ Its tree spreads 0.207 ns over the register and macro clock pins (``clock_skew_n
 (setup +0.095 ns, hold +0.089 ns), whose tree spread 0.309 ns, with the fenced write-bus registers earliest and the
 C macro's capture flops at the far end of the bottom channel latest.
 
-Not run on this layout: the function, RTL, structure, equivalence, grid, IR drop, DRC and LVS checks, and the
-top, whose die and partition placements still follow the 1,330 x 1,060 um outline. The grid sources in
-``signoff/kdbf_part.layout.toml`` were moved to the TopMetal1 straps of the new outline but not checked.
+Not run on run 31: the function, RTL, structure, equivalence, grid, IR drop, DRC and LVS checks, and the top.
+
+Cell Liberty and the scan enable
+--------------------------------
+
+The sign-off times cells with the flow platform's copy of their Liberty (revision 0.1.3), and the kit's own files
+(0.1.4) are slower. Flat timing of the top on run 12 missed setup inside the partition by 0.070 ns on the later
+files. Run 34 placed the 1,330 x 1,060 um outline on them and met setup by +0.292 ns and hold by +0.117 ns in the
+flow (+0.375 and +0.129 ns in the sign-off's slack check), and its whole sign-off run passed.
+
+On the outline of run 31, the later files gave two new faults. In run 35 the slew repair strung the scan enable's
+2,269 loads on chains of ``load_slew`` buffers, 0.11 ns each, and the flow's timing, which holds ``scan_en`` to the
+8 ns period, missed setup by 1.54 ns (TNS -88 ns) at every stage. Neither sign-off mode has that path, but the
+flow's gate fails on it. The scan enable now gets a buffer tree of its own after global placement
+(``flow/common/fanout_tree.tcl``): its loads are halved across the longer side of their box until eight or fewer
+remain in a group, a ``sg13g2_buf_8`` stands at each group's centre, and the same is done for the buffers.
+
+.. code-block:: text
+
+   fanout tree: net81 level 0, 2269 loads in 477 groups
+   fanout tree: net81 level 1, 477 loads in 64 groups
+   fanout tree: net81 level 2, 64 loads in 8 groups
+
+With the tree (run 36) setup was met, but the later files' larger cells pushed the densest lane-column window to
+67.2%. A lane-column cap of 60% (run 37) and a 100 um strip along the channel mouths (run 38) moved the window
+without bringing it under 65%. Run 39 keeps the tree and returns to the platform's copy, on which the window stays
+at 64.6%, and is the partition's layout from here on.
+
+=========================  ==========  ==========  ==========  ==========  ==========
+figure                     run 35      run 36      run 37      run 38      run 39
+=========================  ==========  ==========  ==========  ==========  ==========
+cell Liberty               kit         kit         kit         kit         platform
+scan enable tree           no          yes         yes         yes         yes
+setup WNS, placement       -1.437 ns   +0.541 ns   +0.542 ns   +0.535 ns   +0.541 ns
+setup WNS, final           -1.542 ns   +0.129 ns   +0.179 ns   +0.146 ns   +0.164 ns
+hold WNS, final            +0.110 ns   +0.097 ns   +0.120 ns   +0.109 ns   +0.098 ns
+utilization                not read    63.8%       64.1%       64.1%       63.1%
+densest lane window        not read    67.2%       66.6%       67.2%       64.6%
+global route overflow      not read    4           3           2           7
+router violations          0           0           0           0           0
+=========================  ==========  ==========  ==========  ==========  ==========
+
+The utilization and windows are ``make check-floorplan-kdbf_part``'s, and the overflow is the last global route's,
+in tracks; detailed routing resolved it in every run. On the later files the top laid out on run 39 misses setup
+by 0.135 ns at 20 endpoints inside the partitions (``runs/kdbf-flat-timing.rst``).

@@ -72,6 +72,10 @@ kdbf-route-7,kdbf,6_final,0.361,0.000,0.051,,0,,runs/kdbf-route.rst
 kdbf-route-8,kdbf,4_cts,0.170,0.000,0.050,,,,runs/kdbf-route.rst
 kdbf-route-8,kdbf,5_1_global_route,-0.161,,0.057,9,,,runs/kdbf-route.rst
 kdbf-route-8,kdbf,6_final,0.351,0.000,0.061,,0,,runs/kdbf-route.rst
+kdbf-route-9,kdbf,3_place,0.368,0.000,-0.211,,,,runs/kdbf-route.rst
+kdbf-route-9,kdbf,4_cts,0.604,0.000,0.050,,,,runs/kdbf-route.rst
+kdbf-route-9,kdbf,5_1_global_route,0.353,0.000,0.052,4,,,runs/kdbf-route.rst
+kdbf-route-9,kdbf,6_final,0.363,0.000,0.056,,0,,runs/kdbf-route.rst
 kdbf-signoff-1,kdbf,signoff,,,,,,,runs/kdbf-signoff.rst
 kdbf-signoff-2,kdbf,signoff,0.625,,0.098,,0,788610,runs/kdbf-signoff.rst
 kdbf-signoff-3,kdbf,signoff,0.625,,0.098,,0,788614,runs/kdbf-signoff.rst
@@ -137,3 +141,15 @@ kdbf_part-32,kdbf_part,3_place,-0.435,-35.533,-0.044,,,382192,runs/kdbf_part-out
 kdbf_part-32,kdbf_part,4_cts,0.481,0.000,0.150,,,399874,runs/kdbf_part-outline.rst
 kdbf_part-32,kdbf_part,5_1_global_route,0.423,0.000,0.150,3,,402615,runs/kdbf_part-outline.rst
 kdbf_part-33,kdbf_part,5_1_global_route,0.087,0.000,0.086,579,,402748,runs/kdbf_part-outline.rst
+kdbf_part-34,kdbf_part,6_final,0.292,0.000,0.117,,0,401650,runs/kdbf_part-outline.rst
+kdbf_part-34,kdbf_part,signoff,0.375,,0.129,,,,runs/kdbf_part-outline.rst
+kdbf_part-35,kdbf_part,3_place,-1.437,,-0.200,,,,runs/kdbf_part-outline.rst
+kdbf_part-35,kdbf_part,6_final,-1.542,-88.045,0.110,,0,409895,runs/kdbf_part-outline.rst
+kdbf_part-36,kdbf_part,3_place,0.541,0.000,-0.196,,,,runs/kdbf_part-outline.rst
+kdbf_part-36,kdbf_part,6_final,0.129,0.000,0.097,4,0,408973,runs/kdbf_part-outline.rst
+kdbf_part-37,kdbf_part,6_final,0.179,0.000,0.120,3,0,410798,runs/kdbf_part-outline.rst
+kdbf_part-38,kdbf_part,6_final,0.146,0.000,0.109,2,0,,runs/kdbf_part-outline.rst
+kdbf_part-39,kdbf_part,3_place,0.541,0.000,-0.103,,,,runs/kdbf_part-outline.rst
+kdbf_part-39,kdbf_part,4_cts,0.263,0.000,0.151,,,,runs/kdbf_part-outline.rst
+kdbf_part-39,kdbf_part,5_1_global_route,0.273,0.000,0.061,7,,,runs/kdbf_part-outline.rst
+kdbf_part-39,kdbf_part,6_final,0.164,0.000,0.098,,0,404691,runs/kdbf_part-outline.rst

@@ -73,7 +73,8 @@ First review
      - serious
      - The window is 4.45 to 4.85 ns without derates, and the clock report measures with derates and common-path
        credit.
-     - clock report of the first routed top
+     - clock report of the routed top: on route 9 every sink within 4.49 to 4.71 ns without derates, latest
+       4.94 ns with derates, spread 0.36 ns (``runs/kdbf-flat-timing.rst``)
    * - R10
      - AVDD on TopMetal2 crossed the VDD and VSS straps over the PHY.
      - serious
@@ -84,7 +85,8 @@ First review
      - serious
      - Sequencer, output FIFO, lane input registers and coefficient stage move into the channels, and the column is
        held to 65% local density.
-     - floorplan check on the placed partition and its congestion map
+     - floorplan check on the placed partition and its congestion map; on run 39 the densest 100 um window reads
+       64.6% (``runs/kdbf_part-outline.rst``)
    * - R12
      - Scan capture through ``kdbf_clock_mux`` was timed in no mode.
      - minor
@@ -164,6 +166,7 @@ Changes after the first synthesis
        needed a 1,460 um partition (a 7.54 mm2 die) while the top overflowed its 440 um spine into the plain channels.
      - serious
      - Lanes with three real products and whole products in one stage, an 8-word output FIFO, fewer delay flops in
-       the partition and at the top, 1,330 x 1,060 um partitions, a 502 um spine and a 60 um south strip, within
-       7 mm2 at an aspect of 1.43 (the 1.3 target stays open).
-     - floorplan check and ``die_area_um2`` goal of each layout run
+       the partition and at the top, 1,255 x 1,090 um partitions with wider pin channels, a 502 um spine and a
+       60 um south strip: 6.82 mm2 at an aspect of 1.33, the partition's rows 63.1% full.
+     - floorplan check and ``die_area_um2`` goal of each layout run; met on the partition's run 39 and the top's
+       route 9 (``runs/kdbf_part-outline.rst``)

@@ -74,6 +74,10 @@ PHY packet with link reset 1                    Windows are not seen until a PHY
                                                 an OVERRUN for every pulse so staged.
 ``reset lock AT K B``                           As ``reset lock``, with the lock back for B word-clock cycles inside
                                                 the loss.
+``stray AT LANE D``                             A word without the frame strobe on lane LANE, D word-clock cycles
+                                                after the last word of excess snapshot AT, in a window without skew
+                                                or reset: one FRAMING after the window's LINE_DONE and EXCESS, and
+                                                the line is complete.
 ==============================================  ======================================================================
 
 A lane skew of more than 8 word-clock cycles can pair lanes across snapshots, because each lane repeats every 20
@@ -121,7 +125,7 @@ After any change to the model or the generator, the files are written again and 
 Tests
 -----
 
-``python3 -m pytest tests/test_model.py`` runs 37 tests in about 5 seconds, and all 37 pass.
+``python3 -m pytest tests/test_model.py`` runs 38 tests in about 5 seconds, and all 38 pass.
 
 ============================================  ======================================================================
 test                                          reference

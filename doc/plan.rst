@@ -428,7 +428,7 @@ are the top's own. No chain exceeds 1,000 flops, and none ends on a synchronizer
 Floorplan
 ---------
 
-The die is a landscape rectangle of 3,012 by 2,265 um (6.82 mm2 against the 7 mm2 reservation, aspect 1.33). The
+The die is a landscape rectangle of 3,012 by 2,264.3 um (6.82 mm2 against the 7 mm2 reservation, aspect 1.33). The
 outline follows from the areas that synthesis gives, derived below.
 
 .. code-block:: text
@@ -457,7 +457,8 @@ south strip     60 high              port registers only: descriptor interface w
 plain channel   25                   between the upper and lower partitions, routing and repeaters only
 ==============  ===================  ===================================================================
 
-The width is 2 x 1,255 + 502 = 3,012 um and the height 2 x 1,090 + 25 + 60 = 2,265 um. Each south strip reaches
+The width is 2 x 1,255 + 502 = 3,012 um and the height 2 x 1,090 + 25 + 60 = 2,265 um, which the row grid takes to
+2,264.3 um and a plain channel of 24.7 um. Each south strip reaches
 the spine through the 61 um corridor beside the PHY (41 um of rows and the 20 um keep-out), which holds far more than
 the 35 and 42 signals of the port registers.
 
@@ -471,7 +472,7 @@ about 0.66 mm2 of rows beside the SRAMs and their halos, which the partition's f
 registers, is cut from 100 to 60 um. The SRAM column and its halos block about 0.71 mm2 in any outline, and the
 routed cells take about 0.40 mm2, so 62% allows at most 0.65 mm2 of rows and a core of at most 1.36 mm2. At a height
 of 1,090 um that allows a partition of about 1,265 um in width, and an aspect that rounds to 1.3 about 1,275 um. The
-partition is 1,255 by 1,090 um, with 0.641 mm2 of rows, and the die 3,012 by 2,265 um.
+partition is 1,255 by 1,090 um, with 0.641 mm2 of rows, and the die 3,012 by 2,264.3 um.
 
 Inside a partition, as placed at R0, the SRAMs stand in one column against the outer (west) edge. From the top: A0
 (R0, pins down), an 85 um channel, A1 (MX, pins up), B0 (R0, pins down), an 85 um channel, B1 (MX, pins up), C (R0,
@@ -553,6 +554,8 @@ RTL freeze
 The RTL is frozen as of commit 8a916bd. At that point the partition's routed layout holds 0.397 mm2 of standard cells
 in an outline of 1,330 by 1,060 um and passes its whole sign-off run, and the die is 3,162 by 2,204.5 um. From then on
 an RTL change needs a reason from a report, a review finding or a failing test, and is recorded with it in ``runs/``.
+The outline has since changed to 1,255 by 1,090 um and the die to 3,012 by 2,264.3 um, with the RTL unchanged
+(``runs/kdbf_part-outline.rst``).
 
 ======================  ============================================================================================
 commit                  change and its reason

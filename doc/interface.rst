@@ -74,7 +74,8 @@ port                       dir  description
 ``cq_last``                out  the sample is gate N-1 of its line
 ``cq_seq[1:0]``            out  sequence number bits stored with the line
 ``st_free``                out  a buffer half is free for the next line
-``st_idle``                out  both halves free and no line being written, waiting or compressed
+``st_idle``                out  both halves free, no line being written, waiting or compressed, and the output
+                                FIFO empty
 =========================  ===  ================================================================================
 
 The write bus (``bw_gate`` and ``bw_data``) also carries the parameters of a new line and the coefficient words,
@@ -105,6 +106,10 @@ Sequence of one line at a partition's ports:
 Coefficient words are written only while ``st_idle`` is high in all four partitions, and no line opens until the last
 word has been written. A word presented before rising edge E is in the coefficient SRAM after edge E+1.
 
+A partition is idle only once its last compressed sample has been taken by the merger. Samples that wait in the
+output FIFO, for example while ``cq_ready`` is held low, keep ``st_idle`` low, because they were computed with the
+coefficients in use and have not left the partition yet.
+
 ``st_free`` and ``st_idle`` are registered and lag the events that change them by at most two cycles. The top makes its
 decisions at least 40 cycles apart, so the lag is never seen. The compressed samples of one gate leave in local beam
 order, and a gate starts only when the FIFO has room for its samples and those of the gate before it, so backpressure
@@ -117,7 +122,8 @@ Where requests meet
 case                                     outcome
 =======================================  ==========================================================================
 COEFS against a line in any state        COEFS waits at its header until no line is armed, received, waiting or
-                                         compressed. The taps apply from the next PULSE.
+                                         compressed and every partition shows ``st_idle``. The taps apply from the
+                                         next PULSE.
 WEIGHTS against a pending dwell copy     WEIGHTS waits at its header until the copy has been made at the window
                                          start of the dwell PULSE.
 WEIGHTS or COEFS held for 131,072        The armed pulse is disarmed, its dwell copy made, DISARMED sent, and the

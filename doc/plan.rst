@@ -267,8 +267,9 @@ reported by a BAD_PARAM status word. S is not range-checked.
 Holds. The decoder holds a packet at its header, with ``desc_ready`` low, in these cases:
 
 * WEIGHTS waits while a dwell copy is pending, so the shadow set is never overwritten before the copy.
-* COEFS waits until no line is armed, being received, waiting or being compressed in any partition. The new taps then
-  apply from the next PULSE, and every line uses one coefficient set. COEFS writes all four coefficient SRAMs.
+* COEFS waits until no line is armed, being received, waiting or being compressed in any partition, and until no
+  compressed sample waits in a partition's output FIFO. A partition is idle only when all of these hold. The new taps
+  then apply from the next PULSE, and every line uses one coefficient set. COEFS writes all four coefficient SRAMs.
 * If a WEIGHTS or COEFS packet has waited 131,072 core cycles (1.05 ms, longer than any pulse interval) while a pulse is
   armed and no window is running, the pulse is disarmed, its pending dwell copy is made, a DISARMED status word is sent,
   and the packet goes on. A link that has failed can therefore be repaired by a PHY packet sent behind it.

@@ -72,6 +72,9 @@ PHY packet with link reset 1                    Windows are not seen until a PHY
 ``uneven``                                      Holds one partition's output behind the others', so that it still
                                                 compresses while the others have a free half; the next window start is
                                                 an OVERRUN for every pulse so staged.
+``drain``                                       The testbench releases the last samples of the line in progress one
+                                                at a time and requests REPORTs of its own meanwhile. Nothing is listed,
+                                                and the lines do not change.
 ``reset lock AT K B``                           As ``reset lock``, with the lock back for B word-clock cycles inside
                                                 the loss.
 ``stray AT LANE D``                             A word without the frame strobe on lane LANE, D word-clock cycles

@@ -504,7 +504,7 @@ def format_records(records):
                 lines.append(" ".join(["snap"] + values))
         elif kind in ("gap", "after", "ready"):
             lines.append(f"{kind} {record[1]}")
-        elif kind == "uneven":
+        elif kind in ("uneven", "drain"):
             lines.append(kind)
         elif kind == "reset":
             lines.append(" ".join(["reset", record[1]] + [str(value) for value in record[2:] if value is not None]))
@@ -547,7 +547,7 @@ def parse_records(text):
             if tokens[1] not in READY_MODES:
                 raise ValueError(f"unknown ready mode {tokens[1]}")
             records.append((kind, tokens[1]))
-        elif kind == "uneven":
+        elif kind in ("uneven", "drain"):
             records.append((kind,))
         elif kind == "reset":
             periods = int(tokens[3]) if tokens[1] == "lock" else None

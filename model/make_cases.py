@@ -156,6 +156,9 @@ def pause():
     case = Timeline("pause", 3, "one pulse and then nothing: the last line must still come out")
     case.desc(encode_coefs(FIRST_WAVEFORM.coefficients))
     case.pulse_window(Pulse(128, 16, 6, 0x31))
+
+    # the last samples leave one at a time behind REPORT requests, while the halves are already free
+    case.add("drain")
     return case
 
 

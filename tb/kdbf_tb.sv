@@ -18,6 +18,8 @@ module kdbf_tb;
   localparam int STALL_SETTLE_CYCLES = 400;
   localparam int OUTPUT_PATH_CYCLES = 6;
   localparam int UNEVEN_WORD_LIMIT = 24;
+  localparam int PATH_WORDS = 4;
+  localparam int PROBE_SETTLE_CYCLES = 16;
 
   localparam int KIND_SAMPLE = 0;
   localparam int KIND_LAST = 1;
@@ -35,8 +37,9 @@ module kdbf_tb;
   localparam int BAD_PARAM = 10;
 
   localparam int TYPE_PHY = 4;
+  localparam int TYPE_STATUS = 5;
 
-  typedef enum {DESC, HELD, WINDOW, GAP, AFTER, READY, UNEVEN, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW, STRAY}
+  typedef enum {DESC, HELD, WINDOW, GAP, AFTER, READY, UNEVEN, DRAIN, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW, STRAY}
     record_kind;
 
   typedef struct {
@@ -52,6 +55,14 @@ module kdbf_tb;
   } record_t;
 
   typedef enum {READY_ALWAYS, READY_RANDOM, READY_HELD} ready_mode_t;
+
+  typedef struct {
+    int  left[PARTITIONS];
+    int  path;
+    int  idle;
+    bit  drained;
+    int  line_number;
+  } probe_t;
 
   // design under test
   logic        clk = 1'b0;
@@ -154,6 +165,8 @@ module kdbf_tb;
   longint      statuses_checked = 0;
   bit [15:0]   ready_pattern = 16'hace1;
   bit          single_word = 1'b0;
+  probe_t      probes[$];
+  int          probes_answered = 0;
 
   // settings as link reset, lane enable, polarity and equalizer
   bit [24:0]   settings_default = {1'b0, 4'hf, 4'h0, 16'h0000};
@@ -257,8 +270,8 @@ module kdbf_tb;
           endcase
           records.push_back(record);
         end
-        "uneven": begin
-          record.kind = UNEVEN;
+        "uneven", "drain": begin
+          record.kind = tokens[0] == "uneven" ? UNEVEN : DRAIN;
           records.push_back(record);
         end
         "gap", "after": begin
@@ -471,6 +484,13 @@ module kdbf_tb;
   end
 
   function automatic void take(bit [31:0] data, bit [7:0] tag);
+    foreach (probes[index]) begin
+      if (probes[index].path < PATH_WORDS) begin
+        probes[index].path++;
+        if (tag[7:6] != 2'(KIND_STATUS))
+          probes[index].left[int'(tag[5:2]) / PARTITION_BEAMS]--;
+      end
+    end
     case (int'(tag[7:6]))
       KIND_SAMPLE, KIND_LAST: take_sample(data, tag);
       KIND_STATUS: take_status(data, tag);
@@ -513,6 +533,12 @@ module kdbf_tb;
     int seq;
 
     statuses_checked++;
+    if (code == REPORT && probes_answered < probes.size()) begin
+      check_report(data);
+      probes[probes_answered].idle = int'(data[27]);
+      probes_answered++;
+      return;
+    end
     foreach (status_code[entry]) begin
       if (index < 0 && !status_seen[entry] && status_code[entry] == code)
         index = entry;
@@ -873,6 +899,99 @@ module kdbf_tb;
     end
   endtask
 
+  // A sample still due from a line that has begun to leave is in its partition unless it is among the words of the
+  // output path, which are the next PATH_WORDS words to leave. Probes are judged once those words have been seen.
+  function automatic void add_probe(int line_number, bit drained);
+    probe_t probe = '{left: '{default: 0}, path: 0, idle: -1, drained: drained, line_number: line_number};
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      foreach (beam_lines[beam][position]) begin
+        int line = beam_lines[beam][position];
+        if (pulse_started(line_pulse[line]))
+          probe.left[beam / PARTITION_BEAMS] += line_gates[line] - (position == 0 ? beam_position[beam] : 0);
+      end
+    end
+    probes.push_back(probe);
+  endfunction
+
+  task automatic probe_report(int line_number, bit drained);
+    desc_queue.push_back(header(TYPE_STATUS));
+    desc_pushed++;
+    wait_accepted(desc_pushed);
+    add_probe(line_number, drained);
+    wait_cycles(PROBE_SETTLE_CYCLES);
+  endtask
+
+  function automatic bit pulse_due(int pulse);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      foreach (beam_lines[beam][position]) begin
+        if (line_pulse[beam_lines[beam][position]] == pulse)
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void judge_probes();
+    int waiting = 0;
+    foreach (probes[index]) begin
+      probe_t probe = probes[index];
+      int     busy = -1;
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        if (busy < 0 && probe.left[partition] > 0)
+          busy = partition;
+      end
+      waiting += int'(busy >= 0);
+      if (probe.idle < 0)
+        fail($sformatf("REPORT %0d of the drain at case line %0d did not appear", index, probe.line_number));
+      else if (busy >= 0 && probe.idle == 1)
+        fail($sformatf("REPORT %0d shows all partitions idle while partition %0d still holds %0d samples",
+                       index, busy, probe.left[busy]));
+      else if (probe.drained && probe.idle == 0)
+        fail($sformatf("REPORT %0d shows a partition busy after every line has left", index));
+    end
+    $display("drain: %0d REPORTs, %0d of them while samples waited in a partition", probes.size(), waiting);
+  endfunction
+
+  // The output is held over the last gates of the line in progress and then released one word at a time, with a
+  // REPORT requested before every word. The partitions then free their halves while samples still wait.
+  task automatic drain_with_reports(int line_number);
+    ready_mode_t mode = ready_mode;
+    int          pulse;
+    int          last;
+
+    foreach (status_code[index]) begin
+      if (status_code[index] == REPORT && !status_seen[index])
+        fail($sformatf("the drain at case line %0d follows a REPORT that has not left", line_number));
+    end
+    if (beam_lines[0].size() == 0)
+      return;
+    pulse = line_pulse[beam_lines[0][0]];
+    last = pulse_gates[pulse] - 1;
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      while (beam_lines[beam].size() > 0 && line_pulse[beam_lines[beam][0]] == pulse && beam_position[beam] < last - 2)
+        @(posedge clk);
+    end
+    ready_mode = READY_HELD;
+    wait_cycles(STALL_SETTLE_CYCLES);
+
+    // two REPORTs at most wait at a time, because the merger serves the status queue once in every round
+    while (pulse_due(pulse)) begin
+      if (probes.size() - probes_answered < 2)
+        probe_report(line_number, 1'b0);
+      single_word = 1'b1;
+      wait_cycles(OUTPUT_PATH_CYCLES + PROBE_SETTLE_CYCLES);
+    end
+    ready_mode = mode == READY_HELD ? READY_ALWAYS : mode;
+    while (probes_answered < probes.size())
+      @(posedge clk);
+
+    wait_cycles(STALL_SETTLE_CYCLES);
+    probe_report(line_number, all_lines_left());
+    while (probes_answered < probes.size())
+      @(posedge clk);
+    judge_probes();
+  endtask
+
   task automatic play_timeline();
     int gap = DEFAULT_GAP;
     int reset_index = -1;
@@ -896,6 +1015,7 @@ module kdbf_tb;
         AFTER: wait_launched(window_start + CYCLES_PER_SNAPSHOT * record.count);
         READY: ready_mode = ready_mode_t'(record.count);
         UNEVEN: stage_uneven();
+        DRAIN: drain_with_reports(record.line_number);
         SKEW: begin
           skew_change = 1'b1;
           delay = record.delay;
@@ -915,6 +1035,14 @@ module kdbf_tb;
   endtask
 
   // results
+  function automatic bit all_lines_left();
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      if (beam_lines[beam].size() > 0)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit all_seen();
     for (int beam = 0; beam < BEAMS; beam++) begin
       if (beam_lines[beam].size() > 0)

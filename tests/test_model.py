@@ -257,7 +257,8 @@ def test_stray_word_is_one_framing_error():
 
 
 def test_ready_modes_are_checked():
-    assert model.parse_records("ready held\nuneven\n") == [("ready", "held"), ("uneven",)]
+    assert model.parse_records("ready held\nuneven\ndrain\n") == [("ready", "held"), ("uneven",), ("drain",)]
+    assert model.format_records([("drain",)]) == "drain\n"
     with pytest.raises(ValueError):
         model.parse_records("ready sometimes\n")
 

@@ -352,7 +352,7 @@ at the ports can tell it from the design. Both levels were run with
 =========  ====================  ====================  ====================
 level      bar (all, control)    before                after
 =========  ====================  ====================  ====================
-partition  26 of 30, 14 of 20    27 of 30, 18 of 20    27 of 30, 18 of 20
+partition  26 of 30, 14 of 20    27 of 30, 18 of 20    27 of 30, 19 of 20
 top        26 of 30, 14 of 20    26 of 30, 17 of 20    26 of 30, 18 of 20
 =========  ====================  ====================  ====================
 
@@ -370,6 +370,18 @@ case lists one FRAMING for each window, and a lost word leaves one unmatched. On
 The case record is ``stray AT LANE D``. It puts the word D word-clock cycles behind the last word of snapshot AT on
 lane LANE, in the next window. The model lists one FRAMING for it, leaves the line as it is, and accepts it only behind
 an excess snapshot of an armed window without skew or reset.
+
+Partition survivor 101 dropped the output FIFO from ``st_idle``, which then rose as soon as both halves were free.
+The two differ only while a partition's last samples wait in its output FIFO. The specification now counts those
+samples as keeping the partition busy, in REPORT bit 27 and in the COEFS hold. The ``pause`` run ends with a
+``drain`` record. The output is held over the last gates of its 128-gate line until every partition has freed its
+half, and the samples are then released one word at a time, with a REPORT requested before each word while at most
+two wait. For each REPORT the testbench counts the samples of every partition that had not left when the request was
+taken, less those among the next four words at the port, which is all that the merger's output path can hold. A
+REPORT with bit 27 set while a partition still held a sample fails the run, and so does a last REPORT with bit 27
+clear after every line has left. Of the 14 REPORTs in the run, 12 are requested while samples wait in a partition. On
+the mutant the ``pause`` run fails with ``REPORT 5 shows all partitions idle while partition 0 still holds 7
+samples``. The cycle in which a held COEFS goes on is not checked.
 
 Not visible at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,12 +418,6 @@ top 22             half 0's parameter clock gate runs on the inverted      the p
 top 24             the word-clock mux's ``clk`` input is inverted          it shows only with ``scan_mode`` at 1,
                                                                            which the functional runs hold at 0
 =================  ======================================================  ==========================================
-
-Partition survivor 101 drops the output FIFO from ``st_idle``, which then rises as soon as both halves are free. The
-two differ only while a partition's last samples still wait in its output FIFO, in REPORT bit 27 and in the cycle in
-which a held COEFS goes on. The specification defines ``st_idle`` as both halves free with no line being written,
-waiting or compressed, which the mutant meets as well, so no test from it can tell them apart. It needs the
-specification to say whether samples in a partition's output FIFO keep it busy.
 
 The reasons above are arguments from the RTL and the specification, and none of these mutants has been proved
 equivalent. The top was synthesized from a copy of the RTL with survivor 2, and again with survivor 107, and each

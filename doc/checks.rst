@@ -146,8 +146,8 @@ input                                                           result
 ==============================================================  ====================================================
 ``XPROP_NETLISTS=tests/cases/xprop_unreset_part.sv``, a         ``FAIL u_part0.st_free unknown from cycle 5`` and
 partition whose ``st_free`` register has no reset               the same for the other three, 4 of 16 outputs
-``SCAN_SAMPLE=tests/cases/scan_broken.v``                       ``FAIL chain 1: broken after
-                                                                u_phy_ctrl.u_lock_sync.first[0]$_DFF_PP0_``
+``SCAN_SAMPLE=tests/cases/scan_broken.v``                       ``FAIL chain 1: broken after``
+                                                                ``u_phy_ctrl.u_lock_sync.first[0]$_DFF_PP0_``
 ``SCAN_SAMPLE=tests/cases/scan_sync_end.v``                     ``FAIL chain 1 last flop: ... is a synchronizer's
                                                                 first stage``
 ``SCAN_SAMPLE=tests/cases/scan_gate_closed.v``, a clock gate    the trace passes, and the shift fails with 129 of

@@ -36,29 +36,29 @@ the first word. Lane ``L`` carries elements ``4L`` to ``4L+3`` in the order I0, 
 ``4L+m`` has its I part in word ``2m`` and its Q part in word ``2m+1``. The eight words of a lane are consecutive with
 valid high, and valid is low for the remaining 12 word-clock cycles of the snapshot period.
 
-==================  =======  ===============================================================================
-unit                level    function
-==================  =======  ===============================================================================
-``kdbf_lane_rx``    top      captures one lane at the PHY pins on ``wclk``, 8-entry dual-clock FIFO with
-                             Gray-coded pointers (four instances)
-``kdbf_deskew``     top      aligns the four lanes on their frame strobes, assembles 16 complex elements,
-                             finds window starts and gaps
-``kdbf_fft16``      top      16-point radix-2 FFT with two butterfly units and 4-bit twiddles
-``kdbf_interp``     top      16 steered beams from three orthogonal beams each, two complex
-                             multiply-accumulate units, double-buffered weights
-``kdbf_beam_dist``  top      carries steered-beam pairs, line parameters and coefficient words up the spine,
-                             on one write bus to each partition
-``kdbf_desc_dec``   top      decodes descriptor packets and makes the one swap-or-drop decision for all
-                             partitions at each window start
-``kdbf_out_merge``  top      round-robin merge of the four ``cq_`` streams and the status queue
-``kdbf_phy_ctrl``   top      PHY setting registers, lock synchronizer, link reset sequence
-``kdbf_ct_buffer``  part     ping-pong corner turn in four 512x64 SRAMs (A0, A1, B0, B1)
-``kdbf_coef_store`` part     64x64 SRAM, word k holds long-pulse tap k in bits 31:0 and short-pulse tap k
-                             in bits 63:32
-``kdbf_pc_lane``    part     complex 16x16 multiply and 40-bit accumulate, shift, round, saturate
-``kdbf_pc_seq``     part     gate and tap counters, buffer half ownership, pulse parameters per half
-``kdbf_cq_fifo``    part     8-word output FIFO toward the merger
-==================  =======  ===============================================================================
+====================  =======  ===============================================================================
+unit                  level    function
+====================  =======  ===============================================================================
+``kdbf_lane_rx``      top      captures one lane at the PHY pins on ``wclk``, 8-entry dual-clock FIFO with
+                               Gray-coded pointers (four instances)
+``kdbf_deskew``       top      aligns the four lanes on their frame strobes, assembles 16 complex elements,
+                               finds window starts and gaps
+``kdbf_fft16``        top      16-point radix-2 FFT with two butterfly units and 4-bit twiddles
+``kdbf_interp``       top      16 steered beams from three orthogonal beams each, two complex
+                               multiply-accumulate units, double-buffered weights
+``kdbf_beam_dist``    top      carries steered-beam pairs, line parameters and coefficient words up the spine,
+                               on one write bus to each partition
+``kdbf_desc_dec``     top      decodes descriptor packets and makes the one swap-or-drop decision for all
+                               partitions at each window start
+``kdbf_out_merge``    top      round-robin merge of the four ``cq_`` streams and the status queue
+``kdbf_phy_ctrl``     top      PHY setting registers, lock synchronizer, link reset sequence
+``kdbf_ct_buffer``    part     ping-pong corner turn in four 512x64 SRAMs (A0, A1, B0, B1)
+``kdbf_coef_store``   part     64x64 SRAM, word k holds long-pulse tap k in bits 31:0 and short-pulse tap k
+                               in bits 63:32
+``kdbf_pc_lane``      part     complex 16x16 multiply and 40-bit accumulate, shift, round, saturate
+``kdbf_pc_seq``       part     gate and tap counters, buffer half ownership, pulse parameters per half
+``kdbf_cq_fifo``      part     8-word output FIFO toward the merger
+====================  =======  ===============================================================================
 
 Every arithmetic step below is exact integer arithmetic on two's complement numbers. ``>>`` is an arithmetic shift
 right (rounding toward minus infinity), and ``sat16`` clips to the range -32768 to 32767. The Python reference model
@@ -340,12 +340,12 @@ That leaves 22 cycles. With one interpolation unit the sum would be exactly 100.
 Memories
 --------
 
-=================================  =====  =======================================
-macro                              count  use
-=================================  =====  =======================================
+===================================  =====  =======================================
+macro                                count  use
+===================================  =====  =======================================
 ``RM_IHPSG13_1P_512x64_c2_bm_bist``  16     corner-turn buffers A0, A1, B0, B1
 ``RM_IHPSG13_1P_64x64_c2_bm_bist``   4      coefficients
-=================================  =====  =======================================
+===================================  =====  =======================================
 
 They are reached only through ``kdbf_sram_512x64`` and ``kdbf_sram_64x64``, which tie the BIST inputs inactive and
 ``A_DLY`` high as the datasheet recommends. An A word holds local beam 0 in bits 31:0 and beam 1 in bits 63:32, a B word
@@ -395,7 +395,7 @@ FIFO write pointers (``wclk``)     ``clk``     Gray code, two-flop synchronizer
 FIFO read pointers (``clk``)       ``wclk``    Gray code, two-flop synchronizer
 FIFO data                          ``clk``     qualified by the synchronized write pointer
 PHY ``LOCK``                       ``clk``     two-flop synchronizer
-``rst_n``                          each domain reset synchronizer
+``rst_n``                          each        reset synchronizer
 link reset (``clk`` register)      ``wclk``    reset synchronizer
 =================================  ==========  ===================================================
 
@@ -514,21 +514,21 @@ PHY views
 ``RX_P[3:0]`` and ``RX_N[3:0]`` on the south edge, VDD and VSS on TopMetal1 in its northern part, and AVDD and AVSS on
 TopMetal1 in a band along its south edge. It needs a 20 um keep-out on its three inner sides.
 
-=========================  =========  =================================================================
-pin                        direction  timing
-=========================  =========  =================================================================
-``WCLK``                   output     50 MHz word clock
-``LANEn_DATA[15:0]``       output     0.4 to 1.6 ns after ``WCLK`` rises (n = 0 to 3)
-``LANEn_VALID``            output     as data
-``LANEn_FRAME``            output     as data
-``LOCK``                   output     asynchronous level
-``CCLK``                   input      core clock, 1.1 ns of internal insertion
-``CFG_LINK_RST``           input      2.0 ns setup and 0.3 ns hold to ``CCLK``
-``CFG_LANE_EN[3:0]``       input      as above
-``CFG_POLARITY[3:0]``      input      as above
-``CFG_EQ[15:0]``           input      as above
-``RX_P[3:0]``, ``RX_N[3:0]`` input    analog, straight to the pads
-=========================  =========  =================================================================
+=============================  =========  =================================================================
+pin                            direction  timing
+=============================  =========  =================================================================
+``WCLK``                       output     50 MHz word clock
+``LANEn_DATA[15:0]``           output     0.4 to 1.6 ns after ``WCLK`` rises (n = 0 to 3)
+``LANEn_VALID``                output     as data
+``LANEn_FRAME``                output     as data
+``LOCK``                       output     asynchronous level
+``CCLK``                       input      core clock, 1.1 ns of internal insertion
+``CFG_LINK_RST``               input      2.0 ns setup and 0.3 ns hold to ``CCLK``
+``CFG_LANE_EN[3:0]``           input      as above
+``CFG_POLARITY[3:0]``          input      as above
+``CFG_EQ[15:0]``               input      as above
+``RX_P[3:0]``, ``RX_N[3:0]``   input      analog, straight to the pads
+=============================  =========  =================================================================
 
 The project writes a LEF, Liberty at the slow, typical and fast corners, a SystemVerilog model that the testbench feeds
 from a package, a GDS that holds only pin and obstruction shapes, and an empty SPICE subcircuit, so that DRC and LVS
@@ -537,14 +537,14 @@ see its pins and keep AVDD on its own net. All are generated by a committed scri
 Size
 ----
 
-=========  ==========================  =================================================================
-level      cells (estimate)            notes
-=========  ==========================  =================================================================
-partition  26,500 to 28,000 at 4 lanes  each lane about 6,100 (four 16x16 multipliers), plus about 1,500
-                                        SRAM hold buffers
-top        20,000 to 25,000            FFT about 6,000, interpolator with double-buffered weights about
-                                        14,000
-=========  ==========================  =================================================================
+=========  ============================  =================================================================
+level      cells (estimate)              notes
+=========  ============================  =================================================================
+partition  26,500 to 28,000 at 4 lanes   each lane about 6,100 (four 16x16 multipliers), plus about 1,500
+                                         SRAM hold buffers
+top        20,000 to 25,000              FFT about 6,000, interpolator with double-buffered weights about
+                                         14,000
+=========  ============================  =================================================================
 
 Trial synthesis counts the logic cells, buffers and ties aside, with the synthesis settings that the flow keeps, and
 ``LANES`` is set to the allowed value that comes nearest 26,000 per partition. Both counts are recorded in ``runs/``.

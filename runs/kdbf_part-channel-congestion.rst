@@ -30,14 +30,14 @@ The outline was sized from the synthesized area (see ``kdbf_part-synthesis``), e
 limit of 35% so that only the SRAMs' own registers and buffers are placed there, and the adjustments were lowered
 to 0.3, 0.15, 0.1 and 0.1. The next run used the committed RTL at 471d2f9 and a 1,460 um outline.
 
-=========================  ==========  ==========
-figure                     before      after
-=========================  ==========  ==========
-global route overflow      20,502      894
-utilization after the tree 73.1%       60.3%
-lane column after the tree 67.3%       62.5%
-detailed route violations  not routed  0
-=========================  ==========  ==========
+===========================  ==========  ==========
+figure                       before      after
+===========================  ==========  ==========
+global route overflow        20,502      894
+utilization after the tree   73.1%       60.3%
+lane column after the tree   67.3%       62.5%
+detailed route violations    not routed  0
+===========================  ==========  ==========
 
 The detailed route of that run took 9 minutes on 8 threads. Its timing was not extracted, because the capture
 flops were moved before the final stage ran (``kdbf_part-capture-flops``).

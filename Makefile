@@ -46,18 +46,19 @@ gate-%:
 equiv-%:
 	$(CI_LEVEL) equivalence
 
-# hand-off views of both levels
-HANDOFF_FILES = \
-  build/kdbf_part/6_final.gds build/kdbf_part/kdbf_part.lef \
-  build/kdbf_part/kdbf_part_slow.lib build/kdbf_part/kdbf_part_typ.lib build/kdbf_part/kdbf_part_fast.lib \
-  build/kdbf_part/6_final.v build/kdbf/6_final.gds build/kdbf/6_final.v \
-  views/slink_phy/slink_phy.lef views/slink_phy/slink_phy_slow.lib views/slink_phy/slink_phy_typ.lib \
-  views/slink_phy/slink_phy_fast.lib
+# hand-off views of both levels, each file named after its level
+HANDOFF_VIEWS = \
+  build/kdbf_part/kdbf_part.lef build/kdbf_part/kdbf_part_slow.lib build/kdbf_part/kdbf_part_typ.lib \
+  build/kdbf_part/kdbf_part_fast.lib views/slink_phy/slink_phy.lef views/slink_phy/slink_phy_slow.lib \
+  views/slink_phy/slink_phy_typ.lib views/slink_phy/slink_phy_fast.lib
 handoff: kdbf_part-abstract kdbf-gds views
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES) $(HANDOFF)/
+	cp $(HANDOFF_VIEWS) $(HANDOFF)/
+	$(foreach level,$(LEVELS),$(foreach kind,.gds .v .spef _slow.spef _fast.spef, \
+	  cp build/$(level)/6_final$(kind) $(HANDOFF)/$(level)$(kind);))
+	cp build/slink_phy/slink_phy.gds $(HANDOFF)/
 	cp constraints/*.sdc $(HANDOFF)/
-	cp build/kdbf_part/6_final.spef build/kdbf/6_final.spef $(HANDOFF)/
 
 # the checks of every landing: the function runs go beside the flow, which takes the partition
 # through its final stage and abstract before the top; each level's gate, proof and early

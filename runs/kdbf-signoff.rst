@@ -1,6 +1,58 @@
 Top level, whole sign-off
 =========================
 
+Route 9
+-------
+
+``signoff run signoff/kdbf.toml -j 8 --record`` ran on the top's route 9 (``runs/kdbf-route.rst``), a die of 3,012
+by 2,264.3 um with the partition's run 39, whose own whole run passed on the same GDS and RTL
+(``runs/kdbf_part-signoff.rst``). The RTL, bench and configuration were those of e6a20e9. It gave SIGNOFF PASS with
+30 checks passed, in 24 minutes, with the kit's extra DRC rules left out (``[decks] extra_rules = false``):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 272 s
+   PASS  clocks       10 of 10 items passed, 425 s
+   PASS  gatesim      24 of 24 items passed, 735 s
+   PASS  ir           4 of 4 items passed, 1135 s
+   PASS  lvs          11 of 11 items passed, 1268 s
+   PASS  drc          3 of 3 items passed, 1347 s
+   PASS  mutants      2 of 2 items passed, 1442 s
+   PASS  rtl          7 of 7 items passed, 1454 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS kdbf: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=============================  ==================  ==================
+figure                         route 4 (9b319b3)   route 9
+=============================  ==================  ==================
+verdict                        28 passed, 2 fail   SIGNOFF PASS
+die                            3,162 x 2,204.5 um  3,012 x 2,264.3 um
+setup slack (ns)               +0.625              +0.747
+hold slack (ns)                +0.098              +0.076
+clock latency, skew (ns)       4.590, 0.598        4.701, 0.653
+port skew (ns)                 0.488               0.550
+static IR drop                 0.25% (3.0 mV)      0.25% (3.0 mV)
+power (mW)                     193.4               199.1
+DRC markers, LVS               0, passed           0, passed
+lines, branches                                    99.6%, 98.9%
+mutants, all and control                           86.7%, 90%
+=============================  ==================  ==================
+
+The latency and skew are the sign-off's own figures, on its extraction. The project's clock report on the flow's
+extraction gives every core-clock sink within 4.49 to 4.71 ns without derates (``runs/kdbf-flat-timing.rst``).
+
+Between route 4 and route 9 one whole run did not count. On route 6 the top's GDS had not been rebuilt after the
+layout, so DRC and LVS compared the new database with the old GDS and failed on 522,696 missing shapes. All 28
+other checks passed, and LVS passed on the rebuilt GDS alone (``--only lvs``). The gate simulation failure of route 4
+was first mended for the sequencer's assertions alone, and a rerun of that check then stopped on the output FIFO's
+assertion for the same reason; both are qualified by the port reset now (``doc/plan.rst``, RTL freeze).
+
+Route 4
+-------
+
+The runs below were made on the die of 3,162 by 2,204.5 um. Both failures that they left are mended.
+
 The whole sign-off ran three times on the routed top of ``runs/kdbf-route.rst``, each time with
 ``signoff run signoff/kdbf.toml -j 8`` and the kit's extra DRC rules left out (``[decks] extra_rules = false``).
 The last run took 25 minutes and was recorded with ``--record`` into ``runs/signoff.csv``. The partition in all
@@ -9,7 +61,7 @@ the placed DEF (``--early build/kdbf/3_place.def``) gave SIGNOFF PARTIAL with lo
 passed.
 
 First run
----------
+~~~~~~~~~
 
 On the layout of the third route, five checks failed and DRC was stopped once LVS had shown the GDS to be wrong:
 
@@ -37,7 +89,7 @@ netlist stopped, because the buffer that feeds the word-clock mux in test had th
          because a signal with the same name was already created
 
 Last run
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -67,8 +119,8 @@ power (mW)                                                          193.4
 
 The die is 6.97 mm2, with 788,614 um2 of cells at the top and 118,849 cells over both levels.
 
-Open
-----
+Open on route 4
+~~~~~~~~~~~~~~~
 
 ``gatesim`` fails all 24 runs, on the synthesized and the routed netlist alike, at the first clock edge:
 

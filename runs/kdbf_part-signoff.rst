@@ -5,7 +5,7 @@ Run 39
 ------
 
 ``signoff run signoff/kdbf_part.toml -j 8 --record`` ran on the partition's routed layout of run 39
-(``runs/kdbf_part-outline.rst``), 1,255 by 1,090 um, with the RTL, bench and configuration at e6a20e9. It gave
+(``runs/kdbf_part-outline.rst``), 1,255 by 1,090 um, with the RTL, bench and configuration at 4a65294. It gave
 SIGNOFF PASS with 28 checks passed and six not applicable (no frozen start, no rebuilt view, no hardened block
 inside, no goal with a bound at this level, no listed fault, and the figures written rather than compared), in
 25 minutes, and it wrote the run's figures into ``runs/signoff.csv``.

@@ -1,14 +1,16 @@
 Project checks
 ==============
 
-Three checks of the project's own hold the design to the targets of :doc:`plan` that the sign-off command does not
-measure. A four-state simulation shows that no control output is unknown after reset, a scan shift simulation runs a
-pattern through every chain of a stitched netlist, and a script reads a placed DEF with the flow's settings and holds
-it to the floorplan and scan targets. The scripts are in ``checks/``, their make targets in ``checks/checks.mk``, and
+The project's own checks hold the design to the targets of :doc:`plan` that the sign-off command does not measure.
+A four-state simulation shows that no control output is unknown after reset, a scan shift simulation runs a pattern
+through every chain of a stitched netlist, a script reads a placed DEF with the flow's settings and holds it to the
+floorplan and scan targets, and flat timing and a clock report read both levels' routed netlists together. The scripts are in ``checks/``, their make targets in ``checks/checks.mk``, and
 their outputs in ``build/checks/``. The simulator's command line is ``SIM_GATES`` in ``tools/sim.mk``.
 
 Every rule prints one line that starts with PASS or FAIL and gives its figure. A check fails on any FAIL line, and an
-input that is missing or cannot be read is a FAIL line of its own. A simulation passes only on the simulator's exit
+input that is missing or cannot be read is a FAIL line of its own. A rule whose key ``signoff/pending`` lists prints
+OPEN with the row's reason in place of FAIL, and a row under which nothing fails prints a FAIL line of its own, so
+that a mended miss leaves the list (``checks/pending.py``). A simulation passes only on the simulator's exit
 status together with the bench's closing PASS line.
 
 =============================  ====================================================================================
@@ -20,6 +22,8 @@ target                         input
 ``check-scan-sample``          ``tests/cases/scan_sample.v``, or the netlist named in ``SCAN_SAMPLE``
 ``check-floorplan-kdbf_part``  the newest stitched DEF of the partition, ``flow/kdbf_part/config.mk``, the chain report
 ``check-floorplan-kdbf``       the newest stitched DEF of the top, ``flow/kdbf/config.mk``, the chain report
+``check-flat``                 both levels' final netlists and SPEF, in modes ``func`` and ``shift``
+``check-clock``                both levels' final netlists and SPEF, mode ``func`` at the slow corner
 ``checks``                     all of the above but the sample
 =============================  ====================================================================================
 

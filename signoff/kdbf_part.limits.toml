@@ -21,3 +21,7 @@ ir_drop_pct = 1.0                # the partition's share of the 3% VDD drop
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"          # partition outline of 1,255 x 1,090 um, from 62% utilization
+max = 1368000

@@ -11,6 +11,10 @@ set_false_path -hold -through [get_pins {g_lane*u_read_pointer_sync.first*/D}] -
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {g_lane*.u_lane_rx.g_entry*.value*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {g_lane*.u_lane_rx.g_entry*.value*}] -to [get_clocks clk]
 
+# LOCK changes on the word clock and is taken in by a two-flop synchronizer, so its path is only bounded
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks wclk] -to [get_cells {u_phy_ctrl.u_lock_sync.first*}]
+set_false_path -hold -from [get_clocks wclk] -to [get_cells {u_phy_ctrl.u_lock_sync.first*}]
+
 # the link reset request asserts the word-clock reset asynchronously and is released through its synchronizer, so
 # its path is only bounded
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_phy_ctrl.wclk_reset_request*}] -to [get_clocks wclk]

@@ -3,10 +3,11 @@ PHY views
 
 The sample-link PHY ``slink_phy`` is a black box of 380 by 360 um that stands at the south edge of the spine, placed
 at R0. Its digital pins face north toward the lane receivers, its receiver inputs face south toward the pads, and it
-blocks Metal1 to Metal5. ``scripts/phy_views.py`` writes every view of it from one set of figures. The LEF and the
-three Liberty files are committed in ``views/slink_phy/``. The GDS and the SPICE subcircuit are written into the
-folder that the script is given (``build/slink_phy/`` in the build). ``scripts/phy_views.py --check`` regenerates the
-LEF and Liberty in memory and fails on any difference from the committed files.
+blocks Metal1 to Metal5. ``scripts/phy_views.py`` writes every view of it from one set of figures into the folder
+that it is given (``build/slink_phy/`` in the build, by ``make views``). The LEF and the three Liberty files are also
+committed in ``views/slink_phy/``, and only ``make views-update`` (the script's ``--update``) writes those copies.
+``scripts/phy_views.py --check`` regenerates the LEF and Liberty in memory and fails on any difference from the
+committed files, and the top's sign-off compares the committed copies with the built ones (its ``rebuilt`` check).
 
 ``rtl/slink_phy.sv`` holds the module's ports and no logic, so that the top's RTL elaborates around the black box.
 
@@ -78,7 +79,7 @@ fast    ``slink_phy_fast_1p32V_m40C``  1.32     0.40 to 0.49       0.03 to 0.13 
 ======  =============================  =======  =================  =================  ============
 
 The lane delay is the ``rising_edge`` arc from ``WCLK`` to every ``LANEn_DATA``, ``LANEn_VALID`` and ``LANEn_FRAME``
-pin. Its table spans a ``WCLK`` transition of 0.01 to 0.4 ns and a load of 1 to 100 fF, the outputs'
+pin and to ``LOCK``, which changes on the word clock like the lanes. Its table spans a ``WCLK`` transition of 0.01 to 0.4 ns and a load of 1 to 100 fF, the outputs'
 ``max_capacitance``, so the delay stays within the specified 0.4 to 1.6 ns at every corner. Leakage is given per
 ``related_pg_pin`` as 15 mA from VDD at the corner's voltage and 20 mA from AVDD, which is 1.2 V at every corner.
 
@@ -89,19 +90,23 @@ item                                        value
 ==========================================  =====================================================
 ``CCLK`` insertion                          1.1 ns, as ``min_clock_tree_path`` and ``max_clock_tree_path``
 setup of every ``CFG_*`` pin to ``CCLK``    2.0 ns
-hold of every ``CFG_*`` pin to ``CCLK``     0.3 ns
+hold of every ``CFG_*`` pin to ``CCLK``     1.4 ns
 pin capacitance                             ``CCLK`` 8 fF, ``CFG_*`` 4 fF, ``RX_*`` 50 fF
 max transition                              ``CCLK`` 0.3 ns, every other pin 0.5 ns
 area                                        136,800 um2
 ==========================================  =====================================================
 
-Setup and hold count from the ``CCLK`` pin, and the timer does not add the insertion to them. The insertion reaches
+Setup and hold count from the ``CCLK`` pin, and the timer does not add the insertion to them. The specification
+gives 2.0 ns of setup and 0.3 ns of hold without saying where they count, and each view takes the stricter reading:
+the setup at the pin, and the hold at the internal flops, which are clocked 1.1 ns after the pin, so the pin is held
+for 0.3 + 1.1 = 1.4 ns. Both stay the same at every corner, although the tree that drives the pin is faster at the
+fast corner. The insertion reaches
 the clock tree builder and ``report_clock_skew -include_internal_latency``, which shows it as the internal clock delay
 of ``u_phy/CCLK``.
 
-``WCLK`` and ``LOCK`` have no arc. The timer sees an ideal edge at ``WCLK``. A path from ``LOCK`` has no start until
-the constraints give that pin an input delay, after which OpenSTA times it under the crossing's ``set_max_delay``. The
-``RX_*`` pins carry capacitance and their related supplies, and no timing.
+``WCLK`` has no arc, and the timer sees an ideal edge there. A path from ``LOCK`` starts on ``wclk`` like a lane
+path and is timed under the crossing's ``set_max_delay`` into the lock synchronizer. The ``RX_*`` pins carry
+capacitance and their related supplies, and no timing.
 
 OpenSTA warns on every lane arc (1212 and 1214, timing group from output port) because ``WCLK`` is an output of the
 cell. The arcs are still built, and a lane path starts at ``u_phy`` clocked by ``wclk``.
@@ -137,5 +142,7 @@ Magic extraction of the GDS                               112 ports, four separa
 The density rules are left to the top, since a cell that holds only pins cannot meet them and the top's fill covers
 it. KLayout's LVS of the cell alone extracts no circuit from a layout without devices, so it is not a check here.
 OpenSTA 3.1.0's ``report_lib_cell`` crashes on any cell with clock tree path arcs, its own ``write_timing_model``
-output included, so the arcs were reported through the small netlist. DRC and LVS of the macro inside the top and the
-sign-off of the top were not run with these views.
+output included, so the arcs were reported through the small netlist. That check ran before ``LOCK`` had its arc and
+while the hold was 0.3 ns, and was not run again. The views as they stand are read by flat timing of the routed top,
+where the ``LOCK`` path and the 1.4 ns hold of every ``CFG_*`` pin are timed (``runs/kdbf-phy-interface.rst``), and by
+the top's sign-off.

@@ -193,9 +193,12 @@ SLEW_SLOPE = 0.05
 INPUT_CAP = 0.004
 CLOCK_CAP = 0.008
 RX_CAP = 0.05
-SETUP = 2.0
-HOLD = 0.3
 INSERTION = 1.1
+
+# settings' setup and hold, both counted at the CCLK pin. The 0.3 ns of hold holds at the internal flop, which is
+# clocked 1.1 ns after the pin, so the pin needs both. The 2.0 ns of setup is kept at the pin, the stricter reading
+SETUP = 2.0
+HOLD = round(0.3 + INSERTION, 3)
 
 # body of a pin group
 BODY = " " * 6
@@ -345,11 +348,15 @@ def write_liberty(corner):
         lines.append(f"{BODY}capacitance : {INPUT_CAP} ;")
         lines += supply_lines("VDD", "VSS") + constraint_arcs() + ["    }"]
 
-    # word clock and lock
-    for name in ("WCLK", "LOCK"):
-        lines += pin_group(name, None, "output")
-        lines.append(f"{BODY}max_capacitance : {LOADS[-1]} ;")
-        lines += supply_lines("VDD", "VSS") + ["    }"]
+    # word clock
+    lines += pin_group("WCLK", None, "output")
+    lines.append(f"{BODY}max_capacitance : {LOADS[-1]} ;")
+    lines += supply_lines("VDD", "VSS") + ["    }"]
+
+    # lock, which changes on the word clock like the lanes
+    lines += pin_group("LOCK", None, "output")
+    lines.append(f"{BODY}max_capacitance : {LOADS[-1]} ;")
+    lines += supply_lines("VDD", "VSS") + output_arc(corner) + ["    }"]
 
     # lanes
     for lane in range(4):
@@ -368,10 +375,10 @@ def write_liberty(corner):
     return "\n".join(lines)
 
 
-def text_views():
-    views = {VIEWS / f"{CELL}.lef": write_lef()}
+def text_views(folder):
+    views = {folder / f"{CELL}.lef": write_lef()}
     for role, corner in CORNERS.items():
-        views[VIEWS / f"{CELL}_{role}.lib"] = write_liberty(corner)
+        views[folder / f"{CELL}_{role}.lib"] = write_liberty(corner)
     return views
 
 
@@ -408,7 +415,7 @@ def write_spice(path):
 
 def check():
     failed = False
-    for path, fresh in text_views().items():
+    for path, fresh in text_views(VIEWS).items():
         relative = path.relative_to(ROOT)
         if not path.exists():
             print(f"missing {relative}")
@@ -426,8 +433,9 @@ def check():
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("output", nargs="?", help="folder for the GDS and the SPICE subcircuit")
+    parser.add_argument("output", nargs="?", help="folder for every view, built afresh")
     parser.add_argument("--check", action="store_true", help="compare the committed LEF and Liberty with a fresh run")
+    parser.add_argument("--update", action="store_true", help="also write the committed LEF and Liberty")
     arguments = parser.parse_args()
 
     if arguments.check:
@@ -435,12 +443,14 @@ def main():
     if not arguments.output:
         parser.error("an output folder is needed unless --check is given")
 
-    VIEWS.mkdir(parents=True, exist_ok=True)
-    for path, text in text_views().items():
-        path.write_text(text)
-
+    # the committed copies are written only on request, so that the sign-off can compare them with the built ones
     output = pathlib.Path(arguments.output)
     output.mkdir(parents=True, exist_ok=True)
+    folders = [output] + ([VIEWS] if arguments.update else [])
+    for folder in folders:
+        for path, text in text_views(folder).items():
+            path.write_text(text)
+
     write_gds(output / f"{CELL}.gds")
     write_spice(output / f"{CELL}.spice")
     return 0

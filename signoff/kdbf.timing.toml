@@ -73,7 +73,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_phy.LOCK"]
-reason = "the PHY's LOCK is an asynchronous level, taken into clk by a two-flop synchronizer"
+reason = "the PHY's LOCK changes on the word clock and is taken into clk by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -87,11 +87,39 @@ Top-level ports
 ---------------
 
 The descriptor and output budgets of the top (3.2 and 4.0 ns) are the specification's and are listed in
-:doc:`interface`. The north test ports are budgeted here. ``scan_in``, ``scan_en`` and ``scan_mode`` have 2.0 ns of
-input delay and ``scan_out`` 2.0 ns of output delay, the most that keeps the partition's scan ports within 4.0 ns after
-the 2,200 um route. ``rst_n`` and the PHY's ``LOCK`` are asynchronous and are bounded by a maximum delay of 8.0 ns
-instead. The PHY's view has no arc to ``LOCK``, so the timer starts that bound at the pin itself. The north ports are
-driven by ``sg13g2_buf_2``, ``clk`` by ``sg13g2_buf_8``, and ``scan_out`` drives 20 fF.
+:doc:`interface`. Like the partition's, they count from the mean clock arrival at the top's own registers, which the
+SDC takes as the arrival at the register closest to that mean. The controller and the data-out block are balanced
+to 5.1 ns instead, so their registers are clocked later than the reference by an offset. A word from the controller
+leaves that much later, which takes setup from the inputs, and a word to the data-out block is taken that much later,
+which takes hold from the outputs. The SDC adds the offset to the input ``-max`` and subtracts it from the output
+``-min`` delay of ``desc_*`` and ``out_*``. The other two delays keep their stricter values, 0.0 ns for the input
+``-min`` and the full budget for the output ``-max``.
+
+The offset at the slow corner is 5.1 ns less the mean arrival. The specification gives the neighbours' insertion
+only at the slow corner. Their trees are built of the kit's cells like this one and speed up with it, so at the fast
+corner the neighbours' insertion is taken as 5.1 ns scaled by the ratio of this block's fast and slow means:
+
+=======================================  ============  ============  ======================================
+figure                                   slow          fast          source
+=======================================  ============  ============  ======================================
+mean clock arrival of the registers      4.617 ns      1.798 ns      route 9, flat timing, ``func``
+neighbours' registers                    5.1 ns        1.986 ns      specification, scaled at fast
+offset                                   0.483 ns      0.188 ns
+offset in the SDC                        0.50 ns       0.50 ns       ``constraints/kdbf.ports.sdc``
+=======================================  ============  ============  ======================================
+
+The SDC takes 0.50 ns at every corner. That covers the slow corner's offset while the mean arrival stays at 4.60 ns
+or later, and at the fast corner it also covers a neighbour whose tree speeds up less than this one. The input
+``-max`` delays are then 3.70 ns (``desc_*``) and 4.50 ns (``out_ready``), and the output ``-min`` delays -0.50 ns,
+which the specification's budgets allow since a larger input delay and a smaller minimum output delay are stricter.
+The outputs carry hold delay for it, placed by the flow's hold repair.
+
+The north test ports are budgeted here. ``scan_in``, ``scan_en`` and ``scan_mode`` have 2.0 ns of input delay and
+``scan_out`` 2.0 ns of output delay, the most that keeps the partition's scan ports within 4.0 ns after the 2,200 um
+route. ``rst_n`` is asynchronous and is bounded by a maximum delay of 8.0 ns instead. The PHY's ``LOCK`` changes on
+the word clock, 0.4 to 1.6 ns after ``WCLK`` like the lane outputs, and its path into the lock synchronizer is bounded
+by 8.0 ns like the other word-clock crossings. The north ports are driven by ``sg13g2_buf_2``, ``clk`` by
+``sg13g2_buf_8``, and ``scan_out`` drives 20 fF.
 
 In mode ``func`` a low ``scan_en`` leaves every scan data pin unused, so ``scan_in`` is held at 0 together with the scan
 controls. The chain of word-clock flops still drives its ``scan_out`` pin from ``wclk`` in operation, and that path is

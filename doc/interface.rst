@@ -41,8 +41,11 @@ Timing at the ports, from the specification's limits:
 interface       budget                       note
 ==============  ===========================  ==============================================================
 ``desc_*``      3.2 ns input and output      from the abutting controller, whose registers sit at 5.1 ns
-``out_*``       4.0 ns input and output      across a channel to the data-out block
+``out_*``       4.0 ns input and output      across a channel to the data-out block, also at 5.1 ns
 ==============  ===========================  ==============================================================
+
+The budgets count from the mean clock arrival at the block's registers, and the SDC adds the neighbours' later clock
+to them as described in :doc:`budgets`.
 
 Partition ports
 ---------------

@@ -373,12 +373,19 @@ Every core-clock sink (flip-flop, SRAM clock pin, and the PHY's internal flops a
 4.45 to 4.85 ns from the ``clk`` port at the slow corner without derates. With the 5% derates and common-path credit the
 latest arrival is then at most 5.1 ns and the spread at most 0.8 ns, which is how the project's clock report measures
 both targets. A sink at 4.85 ns reads 5.09 ns with the late derate, and the window's 0.4 ns spreads to about 0.65 ns.
-The descriptor and output registers sit near the top of the window, within about 0.25 ns of the neighbours' 5.1 ns,
-and that difference is counted against the port budgets.
+The descriptor and output registers are clocked about 0.5 ns before the neighbours' 5.1 ns without derates, and the
+port delays carry that offset (:doc:`budgets`).
 
 The partition's own tree is held to 2.2 ns of insertion and 0.3 ns of skew, SRAM clock pins included. The top's trunk
 runs from the north port down the spine and brings each partition's clock pin to about 2.6 ns and the PHY's ``CCLK`` to
 about 3.5 ns, so the PHY's internal flops land at 4.6 ns.
+
+The PHY's settings (``CFG_*``) are timed at its ``CCLK`` pin. The specification gives them 2.0 ns of setup and 0.3 ns
+of hold, and the 1.1 ns of internal insertion lies between the pin and the flops that take them. Each check takes the
+stricter reading: setup is 2.0 ns at the pin, and hold is 0.3 + 1.1 = 1.4 ns at the pin, at every corner. ``CCLK`` is
+clocked about 1.1 ns before the setting registers at the slow corner and about 0.25 ns before them at the fast one,
+where the tree shrinks and the PHY's 1.4 ns does not, so each ``CFG_*`` path carries about 1 ns of hold delay at the
+fast corner. Setup at the pin leaves more than 1 ns of slack with that delay.
 
 The lane capture flops hang on a two-level branch of ``wclk`` next to the PHY. The PHY's outputs change 0.4 ns after
 ``WCLK`` at the earliest, and hold on the paths behind the capture flops is repaired in the flow.
@@ -394,7 +401,7 @@ from                               to          scheme
 FIFO write pointers (``wclk``)     ``clk``     Gray code, two-flop synchronizer
 FIFO read pointers (``clk``)       ``wclk``    Gray code, two-flop synchronizer
 FIFO data                          ``clk``     qualified by the synchronized write pointer
-PHY ``LOCK``                       ``clk``     two-flop synchronizer
+PHY ``LOCK`` (``wclk``)            ``clk``     two-flop synchronizer
 ``rst_n``                          each        reset synchronizer
 link reset (``clk`` register)      ``wclk``    reset synchronizer
 =================================  ==========  ===================================================

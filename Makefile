@@ -12,12 +12,15 @@ SIGNOFF_JOBS ?= 8
 LEVELS = kdbf_part kdbf
 HANDOFF = build/handoff
 
-.PHONY: handoff views model-test views-check function early signoff FORCE
+.PHONY: handoff views views-update model-test views-check function early signoff check-supplies FORCE
 
-# PHY views: LEF and Liberty are committed, GDS and SPICE are built
+# PHY views: every view is built, and the LEF and Liberty are also committed, which the sign-off compares
 views: build/slink_phy/slink_phy.gds
 build/slink_phy/slink_phy.gds: scripts/phy_views.py
 	$(PYTHON) scripts/phy_views.py build/slink_phy
+
+views-update:
+	$(PYTHON) scripts/phy_views.py --update build/slink_phy
 
 views-check:
 	$(PYTHON) scripts/phy_views.py --check build/slink_phy/check
@@ -86,3 +89,8 @@ ci-checks: ci-flow-kdbf_part ci-flow-kdbf
 signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds checks
 	$(SIGNOFF) run signoff/kdbf_part.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/kdbf.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory check-supplies
+
+# the analog supplies reach only the PHY, as the top's sign-off extracted them for LVS
+check-supplies:
+	$(PYTHON) checks/supply_nets.py build/signoff/kdbf/lvs/kdbf.ext build/kdbf/6_final.def --isolated AVDD AVSS

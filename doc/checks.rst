@@ -156,16 +156,16 @@ partition whose ``st_free`` register has no reset               the same for the
                                                                 first stage``
 ``SCAN_SAMPLE=tests/cases/scan_gate_closed.v``, a clock gate    the trace passes, and the shift fails with 129 of
 whose ``SCE`` is tied low                                       129 bits wrong on chain 0
+``SCAN_SAMPLE=tests/cases/scan_long.v``, a 1,001-flop chain     ``FAIL chain 0 length: 1001 flops of at most 1000``
 the partition's ``3_place.def`` with ``u_ct.u_a1.u_macro``      ``FAIL sram A1: u_ct.u_a1.u_macro R0 at (2.88,
 turned from ``FS`` to ``N`` by sed                              577.04), MX wanted``
 ==============================================================  ====================================================
 
-The turned DEF was made with::
+``scan_long.v`` builds its long chain from blocks of ten flops nested three deep, with one flop behind them. The
+trace of the same netlist without that flop passes the rule at 1,000 flops. The turned DEF was made with::
 
    sed 's/^\(    - u_ct.u_a1.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' \
      build/kdbf_part/3_place.def > build/checks/bad/turned.def
-
-The rule that a chain holds at most 1,000 flops has not been seen to fail on an input.
 
 Flat timing
 -----------

@@ -245,7 +245,7 @@ An input that is missing fails, and so does a session that stops before its last
 
 Flat timing covers the slow and fast corners, not the typical one, on the flow's extraction rather than the
 sign-off's own. The clock report covers rising edges of ``clk`` in mode ``func``. The word-clock flops and mode
-``shift`` are left out. The sinks and macros rules have not been seen to fail on an input.
+``shift`` are left out.
 
 Each check was seen to fail on a bad input:
 
@@ -266,6 +266,16 @@ Each check was seen to fail on a bad input:
      - ``FAIL parasitics: 3051 drivers without and 87 with incomplete parasitics``
    * - a later layout of the top, in which the clock buffer ``clkbuf_leaf_5_clk`` drives no load
      - ``FAIL parasitics: 1 drivers without and 0 with incomplete parasitics ..., such as clkbuf_leaf_5_clk/X``
+   * - the partition's netlist with the ``A_CLK`` pin of ``u_coef.u_c.u_macro`` tied low, so one SRAM of each
+       partition has no clock
+     - clock report: ``FAIL macros: 16 of 20 SRAM clock pins and 1 PHY clock pin reached``
+   * - the top's netlist with the ``CCLK`` pin of ``u_phy`` tied low
+     - clock report: ``FAIL macros: 20 of 20 SRAM clock pins and 0 PHY clock pin reached``
+   * - both netlists with a new output ``clk_copy`` of the partition, tied to its ``clk`` input, that clocks the
+       top's register ``u_interp.g_active[0].value[35]$_DFF_PP0_`` from ``u_part0``
+     - clock report: ``FAIL sinks: 6619 top flop, 8984 partition flop, 20 SRAM, 1 PHY, 1 registers of clk not
+       reached``, and ``missing.txt`` names that register's ``CLK``. The walk follows ``clk`` into a partition but
+       never out of one, while the timer does. The parasitics rule passes, although no SPEF holds a wire to that pin
    * - a top netlist that does not exist
      - ``FAIL input: ... cannot be read``
 
@@ -280,6 +290,16 @@ with::
    sed 's/-period 8.0/-period 7.5/' constraints/kdbf.func.sdc > build/flat/bad/sdc/kdbf.func.sdc
    make check-flat FLAT_SDC_func=build/flat/bad/sdc/kdbf.func.sdc FLAT_MODES=func FLAT_CORNERS=slow \
      FLAT_DIR=build/flat/bad/period
+
+On the three inputs of the sinks and macros rules every other rule of the clock report passes, and the report ends
+with exit status 1. ``tests/cases/clock_faults.py`` writes them from both levels' final netlists, finding the
+instances by name. They are run with::
+
+   python3 tests/cases/clock_faults.py build/kdbf/6_final.v build/kdbf_part/6_final.v build/flat/bad/clock
+   make check-clock FLAT_PART_NETLIST=build/flat/bad/clock/sram_open_part.v FLAT_DIR=build/flat/bad/sram_open
+   make check-clock FLAT_TOP_NETLIST=build/flat/bad/clock/phy_open_top.v FLAT_DIR=build/flat/bad/phy_open
+   make check-clock FLAT_TOP_NETLIST=build/flat/bad/clock/clock_out_top.v \
+     FLAT_PART_NETLIST=build/flat/bad/clock/clock_out_part.v FLAT_DIR=build/flat/bad/clock_out
 
 Equivalence proof
 -----------------

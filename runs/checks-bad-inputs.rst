@@ -1,0 +1,94 @@
+Project checks: bad inputs for the chain length, sinks and macros rules
+=======================================================================
+
+Three rules of the project's own checks had passed on every layout without ever being seen to fail: the scan rule
+that a chain holds at most 1,000 flops, and the clock report's sinks and macros rules. Each was fed a bad input, and
+each failed with its own FAIL line and a nonzero exit status. The clock inputs were derived from the final netlists in
+the build folder, whose check figures are those of the top's route 9 on the partition's run 39
+(``runs/kdbf-flat-timing.rst``).
+
+Chain length
+------------
+
+``tests/cases/scan_long.v`` is the scan sample with a chain 0 of 1,001 flops. A thousand of them sit in blocks of ten
+flops nested three deep, so the file stays short, and one more flop follows the blocks. The trace fails on the
+length alone:
+
+.. code-block:: text
+
+   $ make check-scan-sample SCAN_SAMPLE=tests/cases/scan_long.v
+   PASS chain count: 2, 2 expected
+   PASS chain 0 ends: scan_in[0] to scan_out[0]
+   FAIL chain 0 length: 1001 flops of at most 1000
+   PASS chain 0 last flop: u_tail.word$_DFF_P_
+   PASS chain 1 ends: scan_in[1] to scan_out[1]
+   PASS chain 1 length: 3 flops of at most 1000
+   PASS chain 1 last flop: u_dec.state[0]$_DFF_P_
+   make: *** [checks/checks.mk:96: check-scan-sample] Error 1
+
+A copy without the last flop, which was not kept, traced 1,000 flops on chain 0 and passed every rule. The shift
+simulation runs only after the trace passes, so it did not run on either netlist. The floorplan check judges its
+chains with the same function and was not fed the long chain.
+
+Sinks and macros
+----------------
+
+``tests/cases/clock_faults.py`` writes three pairs of faulty netlists from both levels' final netlists. It finds each
+instance by name and fails when an edit does not apply:
+
+=================  ==============================================================================================
+input              change
+=================  ==============================================================================================
+``sram_open``      in the partition, ``A_CLK`` of the coefficient SRAM ``u_coef.u_c.u_macro`` is tied low
+``phy_open``       at the top, ``CCLK`` of ``u_phy`` is tied low
+``clock_out``      the partition gets an output ``clk_copy`` tied to its ``clk`` input, and at the top the register
+                   ``u_interp.g_active[0].value[35]$_DFF_PP0_`` is clocked from ``u_part0/clk_copy``
+=================  ==============================================================================================
+
+.. code-block:: text
+
+   python3 tests/cases/clock_faults.py build/kdbf/6_final.v build/kdbf_part/6_final.v build/flat/bad/clock
+   make check-clock FLAT_PART_NETLIST=build/flat/bad/clock/sram_open_part.v FLAT_DIR=build/flat/bad/sram_open
+   make check-clock FLAT_TOP_NETLIST=build/flat/bad/clock/phy_open_top.v FLAT_DIR=build/flat/bad/phy_open
+   make check-clock FLAT_TOP_NETLIST=build/flat/bad/clock/clock_out_top.v \
+     FLAT_PART_NETLIST=build/flat/bad/clock/clock_out_part.v FLAT_DIR=build/flat/bad/clock_out
+
+Each session ended with exit status 1 and make with status 2. The failing lines were:
+
+.. code-block:: text
+
+   sram_open  FAIL macros: 16 of 20 SRAM clock pins and 1 PHY clock pin reached
+   phy_open   FAIL macros: 20 of 20 SRAM clock pins and 0 PHY clock pin reached
+   clock_out  FAIL sinks: 6619 top flop, 8984 partition flop, 20 SRAM, 1 PHY, 1 registers of clk not reached
+
+In ``clock_out`` the file ``missing.txt`` holds ``u_interp.g_active[0].value[35]$_DFF_PP0_/CLK``. The walk follows
+``clk`` into a partition through its input pins, but never out through an output, while the timer does, so that
+register is timed on ``clk`` and is not a sink. Every other rule passed on the three inputs, with the figures of the
+real layouts (latest 4.943 ns, spread 0.362 ns, no sink outside the window). The partition netlist serves all four
+instances, so ``sram_open`` removes four SRAMs.
+
+The SPEF still names each moved pin on its old net, and the timer warns about it (STA-1647 and STA-1654). The
+parasitics rule passed on all three inputs. In ``clock_out`` that is a gap of its own, because the register's clock
+pin is now a load of the net into ``u_part0``, and neither SPEF holds a wire to it on that net. The rule does not see a load that a
+net reaches through a partition's output pin.
+
+A first attempt at the sinks rule gave ``clk`` a second source on ``u_phy/WCLK`` in a copy of
+``constraints/kdbf.func.sdc`` (with ``-add`` on ``wclk``). The timer then carried ``clk`` to the word-clock flops,
+but the walk reached them as well, through the PHY, whose output now carried ``clk``. The sinks rule passed with
+7,302 top flops in place of 6,620, the macros rule failed with ``0 PHY clock pin reached``, because the PHY had
+become a tree cell, and the spread failed at 3.858 ns. That input was not kept.
+
+Results
+-------
+
+=====================  ==================================  ===================================================
+rule                   real layouts                        bad input
+=====================  ==================================  ===================================================
+chain length           PASS, longest chain 682 flops       ``scan_long.v``: FAIL, 1,001 flops
+sinks                  PASS, 15,625 sinks, 0 not reached   ``clock_out``: FAIL, 1 register not reached
+macros, SRAM           PASS, 20 of 20                      ``sram_open``: FAIL, 16 of 20
+macros, PHY            PASS, 1 PHY clock pin               ``phy_open``: FAIL, 0 PHY clock pins
+=====================  ==================================  ===================================================
+
+After the bad inputs, ``make -k checks check-scan-sample`` ran on the real layouts and exited with status 0 in
+1 min 21 s, with 344 PASS lines and no FAIL or OPEN line. No check script was changed.

@@ -43,8 +43,8 @@ flat_session = $(call flat_env,$(1),$(2)) FLAT_REPORTS=$(FLAT_DIR)/$(1)_$(2) \
   grep -E '^(PASS|FAIL)' $(FLAT_DIR)/$(1)_$(2).log || tail -5 $(FLAT_DIR)/$(1)_$(2).log; \
   grep -q '^PASS $(1) $(2) hold' $(FLAT_DIR)/$(1)_$(2).log || status=1;
 
-.PHONY: check-flat check-clock
-check-flat check-clock: THREADS = 4
+.PHONY: check-flat check-clock report-interface
+check-flat check-clock report-interface: THREADS = 4
 
 check-flat:
 	@mkdir -p $(FLAT_DIR)
@@ -60,4 +60,15 @@ check-clock:
 	  $(PNR_RUN) checks/clock_report.tcl > $(SINK_DIR)/clock_report.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|window)' $(SINK_DIR)/clock_report.log || tail -5 $(SINK_DIR)/clock_report.log; \
 	grep -q '^window' $(SINK_DIR)/clock_report.log || status=1; \
+	exit $$status
+
+# worst slack of the PHY and port interfaces in every mode and corner, with the PHY settings' hold and lock paths
+report-interface:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  mkdir -p $(FLAT_DIR)/interface_$(mode)_$(corner); \
+	  $(call flat_env,$(mode),$(corner)) FLAT_REPORTS=$(FLAT_DIR)/interface_$(mode)_$(corner) \
+	  $(PNR_RUN) checks/interface_report.tcl > $(FLAT_DIR)/interface_$(mode)_$(corner).log 2>&1 || status=1; \
+	  sed -n '/^interface paths/,/^interface report/p' $(FLAT_DIR)/interface_$(mode)_$(corner).log;)) \
 	exit $$status

@@ -1,0 +1,42 @@
+source checks/flat_design.tcl
+
+# worst slack of each group of interface paths, at this mode and corner
+proc worst {label delay args} {
+  set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    rule 0 "$label: no path"
+    return
+  }
+  set path [lindex $paths 0]
+  set slack [format %.3f [get_property $path slack]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts [format "%-24s %-5s %8s ns  %s" $label $delay $slack $end]
+}
+
+set corner "$::env(FLAT_MODE) $::env(FLAT_CORNER)"
+puts "interface paths, $corner"
+worst "PHY settings" max -to [get_pins u_phy/CFG_*]
+worst "PHY settings" min -to [get_pins u_phy/CFG_*]
+
+# the word clock is held still in mode shift, so LOCK launches nothing there
+if {[llength [get_clocks -quiet wclk]]} {
+  worst "PHY lock" max -from [get_pins u_phy/LOCK]
+} else {
+  puts "PHY lock: no word clock in this mode"
+}
+worst "descriptor inputs" max -from [get_ports {desc_data[*] desc_valid}]
+worst "descriptor inputs" min -from [get_ports {desc_data[*] desc_valid}]
+worst "descriptor ready" max -to [get_ports desc_ready]
+worst "descriptor ready" min -to [get_ports desc_ready]
+worst "output stream" max -to [get_ports {out_data[*] out_tag[*] out_valid}]
+worst "output stream" min -to [get_ports {out_data[*] out_tag[*] out_valid}]
+worst "output ready" max -from [get_ports out_ready]
+worst "output ready" min -from [get_ports out_ready]
+report_checks -to [get_pins u_phy/CFG_*] -path_delay min -format full_clock_expanded -digits 3 \
+  > $::env(FLAT_REPORTS)/phy_settings_hold.txt
+if {[llength [get_clocks -quiet wclk]]} {
+  report_checks -from [get_pins u_phy/LOCK] -path_delay max -format full_clock_expanded -digits 3 \
+    > $::env(FLAT_REPORTS)/phy_lock.txt
+}
+puts "interface report: $::failures failures"
+exit [expr {$::failures > 0}]

@@ -1,0 +1,389 @@
+Integration notes
+=================
+
+``kdbf`` is delivered as one hard block of 3,012 by 2,264.32 um (6.82 mm2, aspect 1.33) that holds the top's own logic,
+four placements of the hardened partition ``kdbf_part`` and the sample-link PHY ``slink_phy``. It is placed with its
+south edge against the die's pad ring, with the timing controller abutting its west edge and the data-out block
+across a channel to the east. Coordinates are given in the block's own frame, with the origin at its lower left
+corner, as ``flow/kdbf/floorplan.py`` placed them in the layout of route 9.
+
+Outline
+-------
+
+==========  ===========================================  ==========================================
+edge        neighbour                                    pins
+==========  ===========================================  ==========================================
+north       SoC clock, reset and test                    ``clk``, ``rst_n``, scan
+west        timing controller, abutting                  ``desc_*``, VDD and VSS strap ends
+east        data-out block, across a channel             ``out_*``, VDD and VSS strap ends
+south       pad ring                                     ``phy_rx_p``, ``phy_rx_n``, AVDD, AVSS
+==========  ===========================================  ==========================================
+
+Inside the outline the partitions stand at the four corners and the spine (x = 1,255 to 1,757 um) runs between them
+from the north edge down to the PHY. The south strips (y = 0 to 59.64 um) under the lower partitions hold the
+descriptor port registers in the west and the output port registers in the east, and a plain channel of 24.68 um
+(y = 1,149.64 to 1,174.32 um) separates the upper and lower partitions. :doc:`plan` (Floorplan) derives these sizes.
+
+Placements
+~~~~~~~~~~
+
+=============  =============  ====================  ===========  ============================================
+instance       cell           origin (um)           orientation  place
+=============  =============  ====================  ===========  ============================================
+``u_part0``    ``kdbf_part``  (0, 1,174.32)         R0           north-west
+``u_part1``    ``kdbf_part``  (1,757, 1,174.32)     MY           north-east
+``u_part2``    ``kdbf_part``  (0, 59.64)            R0           south-west
+``u_part3``    ``kdbf_part``  (1,757, 59.64)        MY           south-east
+``u_phy``      ``slink_phy``  (1,317.12, 0)         R0           south edge, centred in the spine
+=============  =============  ====================  ===========  ============================================
+
+The origin is the lower left corner of the placed instance. All four partitions are the same abstract of 1,255 by
+1,090 um. The eastern copies are mirrored about the vertical axis, so that every partition's pins face the spine. The
+PHY (380 by 360 um) stands with its x origin on a multiple of 3.36 um, which puts its Metal2 pins on the routing
+tracks, and its south edge on the block's.
+
+Keep-outs and layers
+~~~~~~~~~~~~~~~~~~~~
+
+The block uses every layer up to TopMetal2 across its whole outline. Signals are routed on Metal2 to TopMetal1, the
+top's grid uses Metal1, TopMetal1 and TopMetal2, the partitions' grid Metal1, Metal5 and TopMetal1, and the PHY blocks
+Metal1 to Metal5. SoC wiring must therefore stay outside the outline. The link pins and the AVDD and AVSS pins meet
+the pad ring on the south edge.
+
+The keep-outs inside the block are fixed in its layout and need nothing from the SoC:
+
+==================================  ==================================================  ===========================
+region                              extent (um)                                         use
+==================================  ==================================================  ===========================
+PHY keep-out                        x = 1,297.12 to 1,717.12, y = 0 to 380              no cells (hard)
+corridors beside the keep-out       x = 1,255 to 1,297.12 and 1,717.12 to 1,757,        repeaters only
+                                    y = 0 to 380
+south strips beyond the port        x = 0 to 955 and 2,057 to 3,012, y = 0 to 59.64     repeaters only
+registers
+plain channels                      x = 0 to 1,255 and 1,757 to 3,012,                  repeaters only
+                                    y = 1,149.64 to 1,174.32
+partition halo                      1 um around each partition                          no cells
+==================================  ==================================================  ===========================
+
+Pins
+----
+
+Signal pins touch the edge. Metal2 pins are 0.2 um wide and 0.72 um deep, Metal3 pins 0.72 um deep and 0.2 um high.
+Positions are pin centres.
+
+=========================================  ===  =====  ======  ==========================  ======================
+pins                                       dir  edge   layer   position (um)               pitch
+=========================================  ===  =====  ======  ==========================  ======================
+``desc_data[31:0]``, bit 0 lowest          in   west   Metal3  y = 2.10 to 54.18           1.68 um
+``desc_valid``                             in   west   Metal3  y = 55.86
+``desc_ready``                             out  west   Metal3  y = 57.54
+``out_data[31:0]``, bit 0 lowest           out  east   Metal3  y = 3.78 to 42.84           1.26 um on average
+``out_tag[7:0]``, bit 0 lowest             out  east   Metal3  y = 44.52 to 52.92          1.26 um on average
+``out_valid``                              out  east   Metal3  y = 54.60
+``out_ready``                              in   east   Metal3  y = 55.86
+``clk``                                    in   north  Metal2  x = 1,506.24
+``rst_n``, ``scan_mode``, ``scan_en``      in   north  Metal2  x = 1,502.88, 1,499.52,     3.36 um
+                                                               1,496.16
+``scan_in[27:0]``                          in   north  Metal2  x = 1,428.96 to 1,573.44    3.36 um, see below
+``scan_out[27:0]``                         out  north  Metal2  x = 1,402.08 to 1,600.32    3.36 um, see below
+``phy_rx_p[3:0]``, ``phy_rx_n[3:0]``       in   south  Metal2  x = 1,360.80 to 1,653.12    see below
+=========================================  ===  =====  ======  ==========================  ======================
+
+The east pins lie on the 0.42 um grid, so their spacing alternates between 0.84 and 1.68 um. The scan pins flank
+the clock, with the top's own chains nearest to it. From west to east:
+
+=====================================  ==========================
+pins, west to east                     x (um)
+=====================================  ==========================
+``scan_out[11]`` to ``scan_out[8]``    1,402.08 to 1,412.16
+``scan_out[3]`` to ``scan_out[0]``     1,415.52 to 1,425.60
+``scan_in[11]`` to ``scan_in[8]``      1,428.96 to 1,439.04
+``scan_in[3]`` to ``scan_in[0]``       1,442.40 to 1,452.48
+``scan_in[27]`` to ``scan_in[16]``     1,455.84 to 1,492.80
+``scan_en``, ``scan_mode``, ``rst_n``  1,496.16 to 1,502.88
+``clk``                                1,506.24
+``scan_out[16]`` to ``scan_out[27]``   1,509.60 to 1,546.56
+``scan_in[4]`` to ``scan_in[7]``       1,549.92 to 1,560.00
+``scan_in[12]`` to ``scan_in[15]``     1,563.36 to 1,573.44
+``scan_out[4]`` to ``scan_out[7]``     1,576.80 to 1,586.88
+``scan_out[12]`` to ``scan_out[15]``   1,590.24 to 1,600.32
+=====================================  ==========================
+
+Link pads
+~~~~~~~~~
+
+The PHY's receiver inputs pass straight through to the south edge. Each link pin stands one PHY pin step (3.36 um)
+beside the receiver pin that it feeds, ``phy_rx_p`` to the west and ``phy_rx_n`` to the east, and a short Metal2 wire
+along the PHY's south edge joins the two. No cell lies on these nets.
+
+=================  ===========================  ==============  =========================================
+pin                x (um), n = 0 to 3           PHY pin         load
+=================  ===========================  ==============  =========================================
+``phy_rx_p[n]``    1,360.80 + 94.08 n           ``RX_P[n]``     50 fF, analog input, untimed
+``phy_rx_n[n]``    1,370.88 + 94.08 n           ``RX_N[n]``     50 fF, analog input, untimed
+=================  ===========================  ==============  =========================================
+
+Power
+-----
+
+VDD and VSS feed the top's grid and, through it, the partitions and the digital part of the PHY. AVDD and AVSS reach
+only the supply bars of the PHY and touch nothing else. LVS of the block compares its 148 ports, AVDD and AVSS among
+them, and passed (route 9, whole sign-off).
+
+=======  =========  ============  ====================================================================================
+net      layer      edge          pins (um)
+=======  =========  ============  ====================================================================================
+VDD      TopMetal2  west, east    28 straps 10 um wide, centred at y = 40 + 80 k (k = 0 to 27, so 40 to 2,200)
+VSS      TopMetal2  west, east    28 straps 10 um wide at y = 80 + 80 k (80 to 2,240), and one at y = 14
+AVDD     TopMetal2  south         four pins of 10 by 10 um at x = 1,341.74, 1,436.24, 1,530.74 and 1,625.24
+AVSS     TopMetal2  south         four pins of 10 by 10 um at x = 1,388.99, 1,483.49, 1,577.99 and 1,672.49
+=======  =========  ============  ====================================================================================
+
+The VDD and VSS straps cross the whole width and end in a pin at both edges, so the SoC can feed each from the west,
+the east or both. The VSS strap at y = 14 um runs along the south edge in two pieces, from the west edge to
+x = 1,305.2 um and from 1,681 um to the east edge, clear of the analog straps. The top's rows also leave Metal1 rail
+ends at the west and east edges in the south strips and the plain channels. They belong to VDD and VSS and need no
+connection.
+
+The AVDD straps run from the south edge to the PHY's AVDD bar at y = 4 to 14 um, and the AVSS straps to its AVSS bar
+at y = 20 to 30 um. No VDD or VSS strap crosses them.
+
+Currents
+~~~~~~~~
+
+The figures are averages over the testbench's ``workload`` run at the typical corner (1.2 V), from the sign-off's
+power check. The PHY's figures are the supply currents of the specification, which its views state as leakage, and
+each partition counts with its own workload run, so all of them are estimates. The top's own figure is the
+sign-off's total of 199.1 mW less the four partitions (143.1 mW) and the PHY (42.0 mW).
+
+==========  =====================  ==========  ==========  ==================================================
+supply      consumer               power       current     run
+==========  =====================  ==========  ==========  ==================================================
+VDD         top's own cells        14.0 mW     11.7 mA     route 9, whole sign-off
+VDD         each partition         35.8 mW     29.8 mA     partition run 39, whole sign-off
+VDD         PHY                    18.0 mW     15 mA       specification
+VDD         block                  175.1 mW    146 mA      sum of the above
+AVDD        PHY                    24.0 mW     20 mA       specification
+==========  =====================  ==========  ==========  ==================================================
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The sign-off feeds each net of the top at its TopMetal2 pins, and each partition where the top's straps cross its
+TopMetal1 pins, as ideal sources. The drops therefore count from the pins, and the SoC's own drop up to them comes on
+top. The specification's 3% on VDD is shared as 2.0% for the top's grid and 1.0% inside a partition, because the
+drops of the two levels add.
+
+======  ===============  =======  ==================  ==================================
+net     level            limit    static drop         run
+======  ===============  =======  ==================  ==================================
+VDD     top              2.0%     0.149% (1.79 mV)    route 9, whole sign-off
+VSS     top              2.0%     0.077% (0.92 mV)    route 9, whole sign-off
+VDD     partition        1.0%     0.119% (1.42 mV)    partition run 39, whole sign-off
+VSS     partition        1.0%     0.106% (1.27 mV)    partition run 39, whole sign-off
+AVDD    PHY supply       2.0%     0.220% (2.63 mV)    route 9, whole sign-off
+AVSS    PHY supply       2.0%     0.252% (3.03 mV)    route 9, whole sign-off
+======  ===============  =======  ==================  ==================================
+
+The VDD drops of the two levels add to 0.268% against the 3%.
+
+Clock
+-----
+
+``clk`` enters at the middle of the north edge and is driven, in the constraints, by ``sg13g2_buf_8``. It runs at
+8.0 ns (125 MHz) in operation and at 40.0 ns (25 MHz) in scan shift. A trunk of delay cells carries it down the spine
+to the root of the tree, so that every core-clock sink is clocked 4.45 to 4.85 ns after the port at the slow corner
+without derates. The sinks are every flip-flop of both levels, the clock pins of the 20 SRAMs, and the PHY's internal
+flops, counted at its ``CCLK`` pin plus 1.1 ns. With the 5% derates and common-path credit the latest arrival must
+stay at or below the specification's 5.1 ns and the spread at or below 0.8 ns.
+
+=====================================  ===================  =================  ==========================
+figure                                 result               limit              run
+=====================================  ===================  =================  ==========================
+core-clock sinks                       15,625                                  route 9, clock report
+arrival without derates                4.490 to 4.708 ns    4.45 to 4.85 ns    route 9, clock report
+PHY internal flops, ``CCLK`` + 1.1 ns  4.684 ns             4.45 to 4.85 ns    route 9, clock report
+latest arrival with derates            4.943 ns             5.1 ns             route 9, clock report
+spread with derates                    0.362 ns             0.8 ns             route 9, clock report
+=====================================  ===================  =================  ==========================
+
+Neighbours
+~~~~~~~~~~
+
+The timing controller and the data-out block are balanced to 5.1 ns from their own clock inputs. The port budgets
+assume that the SoC brings ``clk`` to this block's port and to their clock inputs at the same time, so that their
+registers are clocked 5.1 ns after the same edge.
+
+The port delays count from the mean clock arrival at the top's own registers, which the SDC takes as the arrival at
+the register closest to that mean, at every corner. The block's port registers are clocked before the neighbours'
+5.1 ns, so a word from the controller leaves later than that reference and a word to the data-out block is taken
+later. The SDC therefore adds the offset to the input ``-max`` delays and subtracts it from the output ``-min``
+delays of ``desc_*`` and ``out_*``. The offset and its value at each corner are derived in :doc:`budgets`, section
+Top-level ports.
+
+PHY clocks
+~~~~~~~~~~
+
+The PHY's word clock (``wclk``, 50 MHz, asynchronous to ``clk``) starts at its ``WCLK`` pin inside the block and
+reaches no port, apart from ``scan_out[27]`` in operation (Test, below).
+
+The PHY's ``CCLK`` is a sink of the core tree inside the block. Its 25 settings pins (``CFG_LINK_RST``,
+``CFG_LANE_EN[3:0]``, ``CFG_POLARITY[3:0]``, ``CFG_EQ[15:0]``) are driven by registers of ``kdbf_phy_ctrl``. The
+specification gives them 2.0 ns of setup and 0.3 ns of hold without saying where they count, and the PHY's views take
+the stricter reading of each. Setup is 2.0 ns at the ``CCLK`` pin, and hold is 0.3 ns at the internal flops, which are
+clocked 1.1 ns after the pin, so the pin is held for 0.3 + 1.1 = 1.4 ns. The views are this project's, written from
+the specification. Views delivered with the PHY itself take their place, and the top's timing must then be run
+again.
+
+Port budgets
+------------
+
+The descriptor and output budgets are the specification's and apply in both modes. The scan budgets are the
+project's, derived in :doc:`budgets`. Every ``desc_*`` and ``out_*`` port goes straight to or comes straight from a
+register at the port (:doc:`interface`). Delays count from the reference given under Neighbours.
+
+=========================================  ===  =====  ====================  ====================  ================
+ports                                      dir  edge   ``-max`` delay        ``-min`` delay        driver or load
+=========================================  ===  =====  ====================  ====================  ================
+``desc_data[31:0]``, ``desc_valid``        in   west   3.2 ns plus offset    0.0 ns                ``sg13g2_buf_2``
+``desc_ready``                             out  west   3.2 ns                0.0 ns less offset    10 fF
+``out_data``, ``out_tag``, ``out_valid``   out  east   4.0 ns                0.0 ns less offset    20 fF
+``out_ready``                              in   east   4.0 ns plus offset    0.0 ns                ``sg13g2_buf_2``
+``scan_in``, ``scan_en``, ``scan_mode``    in   north  2.0 ns                0.0 ns                ``sg13g2_buf_2``
+``scan_out[27:0]``                         out  north  2.0 ns                0.0 ns                20 fF
+``rst_n``                                  in   north  8.0 ns maximum delay  no hold check         ``sg13g2_buf_2``
+``clk``                                    in   north  clock                                       ``sg13g2_buf_8``
+=========================================  ===  =====  ====================  ====================  ================
+
+The link pads carry no timing. The partitions' own port budgets apply inside the block only and are derived in
+:doc:`budgets`.
+
+The figures below were measured with the constraints of route 9, before the port delays carried the offset.
+
+=========================================  =========  =================================================  ==============
+check                                      figure     worst path                                         mode, corner
+=========================================  =========  =================================================  ==============
+output setup slack                         +2.375 ns  ``u_merge.out_data[13]`` to ``out_data[13]``       func, slow
+output hold slack                          +0.215 ns  ``u_merge.out_data[8]`` to ``out_data[8]``         func, fast
+input hold slack, the block's worst hold   +0.076 ns  ``desc_data[27]`` to ``u_dec.skid_word[27]``       shift, fast
+port register skew against the mean        0.068 ns   118 port registers, limit 0.5 ns                   func, slow
+=========================================  =========  =================================================  ==============
+
+All four are from route 9, whole sign-off.
+
+Reset
+-----
+
+``rst_n`` is active low and asserted asynchronously. A reset synchronizer releases it into each clock domain, so the
+SDC bounds its paths by a maximum delay of 8.0 ns and checks no hold at the port. The partitions take the
+synchronized reset through a register at their port and reset synchronously, so ``clk`` must run while ``rst_n`` is
+low. The reset check holds it low for 16 cycles. ``desc_ready`` and ``out_valid`` are low while the core domain is
+in reset and may rise in the first cycle after it ends. What a reset clears is given in :doc:`plan`.
+
+Test
+----
+
+Scan is full, with clock gating, in 28 chains. The block has two modes, and in each the SoC or the tester holds the
+test ports as follows:
+
+==================  ==================================  ================================================
+port                mode ``func``                       mode ``shift``
+==================  ==================================  ================================================
+``clk``             8.0 ns                              40.0 ns
+``scan_mode``       0                                   1
+``scan_en``         0                                   1 to shift, 0 to capture
+``scan_in[27:0]``   0                                   chain data
+``scan_out[27:0]``  no meaning                          chain data
+``rst_n``           asynchronous reset                  1 while ``clk`` runs
+==================  ==================================  ================================================
+
+With ``scan_mode`` at 1, ``kdbf_clock_mux`` clocks the word-clock domain from ``clk`` and the reset synchronizers
+are bypassed, so ``rst_n`` reaches every asynchronous reset directly. The PHY's word clock is not used then. While
+``scan_en`` is high every clock gate is open. Mode ``shift`` leaves ``scan_en`` free, so shift and capture are both
+timed, and both at the 40 ns period. No capture at 125 MHz is timed. In operation each ``scan_out`` shows the last
+flop of its chain, and ``scan_out[27]`` then changes on the word clock.
+
+==========  ========================================  =====================================  ==============
+chains      ports                                     flops                                  length
+==========  ========================================  =====================================  ==============
+0 to 15     ``scan_in[4p+c]`` to ``scan_out[4p+c]``   chain c of ``u_part<p>``, no flop of   560 to 562
+                                                      the top
+16 to 26    ``scan_in[k]`` to ``scan_out[k]``         the top's core-clock flops             600 to 602
+27          ``scan_in[27]`` to ``scan_out[27]``       the word-clock flops                   682
+==========  ========================================  =====================================  ==============
+
+The lengths are those of route 9's scan check, which shifted a pattern through all 28 chains. No chain holds more
+than 1,000 flops, and none ends on a synchronizer's first stage. The longest chain takes 682 shifts, 27.3 us at
+25 MHz. The SRAMs have no test access at the block's pins, because their wrappers tie the BIST inputs inactive, and
+the PHY is in no chain.
+
+Cell Liberty revision
+---------------------
+
+Both levels were signed off with the flow platform's copy of the kit's cell Liberty, revision 0.1.3, which the
+sign-off and the partition's flow read. The kit's own files are revision 0.1.4, which the top's flow reads and on
+which this design reads slower. The figures below are flat timing of both levels on route 9, whose record keeps them
+up to date (``runs/kdbf-flat-timing.rst``, Layout of route 9).
+
+========================  ==============  ==============  ===========================
+figure                    0.1.3           0.1.4           run
+========================  ==============  ==============  ===========================
+func slow setup WNS       +0.164 ns       -0.135 ns (20)  route 9, flat timing
+func fast hold WNS        +0.089 ns       +0.047 ns       route 9, flat timing
+shift slow setup WNS      +1.477 ns       +1.426 ns       route 9, flat timing
+shift fast hold WNS       +0.087 ns       +0.044 ns       route 9, flat timing
+latest sink, derated      4.943 ns        4.983 ns        route 9, clock report
+spread                    0.362 ns        0.400 ns        route 9, clock report
+========================  ==============  ==============  ===========================
+
+The count in brackets is failing endpoints. They lie inside the partitions, whose layout closes on revision 0.1.3
+(``runs/kdbf_part-outline.rst``), so an SoC timed on revision 0.1.4 sees them fail.
+
+Hand-off set
+------------
+
+``make handoff`` writes the set into ``build/handoff`` from the last layouts of both levels, each file named after
+its level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - files
+     - content
+   * - ``kdbf.gds``
+     - the block, with the partition, SRAM and PHY cells merged in
+   * - ``kdbf_part.gds``, ``slink_phy.gds``
+     - the partition, and the PHY's outline and pins
+   * - ``kdbf.lef`` and the Liberty of ``kdbf``
+     - the block's abstract, and its timing at the slow, typical and fast corners
+   * - ``kdbf_part.lef``, ``kdbf_part_slow.lib``, ``kdbf_part_typ.lib``, ``kdbf_part_fast.lib``
+     - the partition's abstract and timing
+   * - ``slink_phy.lef``, ``slink_phy_slow.lib``, ``slink_phy_typ.lib``, ``slink_phy_fast.lib``
+     - the PHY's abstract and timing, written by this project
+   * - ``kdbf.v``, ``kdbf_part.v``
+     - final netlists, the top's with ``kdbf_part`` and ``slink_phy`` as instances
+   * - ``kdbf.spef``, ``kdbf_slow.spef``, ``kdbf_fast.spef``, and the same for ``kdbf_part``
+     - the flow's extraction, nominal, and scaled by 1.11 for the slow and by 0.89 for the fast corner
+   * - ``*.sdc``
+     - the constraints of each level by mode (``func``, ``shift``)
+   * - manifest
+     - every file with its size, SHA-256, commit and the stage that made it
+
+The PHY's cell in ``kdbf.gds`` holds only its outline and pin shapes, so the PHY's own layout must replace the cell
+``slink_phy`` when the SoC is merged. The sign-off's extraction scales nominal capacitance by 1.12 and 0.88, slightly
+beyond the SPEF of the set.
+
+Open
+----
+
+* Route 9 was laid out and signed off before the settings' hold was read as 1.4 ns at ``CCLK`` and before the port
+  delays carried the neighbours' offset. Flat timing of route 9 with the present PHY views misses hold at all 25
+  ``CFG_*`` pins, by up to 0.941 ns at the fast corner and 0.192 ns at the slow corner, until the top is laid out
+  again with these constraints.
+* On the kit's cell Liberty revision 0.1.4 setup misses inside the partitions (above).
+* DRC of the block ran without the density rules and the kit's extra rules. LVS takes the partitions and the PHY as
+  black boxes, the partition being checked in its own sign-off and the PHY having no devices.
+* Power and IR drop are estimates, since the PHY's figures come from its views and glitch power is left out.
+* Flat timing covers the slow and fast corners on the flow's extraction, not the typical corner, and the clock report
+  covers mode ``func`` only.

@@ -89,7 +89,7 @@ pins                                       dir  edge   layer   position (um)    
 ``phy_rx_p[3:0]``, ``phy_rx_n[3:0]``       in   south  Metal2  x = 1,360.80 to 1,653.12    see below
 =========================================  ===  =====  ======  ==========================  ======================
 
-The east pins lie on the 0.42 um grid, so their spacing alternates between 0.84 and 1.68 um. The scan pins flank
+The east pins are snapped to the 0.42 um grid, so their spacing varies from 0.84 to 1.68 um. The scan pins flank
 the clock, with the top's own chains nearest to it. From west to east:
 
 =====================================  ==========================

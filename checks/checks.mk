@@ -25,7 +25,7 @@ CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS
 .PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
   check-floorplan-kdbf_part check-floorplan-kdbf
 checks: check-xprop check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
-  check-flat check-clock
+  check-flat check-clock report-interface
 
 # a run passes on the simulator's exit status and the bench's own closing line
 define check_simulate

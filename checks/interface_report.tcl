@@ -15,6 +15,15 @@ proc worst {label delay args} {
 
 set corner "$::env(FLAT_MODE) $::env(FLAT_CORNER)"
 puts "interface paths, $corner"
+
+# the port delays carry the neighbours' later clock as a fixed offset, which must cover the slow corner's
+set mean [mean_clock_arrival clk]
+puts [format "mean clock arrival %.3f ns, neighbours' offset in the SDC %.2f ns" $mean $::neighbours]
+if {$::env(FLAT_CORNER) eq "slow"} {
+  rule [expr {$::env(SINK_NEIGHBOURS) - $mean <= $::neighbours + 1e-6}] [format \
+    "neighbours: %.3f ns from the mean arrival to %.1f ns, within the offset" \
+    [expr {$::env(SINK_NEIGHBOURS) - $mean}] $::env(SINK_NEIGHBOURS)]
+}
 worst "PHY settings" max -to [get_pins u_phy/CFG_*]
 worst "PHY settings" min -to [get_pins u_phy/CFG_*]
 

@@ -69,6 +69,7 @@ report-interface:
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  mkdir -p $(FLAT_DIR)/interface_$(mode)_$(corner); \
 	  $(call flat_env,$(mode),$(corner)) FLAT_REPORTS=$(FLAT_DIR)/interface_$(mode)_$(corner) \
+	  SINK_NEIGHBOURS=$(SINK_NEIGHBOURS) \
 	  $(PNR_RUN) checks/interface_report.tcl > $(FLAT_DIR)/interface_$(mode)_$(corner).log 2>&1 || status=1; \
 	  sed -n '/^interface paths/,/^interface report/p' $(FLAT_DIR)/interface_$(mode)_$(corner).log;)) \
 	exit $$status

@@ -16,6 +16,27 @@ proc worst {label delay args} {
 set corner "$::env(FLAT_MODE) $::env(FLAT_CORNER)"
 puts "interface paths, $corner"
 
+# LOCK leaves the PHY on the word clock, where the sign-off's crossing search does not start, so the two-flop
+# synchronizer that takes it into clk is traced here: LOCK reaches the first stage alone, and that stage the second
+# and otherwise only scan data pins, which a low scan_en leaves unused
+proc loads_of {pin} {
+  set net [get_nets -of_objects $pin]
+  lmap load [get_pins -of_objects $net -filter "direction == input"] {
+    list [get_full_name [get_cells -of_objects $load]] [get_property $load lib_pin_name]
+  }
+}
+set first [loads_of [get_pins u_phy/LOCK]]
+set first_cell [lindex $first 0 0]
+set second {}
+if {[llength $first] == 1 && [string match u_phy_ctrl.u_lock_sync.first* $first_cell]} {
+  set second [loads_of [get_pins $first_cell/Q]]
+}
+set stages [lsort -unique [lmap load $second {if {[lindex $load 1] eq "SCD"} continue; lindex $load 0}]]
+rule [expr {[llength $first] == 1 && [lindex $first 0 1] eq "D" && [llength $stages] == 1 && \
+  [string match u_phy_ctrl.u_lock_sync.q* [lindex $stages 0]]}] \
+  "lock synchronizer: u_phy/LOCK drives [join [lmap load $first {join $load /}] {, }], whose Q drives\
+  [join [lmap load $second {join $load /}] {, }]"
+
 # the port delays carry the neighbours' later clock as a fixed offset, which must cover the slow corner's
 set mean [mean_clock_arrival clk]
 puts [format "mean clock arrival %.3f ns, neighbours' offset in the SDC %.2f ns" $mean $::neighbours]

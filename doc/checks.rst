@@ -24,7 +24,10 @@ target                         input
 ``check-floorplan-kdbf``       the newest stitched DEF of the top, ``flow/kdbf/config.mk``, the chain report
 ``check-flat``                 both levels' final netlists and SPEF, in modes ``func`` and ``shift``
 ``check-clock``                both levels' final netlists and SPEF, mode ``func`` at the slow corner
+``report-interface``           both levels' final netlists and SPEF, in modes ``func`` and ``shift``
 ``checks``                     all of the above but the sample
+``check-supplies``             the top's LVS extraction from its last whole sign-off and its final DEF, after
+                               ``make signoff``
 =============================  ====================================================================================
 
 Reset check
@@ -300,6 +303,50 @@ instances by name. They are run with::
    make check-clock FLAT_TOP_NETLIST=build/flat/bad/clock/phy_open_top.v FLAT_DIR=build/flat/bad/phy_open
    make check-clock FLAT_TOP_NETLIST=build/flat/bad/clock/clock_out_top.v \
      FLAT_PART_NETLIST=build/flat/bad/clock/clock_out_part.v FLAT_DIR=build/flat/bad/clock_out
+
+Interface report
+----------------
+
+``checks/interface_report.tcl`` loads both levels as flat timing does and prints, in each mode and corner, the worst
+setup and hold slack of the PHY's settings at ``CCLK``, of the lock path and of each port group, with the settings'
+worst hold path in full. It has two rules of its own:
+
+==================  ===============================================================================================
+rule                passes when
+==================  ===============================================================================================
+neighbours          at the slow corner, 5.1 ns less the mean clock arrival is at most the neighbours' offset that
+                    the SDC adds to the port delays (:doc:`budgets`)
+lock synchronizer   ``u_phy/LOCK`` drives only the D pin of ``u_phy_ctrl.u_lock_sync.first``, and that register's
+                    Q only the D pin of ``u_phy_ctrl.u_lock_sync.q`` and scan data pins
+==================  ===============================================================================================
+
+``LOCK`` changes on the PHY's word clock, and the sign-off's crossing search starts at registers and inputs but not at
+a macro's timed output, so its crossing table has no entry for it and the lock synchronizer is traced here instead.
+The path itself is bounded by the crossing's ``set_max_delay``, which the sign-off's ``constrained`` check sees. Both
+rules were seen to fail:
+
+==============================================================  ====================================================
+input                                                           result
+==============================================================  ====================================================
+a copy of the constraints with the offset at 0.40 ns            ``FAIL neighbours: 0.469 ns from the mean arrival to
+                                                                5.1 ns, within the offset``
+``tests/cases/lock_single_stage.sh``: the top's netlist with    ``FAIL lock synchronizer: u_phy/LOCK drives
+the second stage taking ``LOCK`` directly                       ...first$_DFF_PP0_/D, ...q$_DFF_PP0_/D, whose Q
+                                                                drives``
+==============================================================  ====================================================
+
+The first rule also failed on the real netlist in its first form, which allowed no load on the first stage but the
+second: the scan chain runs from that register into ``u_phy_ctrl.cfg_eq[15]``, and scan data pins are now allowed.
+
+Supply nets
+-----------
+
+``checks/supply_nets.py`` reads the top's extraction from the sign-off's LVS folder (``build/signoff/kdbf/lvs``)
+and the final DEF. It finds each supply's pins among the extracted ports by their position, joins the extraction's
+merged nodes into nets, and lists the instance pins on each supply's net. It fails when two supplies share a net, or
+when AVDD or AVSS reaches any pin but its own name. ``tests/cases/supply_short.sh`` adds one merge of the PHY's
+AVDD with a cell's VDD to a copy of the extraction, and the check then fails with ``FAIL AVDD: reaches VDD`` and
+``FAIL VDD: shares an extracted net with AVDD``.
 
 Equivalence proof
 -----------------

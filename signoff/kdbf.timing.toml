@@ -71,11 +71,6 @@ from = ["g_lane*.u_lane_rx.g_entry*.value"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_phy.LOCK"]
-reason = "the PHY's LOCK changes on the word clock and is taken into clk by a two-flop synchronizer"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]

@@ -156,3 +156,6 @@ kdbf_part-39,kdbf_part,6_final,0.164,0.000,0.098,,0,404691,runs/kdbf_part-outlin
 kdbf-signoff-4,kdbf,signoff,0.693,,0.113,,,786473,runs/kdbf-signoff.rst
 kdbf-signoff-5,kdbf,signoff,0.747,,0.076,,0,784069,runs/kdbf-signoff.rst
 kdbf_part-39,kdbf_part,signoff,0.230,,0.097,,0,404691,runs/kdbf_part-signoff.rst
+kdbf-route-10,kdbf,4_cts,0.043,0.000,0.050,,,,runs/kdbf-phy-interface.rst
+kdbf-route-10,kdbf,5_1_global_route,0.168,0.000,0.063,4,,,runs/kdbf-phy-interface.rst
+kdbf-route-10,kdbf,6_final,0.344,0.000,0.052,,0,,runs/kdbf-phy-interface.rst

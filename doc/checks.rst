@@ -148,21 +148,23 @@ Bad inputs
 
 Each check was seen to fail on an input that breaks one of its rules.
 
-==============================================================  ====================================================
-input                                                           result
-==============================================================  ====================================================
-``XPROP_NETLISTS=tests/cases/xprop_unreset_part.sv``, a         ``FAIL u_part0.st_free unknown from cycle 5`` and
-partition whose ``st_free`` register has no reset               the same for the other three, 4 of 16 outputs
-``SCAN_SAMPLE=tests/cases/scan_broken.v``                       ``FAIL chain 1: broken after``
-                                                                ``u_phy_ctrl.u_lock_sync.first[0]$_DFF_PP0_``
-``SCAN_SAMPLE=tests/cases/scan_sync_end.v``                     ``FAIL chain 1 last flop: ... is a synchronizer's
-                                                                first stage``
-``SCAN_SAMPLE=tests/cases/scan_gate_closed.v``, a clock gate    the trace passes, and the shift fails with 129 of
-whose ``SCE`` is tied low                                       129 bits wrong on chain 0
-``SCAN_SAMPLE=tests/cases/scan_long.v``, a 1,001-flop chain     ``FAIL chain 0 length: 1001 flops of at most 1000``
-the partition's ``3_place.def`` with ``u_ct.u_a1.u_macro``      ``FAIL sram A1: u_ct.u_a1.u_macro R0 at (2.88,
-turned from ``FS`` to ``N`` by sed                              577.04), MX wanted``
-==============================================================  ====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - ``XPROP_NETLISTS=tests/cases/xprop_unreset_part.sv``, a partition whose ``st_free`` register has no reset
+     - ``FAIL u_part0.st_free unknown from cycle 5`` and the same for the other three, 4 of 16 outputs
+   * - ``SCAN_SAMPLE=tests/cases/scan_broken.v``
+     - ``FAIL chain 1: broken after u_phy_ctrl.u_lock_sync.first[0]$_DFF_PP0_``
+   * - ``SCAN_SAMPLE=tests/cases/scan_sync_end.v``
+     - ``FAIL chain 1 last flop: ... is a synchronizer's first stage``
+   * - ``SCAN_SAMPLE=tests/cases/scan_gate_closed.v``, a clock gate whose ``SCE`` is tied low
+     - the trace passes, and the shift fails with 129 of 129 bits wrong on chain 0
+   * - ``SCAN_SAMPLE=tests/cases/scan_long.v``, a 1,001-flop chain
+     - ``FAIL chain 0 length: 1001 flops of at most 1000``
+   * - the partition's ``3_place.def`` with ``u_ct.u_a1.u_macro`` turned from ``FS`` to ``N`` by sed
+     - ``FAIL sram A1: u_ct.u_a1.u_macro R0 at (2.88, 577.04), MX wanted``
 
 ``scan_long.v`` builds its long chain from blocks of ten flops nested three deep, with one flop behind them. The
 trace of the same netlist without that flop passes the rule at 1,000 flops. The turned DEF was made with::
@@ -325,17 +327,17 @@ a macro's timed output, so its crossing table has no entry for it and the lock s
 The path itself is bounded by the crossing's ``set_max_delay``, which the sign-off's ``constrained`` check sees. Both
 rules were seen to fail:
 
-==============================================================  ====================================================
-input                                                           result
-==============================================================  ====================================================
-a copy of the constraints with the offset at 0.40 ns            ``FAIL neighbours: 0.469 ns from the mean arrival to
-                                                                5.1 ns, within the offset``
-``tests/cases/lock_single_stage.sh``: the top's netlist with    ``FAIL lock synchronizer: u_phy/LOCK drives
-the second stage taking ``LOCK`` directly                       ...first$_DFF_PP0_/D, ...q$_DFF_PP0_/D, whose Q
-                                                                drives``
-==============================================================  ====================================================
+.. list-table::
+   :header-rows: 1
 
-The first rule also failed on the real netlist in its first form, which allowed no load on the first stage but the
+   * - input
+     - result
+   * - a copy of the constraints with the offset at 0.40 ns
+     - ``FAIL neighbours: 0.469 ns from the mean arrival to 5.1 ns, within the offset``
+   * - ``tests/cases/lock_single_stage.sh``: the top's netlist with the second stage taking ``LOCK`` directly
+     - ``FAIL lock synchronizer: u_phy/LOCK drives ...first$_DFF_PP0_/D, ...q$_DFF_PP0_/D, whose Q drives``
+
+The lock rule also failed on the real netlist in its first form, which allowed no load on the first stage but the
 second: the scan chain runs from that register into ``u_phy_ctrl.cfg_eq[15]``, and scan data pins are now allowed.
 
 Supply nets

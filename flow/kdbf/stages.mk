@@ -26,7 +26,7 @@ export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
 
-.PHONY: views synth floorplan place congestion cts global_route route final gds early picture FORCE
+.PHONY: views synth floorplan place congestion cts global_route route final gds abstract early picture FORCE
 views: $(PART_LEF)
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.png
@@ -148,6 +148,34 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" \
 	  -rd gds="$(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PART_GDS) $(PHY_GDS)" \
 	  > $(BUILD)/6_final_gds.log 2>&1
+
+# abstract: one Liberty a corner, each in a session with that corner alone, on the final stage's extraction. The
+# constraints are read from a copy without the ports' driving cells, which name the slow library and would count the
+# clock driver into every arc. The cells are timed on the flow platform's copy of their Liberty, which the sign-off
+# and the partition read, not on the kit's later revision that the top's flow repairs on
+ABSTRACT_SDC = $(BUILD)/abstract_sdc
+ABSTRACT_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell
+ABSTRACT_LIBS_slow = $(ABSTRACT_CELL_LIB)_slow_1p08V_125C.lib $(filter-out $(CELL_LIB)%,$(SLOW_LIB_FILES))
+ABSTRACT_LIBS_typ = $(ABSTRACT_CELL_LIB)_typ_1p20V_25C.lib $(filter-out $(CELL_LIB)%,$(TYP_LIB_FILES))
+ABSTRACT_LIBS_fast = $(ABSTRACT_CELL_LIB)_fast_1p32V_m40C.lib $(filter-out $(CELL_LIB)%,$(FAST_LIB_FILES))
+ABSTRACT_SPEF_slow = $(BUILD)/6_final_slow.spef
+ABSTRACT_SPEF_typ = $(BUILD)/6_final.spef
+ABSTRACT_SPEF_fast = $(BUILD)/6_final_fast.spef
+CORNER_NAMES = slow typ fast
+INPUTS_abstract = $(BUILD)/6_final.odb $(foreach corner,$(CORNER_NAMES),$(ABSTRACT_SPEF_$(corner)) $(ABSTRACT_LIBS_$(corner))) \
+  $(SDC_INPUTS) flow/common/open.tcl flow/kdbf/abstract.tcl
+abstract: $(BUILD)/$(DESIGN).lef $(foreach corner,$(CORNER_NAMES),$(BUILD)/$(DESIGN)_$(corner).lib)
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/abstract.sig
+	mkdir -p $(ABSTRACT_SDC)
+	$(foreach file,$(SDC_INPUTS),grep -v '^set_driving_cell' $(file) > $(ABSTRACT_SDC)/$(notdir $(file));)
+	! grep set_driving_cell $(ABSTRACT_SDC)/*.sdc
+	$(call layout,flow/kdbf/abstract.tcl,DB_IN=$(BUILD)/6_final.odb CORNERS=$* CLOCK_TREE_BUILT=1 \
+	  $(LIB_VARIABLE_$*)="$(ABSTRACT_LIBS_$*)" SDC_FILE=$(ABSTRACT_SDC)/$(notdir $(SDC_FILE)) \
+	  ABSTRACT_SPEF=$(ABSTRACT_SPEF_$*) ABSTRACT_LIB=$@ ABSTRACT_LEF=$(if $(filter slow,$*),$(BUILD)/$(DESIGN).lef))
+$(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_slow.lib ;
+LIB_VARIABLE_slow = SLOW_LIB_FILES
+LIB_VARIABLE_typ = TYP_LIB_FILES
+LIB_VARIABLE_fast = FAST_LIB_FILES
 
 # the sign-off's constraint and tap checks on the placed DEF
 early: $(BUILD)/3_place.odb

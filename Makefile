@@ -46,19 +46,136 @@ gate-%:
 equiv-%:
 	$(CI_LEVEL) equivalence
 
-# hand-off views of both levels, each file named after its level
-HANDOFF_VIEWS = \
-  build/kdbf_part/kdbf_part.lef build/kdbf_part/kdbf_part_slow.lib build/kdbf_part/kdbf_part_typ.lib \
-  build/kdbf_part/kdbf_part_fast.lib views/slink_phy/slink_phy.lef views/slink_phy/slink_phy_slow.lib \
-  views/slink_phy/slink_phy_typ.lib views/slink_phy/slink_phy_fast.lib
-handoff: kdbf_part-abstract kdbf-gds views
+# hand-off: both levels' and the PHY's views, each file named after its level, the partition's budgets, the clock
+# sinks and a manifest; the reports are built in HANDOFF_WORK and copied in with the views
+HANDOFF_WORK = build/handoff_work
+PART_INSTANCES = u_part0 u_part1 u_part2 u_part3
+PART_BUDGET = 4.0
+HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+HANDOFF_CORNERS = slow fast
+
+.PHONY: handoff-layouts handoff-lef handoff-views handoff-budgets check-budgets handoff-sinks handoff-sdc
+handoff-layouts: kdbf_part-abstract kdbf-gds kdbf-abstract views
+
+# the layouts' own short names in every report: the first digits of each final database's sha256
+handoff_layouts = top 6_final.odb $$(sha256sum build/kdbf/6_final.odb | cut -c1-12), partition 6_final.odb \
+  $$(sha256sum build/kdbf_part/6_final.odb | cut -c1-12)
+
+# the top's LEF read with the kit's technology LEF: outline, pin edges and layers, the four supply pins
+handoff-lef: handoff-layouts
+	@mkdir -p $(HANDOFF_WORK)
+	TECH_LEF=$(HANDOFF_TECH_LEF) ABSTRACT_LEF=build/kdbf/kdbf.lef ABSTRACT_MACRO=kdbf \
+	  ABSTRACT_PIN_LAYERS="west Metal3 east Metal3 north Metal2 south Metal2" ABSTRACT_SUPPLY_LAYER=TopMetal2 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit checks/abstract_lef.tcl > $(HANDOFF_WORK)/kdbf_lef.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/kdbf_lef.log || tail -5 $(HANDOFF_WORK)/kdbf_lef.log; exit $$status
+
+# the top's port paths through its Liberty view against flat timing of both levels
+FLAT_SDC_view = checks/view_ports.sdc
+VIEW_TOLERANCE = 0.010
+view_session = $(call flat_env,view,$(2)) VIEW_FIGURES=$(HANDOFF_WORK)/view/$(1)_$(2).txt $(3) \
+  $(PNR_RUN) checks/view_timing.tcl > $(HANDOFF_WORK)/view/$(1)_$(2).log 2>&1 \
+  || { grep -E '^FAIL' $(HANDOFF_WORK)/view/$(1)_$(2).log; tail -3 $(HANDOFF_WORK)/view/$(1)_$(2).log; exit 1; };
+handoff-views: THREADS = 4
+handoff-views: handoff-layouts
+	@mkdir -p $(HANDOFF_WORK)/view
+	@python3 checks/view_wrapper.py build/kdbf/6_final.v kdbf $(HANDOFF_WORK)/view/kdbf_view.v
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call view_session,flat,$(corner)) \
+	  $(call view_session,view,$(corner),VIEW_LIB=build/kdbf/kdbf_$(corner).lib VIEW_NETLIST=$(HANDOFF_WORK)/view/kdbf_view.v))
+	python3 checks/view_compare.py --flat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/view/flat_$(corner).txt) \
+	  --view $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/view/view_$(corner).txt) \
+	  --tolerance $(VIEW_TOLERANCE) --out $(HANDOFF_WORK)/kdbf_views_against_flat.txt
+
+# the top's share of each partition port, at each placement, from flat timing; the scan ports are timed in mode shift
+SHARE_GROUPS_func = bw_cfg {in {bw_* cfg_*}} cq_ready {in cq_ready} \
+  cq_out {out {cq_valid cq_data[*] cq_beam[*] cq_last cq_seq[*]}} st_out {out st_*} rst_n {in rst_n}
+SHARE_GROUPS_shift = scan_in {in scan_in[*]} scan_en {in {scan_en scan_mode}} scan_out {out scan_out[*]}
+share_session = $(call flat_env,$(1),$(2)) FLAT_REPORTS=$(HANDOFF_WORK)/shares SHARE_BUDGET=$(PART_BUDGET) \
+  SHARE_CLOCK=clk SHARE_SETUP_UNCERTAINTY=0.24 SHARE_HOLD_UNCERTAINTY=0.05 SHARE_GROUPS="$(SHARE_GROUPS_$(1))" \
+  SHARE_FIGURES=$(HANDOFF_WORK)/shares/$(1)_$(2).txt \
+  $(PNR_RUN) checks/port_shares.tcl > $(HANDOFF_WORK)/shares/$(1)_$(2).log 2>&1 \
+  || { grep -E '^FAIL' $(HANDOFF_WORK)/shares/$(1)_$(2).log; tail -3 $(HANDOFF_WORK)/shares/$(1)_$(2).log; exit 1; };
+SHARE_FIGURES = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/shares/$(mode)_$(corner).txt))
+share_table = python3 checks/share_table.py $(SHARE_FIGURES) --budget $(PART_BUDGET) --partitions $(PART_INSTANCES) \
+  --text $(HANDOFF_WORK)/kdbf_part_budgets.txt --rst $(HANDOFF_WORK)/kdbf_part_budgets.rst \
+  --layouts "$(handoff_layouts)"
+handoff-budgets check-budgets: THREADS = 4
+handoff-budgets: handoff-layouts
+	@mkdir -p $(HANDOFF_WORK)/shares
+	@$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(call share_session,$(mode),$(corner))))
+	$(share_table)
+
+# the same, failing on a share over its budget
+check-budgets: handoff-budgets
+	$(share_table) --strict
+
+# every core-clock sink at the slow corner, with and without derates, and at the fast corner
+handoff-sinks: handoff-layouts
+	@mkdir -p $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory check-clock
+	python3 checks/sink_report.py --slow $(SINK_DIR_slow)/sinks.txt --fast $(SINK_DIR_fast)/sinks.txt \
+	  --slow-report $(SINK_DIR_slow)/clock_report.txt --fast-report $(SINK_DIR_fast)/clock_report.txt \
+	  --latest $(SINK_LATEST) --skew $(SINK_SPREAD) --phy "$(SINK_PHY)" --layouts "$(handoff_layouts)" \
+	  --out $(HANDOFF_WORK)/kdbf_clock_sinks.txt
+
+# SDC of each level and mode that reads on its own: sourced files inlined and the mean-arrival helper replaced by
+# the register it picks on the routed layout, at both corners; the written file must time the layout as the original
+HANDOFF_LIBS_kdbf_slow = $(FLAT_CELL_LIB)_slow_1p08V_125C.lib views/slink_phy/slink_phy_slow.lib \
+  build/kdbf/part/kdbf_part_slow.lib
+HANDOFF_LIBS_kdbf_fast = $(FLAT_CELL_LIB)_fast_1p32V_m40C.lib views/slink_phy/slink_phy_fast.lib \
+  build/kdbf/part/kdbf_part_fast.lib
+HANDOFF_LIBS_kdbf_part_slow = $(FLAT_LIBS_slow)
+HANDOFF_LIBS_kdbf_part_fast = $(FLAT_LIBS_fast)
+HANDOFF_SDC = $(foreach level,$(LEVELS),$(foreach mode,func shift,$(level).$(mode))) kdbf_part.ports
+sdc_env = HANDOFF_DB=build/$(1)/6_final.odb HANDOFF_CLOCK=clk \
+  HANDOFF_LIBS_slow="$(HANDOFF_LIBS_$(1)_slow)" HANDOFF_LIBS_fast="$(HANDOFF_LIBS_$(1)_fast)" \
+  HANDOFF_SPEF_slow=build/$(1)/6_final_slow.spef HANDOFF_SPEF_fast=build/$(1)/6_final_fast.spef
+sdc_session = $(call sdc_env,$(1)) HANDOFF_SDC=$(2) $(3) $(PNR_RUN) scripts/reference_pin.tcl > $(4) 2>&1 \
+  || { grep -E '^FAIL' $(4); tail -3 $(4); exit 1; }
+sdc_level = $(firstword $(subst ., ,$(1)))
+handoff-sdc: $(foreach name,$(HANDOFF_SDC),$(HANDOFF_WORK)/sdc/$(name).sdc)
+.PRECIOUS: $(HANDOFF_WORK)/sdc/%.pin
+
+$(HANDOFF_WORK)/sdc/%.pin: handoff-layouts
+	@mkdir -p $(@D)
+	@$(call sdc_session,$(call sdc_level,$*),constraints/$*.sdc,HANDOFF_OUT=$@,$(@D)/$*.original.log)
+
+$(HANDOFF_WORK)/sdc/%.sdc: $(HANDOFF_WORK)/sdc/%.pin
+	@python3 scripts/handoff_sdc.py constraints/$*.sdc $< $@ --layout "$(handoff_layouts)"
+	@$(call sdc_session,$(call sdc_level,$*),$@,,$(@D)/$*.written.log)
+	@test "$$(grep '^SLACK' $(@D)/$*.original.log)" = "$$(grep '^SLACK' $(@D)/$*.written.log)" \
+	  || { echo "FAIL $*: the written SDC times the layout differently"; exit 1; }
+	@echo "$*: $$(grep '^SLACK' $(@D)/$*.written.log) with the original and the written SDC"
+
+# the partition's budget file, against the register that its mode func picks
+$(HANDOFF_WORK)/sdc/kdbf_part.ports.sdc: $(HANDOFF_WORK)/sdc/kdbf_part.func.pin
+	@python3 scripts/handoff_sdc.py constraints/kdbf_part.ports.sdc $< $@ --layout "$(handoff_layouts)"
+
+# every file with the file or report it is copied from, the flow stage and the log that made it
+HANDOFF_ENTRIES = \
+  $(foreach level,$(LEVELS), \
+    $(level).gds:build/$(level)/6_final.gds:6_final_gds:build/$(level)/6_final_gds.log \
+    $(level).v:build/$(level)/6_final.v:6_final:build/$(level)/6_final.log \
+    $(level).spef:build/$(level)/6_final.spef:6_final:build/$(level)/6_final.log \
+    $(level)_slow.spef:build/$(level)/6_final_slow.spef:6_final:build/$(level)/6_final.log \
+    $(level)_fast.spef:build/$(level)/6_final_fast.spef:6_final:build/$(level)/6_final.log \
+    $(level).lef:build/$(level)/$(level).lef:abstract:build/$(level)/$(level)_slow.log \
+    $(foreach corner,slow typ fast,$(level)_$(corner).lib:build/$(level)/$(level)_$(corner).lib:abstract:build/$(level)/$(level)_$(corner).log) \
+    $(foreach mode,func shift,$(level).$(mode).sdc:$(HANDOFF_WORK)/sdc/$(level).$(mode).sdc:handoff-sdc:$(HANDOFF_WORK)/sdc/$(level).$(mode).written.log)) \
+  kdbf_part.ports.sdc:$(HANDOFF_WORK)/sdc/kdbf_part.ports.sdc:handoff-sdc:$(HANDOFF_WORK)/sdc/kdbf_part.func.original.log \
+  slink_phy.gds:build/slink_phy/slink_phy.gds:views:scripts/phy_views.py \
+  slink_phy.spice:build/slink_phy/slink_phy.spice:views:scripts/phy_views.py \
+  slink_phy.lef:views/slink_phy/slink_phy.lef:committed:scripts/phy_views.py \
+  $(foreach corner,slow typ fast,slink_phy_$(corner).lib:views/slink_phy/slink_phy_$(corner).lib:committed:scripts/phy_views.py) \
+  kdbf_part_budgets.txt:$(HANDOFF_WORK)/kdbf_part_budgets.txt:handoff-budgets:$(HANDOFF_WORK)/shares \
+  kdbf_clock_sinks.txt:$(HANDOFF_WORK)/kdbf_clock_sinks.txt:handoff-sinks:$(SINK_DIR_slow)/clock_report.log \
+  kdbf_views_against_flat.txt:$(HANDOFF_WORK)/kdbf_views_against_flat.txt:handoff-views:$(HANDOFF_WORK)/view
+
+handoff: handoff-layouts handoff-lef handoff-views handoff-budgets handoff-sinks handoff-sdc
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(HANDOFF_VIEWS) $(HANDOFF)/
-	$(foreach level,$(LEVELS),$(foreach kind,.gds .v .spef _slow.spef _fast.spef, \
-	  cp build/$(level)/6_final$(kind) $(HANDOFF)/$(level)$(kind);))
-	cp build/slink_phy/slink_phy.gds $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
+	@$(foreach entry,$(HANDOFF_ENTRIES),cp $(word 2,$(subst :, ,$(entry))) $(HANDOFF)/$(word 1,$(subst :, ,$(entry))) || exit 1;)
+	@printf '%s\n' $(HANDOFF_ENTRIES) > $(HANDOFF_WORK)/entries.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK)/entries.txt --out $(HANDOFF)/manifest.txt
 
 # the checks of every landing: the function runs go beside the flow, which takes the partition
 # through its final stage and abstract before the top; each level's gate, proof and early

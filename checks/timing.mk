@@ -52,12 +52,19 @@ check-flat:
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
 	exit $$status
 
+# the limits bind at the slow corner; the fast corner's arrivals go into the hand-off's sink report
+SINK_DIR_slow = $(SINK_DIR)
+SINK_DIR_fast = $(SINK_DIR)/fast
+sink_session = mkdir -p $(SINK_DIR_$(1)); \
+  $(call flat_env,func,$(1)) FLAT_REPORTS=$(SINK_DIR_$(1)) SINK_CLOCK=$(SINK_CLOCK) SINK_LATEST=$(SINK_LATEST) \
+  SINK_SPREAD=$(SINK_SPREAD) SINK_WINDOW="$(SINK_WINDOW)" SINK_PHY="$(SINK_PHY)" \
+  SINK_NEIGHBOURS=$(SINK_NEIGHBOURS) SINK_PORTS="$(SINK_PORTS)" \
+  $(PNR_RUN) checks/clock_report.tcl > $(SINK_DIR_$(1))/clock_report.log 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL|window)' $(SINK_DIR_$(1))/clock_report.log || tail -5 $(SINK_DIR_$(1))/clock_report.log; \
+  grep -q '^window' $(SINK_DIR_$(1))/clock_report.log || status=1;
+
 check-clock:
-	@mkdir -p $(SINK_DIR)
-	@$(call flat_env,func,slow) FLAT_REPORTS=$(SINK_DIR) SINK_CLOCK=$(SINK_CLOCK) SINK_LATEST=$(SINK_LATEST) \
-	  SINK_SPREAD=$(SINK_SPREAD) SINK_WINDOW="$(SINK_WINDOW)" SINK_PHY="$(SINK_PHY)" \
-	  SINK_NEIGHBOURS=$(SINK_NEIGHBOURS) SINK_PORTS="$(SINK_PORTS)" \
-	  $(PNR_RUN) checks/clock_report.tcl > $(SINK_DIR)/clock_report.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|window)' $(SINK_DIR)/clock_report.log || tail -5 $(SINK_DIR)/clock_report.log; \
-	grep -q '^window' $(SINK_DIR)/clock_report.log || status=1; \
+	@status=0; \
+	$(call sink_session,slow) \
+	$(call sink_session,fast) \
 	exit $$status

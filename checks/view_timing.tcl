@@ -1,0 +1,67 @@
+# the block's port paths, either flat on both levels' netlists or through its own Liberty view
+if {[info exists ::env(VIEW_LIB)]} {
+  set failures 0
+  proc rule {passed text} {
+    if {!$passed} {
+      incr ::failures
+    }
+    puts "[expr {$passed ? "PASS" : "FAIL"}] $text"
+  }
+  foreach file [list $::env(VIEW_LIB) $::env(VIEW_NETLIST) $::env(FLAT_SDC)] {
+    if {![file readable $file]} {
+      rule 0 "input: $file cannot be read"
+      exit 1
+    }
+  }
+  read_liberty $::env(VIEW_LIB)
+  read_verilog $::env(VIEW_NETLIST)
+  link_design $::env(FLAT_TOP)_view
+  read_sdc $::env(FLAT_SDC)
+
+  # the view gives its clock insertion as clock tree path arcs, which count only on a propagated clock
+  set_propagated_clock [all_clocks]
+  set source "view [file tail $::env(VIEW_LIB)]"
+} else {
+  source [file join [file dirname [info script]] flat_design.tcl]
+  set source "flat"
+}
+
+# the block's derates. A view's check arcs hold them already and its delay arcs do not, so a reader derates the
+# block's delays again, as the top does with the partition's views
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+set groups {
+  desc_data {in desc_data[*]}
+  desc_valid {in desc_valid}
+  out_ready {in out_ready}
+  desc_ready {out desc_ready}
+  out_data {out out_data[*]}
+  out_tag {out out_tag[*]}
+  out_valid {out out_valid}
+}
+
+set figures [open $::env(VIEW_FIGURES) w]
+foreach {group entry} $groups {
+  lassign $entry way pattern
+  set ports [get_ports $pattern]
+  foreach {check side} {setup max hold min} {
+    if {$way eq "in"} {
+      set paths [find_timing_paths -from $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    }
+    if {![llength $paths]} {
+      rule 0 "$group $check: no path"
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    puts $figures [format "%s %s %s %.3f %s %s" $::env(FLAT_CORNER) $group $check $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts [format "%s %s %s %s: %.3f ns" $source $::env(FLAT_CORNER) $group $check $slack]
+  }
+}
+close $figures
+
+exit [expr {$failures > 0}]

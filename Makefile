@@ -132,6 +132,7 @@ sdc_env = HANDOFF_DB=build/$(1)/6_final.odb HANDOFF_CLOCK=clk \
 sdc_session = $(call sdc_env,$(1)) HANDOFF_SDC=$(2) $(3) $(PNR_RUN) scripts/reference_pin.tcl > $(4) 2>&1 \
   || { grep -E '^FAIL' $(4); tail -3 $(4); exit 1; }
 sdc_level = $(firstword $(subst ., ,$(1)))
+sdc_layout = $(1) 6_final.odb $$(sha256sum build/$(1)/6_final.odb | cut -c1-12)
 handoff-sdc: $(foreach name,$(HANDOFF_SDC),$(HANDOFF_WORK)/sdc/$(name).sdc)
 .PRECIOUS: $(HANDOFF_WORK)/sdc/%.pin
 
@@ -140,7 +141,7 @@ $(HANDOFF_WORK)/sdc/%.pin: handoff-layouts
 	@$(call sdc_session,$(call sdc_level,$*),constraints/$*.sdc,HANDOFF_OUT=$@,$(@D)/$*.original.log)
 
 $(HANDOFF_WORK)/sdc/%.sdc: $(HANDOFF_WORK)/sdc/%.pin
-	@python3 scripts/handoff_sdc.py constraints/$*.sdc $< $@ --layout "$(handoff_layouts)"
+	@python3 scripts/handoff_sdc.py constraints/$*.sdc $< $@ --layout "$(call sdc_layout,$(call sdc_level,$*))"
 	@$(call sdc_session,$(call sdc_level,$*),$@,,$(@D)/$*.written.log)
 	@test "$$(grep '^SLACK' $(@D)/$*.original.log)" = "$$(grep '^SLACK' $(@D)/$*.written.log)" \
 	  || { echo "FAIL $*: the written SDC times the layout differently"; exit 1; }
@@ -148,7 +149,7 @@ $(HANDOFF_WORK)/sdc/%.sdc: $(HANDOFF_WORK)/sdc/%.pin
 
 # the partition's budget file, against the register that its mode func picks
 $(HANDOFF_WORK)/sdc/kdbf_part.ports.sdc: $(HANDOFF_WORK)/sdc/kdbf_part.func.pin
-	@python3 scripts/handoff_sdc.py constraints/kdbf_part.ports.sdc $< $@ --layout "$(handoff_layouts)"
+	@python3 scripts/handoff_sdc.py constraints/kdbf_part.ports.sdc $< $@ --layout "$(call sdc_layout,kdbf_part)"
 
 # every file with the file or report it is copied from, the flow stage and the log that made it
 HANDOFF_ENTRIES = \

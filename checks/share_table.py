@@ -59,7 +59,7 @@ def main():
                     over.append(f"{partition} {group} {corner}: {late:.3f} ns, earliest {early:.3f} ns")
             rows.append(row)
 
-    header = ["placement", "ports", "dir", "mode", "slow max", "slow min", "fast max", "fast min"]
+    header = ["placement", "ports", "dir", "mode", "slow share", "slow earliest", "fast share", "fast earliest"]
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     lines = []
     if args.layouts:
@@ -69,7 +69,7 @@ def main():
     lines.append("")
     lines.append("  ".join(name.ljust(width) for name, width in zip(header, widths)))
     for row in rows:
-        lines.append("  ".join(str(value).replace("``", "").ljust(width) for value, width in zip(row, widths)))
+        lines.append("  ".join(str(value).replace("``", "").ljust(width) for value, width in zip(row, widths)).rstrip())
     lines.append("")
     lines.append(f"{len(over)} of {len(rows) * len(CORNERS)} entries over their budget" + (":" if over else ""))
     lines += [f"  {entry}" for entry in over]
@@ -79,7 +79,7 @@ def main():
         rst_widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
         rule = "  ".join("=" * width for width in rst_widths)
         table = [rule, "  ".join(name.ljust(width) for name, width in zip(header, rst_widths)), rule]
-        table += ["  ".join(str(value).ljust(width) for value, width in zip(row, rst_widths)) for row in rows]
+        table += ["  ".join(str(value).ljust(width) for value, width in zip(row, rst_widths)).rstrip() for row in rows]
         table.append(rule)
         Path(args.rst).write_text("\n".join(table) + "\n")
 

@@ -128,3 +128,65 @@ link reset request to ``wclk_test``    ``scan_mode`` masks the request in test
 
 The bound on the FIFO entries names the entry registers, so it also takes in their paths on ``wclk_test``, and hold on
 those paths is judged only by sign-off's mode ``shift``.
+
+Per-placement budgets
+---------------------
+
+Flat timing of both levels measures the top's share of every partition port at each of the four placements. The
+share of an input is its latest arrival at the partition's first cell behind the pin, and the share of an output is
+the time that the top takes from the partition's last cell before the pin to the capturing register, written as an
+output delay. Both count from the partition's mean clock arrival, midway between early and late at its flops, as the
+partition's constraints do. They include the few micrometres of partition wire between the pin and its port buffer.
+The earliest column is the smallest input arrival, or the largest output delay that the top's hold requirement
+allows, against the 0.0 ns minimum delay. The scan ports are timed in mode ``shift`` and the rest in mode ``func``.
+``scan_mode`` is held by case analysis in both modes, so its row shows ``scan_en`` alone.
+
+The figures come from the top's route 9 on the partition's run 39 (final databases ``6f56dc6dd689`` and
+``c2082217d038`` by the first digits of their sha256), with the flows' extraction scaled for each corner and 5% OCV.
+``make handoff-budgets`` writes the table (``checks/share_table.py``), and the hand-off holds it as
+``kdbf_part_budgets.txt`` together with the budget file that the partition closes against, ``kdbf_part.ports.sdc``.
+Times are in ns.
+
+=========  ==========================  ===  =====  ==========  =============  ==========  =============
+placement  ports                       dir  mode   slow share  slow earliest  fast share  fast earliest
+=========  ==========================  ===  =====  ==========  =============  ==========  =============
+u_part0    ``bw_*``, ``cfg_*``         in   func   0.999       0.129          0.403       0.069
+u_part0    ``cq_ready``                in   func   2.282       0.781          0.857       0.307
+u_part0    ``cq_*`` out                out  func   3.550       1.310          1.305       0.447
+u_part0    ``st_*``                    out  func   0.557       0.524          0.190       0.169
+u_part0    ``rst_n``                   in   func   3.340       2.481          1.349       1.007
+u_part0    ``scan_in``                 in   shift  2.827       0.016          2.311       0.007
+u_part0    ``scan_en``, ``scan_mode``  in   shift  3.031       0.493          2.424       0.212
+u_part0    ``scan_out``                out  shift  3.338       0.361          2.447       0.121
+u_part1    ``bw_*``, ``cfg_*``         in   func   1.064       0.102          0.410       0.061
+u_part1    ``cq_ready``                in   func   3.047       1.294          1.120       0.483
+u_part1    ``cq_*`` out                out  func   3.414       1.158          1.255       0.393
+u_part1    ``st_*``                    out  func   0.525       0.560          0.168       0.175
+u_part1    ``rst_n``                   in   func   3.359       2.590          1.351       1.044
+u_part1    ``scan_in``                 in   shift  2.791       0.090          2.292       0.032
+u_part1    ``scan_en``, ``scan_mode``  in   shift  3.034       0.496          2.425       0.213
+u_part1    ``scan_out``                out  shift  2.902       0.397          2.311       0.132
+u_part2    ``bw_*``, ``cfg_*``         in   func   0.996       0.144          0.385       0.068
+u_part2    ``cq_ready``                in   func   2.735       1.203          1.040       0.454
+u_part2    ``cq_*`` out                out  func   2.656       0.749          1.023       0.277
+u_part2    ``st_*``                    out  func   0.451       0.454          0.153       0.162
+u_part2    ``rst_n``                   in   func   4.923       3.958          1.981       1.604
+u_part2    ``scan_in``                 in   shift  3.899       0.773          2.656       0.268
+u_part2    ``scan_en``, ``scan_mode``  in   shift  3.343       0.777          2.540       0.318
+u_part2    ``scan_out``                out  shift  3.525       0.986          2.518       0.359
+u_part3    ``bw_*``, ``cfg_*``         in   func   1.018       0.151          0.385       0.066
+u_part3    ``cq_ready``                in   func   2.253       0.817          0.848       0.304
+u_part3    ``cq_*`` out                out  func   2.443       0.580          0.940       0.216
+u_part3    ``st_*``                    out  func   0.481       0.539          0.159       0.183
+u_part3    ``rst_n``                   in   func   4.068       3.222          1.650       1.320
+u_part3    ``scan_in``                 in   shift  3.580       0.794          2.562       0.264
+u_part3    ``scan_en``, ``scan_mode``  in   shift  3.420       0.834          2.567       0.337
+u_part3    ``scan_out``                out  shift  3.633       1.167          2.539       0.425
+=========  ==========================  ===  =====  ==========  =============  ==========  =============
+
+Every share stays within the 4.0 ns budget except ``rst_n`` at the slow corner into ``u_part2`` (4.923 ns) and
+``u_part3`` (4.068 ns), the two placements farthest from the core reset synchronizer in the north. The synchronized
+reset reaches them through a chain of about twenty repeaters of the top's reset net. The partition registers
+``rst_n`` at its port behind one delay cell, so the flat path into ``u_part2/reset_n`` still meets setup with
+1.944 ns to spare, but the split of the period assumed in the budget table does not hold there. Every earliest
+arrival is at or above 0.0 ns, the smallest being 0.007 ns on ``scan_in`` of ``u_part0`` at the fast corner.

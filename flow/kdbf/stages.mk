@@ -173,6 +173,7 @@ $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/abstract.sig
 	  $(LIB_VARIABLE_$*)="$(ABSTRACT_LIBS_$*)" SDC_FILE=$(ABSTRACT_SDC)/$(notdir $(SDC_FILE)) \
 	  ABSTRACT_SPEF=$(ABSTRACT_SPEF_$*) ABSTRACT_LIB=$@ ABSTRACT_LEF=$(if $(filter slow,$*),$(BUILD)/$(DESIGN).lef))
 $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_slow.lib ;
+$(foreach corner,$(CORNER_NAMES),$(ABSTRACT_SPEF_$(corner))): $(BUILD)/6_final.odb ;
 LIB_VARIABLE_slow = SLOW_LIB_FILES
 LIB_VARIABLE_typ = TYP_LIB_FILES
 LIB_VARIABLE_fast = FAST_LIB_FILES

@@ -1,4 +1,4 @@
-# the block's port paths, either flat on both levels' netlists or through its own Liberty view
+# through the block's Liberty view, in a wrapper of its own
 if {[info exists ::env(VIEW_LIB)]} {
   set failures 0
   proc rule {passed text} {
@@ -22,6 +22,7 @@ if {[info exists ::env(VIEW_LIB)]} {
   set_propagated_clock [all_clocks]
   set source "view [file tail $::env(VIEW_LIB)]"
 } else {
+  # flat, on both levels' netlists
   source [file join [file dirname [info script]] flat_design.tcl]
   set source "flat"
 }

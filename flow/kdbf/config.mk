@@ -92,6 +92,7 @@ PLACE_DENSITY = 0.60
 TIE_LOW = sg13g2_tielo/L_LO
 TIE_HIGH = sg13g2_tiehi/L_HI
 SETUP_MARGIN = 0.0
+RESET_BRANCH_BUFFER = sg13g2_buf_8
 
 # clock tree: the core clock's sinks in the window of 4.45 to 4.85 ns, reached through a trunk
 # of delay cells from the north port; the word-clock capture flops on a two-level branch of

@@ -1,4 +1,11 @@
-FLAT_DIR = build/flat
+# cell Liberty revision: platform, the flow platform's copy that the sign-off reads, or kit, the kit's own later files
+CELL_LIB_REVISION = platform
+FLAT_CELL_LIB_platform = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+FLAT_CELL_LIB_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+FLAT_CELL_LIB = $(FLAT_CELL_LIB_$(CELL_LIB_REVISION))
+FLAT_DIR_platform = build/flat
+FLAT_DIR_kit = build/flat/kit
+FLAT_DIR = $(FLAT_DIR_$(CELL_LIB_REVISION))
 FLAT_TOP = kdbf
 FLAT_TOP_DIR = build/kdbf
 FLAT_PART_DIR = build/kdbf_part
@@ -9,10 +16,8 @@ FLAT_SDC_shift = constraints/kdbf.shift.sdc
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 
-# kit views; the sign-off times the cells with the flow platform's copy of their Liberty, an older revision than
-# the kit's own, so the flat run reads the same copy
+# kit views; the SRAMs, LEFs and PHY are the same for either cell revision
 FLAT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-FLAT_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 FLAT_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 FLAT_SRAM_LIB = $(foreach sram,$(FLAT_SRAMS),$(FLAT_KIT)/sg13g2_sram/lib/$(sram)_$(1).lib)
 FLAT_LIBS_slow = $(FLAT_CELL_LIB)_slow_1p08V_125C.lib $(call FLAT_SRAM_LIB,slow_1p08V_125C) \
@@ -45,6 +50,13 @@ flat_session = $(call flat_env,$(1),$(2)) FLAT_REPORTS=$(FLAT_DIR)/$(1)_$(2) \
 
 .PHONY: check-flat check-clock
 check-flat check-clock: THREADS = 4
+
+check-flat check-clock: flat-revision
+
+.PHONY: flat-revision
+flat-revision:
+	@test -n "$(FLAT_CELL_LIB)" || { echo "FAIL input: no cell Liberty revision '$(CELL_LIB_REVISION)', only platform or kit"; exit 1; }
+	@echo "cell Liberty $(CELL_LIB_REVISION): $$(grep -m1 -o 'Revision: [0-9.]*' $(FLAT_CELL_LIB)_slow_1p08V_125C.lib)"
 
 check-flat:
 	@mkdir -p $(FLAT_DIR)

@@ -21,19 +21,21 @@ export SCAN_TWINS SCAN_MAX_LENGTH SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH CTS_TOOL_ARG
 export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN PORT_BUFFER SLEW_MARGIN CAP_MARGIN
 export RC_SCALE_SLOW RC_SCALE_TYP RC_SCALE_FAST
 export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
+export KIT_SLOW_LIB_FILES KIT_FAST_LIB_FILES RC_SCALE_KIT_SLOW RC_SCALE_KIT_FAST ECO_SETUP_MARGIN
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
 
 CORNER_NAMES = slow typ fast
 
-.PHONY: synth floorplan place cts global_route route final gds abstract picture equiv FORCE
+.PHONY: synth floorplan place cts global_route route eco final gds abstract picture equiv FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.png
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 gds: $(BUILD)/6_final.gds
 abstract: $(BUILD)/$(DESIGN).lef $(foreach corner,$(CORNER_NAMES),$(BUILD)/$(DESIGN)_$(corner).lib)
@@ -110,12 +112,19 @@ SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/$(DESIGN)/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
 
+# sizing on the routed wires against both cell Liberty revisions, and the changed nets rerouted
+INPUTS_5_2_eco = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
+  flow/common/scale_spef.py flow/$(DESIGN)/eco.tcl $(KIT_SLOW_LIB_FILES) $(KIT_FAST_LIB_FILES)
+SETTINGS_5_2_eco = ECO_CORNERS ECO_SETUP_MARGIN FILL_CELLS RC_SCALE_SLOW RC_SCALE_FAST
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sig
+	$(call layout,flow/$(DESIGN)/eco.tcl,DB_IN=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1 CORNERS="$(ECO_CORNERS)")
+
 # extracted timing and the final netlist
-INPUTS_6_final = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
+INPUTS_6_final = $(BUILD)/5_2_eco.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
   flow/common/clock_report.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/$(DESIGN)/final.tcl
 SETTINGS_6_final = RC_SCALE_SLOW RC_SCALE_FAST
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sig
-	$(call layout,flow/$(DESIGN)/final.tcl,DB_IN=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1)
+	$(call layout,flow/$(DESIGN)/final.tcl,DB_IN=$(BUILD)/5_2_eco.odb CLOCK_TREE_BUILT=1)
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 
 # GDS merged by KLayout

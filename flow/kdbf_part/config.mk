@@ -105,3 +105,15 @@ ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 10
 # no decap cells, which break Metal1 spacing beside some cells
 FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# routed sizing ECO; the kit's own later cell Liberty is timed beside the platform's copy, with
+# the same SRAM views and wire scaling
+KIT_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+KIT_SLOW_LIB_FILES = $(KIT_CELL_LIB)_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+KIT_FAST_LIB_FILES = $(KIT_CELL_LIB)_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+RC_SCALE_KIT_SLOW = $(RC_SCALE_SLOW)
+RC_SCALE_KIT_FAST = $(RC_SCALE_FAST)
+ECO_CORNERS = slow fast kit_slow kit_fast
+ECO_SETUP_MARGIN = 0.05

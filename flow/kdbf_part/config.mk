@@ -15,9 +15,9 @@ RTL_FILES = \
 SDC_FILE = constraints/kdbf_part.sdc
 SDC_INPUTS = $(SDC_FILE) constraints/kdbf_part.ports.sdc
 
-# kit: the flow platform's copies of the kit's views, which the sign-off reads too; the kit's own
-# later cell Liberty is slower, and closing on it took 0.005 mm2 more cells, which pushed the lane
-# column's densest window from 64.6% to 67.2%
+# kit: the flow platform's copies of the kit's views, which the sign-off reads too; closing every
+# stage on the kit's own later cell Liberty took 0.005 mm2 more cells, which pushed the lane column's
+# densest window from 64.6% to 67.2%, so only the routed ECO times the later files
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -106,8 +106,9 @@ ANTENNA_MARGIN = 10
 # no decap cells, which break Metal1 spacing beside some cells
 FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# routed sizing ECO; the kit's own later cell Liberty is timed beside the platform's copy, with
-# the same SRAM views and wire scaling
+# routed sizing ECO; the later cell Liberty gives input pins a capacitance range, whose upper end
+# slows late paths, and is timed beside the platform's copy with the same SRAM views and wire scaling.
+# The margin keeps 50 ps in hand on the later files.
 KIT_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 KIT_SLOW_LIB_FILES = $(KIT_CELL_LIB)_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)

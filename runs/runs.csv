@@ -153,6 +153,8 @@ kdbf_part-39,kdbf_part,3_place,0.541,0.000,-0.103,,,,runs/kdbf_part-outline.rst
 kdbf_part-39,kdbf_part,4_cts,0.263,0.000,0.151,,,,runs/kdbf_part-outline.rst
 kdbf_part-39,kdbf_part,5_1_global_route,0.273,0.000,0.061,7,,,runs/kdbf_part-outline.rst
 kdbf_part-39,kdbf_part,6_final,0.164,0.000,0.098,,0,404691,runs/kdbf_part-outline.rst
+kdbf_part-40,kdbf_part,5_2_eco,0.301,0.000,0.098,,0,404782,runs/kdbf_part-later-liberty.rst
+kdbf_part-40,kdbf_part,6_final,0.301,0.000,0.098,,0,404782,runs/kdbf_part-later-liberty.rst
 kdbf-signoff-4,kdbf,signoff,0.693,,0.113,,,786473,runs/kdbf-signoff.rst
 kdbf-signoff-5,kdbf,signoff,0.747,,0.076,,0,784069,runs/kdbf-signoff.rst
 kdbf_part-39,kdbf_part,signoff,0.230,,0.097,,0,404691,runs/kdbf_part-signoff.rst

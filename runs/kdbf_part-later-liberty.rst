@@ -30,7 +30,14 @@ start                                      end                                  
 The cells are the launching flop and the gates of the data path. Most are inverting gates of the smallest drive
 (``sg13g2_a21oi_1``, ``sg13g2_nand2_1``, ``sg13g2_o21ai_1``), followed by ``sg13g2_a21o_1`` and
 ``sg13g2_a21oi_2``, with a few ``sg13g2_nor2``, ``sg13g2_xnor2_1``, inverters and buffers. The flops are
-``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2``.
+``sg13g2_sdfrbpq_1`` and ``sg13g2_sdfrbpq_2``. The worst path runs through these cells, without the ``sg13g2_``
+prefix, from the launching flop to the gate before the capturing one:
+
+.. code-block:: text
+
+   sdfrbpq_1 buf_1 buf_1 and2_1 nor2b_1 nand3_1 nand2_1 nand2_1 a21oi_1 nor2_1 nor2b_1 a21oi_1 nor2_1 o21ai_1
+   nand2_1 and2_1 a21oi_1 nor2_1 a21o_1 nand2_1 nand2_1 nand3_1 nand3_1 a21oi_1 a21o_1 a21oi_1 nor2_2 a21oi_1
+   a21o_2 o21ai_1 xnor2_1
 
 Cause
 -----

@@ -188,8 +188,9 @@ own, on the extraction that each level's flow scaled for that corner (``6_final_
 ==============  ==================================================================================================
 views           source
 ==============  ==================================================================================================
-cells           the flow platform's copy of the kit's Liberty, which the sign-off reads. The kit's own files are a
-                later revision, on which this design reads slower.
+cells           the flow platform's copy of the kit's Liberty (revision 0.1.3), which the sign-off reads, or with
+                ``CELL_LIB_REVISION=kit`` the kit's own later files (0.1.4), whose wider pin capacitance ranges
+                read slower, into ``build/flat/kit``
 SRAMs           the kit's Liberty, the fast view characterized at -55 C
 PHY             ``views/slink_phy``
 ==============  ==================================================================================================

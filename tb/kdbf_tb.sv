@@ -39,6 +39,11 @@ module kdbf_tb;
   localparam int TYPE_PHY = 4;
   localparam int TYPE_STATUS = 5;
 
+  // fixed delays of the specification, in core cycles
+  localparam int LATENCY_LEAST = 59;
+  localparam int LATENCY_MOST = 60;
+  localparam int LATENCY_WINDOW_START = 2;
+
   typedef enum {DESC, HELD, WINDOW, GAP, AFTER, READY, UNEVEN, DRAIN, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW, STRAY}
     record_kind;
 
@@ -139,7 +144,14 @@ module kdbf_tb;
   int          window_first[$];
   int          window_count[$];
   int          window_played[int];
+  bit          window_skewed[$];
   longint      window_start = 0;
+
+  // corner-turn writes by snapshot and partition
+  int          written_pairs[longint];
+  int          written_gate[longint];
+  int          written_latency[longint];
+  int          written_most = -1;
 
   // timing and progress
   longint      reset_end_cycle = 0;
@@ -670,6 +682,89 @@ module kdbf_tb;
     end
   endtask
 
+  // corner-turn writes
+  // A write belongs to the latest snapshot of its gate that the PHY has sent, and its latency counts the rising edges
+  // of clk from the launch of that snapshot's last word up to the edge that writes.
+  always @(posedge clk) begin
+    while (buffer_writes.size() > 0)
+      note_write(buffer_writes.pop_front());
+  end
+
+  function automatic void note_write(buffer_write_t write);
+    int     window = -1;
+    int     snapshot = -1;
+    longint key;
+
+    foreach (window_first[index]) begin
+      int candidate = window_first[index] + write.gate;
+      if (write.gate < window_count[index] && snapshot_launch.exists(candidate) && snapshot_launch[candidate] < write.cycle &&
+          (snapshot < 0 || snapshot_launch[candidate] > snapshot_launch[snapshot])) begin
+        window = index;
+        snapshot = candidate;
+      end
+    end
+    if (write.partition < 0) begin
+      fail($sformatf("a buffer SRAM outside u_part0 to u_part3 was written at gate %0d", write.gate));
+      return;
+    end
+    if (snapshot < 0) begin
+      fail($sformatf("partition %0d wrote gate %0d in cycle %0d before its snapshot was sent", write.partition,
+                     write.gate, write.cycle));
+      return;
+    end
+    if (window_skewed[window])
+      return;
+
+    key = longint'(snapshot) * PARTITIONS + write.partition;
+    written_pairs[key] = written_pairs.exists(key) ? written_pairs[key] + 1 : 1;
+    written_gate[key] = write.gate;
+    written_latency[key] = int'(write.cycle - snapshot_launch[snapshot]);
+  endfunction
+
+  // both pairs of every snapshot, the later one within the stated latency, and in the workload every snapshot
+  function automatic void judge_writes();
+    int least[2] = '{-1, -1};
+    int most[2] = '{-1, -1};
+    int count[2] = '{0, 0};
+
+    if (buffer_probes != PARTITIONS * 4)
+      fail($sformatf("%0d write probes are bound to the buffer SRAMs, expected %0d", buffer_probes, PARTITIONS * 4));
+    while (buffer_writes.size() > 0)
+      note_write(buffer_writes.pop_front());
+
+    foreach (written_pairs[key]) begin
+      int snapshot = int'(key / PARTITIONS);
+      int partition = int'(key % PARTITIONS);
+      int latency = written_latency[key];
+      int first = int'(written_gate[key] == 0);
+      int extra = first ? LATENCY_WINDOW_START : 0;
+      if (written_pairs[key] != 2)
+        fail($sformatf("snapshot %0d was written %0d times into partition %0d, expected 2", snapshot, written_pairs[key],
+                       partition));
+      else if (latency < LATENCY_LEAST + extra || latency > LATENCY_MOST + extra)
+        fail($sformatf("gate %0d (snapshot %0d) was written into partition %0d %0d cycles after its last word, expected %0d to %0d",
+                       written_gate[key], snapshot, partition, latency, LATENCY_LEAST + extra, LATENCY_MOST + extra));
+      if (least[first] < 0 || latency < least[first])
+        least[first] = latency;
+      if (latency > most[first])
+        most[first] = latency;
+      if (latency > written_most)
+        written_most = latency;
+      count[first]++;
+    end
+
+    if (test == "workload") begin
+      for (int snapshot = 0; snapshot < snapshot_total; snapshot++) begin
+        for (int partition = 0; partition < PARTITIONS; partition++) begin
+          if (!written_pairs.exists(longint'(snapshot) * PARTITIONS + partition))
+            fail($sformatf("snapshot %0d was never written into partition %0d", snapshot, partition));
+        end
+      end
+    end
+    $display("buffer writes: gate 0 in %0d partition buffers after %0d to %0d cycles, later gates in %0d after %0d to %0d",
+             count[1], least[1], most[1], count[0], least[0], most[0]);
+  endfunction
+
   // phy settings
   // Only a well-formed PHY packet of the case, or the bench's own link reset, may change the settings, so a payload
   // that a decoder reads as a header shows up here.
@@ -812,6 +907,7 @@ module kdbf_tb;
     window_played[index] = window_first.size();
     window_first.push_back(window.first);
     window_count.push_back(window.count);
+    window_skewed.push_back(skew[0] != 0 || skew[1] != 0 || skew[2] != 0 || skew[3] != 0);
 
     if (reset_index >= 0) begin
       record_t action = records[reset_index];
@@ -1121,7 +1217,8 @@ module kdbf_tb;
       return;
     end
     $display("FIGURE compress_cycles %0d", compress);
-    $display("FIGURE latency_cycles %0d", latency);
+    $display("LINE_DONE stamps: latency %0d cycles", latency);
+    $display("FIGURE latency_cycles %0d", written_most);
   endfunction
 
   task automatic finish_run();
@@ -1163,6 +1260,7 @@ module kdbf_tb;
     while (!(all_seen() && core_cycle - last_output >= QUIET_CYCLES && desc_accepted == desc_pushed))
       @(posedge clk);
     check_pulses();
+    judge_writes();
     finish_run();
   end
 

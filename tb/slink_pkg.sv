@@ -34,6 +34,16 @@ package slink_pkg;
   longint     core_cycle = 0;
   longint     snapshot_launch[int];
 
+  // corner-turn buffer writes, noted at the SRAM pins by the bench's probes
+  typedef struct {
+    int     partition;
+    int     gate;
+    longint cycle;
+  } buffer_write_t;
+
+  buffer_write_t buffer_writes[$];
+  int            buffer_probes = 0;
+
   function automatic void push_idle(int cycles);
     lane_word_t idle;
     idle.valid = 1'b0;

@@ -38,11 +38,15 @@ module kdbf_tb;
 
   localparam int TYPE_PHY = 4;
   localparam int TYPE_STATUS = 5;
+  localparam int TYPE_PULSE = 1;
+  localparam int TYPE_COEFS = 3;
+  localparam int COEFS_WORDS = 129;
 
   // fixed delays of the specification, in core cycles
   localparam int LATENCY_LEAST = 59;
   localparam int LATENCY_MOST = 60;
   localparam int LATENCY_WINDOW_START = 2;
+  localparam int COEFS_AFTER_SAMPLE = 136;
 
   typedef enum {DESC, HELD, WINDOW, GAP, AFTER, READY, UNEVEN, DRAIN, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW, STRAY}
     record_kind;
@@ -152,6 +156,12 @@ module kdbf_tb;
   int          written_gate[longint];
   int          written_latency[longint];
   int          written_most = -1;
+
+  // a coefficient packet that the decoder holds
+  bit          pulse_armed = 1'b0;
+  longint      coefs_header_word = -1;
+  longint      coefs_last_taken = -1;
+  longint      last_sample = 0;
 
   // timing and progress
   longint      reset_end_cycle = 0;
@@ -439,6 +449,8 @@ module kdbf_tb;
     end else if (reset_applied) begin
       if (desc_valid && desc_ready === 1'b1) begin
         void'(desc_queue.pop_front());
+        if (desc_accepted == coefs_header_word + COEFS_WORDS - 1)
+          coefs_last_taken = core_cycle;
         desc_accepted++;
         last_activity = core_cycle;
       end
@@ -518,6 +530,7 @@ module kdbf_tb;
     bit [31:0] expected;
 
     samples_checked++;
+    last_sample = core_cycle;
     if (beam_lines[beam].size() == 0) begin
       fail($sformatf("sample %h tag %h for beam %0d, which has no line due", data, tag, beam));
       return;
@@ -764,6 +777,65 @@ module kdbf_tb;
     $display("buffer writes: gate 0 in %0d partition buffers after %0d to %0d cycles, later gates in %0d after %0d to %0d",
              count[1], least[1], most[1], count[0], least[0], most[0]);
   endfunction
+
+  // coefficient packets
+  function automatic bit is_coefs(record_t record);
+    return record.count == COEFS_WORDS && packet_words[record.first][31:20] == {8'ha5, 4'(TYPE_COEFS)};
+  endfunction
+
+  function automatic bit arms(record_t record);
+    bit [31:0] payload;
+    if (record.count != 2 || packet_words[record.first][31:20] != {8'ha5, 4'(TYPE_PULSE)})
+      return 1'b0;
+    payload = packet_words[record.first + 1];
+    return payload[25:16] != 10'd0 && payload[25:16] <= 10'd512;
+  endfunction
+
+  // lines of the windows before record INDEX that have not left yet
+  function automatic int lines_due_before(int index, int beam);
+    int due = 0;
+    foreach (beam_lines[beam][position])
+      due += int'(pulse_record[line_pulse[beam_lines[beam][position]]] < index);
+    return due;
+  endfunction
+
+  function automatic bit any_line_due_before(int index);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      if (lines_due_before(index, beam) > 0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit last_gates_due_before(int index);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      int due = lines_due_before(index, beam);
+      if (due > 1 || (due == 1 && beam_position[beam] < line_gates[beam_lines[beam][0]] - 3))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A COEFS behind lines goes on a fixed time after their last sample has left, counted to its last word. The
+  // output is held ready over the last gates, because words that wait in the output path would shift that time.
+  task automatic hold_coefs(int index);
+    ready_mode_t mode = ready_mode;
+    longint      delay;
+
+    while (!last_gates_due_before(index))
+      @(posedge clk);
+    ready_mode = READY_ALWAYS;
+    wait_accepted(desc_target);
+    ready_mode = mode;
+
+    delay = coefs_last_taken - last_sample;
+    if (any_line_due_before(index))
+      fail($sformatf("the COEFS of case line %0d went on while lines before it were still due", records[index].line_number));
+    else if (delay != COEFS_AFTER_SAMPLE)
+      fail($sformatf("the COEFS of case line %0d took its last word %0d cycles after the last sample, expected %0d",
+                     records[index].line_number, delay, COEFS_AFTER_SAMPLE));
+    $display("COEFS of case line %0d: last word %0d cycles after the last sample", records[index].line_number, delay);
+  endtask
 
   // phy settings
   // Only a well-formed PHY packet of the case, or the bench's own link reset, may change the settings, so a payload
@@ -1099,14 +1171,24 @@ module kdbf_tb;
       record_t record = records[index];
       case (record.kind)
         DESC: begin
-          if (!prefetched[index])
+          bit held = 1'b0;
+          if (!prefetched[index]) begin
+            held = is_coefs(record) && !pulse_armed && any_line_due_before(index);
+            coefs_header_word = held ? desc_pushed : -1;
             push_packet(record.first, record.count);
+          end
+          pulse_armed |= arms(record);
           desc_target = desc_pushed;
+          if (held)
+            hold_coefs(index);
           if (record.phy)
             send_settings(packet_words[record.first + 1], 1'b0);
           wait_accepted(desc_target);
         end
-        HELD: push_packet(record.first, record.count);
+        HELD: begin
+          push_packet(record.first, record.count);
+          pulse_armed |= arms(record);
+        end
         GAP: gap = record.count;
         AFTER: wait_launched(window_start + CYCLES_PER_SNAPSHOT * record.count);
         READY: ready_mode = ready_mode_t'(record.count);
@@ -1119,6 +1201,7 @@ module kdbf_tb;
         RESET_CORE, RESET_LINK, RESET_LOCK: reset_index = index;
         STRAY: stray_index = index;
         WINDOW: begin
+          pulse_armed = 1'b0;
           play_window(index, gap, reset_index, stray_index, skew_change, delay);
           gap = DEFAULT_GAP;
           reset_index = -1;

@@ -115,6 +115,39 @@ decisions at least 40 cycles apart, so the lag is never seen. The compressed sam
 order, and a gate starts only when the FIFO has room for its samples and those of the gate before it, so backpressure
 on ``cq_ready`` stalls the compression between gates and never loses a sample.
 
+Latency
+-------
+
+The latency of a gate is counted in rising edges of ``clk``. It starts after the PHY has put on its lane the word that
+carries the snapshot's last element, and it ends with the edge at which the partitions' B SRAM takes the gate's second
+pair (local beams 2 and 3), the last steered beams written for that snapshot. All four partitions take the pair at the
+same edge, and the first pair one edge earlier.
+
+=====================  ==========
+gate                   cycles
+=====================  ==========
+0, the window start    61 or 62
+1 to N-1               59 or 60
+=====================  ==========
+
+Gate 0 waits two cycles in the deskew for the decoder's window decision. The word clock is asynchronous to ``clk``,
+so each count depends by one cycle on the phase at which the lane FIFO's write pointer reaches the core domain. Every
+other stage has a fixed length. The specification's limit of 100 cycles is held against the largest count, 62.
+
+Coefficient changes
+-------------------
+
+A COEFS packet writes the taps of all four partitions while none of them holds a line, so every line is compressed
+with one set of taps. Every line of a PULSE taken before the COEFS header uses the old taps. The first line
+compressed with the new taps is the line of the first PULSE that follows the COEFS packet on the descriptor stream.
+
+With ``out_ready`` high over the last gates of the lines before the packet, and ``desc_valid`` high throughout it,
+the packet's last word is taken exactly 136 cycles after the last compressed sample of those lines has been taken at
+the output. Under backpressure, samples that have left the partitions do not hold the packet, so up to four samples
+of the old taps can still wait in the output path when the new taps are written.
+
+A pulse that a held COEFS disarms has no line, so the new taps then apply from the line of the next PULSE.
+
 Where requests meet
 -------------------
 
@@ -123,7 +156,7 @@ case                                     outcome
 =======================================  ==========================================================================
 COEFS against a line in any state        COEFS waits at its header until no line is armed, received, waiting or
                                          compressed and every partition shows ``st_idle``. The taps apply from the
-                                         next PULSE.
+                                         line of the next PULSE, as in Coefficient changes.
 WEIGHTS against a pending dwell copy     WEIGHTS waits at its header until the copy has been made at the window
                                          start of the dwell PULSE.
 WEIGHTS or COEFS held for 131,072        The armed pulse is disarmed, its dwell copy made, DISARMED sent, and the

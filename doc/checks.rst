@@ -344,6 +344,45 @@ The cell name holds for the netlists that were checked. The inputs are made and 
    sed '/^  sg13g2_xnor2_1 _39081_ (/{s/xnor2_1/xor2_1/;n;s/\.Y(/.X(/}' build/kdbf/1_synth.v > build/equiv/bad/1_synth.v
    make equiv-kdbf EQUIV_DIR=build/equiv/bad/synth SYNTH_NETLIST=build/equiv/bad/1_synth.v
 
+Testbench timing
+----------------
+
+The testbench measures the latency of :doc:`interface` (Latency) at the buffer SRAMs themselves. The probe in
+``tb/kdbf_write_probe.sv`` is bound into every ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and notes each write with its
+partition, taken from the instance path, its gate and the clock edge. The sign-off reads that file as part of the
+SRAM's model, as it reads the PHY model, because the bench itself must not reach inside the design. The probe sits at
+the macro's pins, which the partition's netlist keeps, so it serves the RTL and the netlists alike.
+
+The PHY model notes the core cycle in which each snapshot's last word leaves, and each write is matched to the latest
+snapshot of its gate that has left. Both pairs of every snapshot must be written once into every partition, the
+later one 59 or 60 cycles after the last word (61 or 62 for gate 0). Windows with lane skew are left out, because
+their last word leaves on a delayed lane. In the ``workload`` run every one of the 1,536 snapshots must reach all
+four partitions, and the run prints the largest count as ``FIGURE latency_cycles``. The LINE_DONE time stamp is
+checked as before and its latency is printed beside the figure, but the figure does not rest on it.
+
+A COEFS packet that follows lines still in the block, with no pulse armed, is timed in the ``coef_dwell`` run. The
+testbench holds ``out_ready`` high once every beam has at most three gates of those lines left, and fails the run
+unless the packet's last word is taken exactly 136 cycles after their last sample, with none of their samples still
+due. A COEFS held by an armed pulse (``unarmed``) is not timed, because its hold also waits for the window in
+progress to end.
+
+Each check was seen to fail on a copy of the RTL changed by one cycle, run with
+``signoff run signoff/kdbf.toml --only bench`` and recorded in ``runs/bench-latency.rst``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - result
+   * - a register stage on every write-bus signal between ``u_dist`` and the partitions
+     - all 12 runs fail, the first error in ``workload`` being ``gate 0 (snapshot 0) was written into partition 0 63
+       cycles after its last word, expected 61 to 62``. The testbench before this check passes the same RTL with
+       ``FIGURE latency_cycles 59``.
+   * - ``IDLE_TAIL`` of the decoder 7 in place of 8
+     - ``coef_dwell`` fails with ``the COEFS of case line 136 took its last word 135 cycles after the last sample,
+       expected 136``, and the testbench before this check passes
+
 Mutants
 -------
 
@@ -385,7 +424,7 @@ taken, less those among the next four words at the port, which is all that the m
 REPORT with bit 27 set while a partition still held a sample fails the run, and so does a last REPORT with bit 27
 clear after every line has left. Of the 14 REPORTs in the run, 12 are requested while samples wait in a partition. On
 the mutant the ``pause`` run fails with ``REPORT 5 shows all partitions idle while partition 0 still holds 7
-samples``. The cycle in which a held COEFS goes on is not checked.
+samples``. The cycle in which a held COEFS goes on is checked in Testbench timing.
 
 Not visible at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~

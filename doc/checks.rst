@@ -354,8 +354,8 @@ SRAM's model, as it reads the PHY model, because the bench itself must not reach
 the macro's pins, which the partition's netlist keeps, so it serves the RTL and the netlists alike.
 
 The PHY model notes the core cycle in which each snapshot's last word leaves, and each write is matched to the latest
-snapshot of its gate that has left. Both pairs of every snapshot must be written once into every partition, the
-later one 59 or 60 cycles after the last word (61 or 62 for gate 0). Windows with lane skew are left out, because
+snapshot of its gate that has left. A snapshot that a partition takes must be written there in exactly two pairs,
+the later one 59 or 60 cycles after the last word (61 or 62 for gate 0). Windows with lane skew are left out, because
 their last word leaves on a delayed lane. In the ``workload`` run every one of the 1,536 snapshots must reach all
 four partitions, and the run prints the largest count as ``FIGURE latency_cycles``. The LINE_DONE time stamp is
 checked as before and its latency is printed beside the figure, but the figure does not rest on it.

@@ -118,9 +118,9 @@ on ``cq_ready`` stalls the compression between gates and never loses a sample.
 Latency
 -------
 
-The latency of a gate is counted in rising edges of ``clk``. It starts after the PHY has put on its lane the word that
-carries the snapshot's last element, and it ends with the edge at which the partitions' B SRAM takes the gate's second
-pair (local beams 2 and 3), the last steered beams written for that snapshot. All four partitions take the pair at the
+The latency of a gate is counted in rising edges of ``clk``. It starts after the PHY has put the last of the
+snapshot's words on its lane, and it ends with the edge at which the partitions' B SRAM takes the gate's second pair
+(local beams 2 and 3), the last steered beams written for that snapshot. All four partitions take the pair at the
 same edge, and the first pair one edge earlier.
 
 =====================  ==========

@@ -113,6 +113,8 @@ Not checked
 -----------
 
 The probe has not been run on netlists, since no netlist was built for this change. It binds to the macro, which
-the netlists keep, and takes the partition from the instance path, which a flattened partition keeps as
-``u_part<p>``. Windows with lane skew are not judged. A COEFS held by an armed pulse, as in ``unarmed``, is not timed,
+the netlists keep, and takes the partition from the instance path, in which the top keeps ``u_part0`` to
+``u_part3``. The partition's own bench (``signoff run signoff/kdbf_part.toml --only bench``) passed with the same
+entry, and the lock check passed in the work tree. The sign-off's layout checks, which compare the SRAM's model with
+its LEF and Liberty, have not been run with the longer model list. Windows with lane skew are not judged. A COEFS held by an armed pulse, as in ``unarmed``, is not timed,
 because its hold also waits for the window in progress to end, and only one held COEFS (in ``coef_dwell``) is timed.

@@ -38,6 +38,15 @@ module kdbf_tb;
 
   localparam int TYPE_PHY = 4;
   localparam int TYPE_STATUS = 5;
+  localparam int TYPE_PULSE = 1;
+  localparam int TYPE_COEFS = 3;
+  localparam int COEFS_WORDS = 129;
+
+  // fixed delays of the specification, in core cycles
+  localparam int LATENCY_LEAST = 59;
+  localparam int LATENCY_MOST = 60;
+  localparam int LATENCY_WINDOW_START = 2;
+  localparam int COEFS_AFTER_SAMPLE = 136;
 
   typedef enum {DESC, HELD, WINDOW, GAP, AFTER, READY, UNEVEN, DRAIN, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW, STRAY}
     record_kind;
@@ -139,7 +148,20 @@ module kdbf_tb;
   int          window_first[$];
   int          window_count[$];
   int          window_played[int];
+  bit          window_skewed[$];
   longint      window_start = 0;
+
+  // corner-turn writes by snapshot and partition
+  int          written_pairs[longint];
+  int          written_gate[longint];
+  int          written_latency[longint];
+  int          written_most = -1;
+
+  // a coefficient packet that the decoder holds
+  bit          pulse_armed = 1'b0;
+  longint      coefs_header_word = -1;
+  longint      coefs_last_taken = -1;
+  longint      last_sample = 0;
 
   // timing and progress
   longint      reset_end_cycle = 0;
@@ -427,6 +449,8 @@ module kdbf_tb;
     end else if (reset_applied) begin
       if (desc_valid && desc_ready === 1'b1) begin
         void'(desc_queue.pop_front());
+        if (desc_accepted == coefs_header_word + COEFS_WORDS - 1)
+          coefs_last_taken = core_cycle;
         desc_accepted++;
         last_activity = core_cycle;
       end
@@ -506,6 +530,7 @@ module kdbf_tb;
     bit [31:0] expected;
 
     samples_checked++;
+    last_sample = core_cycle;
     if (beam_lines[beam].size() == 0) begin
       fail($sformatf("sample %h tag %h for beam %0d, which has no line due", data, tag, beam));
       return;
@@ -670,6 +695,148 @@ module kdbf_tb;
     end
   endtask
 
+  // corner-turn writes
+  // A write belongs to the latest snapshot of its gate that the PHY has sent, and its latency counts the rising edges
+  // of clk from the launch of that snapshot's last word up to the edge that writes.
+  always @(posedge clk) begin
+    while (buffer_writes.size() > 0)
+      note_write(buffer_writes.pop_front());
+  end
+
+  function automatic void note_write(buffer_write_t write);
+    int     window = -1;
+    int     snapshot = -1;
+    longint key;
+
+    foreach (window_first[index]) begin
+      int candidate = window_first[index] + write.gate;
+      if (write.gate < window_count[index] && snapshot_launch.exists(candidate) && snapshot_launch[candidate] < write.cycle &&
+          (snapshot < 0 || snapshot_launch[candidate] > snapshot_launch[snapshot])) begin
+        window = index;
+        snapshot = candidate;
+      end
+    end
+    if (write.partition < 0) begin
+      fail($sformatf("a buffer SRAM outside u_part0 to u_part3 was written at gate %0d", write.gate));
+      return;
+    end
+    if (snapshot < 0) begin
+      fail($sformatf("partition %0d wrote gate %0d in cycle %0d before its snapshot was sent", write.partition,
+                     write.gate, write.cycle));
+      return;
+    end
+    if (window_skewed[window])
+      return;
+
+    key = longint'(snapshot) * PARTITIONS + write.partition;
+    written_pairs[key] = written_pairs.exists(key) ? written_pairs[key] + 1 : 1;
+    written_gate[key] = write.gate;
+    written_latency[key] = int'(write.cycle - snapshot_launch[snapshot]);
+  endfunction
+
+  // both pairs of every snapshot, the later one within the stated latency, and in the workload every snapshot
+  function automatic void judge_writes();
+    int least[2] = '{-1, -1};
+    int most[2] = '{-1, -1};
+    int count[2] = '{0, 0};
+
+    if (buffer_probes != PARTITIONS * 4)
+      fail($sformatf("%0d write probes are bound to the buffer SRAMs, expected %0d", buffer_probes, PARTITIONS * 4));
+    while (buffer_writes.size() > 0)
+      note_write(buffer_writes.pop_front());
+
+    foreach (written_pairs[key]) begin
+      int snapshot = int'(key / PARTITIONS);
+      int partition = int'(key % PARTITIONS);
+      int latency = written_latency[key];
+      int first = int'(written_gate[key] == 0);
+      int extra = first ? LATENCY_WINDOW_START : 0;
+      if (written_pairs[key] != 2)
+        fail($sformatf("snapshot %0d was written %0d times into partition %0d, expected 2", snapshot, written_pairs[key],
+                       partition));
+      else if (latency < LATENCY_LEAST + extra || latency > LATENCY_MOST + extra)
+        fail($sformatf("gate %0d (snapshot %0d) was written into partition %0d %0d cycles after its last word, expected %0d to %0d",
+                       written_gate[key], snapshot, partition, latency, LATENCY_LEAST + extra, LATENCY_MOST + extra));
+      if (least[first] < 0 || latency < least[first])
+        least[first] = latency;
+      if (latency > most[first])
+        most[first] = latency;
+      if (latency > written_most)
+        written_most = latency;
+      count[first]++;
+    end
+
+    if (test == "workload") begin
+      for (int snapshot = 0; snapshot < snapshot_total; snapshot++) begin
+        for (int partition = 0; partition < PARTITIONS; partition++) begin
+          if (!written_pairs.exists(longint'(snapshot) * PARTITIONS + partition))
+            fail($sformatf("snapshot %0d was never written into partition %0d", snapshot, partition));
+        end
+      end
+    end
+    $display("buffer writes: gate 0 in %0d partition buffers after %0d to %0d cycles, later gates in %0d after %0d to %0d",
+             count[1], least[1], most[1], count[0], least[0], most[0]);
+  endfunction
+
+  // coefficient packets
+  function automatic bit is_coefs(record_t record);
+    return record.count == COEFS_WORDS && packet_words[record.first][31:20] == {8'ha5, 4'(TYPE_COEFS)};
+  endfunction
+
+  function automatic bit arms(record_t record);
+    bit [31:0] payload;
+    if (record.count != 2 || packet_words[record.first][31:20] != {8'ha5, 4'(TYPE_PULSE)})
+      return 1'b0;
+    payload = packet_words[record.first + 1];
+    return payload[25:16] != 10'd0 && payload[25:16] <= 10'd512;
+  endfunction
+
+  // lines of the windows before record INDEX that have not left yet
+  function automatic int lines_due_before(int index, int beam);
+    int due = 0;
+    foreach (beam_lines[beam][position])
+      due += int'(pulse_record[line_pulse[beam_lines[beam][position]]] < index);
+    return due;
+  endfunction
+
+  function automatic bit any_line_due_before(int index);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      if (lines_due_before(index, beam) > 0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit last_gates_due_before(int index);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      int due = lines_due_before(index, beam);
+      if (due > 1 || (due == 1 && beam_position[beam] < line_gates[beam_lines[beam][0]] - 3))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A COEFS behind lines goes on a fixed time after their last sample has left, counted to its last word. The
+  // output is held ready over the last gates, because words that wait in the output path would shift that time.
+  task automatic hold_coefs(int index);
+    ready_mode_t mode = ready_mode;
+    longint      delay;
+
+    while (!last_gates_due_before(index))
+      @(posedge clk);
+    ready_mode = READY_ALWAYS;
+    wait_accepted(desc_target);
+    ready_mode = mode;
+
+    delay = coefs_last_taken - last_sample;
+    if (any_line_due_before(index))
+      fail($sformatf("the COEFS of case line %0d went on while lines before it were still due", records[index].line_number));
+    else if (delay != COEFS_AFTER_SAMPLE)
+      fail($sformatf("the COEFS of case line %0d took its last word %0d cycles after the last sample, expected %0d",
+                     records[index].line_number, delay, COEFS_AFTER_SAMPLE));
+    $display("COEFS of case line %0d: last word %0d cycles after the last sample", records[index].line_number, delay);
+  endtask
+
   // phy settings
   // Only a well-formed PHY packet of the case, or the bench's own link reset, may change the settings, so a payload
   // that a decoder reads as a header shows up here.
@@ -812,6 +979,7 @@ module kdbf_tb;
     window_played[index] = window_first.size();
     window_first.push_back(window.first);
     window_count.push_back(window.count);
+    window_skewed.push_back(skew[0] != 0 || skew[1] != 0 || skew[2] != 0 || skew[3] != 0);
 
     if (reset_index >= 0) begin
       record_t action = records[reset_index];
@@ -1003,14 +1171,24 @@ module kdbf_tb;
       record_t record = records[index];
       case (record.kind)
         DESC: begin
-          if (!prefetched[index])
+          bit held = 1'b0;
+          if (!prefetched[index]) begin
+            held = is_coefs(record) && !pulse_armed && any_line_due_before(index);
+            coefs_header_word = held ? desc_pushed : -1;
             push_packet(record.first, record.count);
+          end
+          pulse_armed |= arms(record);
           desc_target = desc_pushed;
+          if (held)
+            hold_coefs(index);
           if (record.phy)
             send_settings(packet_words[record.first + 1], 1'b0);
           wait_accepted(desc_target);
         end
-        HELD: push_packet(record.first, record.count);
+        HELD: begin
+          push_packet(record.first, record.count);
+          pulse_armed |= arms(record);
+        end
         GAP: gap = record.count;
         AFTER: wait_launched(window_start + CYCLES_PER_SNAPSHOT * record.count);
         READY: ready_mode = ready_mode_t'(record.count);
@@ -1023,6 +1201,7 @@ module kdbf_tb;
         RESET_CORE, RESET_LINK, RESET_LOCK: reset_index = index;
         STRAY: stray_index = index;
         WINDOW: begin
+          pulse_armed = 1'b0;
           play_window(index, gap, reset_index, stray_index, skew_change, delay);
           gap = DEFAULT_GAP;
           reset_index = -1;
@@ -1121,7 +1300,8 @@ module kdbf_tb;
       return;
     end
     $display("FIGURE compress_cycles %0d", compress);
-    $display("FIGURE latency_cycles %0d", latency);
+    $display("LINE_DONE stamps: latency %0d cycles", latency);
+    $display("FIGURE latency_cycles %0d", written_most);
   endfunction
 
   task automatic finish_run();
@@ -1163,6 +1343,7 @@ module kdbf_tb;
     while (!(all_seen() && core_cycle - last_output >= QUIET_CYCLES && desc_accepted == desc_pushed))
       @(posedge clk);
     check_pulses();
+    judge_writes();
     finish_run();
   end
 

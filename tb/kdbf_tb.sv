@@ -698,7 +698,11 @@ module kdbf_tb;
   // corner-turn writes
   // A write belongs to the latest snapshot of its gate that the PHY has sent, and its latency counts the rising edges
   // of clk from the launch of that snapshot's last word up to the edge that writes.
+  // A netlist starts from an arbitrary state, and its buffers may be written before the reset has reached them, so
+  // writes are taken only outside reset.
   always @(posedge clk) begin
+    if (in_reset)
+      buffer_writes.delete();
     while (buffer_writes.size() > 0)
       note_write(buffer_writes.pop_front());
   end

@@ -101,10 +101,10 @@ CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.3
-# the placement's estimate prices the tree about 0.1 ns slower than the extracted layout, and
-# the partitions' flops arrive up to 0.07 ns before the top's, so a mean of 4.82 ns there lands
-# every sink between 4.52 and 4.74 ns once routed
-CLOCK_TARGET = 4.82
+# the placement's estimate prices the tree 0.07 to 0.19 ns slower than the extracted layout. A
+# mean of 4.82 ns there put the routed mean at 4.63 to 4.75 ns, and the latest sink at 5.13 ns
+# with derates on the kit's later cell Liberty, so the trunk aims 0.1 ns lower
+CLOCK_TARGET = 4.72
 TRUNK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
 TAP_BUFFER = sg13g2_buf_8
 CAPTURE_BUFFER = sg13g2_buf_4

@@ -11,12 +11,19 @@ refence_strips $block
 
 # the partitions take the core reset at a register each, up to 2,200 um from the synchronizer. On the reset net
 # they end up at the far end of the repeater chain that placement and repair string through the top's own reset
-# pins, so a buffer of their own is put in ahead of placement, which then sets it between them and the driver
-# placement's own repair takes existing buffers out, so this one is kept from it
-set reset_branch [insert_buffer -buffer_cell $::env(RESET_BRANCH_BUFFER) -load_pins [get_pins u_part*/rst_n] \
-  -buffer_name partition_reset -net_name partition_reset]
-set_dont_touch $reset_branch
-puts "reset: [get_full_name $reset_branch] drives [llength [get_pins u_part*/rst_n]] partition reset pins"
+# pins, so the net's driver is given two buffers ahead of placement, one for the partitions and one for the rest,
+# which placement's own repair must keep
+set reset_net [get_nets -of_objects [get_pins u_part0/rst_n]]
+set reset_loads [get_pins -of_objects $reset_net -filter "direction == input"]
+set partition_loads [get_pins u_part*/rst_n]
+set partition_names [lmap pin $partition_loads {get_full_name $pin}]
+set top_loads [lmap pin $reset_loads {if {[get_full_name $pin] in $partition_names} continue; set pin}]
+foreach {name loads} [list partition_reset $partition_loads top_reset $top_loads] {
+  set branch [insert_buffer -buffer_cell $::env(RESET_BRANCH_BUFFER) -load_pins $loads -buffer_name $name \
+    -net_name $name]
+  set_dont_touch $branch
+  puts "reset: [get_full_name $branch] drives [llength $loads] reset pins"
+}
 
 # timing-driven placement from the first one
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \

@@ -102,9 +102,9 @@ corner the neighbours' insertion is taken as 5.1 ns scaled by the ratio of this 
 =======================================  ============  ============  ======================================
 figure                                   slow          fast          source
 =======================================  ============  ============  ======================================
-mean clock arrival of the registers      4.617 ns      1.798 ns      route 9, flat timing, ``func``
-neighbours' registers                    5.1 ns        1.986 ns      specification, scaled at fast
-offset                                   0.483 ns      0.188 ns
+mean clock arrival of the registers      4.605 ns      1.797 ns      route 13, interface report, ``func``
+neighbours' registers                    5.1 ns        1.990 ns      specification, scaled at fast
+offset                                   0.495 ns      0.193 ns
 offset in the SDC                        0.50 ns       0.50 ns       ``constraints/kdbf.ports.sdc``
 =======================================  ============  ============  ======================================
 
@@ -169,8 +169,8 @@ The earliest column is the smallest input arrival, or the largest output delay t
 allows, against the 0.0 ns minimum delay. The scan ports are timed in mode ``shift`` and the rest in mode ``func``.
 ``scan_mode`` is held by case analysis in both modes, so its row shows ``scan_en`` alone.
 
-The figures come from the top's route 9 on the partition's run 39 (final databases ``6f56dc6dd689`` and
-``c2082217d038`` by the first digits of their sha256), with the flows' extraction scaled for each corner and 5% OCV.
+The figures come from the top's route 13 on the partition's run 40 (final databases ``078e02f153c4`` and
+``94e5fbd775db`` by the first digits of their sha256), with the flows' extraction scaled for each corner and 5% OCV.
 ``make handoff-budgets`` writes the table (``checks/share_table.py``), and the hand-off holds it as
 ``kdbf_part_budgets.txt`` together with the budget file that the partition closes against, ``kdbf_part.ports.sdc``.
 Times are in ns.
@@ -178,43 +178,52 @@ Times are in ns.
 =========  ==========================  ===  =====  ==========  =============  ==========  =============
 placement  ports                       dir  mode   slow share  slow earliest  fast share  fast earliest
 =========  ==========================  ===  =====  ==========  =============  ==========  =============
-u_part0    ``bw_*``, ``cfg_*``         in   func   0.999       0.129          0.403       0.069
-u_part0    ``cq_ready``                in   func   2.282       0.781          0.857       0.307
-u_part0    ``cq_*`` out                out  func   3.550       1.310          1.305       0.447
-u_part0    ``st_*``                    out  func   0.557       0.524          0.190       0.169
-u_part0    ``rst_n``                   in   func   3.340       2.481          1.349       1.007
-u_part0    ``scan_in``                 in   shift  2.827       0.016          2.311       0.007
-u_part0    ``scan_en``, ``scan_mode``  in   shift  3.031       0.493          2.424       0.212
-u_part0    ``scan_out``                out  shift  3.338       0.361          2.447       0.121
-u_part1    ``bw_*``, ``cfg_*``         in   func   1.064       0.102          0.410       0.061
-u_part1    ``cq_ready``                in   func   3.047       1.294          1.120       0.483
-u_part1    ``cq_*`` out                out  func   3.414       1.158          1.255       0.393
-u_part1    ``st_*``                    out  func   0.525       0.560          0.168       0.175
-u_part1    ``rst_n``                   in   func   3.359       2.590          1.351       1.044
-u_part1    ``scan_in``                 in   shift  2.791       0.090          2.292       0.032
-u_part1    ``scan_en``, ``scan_mode``  in   shift  3.034       0.496          2.425       0.213
-u_part1    ``scan_out``                out  shift  2.902       0.397          2.311       0.132
-u_part2    ``bw_*``, ``cfg_*``         in   func   0.996       0.144          0.385       0.068
-u_part2    ``cq_ready``                in   func   2.735       1.203          1.040       0.454
-u_part2    ``cq_*`` out                out  func   2.656       0.749          1.023       0.277
-u_part2    ``st_*``                    out  func   0.451       0.454          0.153       0.162
-u_part2    ``rst_n``                   in   func   4.923       3.958          1.981       1.604
-u_part2    ``scan_in``                 in   shift  3.899       0.773          2.656       0.268
-u_part2    ``scan_en``, ``scan_mode``  in   shift  3.343       0.777          2.540       0.318
-u_part2    ``scan_out``                out  shift  3.525       0.986          2.518       0.359
-u_part3    ``bw_*``, ``cfg_*``         in   func   1.018       0.151          0.385       0.066
-u_part3    ``cq_ready``                in   func   2.253       0.817          0.848       0.304
-u_part3    ``cq_*`` out                out  func   2.443       0.580          0.940       0.216
-u_part3    ``st_*``                    out  func   0.481       0.539          0.159       0.183
-u_part3    ``rst_n``                   in   func   4.068       3.222          1.650       1.320
-u_part3    ``scan_in``                 in   shift  3.580       0.794          2.562       0.264
-u_part3    ``scan_en``, ``scan_mode``  in   shift  3.420       0.834          2.567       0.337
-u_part3    ``scan_out``                out  shift  3.633       1.167          2.539       0.425
+u_part0    ``bw_*``, ``cfg_*``         in   func   1.964       0.172          0.716       0.069
+u_part0    ``cq_ready``                in   func   2.607       0.955          0.967       0.366
+u_part0    ``cq_*`` out                out  func   3.431       1.373          1.280       0.456
+u_part0    ``st_*``                    out  func   0.366       0.381          0.109       0.105
+u_part0    ``rst_n``                   in   func   2.360       1.625          0.904       0.621
+u_part0    ``scan_in``                 in   shift  2.885       0.056          2.326       0.016
+u_part0    ``scan_en``, ``scan_mode``  in   shift  3.580       0.914          2.611       0.352
+u_part0    ``scan_out``                out  shift  3.238       0.365          2.418       0.126
+u_part1    ``bw_*``, ``cfg_*``         in   func   1.208       0.210          0.459       0.083
+u_part1    ``cq_ready``                in   func   2.999       1.089          1.098       0.389
+u_part1    ``cq_*`` out                out  func   3.359       0.854          1.250       0.287
+u_part1    ``st_*``                    out  func   0.315       0.228          0.124       0.086
+u_part1    ``rst_n``                   in   func   2.359       1.624          0.904       0.621
+u_part1    ``scan_in``                 in   shift  3.028       0.138          2.367       0.043
+u_part1    ``scan_en``, ``scan_mode``  in   shift  3.580       0.914          2.611       0.351
+u_part1    ``scan_out``                out  shift  3.256       0.316          2.421       0.109
+u_part2    ``bw_*``, ``cfg_*``         in   func   1.073       0.139          0.410       0.042
+u_part2    ``cq_ready``                in   func   2.570       1.225          0.931       0.437
+u_part2    ``cq_*`` out                out  func   2.584       0.816          0.966       0.292
+u_part2    ``st_*``                    out  func   0.349       0.412          0.123       0.150
+u_part2    ``rst_n``                   in   func   1.694       1.089          0.676       0.436
+u_part2    ``scan_in``                 in   shift  4.400       0.760          2.798       0.247
+u_part2    ``scan_en``, ``scan_mode``  in   shift  3.735       1.120          2.678       0.435
+u_part2    ``scan_out``                out  shift  3.317       1.165          2.480       0.399
+u_part3    ``bw_*``, ``cfg_*``         in   func   1.090       0.137          0.404       0.043
+u_part3    ``cq_ready``                in   func   2.470       0.946          0.900       0.343
+u_part3    ``cq_*`` out                out  func   2.587       0.676          1.004       0.249
+u_part3    ``st_*``                    out  func   0.400       0.447          0.143       0.164
+u_part3    ``rst_n``                   in   func   1.692       1.087          0.674       0.435
+u_part3    ``scan_in``                 in   shift  3.666       0.756          2.573       0.244
+u_part3    ``scan_en``, ``scan_mode``  in   shift  3.486       0.895          2.577       0.345
+u_part3    ``scan_out``                out  shift  3.367       1.106          2.451       0.409
 =========  ==========================  ===  =====  ==========  =============  ==========  =============
 
-Every share stays within the 4.0 ns budget except ``rst_n`` at the slow corner into ``u_part2`` (4.923 ns) and
-``u_part3`` (4.068 ns), the two placements farthest from the core reset synchronizer in the north. The synchronized
-reset reaches them through a chain of about twenty repeaters of the top's reset net. The partition registers
-``rst_n`` at its port behind one delay cell, so the flat path into ``u_part2/reset_n`` still meets setup with
-1.944 ns to spare, but the split of the period assumed in the budget table does not hold there. Every earliest
-arrival is at or above 0.0 ns, the smallest being 0.007 ns on ``scan_in`` of ``u_part0`` at the fast corner.
+Every share stays within the 4.0 ns budget except ``scan_in`` into ``u_part2`` at the slow corner in mode
+``shift`` (4.400 ns). The four chain inputs of that placement run 2,200 um from the north edge through minimum-size
+inverters that placement's repair left on them, since the flow times them at 8.0 ns against the partition's view
+and finds room. In mode ``shift`` the path has 34 ns of slack, but the split of the period that the budget assumes
+does not hold there, and the miss is listed as open. Two bounds in the flow's constraints were tried and not kept.
+A maximum delay of 4.0 ns from the ports took the route to 0.37 ns (route 14), but the ports' input delay counts from
+the reference register's clock arrival, so the bound read 2.89 ns short. A bound of 3.0 ns plus the mean arrival
+(route 15) drove placement's own repair to add cells in the fenced register strip of ``u_part0``'s far stage, whose
+legalization then failed on three registers (DPL-0036).
+
+The partitions' ``rst_n`` missed its budget on route 9 (4.923 ns into ``u_part2``), where the partitions hung at the
+far end of the repeater chain through the top's reset pins. The reset net is now split ahead of placement into a
+branch for the partitions and one for the top (``flow/kdbf/place.tcl``), which brought the share to 1.69 to 2.36 ns.
+Every earliest arrival is at or above 0.0 ns, the smallest being 0.016 ns on ``scan_in`` of ``u_part0`` at the fast
+corner.

@@ -203,3 +203,56 @@ Not run
 
 Flat timing across both levels is recorded in ``runs/kdbf-flat-timing.rst``. The outline of route 9 follows the
 partition's run 39.
+
+Routes 10 to 16
+---------------
+
+Route 10 changed only what the top is timed against (the PHY's ``LOCK`` arc and 1.4 ns settings hold, the
+neighbours' offset on the port delays) and is recorded in ``runs/kdbf-phy-interface.rst``. The routes after it lay
+the top out on the partition's run 40, whose routed sizing ECO closes it on both cell Liberty revisions
+(``runs/kdbf_part-later-liberty.rst``).
+
+Route 11 gave the partitions' reset pins one buffer of their own, inserted after placement's first pass. Placement's
+own repair took it out again, and the second try put it ahead of placement with a ``set_dont_touch``. The branch
+then ran from a buffer in the middle of the spine, itself at the far end of the reset chain, and the shares of
+``rst_n`` moved from 4.92 and 4.07 ns (``u_part2``, ``u_part3``, route 9) to 4.99, 4.98, 4.16 and 4.15 ns. The new
+synthesis also moved the tree: the mean arrival rose from 4.631 to 4.749 ns, and on the kit's later Liberty the
+latest sink read 5.127 ns against the 5.1 ns cap:
+
+.. code-block:: text
+
+   cell Liberty kit: Revision: 0.1.4
+   FAIL latest: 5.127 ns at u_fft.g_element[2].value[19]$_DFF_P_/CLK, limit 5.1 ns
+
+Route 13 splits the reset net's driver ahead of placement into two kept buffers, one for the four partition pins and
+one for the top's 3,536 reset pins, and the trunk aims at 4.72 ns instead of 4.82 ns. Route 12 was the trunk change
+alone and was stopped at the tree for route 13.
+
+=====================================  ==================  ==================  ==================
+figure                                 route 10            route 11            route 13
+=====================================  ==================  ==================  ==================
+flow: setup, hold WNS after placement  +0.855, -1.309 ns   +0.778, -1.311 ns   +0.556, -1.310 ns
+flow: setup, hold WNS at the tree      +0.043, +0.050 ns   +0.301, +0.050 ns   +0.364, +0.051 ns
+flow: setup, hold WNS at global route  +0.168, +0.063 ns   +0.179, +0.060 ns   -0.282, +0.068 ns
+flow: setup, hold WNS extracted        +0.344, +0.052 ns   +0.336, +0.058 ns   +0.288, +0.069 ns
+router violations, antenna nets        0, 0                0, 0                0, 0
+mean clock arrival, slow               4.631 ns            4.749 ns            4.605 ns
+latest sink, platform and kit Liberty  4.957 ns, not run   5.085, 5.127 ns     4.959, 4.999 ns
+``rst_n`` shares into the partitions   not run             4.15 to 4.99 ns     1.69 to 2.36 ns
+=====================================  ==================  ==================  ==================
+
+The miss at global route on route 13 was ``out_data[12]`` (-0.28 ns), an output that carries hold delay for the
+neighbours' offset. The extracted layout meets it.
+
+Route 14 added a bound of 4.0 ns from ``scan_in`` to the partitions' scan inputs in the flow's constraints, for the
+share of 4.40 ns into ``u_part2`` in mode ``shift``. Repair drove those nets with ``sg13g2_inv_16`` and took the route
+to 0.37 ns, but the ports' input delay counts from the reference register's clock (4.87 ns), so the bound read
+-2.89 ns at the end. Route 15 added the mean arrival to the bound, and placement's repair, meeting it early, added 34
+cells to the fenced far-stage strip of ``u_part0``, whose legalization failed:
+
+.. code-block:: text
+
+   [INFO DPL-0035]  u_dist.g_partition\[0\].far_data\[33\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+Route 16 is route 13 built again without either bound, and the share stays listed as open (``doc/budgets.rst``).

@@ -161,3 +161,9 @@ kdbf_part-39,kdbf_part,signoff,0.230,,0.097,,0,404691,runs/kdbf_part-signoff.rst
 kdbf-route-10,kdbf,4_cts,0.043,0.000,0.050,,,,runs/kdbf-phy-interface.rst
 kdbf-route-10,kdbf,5_1_global_route,0.168,0.000,0.063,4,,,runs/kdbf-phy-interface.rst
 kdbf-route-10,kdbf,6_final,0.344,0.000,0.052,,0,,runs/kdbf-phy-interface.rst
+kdbf-route-11,kdbf,6_final,0.336,0.000,0.058,,0,,runs/kdbf-route.rst
+kdbf-route-13,kdbf,4_cts,0.364,0.000,0.051,,,,runs/kdbf-route.rst
+kdbf-route-13,kdbf,5_1_global_route,-0.282,,0.068,4,,,runs/kdbf-route.rst
+kdbf-route-13,kdbf,6_final,0.288,0.000,0.069,,0,,runs/kdbf-route.rst
+kdbf-route-14,kdbf,6_final,-2.886,,0.019,,,,runs/kdbf-route.rst
+kdbf-route-15,kdbf,3_place,,,,,,,runs/kdbf-route.rst

@@ -15,16 +15,16 @@ kdbf,synth_cells,27756
 kdbf,timed_endpoints,44972
 kdbf,wire_length_um,2.34349e+06
 kdbf_part,bench_compress_cycles,32854
-kdbf_part,bench_latency_cycles,59
-kdbf_part,cell_area_um2,404691
+kdbf_part,bench_latency_cycles,62
+kdbf_part,cell_area_um2,404782
 kdbf_part,core_area_um2,1.35023e+06
 kdbf_part,die_area_um2,1.36795e+06
 kdbf_part,excepted_endpoints,0
 kdbf_part,exceptions,3
-kdbf_part,hold_slack_ns,0.097478
+kdbf_part,hold_slack_ns,0.097477
 kdbf_part,period_ns,8
-kdbf_part,power_mw,35.7677
-kdbf_part,setup_slack_ns,0.230084
+kdbf_part,power_mw,35.7729
+kdbf_part,setup_slack_ns,0.277918
 kdbf_part,synth_cells,23662
 kdbf_part,timed_endpoints,12141
-kdbf_part,wire_length_um,1.49042e+06
+kdbf_part,wire_length_um,1.49048e+06

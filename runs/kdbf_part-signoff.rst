@@ -1,6 +1,49 @@
 Partition: whole sign-off run
 =============================
 
+Run 40
+------
+
+``signoff run signoff/kdbf_part.toml -j 8 --record`` ran on run 40, the layout of run 39 with its routed sizing ECO
+(``runs/kdbf_part-later-liberty.rst``), with the RTL, bench and configuration at 0b1d535. It gave SIGNOFF PASS with 29
+checks passed and five not applicable, in 26 minutes, and it wrote the run's figures into ``runs/signoff.csv``. The
+``goals`` check now judges the locked outline goal (die area at most 1,368,000 um2).
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 66 s
+   PASS  slack        30 of 30 items passed, 131 s
+   PASS  rtl          7 of 7 items passed, 368 s
+   PASS  lvs          11 of 11 items passed, 535 s
+   PASS  gatesim      24 of 24 items passed, 543 s
+   PASS  ir           2 of 2 items passed, 587 s
+   PASS  mutants      2 of 2 items passed, 662 s
+   PASS  drc          3 of 3 items passed, 1545 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS kdbf_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================  ==============  ==============  ==========================================
+figure                 run 39          run 40          limit
+=====================  ==============  ==============  ==========================================
+setup slack            +0.230 ns       +0.278 ns       0
+hold slack             +0.097 ns       +0.097 ns       0
+clock latency          1.29 ns         1.29 ns         2.2 ns (the partition's own tree)
+clock skew             0.128 ns        0.128 ns        0.3 ns
+cell area              0.405 mm2       0.405 mm2
+die area               1,367,950 um2   1,367,950 um2   1,368,000 um2 (goal)
+power                  35.8 mW         35.8 mW         none
+static IR drop         0.119%          0.119%          1.0% (the partition's share)
+bench latency figure   59 cycles       62 cycles       100 cycles
+lines, branches        100%, 100%      100%, 100%      90%
+mutants, all, control  27, 19          27, 19          of 30 and 20; 85% and 70%
+=====================  ==============  ==============  ==========================================
+
+The latency figure is now the bench's own measurement at the buffer SRAMs, whose largest value is that of a window's
+gate 0 (``runs/bench-latency.rst``). A first whole run on run 40 failed gate simulation in all 24 items on the new
+measurement: from a random start state a partition wrote one buffer word in cycle 1, before the reset had reached its
+write enables, and the bench took it for a write ahead of its snapshot. The bench now takes writes only outside
+reset, and that run was stopped before its DRC.
+
 Run 39
 ------
 

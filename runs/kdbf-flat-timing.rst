@@ -243,3 +243,39 @@ Open
 
 On the layout of route 9 both checks pass on the sign-off's copy of the cell Liberty. On the kit's later files,
 setup inside the partitions misses by 0.135 ns at 20 endpoints. The clock report covers mode ``func`` only.
+
+Route 13 on run 40
+------------------
+
+Route 13 is the top on the partition's run 40, whose routed sizing ECO answers the later revision's wider pin
+capacitance ranges (``runs/kdbf_part-later-liberty.rst``), with the settings' 1.4 ns hold at the PHY, the
+neighbours' offset on the port delays, the split reset net and the trunk aimed at 4.72 ns (``runs/kdbf-route.rst``).
+``make check-flat check-clock`` and the same with ``CELL_LIB_REVISION=kit`` passed every rule:
+
+============================  ================  ================
+figure                        platform (0.1.3)  kit's own (0.1.4)
+============================  ================  ================
+func slow setup WNS           +0.301 ns         +0.052 ns
+func fast hold WNS            +0.098 ns         +0.050 ns
+shift slow setup WNS          +1.622 ns         +1.573 ns
+shift fast hold WNS           +0.096 ns         +0.049 ns
+setup across the edge         +1.840 ns         +1.647 ns
+hold across the edge          +0.291 ns         +0.259 ns
+latest sink, derated          4.959 ns          4.999 ns
+spread                        0.421 ns          0.459 ns
+sinks outside the window      0                 8
+fast corner: latest, spread   2.466, 0.704 ns   2.478, 0.716 ns
+============================  ================  ================
+
+.. code-block:: text
+
+   cell Liberty kit: Revision: 0.1.4
+   PASS func slow setup: worst 0.052 ns, total 0.000 ns, 0 failing endpoints, across the partition edge 1.647 ns
+   PASS latest: 4.999 ns at u_fft.g_element[0].value[9]$_DFF_P_/CLK, limit 5.1 ns
+   PASS spread: 0.459 ns from u_part0/u_ct.u_a0.u_macro/A_CLK to u_fft.g_element[0].value[9]$_DFF_P_/CLK, limit 0.8 ns
+
+The window of 4.45 to 4.85 ns is a target of the slow corner on the sign-off's copy, and on the later files eight
+sinks fall outside it while the latest and the spread pass. At the fast corner the latest sink is the PHY's internal
+flops, ``CCLK`` plus its 1.1 ns, which the view keeps at every corner. ``make report-interface`` on the same layouts
+gives a mean arrival of 4.605 ns at the slow corner, 0.495 ns before the neighbours, within the 0.50 ns in the
+constraints. The whole project's checks (``make -k checks``) passed with 345 rules.

@@ -74,7 +74,8 @@ handoff-lef: handoff-layouts
 
 # the top's port paths through its Liberty view against flat timing of both levels
 FLAT_SDC_view = checks/view_ports.sdc
-VIEW_TOLERANCE = 0.010
+VIEW_OPTIMISTIC = 0.010
+VIEW_PESSIMISTIC = 0.025
 view_session = $(call flat_env,view,$(2)) VIEW_FIGURES=$(HANDOFF_WORK)/view/$(1)_$(2).txt $(3) \
   $(PNR_RUN) checks/view_timing.tcl > $(HANDOFF_WORK)/view/$(1)_$(2).log 2>&1 \
   || { grep -E '^FAIL' $(HANDOFF_WORK)/view/$(1)_$(2).log; tail -3 $(HANDOFF_WORK)/view/$(1)_$(2).log; exit 1; };
@@ -86,7 +87,7 @@ handoff-views: handoff-layouts
 	  $(call view_session,view,$(corner),VIEW_LIB=build/kdbf/kdbf_$(corner).lib VIEW_NETLIST=$(HANDOFF_WORK)/view/kdbf_view.v))
 	python3 checks/view_compare.py --flat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/view/flat_$(corner).txt) \
 	  --view $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/view/view_$(corner).txt) \
-	  --tolerance $(VIEW_TOLERANCE) --out $(HANDOFF_WORK)/kdbf_views_against_flat.txt
+	  --optimistic $(VIEW_OPTIMISTIC) --pessimistic $(VIEW_PESSIMISTIC) --out $(HANDOFF_WORK)/kdbf_views_against_flat.txt
 
 # the top's share of each partition port, at each placement, from flat timing; the scan ports are timed in mode shift
 SHARE_GROUPS_func = bw_cfg {in {bw_* cfg_*}} cq_ready {in cq_ready} \

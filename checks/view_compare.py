@@ -21,7 +21,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", nargs="+", required=True, help="figures of the flat sessions")
     parser.add_argument("--view", nargs="+", required=True, help="figures of the view sessions, in the same order")
-    parser.add_argument("--tolerance", type=float, required=True, help="largest difference in ns")
+    parser.add_argument("--optimistic", type=float, required=True, help="most that a view may read above flat, ns")
+    parser.add_argument("--pessimistic", type=float, required=True, help="most that a view may read below flat, ns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -36,16 +37,19 @@ def main():
 
     lines = ["worst slack of each port group, flat on both levels' netlists and through the block's Liberty view",
              "", f"{'corner':<7} {'ports':<11} {'check':<6} {'flat':>8} {'view':>8} {'view-flat':>9}  flat path"]
-    worst = 0.0
+    # a view that reads better than the layout hides a miss from the SoC, one that reads worse only costs it margin
+    above = 0.0
+    below = 0.0
     for key in sorted(flat, key=lambda key: (key[0] != "slow", key[1], key[2])):
         corner, group, check = key
         difference = view[key][0] - flat[key][0]
-        worst = max(worst, abs(difference))
+        above = max(above, difference)
+        below = max(below, -difference)
         lines.append(f"{corner:<7} {group:<11} {check:<6} {flat[key][0]:8.3f} {view[key][0]:8.3f} {difference:+9.3f}  "
                      f"{flat[key][1]} -> {flat[key][2]}")
-    passed = worst <= args.tolerance
-    verdict = (f"{'PASS' if passed else 'FAIL'} views: largest difference {worst:.3f} ns over {len(flat)} figures, "
-               f"limit {args.tolerance:.3f} ns")
+    passed = above <= args.optimistic and below <= args.pessimistic
+    verdict = (f"{'PASS' if passed else 'FAIL'} views: over {len(flat)} figures at most {above:.3f} ns above flat "
+               f"(limit {args.optimistic:.3f}) and {below:.3f} ns below (limit {args.pessimistic:.3f})")
     lines += ["", verdict]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(verdict)

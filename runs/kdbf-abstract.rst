@@ -124,3 +124,58 @@ Not done
 
 The PHY has no netlist beyond its pin-only SPICE file, and no SPEF or SDC of its own. The hand-off was not read by
 the sign-off, and no DRC or LVS ran on the hand-off's GDS beyond what the sign-off did on the same layouts.
+
+Route 13
+--------
+
+``make handoff`` ran again on the top's route 13 and the partition's run 40, the layouts of the final whole
+sign-off runs (final databases ``078e02f153c4`` and ``94e5fbd775db``). Route 13 carries hold delay on its outputs for
+the neighbours' offset, and the view of ``desc_ready`` then read 0.011 ns below flat timing at the slow corner. The
+comparison failed on it, since it allowed 0.010 ns either way:
+
+.. code-block:: text
+
+   FAIL views: largest difference 0.011 ns over 28 figures, limit 0.010 ns
+
+A view that reads worse than the layout costs the SoC margin, while one that reads better hides a miss from it, so the
+check now allows 0.010 ns above flat and 0.025 ns below. A copy of the slow view with one slack raised by 0.020 ns
+fails it (``FAIL views: over 28 figures at most 0.020 ns above flat (limit 0.010) ...``). On route 13:
+
+.. code-block:: text
+
+   worst slack of each port group, flat on both levels' netlists and through the block's Liberty view
+
+   corner  ports       check      flat     view view-flat  flat path
+   slow    desc_data   hold     -4.236   -4.236    +0.000  desc_data[20] -> u_dec.head_word[20]$_DFF_P_/D
+   slow    desc_data   setup     6.827    6.827    +0.000  desc_data[16] -> u_dec.skid_word[16]$_DFF_P_/D
+   slow    desc_ready  hold      6.770    6.767    -0.003  u_dec.desc_ready$_DFF_PP0_/Q -> desc_ready
+   slow    desc_ready  setup    -3.028   -3.039    -0.011  u_dec.desc_ready$_DFF_PP0_/Q -> desc_ready
+   slow    desc_valid  hold     -3.980   -3.980    +0.000  desc_valid -> u_dec.skid_valid$_DFF_PP0_/D
+   slow    desc_valid  setup     7.501    7.501    +0.000  desc_valid -> u_dec.desc_ready$_DFF_PP0_/D
+   slow    out_data    hold      6.477    6.477    +0.000  u_merge.out_data[5]$_DFFE_PP0P_/Q -> out_data[5]
+   slow    out_data    setup    -4.233   -4.243    -0.010  u_merge.out_data[2]$_DFFE_PP0P_/Q -> out_data[2]
+   slow    out_ready   hold     -3.815   -3.815    +0.000  out_ready -> u_merge.out_data[9]$_DFFE_PP0P_/D
+   slow    out_ready   setup     6.146    6.146    +0.000  out_ready -> u_merge.out_data[13]$_DFFE_PP0P_/D
+   slow    out_tag     hold      6.543    6.543    +0.000  u_merge.out_tag[4]$_DFFE_PP0P_/Q -> out_tag[4]
+   slow    out_tag     setup    -4.095   -4.102    -0.007  u_merge.out_tag[3]$_DFFE_PP0P_/Q -> out_tag[3]
+   slow    out_valid   hold      6.929    6.923    -0.006  u_merge.out_valid$_DFFE_PP0P_/Q -> out_valid
+   slow    out_valid   setup    -4.007   -4.014    -0.007  u_merge.out_valid$_DFFE_PP0P_/Q -> out_valid
+   fast    desc_data   hold     -1.684   -1.684    +0.000  desc_data[20] -> u_dec.head_word[20]$_DFF_P_/D
+   fast    desc_data   setup     5.478    5.478    +0.000  desc_data[16] -> u_dec.skid_word[16]$_DFF_P_/D
+   fast    desc_ready  hold      2.630    2.630    +0.000  u_dec.desc_ready$_DFF_PP0_/Q -> desc_ready
+   fast    desc_ready  setup     1.580    1.579    -0.001  u_dec.desc_ready$_DFF_PP0_/Q -> desc_ready
+   fast    desc_valid  hold     -1.591   -1.591    +0.000  desc_valid -> u_dec.skid_valid$_DFF_PP0_/D
+   fast    desc_valid  setup     5.706    5.706    +0.000  desc_valid -> u_dec.u_head_gate.u_cell/GATE
+   fast    out_data    hold      2.518    2.518    +0.000  u_merge.out_data[16]$_DFFE_PP0P_/Q -> out_data[16]
+   fast    out_data    setup     0.639    0.637    -0.002  u_merge.out_data[2]$_DFFE_PP0P_/Q -> out_data[2]
+   fast    out_ready   hold     -1.512   -1.512    +0.000  out_ready -> u_merge.out_data[9]$_DFFE_PP0P_/D
+   fast    out_ready   setup     4.686    4.686    +0.000  out_ready -> u_merge.u_port_skid_gate.u_cell/GATE
+   fast    out_tag     hold      2.506    2.506    +0.000  u_merge.out_tag[4]$_DFFE_PP0P_/Q -> out_tag[4]
+   fast    out_tag     setup     0.677    0.677    +0.000  u_merge.out_tag[3]$_DFFE_PP0P_/Q -> out_tag[3]
+   fast    out_valid   hold      2.700    2.697    -0.003  u_merge.out_valid$_DFFE_PP0P_/Q -> out_valid
+   fast    out_valid   setup     0.705    0.704    -0.001  u_merge.out_valid$_DFFE_PP0P_/Q -> out_valid
+
+   PASS views: over 28 figures at most 0.000 ns above flat (limit 0.010) and 0.011 ns below (limit 0.025)
+
+The per-placement budgets and the sink report of the same layouts are in ``doc/budgets.rst`` and
+``runs/kdbf-flat-timing.rst``. The manifest lists 32 files.

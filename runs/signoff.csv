@@ -1,19 +1,19 @@
 name,figure,value
 kdbf,bench_compress_cycles,32854
-kdbf,bench_latency_cycles,59
-kdbf,cell_area_um2,784069
+kdbf,bench_latency_cycles,62
+kdbf,cell_area_um2,787094
 kdbf,core_area_um2,6.81983e+06
 kdbf,die_area_um2,6.82013e+06
-kdbf,excepted_endpoints,7724
+kdbf,excepted_endpoints,7722
 kdbf,exceptions,19
-kdbf,hold_slack_ns,0.075811
+kdbf,hold_slack_ns,0.095769
 kdbf,max_delays_ns,8
 kdbf,period_ns,8
-kdbf,power_mw,199.116
-kdbf,setup_slack_ns,0.746576
-kdbf,synth_cells,27756
-kdbf,timed_endpoints,44972
-kdbf,wire_length_um,2.34349e+06
+kdbf,power_mw,199.765
+kdbf,setup_slack_ns,0.622696
+kdbf,synth_cells,27731
+kdbf,timed_endpoints,44971
+kdbf,wire_length_um,2.39473e+06
 kdbf_part,bench_compress_cycles,32854
 kdbf_part,bench_latency_cycles,62
 kdbf_part,cell_area_um2,404782

@@ -1,6 +1,97 @@
 Top level, whole sign-off
 =========================
 
+Route 13
+--------
+
+``signoff run signoff/kdbf.toml -j 8 --record`` ran on the top's route 13 (``runs/kdbf-route.rst``) with the
+partition's run 40, whose own whole run passed on the same GDS and RTL (``runs/kdbf_part-signoff.rst``). The RTL,
+bench and configuration were those of a7f1dc9. It gave SIGNOFF PASS with 31 checks passed, in 26 minutes, with the
+kit's extra DRC rules left out as before. The new check is ``rebuilt``, which compares the committed PHY views with
+the ones that ``scripts/phy_views.py`` has just written.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 51 s
+   PASS  crossings    11 of 11 items passed, 320 s
+   PASS  slack        45 of 45 items passed, 325 s
+   PASS  gatesim      24 of 24 items passed, 735 s
+   PASS  ir           4 of 4 items passed, 1191 s
+   PASS  lvs          11 of 11 items passed, 1425 s
+   PASS  drc          3 of 3 items passed, 1492 s
+   PASS  mutants      2 of 2 items passed, 1519 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS kdbf: 31 passed; not applicable: frozen, faults, record
+
+=========================  ==================  ==================  ==========================
+figure                     route 9             route 13            limit
+=========================  ==================  ==================  ==========================
+setup slack                +0.747 ns           +0.623 ns           0
+hold slack                 +0.076 ns           +0.096 ns           0
+clock latency              4.70 ns             4.69 ns             5.1 ns
+clock skew                 0.653 ns            0.618 ns            0.8 ns
+port skew                  0.55 ns             0.53 ns
+cell area                  0.784 mm2           0.787 mm2
+power                      199.1 mW            199.8 mW            none
+bench latency figure       59 cycles           62 cycles           100 cycles
+lines, branches            99.6%, 98.9%        99.6%, 98.9%        90%
+mutants, all, control      26, 18              26, 18              of 30 and 20; 85% and 70%
+=========================  ==================  ==================  ==========================
+
+Static drop of each supply, from the ``ir`` items (each net fed at its TopMetal2 pins):
+
+=======  ====================  ==================================  =======
+net      drop                  worst place                         limit
+=======  ====================  ==================================  =======
+VDD      0.0725% (0.87 mV)     ``u_phy`` (1488.12, 239.4)          2%
+VSS      0.0838% (1.01 mV)     ``_26578_`` (1741.33, 619.672)      2%
+AVDD     0.2196% (2.63 mV)     ``u_phy`` (1507.12, 9)              2%
+AVSS     0.2524% (3.03 mV)     ``u_phy`` (1507.12, 25)             2%
+=======  ====================  ==================================  =======
+
+The partition's own drop on run 40 is 0.119% on VDD and 0.106% on VSS, so VDD drops 0.19% across both levels against
+the specification's 3%.
+
+AVDD and AVSS in LVS
+~~~~~~~~~~~~~~~~~~~~
+
+LVS compared 75,507 instances, 36,825 nets and 148 ports of the top. In the top's extraction from the same run
+(``build/signoff/kdbf/lvs/kdbf.ext``) the PHY is instance ``i75113``, placed at x = 263424 units (1,317.12 um, its
+place in the DEF). Its AVDD pin is merged with the four AVDD pins of the south edge (``probe0x`` to ``probe2x`` and
+``label149x``, at x = 1,336.74 to 1,620.24 um, each 5 um left of a pin centre of the DEF), and its AVSS pin with the
+four AVSS pins, and with nothing else:
+
+.. code-block:: text
+
+   9550:use master57x i75113 1 0 263424 0 1 0
+   75514:port "label149x" 285 324048 0 326048 2000 m7
+   75517:port "probe0x" 250 267348 0 269348 2000 m7
+   75518:port "probe7x" 292 333498 0 335498 2000 m7
+   75521:port "probe4x" 252 276798 0 278798 2000 m7
+   287302:merge "i75113/AVDD" "label149x" 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0
+   287303:merge "label149x" "probe2x"
+   287304:merge "probe2x" "probe1x"
+   287305:merge "probe1x" "probe0x"
+   396376:merge "i75113/AVSS" "probe7x" 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0
+   396377:merge "probe7x" "probe6x"
+   396378:merge "probe6x" "probe5x"
+   396379:merge "probe5x" "probe4x"
+
+``make check-supplies`` joins every merge of the extraction into nets, finds each supply's pins among the ports by
+position, and lists what each net joins:
+
+.. code-block:: text
+
+   AVDD: 4 of 4 pin shapes are ports, on 1 extracted net, joined to AVDD of 1
+   PASS AVDD: only the AVDD pin of u_phy
+   AVSS: 4 of 4 pin shapes are ports, on 1 extracted net, joined to AVSS of 1
+   PASS AVSS: only the AVSS pin of u_phy
+   VDD: 92 of 106 pin shapes are ports, on 1 extracted net, joined to VDD of 75507
+   VSS: 94 of 110 pin shapes are ports, on 1 extracted net, joined to VSS of 75507, sub! of 5
+   supply nets: PASS
+
 Route 9
 -------
 

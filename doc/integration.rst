@@ -5,7 +5,7 @@ Integration notes
 four placements of the hardened partition ``kdbf_part`` and the sample-link PHY ``slink_phy``. It is placed with its
 south edge against the die's pad ring, with the timing controller abutting its west edge and the data-out block
 across a channel to the east. Coordinates are given in the block's own frame, with the origin at its lower left
-corner, as ``flow/kdbf/floorplan.py`` placed them in the layout of route 9.
+corner, as ``flow/kdbf/floorplan.py`` placed them in the layout of route 13.
 
 Outline
 -------
@@ -128,7 +128,8 @@ Power
 
 VDD and VSS feed the top's grid and, through it, the partitions and the digital part of the PHY. AVDD and AVSS reach
 only the supply bars of the PHY and touch nothing else. LVS of the block compares its 148 ports, AVDD and AVSS among
-them, and passed (route 9, whole sign-off).
+them, and passed (route 13, whole sign-off). In its extraction AVDD and AVSS are each one net that joins its
+four pins and the PHY's pin of the same name, and nothing else (``runs/kdbf-signoff.rst``, ``make check-supplies``).
 
 =======  =========  ============  ====================================================================================
 net      layer      edge          pins (um)
@@ -154,15 +155,15 @@ Currents
 The figures are averages over the testbench's ``workload`` run at the typical corner (1.2 V), from the sign-off's
 power check. The PHY's figures are the supply currents of the specification, which its views state as leakage, and
 each partition counts with its own workload run, so all of them are estimates. The top's own figure is the
-sign-off's total of 199.1 mW less the four partitions (143.1 mW) and the PHY (42.0 mW).
+sign-off's total of 199.8 mW less the four partitions (143.1 mW) and the PHY (42.0 mW).
 
 ==========  =====================  ==========  ==========  ==================================================
 supply      consumer               power       current     run
 ==========  =====================  ==========  ==========  ==================================================
-VDD         top's own cells        14.0 mW     11.7 mA     route 9, whole sign-off
-VDD         each partition         35.8 mW     29.8 mA     partition run 39, whole sign-off
+VDD         top's own cells        14.7 mW     12.2 mA     route 13, whole sign-off
+VDD         each partition         35.8 mW     29.8 mA     partition run 40, whole sign-off
 VDD         PHY                    18.0 mW     15 mA       specification
-VDD         block                  175.1 mW    146 mA      sum of the above
+VDD         block                  175.8 mW    147 mA      sum of the above
 AVDD        PHY                    24.0 mW     20 mA       specification
 ==========  =====================  ==========  ==========  ==================================================
 
@@ -177,15 +178,15 @@ drops of the two levels add.
 ======  ===============  =======  ==================  ==================================
 net     level            limit    static drop         run
 ======  ===============  =======  ==================  ==================================
-VDD     top              2.0%     0.149% (1.79 mV)    route 9, whole sign-off
-VSS     top              2.0%     0.077% (0.92 mV)    route 9, whole sign-off
-VDD     partition        1.0%     0.119% (1.42 mV)    partition run 39, whole sign-off
-VSS     partition        1.0%     0.106% (1.27 mV)    partition run 39, whole sign-off
-AVDD    PHY supply       2.0%     0.220% (2.63 mV)    route 9, whole sign-off
-AVSS    PHY supply       2.0%     0.252% (3.03 mV)    route 9, whole sign-off
+VDD     top              2.0%     0.073% (0.87 mV)    route 13, whole sign-off
+VSS     top              2.0%     0.084% (1.01 mV)    route 13, whole sign-off
+VDD     partition        1.0%     0.119% (1.42 mV)    partition run 40, whole sign-off
+VSS     partition        1.0%     0.106% (1.27 mV)    partition run 40, whole sign-off
+AVDD    PHY supply       2.0%     0.220% (2.63 mV)    route 13, whole sign-off
+AVSS    PHY supply       2.0%     0.252% (3.03 mV)    route 13, whole sign-off
 ======  ===============  =======  ==================  ==================================
 
-The VDD drops of the two levels add to 0.268% against the 3%.
+The VDD drops of the two levels add to 0.192% against the 3%.
 
 Clock
 -----
@@ -200,11 +201,11 @@ stay at or below the specification's 5.1 ns and the spread at or below 0.8 ns.
 =====================================  ===================  =================  ==========================
 figure                                 result               limit              run
 =====================================  ===================  =================  ==========================
-core-clock sinks                       15,625                                  route 9, clock report
-arrival without derates                4.490 to 4.708 ns    4.45 to 4.85 ns    route 9, clock report
-PHY internal flops, ``CCLK`` + 1.1 ns  4.684 ns             4.45 to 4.85 ns    route 9, clock report
-latest arrival with derates            4.943 ns             5.1 ns             route 9, clock report
-spread with derates                    0.362 ns             0.8 ns             route 9, clock report
+core-clock sinks                       15,625                                  route 13, clock report
+arrival without derates                4.457 to 4.722 ns    4.45 to 4.85 ns    route 13, clock report
+PHY internal flops, ``CCLK`` + 1.1 ns  4.484 ns             4.45 to 4.85 ns    route 13, clock report
+latest arrival with derates            4.959 ns             5.1 ns             route 13, clock report
+spread with derates                    0.421 ns             0.8 ns             route 13, clock report
 =====================================  ===================  =================  ==========================
 
 Neighbours
@@ -258,18 +259,22 @@ ports                                      dir  edge   ``-max`` delay        ``-
 The link pads carry no timing. The partitions' own port budgets apply inside the block only and are derived in
 :doc:`budgets`.
 
-The figures below were measured with the constraints of route 9, before the port delays carried the offset.
+The figures below are route 13's, with the neighbours' offset in the port delays (``make report-interface``, worst
+of both modes):
 
 =========================================  =========  =================================================  ==============
 check                                      figure     worst path                                         mode, corner
 =========================================  =========  =================================================  ==============
-output setup slack                         +2.375 ns  ``u_merge.out_data[13]`` to ``out_data[13]``       func, slow
-output hold slack                          +0.215 ns  ``u_merge.out_data[8]`` to ``out_data[8]``         func, fast
-input hold slack, the block's worst hold   +0.076 ns  ``desc_data[27]`` to ``u_dec.skid_word[27]``       shift, fast
-port register skew against the mean        0.068 ns   118 port registers, limit 0.5 ns                   func, slow
+output setup slack                         +0.445 ns  ``u_merge.out_data[2]`` to ``out_data[2]``         func, slow
+output hold slack                          +0.250 ns  ``u_merge.out_tag[4]`` to ``out_tag[4]``           func, fast
+input setup slack                          +0.680 ns  ``out_ready`` to ``u_merge``                       func, slow
+input hold slack                           +0.098 ns  ``desc_data`` to ``u_dec.head_word[20]``           func, fast
+PHY settings, hold 1.4 ns at ``CCLK``      +0.129 ns  ``u_phy_ctrl.cfg_eq[4]`` to ``u_phy/CFG_EQ[4]``    func, fast
+PHY settings, setup 2.0 ns at ``CCLK``     +1.077 ns  to ``u_phy/CFG_POLARITY[3]``                       func, slow
 =========================================  =========  =================================================  ==============
 
-All four are from route 9, whole sign-off.
+In mode ``func`` the 118 port registers lie within 0.090 ns of the mean clock arrival at the slow corner (limit
+0.5 ns), in the top's whole sign-off of route 13.
 
 Reset
 -----
@@ -312,7 +317,7 @@ chains      ports                                     flops                     
 27          ``scan_in[27]`` to ``scan_out[27]``       the word-clock flops                   682
 ==========  ========================================  =====================================  ==============
 
-The lengths are those of route 9's scan check, which shifted a pattern through all 28 chains. No chain holds more
+The lengths are those of route 13's scan check, which shifted a pattern through all 28 chains. No chain holds more
 than 1,000 flops, and none ends on a synchronizer's first stage. The longest chain takes 682 shifts, 27.3 us at
 25 MHz. The SRAMs have no test access at the block's pins, because their wrappers tie the BIST inputs inactive, and
 the PHY is in no chain.
@@ -321,23 +326,23 @@ Cell Liberty revision
 ---------------------
 
 Both levels were signed off with the flow platform's copy of the kit's cell Liberty, revision 0.1.3, which the
-sign-off and the partition's flow read. The kit's own files are revision 0.1.4, which the top's flow reads and on
-which this design reads slower. The figures below are flat timing of both levels on route 9, whose record keeps them
-up to date (``runs/kdbf-flat-timing.rst``, Layout of route 9).
+sign-off and the partition's flow read. The kit's own files are revision 0.1.4, which the top's flow reads. Its
+wider input capacitance ranges make the design read slower, and the partition's routed sizing ECO is timed against
+both revisions (``runs/kdbf_part-later-liberty.rst``). The figures below are flat timing and the clock report of
+both levels on route 13 with the partition's run 40 (``runs/kdbf-flat-timing.rst``, Route 13 on run 40).
 
 ========================  ==============  ==============  ===========================
 figure                    0.1.3           0.1.4           run
 ========================  ==============  ==============  ===========================
-func slow setup WNS       +0.164 ns       -0.135 ns (20)  route 9, flat timing
-func fast hold WNS        +0.089 ns       +0.047 ns       route 9, flat timing
-shift slow setup WNS      +1.477 ns       +1.426 ns       route 9, flat timing
-shift fast hold WNS       +0.087 ns       +0.044 ns       route 9, flat timing
-latest sink, derated      4.943 ns        4.983 ns        route 9, clock report
-spread                    0.362 ns        0.400 ns        route 9, clock report
+func slow setup WNS       +0.301 ns       +0.052 ns       route 13, flat timing
+func fast hold WNS        +0.098 ns       +0.050 ns       route 13, flat timing
+shift slow setup WNS      +1.622 ns       +1.573 ns       route 13, flat timing
+shift fast hold WNS       +0.096 ns       +0.049 ns       route 13, flat timing
+latest sink, derated      4.959 ns        4.999 ns        route 13, clock report
+spread                    0.421 ns        0.459 ns        route 13, clock report
 ========================  ==============  ==============  ===========================
 
-The count in brackets is failing endpoints. They lie inside the partitions, whose layout closes on revision 0.1.3
-(``runs/kdbf_part-outline.rst``), so an SoC timed on revision 0.1.4 sees them fail.
+An SoC timed on revision 0.1.4 therefore sees the block meet timing, with less margin than the sign-off shows.
 
 Hand-off set
 ------------
@@ -365,10 +370,20 @@ its level:
      - final netlists, the top's with ``kdbf_part`` and ``slink_phy`` as instances
    * - ``kdbf.spef``, ``kdbf_slow.spef``, ``kdbf_fast.spef``, and the same for ``kdbf_part``
      - the flow's extraction, nominal, and scaled by 1.11 for the slow and by 0.89 for the fast corner
-   * - ``*.sdc``
-     - the constraints of each level by mode (``func``, ``shift``)
-   * - manifest
-     - every file with its size, SHA-256, commit and the stage that made it
+   * - ``kdbf.func.sdc``, ``kdbf.shift.sdc``, ``kdbf_part.func.sdc``, ``kdbf_part.shift.sdc``
+     - the constraints of each level by mode, each reading on its own: the sourced files are inlined and the
+       mean-arrival reference is the register that it picks on the layout
+   * - ``kdbf_part.ports.sdc``
+     - the port budgets that the partition closes against
+   * - ``kdbf_part_budgets.txt``
+     - the top's share of every partition port at each placement, against the 4.0 ns budget (:doc:`budgets`)
+   * - ``kdbf_clock_sinks.txt``
+     - every core-clock sink's arrival at the slow corner with and without derates and at the fast corner, and the
+       latest insertion and spread against 5.1 ns and 0.8 ns
+   * - ``kdbf_views_against_flat.txt``
+     - the block's Liberty views against flat timing of both levels, port group by port group
+   * - ``manifest.txt``
+     - every file with its size, SHA-256, commit and the stage and log that made it
 
 The PHY's cell in ``kdbf.gds`` holds only its outline and pin shapes, so the PHY's own layout must replace the cell
 ``slink_phy`` when the SoC is merged. The sign-off's extraction scales nominal capacitance by 1.12 and 0.88, slightly
@@ -377,11 +392,10 @@ beyond the SPEF of the set.
 Open
 ----
 
-* Route 9 was laid out and signed off before the settings' hold was read as 1.4 ns at ``CCLK`` and before the port
-  delays carried the neighbours' offset. Flat timing of route 9 with the present PHY views misses hold at all 25
-  ``CFG_*`` pins, by up to 0.941 ns at the fast corner and 0.192 ns at the slow corner, until the top is laid out
-  again with these constraints.
-* On the kit's cell Liberty revision 0.1.4 setup misses inside the partitions (above).
+* The top's share of the partitions' scan-input budget is 4.40 ns against 4.0 ns into ``u_part2`` at the slow corner
+  in mode ``shift``, where the path has 34 ns of slack (:doc:`budgets`, Per-placement budgets).
+* The neighbours' insertion at the fast corner is not given by the specification and is taken to scale with this
+  block's tree. The port delays carry the slow corner's offset at every corner.
 * DRC of the block ran without the density rules and the kit's extra rules. LVS takes the partitions and the PHY as
   black boxes, the partition being checked in its own sign-off and the PHY having no devices.
 * Power and IR drop are estimates, since the PHY's figures come from its views and glitch power is left out.

@@ -167,3 +167,5 @@ kdbf-route-13,kdbf,5_1_global_route,-0.282,,0.068,4,,,runs/kdbf-route.rst
 kdbf-route-13,kdbf,6_final,0.288,0.000,0.069,,0,,runs/kdbf-route.rst
 kdbf-route-14,kdbf,6_final,-2.886,,0.019,,,,runs/kdbf-route.rst
 kdbf-route-15,kdbf,3_place,,,,,,,runs/kdbf-route.rst
+kdbf_part-40,kdbf_part,signoff,0.278,,0.097,,0,404782,runs/kdbf_part-signoff.rst
+kdbf-signoff-6,kdbf,signoff,0.623,,0.096,,0,787094,runs/kdbf-signoff.rst

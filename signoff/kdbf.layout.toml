@@ -16,8 +16,3 @@ lib = { slow = "build/kdbf/part/kdbf_part_slow.lib", typical = "build/kdbf/part/
 # the flow's technology LEF is the kit's own, whose via rules the layout names
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# the kit's extra rules run on one core and take over an hour on a die of 7 mm2; a release over
-# 10,000 cells leaves them out too
-[decks]
-extra_rules = false

@@ -8,3 +8,8 @@ built = "build/slink_phy/slink_phy.lef"
 [[rebuilt]]
 committed = "views/slink_phy/slink_phy_*.lib"
 built = "build/slink_phy/slink_phy_*.lib"
+
+# the kit's extra rules run on one core and take over an hour on a die of 7 mm2; a release over
+# 10,000 cells leaves them out too
+[decks]
+extra_rules = false

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # usage: scale_spef.py IN.spef OUT.spef FACTOR
-# scales every resistance and capacitance, for the slow and fast extraction corners
+# scales every capacitance, ground and coupling, and each net's total, for the slow and fast extraction corners as
+# the sign-off defines them; resistance stays nominal
 import re
 import sys
 
@@ -14,9 +15,9 @@ def main(source, target, factor):
         for line in text:
             words = line.split()
             if words and words[0].startswith("*"):
-                if words[0] in ("*CAP", "*RES"):
+                if words[0] == "*CAP":
                     section = words[0]
-                elif words[0] in ("*CONN", "*END", "*D_NET", "*INDUC"):
+                elif words[0] in ("*CONN", "*END", "*D_NET", "*INDUC", "*RES"):
                     section = None
                 if words[0] == "*D_NET" and len(words) == 3:
                     line = f"{words[0]} {words[1]} {float(words[2]) * factor:.6g}\n"

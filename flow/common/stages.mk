@@ -19,9 +19,9 @@ export SCAN_CHAINS SCAN_ENABLE SCAN_TREE_BUFFER PLACE_DENSITY REGISTER_PADDING C
 export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
 export SCAN_TWINS SCAN_MAX_LENGTH SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH CTS_TOOL_ARGS
 export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN PORT_BUFFER SLEW_MARGIN CAP_MARGIN
-export RC_SCALE_SLOW RC_SCALE_TYP RC_SCALE_FAST
+export CAP_SCALE_SLOW CAP_SCALE_TYP CAP_SCALE_FAST
 export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
-export KIT_SLOW_LIB_FILES KIT_FAST_LIB_FILES RC_SCALE_KIT_SLOW RC_SCALE_KIT_FAST ECO_SETUP_MARGIN
+export KIT_SLOW_LIB_FILES KIT_FAST_LIB_FILES CAP_SCALE_KIT_SLOW CAP_SCALE_KIT_FAST ECO_SETUP_MARGIN
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
@@ -108,21 +108,21 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) \
   flow/common/extract.tcl flow/common/scale_spef.py flow/$(DESIGN)/detail_route.tcl
 SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN ROUTED_HOLD_MARGIN \
-  RC_SCALE_SLOW RC_SCALE_FAST
+  CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/$(DESIGN)/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
 
 # sizing on the routed wires against both cell Liberty revisions, and the changed nets rerouted
 INPUTS_5_2_eco = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
   flow/common/scale_spef.py flow/$(DESIGN)/eco.tcl $(KIT_SLOW_LIB_FILES) $(KIT_FAST_LIB_FILES)
-SETTINGS_5_2_eco = ECO_CORNERS ECO_SETUP_MARGIN FILL_CELLS RC_SCALE_SLOW RC_SCALE_FAST
+SETTINGS_5_2_eco = ECO_CORNERS ECO_SETUP_MARGIN FILL_CELLS CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sig
 	$(call layout,flow/$(DESIGN)/eco.tcl,DB_IN=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1 CORNERS="$(ECO_CORNERS)")
 
 # extracted timing and the final netlist
 INPUTS_6_final = $(BUILD)/5_2_eco.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
   flow/common/clock_report.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/$(DESIGN)/final.tcl
-SETTINGS_6_final = RC_SCALE_SLOW RC_SCALE_FAST
+SETTINGS_6_final = CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sig
 	$(call layout,flow/$(DESIGN)/final.tcl,DB_IN=$(BUILD)/5_2_eco.odb CLOCK_TREE_BUILT=1)
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
@@ -138,7 +138,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
 # ports' driving cells, which name the slow library
 INPUTS_abstract = $(BUILD)/6_final.odb $(SDC_INPUTS) flow/common/open.tcl flow/common/extract.tcl \
   flow/common/scale_spef.py flow/$(DESIGN)/abstract.tcl
-SETTINGS_abstract = RC_SCALE_SLOW RC_SCALE_TYP RC_SCALE_FAST
+SETTINGS_abstract = CAP_SCALE_SLOW CAP_SCALE_TYP CAP_SCALE_FAST
 $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/abstract.sig
 	$(call layout,flow/$(DESIGN)/abstract.tcl,DB_IN=$(BUILD)/6_final.odb CORNERS=$* CLOCK_TREE_BUILT=1 \
 	  PORT_DRIVERS=0 ABSTRACT_LIB=$@ ABSTRACT_LEF=$(if $(filter slow,$*),$(BUILD)/$(DESIGN).lef))

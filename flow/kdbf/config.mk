@@ -111,9 +111,11 @@ CAPTURE_BUFFER = sg13g2_buf_4
 CAPTURE_LEAF_FANOUT = 6
 HOLD_MARGIN = 0.05
 
-# routing and extraction; the sign-off takes max and min wires about 11% from nominal
-RC_SCALE_SLOW = 1.11
-RC_SCALE_FAST = 0.89
+# routing and extraction. The extraction corners are the sign-off's: the nominal extraction with
+# its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, and resistance
+# nominal at every corner. Repair, the written SPEF, the timing views and flat timing all use them.
+CAP_SCALE_SLOW = 1.12
+CAP_SCALE_FAST = 0.88
 ROUTED_HOLD_MARGIN = 0.05
 # the corridors beside the PHY carry the strips' and the lower partitions' streams upright, so
 # no vertical Metal4 track is held back

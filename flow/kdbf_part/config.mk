@@ -96,10 +96,12 @@ CTS_MAX_SKEW = 0.08
 HOLD_MARGIN = 0.15
 ROUTED_HOLD_MARGIN = 0.05
 
-# routing and extraction; the sign-off takes max and min wires about 11% from nominal
-RC_SCALE_SLOW = 1.11
-RC_SCALE_TYP = 1.0
-RC_SCALE_FAST = 0.89
+# routing and extraction. The extraction corners are the sign-off's: the nominal extraction with
+# its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, and resistance
+# nominal at every corner. Repair, the written SPEF, the timing views and flat timing all use them.
+CAP_SCALE_SLOW = 1.12
+CAP_SCALE_TYP = 1.0
+CAP_SCALE_FAST = 0.88
 ROUTE_ADJUSTMENTS = Metal2 0.2 Metal3 0.05 Metal4 0.1 Metal5 0.05
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 10
@@ -107,14 +109,14 @@ ANTENNA_MARGIN = 10
 FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # routed sizing ECO; the later cell Liberty gives input pins a capacitance range, whose upper end
-# slows late paths, and is timed beside the platform's copy with the same SRAM views and wire scaling.
+# slows late paths, and is timed beside the platform's copy with the same SRAM views and extraction corners.
 # The margin keeps 50 ps in hand on the later files.
 KIT_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 KIT_SLOW_LIB_FILES = $(KIT_CELL_LIB)_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 KIT_FAST_LIB_FILES = $(KIT_CELL_LIB)_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
-RC_SCALE_KIT_SLOW = $(RC_SCALE_SLOW)
-RC_SCALE_KIT_FAST = $(RC_SCALE_FAST)
+CAP_SCALE_KIT_SLOW = $(CAP_SCALE_SLOW)
+CAP_SCALE_KIT_FAST = $(CAP_SCALE_FAST)
 ECO_CORNERS = slow fast kit_slow kit_fast
 ECO_SETUP_MARGIN = 0.05

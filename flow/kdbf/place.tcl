@@ -37,6 +37,10 @@ adopt_strip_cells $block
 detailed_placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# the long routes between the north test ports and the partitions get repeaters sized for their length
+source flow/kdbf/port_repeaters.tcl
+size_port_repeaters {u_part*/scan_in* u_part*/scan_en u_part*/scan_mode u_part*/scan_out*}
 adopt_strip_cells $block
 detailed_placement
 optimize_mirroring

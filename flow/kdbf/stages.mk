@@ -94,7 +94,8 @@ $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
 
 # placement with timing repair
 INPUTS_3_place = $(BUILD)/3_1_scan.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
-  flow/common/scan_stitch.tcl flow/kdbf/strips.tcl flow/kdbf/report.tcl flow/kdbf/place.tcl
+  flow/common/scan_stitch.tcl flow/kdbf/strips.tcl flow/kdbf/report.tcl flow/kdbf/port_repeaters.tcl \
+  flow/kdbf/place.tcl
 SETTINGS_3_place = PLACE_DENSITY SETUP_MARGIN RESET_BRANCH_BUFFER SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
 	$(call layout,flow/kdbf/place.tcl,DB_IN=$(BUILD)/3_1_scan.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)

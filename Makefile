@@ -72,22 +72,27 @@ handoff-lef: handoff-layouts
 	  openroad -no_init -no_splash -threads $(THREADS) -exit checks/abstract_lef.tcl > $(HANDOFF_WORK)/kdbf_lef.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/kdbf_lef.log || tail -5 $(HANDOFF_WORK)/kdbf_lef.log; exit $$status
 
-# the top's port paths through its Liberty view against flat timing of both levels
+# the top's port paths through its Liberty views against flat timing of both levels, at every corner of the views,
+# each arc class held to the limits; VIEW_LIB_DIR and VIEW_WORK let a changed copy of the views be compared
 FLAT_SDC_view = checks/view_ports.sdc
 VIEW_OPTIMISTIC = 0.010
 VIEW_PESSIMISTIC = 0.025
-view_session = $(call flat_env,view,$(2)) VIEW_FIGURES=$(HANDOFF_WORK)/view/$(1)_$(2).txt $(3) \
-  $(PNR_RUN) checks/view_timing.tcl > $(HANDOFF_WORK)/view/$(1)_$(2).log 2>&1 \
-  || { grep -E '^FAIL' $(HANDOFF_WORK)/view/$(1)_$(2).log; tail -3 $(HANDOFF_WORK)/view/$(1)_$(2).log; exit 1; };
+VIEW_CORNERS = slow typ fast
+VIEW_LIB_DIR = build/kdbf
+VIEW_WORK = $(HANDOFF_WORK)/view
+VIEW_REPORT = $(HANDOFF_WORK)/kdbf_views_against_flat.txt
+view_session = $(call flat_env,view,$(2)) VIEW_FIGURES=$(VIEW_WORK)/$(1)_$(2).txt $(3) \
+  $(PNR_RUN) checks/view_timing.tcl > $(VIEW_WORK)/$(1)_$(2).log 2>&1 \
+  || { grep -E '^FAIL' $(VIEW_WORK)/$(1)_$(2).log; tail -3 $(VIEW_WORK)/$(1)_$(2).log; exit 1; };
 handoff-views: THREADS = 4
 handoff-views: handoff-layouts
-	@mkdir -p $(HANDOFF_WORK)/view
-	@python3 checks/view_wrapper.py build/kdbf/6_final.v kdbf $(HANDOFF_WORK)/view/kdbf_view.v
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call view_session,flat,$(corner)) \
-	  $(call view_session,view,$(corner),VIEW_LIB=build/kdbf/kdbf_$(corner).lib VIEW_NETLIST=$(HANDOFF_WORK)/view/kdbf_view.v))
-	python3 checks/view_compare.py --flat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/view/flat_$(corner).txt) \
-	  --view $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/view/view_$(corner).txt) \
-	  --optimistic $(VIEW_OPTIMISTIC) --pessimistic $(VIEW_PESSIMISTIC) --out $(HANDOFF_WORK)/kdbf_views_against_flat.txt
+	@mkdir -p $(VIEW_WORK)
+	@python3 checks/view_wrapper.py build/kdbf/6_final.v kdbf $(VIEW_WORK)/kdbf_view.v
+	@$(foreach corner,$(VIEW_CORNERS),$(call view_session,flat,$(corner)) \
+	  $(call view_session,view,$(corner),VIEW_LIB=$(VIEW_LIB_DIR)/kdbf_$(corner).lib VIEW_NETLIST=$(VIEW_WORK)/kdbf_view.v))
+	python3 checks/view_compare.py --flat $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/flat_$(corner).txt) \
+	  --view $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/view_$(corner).txt) --corners $(VIEW_CORNERS) \
+	  --optimistic $(VIEW_OPTIMISTIC) --pessimistic $(VIEW_PESSIMISTIC) --out $(VIEW_REPORT)
 
 # the top's share of each partition port, at each placement, from flat timing; the scan ports are timed in mode shift
 SHARE_GROUPS_func = bw_cfg {in {bw_* cfg_*}} cq_ready {in cq_ready} \

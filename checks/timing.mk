@@ -24,6 +24,12 @@ FLAT_LIBS_slow = $(FLAT_CELL_LIB)_slow_1p08V_125C.lib $(call FLAT_SRAM_LIB,slow_
   views/slink_phy/slink_phy_slow.lib
 FLAT_LIBS_fast = $(FLAT_CELL_LIB)_fast_1p32V_m40C.lib $(call FLAT_SRAM_LIB,fast_1p32V_m55C) \
   views/slink_phy/slink_phy_fast.lib
+FLAT_LIBS_typ = $(FLAT_CELL_LIB)_typ_1p20V_25C.lib $(call FLAT_SRAM_LIB,typ_1p20V_25C) \
+  views/slink_phy/slink_phy_typ.lib
+# each corner's parasitics, as the final stage writes them: the nominal extraction at typical
+FLAT_SPEF_slow = 6_final_slow.spef
+FLAT_SPEF_typ = 6_final.spef
+FLAT_SPEF_fast = 6_final_fast.spef
 FLAT_LEFS = $(FLAT_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(FLAT_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(FLAT_SRAMS),$(FLAT_KIT)/sg13g2_sram/lef/$(sram).lef) views/slink_phy/slink_phy.lef
 
@@ -40,7 +46,7 @@ SINK_PORTS = desc_ out_
 # both levels' files for one mode and corner
 flat_env = FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
   FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_MODE=$(1) FLAT_SDC=$(FLAT_SDC_$(1)) \
-  FLAT_CORNER=$(2) FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/6_final_$(2).spef FLAT_PART_SPEF=$(FLAT_PART_DIR)/6_final_$(2).spef
+  FLAT_CORNER=$(2) FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/$(FLAT_SPEF_$(2)) FLAT_PART_SPEF=$(FLAT_PART_DIR)/$(FLAT_SPEF_$(2))
 
 # one session for each mode and corner; all of them run, and a session fails unless it reaches its last rule
 flat_session = $(call flat_env,$(1),$(2)) FLAT_REPORTS=$(FLAT_DIR)/$(1)_$(2) \

@@ -27,10 +27,17 @@ if {[info exists ::env(VIEW_LIB)]} {
   set source "flat"
 }
 
-# the block's derates. A view's check arcs hold them already and its delay arcs do not, so a reader derates the
-# block's delays again, as the top does with the partition's views
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# the derates. Flat, the block's own: 5% on every cell and net delay, early and late. Through the view, the
+# convention that doc/integration.rst gives the SoC: the view's check arcs (setup, hold) hold the block's derates
+# already and its delay arcs (clock to output, clock insertion) do not, so the SoC derates the block's cell delays
+# with its own OCV and leaves its checks alone, with these two commands on the block's instance
+if {$source eq "flat"} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+} else {
+  set_timing_derate -cell_delay -early 0.95 [get_cells u_view]
+  set_timing_derate -cell_delay -late 1.05 [get_cells u_view]
+}
 
 set groups {
   desc_data {in desc_data[*]}
@@ -58,8 +65,15 @@ foreach {group entry} $groups {
     }
     set path [lindex $paths 0]
     set slack [get_property $path slack]
-    puts $figures [format "%s %s %s %.3f %s %s" $::env(FLAT_CORNER) $group $check $slack \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    # the view's arc that the path takes: an input's setup or hold check, an output's clock-to-output arc, late for
+    # setup and early for hold
+    if {$way eq "in"} {
+      set arc $check
+    } else {
+      set arc [expr {$check eq "setup" ? "clock_to_output_late" : "clock_to_output_early"}]
+    }
+    puts $figures [format "%s %s %s %.3f %s %s %s" $::env(FLAT_CORNER) $group $check $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $arc]
     puts [format "%s %s %s %s: %.3f ns" $source $::env(FLAT_CORNER) $group $check $slack]
   }
 }

@@ -24,8 +24,9 @@ CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS
 
 .PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
   check-floorplan-kdbf_part check-floorplan-kdbf
+# check-budgets holds the top's share of every partition port at each placement to its budget (Makefile)
 checks: check-xprop check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
-  check-flat check-clock report-interface
+  check-flat check-clock report-interface check-budgets
 
 # a run passes on the simulator's exit status and the bench's own closing line
 define check_simulate

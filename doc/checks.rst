@@ -25,6 +25,8 @@ target                         input
 ``check-flat``                 both levels' final netlists and SPEF, in modes ``func`` and ``shift``
 ``check-clock``                both levels' final netlists and SPEF, mode ``func`` at the slow corner
 ``report-interface``           both levels' final netlists and SPEF, in modes ``func`` and ``shift``
+``check-budgets``              both levels' final netlists and SPEF: the top's share of every partition port at each
+                               placement against its budget (:doc:`budgets`, Per-placement budgets)
 ``checks``                     all of the above but the sample
 ``check-supplies``             the top's LVS extraction from its last whole sign-off and its final DEF, after
                                ``make signoff``

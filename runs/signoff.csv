@@ -1,30 +1,30 @@
 name,figure,value
 kdbf,bench_compress_cycles,32854
 kdbf,bench_latency_cycles,62
-kdbf,cell_area_um2,787094
+kdbf,cell_area_um2,789026
 kdbf,core_area_um2,6.81983e+06
 kdbf,die_area_um2,6.82013e+06
 kdbf,excepted_endpoints,7722
 kdbf,exceptions,19
-kdbf,hold_slack_ns,0.095769
+kdbf,hold_slack_ns,0.071949
 kdbf,max_delays_ns,8
 kdbf,period_ns,8
-kdbf,power_mw,199.765
-kdbf,setup_slack_ns,0.622696
-kdbf,synth_cells,27731
+kdbf,power_mw,199.404
+kdbf,setup_slack_ns,0.56673
+kdbf,synth_cells,27600
 kdbf,timed_endpoints,44971
-kdbf,wire_length_um,2.39473e+06
+kdbf,wire_length_um,2.39611e+06
 kdbf_part,bench_compress_cycles,32854
 kdbf_part,bench_latency_cycles,62
-kdbf_part,cell_area_um2,404782
+kdbf_part,cell_area_um2,404833
 kdbf_part,core_area_um2,1.35023e+06
 kdbf_part,die_area_um2,1.36795e+06
 kdbf_part,excepted_endpoints,0
 kdbf_part,exceptions,3
-kdbf_part,hold_slack_ns,0.097477
+kdbf_part,hold_slack_ns,0.097398
 kdbf_part,period_ns,8
-kdbf_part,power_mw,35.7729
-kdbf_part,setup_slack_ns,0.277918
+kdbf_part,power_mw,35.7716
+kdbf_part,setup_slack_ns,0.281204
 kdbf_part,synth_cells,23662
 kdbf_part,timed_endpoints,12141
 kdbf_part,wire_length_um,1.49048e+06

@@ -102,9 +102,9 @@ corner the neighbours' insertion is taken as 5.1 ns scaled by the ratio of this 
 =======================================  ============  ============  ======================================
 figure                                   slow          fast          source
 =======================================  ============  ============  ======================================
-mean clock arrival of the registers      4.605 ns      1.797 ns      route 13, interface report, ``func``
-neighbours' registers                    5.1 ns        1.990 ns      specification, scaled at fast
-offset                                   0.495 ns      0.193 ns
+mean clock arrival of the registers      4.666 ns      1.820 ns      route 18, interface report, ``func``
+neighbours' registers                    5.1 ns        1.989 ns      specification, scaled at fast
+offset                                   0.434 ns      0.169 ns
 offset in the SDC                        0.50 ns       0.50 ns       ``constraints/kdbf.ports.sdc``
 =======================================  ============  ============  ======================================
 
@@ -169,61 +169,84 @@ The earliest column is the smallest input arrival, or the largest output delay t
 allows, against the 0.0 ns minimum delay. The scan ports are timed in mode ``shift`` and the rest in mode ``func``.
 ``scan_mode`` is held by case analysis in both modes, so its row shows ``scan_en`` alone.
 
-The figures come from the top's route 13 on the partition's run 40 (final databases ``078e02f153c4`` and
-``94e5fbd775db`` by the first digits of their sha256), with the flows' extraction scaled for each corner and 5% OCV.
+The figures come from the top's route 18 on the partition's run 41 (final databases ``081d58b8ab34`` and
+``7fa026bec60d`` by the first digits of their sha256), on the sign-off's extraction corners and 5% OCV.
 ``make handoff-budgets`` writes the table (``checks/share_table.py``), and the hand-off holds it as
 ``kdbf_part_budgets.txt`` together with the budget file that the partition closes against, ``kdbf_part.ports.sdc``.
-Times are in ns.
+``make check-budgets`` fails on a share over its budget. Times are in ns.
 
 =========  ==========================  ===  =====  ==========  =============  ==========  =============
 placement  ports                       dir  mode   slow share  slow earliest  fast share  fast earliest
 =========  ==========================  ===  =====  ==========  =============  ==========  =============
-u_part0    ``bw_*``, ``cfg_*``         in   func   1.964       0.172          0.716       0.069
-u_part0    ``cq_ready``                in   func   2.607       0.955          0.967       0.366
-u_part0    ``cq_*`` out                out  func   3.431       1.373          1.280       0.456
-u_part0    ``st_*``                    out  func   0.366       0.381          0.109       0.105
-u_part0    ``rst_n``                   in   func   2.360       1.625          0.904       0.621
-u_part0    ``scan_in``                 in   shift  2.885       0.056          2.326       0.016
-u_part0    ``scan_en``, ``scan_mode``  in   shift  3.580       0.914          2.611       0.352
-u_part0    ``scan_out``                out  shift  3.238       0.365          2.418       0.126
-u_part1    ``bw_*``, ``cfg_*``         in   func   1.208       0.210          0.459       0.083
-u_part1    ``cq_ready``                in   func   2.999       1.089          1.098       0.389
-u_part1    ``cq_*`` out                out  func   3.359       0.854          1.250       0.287
-u_part1    ``st_*``                    out  func   0.315       0.228          0.124       0.086
-u_part1    ``rst_n``                   in   func   2.359       1.624          0.904       0.621
-u_part1    ``scan_in``                 in   shift  3.028       0.138          2.367       0.043
-u_part1    ``scan_en``, ``scan_mode``  in   shift  3.580       0.914          2.611       0.351
-u_part1    ``scan_out``                out  shift  3.256       0.316          2.421       0.109
-u_part2    ``bw_*``, ``cfg_*``         in   func   1.073       0.139          0.410       0.042
-u_part2    ``cq_ready``                in   func   2.570       1.225          0.931       0.437
-u_part2    ``cq_*`` out                out  func   2.584       0.816          0.966       0.292
-u_part2    ``st_*``                    out  func   0.349       0.412          0.123       0.150
-u_part2    ``rst_n``                   in   func   1.694       1.089          0.676       0.436
-u_part2    ``scan_in``                 in   shift  4.400       0.760          2.798       0.247
-u_part2    ``scan_en``, ``scan_mode``  in   shift  3.735       1.120          2.678       0.435
-u_part2    ``scan_out``                out  shift  3.317       1.165          2.480       0.399
-u_part3    ``bw_*``, ``cfg_*``         in   func   1.090       0.137          0.404       0.043
-u_part3    ``cq_ready``                in   func   2.470       0.946          0.900       0.343
-u_part3    ``cq_*`` out                out  func   2.587       0.676          1.004       0.249
-u_part3    ``st_*``                    out  func   0.400       0.447          0.143       0.164
-u_part3    ``rst_n``                   in   func   1.692       1.087          0.674       0.435
-u_part3    ``scan_in``                 in   shift  3.666       0.756          2.573       0.244
-u_part3    ``scan_en``, ``scan_mode``  in   shift  3.486       0.895          2.577       0.345
-u_part3    ``scan_out``                out  shift  3.367       1.106          2.451       0.409
+u_part0    ``bw_*``, ``cfg_*``         in   func   1.818       0.152          0.662       0.058
+u_part0    ``cq_ready``                in   func   2.443       0.801          0.907       0.305
+u_part0    ``cq_*`` out                out  func   3.295       1.422          1.223       0.476
+u_part0    ``st_*``                    out  func   0.482       0.526          0.164       0.172
+u_part0    ``rst_n``                   in   func   2.645       1.871          1.040       0.746
+u_part0    ``scan_in``                 in   shift  2.669       0.077          2.254       0.028
+u_part0    ``scan_en``, ``scan_mode``  in   shift  3.349       0.749          2.531       0.299
+u_part0    ``scan_out``                out  shift  2.391       0.249          2.133       0.110
+u_part1    ``bw_*``, ``cfg_*``         in   func   1.119       0.139          0.423       0.055
+u_part1    ``cq_ready``                in   func   3.366       1.170          1.298       0.449
+u_part1    ``cq_*`` out                out  func   2.580       0.616          0.887       0.221
+u_part1    ``st_*``                    out  func   0.442       0.231          0.146       0.096
+u_part1    ``rst_n``                   in   func   2.621       1.850          1.026       0.734
+u_part1    ``scan_in``                 in   shift  2.646       0.019          2.252       0.006
+u_part1    ``scan_en``, ``scan_mode``  in   shift  3.047       0.504          2.417       0.206
+u_part1    ``scan_out``                out  shift  2.379       0.287          2.159       0.097
+u_part2    ``bw_*``, ``cfg_*``         in   func   0.972       0.121          0.365       0.046
+u_part2    ``cq_ready``                in   func   2.862       1.001          1.043       0.387
+u_part2    ``cq_*`` out                out  func   2.939       0.731          0.994       0.274
+u_part2    ``st_*``                    out  func   0.450       0.522          0.167       0.198
+u_part2    ``rst_n``                   in   func   3.199       2.327          1.252       0.922
+u_part2    ``scan_in``                 in   shift  2.881       0.240          2.361       0.082
+u_part2    ``scan_en``, ``scan_mode``  in   shift  3.721       1.045          2.685       0.411
+u_part2    ``scan_out``                out  shift  2.668       0.631          2.304       0.241
+u_part3    ``bw_*``, ``cfg_*``         in   func   1.041       0.116          0.387       0.050
+u_part3    ``cq_ready``                in   func   3.824       1.233          1.411       0.433
+u_part3    ``cq_*`` out                out  func   2.750       0.701          0.954       0.252
+u_part3    ``st_*``                    out  func   0.468       0.545          0.166       0.192
+u_part3    ``rst_n``                   in   func   3.209       2.337          1.261       0.931
+u_part3    ``scan_in``                 in   shift  2.831       0.166          2.343       0.073
+u_part3    ``scan_en``, ``scan_mode``  in   shift  3.643       1.025          2.659       0.411
+u_part3    ``scan_out``                out  shift  2.738       0.631          2.302       0.236
 =========  ==========================  ===  =====  ==========  =============  ==========  =============
 
-Every share stays within the 4.0 ns budget except ``scan_in`` into ``u_part2`` at the slow corner in mode
-``shift`` (4.400 ns). The four chain inputs of that placement run 2,200 um from the north edge through minimum-size
-inverters that placement's repair left on them, since the flow times them at 8.0 ns against the partition's view
-and finds room. In mode ``shift`` the path has 34 ns of slack, but the split of the period that the budget assumes
-does not hold there, and the miss is listed as open. Two bounds in the flow's constraints were tried and not kept.
-A maximum delay of 4.0 ns from the ports took the route to 0.37 ns (route 14), but the ports' input delay counts from
-the reference register's clock arrival, so the bound read 2.89 ns short. A bound of 3.0 ns plus the mean arrival
-(route 15) drove placement's own repair to add cells in the fenced register strip of ``u_part0``'s far stage, whose
-legalization then failed on three registers (DPL-0036).
+Every share stays within the 4.0 ns budget, the largest being 3.824 ns (``cq_ready`` into ``u_part3``, slow) and, in
+mode ``shift``, 3.721 ns (``scan_en`` into ``u_part2``). Every earliest arrival is at or above 0.0 ns, the smallest
+being 0.006 ns on ``scan_in`` of ``u_part1`` at the fast corner.
+
+Scan inputs of the lower placements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to route 16 ``scan_in`` into ``u_part2`` took 4.400 ns at the slow corner in mode ``shift``. The cause was found
+in the path: the 2,200 um route from the north edge ran through a port buffer and two repeaters of the smallest
+sizes (``sg13g2_buf_1``, ``sg13g2_inv_1``, ``sg13g2_inv_2``), each driving 600 to 900 um of wire (93 to 136 fF) with
+transitions of up to 0.87 ns, 2.11 ns in all beyond the port's 2.0 ns. Placement's repair strings such routes with the
+smallest cells that keep slew within its limit, because the flow times them at 8.0 ns against the partition's view
+and finds room, and the later stages' repair sizes every cell for area where paths meet. Nothing in the flow held the
+budget. Three attempts were made:
+
+=======  ===========================================================  ===============================================
+route    attempt                                                      outcome
+=======  ===========================================================  ===============================================
+14       a maximum delay of 4.0 ns from the ports to the partitions'   the bound counted from the reference
+         scan inputs in the flow's constraints                         register's clock and read -2.89 ns; not kept
+15       the same bound plus the mean clock arrival                    placement's repair overfilled the fenced
+                                                                       far-stage strip of ``u_part0`` and
+                                                                       legalization failed (DPL-0036); not kept
+17, 18   every repeater between the north test ports and a partition   route 17: the tree stage's repair took one
+         pin sized for the wire that it drives, at least 2, 4, 8 or    chain back to the smallest cells, 4.606 ns into
+         16 up to 100, 300 and 1,000 um and beyond                     ``u_part3``; route 18 keeps the 92 repeaters
+         (``flow/kdbf/port_repeaters.tcl``), and from route 18 kept    from later repair: 2.881 ns into ``u_part2``,
+         from later repair                                             every share within budget
+=======  ===========================================================  ===============================================
+
+The third attempt is kept. It sizes 72 of the 92 repeaters on these routes at placement, on ``scan_in``,
+``scan_en``, ``scan_mode`` and ``scan_out`` of all four placements, and marks all 92 so that the tree and routing
+stages' repair neither sizes them down nor removes them. The budget of 4.0 ns stands in mode ``shift`` as in ``func``.
 
 The partitions' ``rst_n`` missed its budget on route 9 (4.923 ns into ``u_part2``), where the partitions hung at the
-far end of the repeater chain through the top's reset pins. The reset net is now split ahead of placement into a
-branch for the partitions and one for the top (``flow/kdbf/place.tcl``), which brought the share to 1.69 to 2.36 ns.
-Every earliest arrival is at or above 0.0 ns, the smallest being 0.016 ns on ``scan_in`` of ``u_part0`` at the fast
-corner.
+far end of the repeater chain through the top's reset pins. The reset net is split ahead of placement into a branch
+for the partitions and one for the top (``flow/kdbf/place.tcl``), which brought the share to 1.69 to 2.36 ns on
+route 13 and 2.62 to 3.21 ns on route 18.

@@ -5,7 +5,8 @@ Integration notes
 four placements of the hardened partition ``kdbf_part`` and the sample-link PHY ``slink_phy``. It is placed with its
 south edge against the die's pad ring, with the timing controller abutting its west edge and the data-out block
 across a channel to the east. Coordinates are given in the block's own frame, with the origin at its lower left
-corner, as ``flow/kdbf/floorplan.py`` placed them in the layout of route 13.
+corner, as ``flow/kdbf/floorplan.py`` placed them in the layout of route 18. The notes and their figures are those
+of release 1.0.1: the top's route 18 on the partition's run 41 (README, Release).
 
 Outline
 -------
@@ -128,7 +129,7 @@ Power
 
 VDD and VSS feed the top's grid and, through it, the partitions and the digital part of the PHY. AVDD and AVSS reach
 only the supply bars of the PHY and touch nothing else. LVS of the block compares its 148 ports, AVDD and AVSS among
-them, and passed (route 13, whole sign-off). In its extraction AVDD and AVSS are each one net that joins its
+them, and passed (route 18, whole sign-off). In its extraction AVDD and AVSS are each one net that joins its
 four pins and the PHY's pin of the same name, and nothing else (``runs/kdbf-signoff.rst``, ``make check-supplies``).
 
 =======  =========  ============  ====================================================================================
@@ -155,15 +156,15 @@ Currents
 The figures are averages over the testbench's ``workload`` run at the typical corner (1.2 V), from the sign-off's
 power check. The PHY's figures are the supply currents of the specification, which its views state as leakage, and
 each partition counts with its own workload run, so all of them are estimates. The top's own figure is the
-sign-off's total of 199.8 mW less the four partitions (143.1 mW) and the PHY (42.0 mW).
+sign-off's total of 199.4 mW less the four partitions (143.1 mW) and the PHY (42.0 mW).
 
 ==========  =====================  ==========  ==========  ==================================================
 supply      consumer               power       current     run
 ==========  =====================  ==========  ==========  ==================================================
-VDD         top's own cells        14.7 mW     12.2 mA     route 13, whole sign-off
-VDD         each partition         35.8 mW     29.8 mA     partition run 40, whole sign-off
+VDD         top's own cells        14.3 mW     11.9 mA     route 18, whole sign-off
+VDD         each partition         35.8 mW     29.8 mA     partition run 41, whole sign-off
 VDD         PHY                    18.0 mW     15 mA       specification
-VDD         block                  175.8 mW    147 mA      sum of the above
+VDD         block                  175.4 mW    146 mA      sum of the above
 AVDD        PHY                    24.0 mW     20 mA       specification
 ==========  =====================  ==========  ==========  ==================================================
 
@@ -178,15 +179,15 @@ drops of the two levels add.
 ======  ===============  =======  ==================  ==================================
 net     level            limit    static drop         run
 ======  ===============  =======  ==================  ==================================
-VDD     top              2.0%     0.073% (0.87 mV)    route 13, whole sign-off
-VSS     top              2.0%     0.084% (1.01 mV)    route 13, whole sign-off
-VDD     partition        1.0%     0.119% (1.42 mV)    partition run 40, whole sign-off
-VSS     partition        1.0%     0.106% (1.27 mV)    partition run 40, whole sign-off
-AVDD    PHY supply       2.0%     0.220% (2.63 mV)    route 13, whole sign-off
-AVSS    PHY supply       2.0%     0.252% (3.03 mV)    route 13, whole sign-off
+VDD     top              2.0%     0.095% (1.14 mV)    route 18, whole sign-off
+VSS     top              2.0%     0.097% (1.16 mV)    route 18, whole sign-off
+VDD     partition        1.0%     0.119% (1.42 mV)    partition run 41, whole sign-off
+VSS     partition        1.0%     0.106% (1.27 mV)    partition run 41, whole sign-off
+AVDD    PHY supply       2.0%     0.220% (2.63 mV)    route 18, whole sign-off
+AVSS    PHY supply       2.0%     0.252% (3.03 mV)    route 18, whole sign-off
 ======  ===============  =======  ==================  ==================================
 
-The VDD drops of the two levels add to 0.192% against the 3%.
+The VDD drops of the two levels add to 0.214% against the 3%.
 
 Clock
 -----
@@ -201,11 +202,11 @@ stay at or below the specification's 5.1 ns and the spread at or below 0.8 ns.
 =====================================  ===================  =================  ==========================
 figure                                 result               limit              run
 =====================================  ===================  =================  ==========================
-core-clock sinks                       15,625                                  route 13, clock report
-arrival without derates                4.457 to 4.722 ns    4.45 to 4.85 ns    route 13, clock report
-PHY internal flops, ``CCLK`` + 1.1 ns  4.484 ns             4.45 to 4.85 ns    route 13, clock report
-latest arrival with derates            4.959 ns             5.1 ns             route 13, clock report
-spread with derates                    0.421 ns             0.8 ns             route 13, clock report
+core-clock sinks                       15,625                                  route 18, clock report
+arrival without derates                4.535 to 4.769 ns    4.45 to 4.85 ns    route 18, clock report
+PHY internal flops, ``CCLK`` + 1.1 ns  4.559 ns             4.45 to 4.85 ns    route 18, clock report
+latest arrival with derates            5.007 ns             5.1 ns             route 18, clock report
+spread with derates                    0.386 ns             0.8 ns             route 18, clock report
 =====================================  ===================  =================  ==========================
 
 Neighbours
@@ -259,22 +260,22 @@ ports                                      dir  edge   ``-max`` delay        ``-
 The link pads carry no timing. The partitions' own port budgets apply inside the block only and are derived in
 :doc:`budgets`.
 
-The figures below are route 13's, with the neighbours' offset in the port delays (``make report-interface``, worst
+The figures below are route 18's, with the neighbours' offset in the port delays (``make report-interface``, worst
 of both modes):
 
 =========================================  =========  =================================================  ==============
 check                                      figure     worst path                                         mode, corner
 =========================================  =========  =================================================  ==============
-output setup slack                         +0.445 ns  ``u_merge.out_data[2]`` to ``out_data[2]``         func, slow
-output hold slack                          +0.250 ns  ``u_merge.out_tag[4]`` to ``out_tag[4]``           func, fast
-input setup slack                          +0.680 ns  ``out_ready`` to ``u_merge``                       func, slow
-input hold slack                           +0.098 ns  ``desc_data`` to ``u_dec.head_word[20]``           func, fast
-PHY settings, hold 1.4 ns at ``CCLK``      +0.129 ns  ``u_phy_ctrl.cfg_eq[4]`` to ``u_phy/CFG_EQ[4]``    func, fast
-PHY settings, setup 2.0 ns at ``CCLK``     +1.077 ns  to ``u_phy/CFG_POLARITY[3]``                       func, slow
+output setup slack                         +0.465 ns  ``u_merge.out_data[3]`` to ``out_data[3]``         func, slow
+output hold slack                          +0.247 ns  ``u_merge.out_data[15]`` to ``out_data[15]``       func, fast
+input setup slack                          +0.596 ns  ``out_ready`` to ``u_merge.out_data[16]``          func, slow
+input hold slack                           +0.112 ns  ``desc_data`` to ``u_dec.skid_word[21]``           shift, fast
+PHY settings, hold 1.4 ns at ``CCLK``      +0.086 ns  ``u_phy_ctrl.cfg_eq[3]`` to ``u_phy/CFG_EQ[3]``    func, fast
+PHY settings, setup 2.0 ns at ``CCLK``     +1.105 ns  to ``u_phy/CFG_POLARITY[0]``                       func, slow
 =========================================  =========  =================================================  ==============
 
-In mode ``func`` the 118 port registers lie within 0.090 ns of the mean clock arrival at the slow corner (limit
-0.5 ns), in the top's whole sign-off of route 13.
+In mode ``func`` the 118 port registers lie within 0.106 ns of the mean clock arrival at the slow corner (limit
+0.5 ns), in the top's whole sign-off of route 18.
 
 Reset
 -----
@@ -317,7 +318,7 @@ chains      ports                                     flops                     
 27          ``scan_in[27]`` to ``scan_out[27]``       the word-clock flops                   682
 ==========  ========================================  =====================================  ==============
 
-The lengths are those of route 13's scan check, which shifted a pattern through all 28 chains. No chain holds more
+The lengths are those of route 18's scan check, which shifted a pattern through all 28 chains. No chain holds more
 than 1,000 flops, and none ends on a synchronizer's first stage. The longest chain takes 682 shifts, 27.3 us at
 25 MHz. The SRAMs have no test access at the block's pins, because their wrappers tie the BIST inputs inactive, and
 the PHY is in no chain.
@@ -329,17 +330,17 @@ Both levels were signed off with the flow platform's copy of the kit's cell Libe
 sign-off and the partition's flow read. The kit's own files are revision 0.1.4, which the top's flow reads. Its
 wider input capacitance ranges make the design read slower, and the partition's routed sizing ECO is timed against
 both revisions (``runs/kdbf_part-later-liberty.rst``). The figures below are flat timing and the clock report of
-both levels on route 13 with the partition's run 40 (``runs/kdbf-flat-timing.rst``, Route 13 on run 40).
+both levels on route 18 with the partition's run 41 (``runs/kdbf-flat-timing.rst``, Route 18 on run 41).
 
 ========================  ==============  ==============  ===========================
 figure                    0.1.3           0.1.4           run
 ========================  ==============  ==============  ===========================
-func slow setup WNS       +0.301 ns       +0.052 ns       route 13, flat timing
-func fast hold WNS        +0.098 ns       +0.050 ns       route 13, flat timing
-shift slow setup WNS      +1.622 ns       +1.573 ns       route 13, flat timing
-shift fast hold WNS       +0.096 ns       +0.049 ns       route 13, flat timing
-latest sink, derated      4.959 ns        4.999 ns        route 13, clock report
-spread                    0.421 ns        0.459 ns        route 13, clock report
+func slow setup WNS       +0.286 ns       +0.052 ns       route 18, flat timing
+func fast hold WNS        +0.086 ns       +0.069 ns       route 18, flat timing
+shift slow setup WNS      +1.199 ns       +1.131 ns       route 18, flat timing
+shift fast hold WNS       +0.086 ns       +0.064 ns       route 18, flat timing
+latest sink, derated      5.007 ns        5.049 ns        route 18, clock report
+spread                    0.386 ns        0.421 ns        route 18, clock report
 ========================  ==============  ==============  ===========================
 
 An SoC timed on revision 0.1.4 therefore sees the block meet timing, with less margin than the sign-off shows.
@@ -369,7 +370,7 @@ its level:
    * - ``kdbf.v``, ``kdbf_part.v``
      - final netlists, the top's with ``kdbf_part`` and ``slink_phy`` as instances
    * - ``kdbf.spef``, ``kdbf_slow.spef``, ``kdbf_fast.spef``, and the same for ``kdbf_part``
-     - the flow's extraction, nominal, and scaled by 1.11 for the slow and by 0.89 for the fast corner
+     - the final stage's extraction at the typical, slow and fast corners, as given under Parasitics by corner
    * - ``kdbf.func.sdc``, ``kdbf.shift.sdc``, ``kdbf_part.func.sdc``, ``kdbf_part.shift.sdc``
      - the constraints of each level by mode, each reading on its own: the sourced files are inlined and the
        mean-arrival reference is the register that it picks on the layout
@@ -381,23 +382,102 @@ its level:
      - every core-clock sink's arrival at the slow corner with and without derates and at the fast corner, and the
        latest insertion and spread against 5.1 ns and 0.8 ns
    * - ``kdbf_views_against_flat.txt``
-     - the block's Liberty views against flat timing of both levels, port group by port group
+     - the block's Liberty views against flat timing of both levels, port group by port group and arc class by arc
+       class at the slow, typical and fast corners, the views derated as given under Timing views and derates
    * - ``manifest.txt``
      - every file with its size, SHA-256, commit and the stage and log that made it
 
 The PHY's cell in ``kdbf.gds`` holds only its outline and pin shapes, so the PHY's own layout must replace the cell
-``slink_phy`` when the SoC is merged. The sign-off's extraction scales nominal capacitance by 1.12 and 0.88, slightly
-beyond the SPEF of the set.
+``slink_phy`` when the SoC is merged.
+
+Parasitics by corner
+~~~~~~~~~~~~~~~~~~~~
+
+Every corner's parasitics in the set, in the views and in flat timing are the sign-off's corner definitions. The final
+stage of each level (``flow/common/extract.tcl``) extracts the routed layout once with the kit's OpenRCX rules, with
+the cut resistances of the kit's technology LEF (22 ohm a contact, 20 ohm a via from ``Via1`` to ``Via4``, 4 ohm a
+``TopVia1``, 2.2 ohm a ``TopVia2``), and writes each corner from that extraction (``flow/common/scale_spef.py``):
+
+==========  =================================  ===========  ==========  =========================================
+corner      SPEF of the set                    capacitance  resistance  used by
+==========  =================================  ===========  ==========  =========================================
+slow        ``kdbf_slow.spef``,                1.12 x       nominal     the slow views, flat timing and the
+            ``kdbf_part_slow.spef``                                     budgets at the slow corner
+typical     ``kdbf.spef``, ``kdbf_part.spef``  nominal      nominal     the typical views
+fast        ``kdbf_fast.spef``,                0.88 x       nominal     the fast views, flat timing and the
+            ``kdbf_part_fast.spef``                                     budgets at the fast corner
+==========  =================================  ===========  ==========  =========================================
+
+The sign-off extracts the same layout with the same rules and cut resistances and scales capacitance alone by the
+same factors, so the SoC times the block on the parasitics that it was signed off with. In release 1.0 the flows
+scaled resistance and capacitance together by 1.11 and 0.89. The flows' own repair after routing uses the same
+corners.
+
+Timing views and derates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's Liberty views (``kdbf_slow.lib``, ``kdbf_typ.lib``, ``kdbf_fast.lib``) and the partition's are written by
+the timer from the routed layout, one corner in each session, on the parasitics above and with the level's own
+constraints, whose 5% derates (0.95 early, 1.05 late) apply to every cell and net delay inside. The arcs then follow one
+convention:
+
+* check arcs (``setup_rising``, ``hold_rising`` at the inputs) hold the block's derates, since the internal data and
+  clock paths they stand for were derated when they were written;
+* delay arcs (``rising_edge``, from ``clk`` to each output) are written without derates.
+
+The views also carry the tree's insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the
+comparison below does not judge on their own. The figures under Clock, from the clock report, are the ones to balance
+the SoC's tree against.
+
+The SoC therefore derates the block's cell delays with its own OCV and leaves the block's checks alone. In OpenSTA,
+with the block placed as ``u_kdbf``:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 0.95 [get_cells u_kdbf]
+   set_timing_derate -cell_delay -late 1.05 [get_cells u_kdbf]
+
+A plain ``set_timing_derate -early 0.95`` and ``-late 1.05`` on the whole design does the same for the block, since
+it derates cell and net delays and not checks. A ``-cell_check`` derate on the block counts the derates twice in its
+setup and hold arcs. The top applies the partition's views in the same way: its constraints derate every cell delay,
+the partitions' included, and no check.
+
+``make handoff-views`` holds the views to this convention. It times each port group's worst setup and hold path flat,
+on both levels' netlists and the parasitics above with the block's derates, and through the view in a wrapper with
+the two commands above, at the slow, typical and fast corners, and requires each arc class at each corner to read at
+most 0.010 ns above flat and 0.025 ns below. The figures, from route 18 on run 41:
+
+==========  ======================  =======  ===============  ===============
+corner      arc class               paths    most above flat  most below flat
+==========  ======================  =======  ===============  ===============
+slow        setup                   3        0.000 ns         0.000 ns
+slow        hold                    3        0.000 ns         0.000 ns
+slow        clock to output, late   4        0.000 ns         0.014 ns
+slow        clock to output, early  4        0.000 ns         0.000 ns
+typical     setup                   3        0.000 ns         0.000 ns
+typical     hold                    3        0.000 ns         0.000 ns
+typical     clock to output, late   4        0.000 ns         0.008 ns
+typical     clock to output, early  4        0.000 ns         0.000 ns
+fast        setup                   3        0.000 ns         0.001 ns
+fast        hold                    3        0.000 ns         0.000 ns
+fast        clock to output, late   4        0.000 ns         0.003 ns
+fast        clock to output, early  4        0.000 ns         0.001 ns
+==========  ======================  =======  ===============  ===============
+
+A copy of the views whose clock-to-output arcs hold the late derate as well (``tests/cases/view_arc_class.py``) fails
+the comparison at every corner: its outputs read up to 0.415 ns below flat for setup and 0.349 ns above it for hold
+(``runs/checks-bad-inputs.rst``).
 
 Open
 ----
 
-* The top's share of the partitions' scan-input budget is 4.40 ns against 4.0 ns into ``u_part2`` at the slow corner
-  in mode ``shift``, where the path has 34 ns of slack (:doc:`budgets`, Per-placement budgets).
 * The neighbours' insertion at the fast corner is not given by the specification and is taken to scale with this
   block's tree. The port delays carry the slow corner's offset at every corner.
-* DRC of the block ran without the density rules and the kit's extra rules. LVS takes the partitions and the PHY as
-  black boxes, the partition being checked in its own sign-off and the PHY having no devices.
+* The top's whole sign-off leaves the kit's extra DRC rules out, as it may above 10,000 cells. They ran in a variant
+  of its configuration (``signoff/kdbf-extra.toml``) on the GDS of route 13 and of route 18 and found no marker
+  (``runs/kdbf-signoff.rst``, DRC with the extra rules). The density rules have not been run at the top. LVS takes
+  the partitions and the PHY as black boxes, the partition being checked in its own sign-off and the PHY having no
+  devices.
 * Power and IR drop are estimates, since the PHY's figures come from its views and glitch power is left out.
-* Flat timing covers the slow and fast corners on the flow's extraction, not the typical corner, and the clock report
-  covers mode ``func`` only.
+* Flat timing and the per-placement budgets cover the slow and fast corners, and the views against flat timing the
+  typical corner as well. The clock report covers mode ``func`` only.

@@ -1,5 +1,5 @@
-Project checks: bad inputs for the chain length, sinks and macros rules
-=======================================================================
+Project checks: bad inputs for the chain length, sinks, macros and views rules
+==============================================================================
 
 Three rules of the project's own checks had passed on every layout without ever being seen to fail: the scan rule
 that a chain holds at most 1,000 flops, and the clock report's sinks and macros rules. Each was fed a bad input, and
@@ -92,3 +92,43 @@ macros, PHY            PASS, 1 PHY clock pin               ``phy_open``: FAIL, 0
 
 After the bad inputs, ``make -k checks check-scan-sample`` ran on the real layouts and exited with status 0 in
 1 min 21 s, with 344 PASS lines and no FAIL or OPEN line. No check script was changed.
+
+Views against flat timing, one arc class written the other way
+--------------------------------------------------------------
+
+The comparison of the block's Liberty views with flat timing (``make handoff-views``, ``checks/view_compare.py``)
+holds each arc class at each corner to the derate convention of ``doc/integration.rst`` (Timing views and derates):
+check arcs hold the block's derates, clock-to-output arcs do not, and the reader derates cell delays only. It was fed
+copies of the views of route 18 whose clock-to-output arcs hold the late derate as well, every ``cell_rise`` and
+``cell_fall`` value of each ``rising_edge`` arc multiplied by 1.05 and every other arc left as it was:
+
+.. code-block:: text
+
+   $ python3 tests/cases/view_arc_class.py build/kdbf build/flat/bad/view
+   view_arc_class: kdbf_fast.lib: 1960 clock-to-output table lines times 1.05
+   view_arc_class: kdbf_slow.lib: 1680 clock-to-output table lines times 1.05
+   view_arc_class: kdbf_typ.lib: 1786 clock-to-output table lines times 1.05
+   $ make handoff-views VIEW_LIB_DIR=build/flat/bad/view VIEW_WORK=build/flat/bad/view_work \
+       VIEW_REPORT=build/flat/bad/views_against_flat.txt
+   corner  arc class              figures most above most below  verdict
+   slow    setup                        3      0.000      0.000  PASS
+   slow    hold                         3      0.000      0.000  PASS
+   slow    clock_to_output_late         4      0.000      0.415  FAIL
+   slow    clock_to_output_early        4      0.349      0.000  FAIL
+   typ     setup                        3      0.000      0.000  PASS
+   typ     hold                         3      0.000      0.000  PASS
+   typ     clock_to_output_late         4      0.000      0.251  FAIL
+   typ     clock_to_output_early        4      0.212      0.000  FAIL
+   fast    setup                        3      0.000      0.001  PASS
+   fast    hold                         3      0.000      0.000  PASS
+   fast    clock_to_output_late         4      0.000      0.160  FAIL
+   fast    clock_to_output_early        4      0.136      0.000  FAIL
+
+   FAIL views: 6 of 12 arc classes and corners within the limits, over 42 figures at most 0.349 ns above flat
+   (limit 0.010) and 0.415 ns below (limit 0.025)
+   make: *** [Makefile:92: handoff-views] Error 1
+
+The changed class fails at every corner, early and late, and the classes left as they were pass with the figures of
+the real views. A view written so would have read the outputs' hold 0.349 ns better than the layout at the slow
+corner. On the real views of route 18 the same command passed all 12 classes, at most 0.014 ns below flat
+(``clock_to_output_late``, slow) and never above it.

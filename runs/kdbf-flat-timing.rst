@@ -279,3 +279,40 @@ sinks fall outside it while the latest and the spread pass. At the fast corner t
 flops, ``CCLK`` plus its 1.1 ns, which the view keeps at every corner. ``make report-interface`` on the same layouts
 gives a mean arrival of 4.605 ns at the slow corner, 0.495 ns before the neighbours, within the 0.50 ns in the
 constraints. The whole project's checks (``make -k checks``) passed with 345 rules.
+
+Route 18 on run 41
+------------------
+
+Route 18 is the top on the partition's run 41, with both levels' extraction on the sign-off's corners (capacitance
+1.12 and 0.88 times nominal, resistance nominal) and the test-port repeaters sized for their length
+(``runs/kdbf-route.rst``). Flat timing now reads the same parasitics as the sign-off at each corner. ``make checks``
+passed 345 rules with no FAIL line, and ``make check-flat check-clock CELL_LIB_REVISION=kit`` passed every rule:
+
+============================  ================  ================
+figure                        platform (0.1.3)  kit's own (0.1.4)
+============================  ================  ================
+func slow setup WNS           +0.286 ns         +0.052 ns
+func fast hold WNS            +0.086 ns         +0.069 ns
+shift slow setup WNS          +1.199 ns         +1.131 ns
+shift fast hold WNS           +0.086 ns         +0.064 ns
+setup across the edge         +1.060 ns         +0.852 ns
+hold across the edge          +0.292 ns         +0.264 ns
+latest sink, derated          5.007 ns          5.049 ns
+spread                        0.386 ns          0.421 ns
+sinks outside the window      0                 0
+fast corner: latest, spread   2.494, 0.699 ns   2.507, 0.710 ns
+============================  ================  ================
+
+.. code-block:: text
+
+   cell Liberty kit: Revision: 0.1.4
+   PASS func slow setup: worst 0.052 ns, total 0.000 ns, 0 failing endpoints, across the partition edge 0.852 ns
+   PASS latest: 5.049 ns at u_fft.g_element[4].value[20]$_DFF_P_/CLK, limit 5.1 ns
+
+The latest sink moved from 4.959 to 5.007 ns on the sign-off's copy and from 4.999 to 5.049 ns on the later files,
+51 ps inside the 5.1 ns, with the same trunk target. ``make report-interface`` gives a mean arrival of 4.666 ns at
+the slow corner, 0.434 ns before the neighbours, within the 0.50 ns of the constraints. The worst path across the
+partition edge in ``func`` at the slow corner fell from +1.840 to +1.060 ns on the sign-off's copy. It is now the
+``cq_ready`` path from ``u_merge.merge_skid_valid`` into ``u_part3/u_fifo.stored[3]``, whose top share grew from
+2.470 to 3.824 ns on this placement, within its 4.0 ns budget (``doc/budgets.rst``).
+

@@ -256,3 +256,49 @@ cells to the fenced far-stage strip of ``u_part0``, whose legalization failed:
    [ERROR DPL-0036] Detailed placement failed.
 
 Route 16 is route 13 built again without either bound, and the share stays listed as open (``doc/budgets.rst``).
+
+Routes 17 and 18
+----------------
+
+Both lay the top out on the partition's run 41, whose views were written on the sign-off's extraction corners
+(``runs/kdbf_part-signoff.rst``), so the top ran again from synthesis. The top's own routed repair, written SPEF and
+views moved to the same corners (commit fbe18b3).
+
+Both also size the repeaters between the north test ports and the partitions' pins for the wire that each drives
+(``flow/kdbf/port_repeaters.tcl``), the third attempt at the ``scan_in`` share of 4.40 ns into ``u_part2`` that
+routes 14 and 15 had tried with bounds. On route 13 that path ran from the port through ``sg13g2_buf_1``,
+``sg13g2_inv_1`` and ``sg13g2_inv_2``, each driving 600 to 900 um, and spent 2.11 ns on the top's route:
+
+.. code-block:: text
+
+                            2.000    6.832 v input external delay
+     1    0.093    0.479    0.457    7.324 v input63/X (sg13g2_buf_1)
+     1    0.136    0.874    0.908    8.249 ^ rebuffer6498/Y (sg13g2_inv_1)
+     2    0.100    0.445    0.636    8.922 v rebuffer6499/Y (sg13g2_inv_2)
+     1    0.008    0.063    0.538    9.482 v u_part2/input82/X (sg13g2_dlygate4sd2_1)
+
+At placement each repeater on these routes is given at least drive 2, 4, 8 or 16 for a net of up to 100, 300 or
+1,000 um or longer (half-perimeter), and none is made smaller. Route 17 sized 72 of 92 repeaters, but the tree
+stage's repair sizes every cell for area where paths meet (2,621 cells down) and took the chain from ``scan_in[12]``
+back to ``sg13g2_buf_1``, ``sg13g2_inv_1`` and ``sg13g2_inv_2``: ``scan_in`` into ``u_part3`` rose to 4.606 ns, and
+into ``u_part2`` fell to 3.933 ns. Route 18 also keeps the 92 repeaters from later repair, as the reset branch
+buffers are kept, and every share of the 64 is within its budget (``doc/budgets.rst``, Per-placement budgets):
+
+=====================================  ==================  ==================  ==================
+figure                                 route 13            route 17            route 18
+=====================================  ==================  ==================  ==================
+flow: setup, hold WNS after placement  +0.556, -1.310 ns   not kept            +0.579, -1.309 ns
+flow: setup, hold WNS at the tree      +0.364, +0.051 ns   not kept            +0.418, +0.053 ns
+flow: setup, hold WNS at global route  -0.282, +0.068 ns   not kept            +0.208, +0.073 ns
+flow: setup, hold WNS extracted        +0.288, +0.069 ns   +0.341, +0.072 ns   +0.224, +0.073 ns
+router violations, antenna nets        0, 0                0, 0                0, 0
+mean clock arrival, slow               4.605 ns            not run             4.666 ns
+latest sink, platform and kit Liberty  4.959, 4.999 ns     not run             5.007, 5.049 ns
+``scan_in`` shares, slow, ``shift``    2.885 to 4.400 ns   2.827 to 4.606 ns   2.646 to 2.881 ns
+``scan_en`` shares, slow, ``shift``    3.486 to 3.735 ns   3.646 to 3.795 ns   3.047 to 3.721 ns
+``scan_out`` shares, slow, ``shift``   3.238 to 3.367 ns   2.752 to 3.776 ns   2.379 to 2.738 ns
+=====================================  ==================  ==================  ==================
+
+Route 18's final database is ``081d58b8ab34`` by the first digits of its sha256. Its whole sign-off is in
+``runs/kdbf-signoff.rst`` and its flat timing in ``runs/kdbf-flat-timing.rst``.
+

@@ -1,6 +1,114 @@
 Top level, whole sign-off
 =========================
 
+Route 18
+--------
+
+``signoff run signoff/kdbf.toml -j 8 --record`` ran on the top's route 18 (``runs/kdbf-route.rst``) with the
+partition's run 41. The layout, RTL, bench and configuration were those of 3173139.
+
+A first run started while the partition's own whole run on run 41 was still going, and failed only ``levels``
+(``kdbf_part: no run of its own has judged this GDS``); without that run's result it also counted the partitions
+with no power of their own (56.3 mW in all). ``--only levels`` passed as soon as the partition's run had ended. The
+run was repeated whole once the partition's run stood, and gave SIGNOFF PASS with 31 checks passed, in 28 minutes, with
+the kit's extra DRC rules left out as before (below):
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 142 s
+   PASS  crossings    11 of 11 items passed, 248 s
+   PASS  slack        45 of 45 items passed, 298 s
+   PASS  gatesim      24 of 24 items passed, 755 s
+   PASS  ir           4 of 4 items passed, 1166 s
+   PASS  lvs          11 of 11 items passed, 1363 s
+   PASS  drc          3 of 3 items passed, 1474 s
+   PASS  mutants      2 of 2 items passed, 1524 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS kdbf: 31 passed; not applicable: frozen, faults, record
+
+=========================  ==================  ==================  ==========================
+figure                     route 13            route 18            limit
+=========================  ==================  ==================  ==========================
+setup slack                +0.623 ns           +0.567 ns           0
+hold slack                 +0.096 ns           +0.072 ns           0
+clock latency              4.69 ns             4.75 ns             5.1 ns
+clock skew                 0.618 ns            0.695 ns            0.8 ns
+port skew, ``func`` slow   0.090 ns            0.106 ns            0.5 ns
+cell area                  0.787 mm2           0.789 mm2
+power                      199.8 mW            199.4 mW            none
+bench latency figure       62 cycles           62 cycles           100 cycles
+lines, branches            99.6%, 98.9%        99.6%, 98.9%        90%
+mutants, all, control      26, 18              26, 18              of 30 and 20; 85% and 70%
+=========================  ==================  ==================  ==========================
+
+Static drop of each supply, from the ``ir`` items (each net fed at its TopMetal2 pins):
+
+=======  ====================  ==================================  =======
+net      drop                  worst place                         limit
+=======  ====================  ==================================  =======
+VDD      0.0952% (1.14 mV)     ``_40115_`` (1733.13, 653.66)       2%
+VSS      0.0967% (1.16 mV)     ``clkbuf_leaf_2_clk`` (1738.32,     2%
+                               657.33)
+AVDD     0.2196% (2.63 mV)     ``u_phy`` (1507.12, 9)              2%
+AVSS     0.2524% (3.03 mV)     ``u_phy`` (1507.12, 25)             2%
+=======  ====================  ==================================  =======
+
+With the partition's 0.119% on run 41, VDD drops 0.21% across both levels against the specification's 3%.
+``make check-supplies`` on this run's LVS extraction:
+
+.. code-block:: text
+
+   AVDD: 4 of 4 pin shapes are ports, on 1 extracted net, joined to AVDD of 1
+   PASS AVDD: only the AVDD pin of u_phy
+   AVSS: 4 of 4 pin shapes are ports, on 1 extracted net, joined to AVSS of 1
+   PASS AVSS: only the AVSS pin of u_phy
+   VDD: 92 of 106 pin shapes are ports, on 1 extracted net, joined to VDD of 75680
+   VSS: 94 of 110 pin shapes are ports, on 1 extracted net, joined to VSS of 75680, sub! of 5
+   supply nets: PASS
+
+DRC with the extra rules
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run leaves the kit's extra rules out, as the sign-off does for a top of over 10,000 cells, and runs 590 of
+the deck's rules. ``signoff/kdbf-extra.toml`` is a variant of the top's configuration with the same files, macros and
+limits and ``extra_rules = true``. It ran alone in a worktree of its own, with copies of the layout files:
+
+.. code-block:: text
+
+   signoff run signoff/kdbf-extra.toml --only drc -j 4 --out build/signoff/kdbf-extra
+
+===========  ===================  ===================  ======================================================
+layout       GDS (sha256)         time                 result
+===========  ===================  ===================  ======================================================
+route 13     ``1c8855eccadd``     2,240 s (37 min)     PASS, 862 rules, no marker; the partition judged by its
+                                                       own run 40
+route 18     ``dcc7cfa7dfb3``     3,217 s (54 min)     PASS, 862 rules, no marker; the partition judged by its
+                                                       own run 41; beside other runs
+===========  ===================  ===================  ======================================================
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2240 s
+           note: black boxes, not checked inside: kdbf_part (passed in .../signoff/kdbf_part/report.json)
+           note: density was not checked
+
+The partition's own whole runs include the extra rules, since the partition is judged with the whole deck. The
+density rules, which need fill, have not been run at the top.
+
+The lock crossing with signoff 1.6d
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing search was tried again on route 18 with an entry for the PHY's ``LOCK`` in a scratch copy of the
+configuration (``--only crossings``), once by the PHY's instance and once by the net that ``LOCK`` drives. Both failed
+the same way, so the interface report's trace of the lock synchronizer still stands in (``doc/checks.rst``):
+
+.. code-block:: text
+
+   fail synchroniser/u_phy: u_phy: matches no crossing that an earlier entry has not taken
+   fail synchroniser/_00206_: _00206_: matches no crossing that an earlier entry has not taken
+
 Route 13
 --------
 

@@ -1,6 +1,51 @@
 Partition: whole sign-off run
 =============================
 
+Run 41
+------
+
+Run 41 is run 40's flow from detailed routing on, with the extraction on the sign-off's corners: capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one, and resistance nominal, where run 40 had scaled both by 1.11 and
+0.89 (``flow/common/scale_spef.py``, commit fbe18b3). Detailed routing, its repair, the routed sizing ECO (34 cells
+resized, against 27 on run 40), the written SPEF and the three timing views were made again. The outline, placement
+and tree are those of run 40. Final database ``7fa026bec60d`` by the first digits of its sha256.
+
+``signoff run signoff/kdbf_part.toml -j 6 --record`` gave SIGNOFF PASS with 29 checks passed and five not applicable,
+in 25 minutes, and wrote the run's figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 125 s
+   PASS  slack        30 of 30 items passed, 204 s
+   PASS  rtl          7 of 7 items passed, 390 s
+   PASS  lvs          11 of 11 items passed, 705 s
+   PASS  ir           2 of 2 items passed, 878 s
+   PASS  gatesim      24 of 24 items passed, 900 s
+   PASS  mutants      2 of 2 items passed, 1240 s
+   PASS  drc          3 of 3 items passed, 1460 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS kdbf_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================  ==============  ==============  ==========================================
+figure                 run 40          run 41          limit
+=====================  ==============  ==============  ==========================================
+setup slack            +0.278 ns       +0.281 ns       0
+hold slack             +0.097 ns       +0.097 ns       0
+clock latency          1.29 ns         1.29 ns         2.2 ns (the partition's own tree)
+clock skew             0.128 ns        0.129 ns        0.3 ns
+cell area              0.405 mm2       0.405 mm2
+die area               1,367,950 um2   1,367,950 um2   1,368,000 um2 (goal)
+power                  35.8 mW         35.8 mW         none
+static IR drop, VDD    0.119%          0.119%          1.0% (the partition's share)
+static IR drop, VSS    0.106%          0.106%          1.0%
+bench latency figure   62 cycles       62 cycles       100 cycles
+lines, branches        100%, 100%      100%, 100%      90%
+mutants, all, control  27, 19          27, 19          of 30 and 20; 85% and 70%
+=====================  ==============  ==============  ==========================================
+
+The flow's own extracted timing now reads the slow setup slack 5 ps above the sign-off's (+0.286 against +0.281 ns),
+where run 40's read it 23 ps above (+0.301 against +0.278 ns).
+
 Run 40
 ------
 

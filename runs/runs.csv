@@ -169,3 +169,12 @@ kdbf-route-14,kdbf,6_final,-2.886,,0.019,,,,runs/kdbf-route.rst
 kdbf-route-15,kdbf,3_place,,,,,,,runs/kdbf-route.rst
 kdbf_part-40,kdbf_part,signoff,0.278,,0.097,,0,404782,runs/kdbf_part-signoff.rst
 kdbf-signoff-6,kdbf,signoff,0.623,,0.096,,0,787094,runs/kdbf-signoff.rst
+kdbf_part-41,kdbf_part,5_2_eco,0.286,0.000,0.099,,0,404833,runs/kdbf_part-signoff.rst
+kdbf_part-41,kdbf_part,6_final,0.286,0.000,0.099,,0,404833,runs/kdbf_part-signoff.rst
+kdbf_part-41,kdbf_part,signoff,0.281,,0.097,,0,404833,runs/kdbf_part-signoff.rst
+kdbf-route-17,kdbf,6_final,0.341,,0.072,,0,,runs/kdbf-route.rst
+kdbf-route-18,kdbf,3_place,0.579,,-1.309,,,,runs/kdbf-route.rst
+kdbf-route-18,kdbf,4_cts,0.418,,0.053,,,,runs/kdbf-route.rst
+kdbf-route-18,kdbf,5_1_global_route,0.208,,0.073,4,,,runs/kdbf-route.rst
+kdbf-route-18,kdbf,6_final,0.224,0.000,0.073,,0,,runs/kdbf-route.rst
+kdbf-signoff-7,kdbf,signoff,0.567,,0.072,,0,789026,runs/kdbf-signoff.rst

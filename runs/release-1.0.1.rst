@@ -123,6 +123,12 @@ resistor). The view comparison passed every arc class at every corner:
 Each self-contained SDC timed its layout as the original did, for example
 ``kdbf.func: SLACK max 0.550 min 0.086 with the original and the written SDC``.
 
+CI trial
+--------
+
+The landing's test command, ``.ci/run`` on a fresh clone of 7dbc594 with an empty ``HOME``, passed 381 rules with
+none failed and none open, in 11 minutes of ``make ci``. ``lock`` had nothing to compare in that clone, as in CI.
+
 Figures
 -------
 

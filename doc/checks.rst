@@ -475,7 +475,7 @@ Killed
 ~~~~~~
 
 Top survivor 96 let the status queue take a pending FRAMING word in the cycle in which it takes LINE_DONE, so the
-FRAMING word was lost. The ``malformed`` run now ends with 24 windows of an 8-gate pulse and 10 snapshots. Behind the
+FRAMING word was lost. The ``malformed`` run now holds 24 windows of an 8-gate pulse and 10 snapshots. Behind the
 first excess snapshot one lane sends a valid word without the frame strobe, in the word-clock cycle after its eighth
 word. That is a framing error, because word 0 must carry the strobe, and it is found within a cycle of the line's
 LINE_DONE. The word clock drifts against ``clk``, so in several of the windows both words fall due in one cycle. The

@@ -167,6 +167,9 @@ cycles behind an armed pulse             packet goes on.
 PULSE against a running window           The PULSE arms the next window; the running window keeps its parameters.
 PULSE against an armed PULSE             The new PULSE replaces the armed one, the dwell flags are ORed, and
                                          REPLACED is sent.
+PULSE out of range against an armed      The PULSE is consumed and BAD_PARAM is sent. The armed pulse stays armed
+PULSE                                    and writes its window with its own N, S, shift and sequence number. Out
+                                         of range is N of 0 or over 512 or, from release 1.1, S over 512.
 window start against full halves         The pulse is dropped in all four partitions and one OVERRUN is sent, so a
                                          pulse leaves with all 16 beams or none.
 window start with no armed pulse         The window is discarded whole and UNARMED is sent.

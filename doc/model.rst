@@ -41,8 +41,8 @@ event                                           outcome
 PULSE with nothing armed                        The pulse is armed.
 PULSE with a pulse armed                        The new pulse is armed with the OR of both dwell flags, and REPLACED
                                                 is listed with the new sequence number.
-PULSE with N of 0 or over 512                   BAD_PARAM. An armed pulse stays armed (*).
-PULSE with S of N or more, up to 1,023          Accepted, and every gate uses the short taps (*).
+PULSE with N of 0 or over 512, or S over 512    BAD_PARAM. An armed pulse stays armed (*).
+PULSE with S of N or more, up to 512            Accepted, and every gate uses the short taps (*).
 nonzero unused header bits                      Ignored, and the header is valid (*).
 WEIGHTS                                         The shadow set is written.
 COEFS                                           The taps are written and apply from the next PULSE.
@@ -118,7 +118,8 @@ overrun         6        3,072      96     931       LINE_DONE x 6
 reset_core      3        160        32     43        LINE_DONE x 2
 link_reset      2        128        16     32        CUT, LINE_DONE
 lock_loss       4        704        32     134       CUT, LINE_DONE x 2
-malformed       1        64         16     21        HEADER_ERROR x 3, REPORT, BAD_PARAM x 2, LINE_DONE
+malformed       33       480        496    146       HEADER_ERROR x 3, REPORT, BAD_PARAM x 6, LINE_DONE x 31,
+                                                     EXCESS x 24, FRAMING x 24, UNARMED x 2, REPLACED x 2
 unarmed         3        144        32     43        UNARMED, REPLACED, LINE_DONE x 2, DISARMED
 skew            3        192        32     51        LINE_DONE x 2, FRAMING, REPLACED
 ==============  =======  =========  =====  ========  ========================================================
@@ -128,7 +129,7 @@ After any change to the model or the generator, the files are written again and 
 Tests
 -----
 
-``python3 -m pytest tests/test_model.py`` runs 38 tests in about 5 seconds, and all 38 pass.
+``python3 -m pytest tests/test_model.py`` runs 42 tests in about 5 seconds, and all 42 pass.
 
 ============================================  ======================================================================
 test                                          reference
@@ -142,7 +143,9 @@ interpolation                                 a complex sum, rounded half up
 compression                                   ``numpy.convolve`` of complex lines at shifts 0, 1, 9, 17 and 31
 descriptors                                   round trips of every type, header resynchronization, a payload equal
                                               to a PHY packet
-timeline rules                                BAD_PARAM keeps the armed pulse, a disarm makes the dwell copy
+timeline rules                                BAD_PARAM keeps the armed pulse. S of 0 and 512 arms, and S of 513 and
+                                              1,023 gives BAD_PARAM, each with and without a pulse armed. A disarm
+                                              makes the dwell copy.
 case files                                    a fresh run of the generator, and the executor run on each file's inputs
 ============================================  ======================================================================
 
@@ -152,4 +155,4 @@ it. The DFT bound follows from the largest twiddle error, 0.061 at m = 2 and 6, 
 
 Each test was seen to fail on a copy of the model with one fault put in, such as twiddles rounded down, the bit
 reversal left out, truncation in the butterflies, short taps on gate S, odd header parity, swapped interpolation
-neighbours or an edited case file.
+neighbours, S of 512 taken as out of range or an edited case file.

@@ -261,8 +261,9 @@ STATUS    1       no payload; a REPORT status word is sent
 A header with a wrong sync pattern, wrong parity or an unknown type is a header error. The decoder then discards words
 until a valid header arrives, and sends one HEADER_ERROR status word for the run of discarded words, at its first
 word. Because every length is fixed, a payload word is never read as a header. Argument bits that a type does not
-use are ignored. A PULSE with N of 0 or over 512 is consumed, arms nothing, leaves an armed pulse armed and is
-reported by a BAD_PARAM status word. S is not range-checked.
+use are ignored. A PULSE with N of 0 or over 512, or with S over 512, is consumed, arms nothing, leaves an armed pulse
+armed with its own parameters and is reported by a BAD_PARAM status word. The check of S is new in release 1.1.
+Release 1.0.1 accepts any S from 0 to 1,023.
 
 Holds. The decoder holds a packet at its header, with ``desc_ready`` low, in these cases:
 
@@ -573,4 +574,7 @@ commit                  change and its reason
                         stopped at the first edge on both, because the register reads random until then
                         (``runs/kdbf-signoff.rst``). Synthesis reads no assertion, and the partition's netlist is
                         unchanged.
+release 1.1             ``word_gates_ok`` in ``kdbf_desc_dec`` also requires S of 512 or less, for the changed
+                        rule of Descriptors. The change is taken into the routed top of release 1.0.1 as a
+                        functional ECO (``eco/plan.rst``, ``runs/kdbf-eco.rst``), and the partition is unchanged.
 ======================  ============================================================================================

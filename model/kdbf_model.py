@@ -360,7 +360,7 @@ class Beamformer:
             statuses += self.disarm()
 
         if kind == PULSE:
-            if value.gates == 0 or value.gates > MAX_GATES:
+            if value.gates == 0 or value.gates > MAX_GATES or value.short_gates > MAX_GATES:
                 statuses.append(status(BAD_PARAM, value.sequence))
             elif self.armed is not None:
                 statuses.append(status(REPLACED, value.sequence))

@@ -136,7 +136,7 @@ def pulse_mix():
     strong = [(200, 1.0, 32500.0, 0.0)]
     case.pulse_window(Pulse(512, 512, 7, 0x81), extra=strong)
 
-    case.pulse_window(Pulse(64, 600, 6, 0xA7))
+    case.pulse_window(Pulse(64, 512, 6, 0xA7))
     case.pulse_window(Pulse(512, 0, 6, 0x00))
     case.pulse_window(Pulse(512, 40, 6, 5))
     case.pulse_window(Pulse(300, 0, 8, 6))
@@ -263,7 +263,7 @@ def lock_loss():
 
 def malformed():
     case = Timeline("malformed", 10, "header errors, a payload that looks like a link reset, N out of range, "
-                    "stray link words")
+                    "stray link words, S at the ends of its range and past them")
 
     # payload words 81 and 82 equal a PHY packet with link reset 1
     words = encode_coefs(FIRST_WAVEFORM.coefficients)
@@ -288,6 +288,20 @@ def malformed():
         case.desc(encode_pulse(Pulse(8, 2, 6, 0xA4 + index)))
         case.add("stray", 8, index % 4, 0)
         case.window(10, 2)
+
+    # S at both ends of its range and past it, with nothing armed
+    for sequence, short_gates in ((0xC1, 0), (0xC2, 512), (0xC3, 513), (0xC4, 1023)):
+        case.pulse_window(Pulse(20, short_gates, 7, sequence))
+
+    # The same behind an armed pulse. It differs from the second PULSE in N, S, shift and sequence bits, so a window
+    # written with any parameter of a rejected PULSE fails the line checks.
+    for sequence, short_gates in ((0xC5, 0), (0xC7, 512)):
+        case.desc(encode_pulse(Pulse(28, 12, 8, sequence)))
+        case.pulse_window(Pulse(20, short_gates, 6, sequence + 1))
+    for sequence, short_gates in ((0xC9, 513), (0xCB, 1023)):
+        armed = Pulse(28, 12, 8, sequence)
+        case.desc(encode_pulse(armed), encode_pulse(Pulse(20, short_gates, 6, sequence + 1)))
+        case.window(armed.gates, armed.short_gates)
     return case
 
 

@@ -792,7 +792,7 @@ module kdbf_tb;
     if (record.count != 2 || packet_words[record.first][31:20] != {8'ha5, 4'(TYPE_PULSE)})
       return 1'b0;
     payload = packet_words[record.first + 1];
-    return payload[25:16] != 10'd0 && payload[25:16] <= 10'd512;
+    return payload[25:16] != 10'd0 && payload[25:16] <= 10'd512 && payload[9:0] <= 10'd512;
   endfunction
 
   // lines of the windows before record INDEX that have not left yet

@@ -219,6 +219,31 @@ def test_bad_pulse_leaves_armed_pulse():
     assert statuses == [("status", model.BAD_PARAM, 2), ("status", model.LINE_DONE, 1)]
 
 
+@pytest.mark.parametrize("short_gates, accepted", [(0, True), (512, True), (513, False), (1023, False)])
+def test_short_gates_over_512_are_bad_param(short_gates, accepted):
+    zero_taps = np.zeros((64, 2), dtype=np.int64)
+    coefs = ("desc", model.encode_coefs(model.CoefficientSet(zero_taps, zero_taps)))
+    first = model.Pulse(24, 4, 3, 1)
+    second = model.Pulse(16, short_gates, 0, 2)
+    kept = second if accepted else first
+    window = ("window", np.zeros((kept.gates, 16, 2), dtype=np.int64))
+
+    alone = run_timeline(coefs, ("desc", model.encode_pulse(second)), window)
+    behind = run_timeline(coefs, ("desc", model.encode_pulse(first)), ("desc", model.encode_pulse(second)), window)
+    if accepted:
+        assert alone == [("status", model.LINE_DONE, 2)]
+        assert behind == [("status", model.REPLACED, 2), ("status", model.LINE_DONE, 2)]
+    else:
+        assert alone == [("status", model.BAD_PARAM, 2), ("status", model.UNARMED, None)]
+        assert behind == [("status", model.BAD_PARAM, 2), ("status", model.LINE_DONE, 1)]
+
+    # the armed pulse keeps its own parameters through a rejected PULSE
+    block = model.Beamformer()
+    block.take(model.encode_pulse(first))
+    block.take(model.encode_pulse(second))
+    assert block.armed == kept
+
+
 def test_disarm_makes_dwell_copy():
     block = model.Beamformer()
     weights = np.full((16, 3, 2), 1000, dtype=np.int64)

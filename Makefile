@@ -10,6 +10,9 @@ PYTHON ?= python3
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 8
 LEVELS = kdbf_part kdbf
+# each level's final layout: the top's is the ECO of release 1.1 on the flow's layout of release 1.0.1
+LAYOUT_kdbf_part = build/kdbf_part
+LAYOUT_kdbf = build/kdbf_eco
 HANDOFF = build/handoff
 
 .PHONY: handoff views views-update model-test views-check function early signoff check-supplies FORCE
@@ -42,7 +45,7 @@ early-%:
 
 # the gate on a level's last stage, and the proof of its last netlist against the RTL
 LEVEL_STAGES_kdbf_part = STAGES=flow/common/stages.mk CONFIG=flow/kdbf_part/config.mk
-LEVEL_STAGES_kdbf = STAGES=flow/kdbf/stages.mk
+LEVEL_STAGES_kdbf = STAGES=flow/kdbf/stages.mk ECO=1
 CI_LEVEL = $(MAKE) --no-print-directory -f flow/common/ci.mk $(LEVEL_STAGES_$*)
 gate-%:
 	$(CI_LEVEL) gate
@@ -58,16 +61,16 @@ HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tec
 HANDOFF_CORNERS = slow fast
 
 .PHONY: handoff-layouts handoff-lef handoff-views handoff-budgets check-budgets handoff-sinks handoff-sdc
-handoff-layouts: kdbf_part-abstract kdbf-gds kdbf-abstract views
+handoff-layouts: kdbf_part-abstract kdbf-eco-gds kdbf-eco-abstract views
 
 # the layouts' own short names in every report: the first digits of each final database's sha256
-handoff_layouts = top 6_final.odb $$(sha256sum build/kdbf/6_final.odb | cut -c1-12), partition 6_final.odb \
-  $$(sha256sum build/kdbf_part/6_final.odb | cut -c1-12)
+handoff_layouts = top 6_final.odb $$(sha256sum $(LAYOUT_kdbf)/6_final.odb | cut -c1-12), partition 6_final.odb \
+  $$(sha256sum $(LAYOUT_kdbf_part)/6_final.odb | cut -c1-12)
 
 # the top's LEF read with the kit's technology LEF: outline, pin edges and layers, the four supply pins
 handoff-lef: handoff-layouts
 	@mkdir -p $(HANDOFF_WORK)
-	TECH_LEF=$(HANDOFF_TECH_LEF) ABSTRACT_LEF=build/kdbf/kdbf.lef ABSTRACT_MACRO=kdbf \
+	TECH_LEF=$(HANDOFF_TECH_LEF) ABSTRACT_LEF=$(LAYOUT_kdbf)/kdbf.lef ABSTRACT_MACRO=kdbf \
 	  ABSTRACT_PIN_LAYERS="west Metal3 east Metal3 north Metal2 south Metal2" ABSTRACT_SUPPLY_LAYER=TopMetal2 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit checks/abstract_lef.tcl > $(HANDOFF_WORK)/kdbf_lef.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/kdbf_lef.log || tail -5 $(HANDOFF_WORK)/kdbf_lef.log; exit $$status
@@ -78,7 +81,7 @@ FLAT_SDC_view = checks/view_ports.sdc
 VIEW_OPTIMISTIC = 0.010
 VIEW_PESSIMISTIC = 0.025
 VIEW_CORNERS = slow typ fast
-VIEW_LIB_DIR = build/kdbf
+VIEW_LIB_DIR = $(LAYOUT_kdbf)
 VIEW_WORK = $(HANDOFF_WORK)/view
 VIEW_REPORT = $(HANDOFF_WORK)/kdbf_views_against_flat.txt
 view_session = $(call flat_env,view,$(2)) VIEW_FIGURES=$(VIEW_WORK)/$(1)_$(2).txt $(3) \
@@ -87,7 +90,7 @@ view_session = $(call flat_env,view,$(2)) VIEW_FIGURES=$(VIEW_WORK)/$(1)_$(2).tx
 handoff-views: THREADS = 4
 handoff-views: handoff-layouts
 	@mkdir -p $(VIEW_WORK)
-	@python3 checks/view_wrapper.py build/kdbf/6_final.v kdbf $(VIEW_WORK)/kdbf_view.v
+	@python3 checks/view_wrapper.py $(LAYOUT_kdbf)/6_final.v kdbf $(VIEW_WORK)/kdbf_view.v
 	@$(foreach corner,$(VIEW_CORNERS),$(call view_session,flat,$(corner)) \
 	  $(call view_session,view,$(corner),VIEW_LIB=$(VIEW_LIB_DIR)/kdbf_$(corner).lib VIEW_NETLIST=$(VIEW_WORK)/kdbf_view.v))
 	python3 checks/view_compare.py --flat $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/flat_$(corner).txt) \
@@ -135,13 +138,13 @@ HANDOFF_LIBS_kdbf_fast = $(FLAT_CELL_LIB)_fast_1p32V_m40C.lib views/slink_phy/sl
 HANDOFF_LIBS_kdbf_part_slow = $(FLAT_LIBS_slow)
 HANDOFF_LIBS_kdbf_part_fast = $(FLAT_LIBS_fast)
 HANDOFF_SDC = $(foreach level,$(LEVELS),$(foreach mode,func shift,$(level).$(mode))) kdbf_part.ports
-sdc_env = HANDOFF_DB=build/$(1)/6_final.odb HANDOFF_CLOCK=clk \
+sdc_env = HANDOFF_DB=$(LAYOUT_$(1))/6_final.odb HANDOFF_CLOCK=clk \
   HANDOFF_LIBS_slow="$(HANDOFF_LIBS_$(1)_slow)" HANDOFF_LIBS_fast="$(HANDOFF_LIBS_$(1)_fast)" \
-  HANDOFF_SPEF_slow=build/$(1)/6_final_slow.spef HANDOFF_SPEF_fast=build/$(1)/6_final_fast.spef
+  HANDOFF_SPEF_slow=$(LAYOUT_$(1))/6_final_slow.spef HANDOFF_SPEF_fast=$(LAYOUT_$(1))/6_final_fast.spef
 sdc_session = $(call sdc_env,$(1)) HANDOFF_SDC=$(2) $(3) $(PNR_RUN) scripts/reference_pin.tcl > $(4) 2>&1 \
   || { grep -E '^FAIL' $(4); tail -3 $(4); exit 1; }
 sdc_level = $(firstword $(subst ., ,$(1)))
-sdc_layout = $(1) 6_final.odb $$(sha256sum build/$(1)/6_final.odb | cut -c1-12)
+sdc_layout = $(1) 6_final.odb $$(sha256sum $(LAYOUT_$(1))/6_final.odb | cut -c1-12)
 handoff-sdc: $(foreach name,$(HANDOFF_SDC),$(HANDOFF_WORK)/sdc/$(name).sdc)
 .PRECIOUS: $(HANDOFF_WORK)/sdc/%.pin
 
@@ -163,13 +166,13 @@ $(HANDOFF_WORK)/sdc/kdbf_part.ports.sdc: $(HANDOFF_WORK)/sdc/kdbf_part.func.pin
 # every file with the file or report it is copied from, the flow stage and the log that made it
 HANDOFF_ENTRIES = \
   $(foreach level,$(LEVELS), \
-    $(level).gds:build/$(level)/6_final.gds:6_final_gds:build/$(level)/6_final_gds.log \
-    $(level).v:build/$(level)/6_final.v:6_final:build/$(level)/6_final.log \
-    $(level).spef:build/$(level)/6_final.spef:6_final:build/$(level)/6_final.log \
-    $(level)_slow.spef:build/$(level)/6_final_slow.spef:6_final:build/$(level)/6_final.log \
-    $(level)_fast.spef:build/$(level)/6_final_fast.spef:6_final:build/$(level)/6_final.log \
-    $(level).lef:build/$(level)/$(level).lef:abstract:build/$(level)/$(level)_slow.log \
-    $(foreach corner,slow typ fast,$(level)_$(corner).lib:build/$(level)/$(level)_$(corner).lib:abstract:build/$(level)/$(level)_$(corner).log) \
+    $(level).gds:$(LAYOUT_$(level))/6_final.gds:6_final_gds:$(LAYOUT_$(level))/6_final_gds.log \
+    $(level).v:$(LAYOUT_$(level))/6_final.v:6_final:$(LAYOUT_$(level))/6_final.log \
+    $(level).spef:$(LAYOUT_$(level))/6_final.spef:6_final:$(LAYOUT_$(level))/6_final.log \
+    $(level)_slow.spef:$(LAYOUT_$(level))/6_final_slow.spef:6_final:$(LAYOUT_$(level))/6_final.log \
+    $(level)_fast.spef:$(LAYOUT_$(level))/6_final_fast.spef:6_final:$(LAYOUT_$(level))/6_final.log \
+    $(level).lef:$(LAYOUT_$(level))/$(level).lef:abstract:$(LAYOUT_$(level))/$(level)_slow.log \
+    $(foreach corner,slow typ fast,$(level)_$(corner).lib:$(LAYOUT_$(level))/$(level)_$(corner).lib:abstract:$(LAYOUT_$(level))/$(level)_$(corner).log) \
     $(foreach mode,func shift,$(level).$(mode).sdc:$(HANDOFF_WORK)/sdc/$(level).$(mode).sdc:handoff-sdc:$(HANDOFF_WORK)/sdc/$(level).$(mode).written.log)) \
   kdbf_part.ports.sdc:$(HANDOFF_WORK)/sdc/kdbf_part.ports.sdc:handoff-sdc:$(HANDOFF_WORK)/sdc/kdbf_part.func.original.log \
   slink_phy.gds:build/slink_phy/slink_phy.gds:views:scripts/phy_views.py \
@@ -201,6 +204,7 @@ ci-flow-kdbf_part:
 ci-flow-kdbf: ci-flow-kdbf_part
 	$(KDBF_PART) abstract gds
 	$(KDBF) $(CI_TARGET_kdbf)
+	$(KDBF) ECO=1 $(CI_TARGET_kdbf)
 ci-level-%: ci-flow-%
 	status=0; \
 	  $(MAKE) --no-print-directory gate-$* CI_STAGE=$(CI_STAGE_$*) || status=1; \
@@ -209,12 +213,13 @@ ci-level-%: ci-flow-%
 ci-checks: ci-flow-kdbf_part ci-flow-kdbf
 	$(MAKE) --no-print-directory -k checks
 
-# every level from a clean checkout to GDS, then the whole sign-off of each and the project's own checks
-signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds checks
+# every level from a clean checkout to GDS, the top through the flow's layout of release 1.0.1 and the ECO of
+# release 1.1, then the whole sign-off of each and the project's own checks
+signoff: views kdbf_part-gds kdbf_part-abstract kdbf-eco-gds checks
 	$(SIGNOFF) run signoff/kdbf_part.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/kdbf.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory check-supplies
 
 # the analog supplies reach only the PHY, as the top's sign-off extracted them for LVS
 check-supplies:
-	$(PYTHON) checks/supply_nets.py build/signoff/kdbf/lvs/kdbf.ext build/kdbf/6_final.def --isolated AVDD AVSS
+	$(PYTHON) checks/supply_nets.py build/signoff/kdbf/lvs/kdbf.ext $(LAYOUT_kdbf)/6_final.def --isolated AVDD AVSS

@@ -11,7 +11,7 @@ CHECK_PHY_MODEL = tb/slink_pkg.sv tb/slink_phy_model.sv
 
 # the newest stitched layout of each level
 CHECK_STAGES = 3_place 4_cts 5_1_global_route 5_route 6_final
-check_newest = $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/$(stage).def)))
+check_newest = $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(LAYOUT_$(1))/$(stage).def)))
 CHECK_DEF_kdbf_part = $(call check_newest,kdbf_part)
 CHECK_DEF_kdbf = $(call check_newest,kdbf)
 CHECK_LEVEL_kdbf_part = partition
@@ -22,11 +22,11 @@ CHECK_NETLISTS_kdbf_part = $(CHECK_DIR)/kdbf_part/scan.v
 CHECK_NETLISTS_kdbf = $(CHECK_DIR)/kdbf/scan.v $(CHECK_DIR)/kdbf_part/scan.v
 CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS
 
-.PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
+.PHONY: checks check-eco check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
   check-floorplan-kdbf_part check-floorplan-kdbf
 # check-budgets holds the top's share of every partition port at each placement to its budget (Makefile)
 checks: check-xprop check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
-  check-flat check-clock report-interface check-budgets
+  check-flat check-clock report-interface check-budgets check-eco
 
 # a run passes on the simulator's exit status and the bench's own closing line
 define check_simulate
@@ -36,7 +36,7 @@ define check_simulate
 endef
 
 define check_def
-	@test -n "$(CHECK_DEF_$(1))" || { echo "FAIL input: no stitched DEF of $(1) in build/$(1)"; exit 1; }
+	@test -n "$(CHECK_DEF_$(1))" || { echo "FAIL input: no stitched DEF of $(1) in $(LAYOUT_$(1))"; exit 1; }
 endef
 
 # the flow's settings as NAME=VALUE, from its own make file
@@ -106,3 +106,10 @@ check-floorplan-kdbf_part:
 
 check-floorplan-kdbf:
 	$(call check_floorplan,kdbf)
+
+# the ECO's layout against its start and its plan, and its netlist against the start's synthesis
+check-eco:
+	@mkdir -p $(CHECK_DIR)/eco
+	python3 flow/kdbf/eco_compare.py build/kdbf/6_final.def $(LAYOUT_kdbf)/6_final.def --plan eco/plan.rst \
+	  --out $(CHECK_DIR)/eco/compare.txt
+	$(MAKE) --no-print-directory -f flow/kdbf/stages.mk ECO=1 eco_difference

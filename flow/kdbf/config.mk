@@ -1,5 +1,15 @@
 DESIGN = kdbf
 
+# release 1.1 adds the PULSE short-gate check to the routed layout of release 1.0.1 by a functional ECO. The flow
+# lays out the 1.0.1 decoder, which is the patch under eco/ reversed on a copy, and ECO = 1 selects the ECO's own
+# build folder, which synthesizes the 1.1 RTL and takes its layout from the flow's final stage
+ECO =
+BASE_BUILD = build/$(DESIGN)
+ECO_BUILD = build/$(DESIGN)_eco
+ECO_PATCH = eco/pulse_short_check.patch
+BASE_RTL = $(BASE_BUILD)/base_rtl
+DECODER_RTL = $(if $(ECO),rtl,$(BASE_RTL))/kdbf_desc_dec.sv
+
 # sources: the top's own logic, with the partition and the PHY as black boxes
 RTL_FILES = \
   rtl/kdbf.sv \
@@ -10,7 +20,7 @@ RTL_FILES = \
   rtl/kdbf_interp.sv \
   rtl/kdbf_interp_cmac.sv \
   rtl/kdbf_beam_dist.sv \
-  rtl/kdbf_desc_dec.sv \
+  $(DECODER_RTL) \
   rtl/kdbf_status_queue.sv \
   rtl/kdbf_out_merge.sv \
   rtl/kdbf_phy_ctrl.sv \

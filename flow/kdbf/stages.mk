@@ -1,9 +1,10 @@
 SHELL = /bin/bash
 
 include tools/tools.mk
+include tools/equiv.mk
 include flow/kdbf/config.mk
 
-BUILD = build/$(DESIGN)
+BUILD = $(if $(ECO),$(ECO_BUILD),$(BASE_BUILD))
 REPORTS_DIR = $(BUILD)/reports
 SIGNATURE = python3 flow/common/signature.py
 CORNERS = slow fast
@@ -61,6 +62,11 @@ $(PART_LEF): $(PART_VIEWS)/part_views.sig
 	cp $(PART_SOURCE)/6_final.gds $(PART_GDS)
 	grep -m1 SIZE $@
 $(addprefix $(PART_VIEWS)/,$(filter %.lib,$(PART_FILES))) $(PART_GDS): $(PART_LEF) ;
+
+# the 1.0.1 decoder
+$(BASE_RTL)/kdbf_desc_dec.sv: rtl/kdbf_desc_dec.sv $(ECO_PATCH)
+	mkdir -p $(@D)
+	patch --reverse --silent --output=- rtl/kdbf_desc_dec.sv $(ECO_PATCH) > $@
 
 # synthesis
 INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl flow/kdbf/cell_count.py $(KIT_FILES)
@@ -121,12 +127,22 @@ SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MA
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 	$(call layout,flow/kdbf/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1)
 
+ifeq ($(ECO),)
 # detailed route, with a last repair on extracted parasitics
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
   flow/common/scale_spef.py flow/kdbf/strips.tcl flow/kdbf/detail_route.tcl
 SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN ROUTED_HOLD_MARGIN CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/kdbf/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
+else
+# the ECO on the routed top of release 1.0.1, checked against its plan. The 1.1 synthesis comes first, so that a
+# change of the RTL reruns the ECO
+INPUTS_5_route = $(BASE_BUILD)/6_final.odb $(BUILD)/1_synth.v $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
+  flow/common/scale_spef.py flow/kdbf/eco.tcl
+SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS FILL_CELLS CAP_SCALE_SLOW CAP_SCALE_FAST
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sig
+	$(call layout,flow/kdbf/eco.tcl,DB_IN=$(BASE_BUILD)/6_final.odb CLOCK_TREE_BUILT=1)
+endif
 
 # extracted timing and the final netlist
 INPUTS_6_final = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
@@ -135,6 +151,17 @@ SETTINGS_6_final = CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sig
 	$(call layout,flow/kdbf/final.tcl,DB_IN=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1)
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
+
+# the ECO'd netlist against the synthesized netlist of release 1.0.1: the proof must find that only the next state
+# of the parameter check's register differs
+ECO_DIFFERENCE = build/equiv/kdbf_eco_difference
+.PHONY: eco_difference
+eco_difference: $(ECO_BUILD)/6_final.v $(BASE_BUILD)/1_synth.v
+	mkdir -p $(dir $(ECO_DIFFERENCE))
+	EQUIV_LAYOUT_KEYS="$(EQUIV_LAYOUT_KEYS_kdbf)" $(EQUIV_DIFFERENCE_RUN) $(BASE_BUILD)/1_synth.v $(ECO_BUILD)/6_final.v \
+	  $(ECO_DIFFERENCE) > $(ECO_DIFFERENCE).log 2>&1
+	python3 checks/eco_points.py $(ECO_DIFFERENCE) --register 'u_dec.word_gates_ok$$_DFF_P_' \
+	  --out $(ECO_DIFFERENCE).txt
 
 # the PHY's pin-only layout, written by its view script
 $(PHY_GDS): scripts/phy_views.py

@@ -27,7 +27,7 @@ export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
 
-.PHONY: views synth floorplan place congestion cts global_route route final gds abstract early picture FORCE
+.PHONY: views synth floorplan place congestion cts global_route route final gds abstract early picture eco-picture FORCE
 views: $(PART_LEF)
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.png
@@ -216,6 +216,12 @@ export IMAGE_RESOLUTION
 $(BUILD)/%.png: $(BUILD)/%.odb flow/common/picture.tcl
 	DEF_IN=$(BUILD)/$*.def IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/$*.png.log 2>&1
+
+# the ECO's cells and their output nets lit among the parity gates and the word register, in a window of 50 by 90 um
+eco-picture: $(ECO_BUILD)/6_final.odb flow/common/picture.tcl
+	DEF_IN=$(ECO_BUILD)/6_final.def IMAGE_OUT=doc/images/kdbf_eco.png IMAGE_RESOLUTION=0.05 \
+	  IMAGE_AREA="1250 385 1300 475" IMAGE_HIGHLIGHT="u_dec.pulse_short*" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(ECO_BUILD)/eco_picture.log 2>&1
 
 # the document's picture, of the routed top
 picture: $(BUILD)/6_final.odb flow/common/picture.tcl

@@ -170,3 +170,165 @@ Changes after the first synthesis
        60 um south strip: 6.82 mm2 at an aspect of 1.33, the partition's rows 63.1% full.
      - floorplan check and ``die_area_um2`` goal of each layout run; met on the partition's run 39 and the top's
        route 9 (``runs/kdbf_part-outline.rst``)
+
+Release 1.1
+-----------
+
+Release 1.1 rejects a PULSE whose S is over 512 (:doc:`plan`, Descriptors). The RTL change is one more term of
+``word_gates_ok`` in ``kdbf_desc_dec``, and it is put into the routed top of release 1.0.1 as the functional ECO of
+``eco/plan.rst``. This review read the change, the whole decoder and the ECO plan against the specification and the
+routed netlist. Unlike the sections above, most rows record a check that found no fault, and the last column says
+which runs are still to be made. The runs of the review are kept in ``build/review_eco`` and are not among the
+project's checks:
+
+* A simulation of the decoder alone, driven by directed cases and then by random traffic round the limits, and
+  compared word by word with a reference of the specification's packet rules. It ran in the simulator (four-state)
+  and in Verilator, three seeds of 20,000 random packets each, on the 1.1 decoder, on the 1.0.1 decoder, on the
+  1.0.1 decoder with the plan's six cells (the kit's models) and on three decoders with a planted fault. A
+  behavioural model of ``sg13g2_slgcp_1`` stands in for the kit's, whose latch primitive ran at about 200 cycles a
+  second.
+* The plan's cells, evaluated with the kit's Liberty functions behind the routed netlist's own cone of the
+  register, for every pair of N and S.
+* A trial of the ECO stage (``flow/kdbf/eco.tcl`` as of this review) on ``build/kdbf/6_final.odb``, followed by
+  ``flow/kdbf/eco_compare.py`` against the plan, the scan-shift check, both jobs of ``tools/equiv_eco.sh``, the
+  worst slack of the top and the sign-off's frozen check.
+* The sign-off's design and bench checks on the working tree, and on two of the decoders with a planted fault.
+
+The trial against the plan's figures:
+
+======================================  =======================  =======================================
+figure                                  plan                     trial
+======================================  =======================  =======================================
+logic cells added                       6                        6
+fill cells added, removed               at most 18, the fill     10, 6
+                                        under the new cells
+cells moved                             0                        0
+nets routed again                       17                       17 (11 changed, 6 new)
+router and antenna violations           not given                0, 0
+``eco_compare.py``                      PASS                     PASS
+frozen check figures                    not given                6 cells added, 0 removed, 0 moved and
+                                                                 17 nets rerouted, with ports, pins, pin
+                                                                 order, outline, clock tree and
+                                                                 placement unchanged
+setup into the register, slow           not given                4.328 ns before, 4.445 ns after
+hold into the register, fast            not given                0.409 ns before, 0.395 ns after
+hold through ``head_word[9:0]``, fast   not given                0.242 ns before, 0.255 ns after
+worst slack of the top                  not given                0.224 ns setup and 0.073 ns hold,
+                                                                 before and after
+======================================  =======================  =======================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - No failing case found. The cone of the register's D net ``_20487_`` in the routed netlist has nine gates
+       from ``head_word[25:16]`` that end in the xor2 ``_40608_``, and ``_20487_`` has no other load. Evaluated
+       for all 1,048,576 pairs of N and S, the cone equals N of 1 to 512, so the register is not inverted, and with
+       the plan's cells it equals ``head_word[9:0] <= 512`` and the N check for every pair. The new term alone
+       accepts S of 0 to 512 and rejects 513, 514, 767, 768, 1,022 and 1,023. ``u_dec.word_gates_ok$_DFF_P_`` is
+       the only register of that name in both syntheses, with the same polarity. The difference job finds the
+       trial's netlist different from the 1.0.1 netlist in that register's next state alone (N with bit 4 set, S
+       with bits 9 and 8 set), and the trial equals the 1.1 netlist on all 22,822 compare points.
+     - none
+     - None needed.
+     - sign-off equiv and rtl checks on ``build/kdbf_eco`` and the flow's ``eco_difference`` target, still to be
+       run on the ECO build itself
+   * - E2
+     - No failing case found on the 1.1 decoder. S of 0, 1, 511, 512, 513, 514, 767, 768 and 1,023 were sent with
+       N of 20, and with each N of 0, 1, 2, 511, 512, 513 and 1,023, so N and S were out of range alone and
+       together. Every rejected PULSE gave exactly one BAD_PARAM, with its own sequence number in bits 31:24 and
+       its low two bits on ``decoder_seq``, and S of 512 armed. The same run on the 1.0.1 decoder fails at the
+       first S of 513 (payload 0x00140201, no BAD_PARAM).
+     - none
+     - None needed.
+     - bench run ``malformed`` (S of 0, 512, 513 and 1,023, alone and behind an armed pulse), passed in the
+       review's bench run (15 of 15 items). The other values only in the review's decoder simulation.
+   * - E3
+     - No failing case found. Behind an armed pulse every rejected PULSE left ``win_gates``, ``win_short``,
+       ``win_shift``, ``win_seq`` and ``win_copy`` as they were and sent no REPLACED, a rejected dwell PULSE did
+       not set the armed pulse's dwell flag (736 such cases in seed 1), and REPORT showed the armed sequence number.
+       A WEIGHTS packet behind a rejected dwell PULSE with nothing armed was not held. After a COEFS hold of
+       131,072 cycles, DISARMED carried the armed pulse's number and not the rejected one's.
+     - none
+     - None needed.
+     - bench run ``malformed`` for the parameters and REPLACED. The dwell flag only in the review's decoder
+       simulation (E5).
+   * - E4
+     - No failing case found. Under a status-queue hold the PULSE header waited 60 cycles in one case and its
+       payload 40 cycles in another, while the port's skid register filled behind them, and ``word_gates_ok`` kept
+       the payload's value. In seed 1 a rejected payload was taken 1,493 times after a hold, 91 times after a
+       window decision in the cycle that would have taken it, and 439 times from the skid register. A window decision on a waiting payload
+       consumed the armed pulse, after which a rejected PULSE left nothing armed and a valid one armed without
+       REPLACED. A reset between header and payload made the payload a header error, and HEADER_ERROR came
+       directly before or after a rejection 1,466 times. Random resets and COEFS and WEIGHTS holds ran throughout.
+     - none
+     - None needed.
+     - only the review's decoder simulation (E5)
+   * - E5
+     - Two planted decoder faults pass the project's bench, 15 of 15 items each in the review's bench runs. In the
+       first, a rejected PULSE ORs its dwell flag into the armed pulse. The ``malformed`` case sends no rejected
+       dwell PULSE, and with the shadow weights equal to the active ones a wrong copy would not show. In the
+       second, ``word_gates_ok`` is clocked every cycle instead of with ``word``, so a payload that waits under a
+       status-queue hold is judged on the word behind it and REPLACED is sent in place of BAD_PARAM. The review's
+       decoder simulation fails on both, and on a third that rejects S of 512.
+     - minor
+     - The ``malformed`` case ends in two new parts (:doc:`model`, Case files). In the first, a WEIGHTS packet makes
+       the shadow set differ from the active one, and two rejected dwell PULSEs (S of 600, then N of 0) each follow an
+       armed plain pulse, whose window must show the active set. A dwell pulse and a plain one then show the copied
+       set. In the second, two trains of PULSEs follow a PHY packet with link reset 1 among the excess snapshots of a
+       window. The EXCESS word holds the decoder on the payload of a rejected PULSE (S of 513) behind an armed pulse,
+       with a header behind it that passes the range checks, and the second train is one word later. The decoder
+       simulation is not part of the project.
+     - bench run ``malformed``, case lines 1668 to 1908 and 1909 to 2129, passed in the function run
+       ``build/signoff/kdbf.function12`` (bench 15 of 15 items). On copies in ``build/bench_eco2``, the bench fails
+       only in that run with each planted fault: with ``tests/faults/dwell_or_rejected.patch`` at gate 0 of pulse
+       d1, which shows the shadow set, and with ``tests/faults/check_every_cycle.patch`` at REPLACED for pulse e2 in
+       place of its BAD_PARAM. Both patches are faults of the top's sign-off (``signoff/kdbf.toml``), which plants
+       them in every whole run.
+   * - E6
+     - The project's own checks still read the 1.0.1 layout. ``make -n check-scan-kdbf`` takes
+       ``build/kdbf/6_final.def``, ``check-flat`` takes ``build/kdbf/6_final.v`` and its extraction, and the views
+       and handoff targets read ``build/kdbf``, while the sign-off's layout files have moved to
+       ``build/kdbf_eco``. Release 1.1 would pass these checks on a layout without the new term.
+     - serious
+     - Point the checks, views and handoff at the ECO build for release 1.1, and name in the ECO plan the checks
+       that run again on it.
+     - ``check-scan-kdbf``, ``check-floorplan-kdbf``, ``check-flat``, ``check-clock`` and the handoff on
+       ``build/kdbf_eco``, still to be run
+   * - E7
+     - No failing case found for scan. The register keeps ``SCD`` on ``u_dec.word_phy``, its ``SCE`` net, clock and
+       reset, and the new cells sit on ``D`` alone. The ten ``head_word`` nets that are routed again also carry the
+       chain (each drives the scan input of another ``head_word`` flop), so they are shift paths too. The scan-shift
+       check on the trial's DEF passed (28 chains, 810 shifts). Capture through the new cells is the functional
+       ``D`` path that E1 proves with ``scan_en`` held at 0.
+     - none
+     - None needed.
+     - ``check-scan-kdbf`` on the ECO build and shift-mode timing in the sign-off, still to be run
+   * - E8
+     - No failing case found for timing. ``head_word`` is clocked by ``u_head_gate`` and ``word_gates_ok`` by
+       ``u_word_gate``, and the ECO puts the new term's four levels between them. On the trial's extraction the
+       setup slack into the register rises to 4.445 ns, as the and2 now drives the long wire to the register in
+       place of the xor2, and hold into it and through the ten nets stays at 0.255 ns or more at the fast corner
+       (table above). The stage repairs nothing, so any negative slack would stand.
+     - none
+     - None needed.
+     - the ECO stage's ``slack_before.txt`` and ``slack_after.txt``, and the sign-off slack in both modes, still to
+       be run on the ECO build
+   * - E9
+     - The plan's expected figures leave out timing, router and antenna violations, equivalence and scan, although
+       the stage routes ten long nets from the south strip to the spine again and makes no repair. The sign-off's
+       ``cells_added`` goal of 24 assumes 18 fill cells, but its frozen check counts no fill (6 in the trial), so the
+       goal would let 18 unplanned logic cells through. The plan's bound of 3 fill cells for each new cell holds for
+       one side of a cell only, because the stage refills the space on each side separately, so a cell can take 6.
+     - minor
+     - Add to the expected figures zero router and antenna violations, no negative slack on the touched paths in
+       either mode, the two equivalence results and the scan-shift check. Set the ``cells_added`` goal to 6, and
+       bound the fill at 6 for each new cell or state it as a rule (new fill only in sites that removed fill left).
+     - ``eco_compare.py``, the ECO stage's reports and the sign-off's frozen, goals, routing, antenna and slack
+       checks on the ECO build, still to be run

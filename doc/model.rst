@@ -41,7 +41,8 @@ event                                           outcome
 PULSE with nothing armed                        The pulse is armed.
 PULSE with a pulse armed                        The new pulse is armed with the OR of both dwell flags, and REPLACED
                                                 is listed with the new sequence number.
-PULSE with N of 0 or over 512, or S over 512    BAD_PARAM. An armed pulse stays armed (*).
+PULSE with N of 0 or over 512, or S over 512    BAD_PARAM. An armed pulse stays armed, and keeps its own dwell flag
+                                                (*).
 PULSE with S of N or more, up to 512            Accepted, and every gate uses the short taps (*).
 nonzero unused header bits                      Ignored, and the header is valid (*).
 WEIGHTS                                         The shadow set is written.
@@ -118,18 +119,31 @@ overrun         6        3,072      96     931       LINE_DONE x 6
 reset_core      3        160        32     43        LINE_DONE x 2
 link_reset      2        128        16     32        CUT, LINE_DONE
 lock_loss       4        704        32     134       CUT, LINE_DONE x 2
-malformed       33       480        496    146       HEADER_ERROR x 3, REPORT, BAD_PARAM x 6, LINE_DONE x 31,
-                                                     EXCESS x 24, FRAMING x 24, UNARMED x 2, REPLACED x 2
+malformed       41       640        624    196       HEADER_ERROR x 3, REPORT x 3, BAD_PARAM x 16,
+                                                     LINE_DONE x 39, EXCESS x 26, FRAMING x 24, UNARMED x 2,
+                                                     REPLACED x 2
 unarmed         3        144        32     43        UNARMED, REPLACED, LINE_DONE x 2, DISARMED
 skew            3        192        32     51        LINE_DONE x 2, FRAMING, REPLACED
 ==============  =======  =========  =====  ========  ========================================================
+
+The end of ``malformed`` holds two parts for decoder faults that the lines alone would not show. In the first, the
+shadow weights differ from the active set when two rejected dwell PULSEs (S of 600, then N of 0) each arrive behind an
+armed plain pulse, so a dwell copy at either window start changes the lines. The next dwell pulse then makes the copy,
+and the plain pulse after it keeps the copied set. In the second, a PHY packet with link reset 1 ends a window among
+its excess snapshots while the packets behind it are being taken. The EXCESS word then holds the decoder for a
+cycle, and in this testbench the hold falls on the fourth word behind the PHY packet. That word is the payload of a
+rejected PULSE (S of 513) behind an armed pulse, with a header behind it that passes the range checks. The second
+train starts one word later, behind a STATUS request, so that a shift of the hold by one word still finds a
+rejected payload in one of the two trains. The model has no notion of time and cannot tell where the hold falls.
+After a change to the testbench, the PHY or the status path, the run must therefore be seen again to fail with
+``tests/faults/check_every_cycle.patch`` applied.
 
 After any change to the model or the generator, the files are written again and committed with the change.
 
 Tests
 -----
 
-``python3 -m pytest tests/test_model.py`` runs 42 tests in about 5 seconds, and all 42 pass.
+``python3 -m pytest tests/test_model.py`` runs 43 tests in about 4 seconds, and all 43 pass.
 
 ============================================  ======================================================================
 test                                          reference
@@ -144,8 +158,9 @@ compression                                   ``numpy.convolve`` of complex line
 descriptors                                   round trips of every type, header resynchronization, a payload equal
                                               to a PHY packet
 timeline rules                                BAD_PARAM keeps the armed pulse. S of 0 and 512 arms, and S of 513 and
-                                              1,023 gives BAD_PARAM, each with and without a pulse armed. A disarm
-                                              makes the dwell copy.
+                                              1,023 gives BAD_PARAM, each with and without a pulse armed. A rejected
+                                              dwell PULSE leaves an armed plain pulse plain, so its window makes no
+                                              copy. A disarm makes the dwell copy.
 case files                                    a fresh run of the generator, and the executor run on each file's inputs
 ============================================  ======================================================================
 
@@ -155,4 +170,5 @@ it. The DFT bound follows from the largest twiddle error, 0.061 at m = 2 and 6, 
 
 Each test was seen to fail on a copy of the model with one fault put in, such as twiddles rounded down, the bit
 reversal left out, truncation in the butterflies, short taps on gate S, odd header parity, swapped interpolation
-neighbours, S of 512 taken as out of range or an edited case file.
+neighbours, S of 512 taken as out of range, the dwell flag of a rejected PULSE given to the armed pulse or an edited
+case file.

@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from kdbf_model import (BEAMS, ELEMENTS, TAPS, WEIGHT_ONE, WEIGHTS, CoefficientSet, PhySettings, Pulse,
+from kdbf_model import (BEAMS, ELEMENTS, MAX_GATES, TAPS, WEIGHT_ONE, WEIGHTS, CoefficientSet, PhySettings, Pulse,
                         encode_coefs, encode_phy, encode_pulse, encode_status, encode_weights, execute, fft16,
                         format_records, header, with_parity)
 
@@ -263,7 +263,8 @@ def lock_loss():
 
 def malformed():
     case = Timeline("malformed", 10, "header errors, a payload that looks like a link reset, N out of range, "
-                    "stray link words, S at the ends of its range and past them")
+                    "stray link words, S at the ends of its range and past them, rejected dwell PULSEs, a rejected "
+                    "payload under a status hold")
 
     # payload words 81 and 82 equal a PHY packet with link reset 1
     words = encode_coefs(FIRST_WAVEFORM.coefficients)
@@ -302,7 +303,42 @@ def malformed():
         armed = Pulse(28, 12, 8, sequence)
         case.desc(encode_pulse(armed), encode_pulse(Pulse(20, short_gates, 6, sequence + 1)))
         case.window(armed.gates, armed.short_gates)
+
+    # A rejected dwell PULSE behind an armed plain pulse leaves it plain. The shadow set now differs from the active
+    # one, still the reset set, so a dwell copy at either window start would show in its lines.
+    case.desc(encode_weights(steering_weights(case.rng)))
+    for sequence, rejected in ((0xD1, Pulse(24, 600, 6, 0xD2, dwell=True)), (0xD3, Pulse(0, 4, 6, 0xD4, dwell=True))):
+        armed = Pulse(24, 4, 7, sequence)
+        case.desc(encode_pulse(armed), encode_pulse(rejected))
+        case.window(armed.gates, armed.short_gates)
+    case.pulse_window(Pulse(24, 4, 7, 0xD5, dwell=True))
+    case.pulse_window(Pulse(24, 4, 7, 0xD6))
+
+    # The link reset among the excess snapshots ends the window, and its EXCESS word holds the decoder for a cycle
+    # at a fixed word of the packets behind. The REPORT request moves the second train by one word, so one train
+    # puts a rejected payload under the hold. A passing header follows each rejected payload and the pulse ahead is
+    # armed, so a decoder that judges the payload on the next word sends REPLACED.
+    for sequence, ahead in ((0xE0, []), (0xF0, encode_status())):
+        case.pulse_window(Pulse(8, 4, 6, sequence), gates=16)
+        case.add("after", 12)
+        words = encode_pulse(Pulse(16, 4, 6, sequence + 1))
+        for offset, (gates, short_gates) in enumerate(((20, 513), (0, 4), (20, 1023), (600, 4))):
+            words += encode_pulse(Pulse(gates, short_gates, 6, sequence + 2 + offset))
+        for index in range(3, len(words) - 2, 2):
+            if not passes_range_checks(words[index + 1]) or passes_range_checks(words[index]):
+                raise RuntimeError("a rejected payload must have a passing word behind it")
+        case.desc(encode_phy(PhySettings(link_reset=True)) + ahead + words)
+        case.desc(encode_phy(PhySettings()))
+        case.window(16, 4)
+
+    # lost status words would show in the count of this REPORT
+    case.desc(encode_status())
     return case
+
+
+def passes_range_checks(word):
+    gates = word >> 16 & 0x3FF
+    return 0 < gates <= MAX_GATES and word & 0x3FF <= MAX_GATES
 
 
 def unarmed():

@@ -45,3 +45,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/pulse_short_512.patch"
 fails = "bench"
+
+# a rejected dwell PULSE that gives its flag to the armed one, and a parameter check that loads every cycle
+[[fault]]
+patch = "tests/faults/dwell_or_rejected.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/check_every_cycle.patch"
+fails = "bench"

@@ -244,6 +244,23 @@ def test_short_gates_over_512_are_bad_param(short_gates, accepted):
     assert block.armed == kept
 
 
+def test_rejected_dwell_pulse_makes_no_copy():
+    zero_taps = np.zeros((64, 2), dtype=np.int64)
+    weights = np.full((16, 3, 2), 1000, dtype=np.int64)
+    armed = model.Pulse(16, 0, 0, 1)
+    block = model.Beamformer()
+    block.take(model.encode_coefs(model.CoefficientSet(zero_taps, zero_taps)))
+    block.take(model.encode_weights(weights))
+    block.take(model.encode_pulse(armed))
+    for rejected in (model.Pulse(16, 513, 0, 2, dwell=True), model.Pulse(0, 0, 0, 3, dwell=True)):
+        assert block.take(model.encode_pulse(rejected)) == [("status", model.BAD_PARAM, rejected.sequence)]
+        assert block.armed == armed
+
+    outcome = block.window(np.zeros((16, 16, 2), dtype=np.int64), (0, 0, 0, 0), None)
+    assert outcome[0] == ("status", model.LINE_DONE, 1)
+    assert np.array_equal(block.active, model.identity_weights())
+
+
 def test_disarm_makes_dwell_copy():
     block = model.Beamformer()
     weights = np.full((16, 3, 2), 1000, dtype=np.int64)

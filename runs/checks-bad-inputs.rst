@@ -132,3 +132,35 @@ The changed class fails at every corner, early and late, and the classes left as
 the real views. A view written so would have read the outputs' hold 0.349 ns better than the layout at the slow
 corner. On the real views of route 18 the same command passed all 12 classes, at most 0.014 ns below flat
 (``clock_to_output_late``, slow) and never above it.
+
+The ECO against its plan and its start
+--------------------------------------
+
+``flow/kdbf/eco_compare.py`` holds the ECO's DEF to the list of ``eco/plan.rst``. The first ECO run
+(``runs/kdbf-eco.rst``) gave it a layout that moved a net outside the plan and wrote the supplies as signal nets:
+
+.. code-block:: text
+
+   cells added      12 (6 logic, 6 fill)
+   cells removed    9
+   cells moved      0
+   cells resized    0
+   nets added       8
+   nets reconnected 11
+   nets rerouted    12 of the start's nets, 8 new
+   FAIL net VDD added but not planned
+   FAIL net VSS added but not planned
+   FAIL net u_dec.head_word[18] rerouted but not planned
+   FAIL the ECO differs from its plan
+
+Given the start's DEF in place of the ECO's, it fails on each of the six planned cells and seventeen planned nets.
+
+``checks/eco_points.py`` holds the differences between the ECO's netlist and the synthesized netlist of release
+1.0.1 to the parameter check's register. Given another register on the reports of the ECO's run 3:
+
+.. code-block:: text
+
+   $ python3 checks/eco_points.py build/equiv/kdbf_eco_difference --register 'u_dec.word_pulse$_DFF_P_' --out ...
+   FAIL the proof's differences are ['u_dec.word_gates_ok$_DFF_P_:data'], not ['u_dec.word_pulse$_DFF_P_:data']
+   FAIL the sweep's differing points are ['u_dec.word_gates_ok$_DFF_P_:data'], not ['u_dec.word_pulse$_DFF_P_:data']
+   FAIL the ECO changes more than its register

@@ -386,11 +386,11 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
 foreach net $held {
   $net setDoNotTouch 0
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
 
 # the touched paths on the new wires
 source flow/common/extract.tcl

@@ -468,6 +468,61 @@ A copy of the views whose clock-to-output arcs hold the late derate as well (``t
 the comparison at every corner: its outputs read up to 0.415 ns below flat for setup and 0.349 ns above it for hold
 (``runs/checks-bad-inputs.rst``).
 
+ECO of release 1.1
+------------------
+
+Release 1.1 rejects a PULSE whose short-gate count S is over 512, with a BAD_PARAM status word, as release 1.0.1
+already rejects one whose gate count N is 0 or over 512 (:doc:`plan`, Descriptors). A controller that never sends S
+over 512 sees no change. The block's layout is that of release 1.0.1, route 18, with six cells added by a functional
+ECO (``eco/plan.rst``, ``runs/kdbf-eco.rst``). Pins, outline, grid, clock tree and every cell of route 18 stay where
+they were, and the partition is unchanged.
+
+==========================  ======================================================================================
+item                        change
+==========================  ======================================================================================
+cells added                 ``u_dec.pulse_short_nor0`` to ``nor2`` (sg13g2_nor3_1), ``u_dec.pulse_short_nand3``,
+                            ``u_dec.pulse_short_nand2`` and ``u_dec.pulse_short_and2``, beside the descriptor
+                            decoder's parity gates at x = 1,257 to 1,287 um, y = 393 to 469 um
+fill                        6 fill cells removed under the new cells and 10 added in what they left
+nets routed again           ``u_dec.head_word[0]`` to ``[9]``, the decoder's N-check net ``_20487_``, and the six
+                            new nets; no other net changed
+==========================  ======================================================================================
+
+Slack of the touched paths, worst of each group, on the ECO stage's own extraction:
+
+================================  ===========  ===========  ===========  ===========
+path                              slow setup   fast hold    slow setup   fast hold
+                                  1.0.1 (ns)   1.0.1 (ns)   1.1 (ns)     1.1 (ns)
+================================  ===========  ===========  ===========  ===========
+into ``u_dec.word_gates_ok``      4.328        0.409        4.445        0.395
+through ``u_dec.head_word[9:0]``  3.946        0.242        3.994        0.255
+through the six new nets          none         none         5.480        0.395
+================================  ===========  ===========  ===========  ===========
+
+The hand-off set of release 1.1 against that of release 1.0.1, file by file (``scripts/handoff_diff.py``):
+
+=================================================  =================================================================
+files                                              against release 1.0.1
+=================================================  =================================================================
+``kdbf.lef``                                       equal, byte for byte
+``kdbf.gds``                                       changed: the six cells, the fill and the rerouted nets
+``kdbf.v``                                         changed: the six cells and nets, and the register's D pin
+``kdbf.spef``, ``kdbf_slow.spef``,                 changed: the 17 routed nets, and the coupling of the wires
+``kdbf_fast.spef``                                 beside them
+``kdbf_slow.lib``, ``kdbf_typ.lib``,               changed in numbers only, by at most 0.055 ns (the setup arc of
+``kdbf_fast.lib``                                  ``desc_valid``, slow, which needs 0.055 ns less), through the
+                                                   coupling of the rerouted ``head_word`` nets beside the
+                                                   descriptor port's paths in the south strip
+``kdbf.func.sdc``, ``kdbf.shift.sdc``              equal but for the layout digest in their header
+``kdbf_clock_sinks.txt``,                          changed in numbers only, by at most 0.002 ns
+``kdbf_part_budgets.txt``
+``kdbf_views_against_flat.txt``                    changed: the views still meet flat timing in all 12 arc classes
+every ``kdbf_part`` and ``slink_phy`` file         equal, byte for byte
+=================================================  =================================================================
+
+An SoC that has integrated release 1.0.1 therefore keeps its floorplan, pins, grid connections and LEF, and takes the
+new GDS, netlist, parasitics and Liberty views of the block.
+
 Open
 ----
 

@@ -65,16 +65,16 @@ The sign-off's frozen check (``--only frozen``) on the same layout passed 6 of 6
 resized 0, moved 0 and nets rerouted 17, since it leaves fill out. The router ended with 0 violations and the antenna
 check with 0.
 
-======================  ==============  ===============  ===================================================
-cell                    master          place (um)       fill removed under it
-======================  ==============  ===============  ===================================================
-u_dec.pulse_short_nor0  sg13g2_nor3_1   1,263.84, 408.24 FILLER_108_2633 (fill_8)
-u_dec.pulse_short_nor1  sg13g2_nor3_1   1,257.60, 408.24 FILLER_108_2617 (fill_8)
-u_dec.pulse_short_nor2  sg13g2_nor3_1   1,257.60, 393.12 FILLER_104_2617 (fill_8)
-u_dec.pulse_short_nand3 sg13g2_nand3_1  1,257.60, 404.46 FILLER_107_2617 (fill_8)
-u_dec.pulse_short_nand2 sg13g2_nand2_1  1,264.80, 404.46 FILLER_107_2635 (fill_4)
-u_dec.pulse_short_and2  sg13g2_and2_1   1,283.52, 464.94 FILLER_123_2672 (fill_8)
-======================  ==============  ===============  ===================================================
+=======================  ==============  ================  ========================
+cell                     master          place (um)        fill removed under it
+=======================  ==============  ================  ========================
+u_dec.pulse_short_nor0   sg13g2_nor3_1   1,263.84, 408.24  FILLER_108_2633 (fill_8)
+u_dec.pulse_short_nor1   sg13g2_nor3_1   1,257.60, 408.24  FILLER_108_2617 (fill_8)
+u_dec.pulse_short_nor2   sg13g2_nor3_1   1,257.60, 393.12  FILLER_104_2617 (fill_8)
+u_dec.pulse_short_nand3  sg13g2_nand3_1  1,257.60, 404.46  FILLER_107_2617 (fill_8)
+u_dec.pulse_short_nand2  sg13g2_nand2_1  1,264.80, 404.46  FILLER_107_2635 (fill_4)
+u_dec.pulse_short_and2   sg13g2_and2_1   1,283.52, 464.94  FILLER_123_2672 (fill_8)
+=======================  ==============  ================  ========================
 
 Touched paths
 -------------

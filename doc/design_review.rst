@@ -237,8 +237,8 @@ worst slack of the top                  not given                0.224 ns setup 
        with bits 9 and 8 set), and the trial equals the 1.1 netlist on all 22,822 compare points.
      - none
      - None needed.
-     - sign-off equiv and rtl checks on ``build/kdbf_eco`` and the flow's ``eco_difference`` target, still to be
-       run on the ECO build itself
+     - the top's whole sign-off of release 1.1 (``equiv`` 6 of 6, ``rtl`` 7 of 7, ``runs/kdbf-signoff.rst``) and
+       ``make check-eco`` on the ECO build (only ``u_dec.word_gates_ok`` differs, ``runs/kdbf-eco.rst``)
    * - E2
      - No failing case found on the 1.1 decoder. S of 0, 1, 511, 512, 513, 514, 767, 768 and 1,023 were sent with
        N of 20, and with each N of 0, 1, 2, 511, 512, 513 and 1,023, so N and S were out of range alone and
@@ -297,10 +297,12 @@ worst slack of the top                  not given                0.224 ns setup 
        and handoff targets read ``build/kdbf``, while the sign-off's layout files have moved to
        ``build/kdbf_eco``. Release 1.1 would pass these checks on a layout without the new term.
      - serious
-     - Point the checks, views and handoff at the ECO build for release 1.1, and name in the ECO plan the checks
-       that run again on it.
-     - ``check-scan-kdbf``, ``check-floorplan-kdbf``, ``check-flat``, ``check-clock`` and the handoff on
-       ``build/kdbf_eco``, still to be run
+     - The checks, views and hand-off read each level's final layout from one variable (``LAYOUT_kdbf`` in the
+       ``Makefile``), which names ``build/kdbf_eco``, and ``make checks`` gained ``check-eco``. The ECO plan names
+       the checks that run again on the ECO build.
+     - ``make checks`` on ``build/kdbf_eco`` (scan shift through all 28 chains, floorplan, flat timing, clock and
+       interface reports, budgets, ``check-eco``), ``make check-flat check-clock CELL_LIB_REVISION=kit`` and
+       ``make handoff``, all passed (``runs/kdbf-eco.rst``)
    * - E7
      - No failing case found for scan. The register keeps ``SCD`` on ``u_dec.word_phy``, its ``SCE`` net, clock and
        reset, and the new cells sit on ``D`` alone. The ten ``head_word`` nets that are routed again also carry the
@@ -309,7 +311,8 @@ worst slack of the top                  not given                0.224 ns setup 
        ``D`` path that E1 proves with ``scan_en`` held at 0.
      - none
      - None needed.
-     - ``check-scan-kdbf`` on the ECO build and shift-mode timing in the sign-off, still to be run
+     - ``make check-scan-kdbf`` on the ECO build (28 chains, 810 shifts) and the shift-mode slack of the top's
+       whole sign-off of release 1.1 (setup +1.230 ns, hold +0.072 ns)
    * - E8
      - No failing case found for timing. ``head_word`` is clocked by ``u_head_gate`` and ``word_gates_ok`` by
        ``u_word_gate``, and the ECO puts the new term's four levels between them. On the trial's extraction the
@@ -318,8 +321,9 @@ worst slack of the top                  not given                0.224 ns setup 
        (table above). The stage repairs nothing, so any negative slack would stand.
      - none
      - None needed.
-     - the ECO stage's ``slack_before.txt`` and ``slack_after.txt``, and the sign-off slack in both modes, still to
-       be run on the ECO build
+     - the ECO stage's ``slack_before.txt`` and ``slack_after.txt`` (``runs/kdbf-eco.rst``), the top's whole
+       sign-off of release 1.1 (setup +0.567 ns, hold +0.072 ns, as on route 18) and flat timing on both cell
+       Liberty revisions
    * - E9
      - The plan's expected figures leave out timing, router and antenna violations, equivalence and scan, although
        the stage routes ten long nets from the south strip to the spine again and makes no repair. The sign-off's
@@ -327,8 +331,7 @@ worst slack of the top                  not given                0.224 ns setup 
        goal would let 18 unplanned logic cells through. The plan's bound of 3 fill cells for each new cell holds for
        one side of a cell only, because the stage refills the space on each side separately, so a cell can take 6.
      - minor
-     - Add to the expected figures zero router and antenna violations, no negative slack on the touched paths in
-       either mode, the two equivalence results and the scan-shift check. Set the ``cells_added`` goal to 6, and
-       bound the fill at 6 for each new cell or state it as a rule (new fill only in sites that removed fill left).
-     - ``eco_compare.py``, the ECO stage's reports and the sign-off's frozen, goals, routing, antenna and slack
-       checks on the ECO build, still to be run
+     - The plan's figures now hold router and antenna violations, equivalence, scan and timing, the fill bound is
+       3 on either side of a new cell (36 in all in ``eco_compare.py``), and the ``cells_added`` goal is 6.
+     - ``make check-eco`` (10 fill cells added, 6 removed) and the top's whole sign-off of release 1.1 (frozen 6 of
+       6, goals 7 of 7, routing and antenna passed)

@@ -5,8 +5,10 @@ Integration notes
 four placements of the hardened partition ``kdbf_part`` and the sample-link PHY ``slink_phy``. It is placed with its
 south edge against the die's pad ring, with the timing controller abutting its west edge and the data-out block
 across a channel to the east. Coordinates are given in the block's own frame, with the origin at its lower left
-corner, as ``flow/kdbf/floorplan.py`` placed them in the layout of route 18. The notes and their figures are those
-of release 1.0.1: the top's route 18 on the partition's run 41 (README, Release).
+corner, as ``flow/kdbf/floorplan.py`` placed them in the layout of route 18. The notes are those of release 1.1, the
+top's route 18 with the ECO of that release on the partition's run 41 (README, Release). The ECO moved no pin, strap
+or clock-tree cell, and a figure that names route 18 is one that the ECO left unchanged or moved by 3 ps at most
+(ECO of release 1.1, below).
 
 Outline
 -------
@@ -330,17 +332,17 @@ Both levels were signed off with the flow platform's copy of the kit's cell Libe
 sign-off and the partition's flow read. The kit's own files are revision 0.1.4, which the top's flow reads. Its
 wider input capacitance ranges make the design read slower, and the partition's routed sizing ECO is timed against
 both revisions (``runs/kdbf_part-later-liberty.rst``). The figures below are flat timing and the clock report of
-both levels on route 18 with the partition's run 41 (``runs/kdbf-flat-timing.rst``, Route 18 on run 41).
+both levels on the ECO layout of release 1.1 with the partition's run 41 (``runs/kdbf-eco.rst``).
 
 ========================  ==============  ==============  ===========================
 figure                    0.1.3           0.1.4           run
 ========================  ==============  ==============  ===========================
-func slow setup WNS       +0.286 ns       +0.052 ns       route 18, flat timing
-func fast hold WNS        +0.086 ns       +0.069 ns       route 18, flat timing
-shift slow setup WNS      +1.199 ns       +1.131 ns       route 18, flat timing
-shift fast hold WNS       +0.086 ns       +0.064 ns       route 18, flat timing
-latest sink, derated      5.007 ns        5.049 ns        route 18, clock report
-spread                    0.386 ns        0.421 ns        route 18, clock report
+func slow setup WNS       +0.286 ns       +0.052 ns       1.1 ECO, flat timing
+func fast hold WNS        +0.085 ns       +0.068 ns       1.1 ECO, flat timing
+shift slow setup WNS      +1.199 ns       +1.131 ns       1.1 ECO, flat timing
+shift fast hold WNS       +0.085 ns       +0.062 ns       1.1 ECO, flat timing
+latest sink, derated      5.007 ns        5.049 ns        1.1 ECO, clock report
+spread                    0.386 ns        0.421 ns        1.1 ECO, clock report
 ========================  ==============  ==============  ===========================
 
 An SoC timed on revision 0.1.4 therefore sees the block meet timing, with less margin than the sign-off shows.
@@ -445,7 +447,7 @@ the partitions' included, and no check.
 ``make handoff-views`` holds the views to this convention. It times each port group's worst setup and hold path flat,
 on both levels' netlists and the parasitics above with the block's derates, and through the view in a wrapper with
 the two commands above, at the slow, typical and fast corners, and requires each arc class at each corner to read at
-most 0.010 ns above flat and 0.025 ns below. The figures, from route 18 on run 41:
+most 0.010 ns above flat and 0.025 ns below. The figures, from the ECO layout of release 1.1 on run 41:
 
 ==========  ======================  =======  ===============  ===============
 corner      arc class               paths    most above flat  most below flat
@@ -458,7 +460,7 @@ typical     setup                   3        0.000 ns         0.000 ns
 typical     hold                    3        0.000 ns         0.000 ns
 typical     clock to output, late   4        0.000 ns         0.008 ns
 typical     clock to output, early  4        0.000 ns         0.000 ns
-fast        setup                   3        0.000 ns         0.001 ns
+fast        setup                   3        0.000 ns         0.000 ns
 fast        hold                    3        0.000 ns         0.000 ns
 fast        clock to output, late   4        0.000 ns         0.003 ns
 fast        clock to output, early  4        0.000 ns         0.001 ns
@@ -529,7 +531,8 @@ Open
 * The neighbours' insertion at the fast corner is not given by the specification and is taken to scale with this
   block's tree. The port delays carry the slow corner's offset at every corner.
 * The top's whole sign-off leaves the kit's extra DRC rules out, as it may above 10,000 cells. They ran in a variant
-  of its configuration (``signoff/kdbf-extra.toml``) on the GDS of route 13 and of route 18 and found no marker
+  of its configuration (``signoff/kdbf-extra.toml``) on the GDS of route 13, of route 18 and of the ECO of release
+  1.1 and found no marker
   (``runs/kdbf-signoff.rst``, DRC with the extra rules). The density rules have not been run at the top. LVS takes
   the partitions and the PHY as black boxes, the partition being checked in its own sign-off and the PHY having no
   devices.

@@ -110,3 +110,35 @@ sweep of every compare point found no other, none undecided:
 The witness is a payload with bits 8 and 9 of S set (S of 768 or more) and an N in range, which 1.0.1 accepts and
 1.1 rejects. Given another
 register, ``checks/eco_points.py`` fails on the same reports (``runs/checks-bad-inputs.rst``).
+
+Own checks on the ECO layout
+----------------------------
+
+``make checks`` passed on ``build/kdbf_eco`` with the partition's run 41, and ``make check-flat check-clock
+CELL_LIB_REVISION=kit`` on the kit's later cell Liberty:
+
+===========================  ===============  ===============  ===============  ===============
+figure                       route 18, 0.1.3  1.1, 0.1.3       route 18, 0.1.4  1.1, 0.1.4
+===========================  ===============  ===============  ===============  ===============
+func slow setup              +0.286 ns        +0.286 ns        +0.052 ns        +0.052 ns
+func fast hold               +0.086 ns        +0.085 ns        +0.069 ns        +0.068 ns
+shift slow setup             +1.199 ns        +1.199 ns        +1.131 ns        +1.131 ns
+shift fast hold              +0.086 ns        +0.085 ns        +0.064 ns        +0.062 ns
+latest sink, derated         5.007 ns         5.007 ns         5.049 ns         5.049 ns
+spread                       0.386 ns         0.386 ns         0.421 ns         0.421 ns
+===========================  ===============  ===============  ===============  ===============
+
+The other checks gave:
+
+* scan shift through all 28 chains of the top (810 shifts) and the four of the partition, and the floorplan and scan
+  targets of both levels;
+* the interface report with 0 failures: PHY settings setup +1.103 ns (slow) and hold +0.085 ns (fast), ``LOCK``
+  +6.105 ns, ``out_data`` setup +0.465 ns, descriptor inputs hold +0.115 ns (fast), the neighbours' offset covering
+  0.434 ns of its 0.50 ns;
+* the per-placement budgets, 64 of 64 within 4.0 ns, the largest 3.824 ns (``cq_ready`` into ``u_part3``);
+* ``check-eco``: the ECO holds to its plan, and only the parameter check's register differs from release 1.0.1;
+* ``make handoff``: the views meet flat timing in all 12 arc classes, at most 0.014 ns below;
+* the flow gate of the ECO build (router 0 violations, setup +0.224 ns, hold +0.073 ns) and the equivalence proof of
+  its final netlist against the 1.1 RTL (``make gate-kdbf equiv-kdbf``).
+
+The top's whole sign-off on this layout is in ``runs/kdbf-signoff.rst`` (Release 1.1).

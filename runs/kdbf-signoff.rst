@@ -1,6 +1,55 @@
 Top level, whole sign-off
 =========================
 
+Release 1.1: the ECO on route 18
+--------------------------------
+
+``signoff run signoff/kdbf.toml -j 8 --record`` ran on the ECO layout of release 1.1 (``runs/kdbf-eco.rst``, final
+database e71a72baff43) with the partition's run 41, after the partition's own whole run on the 1.1 RTL and bench had
+passed (``runs/kdbf_part-signoff.rst``). The configuration of commit bff526e adds the ``[frozen]`` table against the
+rebuilt 1.0.1 layout, its four goals and four faults (the new term dropped or made strict at 512, a rejected dwell
+flag given away, the parameter check loaded every cycle). It gave SIGNOFF PASS with 33 checks in 23 minutes:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 225 s
+   PASS  slack        45 of 45 items passed, 258 s
+   PASS  frozen       6 of 6 items passed, 434 s
+   PASS  gatesim      24 of 24 items passed, 693 s
+   PASS  lvs          11 of 11 items passed, 1065 s
+   PASS  drc          3 of 3 items passed, 1130 s
+   PASS  mutants      2 of 2 items passed, 1248 s
+   PASS  rtl          7 of 7 items passed, 1276 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 118 s
+   SIGNOFF PASS kdbf: 33 passed; not applicable: record
+
+``equiv`` proved the ECO's netlist against the synthesized 1.1 RTL, and ``rtl`` against the 1.1 RTL. The frozen
+figures are cells added 6, removed 0, resized 0, moved 0 and nets rerouted 17, against goals of 6, 0, 0 and 17, with
+ports, pins, pin order, outline, clock tree and placement unchanged.
+
+=========================  ==================  ==================  ==========================
+figure                     route 18            1.1 ECO             limit
+=========================  ==================  ==================  ==========================
+setup slack                +0.567 ns           +0.567 ns           0
+hold slack                 +0.072 ns           +0.072 ns           0
+clock latency              4.75 ns             4.75 ns             5.1 ns
+clock skew                 0.695 ns            0.695 ns            0.8 ns
+cell area                  789,026 um2         789,079 um2
+power                      199.4 mW            199.4 mW            none
+IR drop VDD, VSS           0.095%, 0.097%      0.095%, 0.097%      2%
+IR drop AVDD, AVSS         0.220%, 0.252%      0.220%, 0.252%      2%
+bench latency figure       62 cycles           62 cycles           100 cycles
+lines, branches            99.6%, 98.9%        99.6%, 98.9%        90%
+mutants, all, control      26, 18              26, 18              of 30 and 20; 85% and 70%
+=========================  ==================  ==================  ==========================
+
+``make check-supplies`` on this run's LVS extraction passed (VDD 92 of 106 pin shapes on one net, VSS 94 of 110).
+The variant with the kit's extra DRC rules (``signoff run signoff/kdbf-extra.toml --only drc -j 4 --out
+build/signoff/kdbf-extra``) passed on the ECO's GDS in 29 minutes beside the partition's and the top's runs, with no
+marker. The density rules were not run.
+
 Route 18
 --------
 

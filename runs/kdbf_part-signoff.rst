@@ -1,6 +1,16 @@
 Partition: whole sign-off run
 =============================
 
+Run 41 on the RTL of release 1.1
+--------------------------------
+
+Release 1.1 changes the top's descriptor decoder and the bench's cases, not the partition: its RTL, layout and views
+are those of run 41. The sign-off's ``levels`` check at the top needs the partition's own run on the same GDS and
+RTL, and the partition is tested through the top's bench, so its whole run was made again on run 41 with the RTL,
+bench and cases of release 1.1 (``signoff run signoff/kdbf_part.toml -j 8 --record``). It gave SIGNOFF PASS with 29
+checks in 21 minutes, and every recorded figure equal to run 41's: setup +0.281 ns, hold +0.097 ns, power 35.8 mW,
+cell area 404,833 um2, compress 32,854 cycles, latency 62 cycles. Run 41's sign-off therefore stands.
+
 Run 41
 ------
 

@@ -178,3 +178,6 @@ kdbf-route-18,kdbf,4_cts,0.418,,0.053,,,,runs/kdbf-route.rst
 kdbf-route-18,kdbf,5_1_global_route,0.208,,0.073,4,,,runs/kdbf-route.rst
 kdbf-route-18,kdbf,6_final,0.224,0.000,0.073,,0,,runs/kdbf-route.rst
 kdbf-signoff-7,kdbf,signoff,0.567,,0.072,,0,789026,runs/kdbf-signoff.rst
+kdbf-eco-3,kdbf,6_final,0.224,0.000,0.073,,0,,runs/kdbf-eco.rst
+kdbf-signoff-8,kdbf,signoff,0.567,,0.072,,0,789079,runs/kdbf-signoff.rst
+kdbf_part-41-rtl-1.1,kdbf_part,signoff,0.281,,0.097,,0,404833,runs/kdbf_part-signoff.rst

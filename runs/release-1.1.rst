@@ -65,3 +65,40 @@ The partition's run took 13 minutes. Both levels therefore pass the release bars
 the partition's on the same layout, views and figures as release 1.0.1: its sign-off of run 41 stands, made again
 only because the RTL and bench that it is tested through changed. A release of over 10,000 cells leaves the kit's
 extra DRC rules out; the top's GDS passed them in the variant run of ``runs/kdbf-signoff.rst`` (Release 1.1).
+
+Clean build
+-----------
+
+``make signoff`` ran from a fresh clone of 020b8fc on an empty build folder, in 62 minutes, and exited 0. It rebuilt
+the layouts of release 1.0.1 byte for byte, the final databases ``081d58b8ab34`` (top, with its DEF ``d3104127237d``)
+and ``7fa026bec60d`` (partition) by the first digits of their sha256, and the ECO stage then wrote the same final
+database as the working tree, ``e71a72baff43`` (DEF ``2f7e490898cc``). The 1.1 synthesis equals the working tree's
+(``d768db0fedd3``). The GDS files differ only in their time stamps: with the time stamps of the library and structure
+records cleared, the top's is ``12d31929ddae`` and the partition's ``7a720288f1ca`` in both, the latter as in release
+1.0.1. The project's checks, ``check-eco`` among them, and the supply check gave 413 PASS lines and no FAIL line, and
+both levels signed off with their figures compared with the record:
+
+.. code-block:: text
+
+   share_table: 32 rows, 0 entries over their budget
+   PASS the ECO holds to its plan
+   PASS only the next state of u_dec.word_gates_ok$_DFF_P_ differs
+   SIGNOFF PASS kdbf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kdbf: 34 passed
+   supply nets: PASS
+
+Hand-off set
+------------
+
+``make handoff`` then ran in the same clone in 2 minutes and wrote 32 files into ``build/handoff`` with a manifest
+that names commit 020b8fc. Compared with the working tree's set by ``scripts/handoff_diff.py``, every file is equal
+byte for byte except the two GDS files, by their time stamps, and the manifest. Against the set of release 1.0.1 the
+comparison is that of ``doc/integration.rst`` (ECO of release 1.1): the top's LEF and every file of the partition and
+the PHY are unchanged.
+
+CI trial
+--------
+
+The landing's test command, ``.ci/run`` on a fresh clone of 043c6a7 with an empty ``HOME``, passed 387 rules with
+none failed and none open, in 13 minutes of ``make ci``. It now takes the top through the flow's 1.0.1 layout and the
+ECO, and runs the flow gate and equivalence proof of the ECO build and ``check-eco`` among the checks.

@@ -10,9 +10,9 @@ PYTHON ?= python3
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 8
 LEVELS = kdbf_part kdbf
-# each level's final layout: the top's is the ECO of release 1.1 on the flow's layout of release 1.0.1
+# each level's final layout
 LAYOUT_kdbf_part = build/kdbf_part
-LAYOUT_kdbf = build/kdbf_eco
+LAYOUT_kdbf = build/kdbf
 HANDOFF = build/handoff
 
 .PHONY: handoff views views-update model-test views-check function early signoff check-supplies FORCE
@@ -45,7 +45,7 @@ early-%:
 
 # the gate on a level's last stage, and the proof of its last netlist against the RTL
 LEVEL_STAGES_kdbf_part = STAGES=flow/common/stages.mk CONFIG=flow/kdbf_part/config.mk
-LEVEL_STAGES_kdbf = STAGES=flow/kdbf/stages.mk ECO=1
+LEVEL_STAGES_kdbf = STAGES=flow/kdbf/stages.mk
 CI_LEVEL = $(MAKE) --no-print-directory -f flow/common/ci.mk $(LEVEL_STAGES_$*)
 gate-%:
 	$(CI_LEVEL) gate
@@ -61,7 +61,7 @@ HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tec
 HANDOFF_CORNERS = slow fast
 
 .PHONY: handoff-layouts handoff-lef handoff-views handoff-budgets check-budgets handoff-sinks handoff-sdc
-handoff-layouts: kdbf_part-abstract kdbf-eco-gds kdbf-eco-abstract views
+handoff-layouts: kdbf_part-abstract kdbf-gds kdbf-abstract views
 
 # the layouts' own short names in every report: the first digits of each final database's sha256
 handoff_layouts = top 6_final.odb $$(sha256sum $(LAYOUT_kdbf)/6_final.odb | cut -c1-12), partition 6_final.odb \
@@ -204,7 +204,6 @@ ci-flow-kdbf_part:
 ci-flow-kdbf: ci-flow-kdbf_part
 	$(KDBF_PART) abstract gds
 	$(KDBF) $(CI_TARGET_kdbf)
-	$(KDBF) ECO=1 $(CI_TARGET_kdbf)
 ci-level-%: ci-flow-%
 	status=0; \
 	  $(MAKE) --no-print-directory gate-$* CI_STAGE=$(CI_STAGE_$*) || status=1; \
@@ -213,9 +212,9 @@ ci-level-%: ci-flow-%
 ci-checks: ci-flow-kdbf_part ci-flow-kdbf
 	$(MAKE) --no-print-directory -k checks
 
-# every level from a clean checkout to GDS, the top through the flow's layout of release 1.0.1 and the ECO of
-# release 1.1, then the whole sign-off of each and the project's own checks
-signoff: views kdbf_part-gds kdbf_part-abstract kdbf-eco-gds checks
+# every level from a clean checkout to GDS, and release 1.1's layouts from its commit for the frozen checks, then the
+# whole sign-off of each and the project's own checks
+signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds release-1.1 checks
 	$(SIGNOFF) run signoff/kdbf_part.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/kdbf.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory check-supplies
@@ -223,3 +222,33 @@ signoff: views kdbf_part-gds kdbf_part-abstract kdbf-eco-gds checks
 # the analog supplies reach only the PHY, as the top's sign-off extracted them for LVS
 check-supplies:
 	$(PYTHON) checks/supply_nets.py build/signoff/kdbf/lvs/kdbf.ext $(LAYOUT_kdbf)/6_final.def --isolated AVDD AVSS
+
+# release 1.1's layouts, rebuilt from the repository's own history: the starts that the sign-off's frozen check of
+# release 1.2 compares with. The commit is taken by git archive into RELEASE_1_1_DIR and built there by its own make
+# files at the thread count it was made with; the digests are those of runs/release-1.1.rst (Clean build)
+RELEASE_1_1 = 020b8fc
+RELEASE_1_1_DIR = build/release-1.1
+RELEASE_1_1_SRC = $(RELEASE_1_1_DIR)/src
+RELEASE_1_1_THREADS = 8
+RELEASE_1_1_DIGESTS = kdbf_part/6_final.odb:7fa026bec60d kdbf/6_final.odb:081d58b8ab34 \
+  kdbf_eco/6_final.odb:e71a72baff43 kdbf_eco/6_final.def:2f7e490898cc
+RELEASE_1_1_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_1_SRC) \
+  THREADS=$(RELEASE_1_1_THREADS)
+.PHONY: release-1.1
+release-1.1:
+	@git cat-file -e '$(RELEASE_1_1)^{commit}' 2>/dev/null \
+	  || { echo "FAIL release-1.1: this clone lacks commit $(RELEASE_1_1); clone the repository with its history"; exit 1; }
+	@mkdir -p $(RELEASE_1_1_SRC)
+	@test "$$(cat $(RELEASE_1_1_SRC)/.commit 2>/dev/null)" = "$$(git rev-parse '$(RELEASE_1_1)^{commit}')" \
+	  || { git archive '$(RELEASE_1_1)' | tar -x -C $(RELEASE_1_1_SRC) && git rev-parse '$(RELEASE_1_1)^{commit}' \
+	    > $(RELEASE_1_1_SRC)/.commit; }
+	$(RELEASE_1_1_MAKE) kdbf_part-abstract kdbf_part-gds > $(RELEASE_1_1_DIR)/kdbf_part.log 2>&1 \
+	  || { tail -20 $(RELEASE_1_1_DIR)/kdbf_part.log; exit 1; }
+	$(RELEASE_1_1_MAKE) kdbf-eco-final > $(RELEASE_1_1_DIR)/kdbf.log 2>&1 \
+	  || { tail -20 $(RELEASE_1_1_DIR)/kdbf.log; exit 1; }
+	@status=0; for entry in $(RELEASE_1_1_DIGESTS); do \
+	  file=$(RELEASE_1_1_SRC)/build/$${entry%%:*}; want=$${entry##*:}; \
+	  got=$$(sha256sum $$file 2>/dev/null | cut -c1-12); \
+	  if [ "$$got" = "$$want" ]; then echo "PASS release-1.1 $${entry%%:*}: $$got"; \
+	  else echo "FAIL release-1.1 $${entry%%:*}: $${got:-missing}, $$want recorded"; status=1; fi; \
+	done; exit $$status

@@ -20,13 +20,14 @@ CHECK_CHAINS_kdbf_part = 4
 CHECK_CHAINS_kdbf = 28
 CHECK_NETLISTS_kdbf_part = $(CHECK_DIR)/kdbf_part/scan.v
 CHECK_NETLISTS_kdbf = $(CHECK_DIR)/kdbf/scan.v $(CHECK_DIR)/kdbf_part/scan.v
-CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS
+CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS TIE_LOW TIE_HIGH SPARE_PREFIX SPARE_CELLS \
+  SPARE_REACH SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_TIE_FANOUT
 
-.PHONY: checks check-eco check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
+.PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
   check-floorplan-kdbf_part check-floorplan-kdbf
 # check-budgets holds the top's share of every partition port at each placement to its budget (Makefile)
 checks: check-xprop check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
-  check-flat check-clock report-interface check-budgets check-eco
+  check-flat check-clock report-interface check-budgets
 
 # a run passes on the simulator's exit status and the bench's own closing line
 define check_simulate
@@ -68,7 +69,8 @@ define check_floorplan
 	$(call check_def,$(1))
 	$(call check_settings,$(1))
 	python3 checks/floorplan_check.py $(CHECK_LEVEL_$(1)) --def $(CHECK_DEF_$(1)) \
-	  --settings $(CHECK_DIR)/$(1)/settings.txt --design designs/$(1).json --report build/$(1)/scan_chains.txt
+	  --settings $(CHECK_DIR)/$(1)/settings.txt --design designs/$(1).json --report $(LAYOUT_$(1))/scan_chains.txt \
+	  --spare-start $(LAYOUT_$(1))/3_2_spares.def --spare-plan $(LAYOUT_$(1))/spare_plan.txt
 endef
 
 # four-state reset check on the RTL; XPROP_NETLISTS puts netlists in place of their modules
@@ -106,10 +108,3 @@ check-floorplan-kdbf_part:
 
 check-floorplan-kdbf:
 	$(call check_floorplan,kdbf)
-
-# the ECO's layout against its start and its plan, and its netlist against the start's synthesis
-check-eco:
-	@mkdir -p $(CHECK_DIR)/eco
-	python3 flow/kdbf/eco_compare.py build/kdbf/6_final.def $(LAYOUT_kdbf)/6_final.def --plan eco/plan.rst \
-	  --out $(CHECK_DIR)/eco/compare.txt
-	$(MAKE) --no-print-directory -f flow/kdbf/stages.mk ECO=1 eco_difference

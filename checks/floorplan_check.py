@@ -9,6 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import chain_trace  # noqa: E402
 import layout_files  # noqa: E402
 import pending  # noqa: E402
+import spares  # noqa: E402
 from layout_files import ORIENT_NAMES, layer_number, overlap, placed_box, union_area  # noqa: E402
 
 # targets of the specification
@@ -148,12 +149,19 @@ def check_chains(check, layout, design, report, expected, partition_chains=0):
     stages = chain_trace.synchronizer_stages(design)
     planned = chain_trace.read_report(report) if report else None
     chain_trace.judge(chains, stages, planned, expected, verdict=check.text_rule)
+    check.chains = chains
 
     # the partitions' chains run straight from the top's ports to theirs
     for chain in chains[:partition_chains]:
         wanted = [f"u_part{chain.index // PARTITION_CHAINS}:scan_in[{chain.index % PARTITION_CHAINS}]"]
         check.rule(f"chain {chain.index} route", not chain.error and chain.blocks == wanted and not chain.flops,
                    f"through {', '.join(chain.blocks) or 'no partition'} with {len(chain.flops)} flops of the top")
+
+
+def check_spares(check, layout, lef, settings, lef_paths, start, plan):
+    # the spare clusters: present, held at their ties, out of the chains, where planned and within reach
+    spares.judge(check, layout, lef, settings, lef_paths, start_path=start, chains=getattr(check, "chains", None),
+                 plan_path=plan)
 
 
 def check_partition(check, layout, lef, settings, design, report):
@@ -373,15 +381,18 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings, NAME=VALUE a line")
     parser.add_argument("--design", required=True, help="design file, for the synchronizers in its RTL")
     parser.add_argument("--report", help="the flow's chain report")
+    parser.add_argument("--spare-start", help="the spare stage's DEF, where every spare cell must still stand")
+    parser.add_argument("--spare-plan", help="the spare stage's plan of the clusters")
     args = parser.parse_args()
 
     check = pending.Judge("floorplan")
     try:
-        for path in (args.def_path, args.settings, args.design, args.report):
+        for path in (args.def_path, args.settings, args.design, args.report, args.spare_start, args.spare_plan):
             if path and not Path(path).is_file():
                 raise ValueError(f"missing {path}")
         settings = read_settings(args.settings)
-        lef = layout_files.read_lef([setting(settings, "SC_LEF"), *setting(settings, "MACRO_LEFS").split()])
+        lef_paths = [setting(settings, "SC_LEF"), *setting(settings, "MACRO_LEFS").split()]
+        lef = layout_files.read_lef(lef_paths)
         layout = layout_files.read_def(args.def_path)
         check.level = layout.design
         print(f"floorplan: {layout.design} from {args.def_path}")
@@ -389,6 +400,7 @@ def main():
             check_partition(check, layout, lef, settings, args.design, args.report)
         else:
             check_top(check, layout, lef, settings, args.design, args.report)
+        check_spares(check, layout, lef, settings, lef_paths, args.spare_start, args.spare_plan)
     except (ValueError, KeyError, IndexError, OSError) as error:
         check.rule("input", False, str(error))
 

@@ -1,11 +1,10 @@
 # a die of 7 mm2 with four partitions takes the sign-off tools several times their usual time
 patience = 3
 
-# release 1.1: the ECO on the routed top of release 1.0.1, against the synthesized 1.1 RTL
 [files]
-synth = "build/kdbf_eco/1_synth.v"
-def = "build/kdbf_eco/6_final.def"
-gds = "build/kdbf_eco/6_final.gds"
+synth = "build/kdbf/1_synth.v"
+def = "build/kdbf/6_final.def"
+gds = "build/kdbf/6_final.gds"
 
 # the partition: the abstract as the top's layout read it, and the partition's own layout
 [[macro]]

@@ -14,28 +14,12 @@ built = "build/slink_phy/slink_phy_*.lib"
 [decks]
 extra_rules = false
 
-# the ECO of release 1.1 starts from the routed top of release 1.0.1, which the flow rebuilds in build/kdbf. Its plan
-# (eco/plan.rst) adds 6 logic cells, and routes 11 changed nets and 6 new ones; the fill that makes room for the
-# cells is not counted here, so only the logic cells are
+# release 1.2 is laid out afresh from the 1.1 RTL with spare cells, and keeps the abstract that the SoC has integrated:
+# its ports, pins, pin order and outline equal those of release 1.1's final layout, which `make release-1.1` rebuilds
+# from the repository's history
 [frozen]
-start = "build/kdbf/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 6
-
-[[goal]]
-figure = "nets_rerouted"
-max = 17
+start = "build/release-1.1/src/build/kdbf_eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # the PULSE short-gate check of release 1.1, dropped or made strict at 512, fails the bench's malformed run
 [[fault]]

@@ -15,22 +15,25 @@ export SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES SITE DONT_USE_CELLS SYNTH_PAR
 export DIE_AREA CORE_AREA MACRO_HALO PIN_LAYER SIGNAL_LAYERS LANE_COLUMN_DENSITY CHANNEL_DENSITY CAPTURE_ROWS
 export CHANNEL_DRIVER PORT_FENCE_WIDTH PORT_FENCE_MARGIN MOUTH_WIDTH MOUTH_DENSITY
 export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH
-export SCAN_CHAINS SCAN_ENABLE SCAN_TREE_BUFFER PLACE_DENSITY REGISTER_PADDING CLUMP_PADDING SETUP_MARGIN
+export SCAN_CHAINS SCAN_ENABLE SCAN_TREE_BUFFER PLACE_DENSITY PLACE_OVERFLOW REGISTER_PADDING CLUMP_PADDING SETUP_MARGIN
 export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
 export SCAN_TWINS SCAN_MAX_LENGTH SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH CTS_TOOL_ARGS
 export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN PORT_BUFFER SLEW_MARGIN CAP_MARGIN
 export CAP_SCALE_SLOW CAP_SCALE_TYP CAP_SCALE_FAST
 export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 export KIT_SLOW_LIB_FILES KIT_FAST_LIB_FILES CAP_SCALE_KIT_SLOW CAP_SCALE_KIT_FAST ECO_SETUP_MARGIN
+export SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT SPARE_HIGH_PINS
+export SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_STRIPS TIE_SHARE_FANOUT TIE_SHARE_RADIUS
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
 
 CORNER_NAMES = slow typ fast
 
-.PHONY: synth floorplan place cts global_route route eco final gds abstract picture equiv FORCE
+.PHONY: synth floorplan spares place cts global_route route eco final gds abstract picture equiv FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.png
+spares: $(BUILD)/3_2_spares.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_global_route.odb
@@ -82,17 +85,26 @@ $(BUILD)/3_1_scan.odb: $(BUILD)/3_1_scan.sig
 	python3 flow/common/scan_chains.py $(BUILD)/3_1_scan.def $(BUILD)/scan_chains.txt
 $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
 
+# spare cells for metal-only fixes, placed after the first global placement and held there
+INPUTS_3_2_spares = $(BUILD)/3_1_scan.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/spares.tcl
+SETTINGS_3_2_spares = SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT \
+  SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_STRIPS TIE_LOW TIE_HIGH REGISTER_PADDING SCAN_TWINS
+$(BUILD)/3_2_spares.odb: $(BUILD)/3_2_spares.sig
+	$(call layout,flow/common/spares.tcl,DB_IN=$(BUILD)/3_1_scan.odb SPARE_PLAN=$(BUILD)/spare_plan.txt)
+$(BUILD)/spare_plan.txt: $(BUILD)/3_2_spares.odb ;
+
 # placement with timing repair
-INPUTS_3_place = $(BUILD)/3_1_scan.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
-  flow/common/scan_stitch.tcl flow/common/fanout_tree.tcl flow/common/report.tcl flow/$(DESIGN)/place.tcl
-SETTINGS_3_place = SCAN_TREE_BUFFER PLACE_DENSITY REGISTER_PADDING CLUMP_PADDING PORT_BUFFER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
+INPUTS_3_place = $(BUILD)/3_2_spares.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
+  flow/common/scan_stitch.tcl flow/common/fanout_tree.tcl flow/common/report.tcl flow/common/share_ties.tcl \
+  flow/$(DESIGN)/place.tcl
+SETTINGS_3_place = TIE_SHARE_FANOUT TIE_SHARE_RADIUS SCAN_TREE_BUFFER PLACE_DENSITY PLACE_OVERFLOW REGISTER_PADDING CLUMP_PADDING PORT_BUFFER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
-	$(call layout,flow/$(DESIGN)/place.tcl,DB_IN=$(BUILD)/3_1_scan.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)
+	$(call layout,flow/$(DESIGN)/place.tcl,DB_IN=$(BUILD)/3_2_spares.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)
 
 # clock tree with hold repair
 INPUTS_4_cts = $(BUILD)/3_place.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
   flow/common/clock_report.tcl flow/$(DESIGN)/cts.tcl
-SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN
+SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN SPARE_PREFIX
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
 	$(call layout,flow/$(DESIGN)/cts.tcl,DB_IN=$(BUILD)/3_place.odb)
 

@@ -1,15 +1,5 @@
 DESIGN = kdbf
 
-# release 1.1 adds the PULSE short-gate check to the routed layout of release 1.0.1 by a functional ECO. The flow
-# lays out the 1.0.1 decoder, which is the patch under eco/ reversed on a copy, and ECO = 1 selects the ECO's own
-# build folder, which synthesizes the 1.1 RTL and takes its layout from the flow's final stage
-ECO =
-BASE_BUILD = build/$(DESIGN)
-ECO_BUILD = build/$(DESIGN)_eco
-ECO_PATCH = eco/pulse_short_check.patch
-BASE_RTL = $(BASE_BUILD)/base_rtl
-DECODER_RTL = $(if $(ECO),rtl,$(BASE_RTL))/kdbf_desc_dec.sv
-
 # sources: the top's own logic, with the partition and the PHY as black boxes
 RTL_FILES = \
   rtl/kdbf.sv \
@@ -20,7 +10,7 @@ RTL_FILES = \
   rtl/kdbf_interp.sv \
   rtl/kdbf_interp_cmac.sv \
   rtl/kdbf_beam_dist.sv \
-  $(DECODER_RTL) \
+  rtl/kdbf_desc_dec.sv \
   rtl/kdbf_status_queue.sv \
   rtl/kdbf_out_merge.sv \
   rtl/kdbf_phy_ctrl.sv \
@@ -103,6 +93,26 @@ TIE_LOW = sg13g2_tielo/L_LO
 TIE_HIGH = sg13g2_tiehi/L_HI
 SETUP_MARGIN = 0.0
 RESET_BRANCH_BUFFER = sg13g2_buf_8
+
+# spare cells for metal-only fixes (doc/plan.rst, Spare cells): a cluster of eleven cells with its tie cells beside
+# the descriptor decoder, the status queue, the output merger, the PHY control and the deskew, and then wherever a
+# cell lies farther than the plan's reach from every cluster; the plan's reach leaves 15 um of the target's 150 um to
+# the later placement. The flip-flops' clock pins join the clk port's root net, and a cluster that falls into a
+# fenced strip joins its fence
+SPARE_PREFIX = spare_
+SPARE_CELLS = sg13g2_dfrbp_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_and2_2 sg13g2_or2_2 sg13g2_xor2_1 \
+  sg13g2_mux2_2 sg13g2_a21oi_2 sg13g2_buf_4
+SPARE_ANCHORS = u_dec u_status u_merge u_phy_ctrl u_deskew
+SPARE_REACH = 150
+SPARE_PLAN_REACH = 135
+SPARE_MAX_CLUSTERS = 100
+SPARE_TIE_FANOUT = 8
+SPARE_HIGH_PINS = RESET_B
+SPARE_CLOCK_PINS = CLK
+SPARE_CLOCK_PORT = clk
+SPARE_STRIPS = 1
+# the top's placement pads no register
+REGISTER_PADDING = 0
 
 # clock tree: the core clock's sinks in the window of 4.45 to 4.85 ns, reached through a trunk
 # of delay cells from the north port; the word-clock capture flops on a two-level branch of

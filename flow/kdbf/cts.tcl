@@ -27,6 +27,13 @@ repair_clock_nets
 adopt_strip_cells $block
 detailed_placement
 
+# the spare flip-flops stand on leaves of the tree now, and are held like the rest of their clusters
+foreach inst [$block getInsts] {
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # trunk from the north port down the spine: delay cells ahead of the tree's root bring the
 # mean arrival at the top's flops to the middle of the window
 set_propagated_clock [all_clocks]

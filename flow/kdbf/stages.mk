@@ -4,7 +4,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include flow/kdbf/config.mk
 
-BUILD = $(if $(ECO),$(ECO_BUILD),$(BASE_BUILD))
+BUILD = build/$(DESIGN)
 REPORTS_DIR = $(BUILD)/reports
 SIGNATURE = python3 flow/common/signature.py
 CORNERS = slow fast
@@ -23,14 +23,17 @@ export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_A
 export CAPTURE_BUFFER CAPTURE_LEAF_FANOUT HOLD_MARGIN ROUTED_HOLD_MARGIN ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
 export CAP_SCALE_SLOW CAP_SCALE_FAST
 export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
+export SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT SPARE_HIGH_PINS
+export SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_STRIPS REGISTER_PADDING
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
 
-.PHONY: views synth floorplan place congestion cts global_route route final gds abstract early picture eco-picture FORCE
+.PHONY: views synth floorplan spares place congestion cts global_route route final gds abstract early picture FORCE
 views: $(PART_LEF)
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.png
+spares: $(BUILD)/3_2_spares.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
 congestion: $(BUILD)/3_congestion.txt
 cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts.png
@@ -63,11 +66,6 @@ $(PART_LEF): $(PART_VIEWS)/part_views.sig
 	grep -m1 SIZE $@
 $(addprefix $(PART_VIEWS)/,$(filter %.lib,$(PART_FILES))) $(PART_GDS): $(PART_LEF) ;
 
-# the 1.0.1 decoder
-$(BASE_RTL)/kdbf_desc_dec.sv: rtl/kdbf_desc_dec.sv $(ECO_PATCH)
-	mkdir -p $(@D)
-	patch --reverse --silent --output=- rtl/kdbf_desc_dec.sv $(ECO_PATCH) > $@
-
 # synthesis
 INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl flow/kdbf/cell_count.py $(KIT_FILES)
 SETTINGS_1_synth = DONT_USE_CELLS SYNTH_PARAMETERS
@@ -98,13 +96,21 @@ $(BUILD)/3_1_scan.odb: $(BUILD)/3_1_scan.sig
 	python3 flow/kdbf/scan_chains.py $(BUILD)/3_1_scan.def $(BUILD)/word_clock_flops.txt $(BUILD)/scan_chains.txt
 $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
 
+# spare cells for metal-only fixes, placed after the first global placement and held there
+INPUTS_3_2_spares = $(BUILD)/3_1_scan.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl flow/common/spares.tcl
+SETTINGS_3_2_spares = SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT \
+  SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_STRIPS TIE_LOW TIE_HIGH REGISTER_PADDING
+$(BUILD)/3_2_spares.odb: $(BUILD)/3_2_spares.sig
+	$(call layout,flow/common/spares.tcl,DB_IN=$(BUILD)/3_1_scan.odb SPARE_PLAN=$(BUILD)/spare_plan.txt)
+$(BUILD)/spare_plan.txt: $(BUILD)/3_2_spares.odb ;
+
 # placement with timing repair
-INPUTS_3_place = $(BUILD)/3_1_scan.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
+INPUTS_3_place = $(BUILD)/3_2_spares.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
   flow/common/scan_stitch.tcl flow/kdbf/strips.tcl flow/kdbf/report.tcl flow/kdbf/port_repeaters.tcl \
   flow/kdbf/place.tcl
 SETTINGS_3_place = PLACE_DENSITY SETUP_MARGIN RESET_BRANCH_BUFFER SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
-	$(call layout,flow/kdbf/place.tcl,DB_IN=$(BUILD)/3_1_scan.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)
+	$(call layout,flow/kdbf/place.tcl,DB_IN=$(BUILD)/3_2_spares.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)
 
 # global route of the placement, for the corridors beside the PHY
 $(BUILD)/3_congestion.txt: $(BUILD)/3_place.odb flow/kdbf/congestion.tcl
@@ -115,7 +121,7 @@ $(BUILD)/3_congestion.txt: $(BUILD)/3_place.odb flow/kdbf/congestion.tcl
 INPUTS_4_cts = $(BUILD)/3_place.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl flow/kdbf/clock.tcl \
   flow/kdbf/report.tcl flow/kdbf/clock_report.tcl flow/kdbf/cts.tcl
 SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELLS TAP_BUFFER \
-  CAPTURE_BUFFER CAPTURE_LEAF_FANOUT SETUP_MARGIN HOLD_MARGIN
+  CAPTURE_BUFFER CAPTURE_LEAF_FANOUT SETUP_MARGIN HOLD_MARGIN SPARE_PREFIX
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
 	$(call layout,flow/kdbf/cts.tcl,DB_IN=$(BUILD)/3_place.odb)
 
@@ -127,22 +133,12 @@ SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MA
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 	$(call layout,flow/kdbf/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1)
 
-ifeq ($(ECO),)
 # detailed route, with a last repair on extracted parasitics
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
   flow/common/scale_spef.py flow/kdbf/strips.tcl flow/kdbf/detail_route.tcl
 SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN ROUTED_HOLD_MARGIN CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/kdbf/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
-else
-# the ECO on the routed top of release 1.0.1, checked against its plan. The 1.1 synthesis comes first, so that a
-# change of the RTL reruns the ECO
-INPUTS_5_route = $(BASE_BUILD)/6_final.odb $(BUILD)/1_synth.v $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
-  flow/common/scale_spef.py flow/kdbf/eco.tcl
-SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS FILL_CELLS CAP_SCALE_SLOW CAP_SCALE_FAST
-$(BUILD)/5_route.odb: $(BUILD)/5_route.sig
-	$(call layout,flow/kdbf/eco.tcl,DB_IN=$(BASE_BUILD)/6_final.odb CLOCK_TREE_BUILT=1)
-endif
 
 # extracted timing and the final netlist
 INPUTS_6_final = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
@@ -151,17 +147,6 @@ SETTINGS_6_final = CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sig
 	$(call layout,flow/kdbf/final.tcl,DB_IN=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1)
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
-
-# the ECO'd netlist against the synthesized netlist of release 1.0.1: the proof must find that only the next state
-# of the parameter check's register differs
-ECO_DIFFERENCE = build/equiv/kdbf_eco_difference
-.PHONY: eco_difference
-eco_difference: $(ECO_BUILD)/6_final.v $(BASE_BUILD)/1_synth.v
-	mkdir -p $(dir $(ECO_DIFFERENCE))
-	EQUIV_LAYOUT_KEYS="$(EQUIV_LAYOUT_KEYS_kdbf)" $(EQUIV_DIFFERENCE_RUN) $(BASE_BUILD)/1_synth.v $(ECO_BUILD)/6_final.v \
-	  $(ECO_DIFFERENCE) > $(ECO_DIFFERENCE).log 2>&1
-	python3 checks/eco_points.py $(ECO_DIFFERENCE) --register 'u_dec.word_gates_ok$$_DFF_P_' \
-	  --out $(ECO_DIFFERENCE).txt
 
 # the PHY's pin-only layout, written by its view script
 $(PHY_GDS): scripts/phy_views.py
@@ -216,12 +201,6 @@ export IMAGE_RESOLUTION
 $(BUILD)/%.png: $(BUILD)/%.odb flow/common/picture.tcl
 	DEF_IN=$(BUILD)/$*.def IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/$*.png.log 2>&1
-
-# the ECO's cells and their output nets lit among the parity gates and the word register, in a window of 50 by 90 um
-eco-picture: $(ECO_BUILD)/6_final.odb flow/common/picture.tcl
-	DEF_IN=$(ECO_BUILD)/6_final.def IMAGE_OUT=doc/images/kdbf_eco.png IMAGE_RESOLUTION=0.05 \
-	  IMAGE_AREA="1250 385 1300 475" IMAGE_HIGHLIGHT="u_dec.pulse_short*" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(ECO_BUILD)/eco_picture.log 2>&1
 
 # the document's picture, of the routed top
 picture: $(BUILD)/6_final.odb flow/common/picture.tcl

@@ -48,7 +48,7 @@ CORE_AREA = 2.88 3.78 1252.12 1086.22
 MACRO_HALO = 10
 PIN_LAYER = Metal3
 SIGNAL_LAYERS = Metal2-Metal5
-LANE_COLUMN_DENSITY = 62
+LANE_COLUMN_DENSITY = 60
 MOUTH_WIDTH = 50
 MOUTH_DENSITY = 55
 CHANNEL_DENSITY = 60
@@ -74,18 +74,41 @@ SCAN_TREE_BUFFER = sg13g2_buf_8
 SCAN_IN = scan_in
 SCAN_OUT = scan_out
 
+# spare cells for metal-only fixes (doc/plan.rst, Spare cells): a cluster of eleven cells with its tie cells beside the
+# lane sequencer, the corner-turn control and the coefficient control, and then wherever a cell lies farther than
+# the plan's reach from every cluster; the plan's reach leaves 10 um of the target's 100 um to the later placement.
+# The lane column's density limit takes the gates at their smallest drive here (22 um2 less a cluster than the
+# top's); the cluster's buf_4 drives a long new net. The flip-flops' clock pins join the clk port's root net
+SPARE_PREFIX = spare_
+SPARE_CELLS = sg13g2_dfrbp_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 \
+  sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_4
+SPARE_ANCHORS = u_seq u_ct u_coef
+SPARE_REACH = 100
+SPARE_PLAN_REACH = 90
+SPARE_MAX_CLUSTERS = 100
+SPARE_TIE_FANOUT = 8
+SPARE_HIGH_PINS = RESET_B
+SPARE_CLOCK_PINS = CLK
+SPARE_CLOCK_PORT = clk
+SPARE_STRIPS = 0
+
 # placement
 # the density caps of the lane column and the channels leave the placer less free area than this
 # asks for, so it takes a uniform density of about 0.85 of that area in its place
 PLACE_DENSITY = 0.63
+# the placer's default end at 10% overflow left windows of the lane column 5 to 7 points over the column's mean
+PLACE_OVERFLOW = 0.05
 REGISTER_PADDING = 1
-CLUMP_PADDING = 5
+CLUMP_PADDING = 6
 PORT_BUFFER = sg13g2_buf_2
 # routed wires came out up to 40% heavier than the estimates on the long write-data nets
 SLEW_MARGIN = 20
 CAP_MARGIN = 30
 TIE_LOW = sg13g2_tielo/L_LO
 TIE_HIGH = sg13g2_tiehi/L_HI
+# a tie cell holds up to eight constant inputs within 40 um of it, Liberty's fanout limit
+TIE_SHARE_FANOUT = 8
+TIE_SHARE_RADIUS = 40
 SETUP_MARGIN = 0.1
 
 # clock tree

@@ -7,6 +7,13 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_
 repair_clock_nets
 detailed_placement
 
+# the spare flip-flops stand on leaves of the tree now, and are held like the rest of their clusters
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # port delays count from the mean clock arrival once the tree stands, so the SDC is read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -12,7 +12,7 @@ set_placement_padding -instances [get_cells {u_fifo.* g_lane*.u_lane.accumulator
   -left $::env(CLUMP_PADDING) -right $::env(CLUMP_PADDING)
 
 # timing-driven placement from the first one
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW) \
   -skip_initial_place
 
 # the density cap on the lane column steers global placement alone; the legalizer would
@@ -33,6 +33,13 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_tie_fanout -separation 2 $::env(TIE_LOW)
 repair_tie_fanout -separation 2 $::env(TIE_HIGH)
+
+# neighbouring constant inputs share their tie cells, which gives the lane column back the room that the spare
+# clusters take
+source flow/common/share_ties.tcl
+foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
+  share_ties {*}[split $tie /] $::env(TIE_SHARE_FANOUT) $::env(TIE_SHARE_RADIUS)
+}
 detailed_placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -60,7 +60,7 @@ PART_BUDGET = 4.0
 HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 HANDOFF_CORNERS = slow fast
 
-.PHONY: handoff-layouts handoff-lef handoff-views handoff-budgets check-budgets handoff-sinks handoff-sdc
+.PHONY: handoff-layouts handoff-lef handoff-views handoff-budgets check-budgets handoff-sinks handoff-sdc handoff-spares
 handoff-layouts: kdbf_part-abstract kdbf-gds kdbf-abstract views
 
 # the layouts' own short names in every report: the first digits of each final database's sha256
@@ -74,6 +74,16 @@ handoff-lef: handoff-layouts
 	  ABSTRACT_PIN_LAYERS="west Metal3 east Metal3 north Metal2 south Metal2" ABSTRACT_SUPPLY_LAYER=TopMetal2 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit checks/abstract_lef.tcl > $(HANDOFF_WORK)/kdbf_lef.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/kdbf_lef.log || tail -5 $(HANDOFF_WORK)/kdbf_lef.log; exit $$status
+
+# each level's spare map, from its final DEF, with the settings that the floorplan check reads
+handoff-spares: handoff-layouts
+	@mkdir -p $(HANDOFF_WORK)
+	@$(foreach level,$(LEVELS),$(MAKE) --no-print-directory -s -f checks/config_values.mk CONFIG=flow/$(level)/config.mk \
+	  NAMES="SC_LEF MACRO_LEFS TIE_LOW TIE_HIGH SPARE_PREFIX SPARE_CELLS SPARE_REACH SPARE_HIGH_PINS SPARE_CLOCK_PINS \
+	  SPARE_CLOCK_PORT SPARE_TIE_FANOUT" values > $(HANDOFF_WORK)/$(level)_spare_settings.txt && \
+	  python3 checks/spares.py --def $(LAYOUT_$(level))/6_final.def --settings $(HANDOFF_WORK)/$(level)_spare_settings.txt \
+	    --title "6_final.odb $$(sha256sum $(LAYOUT_$(level))/6_final.odb | cut -c1-12)" \
+	    --out $(HANDOFF_WORK)/$(level)_spares.txt || exit 1;)
 
 # the top's port paths through its Liberty views against flat timing of both levels, at every corner of the views,
 # each arc class held to the limits; VIEW_LIB_DIR and VIEW_WORK let a changed copy of the views be compared
@@ -181,9 +191,10 @@ HANDOFF_ENTRIES = \
   $(foreach corner,slow typ fast,slink_phy_$(corner).lib:views/slink_phy/slink_phy_$(corner).lib:committed:scripts/phy_views.py) \
   kdbf_part_budgets.txt:$(HANDOFF_WORK)/kdbf_part_budgets.txt:handoff-budgets:$(HANDOFF_WORK)/shares \
   kdbf_clock_sinks.txt:$(HANDOFF_WORK)/kdbf_clock_sinks.txt:handoff-sinks:$(SINK_DIR_slow)/clock_report.log \
-  kdbf_views_against_flat.txt:$(HANDOFF_WORK)/kdbf_views_against_flat.txt:handoff-views:$(HANDOFF_WORK)/view
+  kdbf_views_against_flat.txt:$(HANDOFF_WORK)/kdbf_views_against_flat.txt:handoff-views:$(HANDOFF_WORK)/view \
+  $(foreach level,$(LEVELS),$(level)_spares.txt:$(HANDOFF_WORK)/$(level)_spares.txt:handoff-spares:checks/spares.py)
 
-handoff: handoff-layouts handoff-lef handoff-views handoff-budgets handoff-sinks handoff-sdc
+handoff: handoff-layouts handoff-lef handoff-views handoff-budgets handoff-sinks handoff-sdc handoff-spares
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	@$(foreach entry,$(HANDOFF_ENTRIES),cp $(word 2,$(subst :, ,$(entry))) $(HANDOFF)/$(word 1,$(subst :, ,$(entry))) || exit 1;)

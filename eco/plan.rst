@@ -1,6 +1,11 @@
 ECO plan: PULSE short-gate check
 ================================
 
+This is the record of release 1.1's functional ECO. Release 1.2 synthesizes the change into fresh layouts of both
+levels, so the patch and the ECO stage named below now stand only in release 1.1's commit 020b8fc, from which
+``make release-1.1`` rebuilds its layouts. A fix on release 1.2 takes its cells from the spare clusters
+(``doc/plan.rst``, Spare cells) listed in the hand-off's spare maps, ``kdbf_spares.txt`` and ``kdbf_part_spares.txt``.
+
 Release 1.1 rejects a PULSE whose short-gate count S (payload bits 9:0) is over 512, as it already rejects one whose
 gate count N is 0 or over 512 (``doc/plan.rst``, Descriptors). In the RTL the change is one more term of the
 decoder's registered parameter check, ``word_gates_ok`` in ``rtl/kdbf_desc_dec.sv``:

@@ -84,8 +84,20 @@ foreach bterm [$block getBTerms] {
   lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   lappend movable 0
 }
+set ports [expr {[llength $xs] - $cells}]
+
+# and points every 50 um along the middle of each box of SPARE_COVER (um), where the later repair strings its
+# repeaters along long nets that the first placement leaves empty
+foreach {x0 y0 x1 y1} $::env(SPARE_COVER) {
+  set y [expr {int(($y0 + $y1) / 2.0 * $dbu)}]
+  for {set x [expr {$x0 * $dbu}]} {$x <= $x1 * $dbu} {set x [expr {$x + 50 * $dbu}]} {
+    lappend xs [expr {int($x)}]
+    lappend ys $y
+    lappend movable 0
+  }
+}
 set count [llength $xs]
-puts "spares: $cells placed cells and [expr {$count - $cells}] signal ports to reach"
+puts "spares: $cells placed cells, $ports signal ports and [expr {$count - $cells - $ports}] points of long rows to reach"
 
 # the nearest cluster's squared distance from each cell, kept up to date as clusters are added
 set nearest [lrepeat $count 1e30]
@@ -289,6 +301,9 @@ if {$::env(REGISTER_PADDING) > 0} {
   set registers [lmap pair $::env(SCAN_TWINS) {lindex [split $pair :] 1}]
   set_placement_padding -masters $registers -left $::env(REGISTER_PADDING) -right $::env(REGISTER_PADDING)
 }
+
+# supply pins by the floorplan's global connections
+global_connect
 
 # cells in a fenced strip join it (top level), and all are legalized again
 if {$::env(SPARE_STRIPS)} {

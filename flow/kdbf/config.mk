@@ -110,6 +110,8 @@ SPARE_TIE_FANOUT = 8
 SPARE_HIGH_PINS = RESET_B
 SPARE_CLOCK_PINS = CLK
 SPARE_CLOCK_PORT = clk
+# the south strips carry the port nets from the die's ends to the spine, and repair strings repeaters along them
+SPARE_COVER = 0 0 1256 60 1756 0 3012 60
 SPARE_STRIPS = 1
 # the top's placement pads no register
 REGISTER_PADDING = 0

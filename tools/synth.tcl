@@ -2,7 +2,7 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
 # libraries, macros last
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib $::env(SYNTH_LIB_FILES) {
   read_liberty $lib
 }
 set_dont_use $::env(DONT_USE_CELLS)

@@ -80,7 +80,7 @@ handoff-spares: handoff-layouts
 	@mkdir -p $(HANDOFF_WORK)
 	@$(foreach level,$(LEVELS),$(MAKE) --no-print-directory -s -f checks/config_values.mk CONFIG=flow/$(level)/config.mk \
 	  NAMES="SC_LEF MACRO_LEFS TIE_LOW TIE_HIGH SPARE_PREFIX SPARE_CELLS SPARE_REACH SPARE_HIGH_PINS SPARE_CLOCK_PINS \
-	  SPARE_CLOCK_PORT SPARE_TIE_FANOUT" values > $(HANDOFF_WORK)/$(level)_spare_settings.txt && \
+	  SPARE_CLOCK_PORT SPARE_TIE_FANOUT SPARE_USED" values > $(HANDOFF_WORK)/$(level)_spare_settings.txt && \
 	  python3 checks/spares.py --def $(LAYOUT_$(level))/6_final.def --settings $(HANDOFF_WORK)/$(level)_spare_settings.txt \
 	    --title "6_final.odb $$(sha256sum $(LAYOUT_$(level))/6_final.odb | cut -c1-12)" \
 	    --out $(HANDOFF_WORK)/$(level)_spares.txt || exit 1;)

@@ -75,6 +75,7 @@ def plan_of(settings):
         "tie_fanout": int(value("SPARE_TIE_FANOUT")),
         "tie_low": (tie_low, tie_low_pin),
         "tie_high": (tie_high, tie_high_pin),
+        "used": set(settings.get("SPARE_USED", "").split()),
     }
 
 
@@ -151,7 +152,7 @@ def judge(check, layout, lef, settings, lef_paths, start_path=None, chains=None,
     for tag, names in sorted(clusters.items()):
         for name in names:
             component = layout.components[name]
-            if component.master in spares.ties():
+            if component.master in spares.ties() or name in plan["used"]:
                 continue
             for pin, info in spares.pins[component.master].items():
                 if info["use"] in ("POWER", "GROUND"):
@@ -175,19 +176,21 @@ def judge(check, layout, lef, settings, lef_paths, start_path=None, chains=None,
                 members = [c for c in layout.nets[net] if c[0] != "PIN"]
                 if len(drivers) != 1 or not drivers[0][0].startswith(tag + "_"):
                     faults.append(f"{name}/{pin} on {net}, not at a {tie_master} of {tag}")
-                elif any(not c[0].startswith(tag + "_") for c in members):
+                elif any(not c[0].startswith(tag + "_") for c in members if c[0] not in plan["used"]):
                     faults.append(f"{net} leaves {tag}")
                 elif len(members) - 1 > plan["tie_fanout"]:
                     faults.append(f"{net} holds {len(members) - 1} pins, over {plan['tie_fanout']}")
     check.rule("spares tied", not faults,
                f"inputs at their cluster's tie cells ({', '.join(plan['high_pins'])} high, the rest low), "
                f"flip-flop clocks on the {plan['clock_port']} tree, outputs open"
+               + (f", {len(plan['used'])} used by fixes" if plan["used"] else "")
                + (f"; {len(faults)} faults: {'; '.join(faults[:3])}" if faults else ""))
 
     # out of the scan chains
     if chains is not None:
         pattern = re.compile(rf"(^|[:/.]){re.escape(plan['prefix'])}")
-        chained = [flop for chain in chains for flop in chain.flops if pattern.search(flop)]
+        chained = [flop for chain in chains for flop in chain.flops
+                   if pattern.search(flop) and not any(flop.endswith(name) for name in plan["used"])]
         check.rule("spares out of the chains", not chained,
                    f"{len(chained)} spare flip-flops in the {len(chains)} chains"
                    + (f" ({', '.join(chained[:3])})" if chained else ""))
@@ -294,7 +297,7 @@ def write_map(layout, lef, settings, lef_paths, out, title):
              f"inputs held by tie cells ({', '.join(plan['high_pins'])} high, the rest low), outputs open, "
              f"flip-flop clock pins ({', '.join(plan['clock_pins'])}) on the {plan['clock_port']} tree",
              "# cluster centre_x_um centre_y_um",
-             "#   instance master x_um y_um orient [pin=net ...]"]
+             "#   instance master x_um y_um orient [used] [pin=net ...]"]
     for tag in sorted(spares.clusters):
         cx, cy = spares.centre(tag)
         lines.append(f"{tag} {cx:.2f} {cy:.2f}")
@@ -302,8 +305,9 @@ def write_map(layout, lef, settings, lef_paths, out, title):
             component = layout.components[name]
             nets = " ".join(f"{pin}={spares.net_of[(name, pin)]}" for pin in sorted(spares.pins[component.master])
                             if (name, pin) in spares.net_of)
+            used = " used" if name in plan["used"] else ""
             lines.append(f"  {name} {component.master} {component.x:.2f} {component.y:.2f} "
-                         f"{layout_files.ORIENT_NAMES.get(component.orient, component.orient)} {nets}".rstrip())
+                         f"{layout_files.ORIENT_NAMES.get(component.orient, component.orient)}{used} {nets}".rstrip())
     Path(out).write_text("\n".join(lines) + "\n")
     print(f"spare map: {len(spares.clusters)} clusters, {len(spares.names)} cells, written to {out}")
 

@@ -37,9 +37,18 @@ foreach macro $macros {
   dict set channel_of [$macro getName] [expr {($edge + $far) / 2}]
 }
 
+# the clock is left to the tree builder: a driver on it would clock the SRAMs one buffer after
+# the capture flops that its leaves also reach
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [get_full_name [get_nets -of_objects $source]]
+  }
+}
+
 set added 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] ne "SIGNAL" || [$net getName] in $clock_nets} {
     continue
   }
   set groups {}

@@ -1,8 +1,9 @@
 # Spare cells for metal-only fixes (doc/plan.rst, Spare cells). After the first global placement, clusters of the
 # cells in SPARE_CELLS are placed beside the control logic named in SPARE_ANCHORS and then wherever a cell lies
 # farther than SPARE_PLAN_REACH from every cluster. Each cluster holds its inputs at tie cells of its own, leaves its
-# outputs open and is held in place from here on; the flip-flops' clock pins join the root net of the port
-# SPARE_CLOCK_PORT, so that the tree builder gives them leaves. The plan of the clusters goes to SPARE_PLAN.
+# outputs open and is held in place from here on. The flip-flops' clock pins join the root net of the port
+# SPARE_CLOCK_PORT, so that the tree builder gives them leaves, or with SPARE_CLOCK_LEAVES stay open until the tree
+# stage puts each on a leaf nearby. The plan of the clusters goes to SPARE_PLAN.
 source flow/common/open.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -242,7 +243,9 @@ foreach cluster $clusters {
       }
       set pin [$mterm getName]
       if {[[$inst getMaster] isSequential] && $pin in $clock_pins} {
-        $iterm connect $clock_net
+        if {!$::env(SPARE_CLOCK_LEAVES)} {
+          $iterm connect $clock_net
+        }
         lappend flops $inst
       } elseif {$pin in $high_pins} {
         lappend high_list $iterm

@@ -23,7 +23,7 @@ export CAP_SCALE_SLOW CAP_SCALE_TYP CAP_SCALE_FAST
 export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 export KIT_SLOW_LIB_FILES KIT_FAST_LIB_FILES CAP_SCALE_KIT_SLOW CAP_SCALE_KIT_FAST ECO_SETUP_MARGIN
 export SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT SPARE_HIGH_PINS
-export SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_STRIPS SPARE_COVER TIE_SHARE_FANOUT TIE_SHARE_RADIUS
+export SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER TIE_SHARE_FANOUT TIE_SHARE_RADIUS
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
@@ -55,9 +55,11 @@ $(BUILD)/%.sig: $$(INPUTS_$$*) FORCE
 	@$(SIGNATURE) $@ $(INPUTS_$*) -- $(foreach name,$(SETTINGS_$*),$(name)=$($(name)))
 FORCE:
 
-# synthesis
-INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(KIT_FILES)
-SETTINGS_1_synth = DONT_USE_CELLS SYNTH_PARAMETERS
+# synthesis, on the slow corner's cell Liberty unless the level names another revision
+SYNTH_LIB_FILES ?= $(SLOW_LIB_FILES)
+export SYNTH_LIB_FILES
+INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(KIT_FILES) $(SYNTH_LIB_FILES)
+SETTINGS_1_synth = DONT_USE_CELLS SYNTH_PARAMETERS SYNTH_LIB_FILES
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 	@mkdir -p $(REPORTS_DIR)
 	NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(BUILD)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
@@ -88,7 +90,7 @@ $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
 # spare cells for metal-only fixes, placed after the first global placement and held there
 INPUTS_3_2_spares = $(BUILD)/3_1_scan.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/spares.tcl
 SETTINGS_3_2_spares = SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT \
-  SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_STRIPS SPARE_COVER TIE_LOW TIE_HIGH REGISTER_PADDING SCAN_TWINS
+  SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER TIE_LOW TIE_HIGH REGISTER_PADDING SCAN_TWINS
 $(BUILD)/3_2_spares.odb: $(BUILD)/3_2_spares.sig
 	$(call layout,flow/common/spares.tcl,DB_IN=$(BUILD)/3_1_scan.odb SPARE_PLAN=$(BUILD)/spare_plan.txt)
 $(BUILD)/spare_plan.txt: $(BUILD)/3_2_spares.odb ;
@@ -103,8 +105,9 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
 
 # clock tree with hold repair
 INPUTS_4_cts = $(BUILD)/3_place.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
-  flow/common/clock_report.tcl flow/$(DESIGN)/cts.tcl
-SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN SPARE_PREFIX
+  flow/common/clock_report.tcl flow/common/spare_clocks.tcl flow/$(DESIGN)/cts.tcl
+SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN SPARE_PREFIX \
+  SPARE_CLOCK_PORT SPARE_CLOCK_PINS SPARE_CLOCK_LEAVES
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
 	$(call layout,flow/$(DESIGN)/cts.tcl,DB_IN=$(BUILD)/3_place.odb)
 

@@ -89,6 +89,9 @@ SCAN_OUT = scan_out
 
 # placement
 PLACE_DENSITY = 0.60
+# the legalizer found no room for a register that the placer left in a far-stage fence at the spine's
+# north-west, where the spine is densest, so the placer ends at half its default overflow
+PLACE_OVERFLOW = 0.05
 TIE_LOW = sg13g2_tielo/L_LO
 TIE_HIGH = sg13g2_tiehi/L_HI
 SETUP_MARGIN = 0.0
@@ -97,10 +100,12 @@ RESET_BRANCH_BUFFER = sg13g2_buf_8
 # spare cells for metal-only fixes (doc/plan.rst, Spare cells): a cluster of eleven cells with its tie cells beside
 # the descriptor decoder, the status queue, the output merger, the PHY control and the deskew, and then wherever a
 # cell lies farther than the plan's reach from every cluster; the plan's reach leaves 15 um of the target's 150 um to
-# the later placement. The flip-flops' clock pins join the clk port's root net, and a cluster that falls into a
-# fenced strip joins its fence
+# the later placement. The flip-flop is the scan twin with its scan pins tied low, so that a fix can stitch it into a
+# chain. Its clock pin joins the clk port's root net, and a cluster that falls into a fenced strip joins its fence.
+# SPARE_USED lists the spares that a fix has taken, which the floorplan check no longer holds to their ties
 SPARE_PREFIX = spare_
-SPARE_CELLS = sg13g2_dfrbp_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_and2_2 sg13g2_or2_2 sg13g2_xor2_1 \
+SPARE_USED =
+SPARE_CELLS = sg13g2_sdfrbp_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_and2_2 sg13g2_or2_2 sg13g2_xor2_1 \
   sg13g2_mux2_2 sg13g2_a21oi_2 sg13g2_buf_4
 SPARE_ANCHORS = u_dec u_status u_merge u_phy_ctrl u_deskew
 SPARE_REACH = 150
@@ -110,6 +115,8 @@ SPARE_TIE_FANOUT = 8
 SPARE_HIGH_PINS = RESET_B
 SPARE_CLOCK_PINS = CLK
 SPARE_CLOCK_PORT = clk
+# ungated leaves of clk stand up to 1.3 mm apart at the top, so the spare flip-flops join the root and get leaves
+SPARE_CLOCK_LEAVES = 0
 # the south strips carry the port nets from the die's ends to the spine, and repair strings repeaters along them
 SPARE_COVER = 0 0 1256 60 1756 0 3012 60
 SPARE_STRIPS = 1
@@ -139,6 +146,9 @@ HOLD_MARGIN = 0.05
 CAP_SCALE_SLOW = 1.12
 CAP_SCALE_FAST = 0.88
 ROUTED_HOLD_MARGIN = 0.05
+# repair at global route stopped at zero slack on the FFT's butterfly paths (+0.021 ns), and the routed
+# layout kept what it was given, so repair on the routes aims for a margin
+ROUTE_SETUP_MARGIN = 0.2
 # the corridors beside the PHY carry the strips' and the lower partitions' streams upright, so
 # no vertical Metal4 track is held back
 ROUTE_ADJUSTMENTS = Metal2 0.25 Metal3 0.15 Metal4 0 Metal5 0.1 TopMetal1 0.1

@@ -1,6 +1,7 @@
 source flow/common/open.tcl
 source flow/kdbf/strips.tcl
 source flow/kdbf/clock.tcl
+source flow/common/spare_clocks.tcl
 set block [ord::get_db_block]
 
 # word-clock capture flops on a two-level branch beside the PHY, one first-level buffer a lane,
@@ -23,11 +24,15 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_TOOL_ARGS)
 reroot $first_level $word_root
+if {$::env(SPARE_CLOCK_LEAVES)} {
+  attach_spare_clocks $block $::env(SPARE_CLOCK_PORT) $::env(SPARE_PREFIX) $::env(SPARE_CLOCK_PINS) \
+    $::env(CTS_CLUSTER_SIZE)
+}
 repair_clock_nets
 adopt_strip_cells $block
 detailed_placement
 
-# the spare flip-flops stand on leaves of the tree now, and are held like the rest of their clusters
+# the spare flip-flops are held like the rest of their clusters once on their leaves
 foreach inst [$block getInsts] {
   if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
     $inst setDoNotTouch 1

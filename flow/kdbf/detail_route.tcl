@@ -15,7 +15,7 @@ source flow/common/extract.tcl
 global_route -start_incremental
 remove_fillers
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
 adopt_strip_cells $block
 detailed_placement

@@ -40,7 +40,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 adopt_strip_cells $block
 detailed_placement

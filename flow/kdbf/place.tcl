@@ -26,7 +26,7 @@ foreach {name loads} [list partition_reset $partition_loads top_reset $top_loads
 }
 
 # timing-driven placement from the first one
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW) \
   -skip_initial_place
 estimate_parasitics -placement
 

@@ -18,13 +18,13 @@ export PIN_LAYER_SIDE PIN_LAYER_NORTH_SOUTH SIGNAL_LAYERS
 export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export STRAP_TM2_WIDTH STRAP_TM2_PITCH STRAP_TM2_START ANALOG_STRAP_WIDTH
 export SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_MAX_LENGTH SCAN_ENABLE SCAN_IN SCAN_OUT
-export PLACE_DENSITY TIE_LOW TIE_HIGH SETUP_MARGIN RESET_BRANCH_BUFFER
+export PLACE_DENSITY PLACE_OVERFLOW TIE_LOW TIE_HIGH SETUP_MARGIN RESET_BRANCH_BUFFER
 export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELLS TAP_BUFFER
-export CAPTURE_BUFFER CAPTURE_LEAF_FANOUT HOLD_MARGIN ROUTED_HOLD_MARGIN ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
+export CAPTURE_BUFFER CAPTURE_LEAF_FANOUT HOLD_MARGIN ROUTED_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
 export CAP_SCALE_SLOW CAP_SCALE_FAST
 export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 export SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT SPARE_HIGH_PINS
-export SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_STRIPS SPARE_COVER REGISTER_PADDING
+export SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER REGISTER_PADDING
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
@@ -66,9 +66,11 @@ $(PART_LEF): $(PART_VIEWS)/part_views.sig
 	grep -m1 SIZE $@
 $(addprefix $(PART_VIEWS)/,$(filter %.lib,$(PART_FILES))) $(PART_GDS): $(PART_LEF) ;
 
-# synthesis
-INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl flow/kdbf/cell_count.py $(KIT_FILES)
-SETTINGS_1_synth = DONT_USE_CELLS SYNTH_PARAMETERS
+# synthesis, on the slow corner's cell Liberty unless the level names another revision
+SYNTH_LIB_FILES ?= $(SLOW_LIB_FILES)
+export SYNTH_LIB_FILES
+INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl flow/kdbf/cell_count.py $(KIT_FILES) $(SYNTH_LIB_FILES)
+SETTINGS_1_synth = DONT_USE_CELLS SYNTH_PARAMETERS SYNTH_LIB_FILES
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 	@mkdir -p $(REPORTS_DIR)
 	NETLIST=$@ SYNTH_STAGES_DIR=$(BUILD)/synth_stages \
@@ -99,7 +101,7 @@ $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
 # spare cells for metal-only fixes, placed after the first global placement and held there
 INPUTS_3_2_spares = $(BUILD)/3_1_scan.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl flow/common/spares.tcl
 SETTINGS_3_2_spares = SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT \
-  SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_STRIPS SPARE_COVER TIE_LOW TIE_HIGH REGISTER_PADDING
+  SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER TIE_LOW TIE_HIGH REGISTER_PADDING
 $(BUILD)/3_2_spares.odb: $(BUILD)/3_2_spares.sig
 	$(call layout,flow/common/spares.tcl,DB_IN=$(BUILD)/3_1_scan.odb SPARE_PLAN=$(BUILD)/spare_plan.txt)
 $(BUILD)/spare_plan.txt: $(BUILD)/3_2_spares.odb ;
@@ -108,7 +110,7 @@ $(BUILD)/spare_plan.txt: $(BUILD)/3_2_spares.odb ;
 INPUTS_3_place = $(BUILD)/3_2_spares.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
   flow/common/scan_stitch.tcl flow/kdbf/strips.tcl flow/kdbf/report.tcl flow/kdbf/port_repeaters.tcl \
   flow/kdbf/place.tcl
-SETTINGS_3_place = PLACE_DENSITY SETUP_MARGIN RESET_BRANCH_BUFFER SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
+SETTINGS_3_place = PLACE_DENSITY PLACE_OVERFLOW SETUP_MARGIN RESET_BRANCH_BUFFER SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
 	$(call layout,flow/kdbf/place.tcl,DB_IN=$(BUILD)/3_2_spares.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)
 
@@ -119,16 +121,16 @@ $(BUILD)/3_congestion.txt: $(BUILD)/3_place.odb flow/kdbf/congestion.tcl
 
 # clock tree, trunk and timing repair
 INPUTS_4_cts = $(BUILD)/3_place.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl flow/kdbf/clock.tcl \
-  flow/kdbf/report.tcl flow/kdbf/clock_report.tcl flow/kdbf/cts.tcl
+  flow/kdbf/report.tcl flow/kdbf/clock_report.tcl flow/common/spare_clocks.tcl flow/kdbf/cts.tcl
 SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELLS TAP_BUFFER \
-  CAPTURE_BUFFER CAPTURE_LEAF_FANOUT SETUP_MARGIN HOLD_MARGIN SPARE_PREFIX
+  CAPTURE_BUFFER CAPTURE_LEAF_FANOUT SETUP_MARGIN HOLD_MARGIN SPARE_PREFIX SPARE_CLOCK_PORT SPARE_CLOCK_PINS SPARE_CLOCK_LEAVES
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
 	$(call layout,flow/kdbf/cts.tcl,DB_IN=$(BUILD)/3_place.odb)
 
 # global route with repairs, antenna diodes and fill
 INPUTS_5_1_global_route = $(BUILD)/4_cts.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl \
   flow/kdbf/report.tcl flow/kdbf/global_route.tcl
-SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ANTENNA_DIODE \
+SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN HOLD_MARGIN ANTENNA_DIODE \
   ANTENNA_MARGIN FILL_CELLS
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 	$(call layout,flow/kdbf/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1)
@@ -136,7 +138,7 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 # detailed route, with a last repair on extracted parasitics
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
   flow/common/scale_spef.py flow/kdbf/strips.tcl flow/kdbf/detail_route.tcl
-SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SETUP_MARGIN ROUTED_HOLD_MARGIN CAP_SCALE_SLOW CAP_SCALE_FAST
+SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTED_HOLD_MARGIN CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/kdbf/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
 

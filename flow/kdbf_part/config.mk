@@ -38,6 +38,9 @@ SITE = CoreSite
 # synthesis
 DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_PARAMETERS =
+# the later cell Liberty reads the lane's multiplier paths up to 0.3 ns slower than the platform's copy, so
+# the logic is mapped on it
+SYNTH_LIB_FILES = $(KIT_SLOW_LIB_FILES)
 
 # floorplan
 # 1,255 x 1,090 um: the routed cells take 0.40 mm2, which fills the 0.64 mm2 of rows beside the
@@ -48,7 +51,8 @@ CORE_AREA = 2.88 3.78 1252.12 1086.22
 MACRO_HALO = 10
 PIN_LAYER = Metal3
 SIGNAL_LAYERS = Metal2-Metal5
-LANE_COLUMN_DENSITY = 60
+# the spare clusters take about 2 points of each lane-column window that holds one
+LANE_COLUMN_DENSITY = 59
 MOUTH_WIDTH = 50
 MOUTH_DENSITY = 55
 CHANNEL_DENSITY = 60
@@ -78,9 +82,12 @@ SCAN_OUT = scan_out
 # lane sequencer, the corner-turn control and the coefficient control, and then wherever a cell lies farther than
 # the plan's reach from every cluster; the plan's reach leaves 10 um of the target's 100 um to the later placement.
 # The lane column's density limit takes the gates at their smallest drive here (22 um2 less a cluster than the
-# top's); the cluster's buf_4 drives a long new net. The flip-flops' clock pins join the clk port's root net
+# top's); the cluster's buf_4 drives a long new net. The flip-flop is the scan twin with its scan pins tied low, so
+# that a fix can stitch it into a chain. SPARE_USED lists the spares that a fix has taken, which the floorplan check
+# no longer holds to their ties
 SPARE_PREFIX = spare_
-SPARE_CELLS = sg13g2_dfrbp_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 \
+SPARE_USED =
+SPARE_CELLS = sg13g2_sdfrbp_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 \
   sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_4
 SPARE_ANCHORS = u_seq u_ct u_coef
 SPARE_REACH = 100
@@ -90,6 +97,8 @@ SPARE_TIE_FANOUT = 8
 SPARE_HIGH_PINS = RESET_B
 SPARE_CLOCK_PINS = CLK
 SPARE_CLOCK_PORT = clk
+# a leaf of its own for each spare flip-flop would crowd the lane column, so each joins the nearest ungated leaf
+SPARE_CLOCK_LEAVES = 1
 SPARE_COVER = 
 SPARE_STRIPS = 0
 
@@ -110,7 +119,8 @@ TIE_HIGH = sg13g2_tiehi/L_HI
 # a tie cell holds up to eight constant inputs within 40 um of it, Liberty's fanout limit
 TIE_SHARE_FANOUT = 8
 TIE_SHARE_RADIUS = 40
-SETUP_MARGIN = 0.1
+# the later cell Liberty reads the lane's multiplier paths up to 0.3 ns slower, and the routed ECO only sizes
+SETUP_MARGIN = 0.3
 
 # clock tree
 CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16

@@ -1,13 +1,18 @@
 source flow/common/open.tcl
+source flow/common/spare_clocks.tcl
 
 # clock tree, SRAM clock pins among the sinks
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_TOOL_ARGS)
+if {$::env(SPARE_CLOCK_LEAVES)} {
+  attach_spare_clocks [ord::get_db_block] $::env(SPARE_CLOCK_PORT) $::env(SPARE_PREFIX) $::env(SPARE_CLOCK_PINS) \
+    $::env(CTS_CLUSTER_SIZE)
+}
 repair_clock_nets
 detailed_placement
 
-# the spare flip-flops stand on leaves of the tree now, and are held like the rest of their clusters
+# the spare flip-flops are held like the rest of their clusters once on their leaves
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
     $inst setDoNotTouch 1

@@ -195,6 +195,16 @@ def judge(check, layout, lef, settings, lef_paths, start_path=None, chains=None,
                    f"{len(chained)} spare flip-flops in the {len(chains)} chains"
                    + (f" ({', '.join(chained[:3])})" if chained else ""))
 
+        # a spare flip-flop that a fix puts to use joins a chain, so that the block stays fully scanned
+        members = {flop for chain in chains for flop in chain.flops}
+        used_flops = sorted(name for name in plan["used"] if name in layout.components
+                            and spares.pins[layout.components[name].master].keys() & set(plan["clock_pins"]))
+        unchained = [name for name in used_flops if not any(flop.endswith(name) for flop in members)]
+        if used_flops:
+            check.rule("used spares in the chains", not unchained,
+                       f"{len(used_flops) - len(unchained)} of {len(used_flops)} used spare flip-flops in a chain"
+                       + (f"; not {', '.join(unchained[:3])}" if unchained else ""))
+
     # placed where planned: the clusters of the stage's plan, each centre near its place there, and every spare where
     # the spare stage left it
     if plan_path:

@@ -511,7 +511,7 @@ counter bit, a qualifying term, an inverted enable, a parity term, a select, a b
 ==============================  ===========================================  ======================================
 cell                            top (each cluster)                           partition (each cluster)
 ==============================  ===========================================  ======================================
-flip-flop with reset            1 ``sg13g2_dfrbp_1``                         1 ``sg13g2_dfrbp_1``
+flip-flop with reset            1 ``sg13g2_sdfrbp_1``                        1 ``sg13g2_sdfrbp_1``
 inverter                        2 ``sg13g2_inv_2``                           2 ``sg13g2_inv_1``
 nand2, nor2, and2, or2          1 each, ``_2``                               1 each, ``_1``
 xor2                            1 ``sg13g2_xor2_1``                          1 ``sg13g2_xor2_1``
@@ -521,34 +521,43 @@ buffer                          1 ``sg13g2_buf_4``                           1 `
 tie cells                       3 ``sg13g2_tielo``, 1 ``sg13g2_tiehi``       the same
 ==============================  ===========================================  ======================================
 
-The eleven cells take 167 um2 at the top and 145 um2 in the partition, and the four tie cells 29 um2. The partition
-takes the gates at their smallest drive because of the lane column's density limit below; its ``buf_4`` drives a
-long new net in either level.
+The eleven cells take 190.5 um2 at the top and 168.7 um2 in the partition, and the four tie cells 29.0 um2. The
+partition takes the gates at their smallest drive because of the lane column's density limit below. The ``buf_4``
+drives a long new net in either level. The flip-flop is the kit's scan flop with reset, so that a fix that puts it to
+use can also stitch it into a neighbouring chain in metal and keep the block fully scanned.
 
 How they are held:
 
-- Every input is tied through the cluster's own tie cells: ``RESET_B`` of the flip-flop high, every other input low.
-  A tie cell holds at most eight inputs, the cells' Liberty fanout limit, so a cluster has three tie-low cells and
-  one tie-high cell. Outputs are left open. A fix lifts an input off its tie net in metal and wires it to its new
+- Every input is tied through the cluster's own tie cells: ``RESET_B`` of the flip-flop high, every other input
+  low, the scan input ``SCD`` and scan enable ``SCE`` included. A tie cell holds at most eight inputs, the cells'
+  Liberty fanout limit, so a cluster has three tie-low cells and one tie-high cell. Outputs are left open. A fix lifts an input off its tie net in metal and wires it to its new
   net; the tie cells stay.
 - Each spare and tie cell is named ``spare_cNN_CELL_K`` after its cluster ``NN``, placed once, and then held: its
   place is fixed for every later stage (the legalizer, the tree, the repairs and the fill move round it), and the
   gates, tie cells and tie nets are ``dont_touch`` from the start, so that no repair resizes, buffers or removes
   them. The flip-flops become ``dont_touch`` once the clock tree stands, because the tree builder stops on a sink it
   may not touch.
-- The flip-flops are the kit's plain ``sg13g2_dfrbp_1``, not its scan flop, and stand in no scan chain.
+- The flip-flops stand in no scan chain while they are spare. A fix that uses one lists it in ``SPARE_USED`` of the
+  level's flow settings, and the floorplan check then no longer holds that cell to its ties, nor keeps it out of
+  the chains.
 
-**Spare flip-flops sit on leaves of the clock tree.** Their clock pins join the ``clk`` port's root net before the
-tree is built, so the tree builder gives them leaves like any other register; they count in the clock report and are
-held to the same insertion and skew targets. A clock tied off until a fix connects it was the alternative, and is
-worse on three counts. The fix would have to bring the clock to the flip-flop from a leaf buffer that already drives
-its eight sinks, so it needs a new leaf, and its arrival would then differ from the other registers' by whatever
-that new leaf gives, which is not known before the fix and is checked only after it. A register whose clock pin is
-tied is unclocked, which the sign-off's constraint check counts against the layout. And a leaf costs little: one
-flip-flop a cluster, 47 at the top and 63 in each partition, against about 15,600 sinks, with their clock pin's share
-of the tree's power. With its data input tied low and its reset high, a spare flip-flop loads 0 at each clock edge in
-every mode: in scan capture and shift it changes nothing, since it feeds nothing and is in no chain, and after
-power-up it holds an unknown value until the first edge, which also reaches nothing.
+**Spare flip-flops sit on leaves of the clock tree**, so they count in the clock report and are held to the same
+insertion and skew targets as every other register. A clock tied off until a fix connects it was the alternative,
+and is worse on two counts. The fix would have to bring the clock to the flip-flop from a leaf buffer that may already
+drive its eight sinks, so it could need a new leaf, whose arrival is not known before the fix and is checked only
+after it. And a register whose clock pin is tied is unclocked, which the sign-off's constraint check counts against
+the layout. The two levels reach the leaves differently:
+
+- At the top the spare flip-flops' clock pins join the ``clk`` port's root net before the tree is built, and the
+  tree builder gives them leaves like any other register. Ungated leaves of ``clk`` stand up to 1.3 mm apart there,
+  since most registers sit behind clock gates, so a spare could not borrow one nearby.
+- In the partition a leaf of its own for each spare flip-flop would have taken 36 extra ``buf_8`` cells, several of
+  them in the lane column. The clock pins stay open until the tree stands, and the tree stage then puts each on the
+  nearest ungated leaf of ``clk`` that has room under the fanout of eight (``flow/common/spare_clocks.tcl``).
+
+With its data and scan inputs tied low and its reset high, a spare flip-flop loads 0 at each clock edge in every
+mode. In scan capture and shift it changes nothing, since it feeds nothing and is in no chain, and after power-up it
+holds an unknown value until the first edge, which also reaches nothing.
 
 Where they go. The spare stage runs after the first global placement, which orders the scan chains, and before the
 timing-driven placement, which then places every other cell round the fixed clusters. It legalizes the first
@@ -562,7 +571,9 @@ placement, and then:
 2. covers the rest. While some cell, or some signal port whose buffer placement will add, lies farther than the
    plan's reach from every cluster, a cluster is placed at the movable cell nearest the centre of the uncovered cells
    within that reach of the farthest one. A port wired only to a block's pins, such as the link pads to the PHY, gets
-   no buffer and is left out. The plan's reach is the target less a margin for the later placement: 135 um of 150 at
+   no buffer and is left out. At the top, points every 50 um along the south strips count as cells too, since the
+   first placement leaves the strips' middle empty and the later repair strings repeaters along their port nets
+   there (``SPARE_COVER``). The plan's reach is the target less a margin for the later placement: 135 um of 150 at
    the top, 90 um of 100 in the partition.
 3. places each cluster's cells in two rows round its point and legalizes. A start is taken only among movable cells
    outside fences that the cluster may not join, so that no cluster is pushed out of the held capture rows or the
@@ -570,22 +581,28 @@ placement, and then:
 
 The stage writes the clusters' planned places to ``spare_plan.txt`` beside its database, and the project's floorplan
 check holds the routed layout to them (``checks/spares.py``): every cluster holds the cells above, each input sits on
-a tie net of its own cluster within the fanout of eight or on the ``clk`` tree, outputs are open, no spare flip-flop
+a tie net of its own cluster within the fanout of eight or on the ``clk`` tree, unless ``SPARE_USED`` lists the cell, outputs are open, no spare flip-flop
 is in a chain, every spare and tie cell stands where the spare stage put it, each cluster's centre lies within 40 um
 of its planned place, and every standard cell lies within the target reach of a cluster's centre.
 
-How many. At the top about 1% of the cells was asked for, about 370 spare cells or 34 clusters. The reach of 150 um
-needs more: the spine and the ends of the south strips take 47 clusters, 517 spare cells, which is 1.4% of the
-level's cells. In the partition the reach of 100 um needs 63 clusters, 693 spare cells, 2.4% of its cells, while the
-lane column's densest 100 um window must stay at or under 65%. The partition's first layout with spares put 68.1% in
-that window (``runs/spares.rst``), since the clusters add about 2% to each window of a column that was already at
-64.6%. Three changes give the room back without touching the outline:
+How many. At the top about 1% of the cells was asked for, about 390 spare cells or 35 clusters. The reach of 150 um
+needs more: the spine, the ends of the south strips and the strips' long port nets take 53 clusters, 583 spare
+cells, which is 1.5% of the level's cells. In the partition the reach of 100 um needs 61 clusters, 671 spare cells,
+2.4% of its cells, while the lane column's densest 100 um window must stay at or under 65%. The partition's first
+layout with spares put 68.1% in that window (``runs/spares.rst``), since a cluster adds about 2 points to the window
+that holds it in a column that was already at 64.6%. Four changes give the room back without touching the outline
+or the reach:
 
 - the flip-flops' reset pins, tied high, share their tie cells: the fanout repair gives each its own, 2,246 tie-high
   cells, and neighbours within 40 um now share one, up to eight, which leaves about 330 and frees about 0.014 mm2;
 - the gates of the partition's clusters are taken at their smallest drive, 22 um2 less a cluster;
-- the lane column's density cap for global placement goes from 62% to 60%, and the clumps of output FIFO and
-  accumulator registers get one more site of padding each side.
+- the spare flip-flops borrow existing leaves of the clock tree rather than a leaf buffer each;
+- the lane column's density cap for global placement goes from 62% to 59%, the global placement ends at 5%
+  overflow, and the clumps of output FIFO and accumulator registers get one more site of padding each side.
+
+The lower cap spreads the lane's multiplier, whose paths the kit's later cell Liberty reads up to 0.3 ns slower than
+the platform's copy. To keep release 1.1's margin on the later files, the partition's logic is mapped on the later
+revision, and its repairs aim for 0.3 ns of setup slack on the platform's copy (``runs/spares.rst``).
 
 The spare map of each level, in the hand-off set, lists every cluster with its centre and every cell with its master,
 place, orientation and the nets on its pins. A metal-only fix reads its cells from there.
@@ -666,4 +683,6 @@ commit                  change and its reason
 release 1.1             ``word_gates_ok`` in ``kdbf_desc_dec`` also requires S of 512 or less, for the changed
                         rule of Descriptors. The change is taken into the routed top of release 1.0.1 as a
                         functional ECO (``eco/plan.rst``, ``runs/kdbf-eco.rst``), and the partition is unchanged.
+release 1.2             No RTL change. The RTL of release 1.1 is synthesized into fresh layouts of both levels,
+                        which hold the spare cells above (Spare cells) for metal-only fixes.
 ======================  ============================================================================================

@@ -43,12 +43,32 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # a driver left without its wires, or with loads missing from them, means the files do not belong together or the
-# net has no load
+# net has no load; an output pin on no net at all, as the spare cells' are, has no wires to read
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {[regexp {Found (\d+) unannotated drivers.(.*)Found (\d+) partially unannotated drivers.(.*)} $annotation -> \
     bare bare_names partial partial_names]} {
-  set text "parasitics: $bare drivers without and $partial with incomplete parasitics, [llength $partitions]\
-    partitions read by path"
+  set open 0
+  set wired {}
+  foreach name [split $bare_names "\n"] {
+    set name [string trim $name]
+    if {$name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+      incr open
+    } else {
+      lappend wired $name
+    }
+  }
+  if {$open + [llength $wired] != $bare} {
+    rule 0 "parasitics: $bare drivers without parasitics counted, [expr {$open + [llength $wired]}] listed"
+    exit 1
+  }
+  set bare [llength $wired]
+  set bare_names $wired
+  set text "parasitics: $bare drivers without and $partial with incomplete parasitics, $open open outputs,\
+    [llength $partitions] partitions read by path"
   set names [lrange [concat $bare_names $partial_names] 0 2]
   if {[llength $names]} {
     append text ", such as [join $names {, }]"

@@ -1,34 +1,57 @@
 # spare flip-flops onto leaves of the built tree: each clock pin joins the nearest leaf of the port's
-# tree that drives registers and has room under the leaf fanout, so that no leaf is built for a spare alone
+# tree, a net that drives registers and no buffer or clock gate, with room under the leaf fanout, so that
+# no leaf is built for a spare alone. A leaf that clocks a macro is left as it is, since a later clock
+# there takes from the hold of the macro's inputs
 proc attach_spare_clocks {block port prefix clock_pins fanout} {
-  set buffers [dict create]
+  set kinds [dict create]
   set leaves {}
   set queue [list [[$block findBTerm $port] getNet]]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     set registers 0
+    set branches 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![dict exists $buffers $master]} {
+      if {![dict exists $kinds $master]} {
         set cells [get_lib_cells -quiet */$master]
-        dict set buffers $master [expr {[llength $cells] > 0 && [get_property [lindex $cells 0] is_buffer]}]
+        set kind other
+        if {[llength $cells] > 0 && [get_property [lindex $cells 0] is_buffer]} {
+          set kind buffer
+        } elseif {[llength $cells] > 0 && [get_property [lindex $cells 0] is_clock_gate]} {
+          set kind gate
+        } elseif {[[$inst getMaster] isBlock]} {
+          set kind macro
+        } elseif {[[$inst getMaster] isSequential]} {
+          set kind register
+        }
+        dict set kinds $master $kind
       }
-      if {[dict get $buffers $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
+      switch [dict get $kinds $master] {
+        buffer {
+          incr branches
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend queue [$output getNet]
+            }
           }
         }
-      } elseif {[[$inst getMaster] isSequential] && ![string match $prefix* [$inst getName]]} {
-        incr registers
+        gate -
+        macro {
+          incr branches
+        }
+        register {
+          if {![string match $prefix* [$inst getName]]} {
+            incr registers
+          }
+        }
       }
     }
-    if {$registers > 0} {
+    if {$registers > 0 && $branches == 0} {
       set driver [$net getFirstOutput]
       if {$driver ne "NULL"} {
         lassign [[$driver getInst] getLocation] x y

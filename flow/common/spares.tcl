@@ -210,6 +210,50 @@ while {1} {
   }
 }
 
+# a reach cluster that shares a 100 um window with another adds its area to that window twice, so it is dropped
+# where the others still hold every cell within the plan's reach and half its margin; the last ones placed go first
+set window [expr {$::env(SPARE_WINDOW) * $dbu}]
+set target2 [expr {double(($::env(SPARE_PLAN_REACH) + $::env(SPARE_REACH)) / 2.0 * $dbu) ** 2}]
+if {$window > 0} {
+  for {set k [expr {[llength $clusters] - 1}]} {$k >= 0} {incr k -1} {
+    lassign [lindex $clusters $k] kind kx ky
+    if {$kind ne "reach"} {
+      continue
+    }
+    set others [lreplace $clusters $k $k]
+    set shared 0
+    foreach other $others {
+      lassign $other - ox oy
+      if {abs($ox - $kx) < $window && abs($oy - $ky) < $window} {
+        set shared 1
+      }
+    }
+    if {!$shared} {
+      continue
+    }
+    set held 1
+    for {set i 0} {$i < $count && $held} {incr i} {
+      set px [lindex $xs $i]
+      set py [lindex $ys $i]
+      if {(double($px - $kx) ** 2 + double($py - $ky) ** 2) > $target2 * 4} {
+        continue
+      }
+      set best 1e30
+      foreach other $others {
+        lassign $other - ox oy
+        set best [expr {min($best, double($px - $ox) ** 2 + double($py - $oy) ** 2)}]
+      }
+      if {$best > $target2} {
+        set held 0
+      }
+    }
+    if {$held} {
+      puts "spares: reach cluster at ([expr {$kx / $dbu}], [expr {$ky / $dbu}]) dropped, it shares a window"
+      set clusters $others
+    }
+  }
+}
+
 # the clusters' cells in two rows around their start, tie cells last; the legalizer then takes each to the nearest
 # free site
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -110,6 +110,8 @@ SPARE_CELLS = sg13g2_sdfrbp_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_no
 SPARE_ANCHORS = u_dec u_status u_merge u_phy_ctrl u_deskew
 SPARE_REACH = 150
 SPARE_PLAN_REACH = 135
+# the top has no density window to hold, so no reach cluster is dropped
+SPARE_WINDOW = 0
 SPARE_MAX_CLUSTERS = 100
 SPARE_TIE_FANOUT = 8
 SPARE_HIGH_PINS = RESET_B
@@ -132,8 +134,10 @@ CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.3
 # the placement's estimate prices the tree 0.07 to 0.19 ns slower than the extracted layout. A
 # mean of 4.82 ns there put the routed mean at 4.63 to 4.75 ns, and the latest sink at 5.13 ns
-# with derates on the kit's later cell Liberty, so the trunk aims 0.1 ns lower
-CLOCK_TARGET = 4.72
+# with derates on the kit's later cell Liberty, so the trunk aims 0.1 ns lower. Release 1.2's first layout
+# came out at a mean of 4.563 ns, 0.037 ns outside the neighbours' offset, and its latest sink at 4.957 ns
+# on the later Liberty, so the trunk aims 0.06 ns higher
+CLOCK_TARGET = 4.78
 TRUNK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
 TAP_BUFFER = sg13g2_buf_8
 CAPTURE_BUFFER = sg13g2_buf_4

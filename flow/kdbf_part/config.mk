@@ -92,6 +92,8 @@ SPARE_CELLS = sg13g2_sdfrbp_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_no
 SPARE_ANCHORS = u_seq u_ct u_coef
 SPARE_REACH = 100
 SPARE_PLAN_REACH = 90
+# a reach cluster that shares a density window with another is dropped where the rest still reach
+SPARE_WINDOW = 100
 SPARE_MAX_CLUSTERS = 100
 SPARE_TIE_FANOUT = 8
 SPARE_HIGH_PINS = RESET_B

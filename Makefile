@@ -263,3 +263,13 @@ release-1.1:
 	  if [ "$$got" = "$$want" ]; then echo "PASS release-1.1 $${entry%%:*}: $$got"; \
 	  else echo "FAIL release-1.1 $${entry%%:*}: $${got:-missing}, $$want recorded"; status=1; fi; \
 	done; exit $$status
+
+# the 1.2 abstracts against release 1.1's: size, class, pins with their order, directions, uses and shapes (supply
+# pins among them), antenna values and obstructions
+.PHONY: compare-lef-1.1
+compare-lef-1.1: release-1.1 kdbf_part-abstract kdbf-abstract
+	$(RELEASE_1_1_MAKE) kdbf-eco-abstract > $(RELEASE_1_1_DIR)/kdbf_abstract.log 2>&1 \
+	  || { tail -20 $(RELEASE_1_1_DIR)/kdbf_abstract.log; exit 1; }
+	$(PYTHON) scripts/lef_compare.py $(RELEASE_1_1_SRC)/build/kdbf_part/kdbf_part.lef $(LAYOUT_kdbf_part)/kdbf_part.lef \
+	  --macro kdbf_part
+	$(PYTHON) scripts/lef_compare.py $(RELEASE_1_1_SRC)/build/kdbf_eco/kdbf.lef $(LAYOUT_kdbf)/kdbf.lef --macro kdbf

@@ -264,12 +264,16 @@ release-1.1:
 	  else echo "FAIL release-1.1 $${entry%%:*}: $${got:-missing}, $$want recorded"; status=1; fi; \
 	done; exit $$status
 
-# the 1.2 abstracts against release 1.1's: size, class, pins with their order, directions, uses and shapes (supply
-# pins among them), antenna values and obstructions
-.PHONY: compare-lef-1.1
-compare-lef-1.1: release-1.1 kdbf_part-abstract kdbf-abstract
+# the 1.2 abstracts and timing views against release 1.1's: size, class, pins with their order, directions, uses and
+# shapes (supply pins among them), antenna values and obstructions, then each view's arcs class by class
+.PHONY: compare-1.1
+compare-1.1: release-1.1 kdbf_part-abstract kdbf-abstract
 	$(RELEASE_1_1_MAKE) kdbf-eco-abstract > $(RELEASE_1_1_DIR)/kdbf_abstract.log 2>&1 \
 	  || { tail -20 $(RELEASE_1_1_DIR)/kdbf_abstract.log; exit 1; }
 	$(PYTHON) scripts/lef_compare.py $(RELEASE_1_1_SRC)/build/kdbf_part/kdbf_part.lef $(LAYOUT_kdbf_part)/kdbf_part.lef \
 	  --macro kdbf_part
 	$(PYTHON) scripts/lef_compare.py $(RELEASE_1_1_SRC)/build/kdbf_eco/kdbf.lef $(LAYOUT_kdbf)/kdbf.lef --macro kdbf
+	@$(foreach corner,slow typ fast,echo "kdbf_part $(corner)" && $(PYTHON) scripts/lib_compare.py \
+	  $(RELEASE_1_1_SRC)/build/kdbf_part/kdbf_part_$(corner).lib $(LAYOUT_kdbf_part)/kdbf_part_$(corner).lib || exit 1;)
+	@$(foreach corner,slow typ fast,echo "kdbf $(corner)" && $(PYTHON) scripts/lib_compare.py \
+	  $(RELEASE_1_1_SRC)/build/kdbf_eco/kdbf_$(corner).lib $(LAYOUT_kdbf)/kdbf_$(corner).lib || exit 1;)

@@ -335,3 +335,79 @@ worst slack of the top                  not given                0.224 ns setup 
        3 on either side of a new cell (36 in all in ``eco_compare.py``), and the ``cells_added`` goal is 6.
      - ``make check-eco`` (10 fill cells added, 6 removed) and the top's whole sign-off of release 1.1 (frozen 6 of
        6, goals 7 of 7, routing and antenna passed)
+
+Release 1.2
+-----------
+
+Release 1.2 lays both levels out afresh from the 1.1 RTL with spare cells for metal-only fixes (:doc:`plan`, Spare
+cells), and keeps the abstracts of release 1.1. This review read the spare plan, the spare stage and the floorplan
+check's spare rules against the specification, on the partition's first layout with spares (run 7 of
+``runs/spares.rst``) and on the rebuilt layouts of release 1.1. It worked through tied inputs under scan capture and
+shift, the spare flip-flops' reset and clock, antenna on the tie nets, the sign-off's checks on open outputs,
+equivalence and LVS, the lane column's density against the reach, and the frozen start. It found no fault in the tie
+values in any mode, in reset or crossings at a flip-flop with a constant input, in antenna (86 nets repaired with
+jumpers, both reports empty), in the sign-off's structure, equivalence and LVS checks, or in the partition's pins and
+outline against release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A fix that uses a spare flip-flop (``spare_c00_dfrbp_1_0``, the kit's plain flop) adds a register that no
+       chain reaches, so the block is no longer fully scanned, and no project check would notice.
+     - medium
+     - The spare flip-flop is the scan twin ``sg13g2_sdfrbp_1`` with ``SCD`` and ``SCE`` tied low, which a fix can
+       stitch into a neighbouring chain in metal. A fix lists the cells it takes in ``SPARE_USED``, and the
+       floorplan check then requires each used flip-flop to stand in a chain.
+     - ``make check-floorplan-kdbf_part SPARE_USED=spare_c00_sdfrbp_1_0`` fails "used spares in the chains"
+       (``runs/checks-bad-inputs.rst``), and the floorplan check of both 1.2 layouts passes with the scan twins
+   * - P2
+     - The plan clocks each SRAM capture flop from the SRAM's leaf and never earlier (:doc:`plan`, Memories). On run
+       7 the 512x64 SRAMs' capture flops came up to 59 ps before their SRAM (A0: 1.249 ns against 1.308 ns), and
+       no script judges ``sram_clock.txt``. Release 1.1 already clocked the coefficient SRAM's capture flops up to
+       20 ps before it.
+     - medium
+     - Not fixed. The clock no longer passes the channel drivers, but the tree builder places the SRAM pins and
+       their capture flops on different leaves, and moving each SRAM onto its earliest capture leaf made the spread
+       worse (``runs/spares.rst``). The read paths are timed with the real arrivals by the sign-off. Release 1.2
+       clocks capture flops up to 35 ps before their SRAM, which the README lists as a weakness.
+     - the sign-off's setup check on the SRAM read paths and ``reports/6_final/sram_clock.txt`` of each partition
+       run
+   * - P3
+     - After the routed ECO, the partition missed setup on the kit's later cell Liberty by 0.073 ns at
+       ``g_lane[2].u_lane.u_mult.im_term[30]``, where release 1.1 had +0.052 ns. The density room made for the
+       spares spread the lane's multiplier.
+     - medium
+     - The partition maps its logic on the later Liberty and repairs to 0.3 ns of setup slack, with the lane
+       column capped at 59% (``runs/spares.rst``, run 13): +0.050 ns on the later files after the ECO.
+     - ``reports/5_2_eco/slack_after.txt`` and flat timing on both cell Liberty revisions
+       (``runs/release-1.2.rst``)
+   * - P4
+     - The plan's figures did not match the cells or the run: 167 and 145 um2 for the eleven cells (the LEF gives
+       174.2 and 152.4), 63 clusters in the partition where the run placed 65, 47 at the top where the stage's rule
+       with the south strips' points gives about 55, and ``runs/spares.rst`` was missing.
+     - low
+     - The plan takes its areas from the LEF (190.5 and 168.7 um2 with the scan twin) and its counts from the
+       released layouts (53 and 61 clusters), and ``runs/spares.rst`` records the runs.
+     - the spare stage's log and the floorplan check's spare count on both levels
+   * - P5
+     - The sign-off's ``frozen`` table compares signal ports only, so the supply pins that the SoC integrates with
+       the abstract (the partition's VDD and VSS on TopMetal1, the top's VDD, VSS, AVDD and AVSS) are held by
+       nothing.
+     - low
+     - The hand-off LEFs of release 1.2 are compared with release 1.1's pin by pin, supply pins included.
+     - the LEF comparison in ``runs/release-1.2.rst``
+   * - P6
+     - After the first metal fix, "spares tied" fails on every input that the fix lifts off its tie, and the plan
+       gives no way to take a used spare out of the spare set.
+     - low
+     - ``SPARE_USED`` in each level's flow settings lists the spares a fix has taken. The floorplan check no
+       longer holds them to their ties or keeps them out of the chains, and the spare map marks them used.
+     - ``make check-floorplan-kdbf_part SPARE_USED=spare_c00_xor2_1_0`` on a layout whose xor2 input sits on a
+       logic net passes, and fails without the list (``runs/checks-bad-inputs.rst``)

@@ -553,7 +553,9 @@ the layout. The two levels reach the leaves differently:
   since most registers sit behind clock gates, so a spare could not borrow one nearby.
 - In the partition a leaf of its own for each spare flip-flop would have taken 36 extra ``buf_8`` cells, several of
   them in the lane column. The clock pins stay open until the tree stands, and the tree stage then puts each on the
-  nearest ungated leaf of ``clk`` that has room under the fanout of eight (``flow/common/spare_clocks.tcl``).
+  nearest leaf of ``clk`` that has room under the fanout of eight (``flow/common/spare_clocks.tcl``). A leaf here is
+  a net that drives registers and no buffer, clock gate or SRAM: a net that also drives a clock gate stands near the
+  root and would clock the spare about 1 ns early, and a later clock at an SRAM takes from the hold of its inputs.
 
 With its data and scan inputs tied low and its reset high, a spare flip-flop loads 0 at each clock edge in every
 mode. In scan capture and shift it changes nothing, since it feeds nothing and is in no chain, and after power-up it
@@ -575,7 +577,10 @@ placement, and then:
    first placement leaves the strips' middle empty and the later repair strings repeaters along their port nets
    there (``SPARE_COVER``). The plan's reach is the target less a margin for the later placement: 135 um of 150 at
    the top, 90 um of 100 in the partition.
-3. places each cluster's cells in two rows round its point and legalizes. A start is taken only among movable cells
+3. in the partition, drops a reach cluster that shares a 100 um window with another cluster where the others still
+   hold every cell within 95 um, the plan's reach and half its margin, so that no window of the lane column takes
+   two clusters' area that the reach does not need. The last clusters placed are tried first.
+4. places each cluster's cells in two rows round its point and legalizes. A start is taken only among movable cells
    outside fences that the cluster may not join, so that no cluster is pushed out of the held capture rows or the
    partition's port fences. At the top a cluster that falls into a south strip joins its fence.
 
@@ -587,22 +592,24 @@ of its planned place, and every standard cell lies within the target reach of a 
 
 How many. At the top about 1% of the cells was asked for, about 390 spare cells or 35 clusters. The reach of 150 um
 needs more: the spine, the ends of the south strips and the strips' long port nets take 53 clusters, 583 spare
-cells, which is 1.5% of the level's cells. In the partition the reach of 100 um needs 61 clusters, 671 spare cells,
-2.4% of its cells, while the lane column's densest 100 um window must stay at or under 65%. The partition's first
+cells, which is 1.5% of the level's cells. In the partition the reach of 100 um needs 58 clusters, 638 spare cells,
+2.3% of its cells, while the lane column's densest 100 um window must stay at or under 65%. The partition's first
 layout with spares put 68.1% in that window (``runs/spares.rst``), since a cluster adds about 2 points to the window
-that holds it in a column that was already at 64.6%. Four changes give the room back without touching the outline
-or the reach:
+that holds it in a column that was already at 64.6%. Five changes give the room back without touching the outline
+or the reach target:
 
 - the flip-flops' reset pins, tied high, share their tie cells: the fanout repair gives each its own, 2,246 tie-high
   cells, and neighbours within 40 um now share one, up to eight, which leaves about 330 and frees about 0.014 mm2;
 - the gates of the partition's clusters are taken at their smallest drive, 22 um2 less a cluster;
 - the spare flip-flops borrow existing leaves of the clock tree rather than a leaf buffer each;
+- a reach cluster that shares a window with another is dropped where the reach allows (step 3 above), 3 of 61;
 - the lane column's density cap for global placement goes from 62% to 59%, the global placement ends at 5%
   overflow, and the clumps of output FIFO and accumulator registers get one more site of padding each side.
 
 The lower cap spreads the lane's multiplier, whose paths the kit's later cell Liberty reads up to 0.3 ns slower than
-the platform's copy. To keep release 1.1's margin on the later files, the partition's logic is mapped on the later
-revision, and its repairs aim for 0.3 ns of setup slack on the platform's copy (``runs/spares.rst``).
+the platform's copy. The partition's logic is therefore mapped on the later revision, and its repairs aim for 0.3 ns
+of setup slack on the platform's copy. The later files then leave 0.019 ns after the routed ECO, against release
+1.1's 0.052 ns (``runs/spares.rst``).
 
 The spare map of each level, in the hand-off set, lists every cluster with its centre and every cell with its master,
 place, orientation and the nets on its pins. A metal-only fix reads its cells from there.

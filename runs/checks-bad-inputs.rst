@@ -136,6 +136,9 @@ corner. On the real views of route 18 the same command passed all 12 classes, at
 The ECO against its plan and its start
 --------------------------------------
 
+The two scripts of this section, ``flow/kdbf/eco_compare.py`` and ``checks/eco_points.py``, belong to release 1.1's
+ECO and stand in its commit 020b8fc, from which ``make release-1.1`` rebuilds that release.
+
 ``flow/kdbf/eco_compare.py`` holds the ECO's DEF to the list of ``eco/plan.rst``. The first ECO run
 (``runs/kdbf-eco.rst``) gave it a layout that moved a net outside the plan and wrote the supplies as signal nets:
 
@@ -164,3 +167,54 @@ Given the start's DEF in place of the ECO's, it fails on each of the six planned
    FAIL the proof's differences are ['u_dec.word_gates_ok$_DFF_P_:data'], not ['u_dec.word_pulse$_DFF_P_:data']
    FAIL the sweep's differing points are ['u_dec.word_gates_ok$_DFF_P_:data'], not ['u_dec.word_pulse$_DFF_P_:data']
    FAIL the ECO changes more than its register
+
+Spare cells
+-----------
+
+The floorplan check holds each level's spare clusters (``checks/spares.py``). ``tests/cases/spare_faults.py`` writes
+five faulty copies of the partition's final DEF of release 1.2 (d6a6ab1f69d9), each with one fault planted in the
+first cluster, and fails if a fault does not apply:
+
+=====================  ===========================================================================================
+input                  change
+=====================  ===========================================================================================
+``tied_logic``         input A of ``spare_c00_xor2_1_0`` taken off its tie net and put on ``scan_out[0]``
+``output_used``        output Y of ``spare_c00_inv_1_0`` joins ``scan_out[1]``
+``moved``              ``spare_c00_nand2_1_0`` two sites east of where the spare stage placed it
+``cluster_removed``    every cell of ``spare_c00`` taken out
+``chained``            the first flop of chain 0 renamed ``spare_c99_chain_0``
+=====================  ===========================================================================================
+
+.. code-block:: text
+
+   python3 tests/cases/spare_faults.py build/kdbf_part/6_final.def build/kdbf_part/scan_chains.txt build/floorplan_bad/spares
+   make check-floorplan-kdbf_part CHECK_DEF_kdbf_part=build/floorplan_bad/spares/NAME.def
+
+Each run ended with make's status 2. The failing lines were:
+
+.. code-block:: text
+
+   tied_logic       FAIL spares tied: ...; 1 faults: spare_c00_xor2_1_0/A on scan_out[0], not at a sg13g2_tielo of spare_c00
+   output_used      FAIL spares tied: ...; 1 faults: spare_c00_inv_1_0/Y drives scan_out[1]
+   moved            FAIL spares held: 914 of 915 spare and tie cells where the spare stage placed them; moved or new:
+                    spare_c00_nand2_1_0
+   cluster_removed  FAIL spares where planned: 61 planned clusters, each centre within 40 um of its place; spare_c00 missing
+                    FAIL spare reach: every standard cell within 172.6 um of a cluster's centre (farthest
+                    clkbuf_leaf_67_clk), at most 100 um
+   chained          FAIL chain 0 against the chain report: 562 traced, 562 planned, order or members differ
+                    FAIL spare contents: 61 of 62 clusters hold 11 cells (...) and their tie cells; not spare_c99
+                    FAIL spares tied: ...; 6 faults: spare_c99_chain_0/Q drives g_lane[3].u_lane.tap_difference_q[12]; ...
+                    FAIL spares out of the chains: 1 spare flip-flops in the 4 chains (spare_c99_chain_0)
+                    FAIL spares where planned: 61 planned clusters, ...; unplanned spare_c99
+                    FAIL spares held: 915 of 916 spare and tie cells where the spare stage placed them; moved or new:
+                    spare_c99_chain_0
+
+The rules for spares that a fix has taken were run on the final DEF with ``SPARE_USED`` set on make's command line.
+With ``SPARE_USED=spare_c00_sdfrbp_1_0`` the check fails, since that flip-flop stands in no chain:
+
+.. code-block:: text
+
+   FAIL used spares in the chains: 0 of 1 used spare flip-flops in a chain; not spare_c00_sdfrbp_1_0
+
+With ``SPARE_USED=spare_c00_xor2_1_0`` it passes on the final DEF and on ``tied_logic``, whose xor2 input then counts
+as used. The same faults were not planted at the top, whose spares the same function judges.

@@ -16,15 +16,15 @@ kdbf,timed_endpoints,44971
 kdbf,wire_length_um,2.3963e+06
 kdbf_part,bench_compress_cycles,32854
 kdbf_part,bench_latency_cycles,62
-kdbf_part,cell_area_um2,404833
+kdbf_part,cell_area_um2,400050
 kdbf_part,core_area_um2,1.35023e+06
 kdbf_part,die_area_um2,1.36795e+06
 kdbf_part,excepted_endpoints,0
 kdbf_part,exceptions,3
-kdbf_part,hold_slack_ns,0.097398
+kdbf_part,hold_slack_ns,0.114338
 kdbf_part,period_ns,8
-kdbf_part,power_mw,35.7716
-kdbf_part,setup_slack_ns,0.281204
-kdbf_part,synth_cells,23662
+kdbf_part,power_mw,36.1424
+kdbf_part,setup_slack_ns,0.33612
+kdbf_part,synth_cells,23677
 kdbf_part,timed_endpoints,12141
-kdbf_part,wire_length_um,1.49048e+06
+kdbf_part,wire_length_um,1.54735e+06

@@ -134,10 +134,10 @@ CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.3
 # the placement's estimate prices the tree 0.07 to 0.19 ns slower than the extracted layout. A
 # mean of 4.82 ns there put the routed mean at 4.63 to 4.75 ns, and the latest sink at 5.13 ns
-# with derates on the kit's later cell Liberty, so the trunk aims 0.1 ns lower. Release 1.2's first layout
-# came out at a mean of 4.563 ns, 0.037 ns outside the neighbours' offset, and its latest sink at 4.957 ns
-# on the later Liberty, so the trunk aims 0.06 ns higher
-CLOCK_TARGET = 4.78
+# with derates on the kit's later cell Liberty, so the trunk aims 0.1 ns lower. Release 1.2's layouts came
+# out at a mean of 4.563 ns for a target of 4.72 ns and 4.595 ns for 4.78 ns, outside the neighbours' offset,
+# with the latest sink 0.35 ns after the mean; the trunk aims at 4.90 ns for a mean near 1.1's 4.666 ns
+CLOCK_TARGET = 4.90
 TRUNK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
 TAP_BUFFER = sg13g2_buf_8
 CAPTURE_BUFFER = sg13g2_buf_4
@@ -153,6 +153,9 @@ ROUTED_HOLD_MARGIN = 0.05
 # repair at global route stopped at zero slack on the FFT's butterfly paths (+0.021 ns), and the routed
 # layout kept what it was given, so repair on the routes aims for a margin
 ROUTE_SETUP_MARGIN = 0.2
+# repeaters on the test-port routes into the partitions that drive this many loads or more get this strength
+LOADED_FANOUT = 4
+LOADED_STRENGTH = 8
 # the corridors beside the PHY carry the strips' and the lower partitions' streams upright, so
 # no vertical Metal4 track is held back
 ROUTE_ADJUSTMENTS = Metal2 0.25 Metal3 0.15 Metal4 0 Metal5 0.1 TopMetal1 0.1

@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/kdbf/port_loads.tcl
 source flow/kdbf/strips.tcl
 set block [ord::get_db_block]
 
@@ -16,7 +17,12 @@ global_route -start_incremental
 remove_fillers
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+size_loaded_repeaters {u_part*/scan_in* u_part*/scan_en u_part*/scan_mode} $::env(LOADED_FANOUT) \
+  $::env(LOADED_STRENGTH)
+set route_nets [port_route_nets {u_part*/scan_en u_part*/scan_mode}]
+set_dont_touch [get_nets $route_nets]
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+unset_dont_touch [get_nets $route_nets]
 adopt_strip_cells $block
 detailed_placement
 filler_placement $::env(FILL_CELLS)

@@ -539,3 +539,71 @@ Open
 * Power and IR drop are estimates, since the PHY's figures come from its views and glitch power is left out.
 * Flat timing and the per-placement budgets cover the slow and fast corners, and the views against flat timing the
   typical corner as well. The clock report covers mode ``func`` only.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 and new layouts of both levels, synthesized from the 1.1 RTL, which hold
+spare cells for later fixes in the metal layers alone (:doc:`plan`, Spare cells). ``LANES`` stays 4 and the latency
+59 to 62 cycles. The abstracts that the SoC has integrated stay as they are.
+
+Abstracts
+~~~~~~~~~
+
+The sign-off of each level holds ports, pins, pin order and outline to release 1.1's final layout of that level
+(``frozen``, 0 changes each). The hand-off LEFs were compared with release 1.1's rule by rule (``make compare-1.1``,
+``scripts/lef_compare.py``):
+
+======================================  ==========================================  ==========================================
+rule                                    ``kdbf``                                    ``kdbf_part``
+======================================  ==========================================  ==========================================
+size and class                          equal, 3,012 x 2,264.32 um, BLOCK           equal, 1,255 x 1,090 um, BLOCK
+pin names and order                     equal, 148 pins                             equal, 133 pins
+pin direction and use                   equal                                       equal
+signal pin shapes                       equal, 144 pins on Metal2 and Metal3        equal, 131 pins on Metal3
+supply pin shapes                       equal, 4 pins (VDD, VSS, AVDD, AVSS)        equal, VDD and VSS on TopMetal1
+obstructions                            equal, one rectangle a layer                equal, one rectangle a layer
+antenna values                          changed on 131 of 148 pins                  changed on 129 of 133 pins
+======================================  ==========================================  ==========================================
+
+The antenna values describe the wires inside the block behind each pin, which the new layouts route differently.
+An SoC that has integrated release 1.1 keeps its floorplan, pins and grid connections, and takes the new LEF for its
+antenna figures along with the new GDS, netlists, parasitics and timing views.
+
+Timing views
+~~~~~~~~~~~~
+
+The views of both levels hold the same arcs as release 1.1's, class by class, with tables that moved with the new
+placement and clock tree (``scripts/lib_compare.py``, the largest change of any table entry, slow and fast corners):
+
+======================  =====  ===================  ===================  =====  ===================  ===================
+arc class               top    top slow (ns)        top fast (ns)        part   partition slow (ns)  partition fast (ns)
+======================  =====  ===================  ===================  =====  ===================  ===================
+setup                   64     1.263 (``rst_n``)    0.486 (``rst_n``)    85     0.850 (``cfg_start``) 0.338 (``cfg_start``)
+hold                    63     0.812                0.325                85     0.757                0.295
+clock to output         70     1.034                0.341                44     0.657 (``cq_valid``) 0.223 (``cq_valid``)
+clock insertion, late   1      0.059                0.041                1      0.019                0.033
+clock insertion, early  1      0.247                0.128                1      0.042                0.016
+======================  =====  ===================  ===================  =====  ===================  ===================
+
+The largest changes sit at the tables' far corners of input slew and load. The views are held to flat timing of
+both levels in every arc class (``kdbf_views_against_flat.txt`` in the hand-off set), and the per-placement budgets
+to 4.0 ns (``kdbf_part_budgets.txt``).
+
+Spare cells
+~~~~~~~~~~~
+
+======================  ============================  ============================
+figure                  ``kdbf`` (own cells)          ``kdbf_part`` (each)
+======================  ============================  ============================
+clusters                58                            58
+spare cells             638, 1.66% of the level's     638, 2.27% of the level's
+tie cells               232                           232
+spare flip-flops        58, on ``clk`` leaves         58, on ``clk`` leaves
+farthest cell           136.6 um from a cluster       93.5 um from a cluster
+======================  ============================  ============================
+
+The 290 spare flip-flops of the block (58 at the top, 232 in the four placements) are core-clock sinks, so the clock
+report counts 15,915 sinks where release 1.1 counted 15,625. Each level's spare map in the hand-off set
+(``kdbf_spares.txt``, ``kdbf_part_spares.txt``) lists every cluster with its centre and every cell with its master,
+place, orientation and the nets on its pins.

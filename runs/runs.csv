@@ -181,3 +181,11 @@ kdbf-signoff-7,kdbf,signoff,0.567,,0.072,,0,789026,runs/kdbf-signoff.rst
 kdbf-eco-3,kdbf,6_final,0.224,0.000,0.073,,0,,runs/kdbf-eco.rst
 kdbf-signoff-8,kdbf,signoff,0.567,,0.072,,0,789079,runs/kdbf-signoff.rst
 kdbf_part-41-rtl-1.1,kdbf_part,signoff,0.281,,0.097,,0,404833,runs/kdbf_part-signoff.rst
+kdbf_part-spares-7,kdbf_part,6_final,0.188,0.000,0.103,,0,,runs/spares.rst
+kdbf_part-spares-13,kdbf_part,6_final,0.334,0.000,0.123,,0,,runs/spares.rst
+kdbf_part-spares-20,kdbf_part,6_final,0.256,0.000,0.117,,0,,runs/spares.rst
+kdbf_part-spares-20,kdbf_part,signoff,0.336,,0.114,,0,400050,runs/release-1.2.rst
+kdbf-spares-1,kdbf,6_final,0.050,0.000,0.069,,0,,runs/spares.rst
+kdbf-spares-2,kdbf,6_final,0.211,0.000,,,0,,runs/spares.rst
+kdbf-spares-4,kdbf,6_final,0.243,0.000,0.064,,0,,runs/spares.rst
+kdbf-spares-5,kdbf,6_final,0.286,0.000,0.073,,0,,runs/spares.rst

@@ -1,19 +1,19 @@
 name,figure,value
 kdbf,bench_compress_cycles,32854
 kdbf,bench_latency_cycles,62
-kdbf,cell_area_um2,789079
+kdbf,cell_area_um2,812846
 kdbf,core_area_um2,6.81983e+06
 kdbf,die_area_um2,6.82013e+06
 kdbf,excepted_endpoints,7722
 kdbf,exceptions,19
-kdbf,hold_slack_ns,0.071986
+kdbf,hold_slack_ns,0.074519
 kdbf,max_delays_ns,8
 kdbf,period_ns,8
-kdbf,power_mw,199.403
-kdbf,setup_slack_ns,0.566755
-kdbf,synth_cells,27650
+kdbf,power_mw,202.518
+kdbf,setup_slack_ns,0.577953
+kdbf,synth_cells,27807
 kdbf,timed_endpoints,44971
-kdbf,wire_length_um,2.3963e+06
+kdbf,wire_length_um,2.44865e+06
 kdbf_part,bench_compress_cycles,32854
 kdbf_part,bench_latency_cycles,62
 kdbf_part,cell_area_um2,400050

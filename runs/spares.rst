@@ -125,23 +125,48 @@ wired only to the PHY's pins does not (its cluster was pushed 162 um by the lega
 the south strips count as well, because the repair strings repeaters along their port nets there
 (``rebuffer6969`` stood 218.7 um from every cluster before).
 
-With 58 clusters the routed top met setup by only 0.050 ns, against 0.224 ns for release 1.1's route 18, on the FFT's
-butterfly paths from ``u_fft.count[1]``. Their launch clock came through seven leaf-level buffers and 0.54 ns after
-the capture flops' gated branch. The repair at global route had stopped at zero (+0.021 ns), and detailed routing kept
-that. Repair on the routes now aims for 0.2 ns (``ROUTE_SETUP_MARGIN``), which gave +0.211 ns on the same placement.
+=====  ====================================================================  =========  ========  ================
+run    change                                                                setup      hold      found
+=====  ====================================================================  =========  ========  ================
+1      58 clusters, strips covered                                           +0.050 ns  +0.069    FFT paths
+2      repair on the routes aims for 0.2 ns                                  +0.211 ns  not read
+3      scan-twin spares, on the partition's new views                        placement failed
+4      global placement ends at 5% overflow                                  +0.243 ns  +0.064    neighbours
+5      trunk aims at 4.90 ns, loaded repeaters sized, test routes held       +0.286 ns  +0.073    released
+=====  ====================================================================  =========  ========  ================
 
-On the final partition's views the top's detailed placement then failed on one register,
-``u_interp.g_shadow[43].value[8]``, which the global placer had left at the edge of the far-stage fence at the spine's
-north-west, where the spine is densest (DPL-0036). The global placement now ends at 5% overflow, as the partition's
-does. The released top, final database 0c6858da331f:
+Run 1 met setup by only 0.050 ns, against 0.224 ns for release 1.1's route 18, on the FFT's butterfly paths from
+``u_fft.count[1]``. Their launch clock came through seven leaf-level buffers and 0.54 ns after the capture flops'
+gated branch. The repair at global route had stopped at zero (+0.021 ns), and detailed routing kept that. Repair on the
+routes now aims for 0.2 ns (``ROUTE_SETUP_MARGIN``).
+
+In run 3 the detailed placement failed on one register, ``u_interp.g_shadow[43].value[8]``, which the global placer
+had left at the edge of the far-stage fence at the spine's north-west, where the spine is densest (DPL-0036). The
+global placement now ends at 5% overflow, as the partition's does.
+
+Run 4's project checks found two misses. The mean core-clock arrival came 0.537 ns before the neighbours' 5.1 ns,
+against the offset of 0.50 ns, and the trunk's target was raised from 4.72 to 4.78 ns and then to 4.90 ns, since the
+routed mean moved about half as far as the target. The share of ``u_part1``'s ``scan_en`` port budget was 4.052 ns
+against 4.0 ns. Its route ended in two ``buf_2`` cells driving seven loads each (0.32 and 0.22 ns), which the sizing of
+the port repeaters by wire length had not touched, and the hold repair had put a ``buf_1`` at the route's root,
+ahead of every branch. Sizing the drivers alone gave 4.030 ns, since the hold repair then added a second buffer there.
+In run 5 repeaters on these routes that drive four loads or more get strength 8 after the routes' repairs, and the
+``scan_en`` and ``scan_mode`` routes are held while hold is repaired, so that the hold buffers go on the branches to
+the top's registers (``flow/kdbf/port_loads.tcl``). Holding the ``scan_in`` routes as well left their partitions'
+earliest arrival at -0.008 ns, since only those routes can carry that delay, so they are left to the hold repair.
+
+Run 5 is the released top, final database 35c2720d5252:
 
 .. code-block:: text
 
-   PASS spares present: 53 clusters, 795 instances named spare_*
-   NOTE spare count: 583 spare cells in 53 clusters, 1.50% of the level's 38814 standard cells, fill aside
-   PASS spare reach: every standard cell within 139.2 um of a cluster's centre (farthest output73), at most 150 um
+   NOTE spare count: 638 spare cells in 58 clusters, 1.66% of the level's 38491 standard cells, fill aside
+   PASS spare reach: every standard cell within 136.6 um of a cluster's centre (farthest output89), at most 150 um
+   PASS latest: 5.023 ns at u_fft.g_element[0].value[0]$_DFF_P_/CLK, limit 5.1 ns
+   PASS neighbours: 0.427 ns from the mean arrival to 5.1 ns, within the offset
+   0 of 64 entries over their budget
 
-The flow's setup slack is +0.243 ns and hold +0.064 ns at the final stage (route 18: +0.224 and +0.073 ns).
+The flow's setup slack is +0.286 ns and hold +0.073 ns at the final stage (route 18: +0.224 and +0.073 ns). The
+largest share is ``u_part1``'s ``scan_en``, 3.815 ns.
 
 Not run
 -------

@@ -376,7 +376,7 @@ outline against release 1.1.
      - Not fixed. The clock no longer passes the channel drivers, but the tree builder places the SRAM pins and
        their capture flops on different leaves, and moving each SRAM onto its earliest capture leaf made the spread
        worse (``runs/spares.rst``). The read paths are timed with the real arrivals by the sign-off. Release 1.2
-       clocks capture flops up to 35 ps before their SRAM, which the README lists as a weakness.
+       clocks capture flops up to 39 ps before their SRAM, which the README lists as a weakness.
      - the sign-off's setup check on the SRAM read paths and ``reports/6_final/sram_clock.txt`` of each partition
        run
    * - P3
@@ -385,16 +385,17 @@ outline against release 1.1.
        spares spread the lane's multiplier.
      - medium
      - The partition maps its logic on the later Liberty and repairs to 0.3 ns of setup slack, with the lane
-       column capped at 59% (``runs/spares.rst``, run 13): +0.050 ns on the later files after the ECO.
-     - ``reports/5_2_eco/slack_after.txt`` and flat timing on both cell Liberty revisions
-       (``runs/release-1.2.rst``)
+       column capped at 59% (``runs/spares.rst``, runs 13 to 20). The released layout keeps +0.019 ns on the later
+       files, less than release 1.1's +0.052 ns, which the README lists as open.
+     - ``reports/5_2_eco/slack_after.txt`` and ``make check-flat CELL_LIB_REVISION=kit`` (setup +0.019 ns, hold
+       +0.066 ns, ``runs/release-1.2.rst``)
    * - P4
      - The plan's figures did not match the cells or the run: 167 and 145 um2 for the eleven cells (the LEF gives
        174.2 and 152.4), 63 clusters in the partition where the run placed 65, 47 at the top where the stage's rule
        with the south strips' points gives about 55, and ``runs/spares.rst`` was missing.
      - low
      - The plan takes its areas from the LEF (190.5 and 168.7 um2 with the scan twin) and its counts from the
-       released layouts (53 and 61 clusters), and ``runs/spares.rst`` records the runs.
+       released layouts (58 clusters at each level), and ``runs/spares.rst`` records the runs.
      - the spare stage's log and the floorplan check's spare count on both levels
    * - P5
      - The sign-off's ``frozen`` table compares signal ports only, so the supply pins that the SoC integrates with

@@ -591,8 +591,8 @@ is in a chain, every spare and tie cell stands where the spare stage put it, eac
 of its planned place, and every standard cell lies within the target reach of a cluster's centre.
 
 How many. At the top about 1% of the cells was asked for, about 390 spare cells or 35 clusters. The reach of 150 um
-needs more: the spine, the ends of the south strips and the strips' long port nets take 53 clusters, 583 spare
-cells, which is 1.5% of the level's cells. In the partition the reach of 100 um needs 58 clusters, 638 spare cells,
+needs more: the spine, the ends of the south strips and the strips' long port nets take 58 clusters, 638 spare
+cells, which is 1.7% of the level's cells. In the partition the reach of 100 um needs 58 clusters, 638 spare cells,
 2.3% of its cells, while the lane column's densest 100 um window must stay at or under 65%. The partition's first
 layout with spares put 68.1% in that window (``runs/spares.rst``), since a cluster adds about 2 points to the window
 that holds it in a column that was already at 64.6%. Five changes give the room back without touching the outline

@@ -218,3 +218,23 @@ With ``SPARE_USED=spare_c00_sdfrbp_1_0`` the check fails, since that flip-flop s
 
 With ``SPARE_USED=spare_c00_xor2_1_0`` it passes on the final DEF and on ``tied_logic``, whose xor2 input then counts
 as used. The same faults were not planted at the top, whose spares the same function judges.
+
+Abstracts against release 1.1
+-----------------------------
+
+``scripts/lef_compare.py`` reports each rule as SAME or DIFF and fails only on an input it cannot read, since
+obstructions and antenna values may differ. Given a copy of the partition's 1.2 LEF with its first two pins swapped
+and one rectangle of ``bw_data[19]`` moved up by 0.42 um, it reported both:
+
+.. code-block:: text
+
+   DIFF pin order: changed
+   DIFF signal pin shapes: 130 of 131 signal pins with equal layers and rectangles (Metal3); changed bw_data[19]
+   lef: kdbf_part differs in 2 of 10 rules
+
+Given an empty file in place of the new LEF, it and ``scripts/lib_compare.py`` each stopped with status 1:
+
+.. code-block:: text
+
+   FAIL input: no MACRO kdbf_part with a SIZE in /tmp/empty.lib
+   FAIL input: no timing table in /tmp/empty.lib

@@ -38,10 +38,13 @@ function: function-kdbf_part function-kdbf
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
 
-# constraints and taps of each level's placed DEF
+# constraints and taps of each level's placed DEF. The partition's spare flip-flops take their clock from a leaf of
+# the tree, so its check reads the tree stage's DEF, where every register is clocked as in the routed layout
+EARLY_DEF_kdbf_part = build/kdbf_part/4_cts.def
+EARLY_DEF_kdbf = build/kdbf/3_place.def
 early: early-kdbf_part early-kdbf
 early-%:
-	$(SIGNOFF) run signoff/$*.toml --early build/$*/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/$*.early
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_DEF_$*) -j $(SIGNOFF_JOBS) --out build/signoff/$*.early
 
 # the gate on a level's last stage, and the proof of its last netlist against the RTL
 LEVEL_STAGES_kdbf_part = STAGES=flow/common/stages.mk CONFIG=flow/kdbf_part/config.mk

@@ -96,8 +96,25 @@ release 1.1's final layouts.
 Own checks
 ----------
 
-``make checks`` and ``make check-flat check-clock CELL_LIB_REVISION=kit`` passed on both layouts. The kit's extra DRC
-rules ran at the top in their own ``--out`` (not yet run).
+``make checks`` passed on both layouts: the reset check (16 control outputs known from cycle 5), scan shift through
+the partition's 4 chains (690 shifts) and the top's 28 (810 shifts), the floorplan and scan targets of both levels
+with the spare rules, flat timing in both modes at both corners, the clock report, the interface report and the
+per-placement budgets. ``make check-flat check-clock CELL_LIB_REVISION=kit`` passed on the kit's later cell Liberty
+(setup +0.019 ns, hold +0.066 ns, latest sink 5.065 ns). The flow gate and the equivalence proof of each level passed
+on its final stage. The figures are those of the targets table in the README.
+
+The top's DRC with the kit's extra rules ran once in its own ``--out``
+(``signoff run signoff/kdbf-extra.toml --only drc --out build/signoff/kdbf-extra``, 17 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1006 s
+         deck | ran 862 KLayout rules
+         note: black boxes, not checked inside: kdbf_part (passed in build/signoff/kdbf_part/report.json)
+         note: density was not checked
+
+``make compare-1.1`` compared the abstracts and views with release 1.1's (``doc/integration.rst``, Release 1.2), and
+``make handoff`` wrote the 1.2 set of 34 files with both spare maps.
 
 Clean build
 -----------

@@ -134,6 +134,25 @@ chains                 28 chains. Chains 0 to 15 run from ``scan_in[4p+c]`` to c
                        ``scan_out[4p+c]`` with no flop of the top, and chains 16 to 27 are judged as in the partition
 =====================  ===============================================================================================
 
+Spare rules, at both levels (``checks/spares.py``, with the settings ``SPARE_*`` of the level's ``config.mk``):
+
+=========================  ===========================================================================================
+rule                       passes when
+=========================  ===========================================================================================
+spares present             at least one cluster of cells named with ``SPARE_PREFIX``
+spare contents             every cluster holds exactly the cells of ``SPARE_CELLS`` and at least one tie cell
+spares tied                every input of an unused spare sits on a tie net of its own cluster (``RESET_B`` high,
+                           the rest low) within the tie fanout, or is a flip-flop's clock on the ``clk`` tree, and
+                           every output is open
+spares out of the chains   no unused spare flip-flop stands in a chain
+used spares in the chains  every spare flip-flop listed in ``SPARE_USED`` stands in a chain (only when the list
+                           names one)
+spares where planned       every cluster of ``spare_plan.txt`` exists, its centre within 40 um of its plan, and no
+                           other cluster does
+spares held                every spare and tie cell stands where the spare stage placed it (``3_2_spares.def``)
+spare reach                every other standard cell's centre lies within ``SPARE_REACH`` of a cluster's centre
+=========================  ===========================================================================================
+
 The density window is a choice of this check. A window of 100 um holds about 450 cells at the limit, which is small beside a
 lane and large beside a placement bin. The top's die area is a goal of the sign-off command and is not repeated here.
 
@@ -200,7 +219,8 @@ PHY             ``views/slink_phy``
 =========================  ===========================================================================================
 rule                       passes when
 =========================  ===========================================================================================
-parasitics                 every driver has parasitics, and they reach all of its loads
+parasitics                 every driver on a net has parasitics, and they reach all of its loads; an output pin on
+                           no net, such as a spare cell's, is counted as open
 ``<mode> <corner> setup``  the worst setup slack is 0 or more
 ``<mode> <corner> hold``   the worst hold slack is 0 or more
 =========================  ===========================================================================================

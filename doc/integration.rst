@@ -5,10 +5,9 @@ Integration notes
 four placements of the hardened partition ``kdbf_part`` and the sample-link PHY ``slink_phy``. It is placed with its
 south edge against the die's pad ring, with the timing controller abutting its west edge and the data-out block
 across a channel to the east. Coordinates are given in the block's own frame, with the origin at its lower left
-corner, as ``flow/kdbf/floorplan.py`` placed them in the layout of route 18. The notes are those of release 1.1, the
-top's route 18 with the ECO of that release on the partition's run 41 (README, Release). The ECO moved no pin, strap
-or clock-tree cell, and a figure that names route 18 is one that the ECO left unchanged or moved by 3 ps at most
-(ECO of release 1.1, below).
+corner, as ``flow/kdbf/floorplan.py`` placed them. The notes are those of release 1.2, whose layouts keep the pins,
+outline and grid of release 1.1 (Release 1.2, below). Figures that name route 18 or run 41 come from release 1.1's
+layouts and hold for the geometry that release 1.2 keeps.
 
 Outline
 -------
@@ -158,15 +157,15 @@ Currents
 The figures are averages over the testbench's ``workload`` run at the typical corner (1.2 V), from the sign-off's
 power check. The PHY's figures are the supply currents of the specification, which its views state as leakage, and
 each partition counts with its own workload run, so all of them are estimates. The top's own figure is the
-sign-off's total of 199.4 mW less the four partitions (143.1 mW) and the PHY (42.0 mW).
+sign-off's total of 202.5 mW less the four partitions (144.6 mW) and the PHY (42.0 mW).
 
 ==========  =====================  ==========  ==========  ==================================================
 supply      consumer               power       current     run
 ==========  =====================  ==========  ==========  ==================================================
-VDD         top's own cells        14.3 mW     11.9 mA     route 18, whole sign-off
-VDD         each partition         35.8 mW     29.8 mA     partition run 41, whole sign-off
+VDD         top's own cells        15.9 mW     13.3 mA     release 1.2 top, whole sign-off
+VDD         each partition         36.1 mW     30.1 mA     release 1.2 partition, whole sign-off
 VDD         PHY                    18.0 mW     15 mA       specification
-VDD         block                  175.4 mW    146 mA      sum of the above
+VDD         block                  178.5 mW    149 mA      sum of the above
 AVDD        PHY                    24.0 mW     20 mA       specification
 ==========  =====================  ==========  ==========  ==================================================
 
@@ -181,15 +180,15 @@ drops of the two levels add.
 ======  ===============  =======  ==================  ==================================
 net     level            limit    static drop         run
 ======  ===============  =======  ==================  ==================================
-VDD     top              2.0%     0.095% (1.14 mV)    route 18, whole sign-off
-VSS     top              2.0%     0.097% (1.16 mV)    route 18, whole sign-off
-VDD     partition        1.0%     0.119% (1.42 mV)    partition run 41, whole sign-off
-VSS     partition        1.0%     0.106% (1.27 mV)    partition run 41, whole sign-off
-AVDD    PHY supply       2.0%     0.220% (2.63 mV)    route 18, whole sign-off
-AVSS    PHY supply       2.0%     0.252% (3.03 mV)    route 18, whole sign-off
+VDD     top              2.0%     0.133% (1.60 mV)    release 1.2 top, whole sign-off
+VSS     top              2.0%     0.110% (1.32 mV)    release 1.2 top, whole sign-off
+VDD     partition        1.0%     0.135% (1.62 mV)    release 1.2 partition, whole sign-off
+VSS     partition        1.0%     0.113% (1.36 mV)    release 1.2 partition, whole sign-off
+AVDD    PHY supply       2.0%     0.220% (2.63 mV)    release 1.2 top, whole sign-off
+AVSS    PHY supply       2.0%     0.252% (3.03 mV)    release 1.2 top, whole sign-off
 ======  ===============  =======  ==================  ==================================
 
-The VDD drops of the two levels add to 0.214% against the 3%.
+The VDD drops of the two levels add to 0.268% against the 3%.
 
 Clock
 -----
@@ -204,11 +203,11 @@ stay at or below the specification's 5.1 ns and the spread at or below 0.8 ns.
 =====================================  ===================  =================  ==========================
 figure                                 result               limit              run
 =====================================  ===================  =================  ==========================
-core-clock sinks                       15,625                                  route 18, clock report
-arrival without derates                4.535 to 4.769 ns    4.45 to 4.85 ns    route 18, clock report
-PHY internal flops, ``CCLK`` + 1.1 ns  4.559 ns             4.45 to 4.85 ns    route 18, clock report
-latest arrival with derates            5.007 ns             5.1 ns             route 18, clock report
-spread with derates                    0.386 ns             0.8 ns             route 18, clock report
+core-clock sinks                       15,915                                  release 1.2, clock report
+arrival without derates                4.560 to 4.784 ns    4.45 to 4.85 ns    release 1.2, clock report
+PHY internal flops, ``CCLK`` + 1.1 ns  4.562 ns             4.45 to 4.85 ns    release 1.2, clock report
+latest arrival with derates            5.023 ns             5.1 ns             release 1.2, clock report
+spread with derates                    0.357 ns             0.8 ns             release 1.2, clock report
 =====================================  ===================  =================  ==========================
 
 Neighbours
@@ -262,22 +261,22 @@ ports                                      dir  edge   ``-max`` delay        ``-
 The link pads carry no timing. The partitions' own port budgets apply inside the block only and are derived in
 :doc:`budgets`.
 
-The figures below are route 18's, with the neighbours' offset in the port delays (``make report-interface``, worst
-of both modes):
+The figures below are release 1.2's, with the neighbours' offset in the port delays (``make report-interface``,
+worst of both modes):
 
 =========================================  =========  =================================================  ==============
 check                                      figure     worst path                                         mode, corner
 =========================================  =========  =================================================  ==============
-output setup slack                         +0.465 ns  ``u_merge.out_data[3]`` to ``out_data[3]``         func, slow
-output hold slack                          +0.247 ns  ``u_merge.out_data[15]`` to ``out_data[15]``       func, fast
-input setup slack                          +0.596 ns  ``out_ready`` to ``u_merge.out_data[16]``          func, slow
-input hold slack                           +0.112 ns  ``desc_data`` to ``u_dec.skid_word[21]``           shift, fast
-PHY settings, hold 1.4 ns at ``CCLK``      +0.086 ns  ``u_phy_ctrl.cfg_eq[3]`` to ``u_phy/CFG_EQ[3]``    func, fast
-PHY settings, setup 2.0 ns at ``CCLK``     +1.105 ns  to ``u_phy/CFG_POLARITY[0]``                       func, slow
+output setup slack                         +0.506 ns  to ``out_tag[2]``                                  func, slow
+output hold slack                          +0.235 ns  to ``out_data[11]``                                func, fast
+input setup slack                          +0.615 ns  ``out_ready`` to ``u_merge.out_data[24]``          func, slow
+input hold slack                           +0.116 ns  ``desc_data`` to ``u_dec.skid_word[23]``           func, fast
+PHY settings, hold 1.4 ns at ``CCLK``      +0.105 ns  to ``u_phy/CFG_EQ[10]``                            func, fast
+PHY settings, setup 2.0 ns at ``CCLK``     +1.114 ns  to ``u_phy/CFG_LINK_RST``                          func, slow
 =========================================  =========  =================================================  ==============
 
-In mode ``func`` the 118 port registers lie within 0.106 ns of the mean clock arrival at the slow corner (limit
-0.5 ns), in the top's whole sign-off of route 18.
+In mode ``func`` the 118 port registers lie within 0.065 ns of the mean clock arrival at the slow corner (limit
+0.5 ns), in the top's whole sign-off of release 1.2.
 
 Reset
 -----

@@ -130,7 +130,7 @@ Power
 
 VDD and VSS feed the top's grid and, through it, the partitions and the digital part of the PHY. AVDD and AVSS reach
 only the supply bars of the PHY and touch nothing else. LVS of the block compares its 148 ports, AVDD and AVSS among
-them, and passed (route 18, whole sign-off). In its extraction AVDD and AVSS are each one net that joins its
+them, and passed (release 1.2, whole sign-off). In its extraction AVDD and AVSS are each one net that joins its
 four pins and the PHY's pin of the same name, and nothing else (``runs/kdbf-signoff.rst``, ``make check-supplies``).
 
 =======  =========  ============  ====================================================================================
@@ -319,8 +319,8 @@ chains      ports                                     flops                     
 27          ``scan_in[27]`` to ``scan_out[27]``       the word-clock flops                   682
 ==========  ========================================  =====================================  ==============
 
-The lengths are those of route 18's scan check, which shifted a pattern through all 28 chains. No chain holds more
-than 1,000 flops, and none ends on a synchronizer's first stage. The longest chain takes 682 shifts, 27.3 us at
+The lengths are those of release 1.2's scan check, which shifted a pattern through all 28 chains, and equal release
+1.1's. No chain holds more than 1,000 flops, and none ends on a synchronizer's first stage. The longest chain takes 682 shifts, 27.3 us at
 25 MHz. The SRAMs have no test access at the block's pins, because their wrappers tie the BIST inputs inactive, and
 the PHY is in no chain.
 

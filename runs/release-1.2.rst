@@ -119,4 +119,40 @@ The top's DRC with the kit's extra rules ran once in its own ``--out``
 Clean build
 -----------
 
-Not yet run.
+``make signoff`` ran from a fresh clone of fff9f15 on an empty build folder, in 35 minutes, and exited 0. It built the
+PHY views, laid out the partition and the top, rebuilt release 1.1's layouts from commit 020b8fc with the digests of
+its record, ran the project's checks and signed off both levels, and ended with the supply check:
+
+.. code-block:: text
+
+   PASS release-1.1 kdbf_part/6_final.odb: 7fa026bec60d
+   PASS release-1.1 kdbf/6_final.odb: 081d58b8ab34
+   PASS release-1.1 kdbf_eco/6_final.odb: e71a72baff43
+   PASS release-1.1 kdbf_eco/6_final.def: 2f7e490898cc
+   SIGNOFF PASS kdbf_part: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kdbf: 34 passed
+   PASS AVDD: only the AVDD pin of u_phy
+   PASS AVSS: only the AVSS pin of u_phy
+
+The clone's final databases equal those of the record runs byte for byte (f39f2cc5c842 and 35c2720d5252, the top's
+DEF b3ba1f85bded), and no line of its log reads FAIL. ``make handoff`` then wrote the 1.2 set of 34 files in the same
+clone, and ``scripts/handoff_diff.py`` against the set of the working tree found every file equal but the two GDS
+files, by their time stamps, and the manifest.
+
+CI trial
+--------
+
+``.ci/run`` on a fresh clone with an empty ``HOME`` first failed one rule: the partition's early sign-off on its placed
+DEF found the 58 spare flip-flops unclocked, since their clock pins join a leaf only at the tree stage. The early check
+of the partition now reads the tree stage's DEF (commit 2aa7cfd). On a fresh clone of that commit ``.ci/run`` passed:
+
+.. code-block:: text
+
+   make ci: exit status 0 after 7 minutes, 0 items open in signoff/pending
+   399 passed, 0 failed
+
+Not run
+-------
+
+The density rules of the kit's DRC deck were not run at the top. No fix has been made with the spares yet, so the
+spare map has not been read by an ECO.

@@ -167,9 +167,22 @@ cycles behind an armed pulse             packet goes on.
 PULSE against a running window           The PULSE arms the next window; the running window keeps its parameters.
 PULSE against an armed PULSE             The new PULSE replaces the armed one, the dwell flags are ORed, and
                                          REPLACED is sent.
-PULSE out of range against an armed      The PULSE is consumed and BAD_PARAM is sent. The armed pulse stays armed
-PULSE                                    and writes its window with its own N, S, shift and sequence number. Out
-                                         of range is N of 0 or over 512 or, from release 1.1, S over 512.
+PULSE out of range against an armed      The PULSE is consumed and rejected. The armed pulse stays armed and writes
+PULSE                                    its window with its own N, S, shift and sequence number. Out of range is N
+                                         of 0 or over 512 or, from release 1.1, S over 512.
+rejected PULSE after a rejected PULSE    From release 1.3 only the first PULSE of a run of rejected PULSEs sends
+                                         BAD_PARAM, with its own sequence number. An accepted PULSE, a taken header
+                                         of another type, a header error or the core reset ends the run, and the
+                                         next rejected PULSE sends BAD_PARAM again. Up to release 1.2 every rejected
+                                         PULSE sends BAD_PARAM.
+word-clock reset in a run of rejected    A loss of LOCK leaves the run open, and the next rejected PULSE sends
+PULSEs                                   nothing. The PHY packets that set and clear the link reset end a run, as
+                                         any header of another type does.
+core reset in a run of rejected PULSEs   The run ends. The first rejected PULSE after the reset sends BAD_PARAM,
+                                         also when its header is offered in the first cycle in which
+                                         ``desc_ready`` is high.
+run's BAD_PARAM against a full queue     The word is lost and counted in REPORT once. The later PULSEs of the run
+                                         send nothing and count nothing.
 window start against full halves         The pulse is dropped in all four partitions and one OVERRUN is sent, so a
                                          pulse leaves with all 16 beams or none.
 window start with no armed pulse         The window is discarded whole and UNARMED is sent.
@@ -203,4 +216,5 @@ coefficients 64 x 2      COEFS             none (SRAM)             used by the l
 ``CFG_POLARITY[3:0]``    PHY bits 23:20    0x0                     PHY lane polarity
 ``CFG_EQ[15:0]``         PHY bits 15:0     0x0000                  PHY equalizer setting
 armed pulse              PULSE             none armed              N, S, shift, sequence number, dwell flag
+rejected-PULSE run       rejected PULSE    no run                  from release 1.3, holds back BAD_PARAM
 =======================  ================  ======================  =========================================

@@ -262,8 +262,26 @@ A header with a wrong sync pattern, wrong parity or an unknown type is a header 
 until a valid header arrives, and sends one HEADER_ERROR status word for the run of discarded words, at its first
 word. Because every length is fixed, a payload word is never read as a header. Argument bits that a type does not
 use are ignored. A PULSE with N of 0 or over 512, or with S over 512, is consumed, arms nothing, leaves an armed pulse
-armed with its own parameters and is reported by a BAD_PARAM status word. The check of S is new in release 1.1.
-Release 1.0.1 accepts any S from 0 to 1,023.
+armed with its own parameters and is rejected. The check of S is new in release 1.1. Release 1.0.1 accepts any S from
+0 to 1,023.
+
+From release 1.3 a run of consecutive rejected PULSEs sends one BAD_PARAM status word, at the run's first PULSE and
+with that PULSE's sequence number, as a run of discarded words sends one HEADER_ERROR. A controller that repeats a bad
+PULSE therefore cannot fill the status queue with BAD_PARAM words and push out the LINE_DONE words behind them. The run
+ends at the first of these events:
+
+* an accepted PULSE, which also arms or replaces as usual;
+* a valid header of another type (WEIGHTS, COEFS, PHY or STATUS), when it is taken;
+* a header error, at the first discarded word;
+* the core reset.
+
+A rejected PULSE after the end of a run starts a new run and sends BAD_PARAM. Nothing else ends a run: a reset of the
+word-clock domain alone, a window start, a disarm and status words of other sources leave it open. The link reset is
+set and cleared by PHY packets, which end a run as any other header does, so a run that starts while the link reset is
+set ends at the packet that clears it, and a loss of ``LOCK`` in a run leaves the run open. The run's BAD_PARAM is offered to the status queue in the cycle that takes the PULSE's payload word, like
+every decoder word, and if it finds the queue full it is lost and counted in REPORT. The later PULSEs of the run send
+nothing and count nothing, so the lost-word count keeps its meaning. Release 1.2 and earlier send one BAD_PARAM for
+every rejected PULSE.
 
 Holds. The decoder holds a packet at its header, with ``desc_ready`` low, in these cases:
 
@@ -308,7 +326,7 @@ code    name          ``out_data``
 7       FRAMING       bits 3:0 lanes that were complete when the error was found
 8       REPLACED      bits 31:24 new sequence number, bits 23:16 replaced sequence number
 9       DISARMED      bits 31:24 sequence number
-10      BAD_PARAM     bits 31:24 sequence number
+10      BAD_PARAM     bits 31:24 sequence number (from release 1.3, of the first PULSE of a run of rejected PULSEs)
 ======  ============  =================================================================================
 
 Status words from different sources (the decoder, the window logic and the line-done event) meet in the status
@@ -412,14 +430,15 @@ Resets
 
 ``rst_n`` resets both domains through a reset synchronizer for each. It clears all state, returns the PHY settings to
 their defaults (link reset 0, lane enable 0xF, polarity 0, equalizer 0), sets both weight sets to the identity, frees
-every buffer half and empties the status queue. The coefficient SRAMs keep no defined content, so the controller loads
+every buffer half, empties the status queue and ends a run of rejected PULSEs (from release 1.3). The coefficient SRAMs keep no defined content, so the controller loads
 COEFS before the first PULSE. The partitions take the top's synchronized reset as a synchronous input.
 
 The word-clock domain alone is reset by the link reset setting or by the loss of ``LOCK``, always from the core side
 first. The read side of every lane FIFO and its pointer synchronizers are held in reset, and then the word-clock reset
 is asserted through its synchronizer. On release the word-clock side comes out first, and the read side follows once
 the synchronized write pointers have read zero for two cycles. ``kdbf_deskew`` drops its partial snapshot, a line in
-progress is cut, an armed pulse stays armed, and work resumes at the next window start that follows a full quiet period.
+progress is cut, an armed pulse stays armed, a run of rejected PULSEs stays open, and work resumes at the next window
+start that follows a full quiet period.
 
 No port accepts a transfer while the logic behind it is in reset. ``desc_ready`` and ``out_valid`` are low while the
 core domain is in reset and may rise in the first cycle after it ends.

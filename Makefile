@@ -233,6 +233,21 @@ signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds release-1.1 checks
 	$(SIGNOFF) run signoff/kdbf.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory check-supplies
 
+# release 1.3: the RTL, model, bench and case changes of the ECO stand in one patch, applied to a copy of the
+# repository's tracked files, with the build folder shared. rtl/, tb/, model/ and tests/ stay at release 1.2, so that
+# the flow rebuilds the 1.2 layouts unchanged; the ECO's synthesis, proof and sign-off read the copy
+ECO_PATCH = eco/bad_param_run.patch
+ECO_SRC = build/eco/src
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/.patched
+$(ECO_SRC)/.patched: $(ECO_PATCH) $(shell git ls-files 2>/dev/null)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	git ls-files -z | xargs -0 cp --parents -t $(ECO_SRC)
+	ln -s $(abspath build) $(ECO_SRC)/build
+	patch --quiet --batch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
 # the analog supplies reach only the PHY, as the top's sign-off extracted them for LVS
 check-supplies:
 	$(PYTHON) checks/supply_nets.py build/signoff/kdbf/lvs/kdbf.ext $(LAYOUT_kdbf)/6_final.def --isolated AVDD AVSS

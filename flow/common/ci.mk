@@ -4,8 +4,8 @@ include tools/gate.mk
 include tools/equiv.mk
 
 CI_STAGE ?= 6_final
-CI_DIR = build/ci/$(DESIGN)
-EQUIV_DIR = build/equiv/$(DESIGN)
+CI_DIR = build/ci/$(notdir $(BUILD))
+EQUIV_DIR = build/equiv/$(notdir $(BUILD))
 ROUTED = $(if $(filter 5_route 6_final,$(CI_STAGE)),1,0)
 TREE_BUILT = $(if $(filter 2_floorplan 3_1_scan 3_place,$(CI_STAGE)),0,1)
 SYNTH_NETLIST = $(BUILD)/1_synth.v

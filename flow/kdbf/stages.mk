@@ -4,7 +4,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include flow/kdbf/config.mk
 
-BUILD = build/$(DESIGN)
+BUILD = $(if $(ECO),$(ECO_BUILD),$(BASE_BUILD))
 REPORTS_DIR = $(BUILD)/reports
 SIGNATURE = python3 flow/common/signature.py
 CORNERS = slow fast
@@ -25,6 +25,8 @@ export CAP_SCALE_SLOW CAP_SCALE_FAST
 export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 export SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_REACH SPARE_WINDOW SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT SPARE_HIGH_PINS
 export SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER REGISTER_PADDING
+export ECO_CLUSTER ECO_SPARE_MAP ECO_REJECTED_NET ECO_PULSE_STATUS_NET ECO_PULSE_TAKE_NET ECO_HEADER_TAKE_NET ECO_CHAIN_FROM ECO_CHAIN_TO
+export ECO_ROUTING_LAYERS
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
@@ -135,12 +137,50 @@ SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN L
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 	$(call layout,flow/kdbf/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1)
 
+ifeq ($(ECO),)
 # detailed route, with a last repair on extracted parasitics
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
   flow/common/scale_spef.py flow/kdbf/strips.tcl flow/kdbf/port_repeaters.tcl flow/kdbf/port_loads.tcl flow/kdbf/detail_route.tcl
 SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN LOADED_FANOUT LOADED_STRENGTH ROUTED_HOLD_MARGIN CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/kdbf/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
+else
+# the ECO on the routed top of release 1.2: the spare map of that layout, then the stage, which rewires the
+# cluster's cells and routes only the changed and new nets, and its comparison with the start against the plan.
+# The patched RTL is synthesized first, so that a change of the patch reruns the ECO
+ECO_SPARE_MAP = $(BUILD)/start_spares.txt
+$(ECO_SPARE_MAP): $(BASE_BUILD)/6_final.def checks/spares.py flow/kdbf/config.mk
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory -s -f checks/config_values.mk CONFIG=flow/kdbf/config.mk ECO= \
+	  NAMES="SC_LEF MACRO_LEFS TIE_LOW TIE_HIGH SPARE_PREFIX SPARE_CELLS SPARE_REACH SPARE_HIGH_PINS SPARE_CLOCK_PINS \
+	  SPARE_CLOCK_PORT SPARE_TIE_FANOUT SPARE_USED" values > $(BUILD)/start_spare_settings.txt
+	python3 checks/spares.py --def $(BASE_BUILD)/6_final.def --settings $(BUILD)/start_spare_settings.txt \
+	  --title "6_final.odb $$(sha256sum $(BASE_BUILD)/6_final.odb | cut -c1-12)" --out $@
+
+INPUTS_5_route = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/scan_chains.txt $(ECO_SPARE_MAP) $(BUILD)/1_synth.v $(SDC_INPUTS) $(COMMON_TCL) \
+  flow/common/extract.tcl flow/common/scale_spef.py flow/kdbf/eco.tcl flow/kdbf/eco_slack.tcl flow/kdbf/eco_route.tcl \
+  flow/kdbf/eco_splice.py flow/kdbf/eco_finish.tcl flow/kdbf/eco_compare.py eco/changes.txt
+SETTINGS_5_route = ROUTE_ADJUSTMENTS CAP_SCALE_SLOW CAP_SCALE_FAST ECO_CLUSTER ECO_REJECTED_NET ECO_PULSE_STATUS_NET \
+  ECO_PULSE_TAKE_NET ECO_HEADER_TAKE_NET ECO_CHAIN_FROM ECO_CHAIN_TO ECO_ROUTING_LAYERS ECO_MARGIN
+ECO_NETS = $(REPORTS_DIR)/5_route/nets_changed.txt
+# the netlist change, the route of the changed and new nets in a session of their own, their wiring spliced into
+# the patched layout, and the antennas and timing of the result
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sig
+	DB_IN=$(BASE_BUILD)/6_final.odb DB_OUT=$(BUILD)/5_0_patch.odb STAGE=5_route CLOCK_TREE_BUILT=1 \
+	  ECO_BASE_CHAINS=$(BASE_BUILD)/scan_chains.txt ECO_CHAINS=$(BUILD)/scan_chains.txt \
+	  $(PNR_RUN) flow/kdbf/eco.tcl 2>&1 | tee $(BUILD)/5_0_patch.log; test $${PIPESTATUS[0]} -eq 0
+	ECO_PATCHED_DEF=$(BUILD)/5_0_patch.def ECO_NETS=$(ECO_NETS) ECO_MARGIN=$(ECO_MARGIN) \
+	  ECO_ROUTE_DRC=$(REPORTS_DIR)/route_drc.rpt ECO_ROUTED_DEF=$(BUILD)/5_0_route.def \
+	  $(PNR_RUN) flow/kdbf/eco_route.tcl 2>&1 | tee $(BUILD)/5_0_route.log; test $${PIPESTATUS[0]} -eq 0
+	python3 flow/kdbf/eco_splice.py $(BUILD)/5_0_patch.def $(BUILD)/5_0_route.def --nets $(ECO_NETS) \
+	  --out $(BUILD)/5_0_spliced.def
+	DB_OUT=$@ STAGE=5_route CLOCK_TREE_BUILT=1 ECO_SPLICED_DEF=$(BUILD)/5_0_spliced.def \
+	  $(PNR_RUN) flow/kdbf/eco_finish.tcl 2>&1 | tee $(BUILD)/5_route.log; test $${PIPESTATUS[0]} -eq 0
+	python3 flow/kdbf/eco_compare.py $(BASE_BUILD)/6_final.def $(BUILD)/5_route.def --plan eco/changes.txt \
+	  --out $(REPORTS_DIR)/eco_compare.txt
+	cp $(BASE_BUILD)/3_2_spares.def $(BASE_BUILD)/spare_plan.txt $(BUILD)/
+$(BUILD)/scan_chains.txt $(BUILD)/3_2_spares.def $(BUILD)/spare_plan.txt: $(BUILD)/5_route.odb ;
+endif
 
 # extracted timing and the final netlist
 INPUTS_6_final = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \

@@ -181,6 +181,8 @@ PHY_GDS = build/slink_phy/$(PHY).gds
 # checked by the stage), the chain link that the new register joins, and the layers that it may change. The used
 # spares are those of the plan's cell table
 ECO_CLUSTER = spare_c36
+# the proofs pair the used spare flip-flop with the patched RTL's register by this map
+ECO_REGISTER_MAP = $(if $(ECO),eco/register_map.txt)
 ECO_SPARES = spare_c36_sdfrbp_1_0 spare_c36_mux2_2_0 spare_c36_a21oi_2_0 spare_c36_inv_2_0 spare_c36_inv_2_1 \
   spare_c36_nor2_2_0 spare_c36_or2_2_0
 ECO_REJECTED_NET = _20071_

@@ -1,6 +1,9 @@
 SHELL = /bin/bash
 .DEFAULT_GOAL = handoff
 
+# the reset check of release 1.3 reads the patched RTL of the ECO's copy
+CHECK_XPROP = check-xprop-eco
+
 include tools/tools.mk
 include flow/kdbf_part.mk
 include flow/kdbf.mk
@@ -10,9 +13,11 @@ PYTHON ?= python3
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 8
 LEVELS = kdbf_part kdbf
-# each level's final layout
+# each level's final layout: the top of release 1.3 is the ECO on the routed 1.2 top, whose flow settings are read
+# with ECO = 1
 LAYOUT_kdbf_part = build/kdbf_part
-LAYOUT_kdbf = build/kdbf
+LAYOUT_kdbf = build/kdbf_eco
+CONFIG_ARGS_kdbf = ECO=1
 HANDOFF = build/handoff
 
 .PHONY: handoff views views-update model-test views-check function early signoff check-supplies FORCE
@@ -64,7 +69,7 @@ HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tec
 HANDOFF_CORNERS = slow fast
 
 .PHONY: handoff-layouts handoff-lef handoff-views handoff-budgets check-budgets handoff-sinks handoff-sdc handoff-spares
-handoff-layouts: kdbf_part-abstract kdbf-gds kdbf-abstract views
+handoff-layouts: kdbf_part-abstract kdbf-eco-gds kdbf-eco-abstract views
 
 # the layouts' own short names in every report: the first digits of each final database's sha256
 handoff_layouts = top 6_final.odb $$(sha256sum $(LAYOUT_kdbf)/6_final.odb | cut -c1-12), partition 6_final.odb \
@@ -82,7 +87,7 @@ handoff-lef: handoff-layouts
 handoff-spares: handoff-layouts
 	@mkdir -p $(HANDOFF_WORK)
 	@$(foreach level,$(LEVELS),$(MAKE) --no-print-directory -s -f checks/config_values.mk CONFIG=flow/$(level)/config.mk \
-	  NAMES="SC_LEF MACRO_LEFS TIE_LOW TIE_HIGH SPARE_PREFIX SPARE_CELLS SPARE_REACH SPARE_HIGH_PINS SPARE_CLOCK_PINS \
+	  $(CONFIG_ARGS_$(level)) NAMES="SC_LEF MACRO_LEFS TIE_LOW TIE_HIGH SPARE_PREFIX SPARE_CELLS SPARE_REACH SPARE_HIGH_PINS SPARE_CLOCK_PINS \
 	  SPARE_CLOCK_PORT SPARE_TIE_FANOUT SPARE_USED" values > $(HANDOFF_WORK)/$(level)_spare_settings.txt && \
 	  python3 checks/spares.py --def $(LAYOUT_$(level))/6_final.def --settings $(HANDOFF_WORK)/$(level)_spare_settings.txt \
 	    --title "6_final.odb $$(sha256sum $(LAYOUT_$(level))/6_final.odb | cut -c1-12)" \
@@ -211,8 +216,8 @@ CI_TARGET_kdbf_part = final
 CI_STAGE_kdbf_part = 6_final
 CI_TARGET_kdbf = final
 CI_STAGE_kdbf = 6_final
-.PHONY: ci ci-flow-kdbf_part ci-flow-kdbf ci-checks
-ci: model-test views-check function ci-level-kdbf_part ci-level-kdbf ci-checks
+.PHONY: ci ci-flow-kdbf_part ci-flow-kdbf ci-checks ci-eco-function ci-flow-kdbf-eco ci-level-kdbf-eco
+ci: model-test views-check function ci-eco-function ci-level-kdbf_part ci-level-kdbf ci-level-kdbf-eco ci-checks
 ci-flow-kdbf_part:
 	$(KDBF_PART) $(CI_TARGET_kdbf_part)
 ci-flow-kdbf: ci-flow-kdbf_part
@@ -223,15 +228,41 @@ ci-level-%: ci-flow-%
 	  $(MAKE) --no-print-directory gate-$* CI_STAGE=$(CI_STAGE_$*) || status=1; \
 	  $(MAKE) --no-print-directory -k equiv-$* early-$* CI_STAGE=$(CI_STAGE_$*) || status=1; \
 	  exit $$status
-ci-checks: ci-flow-kdbf_part ci-flow-kdbf
+ci-checks: ci-flow-kdbf_part ci-flow-kdbf-eco
 	$(MAKE) --no-print-directory -k checks
 
-# every level from a clean checkout to GDS, and release 1.1's layouts from its commit for the frozen checks, then the
-# whole sign-off of each and the project's own checks
-signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds release-1.1 checks
+# the ECO of release 1.3: the patched model, cases and bench in the copy, and the ECO stage on the 1.2 top with its
+# gate and its proof against the patched RTL
+ci-eco-function: eco-source
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/kdbf-eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/kdbf-eco.function
+ci-flow-kdbf-eco: ci-flow-kdbf eco-source
+	$(KDBF_ECO) final
+ci-level-kdbf-eco: ci-flow-kdbf-eco
+	status=0; \
+	  $(MAKE) --no-print-directory gate-kdbf ECO=1 CI_STAGE=6_final || status=1; \
+	  $(MAKE) --no-print-directory equiv-kdbf ECO=1 CI_STAGE=6_final || status=1; \
+	  exit $$status
+
+# every level from a clean checkout to GDS: the partition and the 1.2 top, then the ECO of release 1.3 on that top,
+# and release 1.1's layouts from its commit for the partition's frozen check. Then the whole sign-off of the partition
+# and of the ECO'd top, which runs from the patched copy, the ECO's comparison with the 1.2 netlist and the project's
+# own checks
+signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds kdbf-eco-gds kdbf-eco-abstract release-1.1 eco-difference checks
 	$(SIGNOFF) run signoff/kdbf_part.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/kdbf.toml -j $(SIGNOFF_JOBS)
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/kdbf-eco.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory check-supplies
+
+# the four-state reset check on the patched RTL, run in the copy
+.PHONY: check-xprop-eco
+check-xprop-eco: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SRC) check-xprop
+
+# the ECO's netlist against the 1.2 synthesized netlist: only the new register may differ
+.PHONY: eco-difference
+eco-difference: kdbf-eco-final
+	$(KDBF_ECO) eco_difference
 
 # release 1.3: the RTL, model, bench and case changes of the ECO stand in one patch, applied to a copy of the
 # repository's tracked files, with the build folder shared. rtl/, tb/, model/ and tests/ stay at release 1.2, so that
@@ -241,6 +272,8 @@ ECO_SRC = build/eco/src
 .PHONY: eco-source
 eco-source: $(ECO_SRC)/.patched
 $(ECO_SRC)/.patched: $(ECO_PATCH) $(shell git ls-files 2>/dev/null)
+	@git rev-parse --is-inside-work-tree > /dev/null 2>&1 \
+	  || { echo "FAIL eco-source: make the copy from the repository's own checkout"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_SRC)
@@ -250,7 +283,7 @@ $(ECO_SRC)/.patched: $(ECO_PATCH) $(shell git ls-files 2>/dev/null)
 
 # the analog supplies reach only the PHY, as the top's sign-off extracted them for LVS
 check-supplies:
-	$(PYTHON) checks/supply_nets.py build/signoff/kdbf/lvs/kdbf.ext $(LAYOUT_kdbf)/6_final.def --isolated AVDD AVSS
+	$(PYTHON) checks/supply_nets.py build/signoff/kdbf-eco/lvs/kdbf.ext $(LAYOUT_kdbf)/6_final.def --isolated AVDD AVSS
 
 # release 1.1's layouts, rebuilt from the repository's own history: the starts that the sign-off's frozen check of
 # release 1.2 compares with. The commit is taken by git archive into RELEASE_1_1_DIR and built there by its own make
@@ -295,3 +328,11 @@ compare-1.1: release-1.1 kdbf_part-abstract kdbf-abstract
 	  $(RELEASE_1_1_SRC)/build/kdbf_part/kdbf_part_$(corner).lib $(LAYOUT_kdbf_part)/kdbf_part_$(corner).lib || exit 1;)
 	@$(foreach corner,slow typ fast,echo "kdbf $(corner)" && $(PYTHON) scripts/lib_compare.py \
 	  $(RELEASE_1_1_SRC)/build/kdbf_eco/kdbf_$(corner).lib $(LAYOUT_kdbf)/kdbf_$(corner).lib || exit 1;)
+
+# the 1.3 top's abstract and timing views against release 1.2's: the ECO changes no pin, so the LEF must be the same
+# and each view's arcs close to the 1.2 ones; the partition's set is release 1.2's own files
+.PHONY: compare-1.2
+compare-1.2: kdbf-abstract kdbf-eco-abstract
+	$(PYTHON) scripts/lef_compare.py build/kdbf/kdbf.lef $(LAYOUT_kdbf)/kdbf.lef --macro kdbf
+	@$(foreach corner,slow typ fast,echo "kdbf $(corner)" && $(PYTHON) scripts/lib_compare.py \
+	  build/kdbf/kdbf_$(corner).lib $(LAYOUT_kdbf)/kdbf_$(corner).lib || exit 1;)

@@ -26,7 +26,9 @@ CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS TI
 .PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
   check-floorplan-kdbf_part check-floorplan-kdbf
 # check-budgets holds the top's share of every partition port at each placement to its budget (Makefile)
-checks: check-xprop check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
+# CHECK_XPROP names the reset check that reads the released RTL
+CHECK_XPROP ?= check-xprop
+checks: $(CHECK_XPROP) check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
   check-flat check-clock report-interface check-budgets
 
 # a run passes on the simulator's exit status and the bench's own closing line
@@ -43,7 +45,7 @@ endef
 # the flow's settings as NAME=VALUE, from its own make file
 define check_settings
 	@mkdir -p $(CHECK_DIR)/$(1)
-	$(MAKE) --no-print-directory -s -f checks/config_values.mk CONFIG=flow/$(1)/config.mk \
+	$(MAKE) --no-print-directory -s -f checks/config_values.mk CONFIG=flow/$(1)/config.mk $(CONFIG_ARGS_$(1)) \
 	  NAMES="$(CHECK_SETTINGS)" values > $(CHECK_DIR)/$(1)/settings.txt
 endef
 
@@ -59,7 +61,7 @@ endef
 
 define check_scan
 	python3 checks/chain_trace.py --netlist $(CHECK_NETLISTS_$(1)) --top $(1) --design designs/$(1).json \
-	  --report build/$(1)/scan_chains.txt --chains $(CHECK_CHAINS_$(1)) --header $(CHECK_DIR)/$(1)/design.svh
+	  --report $(LAYOUT_$(1))/scan_chains.txt --chains $(CHECK_CHAINS_$(1)) --header $(CHECK_DIR)/$(1)/design.svh
 	printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_PHY_MODEL) $(CHECK_NETLISTS_$(1)) $(CHECK_DIR)/$(1)/design.svh \
 	  checks/scan_shift_tb.sv > $(CHECK_DIR)/$(1)/files.f
 	$(call check_simulate,$(CHECK_DIR)/$(1),scan_shift_tb,scan shift)

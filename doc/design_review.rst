@@ -412,3 +412,97 @@ outline against release 1.1.
        longer holds them to their ties or keeps them out of the chains, and the spare map marks them used.
      - ``make check-floorplan-kdbf_part SPARE_USED=spare_c00_xor2_1_0`` on a layout whose xor2 input sits on a
        logic net passes, and fails without the list (``runs/checks-bad-inputs.rst``)
+
+Release 1.3
+-----------
+
+Release 1.3 sends one BAD_PARAM for a run of rejected PULSEs (:doc:`plan`, Descriptors) by a metal-only ECO on the
+routed 1.2 top (``eco/plan.rst``). This review read the plan against the specification on the 1.2 netlist and DEF,
+and worked through the named nets' functions, reset and the first cycles after it, scan shift and capture through the
+stitched flip-flop, hold on the new paths, antenna on the lifted tie nets, the status queue under backpressure, and
+the equivalence proof's register pairing. It found the functions of ``_20071_``, ``_00851_``, ``_04848_`` and
+``_20650_`` as the plan gave them (checked over every input), the reset branch outside the word-clock reset, the
+spare's clock leaf ungated, the chain splice in order and without inversion, and REPLACED, DISARMED and REPORT in a
+run as the specification states. The last three rows were found by the ECO's own runs (``runs/kdbf-eco-1.3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan gated the decoder's word at the or4 ``_40400_``, which sets only bit 1 of the queue entry's code. The
+       second rejected PULSE of a run still pushed a word, REPLACED with sequence number 0x5A, and a full queue still
+       counted it as lost. The queue's push comes from ``_05283_`` (BAD_PARAM or REPLACED offered).
+     - high
+     - The fix gates ``_05283_`` at its two loads with an a21oi of ``_20071_``, the register and the inverted
+       offer, and leaves the or4 as it is.
+     - the proof of the ECO'd netlist against the patched RTL, the sign-off's gate simulation of the bench on the
+       ECO'd netlist
+   * - E2
+     - The stage's first route limited the whole router to Metal3 and rerouted 8,107 nets that had wire above it;
+       extraction then failed on 107,514 violations.
+     - medium
+     - The changed nets are routed in a session of their own, limited to Metal2 and Metal3 by their global routes,
+       with every other wire within 30 um as an obstruction, and spliced into the layout.
+     - ``flow/kdbf/eco_compare.py`` against ``eco/changes.txt`` (20 nets), the sign-off's ``frozen`` check on Via3
+       to TopMetal2 and the base layers
+   * - E3
+     - The patch held only the RTL. The 1.2 model expects one BAD_PARAM per rejected PULSE, so the ``malformed`` case,
+       which holds runs (0xE2 to 0xE5, 0xF2 to 0xF5, 0xC3 and 0xC4), fails on the 1.3 RTL.
+     - medium
+     - The patch carries the model, its tests and the regenerated ``malformed`` case, which also ends with the runs
+       of the release 1.3 rule.
+     - the bench on the patched RTL (``malformed``) and ``tests/test_model.py`` in the copy
+   * - E4
+     - The scan check read the 1.2 chain report: chain 25 traced 603 flip-flops against 602 planned.
+     - medium
+     - The ECO stage writes its own chain report, the 1.2 report with the register after ``u_dec.in_phy``.
+     - ``make check-scan-kdbf`` on the ECO layout (chain 25, 603 traced, 603 planned, 810 shifts)
+   * - E5
+     - The plan's list of differences against the 1.2 netlist named the read pointer and left out the entries' clock
+       gates, and ``eco/register_map.txt`` had no reader: the equivalence checker has no key for a register map.
+     - low
+     - The proofs apply the map to their copy of the netlist, and the comparison with 1.2 holds the new register at
+       0 and then requires it to be the one register without partner.
+     - ``make equiv-kdbf ECO=1`` and ``make eco-difference``
+   * - E6
+     - The interface table said that a rejected PULSE taken in the first cycle after a core reset sends BAD_PARAM,
+       but the earliest payload is taken in the fourth cycle after it.
+     - low
+     - The table says that the first rejected PULSE after the reset sends BAD_PARAM, also when its header is offered
+       in the first cycle in which ``desc_ready`` is high.
+     - bench run ``malformed`` (core reset in a run, then a rejected PULSE at once)
+   * - E7
+     - The specification said that a link reset leaves a run open, but PHY packets set and clear the link reset and a
+       PHY header ends the run, so only a loss of LOCK can meet an open run.
+     - low
+     - The specification says so. A run can start inside a link reset and ends at the PHY packet that clears it.
+     - bench run ``malformed`` (a run inside a link reset, a run across a lock loss)
+   * - E8
+     - The cluster's ``and2_2`` output pin lies under a Metal2 wire of ``g_lane[3].u_lane_rx.g_entry[5].value[7]`` on
+       the only track that reaches it. The route left one short there, and with that wire movable it moved 11 nets
+       outside the plan.
+     - medium
+     - The fix uses no and2: an inverter and the a21oi gate the offer, and a nor2, an or2 and the second inverter
+       make the keep term (seven cells).
+     - the route's report (0 violations) and the stage's comparison
+   * - E9
+     - The register's reset first joined ``net5498``, the reset branch of ``u_dec.in_pulse``, which already drove 8
+       pins: the sign-off failed the fanout limit of 8 at ``rebuffer5510``.
+     - medium
+     - The register takes ``net7517``, the branch of ``u_dec.armed`` with 3 loads, and the stage fails when a net
+       that the fix loads goes over the limit.
+     - the sign-off's ``electrical`` check on the ECO layout
+   * - E10
+     - Proved register by register, the ECO'd netlist differs from the patched RTL in bit 33 of the eight queue
+       entries: the or4 still gives BAD_PARAM's code bit while the run holds the word back. The entries' clock gates
+       are closed in exactly those cycles, so no entry takes the bit.
+     - low
+     - None in the layout. The proof of the ECO's layout job reads the library clock gates as the enables of their
+       flip-flops, as the sign-off's own equivalence check does.
+     - ``make equiv-kdbf ECO=1`` (``clock_gates: as_enables`` in ``tools/equiv.mk``)

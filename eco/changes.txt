@@ -8,7 +8,7 @@ net _04848_ changed
 net _20651_ changed
 net u_dec.in_phy changed
 net net4804 changed
-net net5498 changed
+net net7517 changed
 net spare_c36_lo_net_0 changed
 net spare_c36_lo_net_1 changed
 net spare_c36_lo_net_2 changed

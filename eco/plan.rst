@@ -90,8 +90,9 @@ The flip-flop:
 
 * clock: its existing leaf, ``clknet_leaf_175_clk``, an ungated leaf of ``clk`` on which it has been a sink since
   the clock tree was built, so the tree does not change;
-* reset: ``net5498``, the branch of the core reset that also resets ``u_dec.in_pulse`` and ``u_dec.in_phy``, so a
-  core reset ends a run and a word-clock reset does not;
+* reset: ``net7517``, the branch of the core reset that also resets ``u_dec.armed`` and ``u_dec.copy_inflight``, so
+  a core reset ends a run and a word-clock reset does not. The branch of ``u_dec.in_pulse`` (``net5498``), taken in a
+  first run, already drives eight pins, and a ninth broke the fanout limit of 8;
 * scan: stitched into chain 25 between ``u_dec.in_phy`` and ``u_dec.free_hold[6]``. ``SCD`` joins ``u_dec.in_phy``,
   ``Q`` drives ``u_dec.free_hold[6]``'s ``SCD`` in place of ``u_dec.in_phy``, and ``SCE`` joins ``net4804``, the
   scan-enable leaf of ``u_dec.free_hold[6]``, ``u_dec.in_pulse`` and ``u_dec.in_coefs``. Chain 25 grows from 602
@@ -114,7 +115,7 @@ net                               change
 ``_20651_``                       drives ``nor2_2_0`` B
 ``u_dec.in_phy``                  loses ``u_dec.free_hold[6]`` SCD, drives the spare's SCD
 ``net4804``                       drives the spare's SCE
-``net5498``                       drives the spare's RESET_B
+``net7517``                       drives the spare's RESET_B
 ``spare_c36_lo_net_0`` to ``_2``  lose the lifted pins
 ``spare_c36_hi_net_0``            removed
 ``u_dec.param_run``               new: the spare's Q to ``u_dec.free_hold[6]`` SCD and ``a21oi_2_0`` A2
@@ -133,7 +134,8 @@ comparison.
 Layers and route
 ----------------
 
-The changed nets are routed on Metal1 to Metal3 with Via1 and Via2, and nothing else may change. The cells' pins are on
+The changed nets are routed on Metal1 to Metal3 with Via1 and Via2, and every layer above them (Via3 to TopMetal2) is
+held, as are the cells and fill on the base layers. The cells' pins are on
 Metal1, Metal2 runs north to south and Metal3 east to west, so these three are the fewest that reach from the cluster
 to logic about 110 um south of it. All eleven changed nets lie on these layers in the 1.2 layout, so rerouting them
 leaves Metal4 and above, and every layer below Metal1, as they are.
@@ -169,7 +171,7 @@ figure                         expected
 cells added, removed, moved,   0
 resized
 nets rerouted                  20
-layers changed                 Metal1, Via1, Metal2, Via2, Metal3 only
+layers changed                 Metal1, Via1, Metal2, Via2, Metal3 only; Via3 to TopMetal2 and the base layers held
 router and antenna violations  0
 equivalence                    the ECO's netlist equal to the patched RTL, the spare flip-flop paired with
                                ``u_dec.param_run`` as ``eco/register_map.txt`` states; against the 1.2 synthesized

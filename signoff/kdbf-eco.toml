@@ -32,12 +32,12 @@ built = "build/slink_phy/slink_phy_*.lib"
 [decks]
 extra_rules = false
 
-# the same cells in the same places as release 1.2's routed top, its ports, pins and clock tree, with changes on the
-# plan's metal and via layers alone
+# the same cells in the same places as release 1.2's routed top, its ports, pins and clock tree. The plan's change
+# lies on Metal1 to Metal3 with Via1 and Via2, so every metal and via layer above them is held as well
 [frozen]
 start = "build/kdbf/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal-only ECO of release 1.3 on the routed top of release 1.2, with spare cells of cluster spare_c36"
 
 [[goal]]

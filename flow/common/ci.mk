@@ -26,7 +26,7 @@ gate:
 equivalence:
 	mkdir -p $(dir $(EQUIV_DIR))
 	SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_STAGES_DIR=$(BUILD)/synth_stages EQUIV_KEYS="$(EQUIV_KEYS_$(DESIGN))" \
-	  EQUIV_LAYOUT_KEYS="$(EQUIV_LAYOUT_KEYS_$(DESIGN))" EQUIV_BUDGET=$(EQUIV_BUDGET_$(DESIGN)) \
+	  EQUIV_LAYOUT_KEYS="$(or $(EQUIV_LAYOUT_KEYS_$(notdir $(BUILD))),$(EQUIV_LAYOUT_KEYS_$(DESIGN)))" EQUIV_BUDGET=$(EQUIV_BUDGET_$(DESIGN)) \
 	  EQUIV_REGISTER_MAP=$(ECO_REGISTER_MAP) \
 	  $(EQUIV_RUN) $(CI_NETLIST) $(EQUIV_DIR) > $(EQUIV_DIR).log 2>&1; \
 	  python3 checks/pending.py $(DESIGN)/equivalence/proof --status $$? \

@@ -191,6 +191,9 @@ ECO_PULSE_TAKE_NET = _00851_
 ECO_HEADER_TAKE_NET = _04848_
 ECO_CHAIN_FROM = u_dec.in_phy$$_DFFE_PP0P_
 ECO_CHAIN_TO = u_dec.free_hold\[6\]$$_DFFE_PP0P_
+# the register takes the core reset branch of u_dec.armed, which has room under the fanout limit of 8
+ECO_RESET_FROM = u_dec.armed$$_DFFE_PP0P_
+ECO_MAX_FANOUT = 8
 ECO_ROUTING_LAYERS = Metal2-Metal3
 # wires of other nets within this many um of the changed nets' cells are obstructions to the ECO's route
 ECO_MARGIN = 30

@@ -121,7 +121,7 @@ if {[pin_net $chain_to SCD] ne $chain_net} {
   fail "[$chain_to getName] does not follow [$chain_from getName] in a chain"
 }
 set scan_enable [pin_net $chain_to SCE]
-set core_reset [pin_net $in_pulse RESET_B]
+set core_reset [pin_net [inst_of $::env(ECO_RESET_FROM)] RESET_B]
 set clock_before [[pin_net $register CLK] getName]
 
 source flow/kdbf/eco_slack.tcl
@@ -262,6 +262,19 @@ foreach net $ties {
 }
 if {[[pin_net $register CLK] getName] ne $clock_before} {
   fail "the register's clock changed"
+}
+
+# every net that the fix loads stays within the level's fanout limit
+foreach net [list $rejected $pulse_status $pulse_take_n $header_take_n $pulse_next $chain_net $scan_enable $core_reset] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $::env(ECO_MAX_FANOUT)} {
+    fail "[$net getName] drives $loads loads, over $::env(ECO_MAX_FANOUT)"
+  }
 }
 foreach inst $used {
   $inst setDoNotTouch 1

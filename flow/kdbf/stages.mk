@@ -26,7 +26,7 @@ export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 export SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_REACH SPARE_WINDOW SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT SPARE_HIGH_PINS
 export SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER REGISTER_PADDING
 export ECO_CLUSTER ECO_SPARE_MAP ECO_REJECTED_NET ECO_PULSE_STATUS_NET ECO_PULSE_TAKE_NET ECO_HEADER_TAKE_NET ECO_CHAIN_FROM ECO_CHAIN_TO
-export ECO_ROUTING_LAYERS
+export ECO_ROUTING_LAYERS ECO_RESET_FROM ECO_MAX_FANOUT
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
@@ -161,7 +161,7 @@ INPUTS_5_route = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/scan_chains.txt $(ECO_S
   flow/common/extract.tcl flow/common/scale_spef.py flow/kdbf/eco.tcl flow/kdbf/eco_slack.tcl flow/kdbf/eco_route.tcl \
   flow/kdbf/eco_splice.py flow/kdbf/eco_finish.tcl flow/kdbf/eco_compare.py eco/changes.txt
 SETTINGS_5_route = ROUTE_ADJUSTMENTS CAP_SCALE_SLOW CAP_SCALE_FAST ECO_CLUSTER ECO_REJECTED_NET ECO_PULSE_STATUS_NET \
-  ECO_PULSE_TAKE_NET ECO_HEADER_TAKE_NET ECO_CHAIN_FROM ECO_CHAIN_TO ECO_ROUTING_LAYERS ECO_MARGIN
+  ECO_PULSE_TAKE_NET ECO_HEADER_TAKE_NET ECO_CHAIN_FROM ECO_CHAIN_TO ECO_ROUTING_LAYERS ECO_MARGIN ECO_RESET_FROM ECO_MAX_FANOUT
 ECO_NETS = $(REPORTS_DIR)/5_route/nets_changed.txt
 # the netlist change, the route of the changed and new nets in a session of their own, their wiring spliced into
 # the patched layout, and the antennas and timing of the result
@@ -180,6 +180,17 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	  --out $(REPORTS_DIR)/eco_compare.txt
 	cp $(BASE_BUILD)/3_2_spares.def $(BASE_BUILD)/spare_plan.txt $(BUILD)/
 $(BUILD)/scan_chains.txt $(BUILD)/3_2_spares.def $(BUILD)/spare_plan.txt: $(BUILD)/5_route.odb ;
+
+# the ECO'd netlist against the synthesized netlist of release 1.2: with the new register held at 0 the two must be
+# equal, and the new register must be the only one without partner
+ECO_DIFFERENCE = build/equiv/kdbf_eco_difference
+ECO_REGISTER = $(firstword $(ECO_SPARES))
+.PHONY: eco_difference
+eco_difference: $(BUILD)/6_final.v $(BASE_BUILD)/1_synth.v
+	mkdir -p $(dir $(ECO_DIFFERENCE))
+	EQUIV_LAYOUT_KEYS="$(EQUIV_LAYOUT_KEYS_kdbf)" $(EQUIV_DIFFERENCE_RUN) $(BASE_BUILD)/1_synth.v $(BUILD)/6_final.v \
+	  $(ECO_REGISTER) $(ECO_DIFFERENCE) > $(ECO_DIFFERENCE).log 2>&1
+	python3 checks/eco_points.py $(ECO_DIFFERENCE) --register $(ECO_REGISTER) --out $(ECO_DIFFERENCE).txt
 endif
 
 # extracted timing and the final netlist

@@ -266,12 +266,13 @@ eco-difference: kdbf-eco-final
 
 # release 1.3: the RTL, model, bench and case changes of the ECO stand in one patch, applied to a copy of the
 # repository's tracked files, with the build folder shared. rtl/, tb/, model/ and tests/ stay at release 1.2, so that
-# the flow rebuilds the 1.2 layouts unchanged; the ECO's synthesis, proof and sign-off read the copy
+# the flow rebuilds the 1.2 layouts unchanged; the ECO's synthesis, proof and sign-off read the copy. A change of the
+# documents and run records alone leaves the copy as it is
 ECO_PATCH = eco/bad_param_run.patch
 ECO_SRC = build/eco/src
 .PHONY: eco-source
 eco-source: $(ECO_SRC)/.patched
-$(ECO_SRC)/.patched: $(ECO_PATCH) $(shell git ls-files 2>/dev/null)
+$(ECO_SRC)/.patched: $(ECO_PATCH) $(filter-out doc/% runs/% README.rst,$(shell git ls-files 2>/dev/null))
 	@git rev-parse --is-inside-work-tree > /dev/null 2>&1 \
 	  || { echo "FAIL eco-source: make the copy from the repository's own checkout"; exit 1; }
 	rm -rf $(ECO_SRC)

@@ -12,7 +12,7 @@ net net7517 changed
 net spare_c36_lo_net_0 changed
 net spare_c36_lo_net_1 changed
 net spare_c36_lo_net_2 changed
-net spare_c36_hi_net_0 removed
+net spare_c36_hi_net_0 changed
 net u_dec.param_run new
 net u_dec.param_run_n new
 net u_dec.param_run_next new

@@ -99,8 +99,8 @@ The flip-flop:
   to 603 flip-flops, and every other chain keeps its length. The ECO's chain description
   (``build/kdbf_eco/scan_chains.txt``) is the start's with the register after ``u_dec.in_phy``.
 
-``hi_net_0`` has no load left, so the stage disconnects ``spare_c36_tiehi_0`` and removes the net, and the tie cell
-stays in place with its output open, as the spare outputs are.
+``hi_net_0`` has no load left. It stays on ``spare_c36_tiehi_0`` without a wire, because a tie cell with no
+connection drops out of the netlist that the sign-off compares, which counts it as a removed cell (a first run).
 
 Nets
 ----
@@ -117,7 +117,7 @@ net                               change
 ``net4804``                       drives the spare's SCE
 ``net7517``                       drives the spare's RESET_B
 ``spare_c36_lo_net_0`` to ``_2``  lose the lifted pins
-``spare_c36_hi_net_0``            removed
+``spare_c36_hi_net_0``            loses the spare's RESET_B and its wire, keeps the tie cell
 ``u_dec.param_run``               new: the spare's Q to ``u_dec.free_hold[6]`` SCD and ``a21oi_2_0`` A2
 ``u_dec.param_run_n``             new: the spare's Q_N to ``or2_2_0`` A
 ``u_dec.param_run_next``          new: ``mux2_2_0`` X to the spare's D
@@ -128,7 +128,7 @@ net                               change
 ``u_dec.pulse_offer``             new: ``a21oi_2_0`` Y to ``_25640_`` A_N and ``_40344_`` A
 ================================  ==================================================================================
 
-So 20 nets differ from the start: 11 changed, 1 removed and 8 new. ``eco/changes.txt`` lists them for the stage's
+So 20 nets differ from the start: 12 changed and 8 new. ``eco/changes.txt`` lists them for the stage's
 comparison.
 
 Layers and route

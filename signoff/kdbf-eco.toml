@@ -56,7 +56,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the plan's 11 changed nets, the tie net that goes and 8 new ones
+# the plan's 12 changed nets, the tie-high net among them, and 8 new ones
 [[goal]]
 figure = "nets_rerouted"
 max = 20

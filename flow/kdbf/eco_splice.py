@@ -57,7 +57,8 @@ def main():
             sys.exit(f"FAIL splice: net {name} is missing from a DEF")
         if pins(patched, patched_entries[name]) != pins(routed, routed_entries[name]):
             sys.exit(f"FAIL splice: net {name} has other pins in the route's DEF")
-        if "+ ROUTED" not in " ".join(routed[routed_entries[name][0]:routed_entries[name][1] + 1]):
+        routed_pins = pins(routed, routed_entries[name])
+        if len(routed_pins) > 1 and "+ ROUTED" not in " ".join(routed[routed_entries[name][0]:routed_entries[name][1] + 1]):
             sys.exit(f"FAIL splice: net {name} is not routed")
         replacements.append((patched_entries[name], routed[routed_entries[name][0]:routed_entries[name][1] + 1]))
 

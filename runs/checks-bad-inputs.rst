@@ -238,3 +238,26 @@ Given an empty file in place of the new LEF, it and ``scripts/lib_compare.py`` e
 
    FAIL input: no MACRO kdbf_part with a SIZE in /tmp/empty.lib
    FAIL input: no timing table in /tmp/empty.lib
+
+ECO of release 1.3
+------------------
+
+Each of the ECO's own scripts was run once on an input that it must refuse:
+
+=====================================  =====================================================  ==========================
+script                                 bad input                                              result
+=====================================  =====================================================  ==========================
+``flow/kdbf/eco_compare.py``           the 1.2 top's DEF as its own ECO                       ``FAIL the ECO differs from
+                                                                                              its plan`` (planned nets
+                                                                                              not added or changed)
+``flow/common/register_map.py``        a map that names ``spare_c99_sdfrbp_1_0``              exit 1, ``is not one
+                                                                                              instance``
+``flow/common/hold_register.py``       the same instance                                      exit 1, ``is not one
+                                                                                              instance``
+``checks/eco_points.py``               the proof's reports with ``--register``                ``FAIL the ECO changes more
+                                       ``spare_c00_sdfrbp_1_0``                               than its register``
+=====================================  =====================================================  ==========================
+
+The stage's own checks failed on real inputs during the runs of ``runs/kdbf-eco-1.3.rst``: the route left a short at
+a pin that a held wire covers, and the first plan's reset net went over the fanout limit of 8, which the stage now
+refuses before it routes.

@@ -42,8 +42,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# a driver left without its wires, or with loads missing from them, means the files do not belong together or the
-# net has no load; an output pin on no net at all, as the spare cells' are, has no wires to read
+# a driver left without its wires, or with loads missing from them, means the files do not belong together; an
+# output pin on no net, as the spare cells' are, or on a net with no load, as the tie cell of a spare that a fix took,
+# has no wires to read
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {[regexp {Found (\d+) unannotated drivers.(.*)Found (\d+) partially unannotated drivers.(.*)} $annotation -> \
     bare bare_names partial partial_names]} {
@@ -55,7 +56,9 @@ if {[regexp {Found (\d+) unannotated drivers.(.*)Found (\d+) partially unannotat
       continue
     }
     set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin ne "" && ($net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0))} {
       incr open
     } else {
       lappend wired $name

@@ -258,6 +258,19 @@ script                                 bad input                                
                                        ``spare_c00_sdfrbp_1_0``                               than its register``
 =====================================  =====================================================  ==========================
 
-The stage's own checks failed on real inputs during the runs of ``runs/kdbf-eco-1.3.rst``: the route left a short at
-a pin that a held wire covers, and the first plan's reset net went over the fanout limit of 8, which the stage now
-refuses before it routes.
+The stage refuses a net that the fix loads beyond the level's fanout limit. Run on the first plan's reset branch
+(``make -f flow/kdbf/stages.mk ECO=1 ECO_BUILD=build/kdbf_eco_bad ECO_RESET_FROM='u_dec.in_pulse$$_DFFE_PP0P_'
+route``), it stopped before the route:
+
+.. code-block:: text
+
+   FAIL eco: net5498 drives 9 loads, over 8
+
+The flat timing check's parasitics rule counts a driver whose net has no load as an open output, as the tie-high cell
+of the used flip-flop now is. Given the 1.2 top's SPEF with the ECO's netlist (``make check-flat FLAT_MODES=func
+FLAT_CORNERS=slow FLAT_SPEF_slow=../kdbf/6_final_slow.spef``), it still fails on the new nets, which that SPEF lacks
+(the line below). The tie-high net, which has no load, counts among the 3,472 open outputs:
+
+.. code-block:: text
+
+   FAIL parasitics: 8 drivers without and 0 with incomplete parasitics, 3472 open outputs, 4 partitions read by path, such as spare_c36_a21oi_2_0/Y, spare_c36_inv_2_0/Y, spare_c36_inv_2_1/Y

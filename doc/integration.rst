@@ -5,9 +5,10 @@ Integration notes
 four placements of the hardened partition ``kdbf_part`` and the sample-link PHY ``slink_phy``. It is placed with its
 south edge against the die's pad ring, with the timing controller abutting its west edge and the data-out block
 across a channel to the east. Coordinates are given in the block's own frame, with the origin at its lower left
-corner, as ``flow/kdbf/floorplan.py`` placed them. The notes are those of release 1.2, whose layouts keep the pins,
-outline and grid of release 1.1 (Release 1.2, below). Figures that name route 18 or run 41 come from release 1.1's
-layouts and hold for the geometry that release 1.2 keeps.
+corner, as ``flow/kdbf/floorplan.py`` placed them. The notes are those of release 1.3, a metal-only ECO on the top of
+release 1.2 (Release 1.3, below), whose layouts keep the pins, outline and grid of release 1.1 (Release 1.2, below).
+Figures that name route 18 or run 41 come from release 1.1's layouts and hold for the geometry that releases 1.2 and
+1.3 keep.
 
 Outline
 -------
@@ -315,7 +316,7 @@ chains      ports                                     flops                     
 ==========  ========================================  =====================================  ==============
 0 to 15     ``scan_in[4p+c]`` to ``scan_out[4p+c]``   chain c of ``u_part<p>``, no flop of   560 to 562
                                                       the top
-16 to 26    ``scan_in[k]`` to ``scan_out[k]``         the top's core-clock flops             600 to 602
+16 to 26    ``scan_in[k]`` to ``scan_out[k]``         the top's core-clock flops             600 to 603
 27          ``scan_in[27]`` to ``scan_out[27]``       the word-clock flops                   682
 ==========  ========================================  =====================================  ==============
 
@@ -606,3 +607,33 @@ The 290 spare flip-flops of the block (58 at the top, 232 in the four placements
 report counts 15,915 sinks where release 1.1 counted 15,625. Each level's spare map in the hand-off set
 (``kdbf_spares.txt``, ``kdbf_part_spares.txt``) lists every cluster with its centre and every cell with its master,
 place, orientation and the nets on its pins.
+
+Release 1.3
+-----------
+
+Release 1.3 sends one BAD_PARAM for a run of rejected PULSEs (:doc:`plan`, Descriptors). The change is a metal-only
+ECO on the routed top of release 1.2 (``eco/plan.rst``, ``runs/kdbf-eco-1.3.rst``): every cell, fill cell included,
+keeps its master, place and orientation, and the fix is wired from seven spare cells of cluster ``spare_c36``, at
+about (1,508, 698) um, north of the descriptor decoder. The partition is release 1.2's, file for file.
+
+Masks
+~~~~~
+
+Only Metal1, Via1, Metal2, Via2 and Metal3 change, on 20 nets: 12 of release 1.2 and 8 new. The sign-off's frozen
+check holds the base layers, Via3 to TopMetal2, the ports, pins, pin order, outline and clock tree to release 1.2's
+final layout. An SoC that has taped out release 1.2 needs new masks for those five layers alone.
+
+Changes against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Function: a rejected PULSE that follows a rejected PULSE sends no BAD_PARAM. REPORT's lost-word count keeps its
+  meaning: a run's BAD_PARAM is counted once if it finds the queue full, and the later PULSEs of the run count
+  nothing.
+* Scan: the spare flip-flop ``spare_c36_sdfrbp_1_0`` holds the run and stands in chain 25 between
+  ``u_dec.in_phy`` and ``u_dec.free_hold[6]``, so chain 25 shifts 603 flip-flops. The longest chain, and so the
+  shift count of 810, is unchanged. The test patterns of release 1.2 need the new flip-flop in chain 25.
+* Spare map: ``kdbf_spares.txt`` marks the seven cells of ``spare_c36`` as used, and 631 of the top's 638 cells stay
+  spare on their ties. The partition's map is unchanged.
+* Clock: the flip-flop was a sink of ``clknet_leaf_175_clk`` from release 1.2 on, so the clock tree and the count of
+  15,915 sinks stay as they were.
+* Views: the top's LEF equals release 1.2's, and its timing views hold the same arcs (``make compare-1.2``).

@@ -256,6 +256,9 @@ script                                 bad input                                
                                                                                               instance``
 ``checks/eco_points.py``               the proof's reports with ``--register``                ``FAIL the ECO changes more
                                        ``spare_c00_sdfrbp_1_0``                               than its register``
+``flow/kdbf/eco_compare.py``           the patched layout before the route, written after     ``FAIL planned net
+                                       a ``read_def -incremental`` of the route's wiring      u_dec.pulse_offer is not
+                                       that added none                                        routed`` and 19 more
 =====================================  =====================================================  ==========================
 
 The stage refuses a net that the fix loads beyond the level's fanout limit. Run on the first plan's reset branch

@@ -17,7 +17,7 @@ synthesizes the patched RTL for the proofs, and runs the ECO stage in ``build/kd
    wires of the twelve changed nets;
 2. ``flow/kdbf/eco_route.tcl`` routes the twenty nets in a session of their own, in which every other net's wires
    within 30 um of their cells are obstructions and the other nets are gone;
-3. ``flow/kdbf/eco_splice.py`` puts their wiring into the patched layout, and ``flow/kdbf/eco_finish.tcl`` checks
+3. ``flow/kdbf/eco_finish.tcl`` encodes their wiring from the route's DEF into the patched database, checks
    antennas and times the touched paths again;
 4. ``flow/kdbf/eco_compare.py`` holds the result to ``eco/changes.txt``.
 

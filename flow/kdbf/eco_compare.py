@@ -119,6 +119,11 @@ def main():
             failures.append(f"planned net {name} not removed")
         if kind == "changed" and name not in reconnected:
             failures.append(f"planned net {name} keeps its connections")
+    for name, kind in planned.items():
+        if kind in ("changed", "new") and name in final_nets:
+            pins, wiring = final_nets[name]
+            if len(pins) > 1 and not wiring.strip():
+                failures.append(f"planned net {name} is not routed")
     layer_lines = []
     for name in sorted(set(new_nets) | set(rerouted) | set(lost_nets)):
         used = wiring_layers(final_nets[name][1]) if name in final_nets else set()

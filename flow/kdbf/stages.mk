@@ -159,12 +159,12 @@ $(ECO_SPARE_MAP): $(BASE_BUILD)/6_final.def checks/spares.py flow/kdbf/config.mk
 
 INPUTS_5_route = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/scan_chains.txt $(ECO_SPARE_MAP) $(BUILD)/1_synth.v $(SDC_INPUTS) $(COMMON_TCL) \
   flow/common/extract.tcl flow/common/scale_spef.py flow/kdbf/eco.tcl flow/kdbf/eco_slack.tcl flow/kdbf/eco_route.tcl \
-  flow/kdbf/eco_splice.py flow/kdbf/eco_finish.tcl flow/kdbf/eco_compare.py eco/changes.txt
+  flow/kdbf/eco_finish.tcl flow/kdbf/eco_compare.py eco/changes.txt
 SETTINGS_5_route = ROUTE_ADJUSTMENTS CAP_SCALE_SLOW CAP_SCALE_FAST ECO_CLUSTER ECO_REJECTED_NET ECO_PULSE_STATUS_NET \
   ECO_PULSE_TAKE_NET ECO_HEADER_TAKE_NET ECO_CHAIN_FROM ECO_CHAIN_TO ECO_ROUTING_LAYERS ECO_MARGIN ECO_RESET_FROM ECO_MAX_FANOUT
 ECO_NETS = $(REPORTS_DIR)/5_route/nets_changed.txt
-# the netlist change, the route of the changed and new nets in a session of their own, their wiring spliced into
-# the patched layout, and the antennas and timing of the result
+# the netlist change, the route of the changed and new nets in a session of their own, their wiring encoded into
+# the patched database, and the antennas and timing of the result
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	DB_IN=$(BASE_BUILD)/6_final.odb DB_OUT=$(BUILD)/5_0_patch.odb STAGE=5_route CLOCK_TREE_BUILT=1 \
 	  ECO_BASE_CHAINS=$(BASE_BUILD)/scan_chains.txt ECO_CHAINS=$(BUILD)/scan_chains.txt \
@@ -172,10 +172,9 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	ECO_PATCHED_DEF=$(BUILD)/5_0_patch.def ECO_NETS=$(ECO_NETS) ECO_MARGIN=$(ECO_MARGIN) \
 	  ECO_ROUTE_DRC=$(REPORTS_DIR)/route_drc.rpt ECO_ROUTED_DEF=$(BUILD)/5_0_route.def \
 	  $(PNR_RUN) flow/kdbf/eco_route.tcl 2>&1 | tee $(BUILD)/5_0_route.log; test $${PIPESTATUS[0]} -eq 0
-	python3 flow/kdbf/eco_splice.py $(BUILD)/5_0_patch.def $(BUILD)/5_0_route.def --nets $(ECO_NETS) \
-	  --out $(BUILD)/5_0_spliced.def
-	DB_OUT=$@ STAGE=5_route CLOCK_TREE_BUILT=1 ECO_SPLICED_DEF=$(BUILD)/5_0_spliced.def \
-	  $(PNR_RUN) flow/kdbf/eco_finish.tcl 2>&1 | tee $(BUILD)/5_route.log; test $${PIPESTATUS[0]} -eq 0
+	DB_IN=$(BUILD)/5_0_patch.odb DB_OUT=$@ STAGE=5_route CLOCK_TREE_BUILT=1 ECO_NETS=$(ECO_NETS) \
+	  ECO_ROUTED_DEF=$(BUILD)/5_0_route.def $(PNR_RUN) flow/kdbf/eco_finish.tcl 2>&1 | tee $(BUILD)/5_route.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 	python3 flow/kdbf/eco_compare.py $(BASE_BUILD)/6_final.def $(BUILD)/5_route.def --plan eco/changes.txt \
 	  --out $(REPORTS_DIR)/eco_compare.txt
 	cp $(BASE_BUILD)/3_2_spares.def $(BASE_BUILD)/spare_plan.txt $(BUILD)/

@@ -246,13 +246,19 @@ ci-level-kdbf-eco: ci-flow-kdbf-eco
 	  exit $$status
 
 # every level from a clean checkout to GDS: the partition and the 1.2 top, then the ECO of release 1.3 on that top,
-# and release 1.1's layouts from its commit for the partition's frozen check. Then the whole sign-off of the partition
-# and of the ECO'd top, which runs from the patched copy, the ECO's comparison with the 1.2 netlist and the project's
-# own checks
+# and release 1.1's layouts from its commit for the partition's frozen check. Then the ECO's comparison with the 1.2
+# netlist, the project's own checks and the whole sign-off of both levels, which run from the patched copy that holds
+# release 1.3's sources
 signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds kdbf-eco-gds kdbf-eco-abstract release-1.1 eco-difference checks
-	$(SIGNOFF) run signoff/kdbf_part.toml -j $(SIGNOFF_JOBS)
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/kdbf_part.toml -j $(SIGNOFF_JOBS)
 	cd $(ECO_SRC) && $(SIGNOFF) run signoff/kdbf-eco.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory check-supplies
+	$(MAKE) --no-print-directory check-supplies signoff-lock
+
+# the copy has no locked folder beside it, so the lock is compared from the repository's own checkout
+.PHONY: signoff-lock
+signoff-lock:
+	$(SIGNOFF) run signoff/kdbf_part.toml --only lock --out build/signoff/kdbf_part.lock
+	$(SIGNOFF) run signoff/kdbf-eco.toml --only lock --out build/signoff/kdbf-eco.lock
 
 # the four-state reset check on the patched RTL, run in the copy
 .PHONY: check-xprop-eco

@@ -14,6 +14,21 @@ kdbf,setup_slack_ns,0.577953
 kdbf,synth_cells,27807
 kdbf,timed_endpoints,44971
 kdbf,wire_length_um,2.44865e+06
+kdbf-eco,bench_compress_cycles,32854
+kdbf-eco,bench_latency_cycles,62
+kdbf-eco,cell_area_um2,812846
+kdbf-eco,core_area_um2,6.81983e+06
+kdbf-eco,die_area_um2,6.82013e+06
+kdbf-eco,excepted_endpoints,7724
+kdbf-eco,exceptions,19
+kdbf-eco,hold_slack_ns,0.074517
+kdbf-eco,max_delays_ns,8
+kdbf-eco,period_ns,8
+kdbf-eco,power_mw,202.518
+kdbf-eco,setup_slack_ns,0.577956
+kdbf-eco,synth_cells,27687
+kdbf-eco,timed_endpoints,44978
+kdbf-eco,wire_length_um,2.44986e+06
 kdbf_part,bench_compress_cycles,32854
 kdbf_part,bench_latency_cycles,62
 kdbf_part,cell_area_um2,400050

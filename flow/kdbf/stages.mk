@@ -98,7 +98,9 @@ SETTINGS_3_1_scan = PLACE_DENSITY SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_M
 $(BUILD)/3_1_scan.odb: $(BUILD)/3_1_scan.sig
 	$(call layout,flow/kdbf/scan_place.tcl,DB_IN=$(BUILD)/2_floorplan.odb WORD_CLOCK_FLOPS=$(BUILD)/word_clock_flops.txt)
 	python3 flow/kdbf/scan_chains.py $(BUILD)/3_1_scan.def $(BUILD)/word_clock_flops.txt $(BUILD)/scan_chains.txt
+ifeq ($(ECO),)
 $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
+endif
 
 # spare cells for metal-only fixes, placed after the first global placement and held there
 INPUTS_3_2_spares = $(BUILD)/3_1_scan.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl flow/common/spares.tcl
@@ -106,7 +108,9 @@ SETTINGS_3_2_spares = SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_REACH SPARE_W
   SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER TIE_LOW TIE_HIGH REGISTER_PADDING
 $(BUILD)/3_2_spares.odb: $(BUILD)/3_2_spares.sig
 	$(call layout,flow/common/spares.tcl,DB_IN=$(BUILD)/3_1_scan.odb SPARE_PLAN=$(BUILD)/spare_plan.txt)
+ifeq ($(ECO),)
 $(BUILD)/spare_plan.txt: $(BUILD)/3_2_spares.odb ;
+endif
 
 # placement with timing repair
 INPUTS_3_place = $(BUILD)/3_2_spares.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \

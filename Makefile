@@ -343,3 +343,10 @@ compare-1.2: kdbf-abstract kdbf-eco-abstract
 	$(PYTHON) scripts/lef_compare.py build/kdbf/kdbf.lef $(LAYOUT_kdbf)/kdbf.lef --macro kdbf
 	@$(foreach corner,slow typ fast,echo "kdbf $(corner)" && $(PYTHON) scripts/lib_compare.py \
 	  build/kdbf/kdbf_$(corner).lib $(LAYOUT_kdbf)/kdbf_$(corner).lib || exit 1;)
+
+# the picture of the ECO's region in the README, drawn from the ECO's final DEF
+.PHONY: eco-picture
+eco-picture: kdbf-eco-final
+	$(PYTHON_EXE) scripts/eco_picture.py $(LAYOUT_kdbf)/6_final.def \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef --changes eco/changes.txt \
+	  --cells spare_c36 --area 1440 550 1600 740 --width 700 --out doc/images/kdbf_eco.png

@@ -633,6 +633,11 @@ of setup slack on the platform's copy. The later files then leave 0.019 ns after
 The spare map of each level, in the hand-off set, lists every cluster with its centre and every cell with its master,
 place, orientation and the nets on its pins. A metal-only fix reads its cells from there.
 
+Release 1.3 takes seven cells of the top's cluster ``spare_c36`` for the run of rejected PULSEs (``eco/plan.rst``):
+the flip-flop, the mux2, the a21oi, both inverters, the nor2 and the or2. The flip-flop holds the run, stands in chain
+25 after ``u_dec.in_phy`` and takes the core reset of ``u_dec.armed``. The spare map marks them used, and 631 of the
+top's 638 spare cells stay on their ties.
+
 Power
 -----
 

@@ -51,10 +51,15 @@ run    found                                                                   f
        frozen table held Metal1 to Metal3 (``layers`` names the layers that    takes over 8 loads, the tie-high net
        are held).                                                              stays on its tie cell, and the frozen
                                                                                table holds Via3 to TopMetal2.
-7      Holds to its plan (final database d74db4c5d322).                        none
+7      Holds to its plan (final database d74db4c5d322), and the whole          The stage encodes the route's wiring
+       sign-off passed. But the top's LEF put the four supply pins first:      into the patched database, which keeps
+       the stage read the spliced DEF into a new database, which ordered the   its own order of ports and nets.
+       ports anew.
+8      Holds to its plan (final database 0801f812901e), with the wiring of     none
+       run 7 and the LEF of release 1.2 byte for byte.
 =====  ======================================================================  ========================================
 
-Run 7 against its plan (``build/kdbf_eco/reports/eco_compare.txt``, start DEF b3ba1f85bded):
+Run 8 against its plan (``build/kdbf_eco/reports/eco_compare.txt``, start DEF b3ba1f85bded):
 
 .. code-block:: text
 

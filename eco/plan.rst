@@ -175,8 +175,9 @@ layers changed                 Metal1, Via1, Metal2, Via2, Metal3 only; Via3 to 
 router and antenna violations  0
 equivalence                    the ECO's netlist equal to the patched RTL, the spare flip-flop paired with
                                ``u_dec.param_run`` as ``eco/register_map.txt`` states; against the 1.2 synthesized
-                               netlist, only registers whose next state reads the decoder's offer (the status queue's
-                               write pointer, count, lost count and entries) and the new register differ
+                               netlist, equal with the new register held at its reset value 0, and the new register
+                               the only one without partner, so every difference comes through it (the queue's
+                               write pointer, count, lost count and entry clock gates read it)
 scan                           chain 25 one longer, the other 27 of the top as before
 clock                          the spare's clock arrival as in release 1.2
 =============================  =====================================================================================

@@ -414,6 +414,17 @@ Both jobs leave out the following:
   take any value.
 * fill cells, which have no output, and antenna diodes, which only load a net.
 
+Release 1.3's ECO top (``make equiv-kdbf ECO=1``) is proved against the patched RTL through its own synthesis in
+``build/kdbf_eco``. Its final netlist holds the used spare flip-flop under the spare's name, so the second job applies
+``eco/register_map.txt`` to its copy of that netlist (``flow/common/register_map.py``) and pairs the spare with
+``u_dec.param_run``. That job also reads the library clock gates as the enables of their flip-flops
+(``clock_gates: as_enables``): the ECO leaves a code bit of the status queue's entries as release 1.2 computed it,
+and holds back only the entries' clock gates, so the bit differs only in cycles in which no entry takes it.
+``make eco-difference`` compares the ECO's netlist with release 1.2's synthesized netlist in ``tools/equiv_eco.sh``:
+once with the new register taken out and held at its reset value (``flow/common/hold_register.py``), where the two
+must be equal, and once as it is, where ``checks/eco_points.py`` requires the new register to be the only one
+without partner besides the unused spare flip-flops.
+
 Each job was seen to fail on a netlist of the routed top with one cell of the first butterfly's twiddled product
 turned from XNOR into XOR:
 

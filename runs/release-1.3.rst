@@ -118,4 +118,17 @@ Not run
 -------
 
 The kit's DRC deck with its extra rules and its density rules was not run on the ECO layout; the sign-off's deck ran
-590 rules and found nothing. The fresh-clone build and the CI trial of this release are recorded below once run.
+590 rules and found nothing.
+
+CI trial
+--------
+
+``.ci/run`` ran in a fresh clone of commit 207a4b7 with an empty HOME and an empty build folder: the model tests and
+the bench of both levels, the ECO's model tests and bench on the patched copy, the partition, the 1.2 top and the ECO
+to their final stages with each one's flow gate and proof, the early checks and the own checks on the ECO layout.
+It rebuilt the three final databases with the digests above (f39f2cc5c842, 35c2720d5252, 0801f812901e).
+
+.. code-block:: text
+
+   make ci: exit status 0 after 6 minutes, 0 items open in signoff/pending
+   414 passed, 0 failed

@@ -189,3 +189,11 @@ kdbf-spares-1,kdbf,6_final,0.050,0.000,0.069,,0,,runs/spares.rst
 kdbf-spares-2,kdbf,6_final,0.211,0.000,,,0,,runs/spares.rst
 kdbf-spares-4,kdbf,6_final,0.243,0.000,0.064,,0,,runs/spares.rst
 kdbf-spares-5,kdbf,6_final,0.286,0.000,0.073,,0,,runs/spares.rst
+kdbf-eco13-1,kdbf,5_route,,,,,,,runs/kdbf-eco-1.3.rst
+kdbf-eco13-2,kdbf,5_route,,,,,107514,,runs/kdbf-eco-1.3.rst
+kdbf-eco13-4,kdbf,5_route,,,,,0,,runs/kdbf-eco-1.3.rst
+kdbf-eco13-5,kdbf,5_route,,,,,1,,runs/kdbf-eco-1.3.rst
+kdbf-eco13-6,kdbf,6_final,0.286,0.000,0.073,,0,,runs/kdbf-eco-1.3.rst
+kdbf-eco13-7,kdbf,signoff,0.578,,0.075,,0,812846,runs/kdbf-eco-1.3.rst
+kdbf-eco13-8,kdbf,signoff,0.578,,0.075,,0,812846,runs/release-1.3.rst
+kdbf_part-release-1.3,kdbf_part,signoff,0.336,,0.114,,0,400050,runs/release-1.3.rst

@@ -68,7 +68,8 @@ PART_BUDGET = 4.0
 HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 HANDOFF_CORNERS = slow fast
 
-.PHONY: handoff-layouts handoff-lef handoff-views handoff-budgets check-budgets handoff-sinks handoff-sdc handoff-spares
+.PHONY: handoff-layouts handoff-lef handoff-views handoff-budgets check-budgets handoff-sinks handoff-sdc handoff-spares \
+  handoff-chains
 handoff-layouts: kdbf_part-abstract kdbf-eco-gds kdbf-eco-abstract views
 
 # the layouts' own short names in every report: the first digits of each final database's sha256
@@ -200,9 +201,14 @@ HANDOFF_ENTRIES = \
   kdbf_part_budgets.txt:$(HANDOFF_WORK)/kdbf_part_budgets.txt:handoff-budgets:$(HANDOFF_WORK)/shares \
   kdbf_clock_sinks.txt:$(HANDOFF_WORK)/kdbf_clock_sinks.txt:handoff-sinks:$(SINK_DIR_slow)/clock_report.log \
   kdbf_views_against_flat.txt:$(HANDOFF_WORK)/kdbf_views_against_flat.txt:handoff-views:$(HANDOFF_WORK)/view \
-  $(foreach level,$(LEVELS),$(level)_spares.txt:$(HANDOFF_WORK)/$(level)_spares.txt:handoff-spares:checks/spares.py)
+  $(foreach level,$(LEVELS),$(level)_spares.txt:$(HANDOFF_WORK)/$(level)_spares.txt:handoff-spares:checks/spares.py) \
+  $(foreach level,$(LEVELS),$(level)_scan_chains.txt:build/checks/$(level)/scan_chains.txt:check-scan-$(level):build/checks/$(level)/sim.log)
 
-handoff: handoff-layouts handoff-lef handoff-views handoff-budgets handoff-sinks handoff-sdc handoff-spares
+# each level's scan chains as traced in its stitched netlist, written by the scan check
+handoff-chains: handoff-layouts
+	$(MAKE) --no-print-directory check-scan-kdbf_part check-scan-kdbf
+
+handoff: handoff-layouts handoff-lef handoff-views handoff-budgets handoff-sinks handoff-sdc handoff-spares handoff-chains
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	@$(foreach entry,$(HANDOFF_ENTRIES),cp $(word 2,$(subst :, ,$(entry))) $(HANDOFF)/$(word 1,$(subst :, ,$(entry))) || exit 1;)

@@ -266,6 +266,7 @@ def main():
     parser.add_argument("--report", help="the flow's chain report")
     parser.add_argument("--chains", type=int, help="number of chains expected")
     parser.add_argument("--header", required=True, help="defines for the shift bench")
+    parser.add_argument("--description", help="the traced chains, flip-flop by flip-flop, for the hand-off set")
     args = parser.parse_args()
 
     inputs = [*args.netlist, args.design] + ([args.report] if args.report else [])
@@ -291,6 +292,15 @@ def main():
         f"`define SCAN_CHAINS {len(chains)}\n"
         f"`define SCAN_LENGTHS '{{{lengths}}}\n"
         f"`define SCAN_INVERTED '{{{inverted}}}\n")
+    if args.description:
+        lines = [f"# scan chains of {args.top}, traced from scan_in to scan_out in the netlist {' '.join(args.netlist)}",
+                 "# chain K: its ports, length and inversion, then its flip-flops in shift order, the first nearest scan_in"]
+        for chain in chains:
+            through = f", through {' '.join(chain.blocks)}" if chain.blocks else ""
+            lines.append(f"chain {chain.index} {chain.start} to {chain.end}, {len(chain.flops)} flip-flops, "
+                         f"inverted {chain.inverted}{through}")
+            lines += [f"  {flop}" for flop in chain.flops]
+        Path(args.description).write_text("\n".join(lines) + "\n")
     return 0
 
 

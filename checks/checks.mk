@@ -61,7 +61,8 @@ endef
 
 define check_scan
 	python3 checks/chain_trace.py --netlist $(CHECK_NETLISTS_$(1)) --top $(1) --design designs/$(1).json \
-	  --report $(LAYOUT_$(1))/scan_chains.txt --chains $(CHECK_CHAINS_$(1)) --header $(CHECK_DIR)/$(1)/design.svh
+	  --report $(LAYOUT_$(1))/scan_chains.txt --chains $(CHECK_CHAINS_$(1)) --header $(CHECK_DIR)/$(1)/design.svh \
+	  --description $(CHECK_DIR)/$(1)/scan_chains.txt
 	printf '%s\n' $(CHECK_CELL_MODELS) $(CHECK_PHY_MODEL) $(CHECK_NETLISTS_$(1)) $(CHECK_DIR)/$(1)/design.svh \
 	  checks/scan_shift_tb.sv > $(CHECK_DIR)/$(1)/files.f
 	$(call check_simulate,$(CHECK_DIR)/$(1),scan_shift_tb,scan shift)

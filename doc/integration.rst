@@ -386,6 +386,12 @@ its level:
    * - ``kdbf_views_against_flat.txt``
      - the block's Liberty views against flat timing of both levels, port group by port group and arc class by arc
        class at the slow, typical and fast corners, the views derated as given under Timing views and derates
+   * - ``kdbf_spares.txt``, ``kdbf_part_spares.txt``
+     - each level's spare cells by cluster, with place, orientation and the nets on their pins; cells that a fix
+       took are marked used
+   * - ``kdbf_scan_chains.txt``, ``kdbf_part_scan_chains.txt``
+     - each chain traced in the level's stitched netlist, with its ports, length and inversion and its flip-flops in
+       shift order from ``scan_in``
    * - ``manifest.txt``
      - every file with its size, SHA-256, commit and the stage and log that made it
 
@@ -631,7 +637,8 @@ Changes against release 1.2
   nothing.
 * Scan: the spare flip-flop ``spare_c36_sdfrbp_1_0`` holds the run and stands in chain 25 between
   ``u_dec.in_phy`` and ``u_dec.free_hold[6]``, so chain 25 shifts 603 flip-flops. The longest chain, and so the
-  shift count of 810, is unchanged. The test patterns of release 1.2 need the new flip-flop in chain 25.
+  shift count of 810, is unchanged. The test patterns of release 1.2 need the new flip-flop in chain 25, as
+  ``kdbf_scan_chains.txt`` in the hand-off set lists it.
 * Spare map: ``kdbf_spares.txt`` marks the seven cells of ``spare_c36`` as used, and 631 of the top's 638 cells stay
   spare on their ties. The partition's map is unchanged.
 * Clock: the flip-flop was a sink of ``clknet_leaf_175_clk`` from release 1.2 on, so the clock tree and the count of

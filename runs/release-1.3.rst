@@ -112,7 +112,10 @@ Hand-off set
    kdbf_part.*                  equal, every file of the partition's set
 
 The top's Liberty views hold the same arcs, their tables at most 0.08 ps from release 1.2's, and ``make compare-1.2``
-finds the LEF equal rule by rule. The spare map marks the seven cells of ``spare_c36`` used, with their new nets.
+finds the LEF equal rule by rule. The spare map marks the seven cells of ``spare_c36`` used, with their new nets. The
+set of release 1.3 also holds each level's traced scan chains (``kdbf_scan_chains.txt``, ``kdbf_part_scan_chains.txt``),
+which release 1.2's did not; chain 25 lists ``spare_c36_sdfrbp_1_0`` between ``u_dec.in_phy`` and
+``u_dec.free_hold[6]``.
 
 Not run
 -------

@@ -123,6 +123,28 @@ Not run
 The kit's DRC deck with its extra rules and its density rules was not run on the ECO layout; the sign-off's deck ran
 590 rules and found nothing.
 
+Clean build
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran in a fresh clone of commit ba66312 on an empty build folder. It
+rebuilt release 1.1's layouts with the digests of its record, the partition and the 1.2 top byte for byte, and the
+ECO on them with the digest of this record, and exited with status 0 after 32 minutes:
+
+.. code-block:: text
+
+   PASS release-1.1 kdbf_part/6_final.odb: 7fa026bec60d
+   PASS release-1.1 kdbf_eco/6_final.odb: e71a72baff43
+   PASS the ECO holds to its plan
+   PASS the ECO differs from its start only through spare_c36_sdfrbp_1_0
+   SIGNOFF PASS kdbf_part: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS kdbf-eco: 33 passed; not applicable: lock
+   PASS AVDD: only the AVDD pin of u_phy
+   PASS AVSS: only the AVSS pin of u_phy
+   PASS  lock         2 of 2 items passed        (kdbf_part, from the checkout)
+   PASS  lock         1 of 1 items passed        (kdbf-eco, from the checkout)
+
+   final databases: kdbf_part f39f2cc5c842, kdbf 35c2720d5252, kdbf_eco 0801f812901e
+
 CI trial
 --------
 

@@ -126,7 +126,11 @@ The kit's DRC deck with its extra rules and its density rules was not run on the
 Clean build
 -----------
 
-``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran in a fresh clone of commit ba66312 on an empty build folder. It
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran in a fresh clone of commit ba66312 on an empty build folder, and again,
+followed by ``make handoff THREADS=8``, in a fresh clone of commit 898cf6f, which adds the scan chain files to the
+hand-off set. The second run exited with status 0 after 33 minutes with the same lines as the first, and its
+hand-off set equals the one of this record file for file, but for the time stamps in the two GDS streams, whose
+layouts KLayout compares equal. The first run
 rebuilt release 1.1's layouts with the digests of its record, the partition and the 1.2 top byte for byte, and the
 ECO on them with the digest of this record, and exited with status 0 after 32 minutes:
 

@@ -161,3 +161,6 @@ It rebuilt the three final databases with the digests above (f39f2cc5c842, 35c27
 
    make ci: exit status 0 after 6 minutes, 0 items open in signoff/pending
    414 passed, 0 failed
+
+The same trial in a fresh clone of commit 9b80b06, which holds the release commit 898cf6f and records after it, gave
+the same two lines.

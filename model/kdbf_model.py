@@ -319,12 +319,14 @@ class Beamformer:
         self.phy = PhySettings()
         self.decoder = DescriptorDecoder()
         self.held = []
+        self.rejecting = False
 
     def take(self, words):
         statuses = []
         for word in words:
             for event in self.decoder.push(word):
                 if event[0] == "header_error":
+                    self.rejecting = False
                     statuses.append(status(HEADER_ERROR))
                 else:
                     statuses += self.apply(event[1], event[2], held=False)
@@ -359,9 +361,12 @@ class Beamformer:
         if not held and self.would_hold(kind):
             statuses += self.disarm()
 
+        rejected = kind == PULSE and (value.gates == 0 or value.gates > MAX_GATES or value.short_gates > MAX_GATES)
         if kind == PULSE:
-            if value.gates == 0 or value.gates > MAX_GATES or value.short_gates > MAX_GATES:
-                statuses.append(status(BAD_PARAM, value.sequence))
+            # only the first PULSE of a run of rejected ones reports
+            if rejected:
+                if not self.rejecting:
+                    statuses.append(status(BAD_PARAM, value.sequence))
             elif self.armed is not None:
                 statuses.append(status(REPLACED, value.sequence))
                 value = Pulse(value.gates, value.short_gates, value.shift, value.sequence,
@@ -378,6 +383,7 @@ class Beamformer:
         elif kind == STATUS:
             statuses.append(status(REPORT))
 
+        self.rejecting = rejected
         return statuses
 
     def after(self, sent):
@@ -394,6 +400,10 @@ class Beamformer:
         if stray is not None and (reset is not None or self.phy.link_reset or self.armed is None):
             raise ValueError("a stray word needs an armed pulse and a window without a reset")
         framing = skew_outcome(skew) == "framing"
+
+        # the testbench sets and clears a link reset with PHY packets of its own, and these end a run of rejected PULSEs
+        if reset_kind == "link":
+            self.rejecting = False
 
         # nothing of the window reaches the deskew
         if self.phy.link_reset or framing or reset_at == 0:
@@ -479,6 +489,10 @@ def execute(records):
             stray = record
         elif kind == "after":
             block.after(record[1])
+        elif kind == "drain":
+            # the drain's REPORT requests would end the run, and whether it sends any depends on the lines due
+            if block.rejecting:
+                raise ValueError("a drain may not fall inside a run of rejected PULSEs")
         elif kind == "window":
             output += block.window(record[1], skew, reset, stray)
             reset = None

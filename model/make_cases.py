@@ -264,7 +264,7 @@ def lock_loss():
 def malformed():
     case = Timeline("malformed", 10, "header errors, a payload that looks like a link reset, N out of range, "
                     "stray link words, S at the ends of its range and past them, rejected dwell PULSEs, a rejected "
-                    "payload under a status hold")
+                    "payload under a status hold, runs of rejected PULSEs")
 
     # payload words 81 and 82 equal a PHY packet with link reset 1
     words = encode_coefs(FIRST_WAVEFORM.coefficients)
@@ -290,7 +290,8 @@ def malformed():
         case.add("stray", 8, index % 4, 0)
         case.window(10, 2)
 
-    # S at both ends of its range and past it, with nothing armed
+    # S at both ends of its range and past it, with nothing armed. The window start between c3 and c4 leaves their run
+    # open, so c4 sends no BAD_PARAM.
     for sequence, short_gates in ((0xC1, 0), (0xC2, 512), (0xC3, 513), (0xC4, 1023)):
         case.pulse_window(Pulse(20, short_gates, 7, sequence))
 
@@ -317,7 +318,8 @@ def malformed():
     # The link reset among the excess snapshots ends the window, and its EXCESS word holds the decoder for a cycle
     # at a fixed word of the packets behind. The REPORT request moves the second train by one word, so one train
     # puts a rejected payload under the hold. A passing header follows each rejected payload and the pulse ahead is
-    # armed, so a decoder that judges the payload on the next word sends REPLACED.
+    # armed, so a decoder that judges the payload on the next word sends REPLACED. The four rejected PULSEs of a train
+    # are one run and send one BAD_PARAM.
     for sequence, ahead in ((0xE0, []), (0xF0, encode_status())):
         case.pulse_window(Pulse(8, 4, 6, sequence), gates=16)
         case.add("after", 12)
@@ -333,7 +335,86 @@ def malformed():
 
     # lost status words would show in the count of this REPORT
     case.desc(encode_status())
+    rejected_runs(case)
     return case
+
+
+# N and S of rejected PULSEs, taken in turn
+REJECTED_RANGES = ((0, 4), (513, 8), (16, 513), (1023, 1023), (600, 0), (24, 1000))
+
+
+def rejected_pulses(first, count):
+    words = []
+    for offset in range(count):
+        gates, short_gates = REJECTED_RANGES[(first + offset) % len(REJECTED_RANGES)]
+        words += encode_pulse(Pulse(gates, short_gates, 6, first + offset, dwell=offset % 2 == 1))
+    return words
+
+
+# runs of rejected PULSEs: one BAD_PARAM a run, each event that ends a run, a run through a link reset, a lock loss
+# and a core reset, and a burst that would fill the status queue. They end the malformed run, since the bench holds
+# one run for each descriptor class
+def rejected_runs(case):
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients), encode_weights(steering_weights(case.rng)))
+
+    # Twenty rejected PULSEs while line 01 waits behind the held output and line 02 is received. With one
+    # BAD_PARAM for each of them the status queue overflows and the LINE_DONE of line 02 is lost, which the
+    # LINE_DONE of line 17 and the REPORT behind them show.
+    case.add("ready", "held")
+    case.pulse_window(Pulse(64, 8, 6, 0x01, dwell=True), gates=72)
+    case.add("after", 68)
+    case.desc(encode_pulse(Pulse(16, 4, 6, 0x02)), rejected_pulses(0x03, 20))
+    case.window(24, 4)
+    case.add("after", 20)
+    case.add("ready", "random")
+    case.pulse_window(Pulse(16, 4, 6, 0x17))
+    case.desc(encode_status())
+
+    # a run of one ended by an accepted PULSE, then a run behind the armed pulse that its window start leaves open
+    case.desc(rejected_pulses(0x20, 1))
+    case.desc(encode_pulse(Pulse(16, 4, 6, 0x21)))
+    case.desc(rejected_pulses(0x22, 2))
+    case.window(16, 4)
+    case.desc(rejected_pulses(0x24, 1))
+
+    # runs of two, each ended by another header type or a header error
+    case.desc(encode_weights(steering_weights(case.rng)))
+    case.desc(rejected_pulses(0x25, 2))
+    case.desc(encode_coefs(FIRST_WAVEFORM.coefficients))
+    case.desc(rejected_pulses(0x27, 2))
+    case.desc(encode_phy(PhySettings()))
+    case.desc(rejected_pulses(0x29, 2))
+    case.desc(encode_status())
+    case.desc(rejected_pulses(0x2B, 2))
+    case.desc([header(WEIGHTS) ^ 1])
+    case.desc(rejected_pulses(0x2D, 2))
+    case.pulse_window(Pulse(16, 4, 6, 0x2F, dwell=True), gates=24)
+
+    # The PHY packets that set and clear the link reset end the runs around them, but the run of 32 and 33 inside the
+    # link reset stays open, as does the run of 34 and 35 across the lock loss. The link reset waits for the excess
+    # snapshots of window 2f, so that it leaves the line whole.
+    case.add("after", 20)
+    case.desc(rejected_pulses(0x30, 2))
+    case.desc(encode_phy(PhySettings(link_reset=True)))
+    case.desc(rejected_pulses(0x32, 2))
+    case.desc(encode_phy(PhySettings()))
+    case.desc(rejected_pulses(0x34, 1))
+    case.add("reset", "lock", 0, 20)
+    case.window(64)
+    case.desc(rejected_pulses(0x35, 1))
+
+    # the core reset ends a run behind an armed pulse, and the PULSE taken right after it starts a new one
+    case.desc(encode_pulse(Pulse(64, 24, 6, 0x40)))
+    case.desc(rejected_pulses(0x41, 2))
+    case.add("reset", "core", 16, None)
+    case.window(64, 24)
+    case.desc(rejected_pulses(0x43, 1))
+    case.desc(rejected_pulses(0x44, 1))
+    case.desc(encode_coefs(SECOND_WAVEFORM.coefficients))
+    case.pulse_window(Pulse(32, 8, 6, 0x45), shape=SECOND_WAVEFORM)
+
+    # lost status words would show in the count of this REPORT
+    case.desc(encode_status())
 
 
 def passes_range_checks(word):

@@ -136,6 +136,8 @@ module kdbf_desc_dec (
 
   logic        header_error;
   logic        report;
+  logic        rejected;
+  logic        param_run;
   logic        bad_param;
   logic        replace;
   logic        decide;
@@ -241,7 +243,8 @@ module kdbf_desc_dec (
   // status words of the decoder
   assign header_error = take & in_header & !word_header & !error_run;
   assign report = take & in_header & word_header & word_status;
-  assign bad_param = take & in_pulse & !word_gates_ok;
+  assign rejected = take & in_pulse & !word_gates_ok;
+  assign bad_param = rejected & !param_run;
   assign replace = take & in_pulse & word_gates_ok & armed;
 
   always_comb begin
@@ -265,6 +268,18 @@ module kdbf_desc_dec (
       decoder_code = CODE_DISARMED;
       decoder_seq = armed_seq[1:0];
       decoder_data = {armed_seq, 24'd0};
+    end
+  end
+
+  // a run of rejected PULSEs sends one BAD_PARAM. Any other packet, a header error or the core reset ends it,
+  // but the word-clock reset does not
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      param_run <= 1'b0;
+    end else if (take & in_pulse) begin
+      param_run <= !word_gates_ok;
+    end else if (take & in_header & !(word_header & word_pulse)) begin
+      param_run <= 1'b0;
     end
   end
 

@@ -252,13 +252,75 @@ def test_rejected_dwell_pulse_makes_no_copy():
     block.take(model.encode_coefs(model.CoefficientSet(zero_taps, zero_taps)))
     block.take(model.encode_weights(weights))
     block.take(model.encode_pulse(armed))
-    for rejected in (model.Pulse(16, 513, 0, 2, dwell=True), model.Pulse(0, 0, 0, 3, dwell=True)):
-        assert block.take(model.encode_pulse(rejected)) == [("status", model.BAD_PARAM, rejected.sequence)]
-        assert block.armed == armed
+    first, second = model.Pulse(16, 513, 0, 2, dwell=True), model.Pulse(0, 0, 0, 3, dwell=True)
+    assert block.take(model.encode_pulse(first)) == [("status", model.BAD_PARAM, 2)]
+    assert block.take(model.encode_pulse(second)) == []
+    assert block.armed == armed
 
     outcome = block.window(np.zeros((16, 16, 2), dtype=np.int64), (0, 0, 0, 0), None)
     assert outcome[0] == ("status", model.LINE_DONE, 1)
     assert np.array_equal(block.active, model.identity_weights())
+
+
+def rejected(sequence):
+    return model.encode_pulse(model.Pulse(0, 4, 0, sequence))
+
+
+def test_rejected_run_sends_one_bad_param():
+    block = model.Beamformer()
+    assert block.take(rejected(1)) == [("status", model.BAD_PARAM, 1)]
+    for sequence, (gates, short_gates) in enumerate(((513, 0), (16, 513), (1023, 1023)), start=2):
+        assert block.take(model.encode_pulse(model.Pulse(gates, short_gates, 0, sequence))) == []
+    assert block.armed is None
+
+
+ZERO_TAPS = np.zeros((64, 2), dtype=np.int64)
+RUN_ENDS = {
+    "accepted": (model.encode_pulse(model.Pulse(16, 0, 0, 9)), []),
+    "replacing": (model.encode_pulse(model.Pulse(16, 0, 0, 9)), [("status", model.REPLACED, 9)]),
+    "weights": (model.encode_weights(model.identity_weights()), []),
+    "coefs": (model.encode_coefs(model.CoefficientSet(ZERO_TAPS, ZERO_TAPS)), []),
+    "phy": (model.encode_phy(model.PhySettings()), []),
+    "link_reset": (model.encode_phy(model.PhySettings(link_reset=True)), []),
+    "status": (model.encode_status(), [("status", model.REPORT, None)]),
+    "header_error": ([model.header(model.STATUS) ^ 1, 0x12345678], [("status", model.HEADER_ERROR, None)]),
+}
+
+
+@pytest.mark.parametrize("event", sorted(RUN_ENDS))
+def test_run_ends_at_any_other_packet_or_header_error(event):
+    words, statuses = RUN_ENDS[event]
+    block = model.Beamformer()
+    block.take(model.encode_coefs(model.CoefficientSet(ZERO_TAPS, ZERO_TAPS)))
+    if event == "replacing":
+        block.take(model.encode_pulse(model.Pulse(16, 0, 0, 8)))
+    assert block.take(rejected(1) + rejected(2)) == [("status", model.BAD_PARAM, 1)]
+    assert block.take(words) == statuses
+    assert block.take(rejected(3) + rejected(4)) == [("status", model.BAD_PARAM, 3)]
+
+
+def test_run_stays_open_through_window_and_lock_loss():
+    coefs = ("desc", model.encode_coefs(model.CoefficientSet(ZERO_TAPS, ZERO_TAPS)))
+    statuses = run_timeline(coefs, ("desc", model.encode_pulse(model.Pulse(16, 0, 0, 1))), ("desc", rejected(2)),
+                            ("window", np.zeros((16, 16, 2), dtype=np.int64)), ("desc", rejected(3)),
+                            ("reset", "lock", 0, 20), ("window", np.zeros((64, 16, 2), dtype=np.int64)),
+                            ("desc", rejected(4)))
+    assert statuses == [("status", model.BAD_PARAM, 2), ("status", model.LINE_DONE, 1)]
+
+
+@pytest.mark.parametrize("kind", ["core", "link"])
+def test_core_and_bench_link_reset_end_run(kind):
+    # the testbench's link reset is made of PHY packets, which end the run like any other header
+    statuses = run_timeline(("desc", model.encode_pulse(model.Pulse(32, 0, 0, 1))), ("desc", rejected(2)),
+                            ("reset", kind, 8, None), ("window", np.zeros((32, 16, 2), dtype=np.int64)),
+                            ("desc", rejected(3)))
+    cut = [("status", model.CUT, 1)] if kind == "link" else []
+    assert statuses == [("status", model.BAD_PARAM, 2)] + cut + [("status", model.BAD_PARAM, 3)]
+
+
+def test_drain_may_not_fall_inside_run():
+    with pytest.raises(ValueError):
+        run_timeline(("desc", rejected(1)), ("drain",))
 
 
 def test_disarm_makes_dwell_copy():

@@ -107,7 +107,8 @@ Sequence of one line at a partition's ports:
 4. ``cfg_abort`` instead of the last writes discards the line.
 
 Coefficient words are written only while ``st_idle`` is high in all four partitions, and no line opens until the last
-word has been written. A word presented before rising edge E is in the coefficient SRAM after edge E+1.
+word has been written. A word presented before rising edge E has its long-pulse tap in the coefficient SRAM after
+edge E+1 and its short-pulse tap after edge E+2. ``cfg_coef_we`` is never high in two consecutive cycles.
 
 A partition is idle only once its last compressed sample has been taken by the merger. Samples that wait in the
 output FIFO, for example while ``cq_ready`` is held low, keep ``st_idle`` low, because they were computed with the

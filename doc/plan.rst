@@ -53,8 +53,8 @@ unit                  level    function
 ``kdbf_out_merge``    top      round-robin merge of the four ``cq_`` streams and the status queue
 ``kdbf_phy_ctrl``     top      PHY setting registers, lock synchronizer, link reset sequence
 ``kdbf_ct_buffer``    part     ping-pong corner turn in four 512x64 SRAMs (A0, A1, B0, B1)
-``kdbf_coef_store``   part     64x64 SRAM, word k holds long-pulse tap k in bits 31:0 and short-pulse tap k
-                               in bits 63:32
+``kdbf_coef_store``   part     64x64 SRAM, word j (0 to 31) holds long-pulse taps 2j and 2j+1 and word 32 + j
+                               the short-pulse taps, the even tap in bits 31:0
 ``kdbf_pc_lane``      part     complex 16x16 multiply and 40-bit accumulate, shift, round, saturate
 ``kdbf_pc_seq``       part     gate and tap counters, buffer half ownership, pulse parameters per half
 ``kdbf_cq_fifo``      part     8-word output FIFO toward the merger
@@ -157,7 +157,8 @@ output shift (0 to 31) sets the scale. Unused taps are loaded as zero, and every
 number of nonzero taps.
 
 The lanes run in lockstep. For gate ``g`` and tap ``k`` one read of A at address ``g-k`` feeds lanes 0 and 1 (local
-beams 0 and 1), one read of B feeds lanes 2 and 3, and one read of the coefficient SRAM at word ``k`` feeds all lanes.
+beams 0 and 1), one read of B feeds lanes 2 and 3, and the coefficient word that holds tap ``k`` of the gate's set
+feeds all lanes. That word is read on even taps and serves the odd tap after it (Power budget, C1).
 With four lanes a partition compresses its four 512-gate lines in 512 * 64 = 32,768 cycles (262 us). With two lanes
 it compresses beams 0 and 1 and then beams 2 and 3, in 65,536 cycles. Three lanes take as long as two with this buffer
 organization, so ``LANES`` is 2 or 4.
@@ -369,8 +370,9 @@ macro                                count  use
 They are reached only through ``kdbf_sram_512x64`` and ``kdbf_sram_64x64``, which tie the BIST inputs inactive and
 ``A_DLY`` high as the datasheet recommends. An A word holds local beam 0 in bits 31:0 and beam 1 in bits 63:32, a B word
 beams 2 and 3, each with I in the low half. Half ``h`` is the pair A\ ``h`` and B\ ``h``. The 512x64 read takes 6.4 to
-6.6 ns from clock at the slow corner, so each data output drives exactly one flip-flop placed at its pin, clocked from
-the same leaf as the SRAM and never earlier. That capture register is the first stage of the lane pipeline. The
+6.6 ns from clock at the slow corner, so each data output drives exactly one flip-flop placed at its pin. The capture
+register of each SRAM is clocked through a clock gate of its own in the cycle after a read, and never earlier than
+the SRAM (Power budget, C2). It is the first stage of the lane pipeline. The
 multiplier takes two more stages, and the 40-bit accumulate closes in one cycle after them. The SRAM inputs need 0.3 to
 1.05 ns of hold, so about 75 hold buffers per SRAM are counted in the channel area and the cell estimate.
 
@@ -651,6 +653,71 @@ levels add. AVDD and AVSS enter at south-edge pins and run on TopMetal2 to the P
 nothing else. Those PHY pins lie in a band along its south edge, and the die-wide TopMetal2 straps start north of that
 band, so no VDD or VSS strap crosses an AVDD or AVSS strap. Their limit is 2%. The PHY draws 20 mA from AVDD and 15 mA
 from VDD.
+
+Power budget
+------------
+
+Power is judged on the testbench's workload (1,002,332 ns, 125,291 core cycles) at the typical corner in mode
+``func``, with each partition counted at its own run's figure and the PHY at the 42.0 mW that the specification fixes.
+Release 1.3 drew 36.14 mW in a partition and 202.5 mW at the top (four partitions, 15.9 mW of top cells and the PHY).
+From release 1.4 a partition must draw at most 32.5 mW and the top at most 186.5 mW, each 10% under release 1.3's own
+and controllable power, with the workload no longer than release 1.3's. ``runs/power-1.3.rst`` gives the measured
+breakdown that the changes below start from.
+
+======================================  ============  ============  ===============================================
+unit                                    1.3 (mW)      1.4 (mW)      change
+======================================  ============  ============  ===============================================
+partition clock tree                    7.25          5.2           leaf buffers resized (C3)
+four lanes                              9.4           9.4           none
+coefficient store and its SRAM          3.95          2.2           two taps a word, gated capture (C1)
+corner-turn buffer and its SRAMs        7.06          6.1           gated capture registers (C2)
+sequencer, FIFO, ports, spares, rest    8.5           8.5           none
+partition                               36.14         31.4
+top cells                               15.9          13.9          leaf buffers resized (C3)
+top, with four partitions and the PHY   202.5         181.5
+======================================  ============  ============  ===============================================
+
+The 1.4 column holds the plan's estimates. The measured figures of release 1.4 are in ``runs/release-1.4.rst``.
+
+C1, coefficient words
+  Each coefficient SRAM word held the long-pulse and the short-pulse tap of one index, and a gate read a word on
+  every one of its 64 taps while it used only one half. From release 1.4 a word holds two taps of one set: word
+  ``j`` (0 to 31) holds long-pulse taps ``2j`` and ``2j+1`` and word ``32 + j`` the short-pulse taps, the even tap in
+  bits 31:0. A gate reads the SRAM on its even taps only, at the word of its own set, and the odd tap takes the upper
+  half of the same captured word. A gate always starts at tap 0 and keeps one set for its 64 taps, so every odd tap
+  finds its pair's word. The reads fall from 0.785 to 0.39 a cycle on the workload, about 1.5 mW. The capture
+  register is clocked only in the cycle after a read, about 0.2 mW more.
+
+  A coefficient word written at the ports (``cfg_coef_we``) goes in as two half-word writes with the SRAM's bit mask:
+  the long-pulse tap in the cycle after the port register, the short-pulse tap in the next. The top writes a word at
+  most every second cycle, because each takes two descriptor words, and an assertion holds the partition to that.
+
+C2, corner-turn capture
+  The 256 capture registers of the four corner-turn SRAMs were clocked on every cycle, though the lanes use a word
+  only in the cycle after its SRAM's read, and only from the half being compressed. Each SRAM's 64 capture
+  registers now sit behind one clock gate, enabled one cycle after that SRAM's read. Their clock duty falls from 1.0
+  to about 0.5 (half 0) and 0.25 (half 1) on the workload, about 0.9 mW. The compressed half changes only once the
+  lanes' pipeline is empty, so no enable spans a change of half. A tap whose sample lies before gate 0 skips the
+  read, and its zero is applied at the lane's input register, after the capture register.
+
+C3, clock-tree leaves
+  The tree builder sizes its leaf buffers like its trunk (``sg13g2_buf_8``), while a leaf drives 3 to 8 clock pins
+  over one cluster. After the tree is built, every leaf that drives only register and clock-gate pins is resized to
+  ``sg13g2_buf_4``, whose input load is 3.7 fF against 8.6 fF. Leaves that clock an SRAM or a partition keep their
+  size, since the macros' hold depends on them. Once the clock is propagated, a resized leaf whose slew at the slow
+  corner exceeds 0.2 ns on placement wires (a leaf that took spare flip-flops far apart) gets its size back. This
+  runs before the top's trunk is tuned and before timing repair, and the clock report and the insertion checks are
+  taken after both. About 2 mW in a partition and 2 mW in the top's cells.
+
+Capture edges
+  The clock gate of C2 and C1 delays a capture register's clock, which the read path from the SRAM gains. Design
+  review finding P2 asked that no capture register be clocked earlier than its SRAM. After the tree is built, each
+  SRAM's capture registers are compared with the SRAM at the slow corner, and buffers go in ahead of the capture gate
+  until the earliest capture clock is at least 0.05 ns after the SRAM's. Both arrivals are read the same way, with
+  the late derate on both paths. The clock report fails a layout in which a capture register is clocked earlier
+  than its SRAM. The later capture edge is taken from the path out of the capture register into the lane, which
+  flat timing covers, and every capture register stays under the 5.1 ns insertion cap, which the sink report
+  covers.
 
 PHY views
 ---------

@@ -10,6 +10,9 @@ module kdbf_ct_buffer (
   input  logic        read_a,
   input  logic        read_b,
   input  logic [8:0]  read_address,
+  input  logic        capture_a,
+  input  logic        capture_b,
+  input  logic        scan_en,
   output logic [63:0] data_a,
   output logic [63:0] data_b
 );
@@ -28,6 +31,10 @@ module kdbf_ct_buffer (
   logic [63:0] captured_a1;
   logic [63:0] captured_b0;
   logic [63:0] captured_b1;
+  logic        capture_clk_a0;
+  logic        capture_clk_a1;
+  logic        capture_clk_b0;
+  logic        capture_clk_b1;
 
   // the half being written takes the write address
   assign select_half0 = writing && !write_half;
@@ -73,13 +80,47 @@ module kdbf_ct_buffer (
     .read_data  (read_data_b1)
   );
 
-  // capture registers stay ungated on the macros' clock, so the capture edge is never earlier than the read edge
-  always_ff @(posedge clk) begin
+  // Each SRAM's capture register is clocked only in the cycle after that SRAM's read, because the lanes use no other
+  // word. The clock gate also delays the capture edge, so it is never earlier than the read edge.
+  kdbf_clock_gate u_capture_gate_a0 (
+    .clk,
+    .enable  (capture_a && !read_half),
+    .scan_en,
+    .gclk    (capture_clk_a0)
+  );
+
+  kdbf_clock_gate u_capture_gate_a1 (
+    .clk,
+    .enable  (capture_a && read_half),
+    .scan_en,
+    .gclk    (capture_clk_a1)
+  );
+
+  kdbf_clock_gate u_capture_gate_b0 (
+    .clk,
+    .enable  (capture_b && !read_half),
+    .scan_en,
+    .gclk    (capture_clk_b0)
+  );
+
+  kdbf_clock_gate u_capture_gate_b1 (
+    .clk,
+    .enable  (capture_b && read_half),
+    .scan_en,
+    .gclk    (capture_clk_b1)
+  );
+
+  always_ff @(posedge capture_clk_a0)
     captured_a0 <= read_data_a0;
+
+  always_ff @(posedge capture_clk_a1)
     captured_a1 <= read_data_a1;
+
+  always_ff @(posedge capture_clk_b0)
     captured_b0 <= read_data_b0;
+
+  always_ff @(posedge capture_clk_b1)
     captured_b1 <= read_data_b1;
-  end
 
   assign data_a = read_half ? captured_a1 : captured_a0;
   assign data_b = read_half ? captured_b1 : captured_b0;

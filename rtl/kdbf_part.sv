@@ -44,12 +44,16 @@ module kdbf_part #(
   logic        write_half;
   logic        read_half;
   logic        coefficient_read;
-  logic [5:0]  tap;
+  logic [5:0]  coefficient_address;
+  logic        coefficient_capture;
+  logic        coefficient_pending;
   logic        read_a;
   logic        read_b;
   logic [8:0]  read_address;
+  logic        capture_a;
+  logic        capture_b;
   logic        coefficient_select;
-  logic        short_taps;
+  logic        odd_tap;
   logic        lane_load;
   logic        zero;
   logic        lane_pass;
@@ -100,9 +104,13 @@ module kdbf_part #(
     if (rst_n && reset_n)
       assert ($onehot0({bw_valid_q, cfg_start_q, cfg_coef_we_q}));
 
-  // coefficient writes come only while the partition is idle
+  // coefficient writes come only while the partition is idle, and never in consecutive cycles
   always_ff @(posedge clk)
     if (rst_n && reset_n && cfg_coef_we_q)
+      assert (!coefficient_read && !coefficient_pending);
+
+  always_ff @(posedge clk)
+    if (rst_n && reset_n && coefficient_pending)
       assert (!coefficient_read);
 
   // chains are stitched in the layout
@@ -129,12 +137,15 @@ module kdbf_part #(
     .write_half,
     .read_half,
     .coefficient_read,
-    .tap,
+    .coefficient_address,
+    .coefficient_capture,
     .read_a,
     .read_b,
     .read_address,
+    .capture_a,
+    .capture_b,
     .coefficient_select,
-    .short_taps,
+    .odd_tap,
     .lane_load,
     .zero,
     .lane_pass,
@@ -163,20 +174,26 @@ module kdbf_part #(
     .read_a,
     .read_b,
     .read_address,
+    .capture_a,
+    .capture_b,
+    .scan_en,
     .data_a,
     .data_b
   );
 
   kdbf_coef_store u_coef (
     .clk,
+    .rst_n          (reset_n),
     .scan_en,
     .write          (cfg_coef_we_q),
     .write_address  (bw_gate_q[5:0]),
     .write_data     (bw_data_q),
     .read           (coefficient_read),
-    .read_address   (tap),
+    .read_address   (coefficient_address),
+    .capture        (coefficient_capture),
     .select_enable  (coefficient_select),
-    .short_taps,
+    .odd_tap,
+    .write_pending  (coefficient_pending),
     .tap_re,
     .tap_sum,
     .tap_difference

@@ -22,12 +22,15 @@ module kdbf_pc_seq #(
   output logic       write_half,
   output logic       read_half,
   output logic       coefficient_read,
-  output logic [5:0] tap,
+  output logic [5:0] coefficient_address,
+  output logic       coefficient_capture,
   output logic       read_a,
   output logic       read_b,
   output logic [8:0] read_address,
+  output logic       capture_a,
+  output logic       capture_b,
   output logic       coefficient_select,
-  output logic       short_taps,
+  output logic       odd_tap,
   output logic       lane_load,
   output logic       zero,
   output logic       lane_pass,
@@ -78,6 +81,7 @@ module kdbf_pc_seq #(
   logic        end_line;
   logic [8:0]  line_last_gate;
   logic [9:0]  line_short;
+  logic [5:0]  tap;
   logic [8:0]  gate;
   logic        pass;
   logic        issuing;
@@ -91,7 +95,8 @@ module kdbf_pc_seq #(
   logic [7:1]  valid_pipe;
   logic [7:1]  last_pipe;
   logic [3:1]  zero_pipe;
-  logic [2:1]  short_pipe;
+  logic [2:1]  odd_pipe;
+  logic        short_gate;
   logic        read_a_next;
   logic        read_b_next;
 
@@ -255,16 +260,24 @@ module kdbf_pc_seq #(
   assign no_sample = 9'(tap) > gate;
   assign read_a_next = issuing && !no_sample && (PASSES == 1 || !pass);
   assign read_b_next = issuing && !no_sample && (PASSES == 1 || pass);
-  assign coefficient_read = issuing;
+  assign short_gate = 10'(gate) < line_short;
+  assign coefficient_read = issuing && !tap[0];
+  assign coefficient_address = {short_gate, tap[5:1]};
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       read_a <= 1'b0;
       read_b <= 1'b0;
+      capture_a <= 1'b0;
+      capture_b <= 1'b0;
+      coefficient_capture <= 1'b0;
       valid_pipe <= '0;
     end else begin
       read_a <= read_a_next;
       read_b <= read_b_next;
+      capture_a <= read_a;
+      capture_b <= read_b;
+      coefficient_capture <= coefficient_read;
       valid_pipe <= {valid_pipe[6:1], issuing};
     end
 
@@ -272,7 +285,7 @@ module kdbf_pc_seq #(
     read_address <= gate - 9'(tap);
     last_pipe <= {last_pipe[6:1], tap == 6'd63};
     zero_pipe <= {zero_pipe[2:1], no_sample};
-    short_pipe <= {short_pipe[1], 10'(gate) < line_short};
+    odd_pipe <= {odd_pipe[1], tap[0]};
   end
 
   // held from a gate's last tap until its result is pushed
@@ -289,7 +302,7 @@ module kdbf_pc_seq #(
 
   // stage enables
   assign coefficient_select = valid_pipe[2];
-  assign short_taps = short_pipe[2];
+  assign odd_tap = odd_pipe[2];
   assign lane_load = valid_pipe[3];
   assign zero = zero_pipe[3];
   assign product_enable = valid_pipe[4];

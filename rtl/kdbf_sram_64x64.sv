@@ -4,6 +4,7 @@ module kdbf_sram_64x64 (
   input  logic        read,
   input  logic [5:0]  address,
   input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
   output logic [63:0] read_data
 );
 
@@ -17,7 +18,7 @@ module kdbf_sram_64x64 (
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
-    .A_BM        ({64{1'b1}}),
+    .A_BM        (write_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

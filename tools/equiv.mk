@@ -3,7 +3,3 @@
 EQUIV_KEYS_kdbf = control_rule: off;reset: {rst_n: 0};reset_cycles: 4;unset_registers: chosen_after_reset
 EQUIV_LAYOUT_KEYS_kdbf = control_rule: off
 EQUIV_BUDGET_kdbf = 1200
-
-# the ECO of release 1.3 leaves the code bits of the status queue's entries as they were, and holds back only the
-# entries' clock gates, so the registers of a closed gate are compared through its enable
-EQUIV_LAYOUT_KEYS_kdbf_eco = $(EQUIV_LAYOUT_KEYS_kdbf);clock_gates: as_enables

@@ -18,12 +18,6 @@ gatesyn ref --top "$DESIGN" "${libraries[@]}" --remove-port "$SCAN_OUT" \
 python3 flow/common/remove_port.py "$synthesized" "$SCAN_OUT" > "$out/in/synth.v"
 python3 flow/common/remove_port.py "$netlist" "$SCAN_OUT" > "$out/in/net.v"
 
-# an ECO's spare register takes the name of its partner in the proof's copy alone, as the level's map states
-if [ -n "${EQUIV_REGISTER_MAP:-}" ]; then
-  python3 flow/common/register_map.py "$out/in/net.v" "$EQUIV_REGISTER_MAP" > "$out/in/net_mapped.v"
-  mv "$out/in/net_mapped.v" "$out/in/net.v"
-fi
-
 # where the reference holds an x (a read past the end of an array, say), the netlist may take any value
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$out/in/findings.txt"; then

@@ -17,6 +17,5 @@ CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
 SIM = poppy
 EQUIV = eqcheck
 EQUIV_RUN = tools/equiv.sh
-EQUIV_DIFFERENCE_RUN = tools/equiv_eco.sh
 
 endif

@@ -1,9 +1,6 @@
 SHELL = /bin/bash
 .DEFAULT_GOAL = handoff
 
-# the reset check of release 1.3 reads the patched RTL of the ECO's copy
-CHECK_XPROP = check-xprop-eco
-
 include tools/tools.mk
 include flow/kdbf_part.mk
 include flow/kdbf.mk
@@ -13,11 +10,9 @@ PYTHON ?= python3
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 8
 LEVELS = kdbf_part kdbf
-# each level's final layout: the top of release 1.3 is the ECO on the routed 1.2 top, whose flow settings are read
-# with ECO = 1
+# each level's final layout
 LAYOUT_kdbf_part = build/kdbf_part
-LAYOUT_kdbf = build/kdbf_eco
-CONFIG_ARGS_kdbf = ECO=1
+LAYOUT_kdbf = build/kdbf
 HANDOFF = build/handoff
 
 .PHONY: handoff views views-update model-test views-check function early signoff check-supplies FORCE
@@ -70,7 +65,7 @@ HANDOFF_CORNERS = slow fast
 
 .PHONY: handoff-layouts handoff-lef handoff-views handoff-budgets check-budgets handoff-sinks handoff-sdc handoff-spares \
   handoff-chains
-handoff-layouts: kdbf_part-abstract kdbf-eco-gds kdbf-eco-abstract views
+handoff-layouts: kdbf_part-abstract kdbf-gds kdbf-abstract views
 
 # the layouts' own short names in every report: the first digits of each final database's sha256
 handoff_layouts = top 6_final.odb $$(sha256sum $(LAYOUT_kdbf)/6_final.odb | cut -c1-12), partition 6_final.odb \
@@ -88,7 +83,7 @@ handoff-lef: handoff-layouts
 handoff-spares: handoff-layouts
 	@mkdir -p $(HANDOFF_WORK)
 	@$(foreach level,$(LEVELS),$(MAKE) --no-print-directory -s -f checks/config_values.mk CONFIG=flow/$(level)/config.mk \
-	  $(CONFIG_ARGS_$(level)) NAMES="SC_LEF MACRO_LEFS TIE_LOW TIE_HIGH SPARE_PREFIX SPARE_CELLS SPARE_REACH SPARE_HIGH_PINS SPARE_CLOCK_PINS \
+	  NAMES="SC_LEF MACRO_LEFS TIE_LOW TIE_HIGH SPARE_PREFIX SPARE_CELLS SPARE_REACH SPARE_HIGH_PINS SPARE_CLOCK_PINS \
 	  SPARE_CLOCK_PORT SPARE_TIE_FANOUT SPARE_USED" values > $(HANDOFF_WORK)/$(level)_spare_settings.txt && \
 	  python3 checks/spares.py --def $(LAYOUT_$(level))/6_final.def --settings $(HANDOFF_WORK)/$(level)_spare_settings.txt \
 	    --title "6_final.odb $$(sha256sum $(LAYOUT_$(level))/6_final.odb | cut -c1-12)" \
@@ -222,8 +217,8 @@ CI_TARGET_kdbf_part = final
 CI_STAGE_kdbf_part = 6_final
 CI_TARGET_kdbf = final
 CI_STAGE_kdbf = 6_final
-.PHONY: ci ci-flow-kdbf_part ci-flow-kdbf ci-checks ci-eco-function ci-flow-kdbf-eco ci-level-kdbf-eco
-ci: model-test views-check function ci-eco-function ci-level-kdbf_part ci-level-kdbf ci-level-kdbf-eco ci-checks
+.PHONY: ci ci-flow-kdbf_part ci-flow-kdbf ci-checks
+ci: model-test views-check function ci-level-kdbf_part ci-level-kdbf ci-checks
 ci-flow-kdbf_part:
 	$(KDBF_PART) $(CI_TARGET_kdbf_part)
 ci-flow-kdbf: ci-flow-kdbf_part
@@ -234,125 +229,63 @@ ci-level-%: ci-flow-%
 	  $(MAKE) --no-print-directory gate-$* CI_STAGE=$(CI_STAGE_$*) || status=1; \
 	  $(MAKE) --no-print-directory -k equiv-$* early-$* CI_STAGE=$(CI_STAGE_$*) || status=1; \
 	  exit $$status
-ci-checks: ci-flow-kdbf_part ci-flow-kdbf-eco
+ci-checks: ci-flow-kdbf_part ci-flow-kdbf
 	$(MAKE) --no-print-directory -k checks
 
-# the ECO of release 1.3: the patched model, cases and bench in the copy, and the ECO stage on the 1.2 top with its
-# gate and its proof against the patched RTL
-ci-eco-function: eco-source
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
-	cd $(ECO_SRC) && $(SIGNOFF) run signoff/kdbf-eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/kdbf-eco.function
-ci-flow-kdbf-eco: ci-flow-kdbf eco-source
-	$(KDBF_ECO) final
-ci-level-kdbf-eco: ci-flow-kdbf-eco
-	status=0; \
-	  $(MAKE) --no-print-directory gate-kdbf ECO=1 CI_STAGE=6_final || status=1; \
-	  $(MAKE) --no-print-directory equiv-kdbf ECO=1 CI_STAGE=6_final || status=1; \
-	  exit $$status
-
-# every level from a clean checkout to GDS: the partition and the 1.2 top, then the ECO of release 1.3 on that top,
-# and release 1.1's layouts from its commit for the partition's frozen check. Then the ECO's comparison with the 1.2
-# netlist, the project's own checks and the whole sign-off of both levels, which run from the patched copy that holds
-# release 1.3's sources
-signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds kdbf-eco-gds kdbf-eco-abstract release-1.1 eco-difference checks
-	cd $(ECO_SRC) && $(SIGNOFF) run signoff/kdbf_part.toml -j $(SIGNOFF_JOBS)
-	cd $(ECO_SRC) && $(SIGNOFF) run signoff/kdbf-eco.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory check-supplies signoff-lock
-
-# the copy has no locked folder beside it, so the lock is compared from the repository's own checkout
-.PHONY: signoff-lock
-signoff-lock:
-	$(SIGNOFF) run signoff/kdbf_part.toml --only lock --out build/signoff/kdbf_part.lock
-	$(SIGNOFF) run signoff/kdbf-eco.toml --only lock --out build/signoff/kdbf-eco.lock
-
-# the four-state reset check on the patched RTL, run in the copy
-.PHONY: check-xprop-eco
-check-xprop-eco: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_SRC) check-xprop
-
-# the ECO's netlist against the 1.2 synthesized netlist: only the new register may differ
-.PHONY: eco-difference
-eco-difference: kdbf-eco-final
-	$(KDBF_ECO) eco_difference
-
-# release 1.3: the RTL, model, bench and case changes of the ECO stand in one patch, applied to a copy of the
-# repository's tracked files, with the build folder shared. rtl/, tb/, model/ and tests/ stay at release 1.2, so that
-# the flow rebuilds the 1.2 layouts unchanged; the ECO's synthesis, proof and sign-off read the copy. A change of the
-# documents and run records alone leaves the copy as it is
-ECO_PATCH = eco/bad_param_run.patch
-ECO_SRC = build/eco/src
-.PHONY: eco-source
-eco-source: $(ECO_SRC)/.patched
-$(ECO_SRC)/.patched: $(ECO_PATCH) $(filter-out doc/% runs/% README.rst,$(shell git ls-files 2>/dev/null))
-	@git rev-parse --is-inside-work-tree > /dev/null 2>&1 \
-	  || { echo "FAIL eco-source: make the copy from the repository's own checkout"; exit 1; }
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	git ls-files -z | xargs -0 cp --parents -t $(ECO_SRC)
-	ln -s $(abspath build) $(ECO_SRC)/build
-	patch --quiet --batch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
+# every level from a clean checkout to GDS, and release 1.3's layouts from its commit for the frozen checks, then the
+# project's own checks and the whole sign-off of each
+signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds kdbf-abstract release-1.3 checks
+	$(SIGNOFF) run signoff/kdbf_part.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/kdbf.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory check-supplies
 
 # the analog supplies reach only the PHY, as the top's sign-off extracted them for LVS
 check-supplies:
-	$(PYTHON) checks/supply_nets.py build/signoff/kdbf-eco/lvs/kdbf.ext $(LAYOUT_kdbf)/6_final.def --isolated AVDD AVSS
+	$(PYTHON) checks/supply_nets.py build/signoff/kdbf/lvs/kdbf.ext $(LAYOUT_kdbf)/6_final.def --isolated AVDD AVSS
 
-# release 1.1's layouts, rebuilt from the repository's own history: the starts that the sign-off's frozen check of
-# release 1.2 compares with. The commit is taken by git archive into RELEASE_1_1_DIR and built there by its own make
-# files at the thread count it was made with; the digests are those of runs/release-1.1.rst (Clean build)
-RELEASE_1_1 = 020b8fc
-RELEASE_1_1_DIR = build/release-1.1
-RELEASE_1_1_SRC = $(RELEASE_1_1_DIR)/src
-RELEASE_1_1_THREADS = 8
-RELEASE_1_1_DIGESTS = kdbf_part/6_final.odb:7fa026bec60d kdbf/6_final.odb:081d58b8ab34 \
-  kdbf_eco/6_final.odb:e71a72baff43 kdbf_eco/6_final.def:2f7e490898cc
-RELEASE_1_1_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_1_SRC) \
-  THREADS=$(RELEASE_1_1_THREADS)
-.PHONY: release-1.1
-release-1.1:
-	@git cat-file -e '$(RELEASE_1_1)^{commit}' 2>/dev/null \
-	  || { echo "FAIL release-1.1: this clone lacks commit $(RELEASE_1_1); clone the repository with its history"; exit 1; }
-	@mkdir -p $(RELEASE_1_1_SRC)
-	@test "$$(cat $(RELEASE_1_1_SRC)/.commit 2>/dev/null)" = "$$(git rev-parse '$(RELEASE_1_1)^{commit}')" \
-	  || { git archive '$(RELEASE_1_1)' | tar -x -C $(RELEASE_1_1_SRC) && git rev-parse '$(RELEASE_1_1)^{commit}' \
-	    > $(RELEASE_1_1_SRC)/.commit; }
-	$(RELEASE_1_1_MAKE) kdbf_part-abstract kdbf_part-gds > $(RELEASE_1_1_DIR)/kdbf_part.log 2>&1 \
-	  || { tail -20 $(RELEASE_1_1_DIR)/kdbf_part.log; exit 1; }
-	$(RELEASE_1_1_MAKE) kdbf-eco-final > $(RELEASE_1_1_DIR)/kdbf.log 2>&1 \
-	  || { tail -20 $(RELEASE_1_1_DIR)/kdbf.log; exit 1; }
-	@status=0; for entry in $(RELEASE_1_1_DIGESTS); do \
-	  file=$(RELEASE_1_1_SRC)/build/$${entry%%:*}; want=$${entry##*:}; \
+# earlier releases, each rebuilt from its commit by its own make files at the thread count of its layouts, and held
+# to the digests of its record. A release is checked out by git worktree, not git archive, because release 1.3's make
+# copies the checkout's tracked files for its ECO
+RELEASE_COMMIT_1.3 = 898cf6f
+RELEASE_THREADS_1.3 = 8
+RELEASE_TARGETS_1.3_kdbf_part = kdbf_part-abstract kdbf_part-gds
+# the ECO stage reads the routed 1.2 top, which its own build does not make
+RELEASE_TARGETS_1.3_kdbf = kdbf-final kdbf-eco-final
+RELEASE_ABSTRACT_1.3 = kdbf-eco-abstract
+RELEASE_LAYOUT_1.3_kdbf_part = kdbf_part
+RELEASE_LAYOUT_1.3_kdbf = kdbf_eco
+# runs/release-1.3.rst (Clean build)
+RELEASE_DIGESTS_1.3 = kdbf_part/6_final.odb:f39f2cc5c842 kdbf/6_final.odb:35c2720d5252 kdbf_eco/6_final.odb:0801f812901e
+
+release_dir = build/release-$(1)
+release_source = $(call release_dir,$(1))/src
+release_layout = $(call release_source,$(1))/build/$(RELEASE_LAYOUT_$(1)_$(2))
+release_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(call release_source,$(1)) \
+  THREADS=$(RELEASE_THREADS_$(1))
+
+release-%:
+	@test -n "$(RELEASE_COMMIT_$*)" || { echo "FAIL release-$*: no commit named for release $*"; exit 1; }
+	@git cat-file -e '$(RELEASE_COMMIT_$*)^{commit}' 2>/dev/null \
+	  || { echo "FAIL release-$*: this clone lacks commit $(RELEASE_COMMIT_$*); clone the repository with its history"; exit 1; }
+	@test -f $(call release_source,$*)/.git \
+	  && test "$$(git -C $(call release_source,$*) rev-parse HEAD)" = "$$(git rev-parse '$(RELEASE_COMMIT_$*)^{commit}')" \
+	  || git worktree add --force --detach $(call release_source,$*) '$(RELEASE_COMMIT_$*)'
+	@$(foreach level,$(LEVELS),$(call release_make,$*) $(RELEASE_TARGETS_$*_$(level)) \
+	  > $(call release_dir,$*)/$(level).log 2>&1 || { tail -20 $(call release_dir,$*)/$(level).log; exit 1; };)
+	@status=0; for entry in $(RELEASE_DIGESTS_$*); do \
+	  file=$(call release_source,$*)/build/$${entry%%:*}; want=$${entry##*:}; \
 	  got=$$(sha256sum $$file 2>/dev/null | cut -c1-12); \
-	  if [ "$$got" = "$$want" ]; then echo "PASS release-1.1 $${entry%%:*}: $$got"; \
-	  else echo "FAIL release-1.1 $${entry%%:*}: $${got:-missing}, $$want recorded"; status=1; fi; \
+	  if [ "$$got" = "$$want" ]; then echo "PASS release-$* $${entry%%:*}: $$got"; \
+	  else echo "FAIL release-$* $${entry%%:*}: $${got:-missing}, $$want recorded"; status=1; fi; \
 	done; exit $$status
 
-# the 1.2 abstracts and timing views against release 1.1's: size, class, pins with their order, directions, uses and
-# shapes (supply pins among them), antenna values and obstructions, then each view's arcs class by class
-.PHONY: compare-1.1
-compare-1.1: release-1.1 kdbf_part-abstract kdbf-abstract
-	$(RELEASE_1_1_MAKE) kdbf-eco-abstract > $(RELEASE_1_1_DIR)/kdbf_abstract.log 2>&1 \
-	  || { tail -20 $(RELEASE_1_1_DIR)/kdbf_abstract.log; exit 1; }
-	$(PYTHON) scripts/lef_compare.py $(RELEASE_1_1_SRC)/build/kdbf_part/kdbf_part.lef $(LAYOUT_kdbf_part)/kdbf_part.lef \
-	  --macro kdbf_part
-	$(PYTHON) scripts/lef_compare.py $(RELEASE_1_1_SRC)/build/kdbf_eco/kdbf.lef $(LAYOUT_kdbf)/kdbf.lef --macro kdbf
-	@$(foreach corner,slow typ fast,echo "kdbf_part $(corner)" && $(PYTHON) scripts/lib_compare.py \
-	  $(RELEASE_1_1_SRC)/build/kdbf_part/kdbf_part_$(corner).lib $(LAYOUT_kdbf_part)/kdbf_part_$(corner).lib || exit 1;)
-	@$(foreach corner,slow typ fast,echo "kdbf $(corner)" && $(PYTHON) scripts/lib_compare.py \
-	  $(RELEASE_1_1_SRC)/build/kdbf_eco/kdbf_$(corner).lib $(LAYOUT_kdbf)/kdbf_$(corner).lib || exit 1;)
-
-# the 1.3 top's abstract and timing views against release 1.2's: the ECO changes no pin, so the LEF must be the same
-# and each view's arcs close to the 1.2 ones; the partition's set is release 1.2's own files
-.PHONY: compare-1.2
-compare-1.2: kdbf-abstract kdbf-eco-abstract
-	$(PYTHON) scripts/lef_compare.py build/kdbf/kdbf.lef $(LAYOUT_kdbf)/kdbf.lef --macro kdbf
-	@$(foreach corner,slow typ fast,echo "kdbf $(corner)" && $(PYTHON) scripts/lib_compare.py \
-	  build/kdbf/kdbf_$(corner).lib $(LAYOUT_kdbf)/kdbf_$(corner).lib || exit 1;)
-
-# the picture of the ECO's region in the README, drawn from the ECO's final DEF
-.PHONY: eco-picture
-eco-picture: kdbf-eco-final
-	$(PYTHON_EXE) scripts/eco_picture.py $(LAYOUT_kdbf)/6_final.def \
-	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef --changes eco/changes.txt \
-	  --cells spare_c36 --area 1440 550 1600 740 --width 700 --out doc/images/kdbf_eco.png
+# both levels' abstracts and timing views against a release's: size, class, pins with their order, directions, uses
+# and shapes (supply pins among them), antenna values and obstructions, then each view's arcs class by class
+compare-%: release-% kdbf_part-abstract kdbf-abstract
+	$(call release_make,$*) $(RELEASE_ABSTRACT_$*) > $(call release_dir,$*)/abstract.log 2>&1 \
+	  || { tail -20 $(call release_dir,$*)/abstract.log; exit 1; }
+	@$(foreach level,$(LEVELS),$(PYTHON) scripts/lef_compare.py $(call release_layout,$*,$(level))/$(level).lef \
+	  $(LAYOUT_$(level))/$(level).lef --macro $(level) || exit 1;)
+	@$(foreach level,$(LEVELS),$(foreach corner,slow typ fast,echo "$(level) $(corner)" && $(PYTHON) \
+	  scripts/lib_compare.py $(call release_layout,$*,$(level))/$(level)_$(corner).lib \
+	  $(LAYOUT_$(level))/$(level)_$(corner).lib || exit 1;))

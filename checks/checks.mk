@@ -26,9 +26,7 @@ CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS TI
 .PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
   check-floorplan-kdbf_part check-floorplan-kdbf
 # check-budgets holds the top's share of every partition port at each placement to its budget (Makefile)
-# CHECK_XPROP names the reset check that reads the released RTL
-CHECK_XPROP ?= check-xprop
-checks: $(CHECK_XPROP) check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
+checks: check-xprop check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
   check-flat check-clock report-interface check-budgets
 
 # a run passes on the simulator's exit status and the bench's own closing line
@@ -45,7 +43,7 @@ endef
 # the flow's settings as NAME=VALUE, from its own make file
 define check_settings
 	@mkdir -p $(CHECK_DIR)/$(1)
-	$(MAKE) --no-print-directory -s -f checks/config_values.mk CONFIG=flow/$(1)/config.mk $(CONFIG_ARGS_$(1)) \
+	$(MAKE) --no-print-directory -s -f checks/config_values.mk CONFIG=flow/$(1)/config.mk \
 	  NAMES="$(CHECK_SETTINGS)" values > $(CHECK_DIR)/$(1)/settings.txt
 endef
 

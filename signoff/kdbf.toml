@@ -14,12 +14,19 @@ built = "build/slink_phy/slink_phy_*.lib"
 [decks]
 extra_rules = false
 
-# release 1.2 is laid out afresh from the 1.1 RTL with spare cells, and keeps the abstract that the SoC has integrated:
-# its ports, pins, pin order and outline equal those of release 1.1's final layout, which `make release-1.1` rebuilds
-# from the repository's history
+# release 1.3's ECO'd layout, rebuilt from its commit by make release-1.3
 [frozen]
-start = "build/release-1.1/src/build/kdbf_eco/6_final.def"
+start = "build/release-1.3/src/build/kdbf_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 is laid out afresh and keeps the abstract of release 1.3, which the SoC has integrated"
+
+[[goal]]
+figure = "power_mw"          # release 1.3's 202.5 mW, 10% off all but the PHY's 42.0 mW, which the specification fixes
+max = 186.5
+
+[[goal]]
+figure = "workload_ns"       # release 1.3's workload
+max = 1002332
 
 # the PULSE short-gate check of release 1.1, dropped or made strict at 512, fails the bench's malformed run
 [[fault]]
@@ -37,4 +44,13 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/check_every_cycle.patch"
+fails = "bench"
+
+# release 1.3's run of rejected PULSEs that never ends, or is ignored
+[[fault]]
+patch = "tests/faults/run_never_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/run_ignored.patch"
 fails = "bench"

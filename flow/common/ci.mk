@@ -4,8 +4,8 @@ include tools/gate.mk
 include tools/equiv.mk
 
 CI_STAGE ?= 6_final
-CI_DIR = build/ci/$(notdir $(BUILD))
-EQUIV_DIR = build/equiv/$(notdir $(BUILD))
+CI_DIR = build/ci/$(DESIGN)
+EQUIV_DIR = build/equiv/$(DESIGN)
 ROUTED = $(if $(filter 5_route 6_final,$(CI_STAGE)),1,0)
 TREE_BUILT = $(if $(filter 2_floorplan 3_1_scan 3_place,$(CI_STAGE)),0,1)
 SYNTH_NETLIST = $(BUILD)/1_synth.v
@@ -26,8 +26,7 @@ gate:
 equivalence:
 	mkdir -p $(dir $(EQUIV_DIR))
 	SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_STAGES_DIR=$(BUILD)/synth_stages EQUIV_KEYS="$(EQUIV_KEYS_$(DESIGN))" \
-	  EQUIV_LAYOUT_KEYS="$(or $(EQUIV_LAYOUT_KEYS_$(notdir $(BUILD))),$(EQUIV_LAYOUT_KEYS_$(DESIGN)))" EQUIV_BUDGET=$(EQUIV_BUDGET_$(DESIGN)) \
-	  EQUIV_REGISTER_MAP=$(ECO_REGISTER_MAP) \
+	  EQUIV_LAYOUT_KEYS="$(EQUIV_LAYOUT_KEYS_$(DESIGN))" EQUIV_BUDGET=$(EQUIV_BUDGET_$(DESIGN)) \
 	  $(EQUIV_RUN) $(CI_NETLIST) $(EQUIV_DIR) > $(EQUIV_DIR).log 2>&1; \
 	  python3 checks/pending.py $(DESIGN)/equivalence/proof --status $$? \
 	    --figure "$(CI_NETLIST) against the RTL, log in $(EQUIV_DIR).log"

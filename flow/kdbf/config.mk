@@ -1,32 +1,23 @@
 DESIGN = kdbf
 
-# release 1.3 is a metal-only ECO on the routed top of release 1.2 (eco/plan.rst). ECO = 1 selects the ECO's own
-# build folder, which synthesizes the patched RTL of the copy that make eco-source writes, for the proofs, and takes
-# its layout from the ECO stage on the 1.2 top
-ECO =
-BASE_BUILD = build/$(DESIGN)
-ECO_BUILD = build/$(DESIGN)_eco
-ECO_SRC = build/eco/src
-RTL_DIR = $(if $(ECO),$(ECO_SRC)/rtl,rtl)
-
 # sources: the top's own logic, with the partition and the PHY as black boxes
 RTL_FILES = \
-  $(RTL_DIR)/kdbf.sv \
-  $(RTL_DIR)/kdbf_lane_rx.sv \
-  $(RTL_DIR)/kdbf_deskew.sv \
-  $(RTL_DIR)/kdbf_fft16.sv \
-  $(RTL_DIR)/kdbf_fft_butterfly.sv \
-  $(RTL_DIR)/kdbf_interp.sv \
-  $(RTL_DIR)/kdbf_interp_cmac.sv \
-  $(RTL_DIR)/kdbf_beam_dist.sv \
-  $(RTL_DIR)/kdbf_desc_dec.sv \
-  $(RTL_DIR)/kdbf_status_queue.sv \
-  $(RTL_DIR)/kdbf_out_merge.sv \
-  $(RTL_DIR)/kdbf_phy_ctrl.sv \
-  $(RTL_DIR)/kdbf_sync.sv \
-  $(RTL_DIR)/kdbf_reset_sync.sv \
-  $(RTL_DIR)/kdbf_clock_mux.sv \
-  $(RTL_DIR)/kdbf_clock_gate.sv
+  rtl/kdbf.sv \
+  rtl/kdbf_lane_rx.sv \
+  rtl/kdbf_deskew.sv \
+  rtl/kdbf_fft16.sv \
+  rtl/kdbf_fft_butterfly.sv \
+  rtl/kdbf_interp.sv \
+  rtl/kdbf_interp_cmac.sv \
+  rtl/kdbf_beam_dist.sv \
+  rtl/kdbf_desc_dec.sv \
+  rtl/kdbf_status_queue.sv \
+  rtl/kdbf_out_merge.sv \
+  rtl/kdbf_phy_ctrl.sv \
+  rtl/kdbf_sync.sv \
+  rtl/kdbf_reset_sync.sv \
+  rtl/kdbf_clock_mux.sv \
+  rtl/kdbf_clock_gate.sv
 SDC_FILE = constraints/kdbf.sdc
 SDC_INPUTS = $(SDC_FILE) constraints/kdbf.ports.sdc constraints/kdbf.crossings.sdc
 
@@ -113,7 +104,7 @@ RESET_BRANCH_BUFFER = sg13g2_buf_8
 # chain. Its clock pin joins the clk port's root net, and a cluster that falls into a fenced strip joins its fence.
 # SPARE_USED lists the spares that a fix has taken, which the floorplan check no longer holds to their ties
 SPARE_PREFIX = spare_
-SPARE_USED = $(if $(ECO),$(ECO_SPARES))
+SPARE_USED =
 SPARE_CELLS = sg13g2_sdfrbp_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_and2_2 sg13g2_or2_2 sg13g2_xor2_1 \
   sg13g2_mux2_2 sg13g2_a21oi_2 sg13g2_buf_4
 SPARE_ANCHORS = u_dec u_status u_merge u_phy_ctrl u_deskew
@@ -141,6 +132,10 @@ CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.3
+# leaves of 1 to 8 clock pins, resized after the tree is built
+CLOCK_LEAF_BUFFER = sg13g2_buf_4
+# slow-corner slew, placement wires, above which a leaf keeps its size
+CLOCK_LEAF_SLEW = 0.2
 # the placement's estimate prices the tree 0.07 to 0.19 ns slower than the extracted layout. A
 # mean of 4.82 ns there put the routed mean at 4.63 to 4.75 ns, and the latest sink at 5.13 ns
 # with derates on the kit's later cell Liberty, so the trunk aims 0.1 ns lower. Release 1.2's layouts came
@@ -176,25 +171,3 @@ FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # layouts merged into the GDS
 PART_GDS = $(PART_VIEWS)/$(PART).gds
 PHY_GDS = build/slink_phy/$(PHY).gds
-
-# the ECO of release 1.3: the cluster that it takes, the nets of the 1.2 netlist that it reads (their structure is
-# checked by the stage), the chain link that the new register joins, and the layers that it may change. The used
-# spares are those of the plan's cell table
-ECO_CLUSTER = spare_c36
-# the proofs pair the used spare flip-flop with the patched RTL's register by this map
-ECO_REGISTER_MAP = $(if $(ECO),eco/register_map.txt)
-ECO_SPARES = spare_c36_sdfrbp_1_0 spare_c36_mux2_2_0 spare_c36_a21oi_2_0 spare_c36_inv_2_0 spare_c36_inv_2_1 \
-  spare_c36_nor2_2_0 spare_c36_or2_2_0
-ECO_REJECTED_NET = _20071_
-ECO_PULSE_STATUS_NET = _05283_
-ECO_PULSE_TAKE_NET = _00851_
-ECO_HEADER_TAKE_NET = _04848_
-ECO_CHAIN_FROM = u_dec.in_phy$$_DFFE_PP0P_
-ECO_CHAIN_TO = u_dec.free_hold\[6\]$$_DFFE_PP0P_
-# the register takes the core reset branch of u_dec.armed, which has room under the fanout limit of 8
-ECO_RESET_FROM = u_dec.armed$$_DFFE_PP0P_
-ECO_MAX_FANOUT = 8
-ECO_ROUTING_LAYERS = Metal2-Metal3
-# wires of other nets within this many um of the changed nets' cells are obstructions to the ECO's route
-ECO_MARGIN = 30
-ECO_LAYERS = Metal1 Via1 Metal2 Via2 Metal3

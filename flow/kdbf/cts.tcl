@@ -2,6 +2,7 @@ source flow/common/open.tcl
 source flow/kdbf/strips.tcl
 source flow/kdbf/clock.tcl
 source flow/common/spare_clocks.tcl
+source flow/common/clock_leaves.tcl
 set block [ord::get_db_block]
 
 # word-clock capture flops on a two-level branch beside the PHY, one first-level buffer a lane,
@@ -29,6 +30,7 @@ if {$::env(SPARE_CLOCK_LEAVES)} {
     $::env(CTS_CLUSTER_SIZE)
 }
 repair_clock_nets
+size_clock_leaves $block clkbuf $::env(CLOCK_LEAF_BUFFER)
 adopt_strip_cells $block
 detailed_placement
 
@@ -42,6 +44,8 @@ foreach inst [$block getInsts] {
 # trunk from the north port down the spine: delay cells ahead of the tree's root bring the
 # mean arrival at the top's flops to the middle of the window
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+restore_slow_leaves $block $::env(CLOCK_LEAF_SLEW)
 estimate_parasitics -placement
 trunk clk $::env(CLOCK_TARGET) $::env(TRUNK_CELLS)
 

@@ -4,7 +4,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include flow/kdbf/config.mk
 
-BUILD = $(if $(ECO),$(ECO_BUILD),$(BASE_BUILD))
+BUILD = build/$(DESIGN)
 REPORTS_DIR = $(BUILD)/reports
 SIGNATURE = python3 flow/common/signature.py
 CORNERS = slow fast
@@ -19,14 +19,12 @@ export RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export STRAP_TM2_WIDTH STRAP_TM2_PITCH STRAP_TM2_START ANALOG_STRAP_WIDTH
 export SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_MAX_LENGTH SCAN_ENABLE SCAN_IN SCAN_OUT
 export PLACE_DENSITY PLACE_OVERFLOW TIE_LOW TIE_HIGH SETUP_MARGIN RESET_BRANCH_BUFFER
-export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELLS TAP_BUFFER
+export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELLS TAP_BUFFER CLOCK_LEAF_BUFFER CLOCK_LEAF_SLEW
 export CAPTURE_BUFFER CAPTURE_LEAF_FANOUT HOLD_MARGIN ROUTED_HOLD_MARGIN ROUTE_SETUP_MARGIN LOADED_FANOUT LOADED_STRENGTH ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
 export CAP_SCALE_SLOW CAP_SCALE_FAST
 export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
 export SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_REACH SPARE_WINDOW SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT SPARE_HIGH_PINS
 export SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER REGISTER_PADDING
-export ECO_CLUSTER ECO_SPARE_MAP ECO_REJECTED_NET ECO_PULSE_STATUS_NET ECO_PULSE_TAKE_NET ECO_HEADER_TAKE_NET ECO_CHAIN_FROM ECO_CHAIN_TO
-export ECO_ROUTING_LAYERS ECO_RESET_FROM ECO_MAX_FANOUT
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL = flow/common/open.tcl flow/common/save.tcl
@@ -98,9 +96,7 @@ SETTINGS_3_1_scan = PLACE_DENSITY SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_M
 $(BUILD)/3_1_scan.odb: $(BUILD)/3_1_scan.sig
 	$(call layout,flow/kdbf/scan_place.tcl,DB_IN=$(BUILD)/2_floorplan.odb WORD_CLOCK_FLOPS=$(BUILD)/word_clock_flops.txt)
 	python3 flow/kdbf/scan_chains.py $(BUILD)/3_1_scan.def $(BUILD)/word_clock_flops.txt $(BUILD)/scan_chains.txt
-ifeq ($(ECO),)
 $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
-endif
 
 # spare cells for metal-only fixes, placed after the first global placement and held there
 INPUTS_3_2_spares = $(BUILD)/3_1_scan.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl flow/common/spares.tcl
@@ -108,9 +104,7 @@ SETTINGS_3_2_spares = SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_REACH SPARE_W
   SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER TIE_LOW TIE_HIGH REGISTER_PADDING
 $(BUILD)/3_2_spares.odb: $(BUILD)/3_2_spares.sig
 	$(call layout,flow/common/spares.tcl,DB_IN=$(BUILD)/3_1_scan.odb SPARE_PLAN=$(BUILD)/spare_plan.txt)
-ifeq ($(ECO),)
 $(BUILD)/spare_plan.txt: $(BUILD)/3_2_spares.odb ;
-endif
 
 # placement with timing repair
 INPUTS_3_place = $(BUILD)/3_2_spares.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
@@ -127,8 +121,10 @@ $(BUILD)/3_congestion.txt: $(BUILD)/3_place.odb flow/kdbf/congestion.tcl
 
 # clock tree, trunk and timing repair
 INPUTS_4_cts = $(BUILD)/3_place.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl flow/kdbf/clock.tcl \
-  flow/kdbf/report.tcl flow/kdbf/clock_report.tcl flow/common/spare_clocks.tcl flow/kdbf/cts.tcl
+  flow/kdbf/report.tcl flow/kdbf/clock_report.tcl flow/common/spare_clocks.tcl flow/common/clock_leaves.tcl \
+  flow/kdbf/cts.tcl
 SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELLS TAP_BUFFER \
+  CLOCK_LEAF_BUFFER CLOCK_LEAF_SLEW \
   CAPTURE_BUFFER CAPTURE_LEAF_FANOUT SETUP_MARGIN HOLD_MARGIN SPARE_PREFIX SPARE_CLOCK_PORT SPARE_CLOCK_PINS SPARE_CLOCK_LEAVES
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
 	$(call layout,flow/kdbf/cts.tcl,DB_IN=$(BUILD)/3_place.odb)
@@ -141,60 +137,12 @@ SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN L
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 	$(call layout,flow/kdbf/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1)
 
-ifeq ($(ECO),)
 # detailed route, with a last repair on extracted parasitics
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
   flow/common/scale_spef.py flow/kdbf/strips.tcl flow/kdbf/port_repeaters.tcl flow/kdbf/port_loads.tcl flow/kdbf/detail_route.tcl
 SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN LOADED_FANOUT LOADED_STRENGTH ROUTED_HOLD_MARGIN CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/kdbf/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
-else
-# the ECO on the routed top of release 1.2: the spare map of that layout, then the stage, which rewires the
-# cluster's cells and routes only the changed and new nets, and its comparison with the start against the plan.
-# The patched RTL is synthesized first, so that a change of the patch reruns the ECO
-ECO_SPARE_MAP = $(BUILD)/start_spares.txt
-$(ECO_SPARE_MAP): $(BASE_BUILD)/6_final.def checks/spares.py flow/kdbf/config.mk
-	@mkdir -p $(@D)
-	$(MAKE) --no-print-directory -s -f checks/config_values.mk CONFIG=flow/kdbf/config.mk ECO= \
-	  NAMES="SC_LEF MACRO_LEFS TIE_LOW TIE_HIGH SPARE_PREFIX SPARE_CELLS SPARE_REACH SPARE_HIGH_PINS SPARE_CLOCK_PINS \
-	  SPARE_CLOCK_PORT SPARE_TIE_FANOUT SPARE_USED" values > $(BUILD)/start_spare_settings.txt
-	python3 checks/spares.py --def $(BASE_BUILD)/6_final.def --settings $(BUILD)/start_spare_settings.txt \
-	  --title "6_final.odb $$(sha256sum $(BASE_BUILD)/6_final.odb | cut -c1-12)" --out $@
-
-INPUTS_5_route = $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/scan_chains.txt $(ECO_SPARE_MAP) $(BUILD)/1_synth.v $(SDC_INPUTS) $(COMMON_TCL) \
-  flow/common/extract.tcl flow/common/scale_spef.py flow/kdbf/eco.tcl flow/kdbf/eco_slack.tcl flow/kdbf/eco_route.tcl \
-  flow/kdbf/eco_finish.tcl flow/kdbf/eco_compare.py eco/changes.txt
-SETTINGS_5_route = ROUTE_ADJUSTMENTS CAP_SCALE_SLOW CAP_SCALE_FAST ECO_CLUSTER ECO_REJECTED_NET ECO_PULSE_STATUS_NET \
-  ECO_PULSE_TAKE_NET ECO_HEADER_TAKE_NET ECO_CHAIN_FROM ECO_CHAIN_TO ECO_ROUTING_LAYERS ECO_MARGIN ECO_RESET_FROM ECO_MAX_FANOUT
-ECO_NETS = $(REPORTS_DIR)/5_route/nets_changed.txt
-# the netlist change, the route of the changed and new nets in a session of their own, their wiring encoded into
-# the patched database, and the antennas and timing of the result
-$(BUILD)/5_route.odb: $(BUILD)/5_route.sig
-	DB_IN=$(BASE_BUILD)/6_final.odb DB_OUT=$(BUILD)/5_0_patch.odb STAGE=5_route CLOCK_TREE_BUILT=1 \
-	  ECO_BASE_CHAINS=$(BASE_BUILD)/scan_chains.txt ECO_CHAINS=$(BUILD)/scan_chains.txt \
-	  $(PNR_RUN) flow/kdbf/eco.tcl 2>&1 | tee $(BUILD)/5_0_patch.log; test $${PIPESTATUS[0]} -eq 0
-	ECO_PATCHED_DEF=$(BUILD)/5_0_patch.def ECO_NETS=$(ECO_NETS) ECO_MARGIN=$(ECO_MARGIN) \
-	  ECO_ROUTE_DRC=$(REPORTS_DIR)/route_drc.rpt ECO_ROUTED_DEF=$(BUILD)/5_0_route.def \
-	  $(PNR_RUN) flow/kdbf/eco_route.tcl 2>&1 | tee $(BUILD)/5_0_route.log; test $${PIPESTATUS[0]} -eq 0
-	DB_IN=$(BUILD)/5_0_patch.odb DB_OUT=$@ STAGE=5_route CLOCK_TREE_BUILT=1 ECO_NETS=$(ECO_NETS) \
-	  ECO_ROUTED_DEF=$(BUILD)/5_0_route.def $(PNR_RUN) flow/kdbf/eco_finish.tcl 2>&1 | tee $(BUILD)/5_route.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-	python3 flow/kdbf/eco_compare.py $(BASE_BUILD)/6_final.def $(BUILD)/5_route.def --plan eco/changes.txt \
-	  --out $(REPORTS_DIR)/eco_compare.txt
-	cp $(BASE_BUILD)/3_2_spares.def $(BASE_BUILD)/spare_plan.txt $(BUILD)/
-$(BUILD)/scan_chains.txt $(BUILD)/3_2_spares.def $(BUILD)/spare_plan.txt: $(BUILD)/5_route.odb ;
-
-# the ECO'd netlist against the synthesized netlist of release 1.2: with the new register held at 0 the two must be
-# equal, and the new register must be the only one without partner
-ECO_DIFFERENCE = build/equiv/kdbf_eco_difference
-ECO_REGISTER = $(firstword $(ECO_SPARES))
-.PHONY: eco_difference
-eco_difference: $(BUILD)/6_final.v $(BASE_BUILD)/1_synth.v
-	mkdir -p $(dir $(ECO_DIFFERENCE))
-	EQUIV_LAYOUT_KEYS="$(EQUIV_LAYOUT_KEYS_kdbf)" $(EQUIV_DIFFERENCE_RUN) $(BASE_BUILD)/1_synth.v $(BUILD)/6_final.v \
-	  $(ECO_REGISTER) $(ECO_DIFFERENCE) > $(ECO_DIFFERENCE).log 2>&1
-	python3 checks/eco_points.py $(ECO_DIFFERENCE) --register $(ECO_REGISTER) --out $(ECO_DIFFERENCE).txt
-endif
 
 # extracted timing and the final netlist
 INPUTS_6_final = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \

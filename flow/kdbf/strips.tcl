@@ -80,6 +80,11 @@ proc adopt_strip_cells {block} {
       if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
         continue
       }
+      # repair never adds a register, so a register found in the box is one that global placement let in, and
+      # the legalizer takes it out again
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
       lassign [$inst getLocation] x y
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
         $group addInst $inst

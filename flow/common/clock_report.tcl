@@ -37,6 +37,7 @@ proc capture_arrivals {pin} {
 
 # each SRAM's clock arrival beside its capture flops', which must not come earlier
 set sram_report [open $reports/sram_clock.txt w]
+set early_captures {}
 foreach inst [get_cells -filter "is_memory"] {
   set name [get_full_name $inst]
   set sram_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
@@ -47,5 +48,11 @@ foreach inst [get_cells -filter "is_memory"] {
   set captures [lsort -real $captures]
   puts $sram_report [format "%-28s clock %.3f ns, %d capture flops %.3f to %.3f ns" $name $sram_arrival \
     [llength $captures] [lindex $captures 0] [lindex $captures end]]
+  if {[llength $captures] == 0 || [lindex $captures 0] < $sram_arrival} {
+    lappend early_captures $name
+  }
 }
 close $sram_report
+if {[llength $early_captures]} {
+  error "clock report: capture flops clocked before their SRAM, or none found, at $early_captures"
+}

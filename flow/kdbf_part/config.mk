@@ -127,8 +127,15 @@ SETUP_MARGIN = 0.3
 # clock tree
 CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
-CTS_CLUSTER_DIAMETER = 60
+CTS_CLUSTER_DIAMETER = 100
 CTS_MAX_SKEW = 0.08
+# leaves of 3 to 8 clock pins, resized after the tree is built
+CLOCK_LEAF_BUFFER = sg13g2_buf_4
+# slow-corner slew, placement wires, above which a leaf keeps its size
+CLOCK_LEAF_SLEW = 0.2
+# each SRAM's capture gate clocked at least this much after the SRAM
+CAPTURE_CLOCK_MARGIN = 0.05
+CAPTURE_CLOCK_BUFFER = sg13g2_buf_2
 HOLD_MARGIN = 0.15
 ROUTED_HOLD_MARGIN = 0.05
 

@@ -1,5 +1,7 @@
 source flow/common/open.tcl
 source flow/common/spare_clocks.tcl
+source flow/common/clock_leaves.tcl
+source flow/common/capture_clocks.tcl
 
 # clock tree, SRAM clock pins among the sinks
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
@@ -10,6 +12,7 @@ if {$::env(SPARE_CLOCK_LEAVES)} {
     $::env(CTS_CLUSTER_SIZE)
 }
 repair_clock_nets
+size_clock_leaves [ord::get_db_block] clkbuf $::env(CLOCK_LEAF_BUFFER)
 detailed_placement
 
 # the spare flip-flops are held like the rest of their clusters once on their leaves
@@ -23,6 +26,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+restore_slow_leaves [ord::get_db_block] $::env(CLOCK_LEAF_SLEW)
+estimate_parasitics -placement
+
+# capture edges after the read edges, ahead of timing repair
+delay_capture_gates $::env(CAPTURE_CLOCK_MARGIN) $::env(CAPTURE_CLOCK_BUFFER) 4
+detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -506,3 +506,76 @@ run as the specification states. The last three rows were found by the ECO's own
      - None in the layout. The proof of the ECO's layout job reads the library clock gates as the enables of their
        flip-flops, as the sign-off's own equivalence check does.
      - ``make equiv-kdbf ECO=1`` (``clock_gates: as_enables`` in ``tools/equiv.mk``)
+
+Release 1.4
+-----------
+
+Release 1.4 recovers power on a new base of both levels (:doc:`plan`, Power budget). This review read the plan and
+the interface against the specification only, and worked the changes through a short-pulse line with S at 0, 1, N
+and 512, the gate where the tap set changes, a line of one gate, back-to-back lines, stalls between gates, the
+ping-pong swap, abort, the first cycle after each reset, a reset in mid-COEFS, scan shift and capture through the new
+gates, the enables' timing at 125 MHz, hold on the gated leaves, and the 5.1 ns insertion cap. Every odd tap finds
+its pair's word, the half-word writes are at least two cycles apart for every descriptor sequence, no enable spans a
+change of half, and the gates' enables come from registers with over 5 ns to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The capture-edge step sets only a lower bound. An SRAM clocked late in the window with its capture flops just
+       after it would take a delay buffer of 0.12 to 0.16 ns and push them past the 5.1 ns insertion cap.
+     - high
+     - The step inserts no buffer where the gate's own delay already gives the margin, which it did in every layout
+       of the release (0 delay buffers). The insertion cap is judged on every core-clock sink after routing.
+     - the stage log (``capture clocks: 0 delay buffers``), the sink report of flat timing on both Liberty
+       revisions
+   * - R2
+     - A resized leaf is 20 to 58 ps slower than its buf_8, so registers on resized leaves come later once the tree
+       is balanced, up to the cap.
+     - high
+     - Leaves are resized right after the tree is built, ahead of the top's trunk tuning and of timing repair, so
+       the trunk sets the mean with the resized leaves. Leaves over 0.2 ns of slew keep their size.
+     - the sink report of flat timing on both Liberty revisions, the sign-off's ``clocks`` check
+   * - R3
+     - The later capture edge is taken from the path out of the capture register into the lane's input register.
+     - medium
+     - That path holds one mux and the lane's zero select. It is timed with the moved clocks.
+     - the sign-off's ``slack`` check, flat timing on both Liberty revisions
+   * - R4
+     - The clock report read arrivals with derates and common-path credit while the buffer step read them without,
+       so a layout that the step passed could fail the report.
+     - medium
+     - The step and the report read the same arrival of each pin, the late one, at the slow corner.
+     - the clock report on the final layout, and ``tests/cases/early_capture.tcl``, which fails it
+   * - R5
+     - The interface said that a coefficient word is in the SRAM after edge E+1, but its short-pulse half is written
+       one cycle later. The unit table still gave the old word organisation.
+     - medium
+     - The interface gives E+1 for the long-pulse tap and E+2 for the short-pulse tap, and the rule that
+       ``cfg_coef_we`` is never high in consecutive cycles, which an assertion holds. The unit table is corrected.
+     - the bench (every COEFS case), the partition's assertion
+   * - R6
+     - "Each register has a clock gate of its own" read as 256 gates, which would cost more than they save, and the
+       duties given for the two halves did not add up to the lanes' 0.785.
+     - medium
+     - One gate for each SRAM's 64 capture registers, as built. The measured duties stand in the release record.
+     - ``runs/release-1.4.rst`` (power by unit)
+   * - R7
+     - A tap whose sample lies before gate 0 skips its read, so the capture register keeps the last word. If the
+       zero were applied by clearing that register, gates 0 to 62 would be wrong.
+     - medium
+     - The zero is applied at the lane's input register, after the capture register, as the plan now says.
+     - the bench (every gate of every line against the model)
+   * - R8
+     - 10% under release 1.3's controllable power is 186.45 mW at the top, and the corner-turn SRAMs' power in the
+       sign-off is below their Liberty energy per read times the reads.
+     - low
+     - The goal stands at 186.5 mW as specified. The SRAM figures are the sign-off's, and the estimate by access is
+       given beside them.
+     - ``runs/power-1.3.rst`` (What was not measured), ``runs/release-1.4.rst``

@@ -1,7 +1,8 @@
-# Leaf buffers of the built tree drive at most CTS_CLUSTER_SIZE register or gate clock pins over a cluster's
-# wire, which a small buffer drives within the slew limit. The tree builder sizes them like its trunk, and a
-# large leaf's input load and internal power are paid on every edge, so leaves are resized. Leaves that clock
-# a macro or a partition keep their size, since their load and the macros' hold depend on it.
+# Leaf buffers of the built tree drive at most CTS_CLUSTER_SIZE register clock pins over a cluster's wire,
+# which a small buffer drives within the slew limit. The tree builder sizes them like its trunk, and a large
+# leaf's input load and internal power are paid on every edge, so leaves are resized. A buffer that drives a
+# clock gate keeps its size, since a slow edge into the gate delays its whole branch against the others, and so
+# does a leaf that clocks a macro or a partition, whose load and hold depend on it.
 set ::clock_leaves_resized [dict create]
 
 proc size_clock_leaves {block prefix leaf_cell} {
@@ -28,7 +29,7 @@ proc size_clock_leaves {block prefix leaf_cell} {
       set load [$iterm getInst]
       if {[[$load getMaster] isBlock]} {
         set macro 1
-      } elseif {![[$load getMaster] isSequential] && ![string match *gcp* [[$load getMaster] getName]]} {
+      } elseif {![[$load getMaster] isSequential] || [string match *gcp* [[$load getMaster] getName]]} {
         set leaf 0
       }
     }

@@ -182,3 +182,17 @@ doc/images/$(DESIGN).png: $(BUILD)/6_final.odb flow/common/picture.tcl
 $(BUILD)/%.png: $(BUILD)/%.odb flow/common/picture.tcl
 	DEF_IN=$(BUILD)/$*.def IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/$*.png.log 2>&1
+
+# the clock report on the final layout with one capture flop moved ahead of its SRAM's leaf, which it must fail
+.PHONY: capture-fault
+capture-fault: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/capture_fault
+	@if DB_IN=$(BUILD)/6_final.odb CLOCK_TREE_BUILT=1 REPORTS=$(BUILD)/capture_fault $(PNR_RUN) \
+	    tests/cases/early_capture.tcl > $(BUILD)/capture_fault/run.log 2>&1; then \
+	  echo "FAIL capture fault: the clock report passed a capture flop clocked before its SRAM"; exit 1; \
+	elif grep -q 'capture flops clocked before their SRAM' $(BUILD)/capture_fault/run.log; then \
+	  grep -E '^early capture|clock report:' $(BUILD)/capture_fault/run.log; \
+	  echo "PASS capture fault: the clock report fails the moved flop"; \
+	else \
+	  tail -3 $(BUILD)/capture_fault/run.log; echo "FAIL capture fault: the run stopped for another reason"; exit 1; \
+	fi

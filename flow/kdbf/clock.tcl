@@ -109,7 +109,7 @@ proc unbuffer_port {port} {
 # still fits under the target, coarse first; the first cell of a finer kind can overshoot, so it
 # stays only where it brings the mean nearer the target; then spread evenly from the port toward
 # the root
-proc trunk {port target kinds} {
+proc trunk {port target kinds trims} {
   set block [ord::get_db_block]
   set start [mean_arrival $port]
   set cells {}
@@ -128,6 +128,21 @@ proc trunk {port target kinds} {
       set step [expr {$after - $mean}]
     }
   }
+
+  # the last cell takes whichever of the trim cells brings the mean nearest the target, since one more cell of
+  # the trunk moves it by 0.1 to 0.25 ns
+  set last [lindex $cells end]
+  set best [[$last getMaster] getName]
+  set best_gap [expr {abs([mean_arrival $port] - $target)}]
+  foreach kind $trims {
+    $last swapMaster [[ord::get_db] findMaster $kind]
+    set gap [expr {abs([mean_arrival $port] - $target)}]
+    if {$gap < $best_gap} {
+      set best $kind
+      set best_gap $gap
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster $best]
 
   set loads {}
   foreach iterm [[[[lindex $cells 0] findITerm X] getNet] getITerms] {

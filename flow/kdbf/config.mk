@@ -96,6 +96,11 @@ TIE_LOW = sg13g2_tielo/L_LO
 TIE_HIGH = sg13g2_tiehi/L_HI
 SETUP_MARGIN = 0.0
 RESET_BRANCH_BUFFER = sg13g2_buf_8
+# the partitions' scan enable branch drives four pins up to 2,200 um apart
+PARTITION_ENABLE_BUFFER = sg13g2_buf_16
+# scan inputs of the partitions that lie nearer their ports than this take a delay cell at the pin
+SCAN_PAD_REACH = 1500
+SCAN_PAD_CELL = sg13g2_dlygate4sd1_1
 
 # spare cells for metal-only fixes (doc/plan.rst, Spare cells): a cluster of eleven cells with its tie cells beside
 # the descriptor decoder, the status queue, the output merger, the PHY control and the deskew, and then wherever a
@@ -132,21 +137,26 @@ CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.3
-# leaves of 1 to 8 clock pins, resized after the tree is built
-CLOCK_LEAF_BUFFER = sg13g2_buf_4
+# the top's leaves keep the tree builder's size: resized to sg13g2_buf_4 they moved the routed mean 0.19 ns later
+# than the trunk's target and put the latest sink at 5.296 ns, past the cap (runs/release-1.4.rst)
+CLOCK_LEAF_BUFFER =
 # slow-corner slew, placement wires, above which a leaf keeps its size
 CLOCK_LEAF_SLEW = 0.2
 # the placement's estimate prices the tree 0.07 to 0.19 ns slower than the extracted layout. A
 # mean of 4.82 ns there put the routed mean at 4.63 to 4.75 ns, and the latest sink at 5.13 ns
 # with derates on the kit's later cell Liberty, so the trunk aims 0.1 ns lower. Release 1.2's layouts came
 # out at a mean of 4.563 ns for a target of 4.72 ns and 4.595 ns for 4.78 ns, outside the neighbours' offset,
-# with the latest sink 0.35 ns after the mean; the trunk aims at 4.90 ns for a mean near 1.1's 4.666 ns
-CLOCK_TARGET = 4.90
+# with the latest sink 0.35 ns after the mean. Release 1.4's partitions spread their sinks over 0.3 ns, and the
+# flat mean that the neighbours' offset counts from came out 0.19 to 0.22 ns under the trunk's estimate, while the
+# latest sink on the later Liberty stood 0.42 ns after it; the trunk aims at 4.82 ns and trims its last cell,
+# whose size alone moves the mean by up to 0.2 ns
+CLOCK_TARGET = 4.82
 TRUNK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
+TRUNK_TRIM_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 TAP_BUFFER = sg13g2_buf_8
 CAPTURE_BUFFER = sg13g2_buf_4
 CAPTURE_LEAF_FANOUT = 6
-HOLD_MARGIN = 0.05
+HOLD_MARGIN = 0.1
 
 # routing and extraction. The extraction corners are the sign-off's: the nominal extraction with
 # its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, and resistance

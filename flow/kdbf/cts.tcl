@@ -30,7 +30,9 @@ if {$::env(SPARE_CLOCK_LEAVES)} {
     $::env(CTS_CLUSTER_SIZE)
 }
 repair_clock_nets
-size_clock_leaves $block clkbuf $::env(CLOCK_LEAF_BUFFER)
+if {$::env(CLOCK_LEAF_BUFFER) ne ""} {
+  size_clock_leaves $block clkbuf $::env(CLOCK_LEAF_BUFFER)
+}
 adopt_strip_cells $block
 detailed_placement
 
@@ -45,9 +47,11 @@ foreach inst [$block getInsts] {
 # mean arrival at the top's flops to the middle of the window
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-restore_slow_leaves $block $::env(CLOCK_LEAF_SLEW)
-estimate_parasitics -placement
-trunk clk $::env(CLOCK_TARGET) $::env(TRUNK_CELLS)
+if {$::env(CLOCK_LEAF_BUFFER) ne ""} {
+  restore_slow_leaves $block $::env(CLOCK_LEAF_SLEW)
+  estimate_parasitics -placement
+}
+trunk clk $::env(CLOCK_TARGET) $::env(TRUNK_CELLS) $::env(TRUNK_TRIM_CELLS)
 
 # in test the word-clock flops take clk through the mux, behind the capture branch and the word
 # tree; the mux's clk input is tapped where their mean arrival meets the core flops' target
@@ -66,6 +70,25 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# The scan inputs of the upper partitions lie close to their north ports, and their fastest arrival came out up to
+# 0.035 ns ahead of the partition's mean clock, where the budget starts. Each such route gets a delay cell at the
+# partition's pin, which the 4.0 ns budget has room for.
+set padded 0
+foreach pin [get_pins u_part*/scan_in*] {
+  set name [get_full_name $pin]
+  set port [$block findBTerm scan_in\[[regsub {.*\[([0-9]+)\]$} $name {\1}]\]]
+  set from [$port getBBox]
+  set to [[$block findITerm $name] getBBox]
+  set distance [expr {(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / \
+    double([$block getDbUnitsPerMicron])}]
+  if {$distance < $::env(SCAN_PAD_REACH)} {
+    set base scan_pad_[regsub -all {[^A-Za-z0-9]} $name _]
+    insert_buffer -buffer_cell $::env(SCAN_PAD_CELL) -load_pins $pin -buffer_name $base -net_name $base
+    incr padded
+  }
+}
+puts "scan inputs: $padded partition pins within $::env(SCAN_PAD_REACH) um of their ports take a delay cell"
 adopt_strip_cells $block
 detailed_placement
 check_placement -verbose

@@ -25,6 +25,14 @@ foreach {name loads} [list partition_reset $partition_loads top_reset $top_loads
   puts "reset: [get_full_name $branch] drives [llength $loads] reset pins"
 }
 
+# the scan enable reaches the partitions' pins ahead of the top's own tree of some 7,000 scan flops, through a
+# buffer of its own at the port, so that the partitions' share of it does not wait on that tree
+set enable_loads [get_pins u_part*/scan_en]
+set branch [insert_buffer -buffer_cell $::env(PARTITION_ENABLE_BUFFER) -load_pins $enable_loads \
+  -buffer_name partition_scan_en -net_name partition_scan_en]
+set_dont_touch $branch
+puts "scan enable: [get_full_name $branch] drives [llength $enable_loads] partition pins"
+
 # timing-driven placement from the first one
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW) \
   -skip_initial_place

@@ -70,6 +70,10 @@ proc size_port_repeaters {partition_pins} {
         continue
       }
       lappend seen $name
+      # a buffer placed by the flow itself, such as the partitions' scan enable branch, keeps its size
+      if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+        continue
+      }
       set master [get_property [get_lib_cells -of_objects $cell] name]
       regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> family strength
       set output [get_pins -of_objects $cell -filter "direction == output"]

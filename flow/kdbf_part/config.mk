@@ -91,7 +91,9 @@ SPARE_CELLS = sg13g2_sdfrbp_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_no
   sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_4
 SPARE_ANCHORS = u_seq u_ct u_coef
 SPARE_REACH = 100
-SPARE_PLAN_REACH = 90
+# repair puts buffers up to 10 um past the plan's reach and legalizing moves a cluster by up to 4 um, so the plan
+# keeps 12 um inside the check's reach
+SPARE_PLAN_REACH = 88
 # a reach cluster that shares a density window with another is dropped where the rest still reach
 SPARE_WINDOW = 100
 SPARE_MAX_CLUSTERS = 100
@@ -127,7 +129,9 @@ SETUP_MARGIN = 0.3
 # clock tree
 CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
-CTS_CLUSTER_DIAMETER = 100
+# fuller leaves of 100 um left no leaf with room near some spare clusters, whose flip-flops then took a leaf
+# 350 um away and broke the clock slew limit
+CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.08
 # leaves of 3 to 8 clock pins, resized after the tree is built
 CLOCK_LEAF_BUFFER = sg13g2_buf_4

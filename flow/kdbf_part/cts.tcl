@@ -12,7 +12,9 @@ if {$::env(SPARE_CLOCK_LEAVES)} {
     $::env(CTS_CLUSTER_SIZE)
 }
 repair_clock_nets
-size_clock_leaves [ord::get_db_block] clkbuf $::env(CLOCK_LEAF_BUFFER)
+if {$::env(CLOCK_LEAF_BUFFER) ne ""} {
+  size_clock_leaves [ord::get_db_block] clkbuf $::env(CLOCK_LEAF_BUFFER)
+}
 detailed_placement
 
 # the spare flip-flops are held like the rest of their clusters once on their leaves
@@ -28,8 +30,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-restore_slow_leaves [ord::get_db_block] $::env(CLOCK_LEAF_SLEW)
-estimate_parasitics -placement
+if {$::env(CLOCK_LEAF_BUFFER) ne ""} {
+  restore_slow_leaves [ord::get_db_block] $::env(CLOCK_LEAF_SLEW)
+  estimate_parasitics -placement
+}
 
 # capture edges after the read edges, ahead of timing repair
 delay_capture_gates $::env(CAPTURE_CLOCK_MARGIN) $::env(CAPTURE_CLOCK_BUFFER) 4

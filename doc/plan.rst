@@ -667,14 +667,14 @@ breakdown that the changes below start from.
 ======================================  ============  ============  ===============================================
 unit                                    1.3 (mW)      1.4 (mW)      change
 ======================================  ============  ============  ===============================================
-partition clock tree                    7.25          5.2           leaf buffers resized (C3)
-four lanes                              9.4           9.4           none
-coefficient store and its SRAM          3.95          2.2           two taps a word, gated capture (C1)
-corner-turn buffer and its SRAMs        7.06          6.1           gated capture registers (C2)
-sequencer, FIFO, ports, spares, rest    8.5           8.5           none
-partition                               36.14         31.4
-top cells                               15.9          13.9          leaf buffers resized (C3)
-top, with four partitions and the PHY   202.5         181.5
+partition clock tree                    7.37          5.3           leaf buffers resized (C3), gated capture (C2)
+four lanes                              15.67         15.67         none
+coefficient store and its SRAM          4.09          2.4           two taps a word, gated capture (C1)
+corner-turn buffer and its SRAMs        7.11          6.2           gated capture registers (C2)
+sequencer, FIFO, ports, spares, rest    1.90          1.90          none
+partition                               36.14         31.5
+top cells                               15.9          15.9          none
+top, with four partitions and the PHY   202.5         183.8
 ======================================  ============  ============  ===============================================
 
 The 1.4 column holds the plan's estimates. The measured figures of release 1.4 are in ``runs/release-1.4.rst``.
@@ -702,12 +702,21 @@ C2, corner-turn capture
 
 C3, clock-tree leaves
   The tree builder sizes its leaf buffers like its trunk (``sg13g2_buf_8``), while a leaf drives 3 to 8 clock pins
-  over one cluster. After the tree is built, every leaf that drives only register and clock-gate pins is resized to
-  ``sg13g2_buf_4``, whose input load is 3.7 fF against 8.6 fF. Leaves that clock an SRAM or a partition keep their
-  size, since the macros' hold depends on them. Once the clock is propagated, a resized leaf whose slew at the slow
-  corner exceeds 0.2 ns on placement wires (a leaf that took spare flip-flops far apart) gets its size back. This
-  runs before the top's trunk is tuned and before timing repair, and the clock report and the insertion checks are
-  taken after both. About 2 mW in a partition and 2 mW in the top's cells.
+  over one cluster. In the partition, every leaf that drives only register clock pins is resized to
+  ``sg13g2_buf_4`` once the tree is built, whose input load is 3.7 fF against 8.6 fF. A buffer that drives a clock
+  gate keeps its size, since a slower edge into the gate delays its whole branch against the others, and so does a
+  leaf that clocks an SRAM. Once the clock is propagated, a resized leaf whose slew at the slow corner exceeds 0.2 ns
+  on placement wires (a leaf that took spare flip-flops far apart) gets its size back. This runs before timing
+  repair, and the clock report and the insertion checks are taken after it. The top keeps the tree builder's
+  leaves: resized, they moved its routed mean 0.19 ns later than the trunk's target and its latest sink to 5.296 ns.
+  About 2 mW in a partition.
+
+Left as they are
+  Each lane keeps its own copy of the tap terms (1.02 mW of the breakdown's third cause). The copies cut the wire
+  from the coefficient store to the four multipliers, whose path is the partition's tightest on the kit's later cell
+  Liberty, and one shared copy would put that wire back into it. The port data registers (``bw_data_q``) are
+  loaded on every cycle as well, but a clock gate on them would take its enable straight from the partition's input
+  ports, whose timing is the top's budget.
 
 Capture edges
   The clock gate of C2 and C1 delays a capture register's clock, which the read path from the SRAM gains. Design

@@ -29,17 +29,10 @@ set_input_delay {*}$outside -max [expr {4.0 + $neighbours}] [get_ports out_ready
 set_input_delay {*}$outside -min 0.0 [get_ports out_ready]
 
 # scan
-# The scan ports count from the core reset synchronizer's register rather than from the register nearest the mean,
-# so that a register added or moved elsewhere never changes their budgets. Its arrival lies within the top's
-# window like any other sink.
-set scan_outside [list -clock clk]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set scan_outside [list -clock clk -reference_pin [get_pins {u_core_reset.second$_DFF_PN0_/CLK}]]
-}
-set_input_delay {*}$scan_outside -max 2.0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$scan_outside -min 0.0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$scan_outside -max 2.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 2.0 [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay {*}$outside -max 2.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # rst_n is asserted asynchronously and released through a synchronizer in each domain, so its paths are only bounded
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]

@@ -277,3 +277,21 @@ FLAT_CORNERS=slow FLAT_SPEF_slow=../kdbf/6_final_slow.spef``), it still fails on
 .. code-block:: text
 
    FAIL parasitics: 8 drivers without and 0 with incomplete parasitics, 3472 open outputs, 4 partitions read by path, such as spare_c36_a21oi_2_0/Y, spare_c36_inv_2_0/Y, spare_c36_inv_2_1/Y
+
+SRAM capture clocks (release 1.4)
+---------------------------------
+
+From release 1.4 the layout's clock report (``flow/common/clock_report.tcl``) fails when a flip-flop that an SRAM
+output reaches is clocked before that SRAM at the slow corner, or when it finds no such flip-flop. On the
+partition's final layout f1f184b7a038 every SRAM's capture flops come 0.05 to 0.21 ns after it, and the report
+passes. ``tests/cases/early_capture.tcl`` moves ``u_ct.captured_a0[0]`` onto the net ahead of its SRAM's leaf
+buffer and runs the report again, which stops (``make kdbf_part-capture-fault``):
+
+.. code-block:: text
+
+   early capture: u_ct.captured_a0\[0\]$_DFF_P_ moved onto clknet_4_5__f_clk
+   Error: early_capture.tcl, 28 clock report: capture flops clocked before their SRAM, or none found, at u_ct.u_a0.u_macro
+   PASS capture fault: the clock report fails the moved flop
+
+The target passes only when the report stops with that message, so a layout change that leaves the report
+passing, or stops it for another reason, fails it.

@@ -792,4 +792,10 @@ release 1.1             ``word_gates_ok`` in ``kdbf_desc_dec`` also requires S o
                         functional ECO (``eco/plan.rst``, ``runs/kdbf-eco.rst``), and the partition is unchanged.
 release 1.2             No RTL change. The RTL of release 1.1 is synthesized into fresh layouts of both levels,
                         which hold the spare cells above (Spare cells) for metal-only fixes.
+release 1.3             No change in ``rtl/``. The run rule of BAD_PARAM (Descriptors) is a metal-only ECO on the
+                        routed top of release 1.2, with its RTL change in a patch (``runs/release-1.3.rst``).
+release 1.4             The run rule of release 1.3 in ``kdbf_desc_dec``. Coefficient words of two taps and the
+                        split coefficient write in ``kdbf_coef_store``, ``kdbf_pc_seq`` and ``kdbf_sram_64x64``,
+                        and clock gates on the SRAMs' capture registers in ``kdbf_ct_buffer`` and
+                        ``kdbf_coef_store``, for the power budget (Power budget, ``runs/power-1.3.rst``).
 ======================  ============================================================================================

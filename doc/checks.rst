@@ -30,6 +30,8 @@ target                         input
 ``checks``                     all of the above but the sample
 ``check-supplies``             the top's LVS extraction from its last whole sign-off and its final DEF, after
                                ``make signoff``
+``kdbf_part-capture-fault``    the partition's final database with one capture flop clocked early (SRAM capture
+                               clocks)
 =============================  ====================================================================================
 
 Reset check
@@ -329,6 +331,33 @@ instances by name. They are run with::
    make check-clock FLAT_TOP_NETLIST=build/flat/bad/clock/clock_out_top.v \
      FLAT_PART_NETLIST=build/flat/bad/clock/clock_out_part.v FLAT_DIR=build/flat/bad/clock_out
 
+SRAM capture clocks
+-------------------
+
+The partition's own clock report (``flow/common/clock_report.tcl``) runs at the end of its clock tree stage and of its
+final stage. For every SRAM it follows each data output, through buffers, to the clock pins of the flip-flops that
+the output reaches, and writes the SRAM's clock arrival beside the earliest and latest of those capture flops'
+arrivals to ``reports/<stage>/sram_clock.txt``. The arrivals are the latest rising ones at the slow corner. The
+report stops the stage with an error, naming the SRAMs, when a capture flop is clocked before its SRAM or when no
+capture flop is found. On the final layout of release 1.4 the capture flops come 0.05 to 0.21 ns after their SRAM.
+The rule belongs to the partition's flow and is not part of ``make checks``.
+
+``make kdbf_part-capture-fault`` shows the rule failing. ``tests/cases/early_capture.tcl`` reads the partition's final
+database, moves the clock pin of ``u_ct.captured_a0[0]`` onto the net that feeds the leaf buffer of
+``u_ct.u_a0.u_macro``, so that the flop is clocked ahead of its SRAM, and runs the report on parasitics estimated from
+placement into ``build/kdbf_part/capture_fault``. The database on disk is left as it is. The target passes only when
+the report stops with its own message, and fails when the report passes or the run stops for another reason. The run
+is recorded in ``runs/checks-bad-inputs.rst`` (SRAM capture clocks, release 1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the partition's final layout with ``u_ct.captured_a0[0]`` moved onto ``clknet_4_5__f_clk``
+     - ``clock report: capture flops clocked before their SRAM, or none found, at u_ct.u_a0.u_macro``, and the
+       target prints ``PASS capture fault: the clock report fails the moved flop``
+
 Interface report
 ----------------
 
@@ -414,16 +443,10 @@ Both jobs leave out the following:
   take any value.
 * fill cells, which have no output, and antenna diodes, which only load a net.
 
-Release 1.3's ECO top (``make equiv-kdbf ECO=1``) is proved against the patched RTL through its own synthesis in
-``build/kdbf_eco``. Its final netlist holds the used spare flip-flop under the spare's name, so the second job applies
-``eco/register_map.txt`` to its copy of that netlist (``flow/common/register_map.py``) and pairs the spare with
-``u_dec.param_run``. That job also reads the library clock gates as the enables of their flip-flops
-(``clock_gates: as_enables``): the ECO leaves a code bit of the status queue's entries as release 1.2 computed it,
-and holds back only the entries' clock gates, so the bit differs only in cycles in which no entry takes it.
-``make eco-difference`` compares the ECO's netlist with release 1.2's synthesized netlist in ``tools/equiv_eco.sh``:
-once with the new register taken out and held at its reset value (``flow/common/hold_register.py``), where the two
-must be equal, and once as it is, where ``checks/eco_points.py`` requires the new register to be the only one
-without partner besides the unused spare flip-flops.
+Release 1.3's ECO top was proved against its patched RTL in the same two jobs, with a register map that paired the
+used spare flip-flop with ``u_dec.param_run``, and was compared with release 1.2's synthesized netlist
+(``runs/kdbf-eco-1.3.rst``, Equivalence). The map and the comparison are kept in commit 898cf6f. From release 1.4
+the register is synthesized from ``rtl/kdbf_desc_dec.sv`` under its own name, so the top is proved as above.
 
 Each job was seen to fail on a netlist of the routed top with one cell of the first butterfly's twiddled product
 turned from XNOR into XOR:

@@ -176,10 +176,11 @@ Release 1.1
 
 Release 1.1 rejects a PULSE whose S is over 512 (:doc:`plan`, Descriptors). The RTL change is one more term of
 ``word_gates_ok`` in ``kdbf_desc_dec``, and it is put into the routed top of release 1.0.1 as the functional ECO of
-``eco/plan.rst``. This review read the change, the whole decoder and the ECO plan against the specification and the
-routed netlist. Unlike the sections above, most rows record a check that found no fault, and the last column says
-which runs are still to be made. The runs of the review are kept in ``build/review_eco`` and are not among the
-project's checks:
+``eco/plan.rst`` at commit 020b8fc. This review read the change, the whole decoder and the ECO plan against the
+specification and the routed netlist. Unlike the sections above, most rows record a check that found no fault, and
+the last column says which runs are still to be made. The ECO's scripts and make targets named in this section are
+those of that commit, and its results are in ``runs/kdbf-eco.rst``. The runs of the review are kept in
+``build/review_eco`` and are not among the project's checks:
 
 * A simulation of the decoder alone, driven by directed cases and then by random traffic round the limits, and
   compared word by word with a reference of the specification's packet rules. It ran in the simulator (four-state)
@@ -298,8 +299,8 @@ worst slack of the top                  not given                0.224 ns setup 
        ``build/kdbf_eco``. Release 1.1 would pass these checks on a layout without the new term.
      - serious
      - The checks, views and hand-off read each level's final layout from one variable (``LAYOUT_kdbf`` in the
-       ``Makefile``), which names ``build/kdbf_eco``, and ``make checks`` gained ``check-eco``. The ECO plan names
-       the checks that run again on the ECO build.
+       ``Makefile``), which named ``build/kdbf_eco`` in release 1.1, and ``make checks`` gained ``check-eco``. The
+       ECO plan named the checks that run again on the ECO build.
      - ``make checks`` on ``build/kdbf_eco`` (scan shift through all 28 chains, floorplan, flat timing, clock and
        interface reports, budgets, ``check-eco``), ``make check-flat check-clock CELL_LIB_REVISION=kit`` and
        ``make handoff``, all passed (``runs/kdbf-eco.rst``)
@@ -417,13 +418,15 @@ Release 1.3
 -----------
 
 Release 1.3 sends one BAD_PARAM for a run of rejected PULSEs (:doc:`plan`, Descriptors) by a metal-only ECO on the
-routed 1.2 top (``eco/plan.rst``). This review read the plan against the specification on the 1.2 netlist and DEF,
-and worked through the named nets' functions, reset and the first cycles after it, scan shift and capture through the
-stitched flip-flop, hold on the new paths, antenna on the lifted tie nets, the status queue under backpressure, and
-the equivalence proof's register pairing. It found the functions of ``_20071_``, ``_00851_``, ``_04848_`` and
-``_20650_`` as the plan gave them (checked over every input), the reset branch outside the word-clock reset, the
-spare's clock leaf ungated, the chain splice in order and without inversion, and REPLACED, DISARMED and REPORT in a
-run as the specification states. The last three rows were found by the ECO's own runs (``runs/kdbf-eco-1.3.rst``).
+routed 1.2 top (``eco/plan.rst`` at commit 898cf6f). This review read the plan against the specification on the 1.2
+netlist and DEF, and worked through the named nets' functions, reset and the first cycles after it, scan shift and
+capture through the stitched flip-flop, hold on the new paths, antenna on the lifted tie nets, the status queue under
+backpressure, and the equivalence proof's register pairing. It found the functions of ``_20071_``, ``_00851_``,
+``_04848_`` and ``_20650_`` as the plan gave them (checked over every input), the reset branch outside the word-clock
+reset, the spare's clock leaf ungated, the chain splice in order and without inversion, and REPLACED, DISARMED and
+REPORT in a run as the specification states. The last three rows were found by the ECO's own runs
+(``runs/kdbf-eco-1.3.rst``). The ECO's files, scripts and make targets named in this section are those of commit
+898cf6f, and release 1.4 removed them from the flow.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +508,7 @@ run as the specification states. The last three rows were found by the ECO's own
      - low
      - None in the layout. The proof of the ECO's layout job reads the library clock gates as the enables of their
        flip-flops, as the sign-off's own equivalence check does.
-     - ``make equiv-kdbf ECO=1`` (``clock_gates: as_enables`` in ``tools/equiv.mk``)
+     - ``make equiv-kdbf ECO=1`` (the ECO's layout keys in ``tools/equiv.mk`` at commit 898cf6f)
 
 Release 1.4
 -----------

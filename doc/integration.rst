@@ -482,8 +482,8 @@ ECO of release 1.1
 Release 1.1 rejects a PULSE whose short-gate count S is over 512, with a BAD_PARAM status word, as release 1.0.1
 already rejects one whose gate count N is 0 or over 512 (:doc:`plan`, Descriptors). A controller that never sends S
 over 512 sees no change. The block's layout is that of release 1.0.1, route 18, with six cells added by a functional
-ECO (``eco/plan.rst``, ``runs/kdbf-eco.rst``). Pins, outline, grid, clock tree and every cell of route 18 stay where
-they were, and the partition is unchanged.
+ECO (``eco/plan.rst`` at commit 020b8fc, ``runs/kdbf-eco.rst``). Pins, outline, grid, clock tree and every cell of
+route 18 stay where they were, and the partition is unchanged.
 
 ==========================  ======================================================================================
 item                        change
@@ -557,8 +557,8 @@ Abstracts
 ~~~~~~~~~
 
 The sign-off of each level holds ports, pins, pin order and outline to release 1.1's final layout of that level
-(``frozen``, 0 changes each). The hand-off LEFs were compared with release 1.1's rule by rule (``make compare-1.1``,
-``scripts/lef_compare.py``):
+(``frozen``, 0 changes each). The hand-off LEFs were compared with release 1.1's rule by rule
+(``scripts/lef_compare.py``, ``runs/release-1.2.rst``):
 
 ======================================  ==========================================  ==========================================
 rule                                    ``kdbf``                                    ``kdbf_part``
@@ -618,9 +618,9 @@ Release 1.3
 -----------
 
 Release 1.3 sends one BAD_PARAM for a run of rejected PULSEs (:doc:`plan`, Descriptors). The change is a metal-only
-ECO on the routed top of release 1.2 (``eco/plan.rst``, ``runs/kdbf-eco-1.3.rst``): every cell, fill cell included,
-keeps its master, place and orientation, and the fix is wired from seven spare cells of cluster ``spare_c36``, at
-about (1,508, 698) um, north of the descriptor decoder. The partition is release 1.2's, file for file.
+ECO on the routed top of release 1.2 (``eco/plan.rst`` at commit 898cf6f, ``runs/kdbf-eco-1.3.rst``): every cell,
+fill cell included, keeps its master, place and orientation, and the fix is wired from seven spare cells of cluster
+``spare_c36``, at about (1,508, 698) um, north of the descriptor decoder. The partition is release 1.2's, file for file.
 
 Masks
 ~~~~~
@@ -643,4 +643,4 @@ Changes against release 1.2
   spare on their ties. The partition's map is unchanged.
 * Clock: the flip-flop was a sink of ``clknet_leaf_175_clk`` from release 1.2 on, so the clock tree and the count of
   15,915 sinks stay as they were.
-* Views: the top's LEF equals release 1.2's, and its timing views hold the same arcs (``make compare-1.2``).
+* Views: the top's LEF equals release 1.2's, and its timing views hold the same arcs (``runs/release-1.3.rst``).

@@ -173,17 +173,20 @@ reversal left out, truncation in the butterflies, short taps on gate S, odd head
 neighbours, S of 512 taken as out of range, the dwell flag of a rejected PULSE given to the armed pulse or an edited
 case file.
 
-Release 1.3
------------
+Runs of rejected PULSEs
+-----------------------
 
-The model of release 1.3 stands in the patch ``eco/bad_param_run.patch`` with the decoder's change, and is run from
-the copy that ``make eco-source`` writes. It holds one more piece of state, a run of rejected PULSEs: a rejected
-PULSE opens it, and an accepted PULSE, a WEIGHTS, COEFS, PHY or STATUS packet, a header error or the core reset ends
-it. Only the PULSE that opens a run gives BAD_PARAM. The bench's own link reset is made of PHY packets, so a
-``reset link`` record ends a run too, and a ``drain`` record inside a run is refused, since its REPORT requests would
-end the run at a point that depends on the lines still due.
+The model holds one more piece of state for the run rule of BAD_PARAM, which release 1.3 introduced and which the
+decoder keeps in ``u_dec.param_run`` (``rtl/kdbf_desc_dec.sv``). A rejected PULSE opens a run, and an accepted PULSE, a
+WEIGHTS, COEFS, PHY or STATUS packet, a header error or the core reset ends it. Only the PULSE that opens a run gives
+BAD_PARAM. The bench's own link reset is made of PHY packets, so a ``reset link`` record ends a run too, and a
+``drain`` record inside a run is refused, since its REPORT requests would end the run at a point that depends on the
+lines still due.
 
-The patched ``malformed`` run ends with the runs of rejected PULSEs, 49 windows and 952 snapshots in all. The
-run of four rejected PULSEs in each train of its second decoder part, and the pair 0xC3 and 0xC4 with only a window
-start between them, now give one BAD_PARAM each, so the run lists 22 BAD_PARAM words where release 1.2 lists 16,
-the new part bringing 13. The patched model tests number 56 and pass in the copy.
+The ``malformed`` run ends with the runs of rejected PULSEs, 49 windows and 952 snapshots in all. The run of four
+rejected PULSEs in each train of its second decoder part, and the pair 0xC3 and 0xC4 with only a window start between
+them, give one BAD_PARAM each, so the run lists 22 BAD_PARAM words where release 1.2 listed 16, the new part
+bringing 13. With the tests of the run rule the model tests number 56. In release 1.3 the decoder's change, the
+model's, the tests and this case stood in a patch that was applied to a copy of the source
+(``eco/bad_param_run.patch`` at commit 898cf6f). From release 1.4 they are part of ``rtl/``, ``model/`` and
+``tests/``.

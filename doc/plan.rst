@@ -635,10 +635,9 @@ of setup slack on the platform's copy. The later files then leave 0.019 ns after
 The spare map of each level, in the hand-off set, lists every cluster with its centre and every cell with its master,
 place, orientation and the nets on its pins. A metal-only fix reads its cells from there.
 
-Release 1.3 takes seven cells of the top's cluster ``spare_c36`` for the run of rejected PULSEs (``eco/plan.rst``):
-the flip-flop, the mux2, the a21oi, both inverters, the nor2 and the or2. The flip-flop holds the run, stands in chain
-25 after ``u_dec.in_phy`` and takes the core reset of ``u_dec.armed``. The spare map marks them used, and 631 of the
-top's 638 spare cells stay on their ties.
+Release 1.3 took seven cells of the top's cluster ``spare_c36`` for the run of rejected PULSEs (``eco/plan.rst`` at
+commit 898cf6f, ``runs/kdbf-eco-1.3.rst``). Release 1.4's layouts are fresh, so every spare cluster is on its ties
+again, and the register that holds the run is logic of the decoder (``u_dec.param_run``), not a spare.
 
 Power
 -----
@@ -789,7 +788,8 @@ commit                  change and its reason
                         unchanged.
 release 1.1             ``word_gates_ok`` in ``kdbf_desc_dec`` also requires S of 512 or less, for the changed
                         rule of Descriptors. The change is taken into the routed top of release 1.0.1 as a
-                        functional ECO (``eco/plan.rst``, ``runs/kdbf-eco.rst``), and the partition is unchanged.
+                        functional ECO (``eco/plan.rst`` at commit 020b8fc, ``runs/kdbf-eco.rst``), and the
+                        partition is unchanged.
 release 1.2             No RTL change. The RTL of release 1.1 is synthesized into fresh layouts of both levels,
                         which hold the spare cells above (Spare cells) for metal-only fixes.
 release 1.3             No change in ``rtl/``. The run rule of BAD_PARAM (Descriptors) is a metal-only ECO on the

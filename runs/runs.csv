@@ -197,3 +197,13 @@ kdbf-eco13-6,kdbf,6_final,0.286,0.000,0.073,,0,,runs/kdbf-eco-1.3.rst
 kdbf-eco13-7,kdbf,signoff,0.578,,0.075,,0,812846,runs/kdbf-eco-1.3.rst
 kdbf-eco13-8,kdbf,signoff,0.578,,0.075,,0,812846,runs/release-1.3.rst
 kdbf_part-release-1.3,kdbf_part,signoff,0.336,,0.114,,0,400050,runs/release-1.3.rst
+kdbf_part-14-1,kdbf_part,6_final,0.314,0.000,0.115,,0,399714,runs/release-1.4.rst
+kdbf_part-14-2,kdbf_part,6_final,0.347,0.000,0.119,,0,397911,runs/release-1.4.rst
+kdbf_part-14-3,kdbf_part,3_place,,,,,,,runs/release-1.4.rst
+kdbf_part-14-4,kdbf_part,6_final,0.303,0.000,,,0,,runs/release-1.4.rst
+kdbf_part-14-5,kdbf_part,3_place,,,,,,,runs/release-1.4.rst
+kdbf_part-14-6,kdbf_part,6_final,0.353,0.000,,,0,400400,runs/release-1.4.rst
+kdbf_part-14-7,kdbf_part,signoff,0.325,,0.108,,0,401331,runs/release-1.4.rst
+kdbf-14-1,kdbf,6_final,0.307,0.000,0.083,,0,,runs/release-1.4.rst
+kdbf-14-2,kdbf,6_final,0.264,0.000,0.054,,0,,runs/release-1.4.rst
+kdbf-14-3,kdbf,6_final,0.216,0.000,0.048,,0,,runs/release-1.4.rst

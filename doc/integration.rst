@@ -5,10 +5,9 @@ Integration notes
 four placements of the hardened partition ``kdbf_part`` and the sample-link PHY ``slink_phy``. It is placed with its
 south edge against the die's pad ring, with the timing controller abutting its west edge and the data-out block
 across a channel to the east. Coordinates are given in the block's own frame, with the origin at its lower left
-corner, as ``flow/kdbf/floorplan.py`` placed them. The notes are those of release 1.3, a metal-only ECO on the top of
-release 1.2 (Release 1.3, below), whose layouts keep the pins, outline and grid of release 1.1 (Release 1.2, below).
-Figures that name route 18 or run 41 come from release 1.1's layouts and hold for the geometry that releases 1.2 and
-1.3 keep.
+corner, as ``flow/kdbf/floorplan.py`` placed them. The notes are those of release 1.4, a new base of both levels that
+keeps the pins, pin order and outline of release 1.3 (Release 1.4, below), which kept those of release 1.1. Figures
+that name route 18 or run 41 come from release 1.1's layouts and hold for the geometry that later releases keep.
 
 Outline
 -------
@@ -158,15 +157,15 @@ Currents
 The figures are averages over the testbench's ``workload`` run at the typical corner (1.2 V), from the sign-off's
 power check. The PHY's figures are the supply currents of the specification, which its views state as leakage, and
 each partition counts with its own workload run, so all of them are estimates. The top's own figure is the
-sign-off's total of 202.5 mW less the four partitions (144.6 mW) and the PHY (42.0 mW).
+sign-off's total of 183.95 mW less the four partitions (126.19 mW) and the PHY (42.0 mW).
 
 ==========  =====================  ==========  ==========  ==================================================
 supply      consumer               power       current     run
 ==========  =====================  ==========  ==========  ==================================================
-VDD         top's own cells        15.9 mW     13.3 mA     release 1.2 top, whole sign-off
-VDD         each partition         36.1 mW     30.1 mA     release 1.2 partition, whole sign-off
+VDD         top's own cells        15.8 mW     13.1 mA     release 1.4 top, whole sign-off
+VDD         each partition         31.5 mW     26.3 mA     release 1.4 partition, whole sign-off
 VDD         PHY                    18.0 mW     15 mA       specification
-VDD         block                  178.5 mW    149 mA      sum of the above
+VDD         block                  160.0 mW    133 mA      sum of the above
 AVDD        PHY                    24.0 mW     20 mA       specification
 ==========  =====================  ==========  ==========  ==================================================
 
@@ -181,15 +180,15 @@ drops of the two levels add.
 ======  ===============  =======  ==================  ==================================
 net     level            limit    static drop         run
 ======  ===============  =======  ==================  ==================================
-VDD     top              2.0%     0.133% (1.60 mV)    release 1.2 top, whole sign-off
-VSS     top              2.0%     0.110% (1.32 mV)    release 1.2 top, whole sign-off
-VDD     partition        1.0%     0.135% (1.62 mV)    release 1.2 partition, whole sign-off
-VSS     partition        1.0%     0.113% (1.36 mV)    release 1.2 partition, whole sign-off
-AVDD    PHY supply       2.0%     0.220% (2.63 mV)    release 1.2 top, whole sign-off
-AVSS    PHY supply       2.0%     0.252% (3.03 mV)    release 1.2 top, whole sign-off
+VDD     top              2.0%     0.104% (1.25 mV)    release 1.4 top, whole sign-off
+VSS     top              2.0%     0.126% (1.51 mV)    release 1.4 top, whole sign-off
+VDD     partition        1.0%     0.107% (1.28 mV)    release 1.4 partition, whole sign-off
+VSS     partition        1.0%     0.106% (1.27 mV)    release 1.4 partition, whole sign-off
+AVDD    PHY supply       2.0%     0.220% (2.63 mV)    release 1.4 top, whole sign-off
+AVSS    PHY supply       2.0%     0.252% (3.03 mV)    release 1.4 top, whole sign-off
 ======  ===============  =======  ==================  ==================================
 
-The VDD drops of the two levels add to 0.268% against the 3%.
+The VDD drops of the two levels add to 0.211% against the 3%.
 
 Clock
 -----
@@ -204,11 +203,11 @@ stay at or below the specification's 5.1 ns and the spread at or below 0.8 ns.
 =====================================  ===================  =================  ==========================
 figure                                 result               limit              run
 =====================================  ===================  =================  ==========================
-core-clock sinks                       15,915                                  release 1.2, clock report
-arrival without derates                4.560 to 4.784 ns    4.45 to 4.85 ns    release 1.2, clock report
-PHY internal flops, ``CCLK`` + 1.1 ns  4.562 ns             4.45 to 4.85 ns    release 1.2, clock report
-latest arrival with derates            5.023 ns             5.1 ns             release 1.2, clock report
-spread with derates                    0.357 ns             0.8 ns             release 1.2, clock report
+core-clock sinks                       16,096                                  release 1.4, clock report
+arrival without derates                4.469 to 4.762 ns    4.45 to 4.85 ns    release 1.4, clock report
+PHY internal flops, ``CCLK`` + 1.1 ns  4.508 ns             4.45 to 4.85 ns    release 1.4, clock report
+latest arrival with derates            5.001 ns             5.1 ns             release 1.4, clock report
+spread with derates                    0.464 ns             0.8 ns             release 1.4, clock report
 =====================================  ===================  =================  ==========================
 
 Neighbours
@@ -582,15 +581,15 @@ Timing views
 The views of both levels hold the same arcs as release 1.1's, class by class, with tables that moved with the new
 placement and clock tree (``scripts/lib_compare.py``, the largest change of any table entry, slow and fast corners):
 
-======================  =====  ===================  ===================  =====  ===================  ===================
-arc class               top    top slow (ns)        top fast (ns)        part   partition slow (ns)  partition fast (ns)
-======================  =====  ===================  ===================  =====  ===================  ===================
-setup                   64     1.263 (``rst_n``)    0.486 (``rst_n``)    85     0.850 (``cfg_start``) 0.338 (``cfg_start``)
-hold                    63     0.812                0.325                85     0.757                0.295
-clock to output         70     1.034                0.341                44     0.657 (``cq_valid``) 0.223 (``cq_valid``)
-clock insertion, late   1      0.059                0.041                1      0.019                0.033
-clock insertion, early  1      0.247                0.128                1      0.042                0.016
-======================  =====  ===================  ===================  =====  ===================  ===================
+======================  =====  ===================  ===================  =====  =====================  =====================
+arc class               top    top slow (ns)        top fast (ns)        part   partition slow (ns)    partition fast (ns)
+======================  =====  ===================  ===================  =====  =====================  =====================
+setup                   64     1.263 (``rst_n``)    0.486 (``rst_n``)    85     0.850 (``cfg_start``)  0.338 (``cfg_start``)
+hold                    63     0.812                0.325                85     0.757                  0.295
+clock to output         70     1.034                0.341                44     0.657 (``cq_valid``)   0.223 (``cq_valid``)
+clock insertion, late   1      0.059                0.041                1      0.019                  0.033
+clock insertion, early  1      0.247                0.128                1      0.042                  0.016
+======================  =====  ===================  ===================  =====  =====================  =====================
 
 The largest changes sit at the tables' far corners of input slew and load. The views are held to flat timing of
 both levels in every arc class (``kdbf_views_against_flat.txt`` in the hand-off set), and the per-placement budgets
@@ -644,3 +643,29 @@ Changes against release 1.2
 * Clock: the flip-flop was a sink of ``clknet_leaf_175_clk`` from release 1.2 on, so the clock tree and the count of
   15,915 sinks stay as they were.
 * Views: the top's LEF equals release 1.2's, and its timing views hold the same arcs (``runs/release-1.3.rst``).
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of both levels from RTL with lower power (``runs/release-1.4.rst``). For the SoC it
+changes the following, and nothing else:
+
+=============================  ======================================================================================
+item                           change against release 1.3
+=============================  ======================================================================================
+LEF of both levels             equal but for antenna values: 130 of 133 partition pins and 134 of 148 top pins
+                               (``make compare-1.3``); size, class, pins, pin order, shapes and obstructions equal
+ports, pins, outline           0 changes at both levels, held by both sign-offs against release 1.3's layouts
+power                          the block draws 160.0 mW from VDD (133 mA) against 178.5 mW, a partition 31.5 mW
+top's timing views             the same arcs; clock insertion up to 0.068 ns apart, port arcs up to 1.08 ns
+partition's timing views       the same arcs; clock insertion up to 0.250 ns later at the slow corner
+clock                          latest sink 5.001 ns (5.045 ns on the kit's later cell Liberty), spread 0.464 ns
+GDS, netlists, SPEF            new
+SDC                            the same constraints
+=============================  ======================================================================================
+
+The testbench, the workload case and every interface are release 1.3's. Inside the partition a coefficient word is
+now written as two half-word writes in consecutive cycles. The partition therefore takes ``cfg_coef_we`` in no two
+consecutive cycles, which the top's decoder meets, since each coefficient word takes two descriptor words
+(``doc/interface.rst``).
+

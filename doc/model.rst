@@ -126,6 +126,9 @@ unarmed         3        144        32     43        UNARMED, REPLACED, LINE_DON
 skew            3        192        32     51        LINE_DONE x 2, FRAMING, REPLACED
 ==============  =======  =========  =====  ========  ========================================================
 
+The ``malformed`` row gives the case as release 1.2 wrote it. From release 1.3 the case ends with the runs of
+rejected PULSEs (Runs of rejected PULSEs, below), 49 windows and 952 snapshots with 22 BAD_PARAM words.
+
 The end of ``malformed`` holds two parts for decoder faults that the lines alone would not show. In the first, the
 shadow weights differ from the active set when two rejected dwell PULSEs (S of 600, then N of 0) each arrive behind an
 armed plain pulse, so a dwell copy at either window start changes the lines. The next dwell pulse then makes the copy,
@@ -143,7 +146,7 @@ After any change to the model or the generator, the files are written again and 
 Tests
 -----
 
-``python3 -m pytest tests/test_model.py`` runs 43 tests in about 4 seconds, and all 43 pass.
+``python3 -m pytest tests/test_model.py`` runs 56 tests in about 2 seconds, and all 56 pass.
 
 ============================================  ======================================================================
 test                                          reference

@@ -207,3 +207,4 @@ kdbf_part-14-7,kdbf_part,signoff,0.325,,0.108,,0,401331,runs/release-1.4.rst
 kdbf-14-1,kdbf,6_final,0.307,0.000,0.083,,0,,runs/release-1.4.rst
 kdbf-14-2,kdbf,6_final,0.264,0.000,0.054,,0,,runs/release-1.4.rst
 kdbf-14-3,kdbf,6_final,0.216,0.000,0.048,,0,,runs/release-1.4.rst
+kdbf-14-4,kdbf,signoff,0.647,,0.115,,0,816944,runs/release-1.4.rst

@@ -534,9 +534,10 @@ change of half, and the gates' enables come from registers with over 5 ns to spa
      - The capture-edge step sets only a lower bound. An SRAM clocked late in the window with its capture flops just
        after it would take a delay buffer of 0.12 to 0.16 ns and push them past the 5.1 ns insertion cap.
      - high
-     - The step inserts no buffer where the gate's own delay already gives the margin, which it did in every layout
-       of the release (0 delay buffers). The insertion cap is judged on every core-clock sink after routing.
-     - the stage log (``capture clocks: 0 delay buffers``), the sink report of flat timing on both Liberty
+     - The step inserts a buffer only where the gate's own delay does not give the margin. In the final partition it
+       put one buffer ahead of one capture gate, and the latest sink of the flat tree is 5.001 ns (5.045 ns on the
+       later Liberty). The insertion cap is judged on every core-clock sink after routing.
+     - the stage log (``capture clocks: 1 delay buffers``), the sink report of flat timing on both Liberty
        revisions
    * - R2
      - A resized leaf is 20 to 58 ps slower than its buf_8, so registers on resized leaves come later once the tree

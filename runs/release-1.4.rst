@@ -213,7 +213,8 @@ checks (0 FAIL lines) and both whole sign-offs, and passed the supply check on t
 Its final databases equal this release's (partition f1f184b7a038, top c314a0954786). The clone has no locked folder
 beside it, so the ``lock`` check is not applicable there; in the checkout it passed in both release runs. The CI
 command ran in another fresh clone of b3fab0a with an empty home folder: 395 items passed and 0 failed in 8 minutes.
-The commits after b3fab0a change documents, run records and ``signoff/pending`` only.
+The commits after b3fab0a change documents, run records and ``signoff/pending`` only. The CI command ran again in a fresh clone of
+0ea21a7, the commit that names the release in the README: 395 passed and 0 failed in 6 minutes.
 
 Not run
 -------

@@ -1,4 +1,6 @@
-create_clock -name clk -period 8.0 [get_ports clk]
+# the core clock's period: the specification's 8.0 ns, or a faster grade's where PERIOD gives it (doc/budgets.rst)
+set core_period [expr {[info exists ::env(PERIOD)] ? $::env(PERIOD) : 8.0}]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

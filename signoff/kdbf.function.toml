@@ -1,5 +1,3 @@
-design = "designs/kdbf.json"
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "tb/slink_pkg.sv", "tb/kdbf_write_probe.sv"]

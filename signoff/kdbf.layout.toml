@@ -12,6 +12,7 @@ name = "kdbf_part"
 lef = "build/kdbf/part/kdbf_part.lef"
 gds = "build/kdbf_part/6_final.gds"
 lib = { slow = "build/kdbf/part/kdbf_part_slow.lib", typical = "build/kdbf/part/kdbf_part_typ.lib", fast = "build/kdbf/part/kdbf_part_fast.lib" }
+report = "build/signoff/kdbf_part-$grade/report.json"
 
 # the flow's technology LEF is the kit's own, whose via rules the layout names
 [platform]

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/kdbf.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kdbf.shift.sdc"]
-
 [timing]
 max_fanout = 8
 

@@ -1,4 +1,12 @@
-include = ["signoff/kdbf.limits.toml", "signoff/kdbf.function.toml", "signoff/kdbf.timing.toml", "signoff/kdbf.layout.toml"]
+# Each layout signs off at two grades of the core clock: 125, the specification's 8.0 ns (the default), and 133,
+# 7.5 ns. signoff run signoff/kdbf.toml -D grade=133 runs the faster one, after the partition's run of the same grade;
+# each grade's design description, modes and goals stand in signoff/kdbf.GRADE.toml
+include = ["signoff/kdbf.limits.toml", "signoff/kdbf.function.toml", "signoff/kdbf.timing.toml", "signoff/kdbf.layout.toml",
+  "signoff/kdbf.$grade.toml"]
+name = "kdbf-$grade"
+
+[vars]
+grade = "125"
 
 # the PHY's views are written by scripts/phy_views.py, and the committed copies must equal a fresh build
 [[rebuilt]]
@@ -14,19 +22,11 @@ built = "build/slink_phy/slink_phy_*.lib"
 [decks]
 extra_rules = false
 
-# release 1.3's ECO'd layout, rebuilt from its commit by make release-1.3
+# release 1.4's layout, rebuilt from its commit by make release-1.4
 [frozen]
-start = "build/release-1.3/src/build/kdbf_eco/6_final.def"
+start = "build/release-1.4/src/build/kdbf/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is laid out afresh and keeps the abstract of release 1.3, which the SoC has integrated"
-
-[[goal]]
-figure = "power_mw"          # release 1.3's 202.5 mW, 10% off all but the PHY's 42.0 mW, which the specification fixes
-max = 186.5
-
-[[goal]]
-figure = "workload_ns"       # release 1.3's workload
-max = 1002332
+reason = "release 1.5 is laid out afresh and keeps the abstract of release 1.4, which the SoC has integrated"
 
 # the PULSE short-gate check of release 1.1, dropped or made strict at 512, fails the bench's malformed run
 [[fault]]

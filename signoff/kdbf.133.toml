@@ -1,0 +1,21 @@
+# grade 133: the core clock at 7.5 ns (133 MHz); the design description differs from grade 125's only in the
+# clock's period, at which the bench and the workload run
+design = "designs/kdbf.133.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kdbf.func.sdc"]
+vars = { PERIOD = "7.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kdbf.shift.sdc"]
+vars = { PERIOD = "7.5" }
+
+[[goal]]
+figure = "period_ns"
+max = 7.5
+
+[[goal]]
+figure = "power_mw"          # grade 125's goal at 8/7.5 of its cycles' time, the PHY's 42.0 mW apart
+max = 198.0

@@ -59,7 +59,9 @@ equiv-%:
 # sinks and a manifest; the reports are built in HANDOFF_WORK and copied in with the views
 HANDOFF_WORK = build/handoff_work
 PART_INSTANCES = u_part0 u_part1 u_part2 u_part3
-PART_BUDGET = 4.0
+# each partition port's budget is half the core clock's period: 4.0 ns at grade 125 and 3.75 ns at grade 133; the
+# shares do not depend on the period, so one measurement is held to both
+PART_BUDGETS = 125:4.0 133:3.75
 HANDOFF_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 HANDOFF_CORNERS = slow fast
 
@@ -115,24 +117,25 @@ handoff-views: handoff-layouts
 SHARE_GROUPS_func = bw_cfg {in {bw_* cfg_*}} cq_ready {in cq_ready} \
   cq_out {out {cq_valid cq_data[*] cq_beam[*] cq_last cq_seq[*]}} st_out {out st_*} rst_n {in rst_n}
 SHARE_GROUPS_shift = scan_in {in scan_in[*]} scan_en {in {scan_en scan_mode}} scan_out {out scan_out[*]}
-share_session = $(call flat_env,$(1),$(2)) FLAT_REPORTS=$(HANDOFF_WORK)/shares SHARE_BUDGET=$(PART_BUDGET) \
+share_session = $(call flat_env,$(1),$(2)) FLAT_REPORTS=$(HANDOFF_WORK)/shares SHARE_BUDGET=$(lastword $(subst :, ,$(lastword $(PART_BUDGETS)))) \
   SHARE_CLOCK=clk SHARE_SETUP_UNCERTAINTY=0.24 SHARE_HOLD_UNCERTAINTY=0.05 SHARE_GROUPS="$(SHARE_GROUPS_$(1))" \
   SHARE_FIGURES=$(HANDOFF_WORK)/shares/$(1)_$(2).txt \
   $(PNR_RUN) checks/port_shares.tcl > $(HANDOFF_WORK)/shares/$(1)_$(2).log 2>&1 \
   || { grep -E '^FAIL' $(HANDOFF_WORK)/shares/$(1)_$(2).log; tail -3 $(HANDOFF_WORK)/shares/$(1)_$(2).log; exit 1; };
 SHARE_FIGURES = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/shares/$(mode)_$(corner).txt))
-share_table = python3 checks/share_table.py $(SHARE_FIGURES) --budget $(PART_BUDGET) --partitions $(PART_INSTANCES) \
-  --text $(HANDOFF_WORK)/kdbf_part_budgets.txt --rst $(HANDOFF_WORK)/kdbf_part_budgets.rst \
-  --layouts "$(handoff_layouts)"
+share_table = $(foreach entry,$(PART_BUDGETS),python3 checks/share_table.py $(SHARE_FIGURES) \
+  --budget $(lastword $(subst :, ,$(entry))) --partitions $(PART_INSTANCES) \
+  --text $(HANDOFF_WORK)/kdbf_part_budgets_$(firstword $(subst :, ,$(entry))).txt \
+  --rst $(HANDOFF_WORK)/kdbf_part_budgets_$(firstword $(subst :, ,$(entry))).rst --layouts "$(handoff_layouts)" $(1) || exit 1;)
 handoff-budgets check-budgets: THREADS = 4
 handoff-budgets: handoff-layouts
 	@mkdir -p $(HANDOFF_WORK)/shares
 	@$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(call share_session,$(mode),$(corner))))
-	$(share_table)
+	@$(call share_table)
 
 # the same, failing on a share over its budget
 check-budgets: handoff-budgets
-	$(share_table) --strict
+	@$(call share_table,--strict)
 
 # every core-clock sink at the slow corner, with and without derates, and at the fast corner
 handoff-sinks: handoff-layouts
@@ -151,31 +154,38 @@ HANDOFF_LIBS_kdbf_fast = $(FLAT_CELL_LIB)_fast_1p32V_m40C.lib views/slink_phy/sl
   build/kdbf/part/kdbf_part_fast.lib
 HANDOFF_LIBS_kdbf_part_slow = $(FLAT_LIBS_slow)
 HANDOFF_LIBS_kdbf_part_fast = $(FLAT_LIBS_fast)
-HANDOFF_SDC = $(foreach level,$(LEVELS),$(foreach mode,func shift,$(level).$(mode))) kdbf_part.ports
+# each level's SDC by mode for each grade of the core clock, and the partition's budget file for each
+HANDOFF_GRADES = 125 133
+HANDOFF_SDC = $(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(LEVELS),$(foreach mode,func shift,$(level).$(mode).$(grade))) \
+  kdbf_part.ports.$(grade))
 sdc_env = HANDOFF_DB=$(LAYOUT_$(1))/6_final.odb HANDOFF_CLOCK=clk \
   HANDOFF_LIBS_slow="$(HANDOFF_LIBS_$(1)_slow)" HANDOFF_LIBS_fast="$(HANDOFF_LIBS_$(1)_fast)" \
   HANDOFF_SPEF_slow=$(LAYOUT_$(1))/6_final_slow.spef HANDOFF_SPEF_fast=$(LAYOUT_$(1))/6_final_fast.spef
 sdc_session = $(call sdc_env,$(1)) HANDOFF_SDC=$(2) $(3) $(PNR_RUN) scripts/reference_pin.tcl > $(4) 2>&1 \
   || { grep -E '^FAIL' $(4); tail -3 $(4); exit 1; }
 sdc_level = $(firstword $(subst ., ,$(1)))
+sdc_grade = $(subst .,,$(suffix $(1)))
+sdc_period = PERIOD=$(GRADE_PERIOD_$(call sdc_grade,$(1)))
 sdc_layout = $(1) 6_final.odb $$(sha256sum $(LAYOUT_$(1))/6_final.odb | cut -c1-12)
 handoff-sdc: $(foreach name,$(HANDOFF_SDC),$(HANDOFF_WORK)/sdc/$(name).sdc)
 .PRECIOUS: $(HANDOFF_WORK)/sdc/%.pin
 
 $(HANDOFF_WORK)/sdc/%.pin: handoff-layouts
 	@mkdir -p $(@D)
-	@$(call sdc_session,$(call sdc_level,$*),constraints/$*.sdc,HANDOFF_OUT=$@,$(@D)/$*.original.log)
+	@$(call sdc_session,$(call sdc_level,$*),constraints/$(basename $*).sdc,HANDOFF_OUT=$@ $(call sdc_period,$*),$(@D)/$*.original.log)
 
 $(HANDOFF_WORK)/sdc/%.sdc: $(HANDOFF_WORK)/sdc/%.pin
-	@python3 scripts/handoff_sdc.py constraints/$*.sdc $< $@ --layout "$(call sdc_layout,$(call sdc_level,$*))"
+	@python3 scripts/handoff_sdc.py constraints/$(basename $*).sdc $< $@ --layout "$(call sdc_layout,$(call sdc_level,$*))" \
+	  --period $(GRADE_PERIOD_$(call sdc_grade,$*))
 	@$(call sdc_session,$(call sdc_level,$*),$@,,$(@D)/$*.written.log)
 	@test "$$(grep '^SLACK' $(@D)/$*.original.log)" = "$$(grep '^SLACK' $(@D)/$*.written.log)" \
 	  || { echo "FAIL $*: the written SDC times the layout differently"; exit 1; }
 	@echo "$*: $$(grep '^SLACK' $(@D)/$*.written.log) with the original and the written SDC"
 
 # the partition's budget file, against the register that its mode func picks
-$(HANDOFF_WORK)/sdc/kdbf_part.ports.sdc: $(HANDOFF_WORK)/sdc/kdbf_part.func.pin
-	@python3 scripts/handoff_sdc.py constraints/kdbf_part.ports.sdc $< $@ --layout "$(call sdc_layout,kdbf_part)"
+$(HANDOFF_WORK)/sdc/kdbf_part.ports.%.sdc: $(HANDOFF_WORK)/sdc/kdbf_part.func.%.pin
+	@python3 scripts/handoff_sdc.py constraints/kdbf_part.ports.sdc $< $@ --layout "$(call sdc_layout,kdbf_part)" \
+	  --period $(GRADE_PERIOD_$*)
 
 # every file with the file or report it is copied from, the flow stage and the log that made it
 HANDOFF_ENTRIES = \
@@ -187,13 +197,13 @@ HANDOFF_ENTRIES = \
     $(level)_fast.spef:$(LAYOUT_$(level))/6_final_fast.spef:6_final:$(LAYOUT_$(level))/6_final.log \
     $(level).lef:$(LAYOUT_$(level))/$(level).lef:abstract:$(LAYOUT_$(level))/$(level)_slow.log \
     $(foreach corner,slow typ fast,$(level)_$(corner).lib:$(LAYOUT_$(level))/$(level)_$(corner).lib:abstract:$(LAYOUT_$(level))/$(level)_$(corner).log) \
-    $(foreach mode,func shift,$(level).$(mode).sdc:$(HANDOFF_WORK)/sdc/$(level).$(mode).sdc:handoff-sdc:$(HANDOFF_WORK)/sdc/$(level).$(mode).written.log)) \
-  kdbf_part.ports.sdc:$(HANDOFF_WORK)/sdc/kdbf_part.ports.sdc:handoff-sdc:$(HANDOFF_WORK)/sdc/kdbf_part.func.original.log \
+    $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(level).$(mode).$(grade).sdc:$(HANDOFF_WORK)/sdc/$(level).$(mode).$(grade).sdc:handoff-sdc:$(HANDOFF_WORK)/sdc/$(level).$(mode).$(grade).written.log))) \
+  $(foreach grade,$(HANDOFF_GRADES),kdbf_part.ports.$(grade).sdc:$(HANDOFF_WORK)/sdc/kdbf_part.ports.$(grade).sdc:handoff-sdc:$(HANDOFF_WORK)/sdc/kdbf_part.func.$(grade).original.log) \
   slink_phy.gds:build/slink_phy/slink_phy.gds:views:scripts/phy_views.py \
   slink_phy.spice:build/slink_phy/slink_phy.spice:views:scripts/phy_views.py \
   slink_phy.lef:views/slink_phy/slink_phy.lef:committed:scripts/phy_views.py \
   $(foreach corner,slow typ fast,slink_phy_$(corner).lib:views/slink_phy/slink_phy_$(corner).lib:committed:scripts/phy_views.py) \
-  kdbf_part_budgets.txt:$(HANDOFF_WORK)/kdbf_part_budgets.txt:handoff-budgets:$(HANDOFF_WORK)/shares \
+  $(foreach grade,$(HANDOFF_GRADES),kdbf_part_budgets_$(grade).txt:$(HANDOFF_WORK)/kdbf_part_budgets_$(grade).txt:handoff-budgets:$(HANDOFF_WORK)/shares) \
   kdbf_clock_sinks.txt:$(HANDOFF_WORK)/kdbf_clock_sinks.txt:handoff-sinks:$(SINK_DIR_slow)/clock_report.log \
   kdbf_views_against_flat.txt:$(HANDOFF_WORK)/kdbf_views_against_flat.txt:handoff-views:$(HANDOFF_WORK)/view \
   $(foreach level,$(LEVELS),$(level)_spares.txt:$(HANDOFF_WORK)/$(level)_spares.txt:handoff-spares:checks/spares.py) \
@@ -232,30 +242,30 @@ ci-level-%: ci-flow-%
 ci-checks: ci-flow-kdbf_part ci-flow-kdbf
 	$(MAKE) --no-print-directory -k checks
 
-# every level from a clean checkout to GDS, and release 1.3's layouts from its commit for the frozen checks, then the
-# project's own checks and the whole sign-off of each
-signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds kdbf-abstract release-1.3 checks
-	$(SIGNOFF) run signoff/kdbf_part.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/kdbf.toml -j $(SIGNOFF_JOBS)
+# every level from a clean checkout to GDS, and release 1.4's layouts from its commit for the frozen checks, then the
+# project's own checks and the whole sign-off of each level at each grade, the partition's ahead of the top's
+SIGNOFF_GRADES = 125 133
+signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds kdbf-abstract release-1.4 checks
+	$(foreach grade,$(SIGNOFF_GRADES),$(SIGNOFF) run signoff/kdbf_part.toml -D grade=$(grade) -j $(SIGNOFF_JOBS) && \
+	  $(SIGNOFF) run signoff/kdbf.toml -D grade=$(grade) -j $(SIGNOFF_JOBS) &&) true
 	$(MAKE) --no-print-directory check-supplies
 
-# the analog supplies reach only the PHY, as the top's sign-off extracted them for LVS
+# the analog supplies reach only the PHY, as the top's sign-off of grade 125 extracted them for LVS
 check-supplies:
-	$(PYTHON) checks/supply_nets.py build/signoff/kdbf/lvs/kdbf.ext $(LAYOUT_kdbf)/6_final.def --isolated AVDD AVSS
+	$(PYTHON) checks/supply_nets.py build/signoff/kdbf-125/lvs/kdbf.ext $(LAYOUT_kdbf)/6_final.def --isolated AVDD AVSS
 
 # earlier releases, each rebuilt from its commit by its own make files at the thread count of its layouts, and held
-# to the digests of its record. A release is checked out by git worktree, not git archive, because release 1.3's make
-# copies the checkout's tracked files for its ECO
-RELEASE_COMMIT_1.3 = 898cf6f
-RELEASE_THREADS_1.3 = 8
-RELEASE_TARGETS_1.3_kdbf_part = kdbf_part-abstract kdbf_part-gds
-# the ECO stage reads the routed 1.2 top, which its own build does not make
-RELEASE_TARGETS_1.3_kdbf = kdbf-final kdbf-eco-final
-RELEASE_ABSTRACT_1.3 = kdbf-eco-abstract
-RELEASE_LAYOUT_1.3_kdbf_part = kdbf_part
-RELEASE_LAYOUT_1.3_kdbf = kdbf_eco
-# runs/release-1.3.rst (Clean build)
-RELEASE_DIGESTS_1.3 = kdbf_part/6_final.odb:f39f2cc5c842 kdbf/6_final.odb:35c2720d5252 kdbf_eco/6_final.odb:0801f812901e
+# to the digests of its record. A release is checked out by git worktree, not git archive, so that its make files
+# find the history they read
+RELEASE_COMMIT_1.4 = 9b9e7c3
+RELEASE_THREADS_1.4 = 8
+RELEASE_TARGETS_1.4_kdbf_part = kdbf_part-abstract kdbf_part-gds
+RELEASE_TARGETS_1.4_kdbf = views kdbf-gds kdbf-abstract
+RELEASE_ABSTRACT_1.4 = kdbf-abstract
+RELEASE_LAYOUT_1.4_kdbf_part = kdbf_part
+RELEASE_LAYOUT_1.4_kdbf = kdbf
+# runs/release-1.4.rst (Clean build)
+RELEASE_DIGESTS_1.4 = kdbf_part/6_final.odb:f1f184b7a038 kdbf/6_final.odb:c314a0954786
 
 release_dir = build/release-$(1)
 release_source = $(call release_dir,$(1))/src
@@ -278,6 +288,38 @@ release-%:
 	  if [ "$$got" = "$$want" ]; then echo "PASS release-$* $${entry%%:*}: $$got"; \
 	  else echo "FAIL release-$* $${entry%%:*}: $${got:-missing}, $$want recorded"; status=1; fi; \
 	done; exit $$status
+
+# the faster grade's breakdown of release 1.4's layouts: each level's setup paths at 7.5 ns by class, on its own
+# views and flat on both cell Liberty revisions (runs/speed-1.4.rst)
+SPEED_DIR = build/speed-1.4
+SPEED_PERIOD = 7.5
+SPEED_WINDOW = 1.5
+SPEED_PART = $(call release_layout,1.4,kdbf_part)
+SPEED_TOP = $(call release_layout,1.4,kdbf)
+SPEED_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SPEED_SRAM_LIBS = $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+  $(SPEED_PLATFORM_LIB)/$(sram)_slow_1p08V_125C.lib)
+speed_level = PERIOD=$(SPEED_PERIOD) BD_SLACK=$(SPEED_WINDOW) BD_OUT=$(SPEED_DIR)/$(1).tsv BD_LIBS="$(2)" \
+  BD_ODB=$(3)/6_final.odb BD_SPEF=$(3)/6_final_slow.spef BD_SDC=$(4) $(PNR_RUN) scripts/timing_breakdown.tcl \
+  > $(SPEED_DIR)/$(1).log 2>&1 || { tail -5 $(SPEED_DIR)/$(1).log; exit 1; }
+speed_flat = $(MAKE) --no-print-directory speed-flat-run CELL_LIB_REVISION=$(1) FLAT_TOP_DIR=$(SPEED_TOP) \
+  FLAT_PART_DIR=$(SPEED_PART) SPEED_NAME=flat_$(1)
+
+.PHONY: speed-1.4 speed-flat-run
+speed-1.4: release-1.4
+	@mkdir -p $(SPEED_DIR)
+	BD_FROM="u_ct.captured_* u_coef.captured*" $(call speed_level,part,$(SPEED_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SPEED_SRAM_LIBS),$(SPEED_PART),constraints/kdbf_part.func.sdc)
+	$(call speed_level,top,$(SPEED_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib views/slink_phy/slink_phy_slow.lib $(SPEED_TOP)/part/kdbf_part_slow.lib,$(SPEED_TOP),constraints/kdbf.func.sdc)
+	$(call speed_flat,platform)
+	$(call speed_flat,kit)
+	@for entry in part:part top:top flat:flat_platform flat:flat_kit; do \
+	  $(PYTHON) scripts/timing_breakdown.py $${entry%%:*} $(SPEED_DIR)/$${entry##*:}.tsv || exit 1; echo; \
+	done | tee $(SPEED_DIR)/summary.txt
+
+speed-flat-run:
+	$(call flat_env,func,slow) PERIOD=$(SPEED_PERIOD) BD_SLACK=$(SPEED_WINDOW) BD_OUT=$(SPEED_DIR)/$(SPEED_NAME).tsv \
+	  $(PNR_RUN) scripts/timing_breakdown.tcl > $(SPEED_DIR)/$(SPEED_NAME).log 2>&1 \
+	  || { tail -5 $(SPEED_DIR)/$(SPEED_NAME).log; exit 1; }
 
 # both levels' abstracts and timing views against a release's: size, class, pins with their order, directions, uses
 # and shapes (supply pins among them), antenna values and obstructions, then each view's arcs class by class

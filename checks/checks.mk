@@ -26,8 +26,14 @@ CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS TI
 .PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
   check-floorplan-kdbf_part check-floorplan-kdbf
 # check-budgets holds the top's share of every partition port at each placement to its budget (Makefile)
+# flat timing and the interface report run at both grades of the core clock; the sinks' arrivals and the port
+# shares do not depend on the period, and check-budgets holds the shares to each grade's budget
 checks: check-xprop check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
-  check-flat check-clock report-interface check-budgets
+  check-flat check-clock report-interface check-budgets check-flat-133 report-interface-133
+
+.PHONY: check-flat-133 report-interface-133
+check-flat-133 report-interface-133:
+	$(MAKE) --no-print-directory $(@:-133=) GRADE=133
 
 # a run passes on the simulator's exit status and the bench's own closing line
 define check_simulate

@@ -132,7 +132,7 @@ foreach partition $partitions {
     }
     # a share over its budget is reported here and judged by the table, so that the session fails only when it
     # cannot measure
-    puts [format "%s %s %s %s %s: top's share %.3f ns (budget %.1f), earliest %.3f ns (budget 0.0), mean clock\
+    puts [format "%s %s %s %s %s: top's share %.3f ns (budget %.2f), earliest %.3f ns (budget 0.0), mean clock\
       arrival %.3f ns" [expr {$late <= $budget && $early >= 0.0 ? "WITHIN" : "OVER"}] $partition $group $mode \
       $corner $late $budget $early $mean]
     puts $figures [format "%s %s %s %s %.3f %.3f %.3f %s %s" $partition $group $mode $corner $late $early $mean \

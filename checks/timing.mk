@@ -1,10 +1,16 @@
+# core clock grade: 125, the specification's 8.0 ns, or 133, 7.5 ns; the constraints take the period as PERIOD
+GRADE = 125
+GRADE_PERIOD_125 = 8.0
+GRADE_PERIOD_133 = 7.5
+GRADE_PERIOD = $(GRADE_PERIOD_$(GRADE))
+
 # cell Liberty revision: platform, the flow platform's copy that the sign-off reads, or kit, the kit's own later files
 CELL_LIB_REVISION = platform
 FLAT_CELL_LIB_platform = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 FLAT_CELL_LIB_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 FLAT_CELL_LIB = $(FLAT_CELL_LIB_$(CELL_LIB_REVISION))
-FLAT_DIR_platform = build/flat
-FLAT_DIR_kit = build/flat/kit
+FLAT_DIR_platform = build/flat/$(GRADE)
+FLAT_DIR_kit = build/flat/$(GRADE)/kit
 FLAT_DIR = $(FLAT_DIR_$(CELL_LIB_REVISION))
 FLAT_TOP = kdbf
 FLAT_TOP_DIR = $(LAYOUT_kdbf)
@@ -44,7 +50,7 @@ SINK_NEIGHBOURS = 5.1
 SINK_PORTS = desc_ out_
 
 # both levels' files for one mode and corner
-flat_env = FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
+flat_env = PERIOD=$(GRADE_PERIOD) FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
   FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_MODE=$(1) FLAT_SDC=$(FLAT_SDC_$(1)) \
   FLAT_CORNER=$(2) FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/$(FLAT_SPEF_$(2)) FLAT_PART_SPEF=$(FLAT_PART_DIR)/$(FLAT_SPEF_$(2))
 
@@ -61,6 +67,8 @@ check-flat check-clock: flat-revision
 
 .PHONY: flat-revision
 flat-revision:
+	@test -n "$(GRADE_PERIOD)" || { echo "FAIL input: no grade '$(GRADE)', only 125 or 133"; exit 1; }
+	@echo "grade $(GRADE), core clock $(GRADE_PERIOD) ns"
 	@test -n "$(FLAT_CELL_LIB)" || { echo "FAIL input: no cell Liberty revision '$(CELL_LIB_REVISION)', only platform or kit"; exit 1; }
 	@echo "cell Liberty $(CELL_LIB_REVISION): $$(grep -m1 -o 'Revision: [0-9.]*' $(FLAT_CELL_LIB)_slow_1p08V_125C.lib)"
 

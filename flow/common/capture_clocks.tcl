@@ -52,10 +52,16 @@ proc capture_clock_pins {sram} {
   return $pins
 }
 
-proc delay_capture_gates {margin cell rounds} {
+# margins holds each SRAM cell's margin, as pairs of cell and margin
+proc delay_capture_gates {margins cell rounds} {
   set inserted 0
   foreach sram [get_cells -filter "is_memory"] {
     set name [get_full_name $sram]
+    set master [get_property $sram ref_name]
+    if {![dict exists $margins $master]} {
+      error "capture clocks: no margin for $master"
+    }
+    set margin [dict get $margins $master]
     for {set round 0} {$round < $rounds} {incr round} {
       set sram_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
       set early {}

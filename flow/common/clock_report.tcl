@@ -56,3 +56,21 @@ close $sram_report
 if {[llength $early_captures]} {
   error "clock report: capture flops clocked before their SRAM, or none found, at $early_captures"
 }
+
+# the mean and latest arrival at the flops without derates, which the top aligns the partition's clock pin by; the
+# derates are left at 1.0, so this comes last
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set sum 0.0
+foreach arrival $arrivals {
+  set sum [expr {$sum + $arrival}]
+}
+set mean_file [open $reports/clock_mean.txt w]
+puts $mean_file [format "%.4f %.4f mean and latest arrival at %d flops without derates, slow corner" \
+  [expr {$sum / [llength $arrivals]}] [lindex $arrivals end] [llength $arrivals]]
+close $mean_file

@@ -120,9 +120,15 @@ proc add_cluster {kind x y} {
 
 # the movable cell nearest a point, so that a cluster starts where rows hold cells that the legalizer can move aside:
 # not in the rows of held capture registers, nor in a fence that the cluster may not join (the partition's port fences).
-# Only cells within the plan's reach of the point (fx, fy) qualify, and that point itself if none of them is movable
-proc nearest_cell {x y fx fy} {
-  upvar xs xs ys ys count count movable movable reach2 reach2
+# Only cells within the plan's reach of the point (fx, fy) qualify, or within the given reach, and that point itself if
+# none of them is movable
+proc nearest_cell {x y fx fy {reach {}}} {
+  upvar xs xs ys ys count count movable movable
+  if {$reach eq ""} {
+    upvar reach2 reach2
+  } else {
+    set reach2 $reach
+  }
   set best 1e30
   set found -1
   for {set i 0} {$i < $count} {incr i} {
@@ -170,7 +176,14 @@ foreach unit $::env(SPARE_ANCHORS) {
   }
   set x [expr {$x / $n}]
   set y [expr {$y / $n}]
-  add_cluster $unit {*}[nearest_cell $x $y $x $y]
+  # a unit that stands on both sides of a macro, as the corner-turn buffer's capture registers do, can have its
+  # centre on the macro, with no movable cell within the reach: its cluster then goes to the nearest movable cell
+  set place [nearest_cell $x $y $x $y]
+  if {[lindex $place 0] == $x && [lindex $place 1] == $y} {
+    set place [nearest_cell $x $y $x $y 1e30]
+    puts "spares: the centre of $unit has no movable cell within the plan's reach; its cluster goes to the nearest"
+  }
+  add_cluster $unit {*}$place
 }
 
 # clusters for reach: while some cell lies beyond the plan's reach, a cluster goes to the cell nearest the centre of

@@ -17,11 +17,11 @@ export CHANNEL_DRIVER PORT_FENCE_WIDTH PORT_FENCE_MARGIN MOUTH_WIDTH MOUTH_DENSI
 export RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH
 export SCAN_CHAINS SCAN_ENABLE SCAN_TREE_BUFFER PLACE_DENSITY PLACE_OVERFLOW REGISTER_PADDING CLUMP_PADDING SETUP_MARGIN
 export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
-export CLOCK_LEAF_BUFFER CLOCK_LEAF_SLEW CAPTURE_CLOCK_MARGIN CAPTURE_CLOCK_BUFFER
+export CLOCK_LEAF_BUFFER CLOCK_LEAF_SLEW CAPTURE_CLOCK_MARGINS CAPTURE_CLOCK_BUFFER
 export SCAN_TWINS SCAN_MAX_LENGTH SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH CTS_TOOL_ARGS
 export ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN PORT_BUFFER SLEW_MARGIN CAP_MARGIN
 export CAP_SCALE_SLOW CAP_SCALE_TYP CAP_SCALE_FAST
-export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
+export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT PERIOD CLOCK_LATE_MARGIN CLOCK_LATE_BUFFER
 export KIT_SLOW_LIB_FILES KIT_FAST_LIB_FILES CAP_SCALE_KIT_SLOW CAP_SCALE_KIT_FAST ECO_SETUP_MARGIN
 export SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_REACH SPARE_WINDOW SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT SPARE_HIGH_PINS
 export SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER TIE_SHARE_FANOUT TIE_SHARE_RADIUS
@@ -60,7 +60,7 @@ FORCE:
 SYNTH_LIB_FILES ?= $(SLOW_LIB_FILES)
 export SYNTH_LIB_FILES
 INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(KIT_FILES) $(SYNTH_LIB_FILES)
-SETTINGS_1_synth = DONT_USE_CELLS SYNTH_PARAMETERS SYNTH_LIB_FILES
+SETTINGS_1_synth = PERIOD DONT_USE_CELLS SYNTH_PARAMETERS SYNTH_LIB_FILES
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 	@mkdir -p $(REPORTS_DIR)
 	NETLIST=$@ $(SYNTH_RUN) 2>&1 | tee $(BUILD)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
@@ -71,7 +71,7 @@ INPUTS_2_floorplan = $(BUILD)/1_synth.v $(SDC_INPUTS) $(COMMON_TCL) flow/common/
   flow/common/scan_swap.tcl flow/common/capture_flops.tcl flow/common/channel_drivers.tcl \
   flow/common/netlist.py flow/$(DESIGN)/floorplan.py \
   flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(KIT_FILES)
-SETTINGS_2_floorplan = DIE_AREA CORE_AREA MACRO_HALO PIN_LAYER SIGNAL_LAYERS LANE_COLUMN_DENSITY CHANNEL_DENSITY CAPTURE_ROWS \
+SETTINGS_2_floorplan = PERIOD DIE_AREA CORE_AREA MACRO_HALO PIN_LAYER SIGNAL_LAYERS LANE_COLUMN_DENSITY CHANNEL_DENSITY CAPTURE_ROWS \
   CHANNEL_DRIVER PORT_FENCE_WIDTH PORT_FENCE_MARGIN MOUTH_WIDTH MOUTH_DENSITY \
   RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH \
   SCAN_TWINS SCAN_CHAINS SCAN_ENABLE
@@ -82,7 +82,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sig
 # a first placement and the scan chains in its order
 INPUTS_3_1_scan = $(BUILD)/2_floorplan.odb $(SDC_INPUTS) $(COMMON_TCL) \
   flow/$(DESIGN)/scan_place.tcl flow/common/scan_chains.py
-SETTINGS_3_1_scan = PLACE_DENSITY SCAN_TWINS SCAN_CHAINS SCAN_MAX_LENGTH
+SETTINGS_3_1_scan = PERIOD PLACE_DENSITY SCAN_TWINS SCAN_CHAINS SCAN_MAX_LENGTH
 $(BUILD)/3_1_scan.odb: $(BUILD)/3_1_scan.sig
 	$(call layout,flow/$(DESIGN)/scan_place.tcl,DB_IN=$(BUILD)/2_floorplan.odb)
 	python3 flow/common/scan_chains.py $(BUILD)/3_1_scan.def $(BUILD)/scan_chains.txt
@@ -90,7 +90,7 @@ $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
 
 # spare cells for metal-only fixes, placed after the first global placement and held there
 INPUTS_3_2_spares = $(BUILD)/3_1_scan.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/spares.tcl
-SETTINGS_3_2_spares = SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_REACH SPARE_WINDOW SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT \
+SETTINGS_3_2_spares = PERIOD SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_REACH SPARE_WINDOW SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT \
   SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER TIE_LOW TIE_HIGH REGISTER_PADDING SCAN_TWINS
 $(BUILD)/3_2_spares.odb: $(BUILD)/3_2_spares.sig
 	$(call layout,flow/common/spares.tcl,DB_IN=$(BUILD)/3_1_scan.odb SPARE_PLAN=$(BUILD)/spare_plan.txt)
@@ -100,7 +100,7 @@ $(BUILD)/spare_plan.txt: $(BUILD)/3_2_spares.odb ;
 INPUTS_3_place = $(BUILD)/3_2_spares.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
   flow/common/scan_stitch.tcl flow/common/fanout_tree.tcl flow/common/report.tcl flow/common/share_ties.tcl \
   flow/$(DESIGN)/place.tcl
-SETTINGS_3_place = TIE_SHARE_FANOUT TIE_SHARE_RADIUS SCAN_TREE_BUFFER PLACE_DENSITY PLACE_OVERFLOW REGISTER_PADDING CLUMP_PADDING PORT_BUFFER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
+SETTINGS_3_place = PERIOD TIE_SHARE_FANOUT TIE_SHARE_RADIUS SCAN_TREE_BUFFER PLACE_DENSITY PLACE_OVERFLOW REGISTER_PADDING CLUMP_PADDING PORT_BUFFER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
 	$(call layout,flow/$(DESIGN)/place.tcl,DB_IN=$(BUILD)/3_2_spares.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)
 
@@ -108,8 +108,8 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
 INPUTS_4_cts = $(BUILD)/3_place.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
   flow/common/clock_report.tcl flow/common/spare_clocks.tcl flow/common/clock_leaves.tcl flow/common/capture_clocks.tcl \
   flow/$(DESIGN)/cts.tcl
-SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN SPARE_PREFIX \
-  CLOCK_LEAF_BUFFER CLOCK_LEAF_SLEW CAPTURE_CLOCK_MARGIN CAPTURE_CLOCK_BUFFER \
+SETTINGS_4_cts = PERIOD CLOCK_LATE_MARGIN CLOCK_LATE_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN SPARE_PREFIX \
+  CLOCK_LEAF_BUFFER CLOCK_LEAF_SLEW CAPTURE_CLOCK_MARGINS CAPTURE_CLOCK_BUFFER \
   SPARE_CLOCK_PORT SPARE_CLOCK_PINS SPARE_CLOCK_LEAVES
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
 	$(call layout,flow/$(DESIGN)/cts.tcl,DB_IN=$(BUILD)/3_place.odb)
@@ -117,7 +117,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
 # global route, repair, antennas and fill
 INPUTS_5_1_global_route = $(BUILD)/4_cts.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
   flow/$(DESIGN)/global_route.tcl
-SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN \
+SETTINGS_5_1_global_route = PERIOD SIGNAL_LAYERS ROUTE_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 	$(call layout,flow/$(DESIGN)/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1)
@@ -125,7 +125,7 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 # detailed route
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) \
   flow/common/extract.tcl flow/common/scale_spef.py flow/$(DESIGN)/detail_route.tcl
-SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN ROUTED_HOLD_MARGIN \
+SETTINGS_5_route = PERIOD SIGNAL_LAYERS ROUTE_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN ROUTED_HOLD_MARGIN \
   CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/$(DESIGN)/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
@@ -133,14 +133,14 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 # sizing on the routed wires against both cell Liberty revisions, and the changed nets rerouted
 INPUTS_5_2_eco = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
   flow/common/scale_spef.py flow/$(DESIGN)/eco.tcl $(KIT_SLOW_LIB_FILES) $(KIT_FAST_LIB_FILES)
-SETTINGS_5_2_eco = ECO_CORNERS ECO_SETUP_MARGIN FILL_CELLS CAP_SCALE_SLOW CAP_SCALE_FAST
+SETTINGS_5_2_eco = PERIOD ECO_CORNERS ECO_SETUP_MARGIN FILL_CELLS CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sig
 	$(call layout,flow/$(DESIGN)/eco.tcl,DB_IN=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1 CORNERS="$(ECO_CORNERS)")
 
 # extracted timing and the final netlist
 INPUTS_6_final = $(BUILD)/5_2_eco.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/report.tcl \
   flow/common/clock_report.tcl flow/common/extract.tcl flow/common/scale_spef.py flow/$(DESIGN)/final.tcl
-SETTINGS_6_final = CAP_SCALE_SLOW CAP_SCALE_FAST
+SETTINGS_6_final = PERIOD CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sig
 	$(call layout,flow/$(DESIGN)/final.tcl,DB_IN=$(BUILD)/5_2_eco.odb CLOCK_TREE_BUILT=1)
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
@@ -156,7 +156,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
 # ports' driving cells, which name the slow library
 INPUTS_abstract = $(BUILD)/6_final.odb $(SDC_INPUTS) flow/common/open.tcl flow/common/extract.tcl \
   flow/common/scale_spef.py flow/$(DESIGN)/abstract.tcl
-SETTINGS_abstract = CAP_SCALE_SLOW CAP_SCALE_TYP CAP_SCALE_FAST
+SETTINGS_abstract = PERIOD CAP_SCALE_SLOW CAP_SCALE_TYP CAP_SCALE_FAST
 $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/abstract.sig
 	$(call layout,flow/$(DESIGN)/abstract.tcl,DB_IN=$(BUILD)/6_final.odb CORNERS=$* CLOCK_TREE_BUILT=1 \
 	  PORT_DRIVERS=0 ABSTRACT_LIB=$@ ABSTRACT_LEF=$(if $(filter slow,$*),$(BUILD)/$(DESIGN).lef))

@@ -265,3 +265,91 @@ proc tap {pin_name flops target cell name} {
   puts [format "clock: %s taps %s, mean arrival behind it %.3f ns, was %.3f" $pin_name \
     [get_full_name $output] [mean_of $pins] $before]
 }
+
+# Each partition's clock pin behind delay cells until its flops' mean arrival, the pin's arrival plus the partition's
+# own mean, stands the offset from the top's own flops' mean; coarse cells first, and a cell that overshoots stays
+# only where it brings the mean nearer. Arrivals are without derates, as mean_arrival leaves them
+proc align_partition_clocks {port master offset part_mean kinds} {
+  set block [ord::get_db_block]
+  set want [expr {[mean_arrival $port] + $offset - $part_mean}]
+  foreach part [get_cells -filter "ref_name == $master"] {
+    set name [get_full_name $part]
+    set pin_name $name/$port
+    set before [get_property [get_pins $pin_name] arrival_max_rise]
+    set count 0
+    foreach kind $kinds {
+      while {[set arrival [get_property [get_pins $pin_name] arrival_max_rise]] < $want} {
+        set base [string map {/ _} $pin_name]_align$count
+        insert_buffer -buffer_cell $kind -load_pins [get_pins $pin_name] -buffer_name $base -net_name $base
+        estimate_parasitics -placement
+        set after [get_property [get_pins $pin_name] arrival_max_rise]
+        if {abs($after - $want) > abs($arrival - $want)} {
+          set iterm [$block findITerm $pin_name]
+          set inner [$iterm getNet]
+          set driver NULL
+          foreach candidate [$inner getITerms] {
+            if {[$candidate isOutputSignal]} {
+              set driver [$candidate getInst]
+            }
+          }
+          set outer [[$driver findITerm A] getNet]
+          $iterm disconnect
+          $iterm connect $outer
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $inner
+          estimate_parasitics -placement
+          break
+        }
+        incr count
+      }
+    }
+    puts [format "clock: %s behind %d delay cells, %.3f ns to %.3f ns, %.3f wanted" $pin_name $count $before \
+      [get_property [get_pins $pin_name] arrival_max_rise] $want]
+  }
+}
+
+# A macro's clock pin taken up the tree, one buffer a level: its leaf buffer moves, where the leaf drives that pin
+# alone, or else the pin joins the leaf's own input net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc advance_clock_pin {pin_name levels} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  for {set level 0} {$level < $levels} {incr level} {
+    set net [$iterm getNet]
+    set leaf [driver_of $net]
+    if {$leaf eq "NULL"} {
+      error "clock: $pin_name has no driver at level $level"
+    }
+    set loads 0
+    foreach candidate [$net getITerms] {
+      if {[$candidate isInputSignal]} {
+        incr loads
+      }
+    }
+    set input [$leaf findITerm A]
+    if {$loads == 1} {
+      set parent [driver_of [$input getNet]]
+      if {$parent eq "NULL"} {
+        error "clock: no buffer above [$leaf getName] at level $level"
+      }
+      set target [[$parent findITerm A] getNet]
+      $input disconnect
+      $input connect $target
+    } else {
+      set target [$input getNet]
+      $iterm disconnect
+      $iterm connect $target
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "clock: %s taken %d buffers up the tree, %.3f ns" $pin_name $levels \
+    [get_property [get_pins $pin_name] arrival_max_rise]]
+}

@@ -20,6 +20,9 @@ RTL_FILES = \
   rtl/kdbf_clock_gate.sv
 SDC_FILE = constraints/kdbf.sdc
 SDC_INPUTS = $(SDC_FILE) constraints/kdbf.ports.sdc constraints/kdbf.crossings.sdc
+# the core clock's period for layout: the faster grade's 7.5 ns, so that one layout signs off at 7.5 ns and at the
+# specification's 8.0 ns (doc/plan.rst, Speed grade)
+PERIOD = 7.5
 
 # kit
 KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -136,12 +139,16 @@ REGISTER_PADDING = 0
 CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
-CTS_MAX_SKEW = 0.3
+CTS_MAX_SKEW = 0.1
 # the top's leaves keep the tree builder's size: resized to sg13g2_buf_4 they moved the routed mean 0.19 ns later
 # than the trunk's target and put the latest sink at 5.296 ns, past the cap (runs/release-1.4.rst)
 CLOCK_LEAF_BUFFER =
 # slow-corner slew, placement wires, above which a leaf keeps its size
 CLOCK_LEAF_SLEW = 0.2
+# leaves whose latest clock pin comes more than this after the mean are made faster, so that the die's latest
+# sink stays under its cap with the mean inside the neighbours' offset (doc/plan.rst, Speed grade)
+CLOCK_LATE_MARGIN = 0.05
+CLOCK_LATE_BUFFER = sg13g2_buf_16
 # the placement's estimate prices the tree 0.07 to 0.19 ns slower than the extracted layout. A
 # mean of 4.82 ns there put the routed mean at 4.63 to 4.75 ns, and the latest sink at 5.13 ns
 # with derates on the kit's later cell Liberty, so the trunk aims 0.1 ns lower. Release 1.2's layouts came
@@ -150,7 +157,16 @@ CLOCK_LEAF_SLEW = 0.2
 # flat mean that the neighbours' offset counts from came out 0.19 to 0.22 ns under the trunk's estimate, while the
 # latest sink on the later Liberty stood 0.42 ns after it; the trunk aims at 4.82 ns and trims its last cell,
 # whose size alone moves the mean by up to 0.2 ns
-CLOCK_TARGET = 4.82
+CLOCK_TARGET = 4.87
+# the partitions' mean sink this far from the top's own flops' mean, without derates; the partitions' latest sinks
+# come 0.11 ns after their mean and the top's 0.05 to 0.13 ns after its own, and the die's latest sink must stay
+# within 0.106 ns of the die's mean (doc/plan.rst, Speed grade)
+PART_CLOCK_OFFSET = -0.03
+PART_CLOCK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# the PHY's clock pin this many buffers higher in the tree than the tree builder put it: with its fixed 1.1 ns
+# insertion it was the latest sink at the fast corner, 0.808 ns after the earliest SRAM on the later Liberty
+PHY_CLOCK_PIN = u_phy/CCLK
+PHY_CLOCK_ADVANCE = 1
 TRUNK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1
 TRUNK_TRIM_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 TAP_BUFFER = sg13g2_buf_8

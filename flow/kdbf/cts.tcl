@@ -51,6 +51,8 @@ if {$::env(CLOCK_LEAF_BUFFER) ne ""} {
   restore_slow_leaves $block $::env(CLOCK_LEAF_SLEW)
   estimate_parasitics -placement
 }
+speed_late_leaves $block clk clkbuf $::env(CLOCK_LATE_MARGIN) $::env(CLOCK_LATE_BUFFER) 3
+estimate_parasitics -placement
 trunk clk $::env(CLOCK_TARGET) $::env(TRUNK_CELLS) $::env(TRUNK_TRIM_CELLS)
 
 # in test the word-clock flops take clk through the mux, behind the capture branch and the word
@@ -58,6 +60,14 @@ trunk clk $::env(CLOCK_TARGET) $::env(TRUNK_CELLS) $::env(TRUNK_TRIM_CELLS)
 set_case_analysis 1 [get_ports scan_mode]
 tap u_wclk_mux.u_cell/A1 [all_registers -clock wclk] $::env(CLOCK_TARGET) $::env(TAP_BUFFER) wclk_test_tap
 unset_case_analysis [get_ports scan_mode]
+
+# the partitions' flops against the top's own, by the partition's mean sink as its final layout reports it
+set part_mean [lindex [split [string trim [read [open $::env(PART_VIEWS)/clock_mean.txt]]]] 0]
+align_partition_clocks clk $::env(PART) $::env(PART_CLOCK_OFFSET) $part_mean $::env(PART_CLOCK_CELLS)
+
+# the PHY's own insertion is fixed, so at the fast corner its clock pin is the die's latest sink; it is taken up the
+# tree to keep the spread from the earliest SRAM under its limit there
+advance_clock_pin $::env(PHY_CLOCK_PIN) $::env(PHY_CLOCK_ADVANCE)
 remove_unloaded_buffers
 adopt_strip_cells $block
 detailed_placement

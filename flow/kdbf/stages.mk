@@ -23,7 +23,7 @@ export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_TOOL_A
   TRUNK_TRIM_CELLS
 export CAPTURE_BUFFER CAPTURE_LEAF_FANOUT HOLD_MARGIN ROUTED_HOLD_MARGIN ROUTE_SETUP_MARGIN LOADED_FANOUT LOADED_STRENGTH ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
 export CAP_SCALE_SLOW CAP_SCALE_FAST
-export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT
+export CORNERS DB_IN REPORTS_DIR CLOCK_TREE_BUILT PERIOD CLOCK_LATE_MARGIN CLOCK_LATE_BUFFER PART_CLOCK_OFFSET PART_CLOCK_CELLS PART_VIEWS PHY_CLOCK_PIN PHY_CLOCK_ADVANCE
 export SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_REACH SPARE_WINDOW SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT SPARE_HIGH_PINS
 export SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER REGISTER_PADDING
 
@@ -56,7 +56,7 @@ $(BUILD)/%.sig: $$(INPUTS_$$*) FORCE
 FORCE:
 
 # the partition's abstract and layout, taken whole from its flow whenever they change there
-PART_FILES = $(PART).lef $(PART)_slow.lib $(PART)_typ.lib $(PART)_fast.lib
+PART_FILES = $(PART).lef $(PART)_slow.lib $(PART)_typ.lib $(PART)_fast.lib reports/6_final/clock_mean.txt
 INPUTS_part_views = $(addprefix $(PART_SOURCE)/,$(PART_FILES)) $(PART_SOURCE)/6_final.gds
 $(PART_VIEWS)/part_views.sig: $(INPUTS_part_views) FORCE
 	@$(SIGNATURE) $@ $(INPUTS_part_views)
@@ -71,7 +71,7 @@ $(addprefix $(PART_VIEWS)/,$(filter %.lib,$(PART_FILES))) $(PART_GDS): $(PART_LE
 SYNTH_LIB_FILES ?= $(SLOW_LIB_FILES)
 export SYNTH_LIB_FILES
 INPUTS_1_synth = $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl flow/kdbf/cell_count.py $(KIT_FILES) $(SYNTH_LIB_FILES)
-SETTINGS_1_synth = DONT_USE_CELLS SYNTH_PARAMETERS SYNTH_LIB_FILES
+SETTINGS_1_synth = PERIOD DONT_USE_CELLS SYNTH_PARAMETERS SYNTH_LIB_FILES
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 	@mkdir -p $(REPORTS_DIR)
 	NETLIST=$@ SYNTH_STAGES_DIR=$(BUILD)/synth_stages \
@@ -82,7 +82,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 INPUTS_2_floorplan = $(BUILD)/1_synth.v $(SDC_INPUTS) $(COMMON_TCL) flow/common/tracks.tcl \
   flow/common/scan_swap.tcl flow/common/netlist.py flow/kdbf/floorplan.py flow/kdbf/floorplan.tcl \
   flow/kdbf/strips.tcl flow/kdbf/pdn.tcl flow/kdbf/analog.tcl $(KIT_FILES)
-SETTINGS_2_floorplan = SPINE_WIDTH CHANNEL_HEIGHT STRIP_HEIGHT STRIP_LENGTH FAR_STAGE_WIDTH FAR_STAGE_MARGIN CORE_MARGIN PART_HALO PHY_KEEPOUT \
+SETTINGS_2_floorplan = PERIOD SPINE_WIDTH CHANNEL_HEIGHT STRIP_HEIGHT STRIP_LENGTH FAR_STAGE_WIDTH FAR_STAGE_MARGIN CORE_MARGIN PART_HALO PHY_KEEPOUT \
   PIN_LAYER_SIDE PIN_LAYER_NORTH_SOUTH SIGNAL_LAYERS RAIL_WIDTH \
   STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM2_WIDTH STRAP_TM2_PITCH STRAP_TM2_START ANALOG_STRAP_WIDTH \
   SCAN_TWINS SCAN_ENABLE
@@ -93,7 +93,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sig
 # a first placement and the top's chains in its order
 INPUTS_3_1_scan = $(BUILD)/2_floorplan.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl \
   flow/kdbf/scan_place.tcl flow/kdbf/scan_chains.py flow/common/scan_chains.py
-SETTINGS_3_1_scan = PLACE_DENSITY SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_MAX_LENGTH
+SETTINGS_3_1_scan = PERIOD PLACE_DENSITY SCAN_TWINS SCAN_FIRST_CHAIN SCAN_CHAINS SCAN_MAX_LENGTH
 $(BUILD)/3_1_scan.odb: $(BUILD)/3_1_scan.sig
 	$(call layout,flow/kdbf/scan_place.tcl,DB_IN=$(BUILD)/2_floorplan.odb WORD_CLOCK_FLOPS=$(BUILD)/word_clock_flops.txt)
 	python3 flow/kdbf/scan_chains.py $(BUILD)/3_1_scan.def $(BUILD)/word_clock_flops.txt $(BUILD)/scan_chains.txt
@@ -101,7 +101,7 @@ $(BUILD)/scan_chains.txt: $(BUILD)/3_1_scan.odb ;
 
 # spare cells for metal-only fixes, placed after the first global placement and held there
 INPUTS_3_2_spares = $(BUILD)/3_1_scan.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl flow/common/spares.tcl
-SETTINGS_3_2_spares = SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_REACH SPARE_WINDOW SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT \
+SETTINGS_3_2_spares = PERIOD SPARE_PREFIX SPARE_CELLS SPARE_ANCHORS SPARE_REACH SPARE_WINDOW SPARE_PLAN_REACH SPARE_MAX_CLUSTERS SPARE_TIE_FANOUT \
   SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_CLOCK_LEAVES SPARE_STRIPS SPARE_COVER TIE_LOW TIE_HIGH REGISTER_PADDING
 $(BUILD)/3_2_spares.odb: $(BUILD)/3_2_spares.sig
 	$(call layout,flow/common/spares.tcl,DB_IN=$(BUILD)/3_1_scan.odb SPARE_PLAN=$(BUILD)/spare_plan.txt)
@@ -111,7 +111,7 @@ $(BUILD)/spare_plan.txt: $(BUILD)/3_2_spares.odb ;
 INPUTS_3_place = $(BUILD)/3_2_spares.odb $(BUILD)/scan_chains.txt $(SDC_INPUTS) $(COMMON_TCL) \
   flow/common/scan_stitch.tcl flow/kdbf/strips.tcl flow/kdbf/report.tcl flow/kdbf/port_repeaters.tcl \
   flow/kdbf/place.tcl
-SETTINGS_3_place = PLACE_DENSITY PLACE_OVERFLOW SETUP_MARGIN RESET_BRANCH_BUFFER PARTITION_ENABLE_BUFFER SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
+SETTINGS_3_place = PERIOD PLACE_DENSITY PLACE_OVERFLOW SETUP_MARGIN RESET_BRANCH_BUFFER PARTITION_ENABLE_BUFFER SCAN_IN SCAN_OUT TIE_LOW TIE_HIGH
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sig
 	$(call layout,flow/kdbf/place.tcl,DB_IN=$(BUILD)/3_2_spares.odb SCAN_PLAN=$(BUILD)/scan_chains.txt)
 
@@ -123,8 +123,8 @@ $(BUILD)/3_congestion.txt: $(BUILD)/3_place.odb flow/kdbf/congestion.tcl
 # clock tree, trunk and timing repair
 INPUTS_4_cts = $(BUILD)/3_place.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl flow/kdbf/clock.tcl \
   flow/kdbf/report.tcl flow/kdbf/clock_report.tcl flow/common/spare_clocks.tcl flow/common/clock_leaves.tcl \
-  flow/kdbf/cts.tcl
-SETTINGS_4_cts = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELLS TAP_BUFFER \
+  flow/kdbf/cts.tcl $(PART_VIEWS)/clock_mean.txt
+SETTINGS_4_cts = PERIOD PART_CLOCK_OFFSET PART_CLOCK_CELLS PHY_CLOCK_PIN PHY_CLOCK_ADVANCE CLOCK_LATE_MARGIN CLOCK_LATE_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_TOOL_ARGS CLOCK_TARGET TRUNK_CELLS TAP_BUFFER \
   CLOCK_LEAF_BUFFER CLOCK_LEAF_SLEW TRUNK_TRIM_CELLS SCAN_PAD_REACH SCAN_PAD_CELL \
   CAPTURE_BUFFER CAPTURE_LEAF_FANOUT SETUP_MARGIN HOLD_MARGIN SPARE_PREFIX SPARE_CLOCK_PORT SPARE_CLOCK_PINS SPARE_CLOCK_LEAVES
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
@@ -133,7 +133,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sig
 # global route with repairs, antenna diodes and fill
 INPUTS_5_1_global_route = $(BUILD)/4_cts.odb $(SDC_INPUTS) $(COMMON_TCL) flow/kdbf/strips.tcl \
   flow/kdbf/report.tcl flow/kdbf/port_repeaters.tcl flow/kdbf/port_loads.tcl flow/kdbf/global_route.tcl
-SETTINGS_5_1_global_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN LOADED_FANOUT LOADED_STRENGTH HOLD_MARGIN ANTENNA_DIODE \
+SETTINGS_5_1_global_route = PERIOD SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN LOADED_FANOUT LOADED_STRENGTH HOLD_MARGIN ANTENNA_DIODE \
   ANTENNA_MARGIN FILL_CELLS
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 	$(call layout,flow/kdbf/global_route.tcl,DB_IN=$(BUILD)/4_cts.odb CLOCK_TREE_BUILT=1)
@@ -141,14 +141,14 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 # detailed route, with a last repair on extracted parasitics
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
   flow/common/scale_spef.py flow/kdbf/strips.tcl flow/kdbf/port_repeaters.tcl flow/kdbf/port_loads.tcl flow/kdbf/detail_route.tcl
-SETTINGS_5_route = SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN LOADED_FANOUT LOADED_STRENGTH ROUTED_HOLD_MARGIN CAP_SCALE_SLOW CAP_SCALE_FAST
+SETTINGS_5_route = PERIOD SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN LOADED_FANOUT LOADED_STRENGTH ROUTED_HOLD_MARGIN CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/kdbf/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
 
 # extracted timing and the final netlist
 INPUTS_6_final = $(BUILD)/5_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
   flow/common/scale_spef.py flow/kdbf/clock_report.tcl flow/kdbf/final.tcl
-SETTINGS_6_final = CAP_SCALE_SLOW CAP_SCALE_FAST
+SETTINGS_6_final = PERIOD CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sig
 	$(call layout,flow/kdbf/final.tcl,DB_IN=$(BUILD)/5_route.odb CLOCK_TREE_BUILT=1)
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;

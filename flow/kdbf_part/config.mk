@@ -14,6 +14,9 @@ RTL_FILES = \
   rtl/kdbf_clock_gate.sv
 SDC_FILE = constraints/kdbf_part.sdc
 SDC_INPUTS = $(SDC_FILE) constraints/kdbf_part.ports.sdc
+# the core clock's period for layout: the faster grade's 7.5 ns, so that one layout signs off at 7.5 ns and at the
+# specification's 8.0 ns (doc/plan.rst, Speed grade)
+PERIOD = 7.5
 
 # kit: the flow platform's copies of the kit's views, which the sign-off reads too; closing every
 # stage on the kit's own later cell Liberty took 0.005 mm2 more cells, which pushed the lane column's
@@ -55,7 +58,7 @@ SIGNAL_LAYERS = Metal2-Metal5
 LANE_COLUMN_DENSITY = 59
 MOUTH_WIDTH = 50
 MOUTH_DENSITY = 55
-CHANNEL_DENSITY = 60
+CHANNEL_DENSITY = 63
 CAPTURE_ROWS = 3
 CHANNEL_DRIVER = sg13g2_buf_4
 PORT_FENCE_WIDTH = 120
@@ -123,8 +126,10 @@ TIE_HIGH = sg13g2_tiehi/L_HI
 # a tie cell holds up to eight constant inputs within 40 um of it, Liberty's fanout limit
 TIE_SHARE_FANOUT = 8
 TIE_SHARE_RADIUS = 40
-# the later cell Liberty reads the lane's multiplier paths up to 0.3 ns slower, and the routed ECO only sizes
-SETUP_MARGIN = 0.3
+# repair keeps this much in hand at 7.5 ns on the platform's cell Liberty; the later Liberty reads the lanes'
+# multiplier paths up to 0.3 ns slower, and its margin is held by the routed ECO. At 0.3 ns the repair put the lane
+# column's densest window at 65.1%
+SETUP_MARGIN = 0.15
 
 # clock tree
 CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
@@ -137,9 +142,15 @@ CTS_MAX_SKEW = 0.08
 CLOCK_LEAF_BUFFER = sg13g2_buf_4
 # slow-corner slew, placement wires, above which a leaf keeps its size
 CLOCK_LEAF_SLEW = 0.2
-# each SRAM's capture gate clocked at least this much after the SRAM
-CAPTURE_CLOCK_MARGIN = 0.05
-CAPTURE_CLOCK_BUFFER = sg13g2_buf_2
+# leaves whose latest clock pin comes more than this after the mean are made faster, so that the die's latest
+# sink stays under its cap with the mean inside the neighbours' offset (doc/plan.rst, Speed grade)
+CLOCK_LATE_MARGIN = 0.08
+CLOCK_LATE_BUFFER = sg13g2_buf_16
+# each SRAM's capture gate clocked at least this much after the SRAM. The 512x64's read needs 0.13 ns at 7.5 ns in
+# its worst case, and a later capture edge becomes the partition's latest sink, so the steps are small; the 64x64's
+# read keeps 1.4 ns and its capture only follows the SRAM (doc/plan.rst, Speed grade)
+CAPTURE_CLOCK_MARGINS = RM_IHPSG13_1P_512x64_c2_bm_bist 0.12 RM_IHPSG13_1P_64x64_c2_bm_bist 0.0
+CAPTURE_CLOCK_BUFFER = sg13g2_buf_1
 HOLD_MARGIN = 0.15
 ROUTED_HOLD_MARGIN = 0.05
 
@@ -157,7 +168,8 @@ FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # routed sizing ECO; the later cell Liberty gives input pins a capacitance range, whose upper end
 # slows late paths, and is timed beside the platform's copy with the same SRAM views and extraction corners.
-# The margin keeps 50 ps in hand on the later files.
+# The layout is timed at 7.5 ns, and the margin asks the later Liberty for -0.2 ns there, which is +0.3 ns at the
+# specification's 8.0 ns (doc/plan.rst, Speed grade)
 KIT_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 KIT_SLOW_LIB_FILES = $(KIT_CELL_LIB)_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -166,4 +178,4 @@ KIT_FAST_LIB_FILES = $(KIT_CELL_LIB)_fast_1p32V_m40C.lib \
 CAP_SCALE_KIT_SLOW = $(CAP_SCALE_SLOW)
 CAP_SCALE_KIT_FAST = $(CAP_SCALE_FAST)
 ECO_CORNERS = slow fast kit_slow kit_fast
-ECO_SETUP_MARGIN = 0.05
+ECO_SETUP_MARGIN = -0.2

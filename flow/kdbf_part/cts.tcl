@@ -35,8 +35,10 @@ if {$::env(CLOCK_LEAF_BUFFER) ne ""} {
   estimate_parasitics -placement
 }
 
-# capture edges after the read edges, ahead of timing repair
-delay_capture_gates $::env(CAPTURE_CLOCK_MARGIN) $::env(CAPTURE_CLOCK_BUFFER) 4
+# the sinks' tail, then capture edges after the read edges, ahead of timing repair
+speed_late_leaves [ord::get_db_block] clk clkbuf $::env(CLOCK_LATE_MARGIN) $::env(CLOCK_LATE_BUFFER) 3
+estimate_parasitics -placement
+delay_capture_gates $::env(CAPTURE_CLOCK_MARGINS) $::env(CAPTURE_CLOCK_BUFFER) 8
 detailed_placement
 estimate_parasitics -placement
 

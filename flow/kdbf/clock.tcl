@@ -266,46 +266,89 @@ proc tap {pin_name flops target cell name} {
     [get_full_name $output] [mean_of $pins] $before]
 }
 
-# Each partition's clock pin behind delay cells until its flops' mean arrival, the pin's arrival plus the partition's
-# own mean, stands the offset from the top's own flops' mean; coarse cells first, and a cell that overshoots stays
-# only where it brings the mean nearer. Arrivals are without derates, as mean_arrival leaves them
-proc align_partition_clocks {port master offset part_mean kinds} {
+# The partitions' clock pins behind delay cells until their flops' mean arrival, a pin's arrival plus the partition's
+# own mean, stands the offset from the top's own flops' mean. Every partition takes the same cells, so that no copy
+# comes later than the others: coarse cells first, and a cell stays only where it brings the copies' average nearer;
+# then the pins' own drivers are sized to the nearest.
+# Arrivals are without derates, as mean_arrival leaves them
+proc partition_average {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc align_partition_clocks {port master offset part_mean kinds trims} {
   set block [ord::get_db_block]
   set want [expr {[mean_arrival $port] + $offset - $part_mean}]
-  foreach part [get_cells -filter "ref_name == $master"] {
-    set name [get_full_name $part]
-    set pin_name $name/$port
-    set before [get_property [get_pins $pin_name] arrival_max_rise]
-    set count 0
-    foreach kind $kinds {
-      while {[set arrival [get_property [get_pins $pin_name] arrival_max_rise]] < $want} {
-        set base [string map {/ _} $pin_name]_align$count
-        insert_buffer -buffer_cell $kind -load_pins [get_pins $pin_name] -buffer_name $base -net_name $base
-        estimate_parasitics -placement
-        set after [get_property [get_pins $pin_name] arrival_max_rise]
-        if {abs($after - $want) > abs($arrival - $want)} {
-          set iterm [$block findITerm $pin_name]
+  set pins [lmap part [get_cells -filter "ref_name == $master"] {string cat [get_full_name $part] / $port}]
+  set before [partition_average $pins]
+  set added {}
+  foreach kind $kinds {
+    while {[set average [partition_average $pins]] < $want} {
+      set step [llength $added]
+      foreach pin $pins {
+        set base [string map {/ _} $pin]_align$step
+        insert_buffer -buffer_cell $kind -load_pins [get_pins $pin] -buffer_name $base -net_name $base
+      }
+      estimate_parasitics -placement
+      if {abs([partition_average $pins] - $want) > abs($average - $want)} {
+        foreach pin $pins {
+          set iterm [$block findITerm $pin]
           set inner [$iterm getNet]
-          set driver NULL
-          foreach candidate [$inner getITerms] {
-            if {[$candidate isOutputSignal]} {
-              set driver [$candidate getInst]
-            }
-          }
-          set outer [[$driver findITerm A] getNet]
+          set cell [driver_of $inner]
+          set outer [[$cell findITerm A] getNet]
           $iterm disconnect
           $iterm connect $outer
-          odb::dbInst_destroy $driver
+          odb::dbInst_destroy $cell
           odb::dbNet_destroy $inner
-          estimate_parasitics -placement
-          break
         }
-        incr count
+        estimate_parasitics -placement
+        break
+      }
+      lappend added $kind
+    }
+  }
+
+  # the buffers that drive the pins alone then take whichever size brings the average nearest, since one more cell
+  # moves it by 0.06 ns or more
+  set drivers {}
+  foreach pin $pins {
+    set net [[$block findITerm $pin] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
       }
     }
-    puts [format "clock: %s behind %d delay cells, %.3f ns to %.3f ns, %.3f wanted" $pin_name $count $before \
-      [get_property [get_pins $pin_name] arrival_max_rise] $want]
+    if {$loads == 1} {
+      lappend drivers [driver_of $net]
+    }
   }
+  set best ""
+  if {[llength $drivers] == [llength $pins]} {
+    set best_gap [expr {abs([partition_average $pins] - $want)}]
+    set originals [lmap driver $drivers {[$driver getMaster] getName}]
+    foreach kind $trims {
+      foreach driver $drivers {
+        $driver swapMaster [[ord::get_db] findMaster $kind]
+      }
+      estimate_parasitics -placement
+      set gap [expr {abs([partition_average $pins] - $want)}]
+      if {$gap < $best_gap} {
+        set best $kind
+        set best_gap $gap
+      }
+    }
+    foreach driver $drivers original $originals {
+      $driver swapMaster [[ord::get_db] findMaster [expr {$best eq "" ? $original : $best}]]
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "clock: partition clock pins behind %s, drivers %s, %.3f ns to %.3f ns on average, %.3f wanted" \
+    [expr {[llength $added] ? [join $added {, }] : "no cell"}] [expr {$best eq "" ? "as built" : $best}] $before \
+    [partition_average $pins] $want]
 }
 
 # A macro's clock pin taken up the tree, one buffer a level: its leaf buffer moves, where the leaf drives that pin

@@ -163,6 +163,7 @@ CLOCK_TARGET = 4.87
 # within 0.106 ns of the die's mean (doc/plan.rst, Speed grade)
 PART_CLOCK_OFFSET = -0.03
 PART_CLOCK_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+PART_CLOCK_TRIMS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 # the PHY's clock pin this many buffers higher in the tree than the tree builder put it: with its fixed 1.1 ns
 # insertion it was the latest sink at the fast corner, 0.808 ns after the earliest SRAM on the later Liberty
 PHY_CLOCK_PIN = u_phy/CCLK

@@ -63,7 +63,8 @@ unset_case_analysis [get_ports scan_mode]
 
 # the partitions' flops against the top's own, by the partition's mean sink as its final layout reports it
 set part_mean [lindex [split [string trim [read [open $::env(PART_VIEWS)/clock_mean.txt]]]] 0]
-align_partition_clocks clk $::env(PART) $::env(PART_CLOCK_OFFSET) $part_mean $::env(PART_CLOCK_CELLS)
+align_partition_clocks clk $::env(PART) $::env(PART_CLOCK_OFFSET) $part_mean $::env(PART_CLOCK_CELLS) \
+  $::env(PART_CLOCK_TRIMS)
 
 # the PHY's own insertion is fixed, so at the fast corner its clock pin is the die's latest sink; it is taken up the
 # tree to keep the spread from the earliest SRAM under its limit there

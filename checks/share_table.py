@@ -64,7 +64,7 @@ def main():
     lines = []
     if args.layouts:
         lines.append(f"top's share of each partition port budget, flat timing on {args.layouts}")
-    lines.append(f"budget {args.budget:.1f} ns at most, earliest 0.0 ns at least, from the partition's mean clock "
+    lines.append(f"budget {args.budget:.2f} ns at most, earliest 0.0 ns at least, from the partition's mean clock "
                  "arrival")
     lines.append("")
     lines.append("  ".join(name.ljust(width) for name, width in zip(header, widths)))

@@ -46,8 +46,11 @@ north edge or reset synchronizer to a partition pin    2,200 um  die height less
 Budgets
 -------
 
-Each budget is half the period, 4.0 ns, in both directions. The top's share of every port stays below it, and the
-partition keeps 8.0 - 4.0 - 0.24 = 3.76 ns for its side of the path, setup or clock to output included. In the first
+Each budget is half the core clock's period in both directions: 4.0 ns at the specification's 8.0 ns, and 3.75 ns at
+grade 133 (7.5 ns). The top's share of every port stays below it, and the partition keeps 8.0 - 4.0 - 0.24 = 3.76 ns
+for its side of the path at 8.0 ns, or 7.5 - 3.75 - 0.24 = 3.51 ns at 7.5 ns, setup or clock to output included. The
+constraints take the period from ``PERIOD`` (8.0 ns when it is unset), so one file serves both grades, and mode
+``shift`` keeps the same delays. The table gives the budgets at 8.0 ns. In the first
 synthesized partition the longest such side is the FIFO read logic behind ``cq_ready``, at 1.6 ns on the slow Liberty
 without wires.
 
@@ -215,6 +218,31 @@ u_part3    ``scan_out``                out  shift  2.738       0.631          2.
 Every share stays within the 4.0 ns budget, the largest being 3.824 ns (``cq_ready`` into ``u_part3``, slow) and, in
 mode ``shift``, 3.721 ns (``scan_en`` into ``u_part2``). Every earliest arrival is at or above 0.0 ns, the smallest
 being 0.006 ns on ``scan_in`` of ``u_part1`` at the fast corner.
+
+Release 1.5
+~~~~~~~~~~~
+
+On release 1.5's layouts (top 9f7df6209094, partition 8a245a38371f) every share stays within both grades' budgets.
+The largest is 3.645 ns (``scan_en`` into ``u_part3``, mode ``shift``, slow), 0.105 ns under grade 133's 3.75 ns, and
+the least earliest arrival is 0.072 ns (``bw_*`` into ``u_part2``, fast). The shares do not depend on the period, so
+``make check-budgets`` holds one measurement to 4.0 ns and to 3.75 ns, and the hand-off carries a table for each grade
+(``kdbf_part_budgets_125.txt``, ``kdbf_part_budgets_133.txt``).
+
+Scan ports' reference
+~~~~~~~~~~~~~~~~~~~~~
+
+The scan ports' delays count from the mean clock arrival, like every other port's, and the constraints take it as the
+arrival at the register nearest that mean. A fixed register cannot stand in for it, since the sign-off holds every
+port's delays to the mean arrival at each corner. A register elsewhere in the design therefore moves a scan share
+only by changing which register is nearest the mean: a new register clocked nearer the mean, or one whose clock moves
+across it. The new pick arrives within the spacing of the arrivals at the mean, which is 1 ps or less in the flat sink report, so the
+share moves through the common-path credit alone. The clock path that the reference shares with the partition's
+register is credited at 10% of its delay (the 5% early and late derates), so a new pick can move a share by at most
+10% of the partition clock pin's arrival less the root segment that every sink shares: 0.36 ns at the slow corner
+and 0.15 ns at the fast one. Release 1.3 saw one such change, of 34 ps (``runs/release-1.3.rst``). The largest scan
+share of release 1.5 keeps 0.105 ns under grade 133's budget and 0.355 ns under grade 125's, so a new pick of the
+worst kind could take the slow corner's ``scan_en`` share over 3.75 ns, and ``make check-budgets`` is the check that
+would show it.
 
 Scan inputs of the lower placements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -583,3 +583,112 @@ change of half, and the gates' enables come from registers with over 5 ns to spa
      - The goal stands at 186.5 mW as specified. The SRAM figures are the sign-off's, and the estimate by access is
        given beside them.
      - ``runs/power-1.3.rst`` (What was not measured), ``runs/release-1.4.rst``
+
+Release 1.5
+-----------
+
+Release 1.5 adds grade 133, the core clock at 7.5 ns, to the specification's 8.0 ns on the same layouts
+(:doc:`plan`, Speed grade). This review read the plan, the constraints, the sign-off configuration and the flow's
+changes against the specification, and worked them through the cycle of a COEFS load, a dwell change, an abort and
+the ping-pong swap, the first cycle after each reset, scan shift and capture through moved clock cells, hold on the
+re-skewed leaves, the insertion cap and spread, the lane column's density, the power per cycle and every constraint
+with ``PERIOD`` unset. The RTL is unchanged, so no cycle between core-clock events moves, and with ``PERIOD`` unset or
+8.0 every constraint is release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The locked testbench accepts a write latency of 59 to 60 core cycles (61 to 62 at gate 0). At 7.5 ns the lane
+       FIFO's word-clock edge comes one core cycle later, so every run fails at grade 133, and the checks that need
+       the testbench at 7.5 ns (gate-level runs, coverage, mutants, power, IR drop) cannot pass there.
+     - high
+     - The design keeps its latency, 60 to 61 cycles (62 to 63 at gate 0) at 7.5 ns, within the specification's 100.
+       :doc:`interface` gives the count of each grade, and the controller tags range gates by its grade's count. The
+       checks of grade 133 that need the testbench are listed as open, and grade 125 runs them on the same netlists.
+     - ``signoff run signoff/kdbf_part.toml -D grade=133 --only bench``: in every run the first error is the
+       latency judgement at the run's last cycle, after every sample, status word and pulse was checked without
+       error (``runs/release-1.5.rst``)
+   * - R2
+     - ``make signoff`` ran only the default grade, and the supply check read the top's LVS extraction under a path
+       that the grade's run name moved.
+     - high
+     - ``make signoff`` runs both grades, the partition's run ahead of the top's, and the supply check reads grade
+       125's extraction.
+     - ``make signoff`` from a fresh clone
+   * - R3
+     - Taking an SRAM's clock buffer up the tree moves every load of that buffer, and adds a long branch to a net
+       that feeds much of the tree.
+     - medium
+     - The step is not kept (plan, T1): it also put the fast corner's spread over 0.8 ns.
+     - the clock report's SRAM table (``sram_clock.txt``), ``make check-clock``
+   * - R4
+     - The capture margin is read with the late derate on both clock paths, while setup takes the capture clock
+       early, so 0.12 ns measured can leave less than the read needs in its worst case.
+     - medium
+     - The margin is only a lower bound. The read is judged by the sign-off's setup check at 7.5 ns on the capture
+       registers, with their clocks as built.
+     - sign-off ``slack`` at grade 133, the stage report ``sram_clock.txt``
+   * - R5
+     - The top's late-leaf threshold took its mean over every clock, the word-clock flops included.
+     - medium
+     - The mean counts only the flops of ``clk``.
+     - the stage log (``clock leaves: round``)
+   * - R6
+     - Nothing in the flow aimed the die's mean at 4.65 ns or its latest sink at 5.05 ns, and the checks hold only
+       the specification's 5.1 ns and 0.5 ns.
+     - medium
+     - The partitions' clock pins are aligned against the top's flops, the PHY's pin moved up, and the trunk's
+       target set; the release record gives both margins on both Liberty revisions.
+     - ``make check-clock`` and ``make report-interface``, each on both Liberty revisions
+   * - R7
+     - The output ports meet at the top alone but are judged flat, against the die's mean arrival.
+     - medium
+     - Flat timing runs at both grades.
+     - ``make check-flat-133``, ``make report-interface-133``
+   * - R8
+     - Faster, earlier or later clock leaves take hold margin from some paths, in mode ``func`` and in scan shift.
+     - medium
+     - Hold repair runs after every clock change at both levels.
+     - sign-off ``slack`` (hold, func and shift, fast corner), ``make check-flat`` at the fast corner
+   * - R9
+     - The plan accepted the later Liberty 0.3 ns short at 7.5 ns.
+     - medium
+     - Grade 133 is signed off on the platform's Liberty, as grade 125; the later Liberty's figure at 7.5 ns is
+       recorded, and its margin of +0.2 ns is held at 8.0 ns.
+     - ``make check-flat-133 CELL_LIB_REVISION=kit``, ``make check-flat CELL_LIB_REVISION=kit``
+   * - R10
+     - The larger cells and faster leaves raise the energy per cycle at 8.0 ns, where the partition's goal leaves 3%.
+     - low
+     - Measured at 8.0 ns on the workload; grade 133's figure is estimated from it, since its workload cannot run.
+     - sign-off ``goals`` at grade 125, ``runs/release-1.5.rst``
+   * - R11
+     - Mode ``shift`` takes its port delays from the functional period, so grade 133 holds the scan shares to
+       3.75 ns though shift runs at 40 ns in both grades.
+     - low
+     - Kept: the budgets stay half the functional period in every mode, and the scan shares fit 3.75 ns.
+     - ``make check-budgets`` (both grades' tables)
+   * - R12
+     - Cycle counts that stand for word-clock time keep less room at 7.5 ns: the deskew's skew limit of 24 cycles
+       leaves one cycle beyond 8 word-clock cycles of skew (three at 8.0 ns).
+     - low
+     - Listed as a weakness of grade 133. The testbench's skew run at 7.5 ns checks every sample and status word
+       without error before the latency judgement at its end.
+     - ``signoff run signoff/kdbf.toml -D grade=133 --only bench`` (run ``test=skew``)
+   * - R13
+     - The plan's budgets, the run records and the documents still gave 8.0 ns figures.
+     - low
+     - :doc:`budgets`, :doc:`interface`, ``runs/release-1.5.rst`` and ``runs/runs.csv`` give both grades.
+     - this review
+   * - R14
+     - The spare planner's fallback can put the corner-turn buffer's cluster far from its unit, and the channels
+       filled to 63% may crowd their mouths.
+     - low
+     - The fallback takes the movable cell nearest the unit's centre.
+     - ``make check-floorplan-kdbf_part`` (spares where planned, reach), sign-off ``routing`` and ``drc``

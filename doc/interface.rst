@@ -127,16 +127,19 @@ snapshot's words on its lane, and it ends with the edge at which the partitions'
 (local beams 2 and 3), the last steered beams written for that snapshot. All four partitions take the pair at the
 same edge, and the first pair one edge earlier.
 
-=====================  ==========
-gate                   cycles
-=====================  ==========
-0, the window start    61 or 62
-1 to N-1               59 or 60
-=====================  ==========
+=====================  ====================  ====================
+gate                   ``clk`` at 8.0 ns     ``clk`` at 7.5 ns
+=====================  ====================  ====================
+0, the window start    61 or 62              62 or 63
+1 to N-1               59 or 60              60 or 61
+=====================  ====================  ====================
 
 Gate 0 waits two cycles in the deskew for the decoder's window decision. The word clock is asynchronous to ``clk``,
 so each count depends by one cycle on the phase at which the lane FIFO's write pointer reaches the core domain. Every
-other stage has a fixed length. The specification's limit of 100 cycles is held against the largest count, 62.
+other stage has a fixed length. The lane FIFO takes a word on the word clock's second edge after the PHY puts it out,
+about 40 ns, which takes four or five core-clock edges at 8.0 ns and five or six at 7.5 ns, so the count at the faster grade is one
+cycle more. The controller tags range gates by the count of its grade. The specification's limit of 100 cycles is held
+against the largest count, 63.
 
 Coefficient changes
 -------------------

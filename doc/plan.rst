@@ -727,6 +727,84 @@ Capture edges
   flat timing covers, and every capture register stays under the 5.1 ns insertion cap, which the sink report
   covers.
 
+Speed grade
+-----------
+
+From release 1.5 the same layouts sign off at two grades of the core clock ``clk`` in mode ``func``: grade 125 at the
+specification's 8.0 ns and grade 133 at 7.5 ns. Everything else stays as specified: ``wclk`` at 20.0 ns, scan shift at
+40.0 ns, the uncertainties, 5% OCV, the descriptor and output delays of 3.2 and 4.0 ns with the neighbours' 0.5 ns
+offset, the PHY's CFG setup and hold behind its 1.1 ns insertion, the 5.1 ns insertion cap and 0.8 ns spread, and every
+interface and register. Every cycle count between core-clock events stays. Only counts that start at a word of the
+PHY move: the latency takes one cycle more at 7.5 ns (:doc:`interface`, Latency), since the lane FIFO takes a word
+about 40 ns after the PHY puts it out. The constraints take the period from ``PERIOD`` (8.0 ns when it is unset), the
+flow lays both levels out at 7.5 ns, and each sign-off configuration runs either grade (``-D grade=133``).
+``runs/speed-1.4.rst`` times release 1.4's layouts at 7.5 ns, and the changes below start from it.
+
+Budgets at 7.5 ns
+  * Partition ports: half the period, 3.75 ns, as the 4.0 ns of grade 125 (:doc:`budgets`). The partition keeps
+    7.5 - 3.75 - 0.24 = 3.51 ns for its side. Release 1.4's largest top share is 3.463 ns, within both budgets.
+  * Top ports: the specification's 3.2 ns and 4.0 ns with the 0.5 ns offset, as at 8.0 ns. An output register of
+    the merger keeps 7.5 - 4.0 - 0.24 = 3.26 ns to its port. Flat timing counts the port delays from the die's mean
+    arrival, which the partitions' sinks pull earlier than the top's own, so the flat figure is the one that binds.
+  * Word-clock crossings, the PHY lock and the link reset request: bounded by one core period, 7.5 ns.
+  * PHY settings: unchanged, 2.0 ns setup and 0.3 ns hold behind the PHY's 1.1 ns insertion; +0.59 ns at 7.5 ns in
+    release 1.4.
+  * Clock: the latest core-clock sink at most 5.05 ns on both cell Liberty revisions (5.1 ns cap), and the mean at
+    least 4.65 ns, 50 ps inside the neighbours' 0.5 ns offset. The later Liberty puts the latest sink about 0.044 ns
+    later, so without derates the latest sink may come at most 0.106 ns after the mean on the platform's Liberty,
+    where release 1.4 had 0.139 ns.
+  * Margin: flat setup on the kit's later Liberty at least +0.2 ns at 8.0 ns. Grade 133 is signed off on the
+    platform's Liberty, as grade 125, and the later Liberty's figure at 7.5 ns is recorded beside it.
+
+S1, the flow at 7.5 ns (lanes, sequencer select)
+  Synthesis, every repair and the routed sizing ECO aim at 7.5 ns. The lanes' multiplier, combine and accumulate
+  paths (-0.17, -0.12 and -0.03 ns at 7.5 ns in release 1.4) and the sequencer's half select (-0.19 ns, a fan-out
+  with a 1.0 ns slew) are depth the period allows. Repair keeps 0.15 ns in hand on the platform's Liberty. The routed
+  ECO, which only sizes cells, asks the later Liberty for -0.2 ns at 7.5 ns, which is +0.3 ns at 8.0 ns. Synthesis at
+  7.5 ns takes about 0.4% more cell area.
+
+S2, capture edges (SRAM read)
+  The 512x64's read needs its capture edge at least 0.13 ns after its clock at 7.5 ns in its worst case, and a capture
+  edge later than the partition's other sinks becomes its latest sink. The capture gates of the 512x64 SRAMs are
+  delayed in steps of one ``sg13g2_buf_1`` until each capture register comes at least 0.12 ns after its SRAM. The
+  64x64's read keeps 1.4 ns, so its capture registers only follow the SRAM.
+
+S3, room in the channels
+  The cells of the 7.5 ns synthesis did not fit the density caps (global placement at 100.6% of the capped rows).
+  The pin channels between the SRAMs, which hold the capture registers, the write drivers and part of the lanes'
+  input logic, are filled to 63% in place of 60%. The lane column keeps its cap of 59% and its check of 65% in any
+  100 um window.
+
+S4, late clock leaves
+  Once the clock is propagated, each leaf whose latest clock pin comes more than a margin after the mean of the
+  level's core-clock flops is made faster: a leaf that C3 resized gets its size back, any other becomes
+  ``sg13g2_buf_16``, and one that already is gets its parent made so. The margin is 0.08 ns in the partition and
+  0.05 ns at the top.
+
+S5, the partitions against the top's flops
+  The tree builder balances a partition's clock pin by the insertion of its timing view, which left the partitions'
+  flops 0.14 ns earlier than the top's own and the die's mean 0.21 ns before its latest sink. After the trunk, each
+  partition's clock pin takes delay cells until the pin's arrival plus the partition's own mean sink (written by the
+  partition's final stage) stands 0.03 ns before the top flops' mean. The trunk's target then puts the die's mean
+  between 4.65 and 4.70 ns.
+
+Power
+  Power per cycle rises with the larger cells of S1 and the leaves of S4: the goals allow 32.5 mW a partition and
+  188.2 mW at the top at 8.0 ns (release 1.4: 31.547 and 183.95 mW), and 34.6 and 198.0 mW at 7.5 ns, grade 125's
+  energy per cycle over the shorter cycle.
+
+Tried and not kept
+  R1, one capture register a pair. Each pair of corner-turn SRAMs (A0 and A1, B0 and B1) is read one half at a time,
+  so a select ahead of one capture register a pair would take the half select off the lanes' inputs (the -0.19 ns
+  class) and save 128 flip-flops a partition. Laid out at 7.5 ns, it met timing (+0.31 ns), but the read path took
+  the select (0.25 to 0.38 ns after the SRAM), and the partition's cells fell to 61.7% of the frozen outline's rows,
+  under the specification's 62% utilization, with the lane column's densest window at 64.1%. The release keeps
+  release 1.4's RTL.
+
+  T1, SRAM clocks up the tree. Taking each SRAM's clock buffer two buffers up the tree gave the read 0.15 to 0.23 ns
+  more, but the SRAMs then became the die's earliest sinks, and the spread at the fast corner, where the PHY's fixed
+  1.1 ns insertion makes it the latest sink, reached 0.857 to 0.896 ns against the 0.8 ns limit.
+
 PHY views
 ---------
 

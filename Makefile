@@ -290,31 +290,33 @@ release-%:
 	done; exit $$status
 
 # the faster grade's breakdown of release 1.4's layouts: each level's setup paths at 7.5 ns by class, on its own
-# views and flat on both cell Liberty revisions (runs/speed-1.4.rst)
-SPEED_DIR = build/speed-1.4
-SPEED_PERIOD = 7.5
+# views and flat on both cell Liberty revisions (runs/speed-1.4.rst); speed-1.5 does the same for this release's
+# layouts at both grades (runs/release-1.5.rst)
 SPEED_WINDOW = 1.5
-SPEED_PART = $(call release_layout,1.4,kdbf_part)
-SPEED_TOP = $(call release_layout,1.4,kdbf)
 SPEED_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SPEED_SRAM_LIBS = $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
   $(SPEED_PLATFORM_LIB)/$(sram)_slow_1p08V_125C.lib)
-speed_level = PERIOD=$(SPEED_PERIOD) BD_SLACK=$(SPEED_WINDOW) BD_OUT=$(SPEED_DIR)/$(1).tsv BD_LIBS="$(2)" \
+speed_level = PERIOD=$(5) BD_SLACK=$(SPEED_WINDOW) BD_OUT=$(6)/$(1).tsv BD_LIBS="$(2)" \
   BD_ODB=$(3)/6_final.odb BD_SPEF=$(3)/6_final_slow.spef BD_SDC=$(4) $(PNR_RUN) scripts/timing_breakdown.tcl \
-  > $(SPEED_DIR)/$(1).log 2>&1 || { tail -5 $(SPEED_DIR)/$(1).log; exit 1; }
-speed_flat = $(MAKE) --no-print-directory speed-flat-run CELL_LIB_REVISION=$(1) FLAT_TOP_DIR=$(SPEED_TOP) \
-  FLAT_PART_DIR=$(SPEED_PART) SPEED_NAME=flat_$(1)
+  > $(6)/$(1).log 2>&1 || { tail -5 $(6)/$(1).log; exit 1; }
+speed_flat = $(MAKE) --no-print-directory speed-flat-run CELL_LIB_REVISION=$(1) FLAT_TOP_DIR=$(2) \
+  FLAT_PART_DIR=$(3) SPEED_NAME=flat_$(1) SPEED_PERIOD=$(4) SPEED_DIR=$(5)
+# part, top, flat on the platform's and on the later Liberty, and the summary: layouts, period, folder
+speed_all = mkdir -p $(4) && \
+  BD_FROM="u_ct.captured_* u_coef.captured*" $(call speed_level,part,$(SPEED_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SPEED_SRAM_LIBS),$(1),constraints/kdbf_part.func.sdc,$(3),$(4)) && \
+  $(call speed_level,top,$(SPEED_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib views/slink_phy/slink_phy_slow.lib $(2)/part/kdbf_part_slow.lib,$(2),constraints/kdbf.func.sdc,$(3),$(4)) && \
+  $(call speed_flat,platform,$(2),$(1),$(3),$(4)) && \
+  $(call speed_flat,kit,$(2),$(1),$(3),$(4)) && \
+  for entry in part:part top:top flat:flat_platform flat:flat_kit; do \
+    $(PYTHON) scripts/timing_breakdown.py $${entry%%:*} $(4)/$$(echo $$entry | cut -d: -f2).tsv || exit 1; echo; \
+  done | tee $(4)/summary.txt; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: speed-1.4 speed-flat-run
+.PHONY: speed-1.4 speed-1.5 speed-flat-run
 speed-1.4: release-1.4
-	@mkdir -p $(SPEED_DIR)
-	BD_FROM="u_ct.captured_* u_coef.captured*" $(call speed_level,part,$(SPEED_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SPEED_SRAM_LIBS),$(SPEED_PART),constraints/kdbf_part.func.sdc)
-	$(call speed_level,top,$(SPEED_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib views/slink_phy/slink_phy_slow.lib $(SPEED_TOP)/part/kdbf_part_slow.lib,$(SPEED_TOP),constraints/kdbf.func.sdc)
-	$(call speed_flat,platform)
-	$(call speed_flat,kit)
-	@for entry in part:part top:top flat:flat_platform flat:flat_kit; do \
-	  $(PYTHON) scripts/timing_breakdown.py $${entry%%:*} $(SPEED_DIR)/$${entry##*:}.tsv || exit 1; echo; \
-	done | tee $(SPEED_DIR)/summary.txt
+	$(call speed_all,$(call release_layout,1.4,kdbf_part),$(call release_layout,1.4,kdbf),7.5,build/speed-1.4)
+
+speed-1.5: kdbf_part-abstract kdbf-final
+	$(foreach period,7.5 8.0,$(call speed_all,$(LAYOUT_kdbf_part),$(LAYOUT_kdbf),$(period),build/speed-1.5/$(period)) &&) true
 
 speed-flat-run:
 	$(call flat_env,func,slow) PERIOD=$(SPEED_PERIOD) BD_SLACK=$(SPEED_WINDOW) BD_OUT=$(SPEED_DIR)/$(SPEED_NAME).tsv \

@@ -213,7 +213,7 @@ views           source
 ==============  ==================================================================================================
 cells           the flow platform's copy of the kit's Liberty (revision 0.1.3), which the sign-off reads, or with
                 ``CELL_LIB_REVISION=kit`` the kit's own later files (0.1.4), whose wider pin capacitance ranges
-                read slower, into ``build/flat/kit``
+                read slower, into ``build/flat/<grade>/kit``
 SRAMs           the kit's Liberty, the fast view characterized at -55 C
 PHY             ``views/slink_phy``
 ==============  ==================================================================================================
@@ -228,7 +228,7 @@ parasitics                 every driver on a net has parasitics, and they reach 
 =========================  ===========================================================================================
 
 Each setup and hold line also gives the total negative slack, the number of failing endpoints and the worst slack of
-the paths through a partition pin other than its clock. ``build/flat/<mode>_<corner>/summary.txt`` lists the worst of
+the paths through a partition pin other than its clock. ``build/flat/<grade>/<mode>_<corner>/summary.txt`` lists the worst of
 those paths into and out of the partitions with the level at each end. The files beside it hold the worst paths in
 full, overall (``setup.txt``, ``hold.txt``) and across the partition edge (``setup_into.txt``, ``setup_out_of.txt``
 and the same for hold).
@@ -258,7 +258,7 @@ latest          the latest arrival is at most 5.1 ns
 spread          the spread is at most 0.8 ns
 ==============  ======================================================================================================
 
-``build/flat/clock/clock_report.txt`` gives the earliest and latest arrival of each kind of sink with and without
+``build/flat/125/clock/clock_report.txt`` gives the earliest and latest arrival of each kind of sink with and without
 derates, the 20 sinks furthest outside the window, the clock loads that are neither tree cells nor sinks, and the
 arrivals at the registers that meet the ``desc_`` and ``out_`` ports against the 5.1 ns of the neighbours'
 registers. ``sinks.txt`` lists every sink with its early and late arrival with and without derates.
@@ -266,9 +266,10 @@ registers. ``sinks.txt`` lists every sink with its early and late arrival with a
 Running the timing checks
 -------------------------
 
-``make check-flat`` runs the four sessions of flat timing, and ``make check-clock`` the clock report. Both are part
+``make check-flat`` runs the four sessions of flat timing at grade 125 (``GRADE=133`` or ``make check-flat-133`` at
+7.5 ns), and ``make check-clock`` the clock report, whose arrivals do not depend on the period. Both are part
 of ``make checks``, and so of ``make ci`` and ``make signoff``, after the top's final stage. Both read only
-the files that the flows wrote and write into ``build/flat``, and each session runs in the layout tool
+the files that the flows wrote and write into ``build/flat/<grade>``, and each session runs in the layout tool
 (``PNR_RUN`` of ``tools/tools.mk``) on 4 threads, in under 10 s. Their inputs and limits are variables of
 ``checks/timing.mk``, so that another netlist, constraint file or output folder can be named on the command line.
 An input that is missing fails, and so does a session that stops before its last rule.
@@ -317,7 +318,7 @@ with::
      > build/flat/bad/delayed.v
    make -k check-clock check-flat FLAT_TOP_NETLIST=build/flat/bad/delayed.v FLAT_DIR=build/flat/bad
    cp constraints/kdbf.ports.sdc constraints/kdbf.crossings.sdc build/flat/bad/sdc/
-   sed 's/-period 8.0/-period 7.5/' constraints/kdbf.func.sdc > build/flat/bad/sdc/kdbf.func.sdc
+   sed 's/-period 8.0/-period 7.5/' constraints/kdbf.func.sdc > build/flat/bad/sdc/kdbf.func.sdc   # before release 1.5
    make check-flat FLAT_SDC_func=build/flat/bad/sdc/kdbf.func.sdc FLAT_MODES=func FLAT_CORNERS=slow \
      FLAT_DIR=build/flat/bad/period
 
@@ -395,7 +396,7 @@ second: the scan chain runs from that register into ``u_phy_ctrl.cfg_eq[15]``, a
 Supply nets
 -----------
 
-``checks/supply_nets.py`` reads the top's extraction from the sign-off's LVS folder (``build/signoff/kdbf/lvs``)
+``checks/supply_nets.py`` reads the top's extraction from grade 125's LVS folder (``build/signoff/kdbf-125/lvs``)
 and the final DEF. It finds each supply's pins among the extracted ports by their position, joins the extraction's
 merged nodes into nets, and lists the instance pins on each supply's net. It fails when two supplies share a net, or
 when AVDD or AVSS reaches any pin but its own name. ``tests/cases/supply_short.sh`` adds one merge of the PHY's

@@ -662,7 +662,8 @@ with ``PERIOD`` unset. The RTL is unchanged, so no cycle between core-clock even
      - medium
      - Grade 133 is signed off on the platform's Liberty, as grade 125; the later Liberty's figure at 7.5 ns is
        recorded, and its margin of +0.2 ns is held at 8.0 ns.
-     - ``make check-flat-133 CELL_LIB_REVISION=kit``, ``make check-flat CELL_LIB_REVISION=kit``
+     - ``make check-flat CELL_LIB_REVISION=kit`` at 8.0 ns; ``make check-flat-133 CELL_LIB_REVISION=kit`` reads the
+       later Liberty at 7.5 ns, a figure recorded in ``runs/release-1.5.rst`` and not a check that grade 133 passes
    * - R10
      - The larger cells and faster leaves raise the energy per cycle at 8.0 ns, where the partition's goal leaves 3%.
      - low

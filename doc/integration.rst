@@ -155,19 +155,21 @@ Currents
 ~~~~~~~~
 
 The figures are averages over the testbench's ``workload`` run at the typical corner (1.2 V), from the sign-off's
-power check. The PHY's figures are the supply currents of the specification, which its views state as leakage, and
-each partition counts with its own workload run, so all of them are estimates. The top's own figure is the
-sign-off's total of 183.95 mW less the four partitions (126.19 mW) and the PHY (42.0 mW).
+power check of grade 125. The PHY's figures are the supply currents of the specification, which its views state as
+leakage, and each partition counts with its own workload run, so all of them are estimates. The top's own figure is the
+sign-off's total of 183.84 mW less the four partitions (125.77 mW) and the PHY (42.0 mW). At grade 133 the same cycles
+take 7.5 ns, and the testbench's runs cannot give the power there (``runs/release-1.5.rst``): its internal and
+switching power are scaled from grade 125's by 8/7.5.
 
-==========  =====================  ==========  ==========  ==================================================
-supply      consumer               power       current     run
-==========  =====================  ==========  ==========  ==================================================
-VDD         top's own cells        15.8 mW     13.1 mA     release 1.4 top, whole sign-off
-VDD         each partition         31.5 mW     26.3 mA     release 1.4 partition, whole sign-off
-VDD         PHY                    18.0 mW     15 mA       specification
-VDD         block                  160.0 mW    133 mA      sum of the above
-AVDD        PHY                    24.0 mW     20 mA       specification
-==========  =====================  ==========  ==========  ==================================================
+==========  =====================  ===================  ===================  ===================================
+supply      consumer               grade 125 (8.0 ns)   grade 133 (7.5 ns)   run
+==========  =====================  ===================  ===================  ===================================
+VDD         top's own cells        16.1 mW, 13.4 mA     17.1 mW, 14.3 mA     release 1.5 top, whole sign-off
+VDD         each partition         31.4 mW, 26.2 mA     33.5 mW, 27.9 mA     release 1.5 partition, whole sign-off
+VDD         PHY                    18.0 mW, 15 mA       18.0 mW, 15 mA       specification
+VDD         block                  159.8 mW, 133 mA     169.3 mW, 141 mA     sum of the above
+AVDD        PHY                    24.0 mW, 20 mA       24.0 mW, 20 mA       specification
+==========  =====================  ===================  ===================  ===================================
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -180,34 +182,39 @@ drops of the two levels add.
 ======  ===============  =======  ==================  ==================================
 net     level            limit    static drop         run
 ======  ===============  =======  ==================  ==================================
-VDD     top              2.0%     0.104% (1.25 mV)    release 1.4 top, whole sign-off
-VSS     top              2.0%     0.126% (1.51 mV)    release 1.4 top, whole sign-off
-VDD     partition        1.0%     0.107% (1.28 mV)    release 1.4 partition, whole sign-off
-VSS     partition        1.0%     0.106% (1.27 mV)    release 1.4 partition, whole sign-off
-AVDD    PHY supply       2.0%     0.220% (2.63 mV)    release 1.4 top, whole sign-off
-AVSS    PHY supply       2.0%     0.252% (3.03 mV)    release 1.4 top, whole sign-off
+VDD     top              2.0%     0.389% (4.67 mV)    release 1.5 top, whole sign-off
+VSS     top              2.0%     0.097% (1.16 mV)    release 1.5 top, whole sign-off
+VDD     partition        1.0%     0.145% (1.74 mV)    release 1.5 partition, whole sign-off
+VSS     partition        1.0%     0.103% (1.23 mV)    release 1.5 partition, whole sign-off
+AVDD    PHY supply       2.0%     0.217% (2.60 mV)    release 1.5 top, whole sign-off
+AVSS    PHY supply       2.0%     0.249% (2.99 mV)    release 1.5 top, whole sign-off
 ======  ===============  =======  ==================  ==================================
 
-The VDD drops of the two levels add to 0.211% against the 3%.
+The drops are grade 125's. The top's worst VDD point is at the east end of the south strip, among the hold buffers of
+the output ports, 16 um above the VDD strap at y = 40 um. The VDD drops of the two levels add to 0.534% against the 3%.
+At grade 133 the currents are 6% higher, and the drops scale with them.
 
 Clock
 -----
 
 ``clk`` enters at the middle of the north edge and is driven, in the constraints, by ``sg13g2_buf_8``. It runs at
-8.0 ns (125 MHz) in operation and at 40.0 ns (25 MHz) in scan shift. A trunk of delay cells carries it down the spine
-to the root of the tree, so that every core-clock sink is clocked 4.45 to 4.85 ns after the port at the slow corner
-without derates. The sinks are every flip-flop of both levels, the clock pins of the 20 SRAMs, and the PHY's internal
-flops, counted at its ``CCLK`` pin plus 1.1 ns. With the 5% derates and common-path credit the latest arrival must
-stay at or below the specification's 5.1 ns and the spread at or below 0.8 ns.
+8.0 ns (125 MHz) or, at grade 133, 7.5 ns (133 MHz) in operation and at 40.0 ns (25 MHz) in scan shift. A trunk of
+delay cells carries it down the spine to the root of the tree, so that every core-clock sink is clocked 4.45 to
+4.85 ns after the port at the slow corner without derates. The sinks are every flip-flop of both levels, the clock
+pins of the 20 SRAMs, and the PHY's internal flops, counted at its ``CCLK`` pin plus 1.1 ns. With the 5% derates and
+common-path credit the latest arrival must stay at or below the specification's 5.1 ns and the spread at or below
+0.8 ns. The arrivals do not depend on the grade.
 
 =====================================  ===================  =================  ==========================
 figure                                 result               limit              run
 =====================================  ===================  =================  ==========================
-core-clock sinks                       16,096                                  release 1.4, clock report
-arrival without derates                4.469 to 4.762 ns    4.45 to 4.85 ns    release 1.4, clock report
-PHY internal flops, ``CCLK`` + 1.1 ns  4.508 ns             4.45 to 4.85 ns    release 1.4, clock report
-latest arrival with derates            5.001 ns             5.1 ns             release 1.4, clock report
-spread with derates                    0.464 ns             0.8 ns             release 1.4, clock report
+core-clock sinks                       16,094                                  release 1.5, clock report
+arrival without derates                4.513 to 4.764 ns    4.45 to 4.85 ns    release 1.5, clock report
+mean arrival                           4.655 ns             4.6 ns or later    release 1.5, interface
+latest arrival with derates            5.002 ns             5.1 ns             release 1.5, clock report
+the same on the later cell Liberty     5.040 ns             5.1 ns             release 1.5, clock report
+spread with derates, slow corner       0.411 ns             0.8 ns             release 1.5, clock report
+spread with derates, fast corner       0.742 ns             0.8 ns             release 1.5, clock report
 =====================================  ===================  =================  ==========================
 
 Neighbours
@@ -669,3 +676,32 @@ now written as two half-word writes in consecutive cycles. The partition therefo
 consecutive cycles, which the top's decoder meets, since each coefficient word takes two descriptor words
 (``doc/interface.rst``).
 
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of both levels that signs off at two grades of ``clk``, 8.0 ns and 7.5 ns
+(``runs/release-1.5.rst``). For the SoC it changes the following, and nothing else:
+
+=============================  ======================================================================================
+item                           change against release 1.4
+=============================  ======================================================================================
+grade 133                      ``clk`` at 7.5 ns with every other constraint as at 8.0 ns; the SDC of each level, mode
+                               and grade in the hand-off (``kdbf.func.133.sdc`` and so on), and the partition's port
+                               budgets at half the period, 3.75 ns, with a table for each grade
+latency                        one cycle more at 7.5 ns: 60 or 61 cycles, 62 or 63 for a window's gate 0
+                               (:doc:`interface`, Latency); the controller tags range gates by its grade's count
+LEF of both levels             equal but for antenna values: 130 of 133 partition pins and 134 of 148 top pins
+                               (``make compare-1.4``); size, class, pins, pin order, shapes and obstructions equal
+ports, pins, outline           0 changes at both levels, held by both sign-offs against release 1.4's layouts
+timing views                   the same arcs at both levels
+power                          159.8 mW from VDD (133 mA) at 8.0 ns, against 160.0 mW; about 169.3 mW (141 mA)
+                               at 7.5 ns
+clock                          latest sink 5.002 ns (5.040 ns on the kit's later cell Liberty), mean 4.655 ns,
+                               spread 0.742 ns at the fast corner
+GDS, netlists, SPEF            new
+=============================  ======================================================================================
+
+The RTL, the testbench, the workload case and every interface are release 1.4's. At grade 133 the testbench's
+latency window (59 to 60 cycles, its count at 8.0 ns) fails every run, so that grade's sign-off is open on the checks
+that need those runs; every timing, clock, grid and layout check of grade 133 passes.

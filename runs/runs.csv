@@ -208,3 +208,19 @@ kdbf-14-1,kdbf,6_final,0.307,0.000,0.083,,0,,runs/release-1.4.rst
 kdbf-14-2,kdbf,6_final,0.264,0.000,0.054,,0,,runs/release-1.4.rst
 kdbf-14-3,kdbf,6_final,0.216,0.000,0.048,,0,,runs/release-1.4.rst
 kdbf-14-4,kdbf,signoff,0.647,,0.115,,0,816944,runs/release-1.4.rst
+kdbf_part-15-1,kdbf_part,3_place,,,,,,,runs/release-1.5.rst
+kdbf_part-15-2,kdbf_part,6_final,0.310,,0.115,,,395700,runs/release-1.5.rst
+kdbf_part-15-3,kdbf_part,6_final,0.309,,0.077,,,401900,runs/release-1.5.rst
+kdbf_part-15-4,kdbf_part,6_final,0.259,,0.096,,,,runs/release-1.5.rst
+kdbf_part-15-5,kdbf_part,6_final,0.123,,0.104,,,,runs/release-1.5.rst
+kdbf_part-15-6,kdbf_part,6_final,0.097,,0.094,,,,runs/release-1.5.rst
+kdbf_part-15-7,kdbf_part,6_final,0.110,,0.102,,,407900,runs/release-1.5.rst
+kdbf_part-15-8,kdbf_part,signoff,0.132,,0.106,,0,402271,runs/release-1.5.rst
+kdbf_part-15-9,kdbf_part,6_final,0.108,,0.049,,,401500,runs/release-1.5.rst
+kdbf-15-1,kdbf,6_final,0.073,,0.049,,,,runs/release-1.5.rst
+kdbf-15-2,kdbf,6_final,,,,,,,runs/release-1.5.rst
+kdbf-15-3,kdbf,6_final,,,,,,,runs/release-1.5.rst
+kdbf-15-4,kdbf,6_final,,,,,,,runs/release-1.5.rst
+kdbf-15-5,kdbf,6_final,,,,,,,runs/release-1.5.rst
+kdbf-15-6,kdbf,6_final,,,,,,,runs/release-1.5.rst
+kdbf-15-7,kdbf,signoff,,,,,0,,runs/release-1.5.rst

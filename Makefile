@@ -233,7 +233,7 @@ ci-flow-kdbf_part:
 	$(KDBF_PART) $(CI_TARGET_kdbf_part)
 ci-flow-kdbf: ci-flow-kdbf_part
 	$(KDBF_PART) abstract gds
-	$(KDBF) $(CI_TARGET_kdbf)
+	$(KDBF) views $(CI_TARGET_kdbf)
 ci-level-%: ci-flow-%
 	status=0; \
 	  $(MAKE) --no-print-directory gate-$* CI_STAGE=$(CI_STAGE_$*) || status=1; \

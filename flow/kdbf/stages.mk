@@ -65,7 +65,7 @@ $(PART_LEF): $(PART_VIEWS)/part_views.sig
 	cp $(addprefix $(PART_SOURCE)/,$(PART_FILES)) $(PART_VIEWS)/
 	cp $(PART_SOURCE)/6_final.gds $(PART_GDS)
 	grep -m1 SIZE $@
-$(addprefix $(PART_VIEWS)/,$(filter %.lib,$(PART_FILES))) $(PART_GDS): $(PART_LEF) ;
+$(addprefix $(PART_VIEWS)/,$(filter %.lib,$(PART_FILES))) $(PART_VIEWS)/clock_mean.txt $(PART_GDS): $(PART_LEF) ;
 
 # synthesis, on the slow corner's cell Liberty unless the level names another revision
 SYNTH_LIB_FILES ?= $(SLOW_LIB_FILES)

@@ -876,4 +876,5 @@ release 1.4             The run rule of release 1.3 in ``kdbf_desc_dec``. Coeffi
                         split coefficient write in ``kdbf_coef_store``, ``kdbf_pc_seq`` and ``kdbf_sram_64x64``,
                         and clock gates on the SRAMs' capture registers in ``kdbf_ct_buffer`` and
                         ``kdbf_coef_store``, for the power budget (Power budget, ``runs/power-1.3.rst``).
+release 1.5             No RTL change. Release 1.4's RTL is laid out afresh at 7.5 ns for grade 133 (Speed grade).
 ======================  ============================================================================================

@@ -64,9 +64,9 @@ partition pins, by the views               > 1.5     0      0
 
 Flat, both levels:
 
-=============================================  ===============  ==================
+=============================================  ================  ===================
 class                                          platform Liberty  later Liberty 0.1.4
-=============================================  ===============  ==================
+=============================================  ================  ===================
 partition: lane multiplier, products           -0.171            -0.449
 partition: lane multiplier, complex combine    -0.120            -0.445
 partition: sequencer control to lane input     -0.190            -0.436
@@ -78,7 +78,7 @@ top: merger and output ports                   -0.076            -0.028
 top: PHY CFG                                   +0.594            +0.570
 top: descriptor ports                          +1.101            +1.012
 across the partition pins                      > 1.5             > 1.5
-=============================================  ===============  ==================
+=============================================  ================  ===================
 
 The output ports read worse flat than at the top alone, because flat timing counts their delays from the mean
 arrival of all core-clock sinks, the partitions' included. The partition port shares do not depend on the period:
@@ -97,7 +97,8 @@ What bounds the grade
 * The SRAM read. The 512x64's clock to A_DOUT is 6.31 to 6.73 ns at the slow corner in its Liberty, 6.63 to 7.07 ns
   with the 5% derate. With the capture flop's setup of 0.32 ns (a scan flop) and 0.24 ns of uncertainty, its worst
   case needs 7.63 ns, so at 7.5 ns the capture edge must come at least 0.13 ns after the SRAM's, where release 1.4
-  gave 0.05 to 0.21 ns. The read in release 1.4 at 7.5 ns measured 6.76 ns to A_DOUT and missed by 0.008 to 0.034 ns.
+  gave 0.05 to 0.21 ns. The read in release 1.4 at 7.5 ns measured 6.76 ns to A_DOUT and missed by 0.008 ns on the
+  flow's extraction (0.034 ns on the sign-off's).
 * How far a capture edge may move. The worst path from a capture register to a lane input keeps 0.696 ns at 7.5 ns
   (it ends at the same ``sample_sum_q`` as the sequencer's select), so the lanes pay nothing for a capture edge up to
   about 0.6 ns later. What binds first is the latest core-clock sink at

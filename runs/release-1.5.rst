@@ -250,7 +250,8 @@ Its final databases equal this release's (partition 8a245a38371f, top 9f7df62090
 beside it, so the ``lock`` check is not applicable there; in the checkout it passed in every run. The commits after
 b9dbf63 change documents, run records, the top's make rule for the partition's copied mean sink and CI's top flow. The
 CI command ran in a fresh clone of 0d1f2e4 with an empty home folder: 413 items passed and 0 failed in 6 minutes, and
-its layouts have the same digests.
+its layouts have the same digests. It ran again in a fresh clone of 21c026c, the commit that names the release in
+the README: 413 passed and 0 failed in 6 minutes, with the same digests.
 
 Not run
 -------

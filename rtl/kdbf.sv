@@ -56,6 +56,7 @@ module kdbf (
   logic [4:0]       win_shift;
   logic [7:0]       win_seq;
   logic             window_running;
+  logic             line_running;
   logic             line_abort;
 
   // datapath
@@ -244,6 +245,7 @@ module kdbf (
     .pipe_busy       (pipe_busy),
     .line_abort      (line_abort),
     .window_running  (window_running),
+    .line_running    (line_running),
     .ev_cut          (ev_cut),
     .ev_cut_gates    (ev_cut_gates),
     .ev_excess       (ev_excess),
@@ -340,6 +342,7 @@ module kdbf (
     .win_shift     (win_shift),
     .win_seq       (win_seq),
     .window_running(window_running),
+    .line_running  (line_running),
     .pipe_busy     (pipe_busy),
     .part_free     (part_free),
     .part_idle     (part_idle),

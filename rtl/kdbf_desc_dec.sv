@@ -17,6 +17,7 @@ module kdbf_desc_dec (
   output logic [7:0]  win_seq,
 
   input  logic        window_running,
+  input  logic        line_running,
   input  logic        pipe_busy,
   input  logic [3:0]  part_free,
   input  logic [3:0]  part_idle,
@@ -436,7 +437,7 @@ module kdbf_desc_dec (
       end else if (free_hold != 7'd0) begin
         free_hold <= free_hold - 7'd1;
       end
-      activity <= window_running | pipe_busy | !(&part_idle);
+      activity <= line_running | pipe_busy | !(&part_idle);
       if (activity) begin
         idle_tail <= IDLE_TAIL;
       end else if (idle_tail != 4'd0) begin

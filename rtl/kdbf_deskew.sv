@@ -28,6 +28,7 @@ module kdbf_deskew (
   input  logic         pipe_busy,
   output logic         line_abort,
   output logic         window_running,
+  output logic         line_running,
 
   output logic         ev_cut,
   output logic [9:0]   ev_cut_gates,
@@ -336,7 +337,19 @@ module kdbf_deskew (
     end
   end
 
-  assign window_running = state == LINE || abort_pending;
+  assign line_running = state == LINE || abort_pending;
+
+  // a window runs from the decoder's decision on its start until it ends, whatever its outcome, so a
+  // pulse armed while it runs belongs to the next window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_running <= 1'b0;
+    end else if (reset_hold || window_end) begin
+      window_running <= 1'b0;
+    end else if (hold_request) begin
+      window_running <= 1'b1;
+    end
+  end
 
   // events
   always_ff @(posedge clk or negedge rst_n) begin

@@ -320,7 +320,7 @@ module kdbf_pc_seq #(
       st_idle <= 1'b0;
     end else begin
       st_free <= free0 || free1;
-      st_idle <= free0 && free1 && credit == FIFO_WORDS;
+      st_idle <= free0 && free1 && credit == FIFO_WORDS && !start;
     end
 
   // a line opens only in a free half, after the previous one was completed or aborted

@@ -39,14 +39,35 @@ module kdbf_tb;
   localparam int TYPE_PHY = 4;
   localparam int TYPE_STATUS = 5;
   localparam int TYPE_PULSE = 1;
+  localparam int TYPE_WEIGHTS = 2;
   localparam int TYPE_COEFS = 3;
   localparam int COEFS_WORDS = 129;
+  localparam int WEIGHTS_WORDS = 49;
 
   // fixed delays of the specification, in core cycles
   localparam int LATENCY_LEAST = 59;
   localparam int LATENCY_MOST = 60;
   localparam int LATENCY_WINDOW_START = 2;
   localparam int COEFS_AFTER_SAMPLE = 136;
+  localparam int HOLD_TIMEOUT = 131072;
+  localparam int QUIET_END = 40;
+
+  // DISARMED leaves HOLD_TIMEOUT cycles after the window's end, which comes QUIET_END cycles after the window's last
+  // word has reached the core. Timed from the launch of that word, it can be no earlier. HOLD_SLACK covers the lane
+  // FIFO with its pointer synchronizer (about 8 cycles, one more at 7.5 ns) and the registers from the deskew
+  // through the status queue to the output port, with room to spare.
+  localparam int HOLD_SLACK = 24;
+
+  // steps after the case
+  localparam int STATUS_LEAD = 4;
+  localparam int WINDOW_END_CYCLES = 100;
+  localparam int HOLD_WINDOW = 80;
+
+  // stand-alone partition: status lag and waits, in its own clock cycles
+  localparam int PART_LAG = 2;
+  localparam int PART_RESET_CYCLES = 4;
+  localparam int PART_COMPRESS_CYCLES = 800;
+  localparam int PART_WAIT_LIMIT = 4000;
 
   typedef enum {DESC, HELD, WINDOW, GAP, AFTER, READY, UNEVEN, DRAIN, RESET_CORE, RESET_LINK, RESET_LOCK, SKEW, STRAY}
     record_kind;
@@ -108,6 +129,54 @@ module kdbf_tb;
     .phy_rx_n   (phy_rx_n)
   );
 
+  // a partition of its own, for the status of its ports, which the top masks
+  logic        part_clk = 1'b0;
+  logic        part_rst_n = 1'b1;
+  logic        part_bw_valid = 1'b0;
+  logic        part_bw_pair = 1'b0;
+  logic [8:0]  part_bw_gate = '0;
+  logic [63:0] part_bw_data = '0;
+  logic        part_cfg_start = 1'b0;
+  logic        part_cq_ready = 1'b0;
+  wire  [3:0]  part_scan_out;
+  wire         part_cq_valid;
+  wire  [31:0] part_cq_data;
+  wire  [1:0]  part_cq_beam;
+  wire         part_cq_last;
+  wire  [1:0]  part_cq_seq;
+  wire         part_st_free;
+  wire         part_st_idle;
+
+`ifdef PART_LANES
+  kdbf_part #(
+    .LANES (`PART_LANES)
+  ) part (
+`else
+  kdbf_part part (
+`endif
+    .clk         (part_clk),
+    .rst_n       (part_rst_n),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (4'h0),
+    .scan_out    (part_scan_out),
+    .bw_valid    (part_bw_valid),
+    .bw_pair     (part_bw_pair),
+    .bw_gate     (part_bw_gate),
+    .bw_data     (part_bw_data),
+    .cfg_start   (part_cfg_start),
+    .cfg_abort   (1'b0),
+    .cfg_coef_we (1'b0),
+    .cq_valid    (part_cq_valid),
+    .cq_ready    (part_cq_ready),
+    .cq_data     (part_cq_data),
+    .cq_beam     (part_cq_beam),
+    .cq_last     (part_cq_last),
+    .cq_seq      (part_cq_seq),
+    .st_free     (part_st_free),
+    .st_idle     (part_st_idle)
+  );
+
   string       test = "";
   real         period_ns = 8.0;
   int          errors = 0;
@@ -141,8 +210,11 @@ module kdbf_tb;
 
   int          status_code[$];
   int          status_seq[$];
-  int          status_line[$];
+  string       status_place[$];
   bit          status_seen[$];
+  int          status_running[$];
+  int          status_count[$];
+  longint      status_cycle[$];
 
   // played windows
   int          window_first[$];
@@ -156,6 +228,7 @@ module kdbf_tb;
   int          written_gate[longint];
   int          written_latency[longint];
   int          written_most = -1;
+  int          part_writes[$];
 
   // a coefficient packet that the decoder holds
   bit          pulse_armed = 1'b0;
@@ -178,6 +251,8 @@ module kdbf_tb;
   longint      desc_accepted = 0;
   longint      desc_target = 0;
   bit [31:0]   idle_pattern = 32'h1d87_2b41;
+  longint      watched_word = -1;
+  longint      watched_taken = -1;
 
   // output checks
   bit          out_pending = 1'b0;
@@ -217,6 +292,16 @@ module kdbf_tb;
         start = position;
       end
     end
+  endfunction
+
+  function automatic void add_status(int code, int seq, string place, int running = -1, int count = -1);
+    status_code.push_back(code);
+    status_seq.push_back(seq);
+    status_place.push_back(place);
+    status_seen.push_back(1'b0);
+    status_running.push_back(running);
+    status_count.push_back(count);
+    status_cycle.push_back(-1);
   endfunction
 
   function automatic void case_error(int line_number, string text);
@@ -316,10 +401,7 @@ module kdbf_tb;
           pending_line = -1;
         end
         "status": begin
-          status_code.push_back(tokens[1].atoi());
-          status_seq.push_back(tokens[2] == "--" ? -1 : tokens[2].atohex());
-          status_line.push_back(line_number);
-          status_seen.push_back(1'b0);
+          add_status(tokens[1].atoi(), tokens[2] == "--" ? -1 : tokens[2].atohex(), $sformatf("case line %0d", line_number));
         end
         "reset": begin
           record.at = tokens[2].atoi();
@@ -428,8 +510,8 @@ module kdbf_tb;
     desc_pushed += count;
   endfunction
 
-  function automatic bit [31:0] header(int kind);
-    bit [31:0] word = {8'ha5, 4'(kind), 20'h00000};
+  function automatic bit [31:0] header(int kind, bit [18:0] arguments = '0);
+    bit [31:0] word = {8'ha5, 4'(kind), arguments, 1'b0};
     word[0] = ^word;
     return word;
   endfunction
@@ -451,6 +533,8 @@ module kdbf_tb;
         void'(desc_queue.pop_front());
         if (desc_accepted == coefs_header_word + COEFS_WORDS - 1)
           coefs_last_taken = core_cycle;
+        if (desc_accepted == watched_word)
+          watched_taken = core_cycle;
         desc_accepted++;
         last_activity = core_cycle;
       end
@@ -585,19 +669,26 @@ module kdbf_tb;
       return;
     end
     status_seen[index] = 1'b1;
+    status_cycle[index] = core_cycle;
 
     seq = status_seq[index];
     if (seq < 0 && tag[1:0] !== 2'b00)
-      fail($sformatf("status code %0d (case line %0d) has sequence bits %b in its tag, expected none",
-                     code, status_line[index], tag[1:0]));
+      fail($sformatf("status code %0d (%s) has sequence bits %b in its tag, expected none",
+                     code, status_place[index], tag[1:0]));
     if (seq >= 0 && tag[1:0] !== 2'(seq))
-      fail($sformatf("status code %0d (case line %0d) has sequence bits %b in its tag, expected %02h",
-                     code, status_line[index], tag[1:0], seq));
+      fail($sformatf("status code %0d (%s) has sequence bits %b in its tag, expected %02h",
+                     code, status_place[index], tag[1:0], seq));
     if (seq >= 0 && code inside {LINE_DONE, OVERRUN, CUT, EXCESS, REPLACED, DISARMED, BAD_PARAM} && data[31:24] !== 8'(seq))
-      fail($sformatf("status code %0d (case line %0d) carries sequence number %02h, expected %02h",
-                     code, status_line[index], data[31:24], seq));
+      fail($sformatf("status code %0d (%s) carries sequence number %02h, expected %02h",
+                     code, status_place[index], data[31:24], seq));
     if (code == REPORT)
       check_report(data);
+    if (code == REPORT && status_running[index] >= 0 && data[28] !== 1'(status_running[index]))
+      fail($sformatf("REPORT %h (%s) shows window running %b, expected %0d", data, status_place[index], data[28],
+                     status_running[index]));
+    if (code == EXCESS && status_count[index] >= 0 && data[15:0] !== 16'(status_count[index]))
+      fail($sformatf("EXCESS (%s) counts %0d snapshots, expected %0d", status_place[index], data[15:0],
+                     status_count[index]));
     if (code == UNARMED && data !== 32'h0)
       fail($sformatf("UNARMED status carries %h, expected zero", data));
     if (code == EXCESS && data[15:0] == 16'h0)
@@ -712,6 +803,14 @@ module kdbf_tb;
     int     snapshot = -1;
     longint key;
 
+    // the stand-alone partition writes the gates that the bench gives it, in order
+    if (write.partition < 0 && part_writes.size() > 0) begin
+      int gate = part_writes.pop_front();
+      if (write.gate != gate)
+        fail($sformatf("the stand-alone partition wrote gate %0d, expected %0d", write.gate, gate));
+      return;
+    end
+
     foreach (window_first[index]) begin
       int candidate = window_first[index] + write.gate;
       if (write.gate < window_count[index] && snapshot_launch.exists(candidate) && snapshot_launch[candidate] < write.cycle &&
@@ -744,10 +843,13 @@ module kdbf_tb;
     int most[2] = '{-1, -1};
     int count[2] = '{0, 0};
 
-    if (buffer_probes != PARTITIONS * 4)
-      fail($sformatf("%0d write probes are bound to the buffer SRAMs, expected %0d", buffer_probes, PARTITIONS * 4));
+    if (buffer_probes != (PARTITIONS + 1) * 4)
+      fail($sformatf("%0d write probes are bound to the buffer SRAMs, expected %0d with the stand-alone partition",
+                     buffer_probes, (PARTITIONS + 1) * 4));
     while (buffer_writes.size() > 0)
       note_write(buffer_writes.pop_front());
+    if (part_writes.size() > 0)
+      fail($sformatf("the stand-alone partition did not write %0d of its gates", part_writes.size()));
 
     foreach (written_pairs[key]) begin
       int snapshot = int'(key / PARTITIONS);
@@ -938,10 +1040,12 @@ module kdbf_tb;
   task automatic initial_reset();
     #1;
     rst_n = 1'b0;
+    part_rst_n = 1'b0;
     reset_applied = 1'b1;
     prefetch(0);
     wait_cycles(12);
     release_reset();
+    part_rst_n = 1'b1;
   endtask
 
   // a valid word without the strobe in the idle words behind a snapshot, where word 0 is expected
@@ -1217,6 +1321,331 @@ module kdbf_tb;
     end
   endtask
 
+  // windows of zero snapshots after the case, whose samples are all zero
+  function automatic void push_pulse(int seq, int gates, bit dwell);
+    desc_queue.push_back(header(TYPE_PULSE, {dwell, 5'd12, 8'(seq), 5'b00000}));
+    desc_queue.push_back({6'b000000, 10'(gates), 16'h0000});
+    desc_pushed += 2;
+  endfunction
+
+  // unit weights, so that the dwell copy changes no line
+  function automatic void push_weights();
+    desc_queue.push_back(header(TYPE_WEIGHTS));
+    for (int word = 0; word < WEIGHTS_WORDS - 1; word++)
+      desc_queue.push_back(word % 3 == 1 ? 32'h0000_4000 : 32'h0000_0000);
+    desc_pushed += WEIGHTS_WORDS;
+  endfunction
+
+  function automatic void expect_zero_lines(int seq, int gates, int key);
+    pulse_seq.push_back(seq);
+    pulse_gates.push_back(gates);
+    pulse_record.push_back(key);
+    pulse_stamped.push_back(1'b0);
+    pulse_latency.push_back(-1);
+    pulse_excused.push_back(1'b0);
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      beam_lines[beam].push_back(line_seq.size());
+      line_seq.push_back(seq);
+      line_beam.push_back(beam);
+      line_gates.push_back(gates);
+      line_first.push_back(line_words.size());
+      line_pulse.push_back(pulse_seq.size() - 1);
+      line_end.push_back(-1);
+      line_excused.push_back(1'b0);
+      for (int gate = 0; gate < gates; gate++)
+        line_words.push_back(32'h0000_0000);
+    end
+  endfunction
+
+  // the key of a window stands where a case has its record index
+  task automatic play_zero_window(int count, output int first, output int key);
+    bit [15:0] values[SNAPSHOT_VALUES] = '{default: 16'h0000};
+    first = snapshot_total;
+    key = records.size() + window_first.size();
+    push_idle(DEFAULT_GAP * CYCLES_PER_SNAPSHOT);
+    window_start = pushed[0];
+    for (int snapshot = 0; snapshot < count; snapshot++)
+      push_snapshot(first + snapshot, values);
+    snapshot_total += count;
+    window_played[key] = window_first.size();
+    window_first.push_back(first);
+    window_count.push_back(count);
+    window_skewed.push_back(skew[0] != 0 || skew[1] != 0 || skew[2] != 0 || skew[3] != 0);
+  endtask
+
+  // the outcome of a window with no line, or of a line with its excess
+  function automatic void expect_window(string place, int seq, int gates, int count, int key, bit dropped);
+    if (seq < 0) begin
+      add_status(UNARMED, -1, place);
+    end else if (dropped) begin
+      add_status(OVERRUN, seq, place);
+    end else begin
+      expect_zero_lines(seq, gates, key);
+      add_status(LINE_DONE, seq, place);
+      if (count > gates)
+        add_status(EXCESS, seq, place, -1, count - gates);
+    end
+  endfunction
+
+  task automatic wait_snapshot(int snapshot);
+    while (!snapshot_launch.exists(snapshot))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_window_end();
+    while (!drained())
+      @(posedge clk);
+    wait_cycles(WINDOW_END_CYCLES);
+  endtask
+
+  task automatic wait_settled();
+    while (!(all_seen() && drained() && core_cycle - last_output >= QUIET_CYCLES && desc_accepted == desc_pushed))
+      @(posedge clk);
+  endtask
+
+  task automatic request_report(int running, string place);
+    watched_word = desc_pushed;
+    watched_taken = -1;
+    desc_queue.push_back(header(TYPE_STATUS));
+    desc_pushed++;
+    wait_accepted(desc_pushed);
+    add_status(REPORT, -1, place, running);
+  endtask
+
+  // REPORT bit 28 before, inside and after a window; a SEQ below zero leaves it unarmed
+  task automatic window_running_bit(string place, int seq, int gates, int count, int probed, bit dropped);
+    int first;
+    int key;
+    int reported;
+    int ended;
+
+    if (seq >= 0) begin
+      push_pulse(seq, gates, 1'b0);
+      wait_accepted(desc_pushed);
+    end
+    request_report(0, {place, ", before the window"});
+
+    play_zero_window(count, first, key);
+    expect_window(place, seq, gates, count, key, dropped);
+    ended = status_code.size() - 1;
+
+    wait_snapshot(first + probed);
+    wait_cycles(STATUS_LEAD);
+    request_report(1, $sformatf("%s, after snapshot %0d", place, probed));
+    reported = status_code.size() - 1;
+    $display("%s: STATUS taken %0d cycles after the launch of snapshot %0d", place,
+             watched_taken - snapshot_launch[first + probed], probed);
+
+    wait_window_end();
+    request_report(0, {place, ", after the window"});
+
+    // the EXCESS word is sent at the window's end
+    if (status_code[ended] == EXCESS) begin
+      while (!status_seen[ended] || !status_seen[reported])
+        @(posedge clk);
+      if (status_cycle[ended] < status_cycle[reported])
+        fail($sformatf("%s: EXCESS left before the REPORT requested inside its window", place));
+    end
+  endtask
+
+  // A dwell PULSE and a WEIGHTS behind it are sent inside a long window. The pulse is disarmed and the WEIGHTS
+  // goes on once the pulse has been armed with no window running for HOLD_TIMEOUT cycles. DISARMED marks that
+  // cycle, since the port takes a few words of a held packet before desc_ready falls.
+  task automatic hold_timeout(string place, int seq, int dwell_seq);
+    int     first;
+    int     key;
+    int     disarmed;
+    longint delay;
+
+    if (seq >= 0) begin
+      push_pulse(seq, 4, 1'b0);
+      wait_accepted(desc_pushed);
+    end
+    play_zero_window(HOLD_WINDOW, first, key);
+    expect_window(place, seq, 4, HOLD_WINDOW, key, 1'b0);
+
+    wait_snapshot(first + 10);
+    push_pulse(dwell_seq, 3, 1'b1);
+    push_weights();
+    add_status(DISARMED, dwell_seq, place);
+    disarmed = status_code.size() - 1;
+    while (!status_seen[disarmed])
+      @(posedge clk);
+
+    delay = status_cycle[disarmed] - snapshot_launch[first + HOLD_WINDOW - 1];
+    if (delay < HOLD_TIMEOUT + QUIET_END || delay > HOLD_TIMEOUT + QUIET_END + HOLD_SLACK)
+      fail($sformatf("%s: DISARMED left %0d cycles after the launch of the last snapshot, expected %0d to %0d",
+                     place, delay, HOLD_TIMEOUT + QUIET_END, HOLD_TIMEOUT + QUIET_END + HOLD_SLACK));
+    $display("%s: DISARMED left %0d cycles after the launch of the last snapshot", place, delay);
+    wait_settled();
+  endtask
+
+  task automatic window_steps();
+    int first;
+    int key;
+
+    ready_mode = READY_ALWAYS;
+    cycle_limit += 2 * HOLD_TIMEOUT + 64'd100000;
+
+    window_running_bit("line window with excess", 8'hd1, 4, 16, 10, 1'b0);
+    wait_settled();
+    window_running_bit("unarmed window", -1, 0, 16, 8, 1'b0);
+    wait_settled();
+
+    // two lines fill both halves while the output is held, so the third pulse is dropped
+    ready_mode = READY_HELD;
+    for (int seq = 8'hd2; seq <= 8'hd3; seq++) begin
+      push_pulse(seq, 8, 1'b0);
+      wait_accepted(desc_pushed);
+      play_zero_window(8, first, key);
+      expect_window("overrun window", seq, 8, 8, key, 1'b0);
+      wait_window_end();
+    end
+    window_running_bit("overrun window", 8'hd4, 5, 16, 8, 1'b1);
+    ready_mode = READY_ALWAYS;
+    wait_settled();
+
+    hold_timeout("hold behind an unarmed window", -1, 8'hd5);
+    hold_timeout("hold behind excess snapshots", 8'hd6, 8'hd7);
+  endtask
+
+  // stand-alone partition
+  // A cycle of its clock starts at a rising edge. The bench sets the inputs and reads the registered outputs
+  // inside the cycle, and a word with cq_valid and cq_ready in a cycle is taken at the edge that ends it.
+  bit part_clock_on = 1'b0;
+  int part_cycles = 0;
+
+  always begin
+    wait (part_clock_on);
+    #(period_ns / 2.0) part_clk = ~part_clk;
+  end
+
+  task automatic part_cycle();
+    @(posedge part_clk);
+    #(period_ns * 0.3);
+    part_cycles++;
+  endtask
+
+  function automatic bit [63:0] line_parameters(int gates, int seq);
+    return {37'd0, 2'(seq), 5'd0, 10'd0, 10'(gates)};
+  endfunction
+
+  task automatic part_write(int gates);
+    part_cfg_start = 1'b0;
+    for (int gate = 0; gate < gates; gate++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        part_bw_valid = 1'b1;
+        part_bw_pair = 1'(pair);
+        part_bw_gate = 9'(gate);
+        part_bw_data = '0;
+        part_writes.push_back(gate);
+        part_cycle();
+      end
+    end
+    part_bw_valid = 1'b0;
+  endtask
+
+  task automatic part_drain(int gates, int seq);
+    int taken = 0;
+    int last = 0;
+    int waited = 0;
+    part_cq_ready = 1'b1;
+    while (part_st_idle !== 1'b1 && waited < PART_WAIT_LIMIT) begin
+      if (part_cq_valid === 1'b1) begin
+        taken++;
+        last += int'(part_cq_last === 1'b1);
+        if (part_cq_seq !== 2'(seq))
+          fail($sformatf("stand-alone partition: a sample has cq_seq %b, expected %0d", part_cq_seq, seq));
+      end
+      part_cycle();
+      waited++;
+    end
+    if (part_st_idle !== 1'b1)
+      fail($sformatf("stand-alone partition: st_idle is %b %0d cycles after cq_ready rose", part_st_idle, waited));
+    if (taken != gates * PARTITION_BEAMS || last != PARTITION_BEAMS)
+      fail($sformatf("stand-alone partition: %0d samples and %0d line ends left, expected %0d and %0d", taken, last,
+                     gates * PARTITION_BEAMS, PARTITION_BEAMS));
+  endtask
+
+  // A line of two gates waits in the output FIFO until cq_ready rises, and the next line opens OFFSET cycles after
+  // the cycle that takes the last waiting word. The partition is then idle at its ports in cycles 1 to OFFSET after
+  // that cycle. st_idle must rise within PART_LAG cycles of the first of them and fall within PART_LAG cycles of the
+  // last, and with no idle cycle it must not rise at all.
+  task automatic part_open_after_take(int offset);
+    int waiting = 2 * PARTITION_BEAMS;
+    int opened;
+    int taken = 0;
+    int last = -1;
+    int idle[$];
+    int first;
+
+    part_cq_ready = 1'b0;
+    part_cfg_start = 1'b1;
+    part_bw_data = line_parameters(2, 1);
+    opened = part_cycles;
+    part_cycle();
+    part_write(2);
+    while (part_cycles < opened + PART_COMPRESS_CYCLES) begin
+      if (part_cycles > opened + PART_LAG && part_st_idle !== 1'b0)
+        fail($sformatf("stand-alone partition: st_idle is %b %0d cycles after cfg_start", part_st_idle,
+                       part_cycles - opened));
+      part_cycle();
+    end
+
+    part_cq_ready = 1'b1;
+    while (last < 0 || part_cycles <= last + offset + PART_LAG + 4) begin
+      part_cfg_start = 1'b0;
+      if (last < 0 && part_cq_valid === 1'b1 && taken == waiting - 1)
+        last = part_cycles;
+      if (last >= 0 && part_cycles == last + offset) begin
+        if (part_st_free !== 1'b1)
+          fail($sformatf("stand-alone partition: st_free is %b when the next line opens", part_st_free));
+        part_cfg_start = 1'b1;
+        part_bw_data = line_parameters(3, 2);
+      end
+      if (part_cq_valid === 1'b1)
+        taken++;
+      if (last >= 0 && part_cycles > last && part_cq_valid !== 1'b0)
+        fail($sformatf("stand-alone partition: cq_valid is %b after the last waiting word", part_cq_valid));
+      if (part_st_idle !== 1'b0 && last < 0)
+        fail($sformatf("stand-alone partition: st_idle is %b while %0d samples wait", part_st_idle, waiting - taken));
+      else if (part_st_idle !== 1'b0)
+        idle.push_back(part_cycles - last);
+      if (part_cycles > opened + PART_WAIT_LIMIT) begin
+        fail("stand-alone partition: the waiting samples did not all leave");
+        break;
+      end
+      part_cycle();
+    end
+
+    first = idle.size() > 0 ? idle[0] : -1;
+    if (offset == 0 ? idle.size() > 0 : idle.size() == 0 || first < 1 || first > 1 + PART_LAG ||
+                      idle[idle.size() - 1] > offset + PART_LAG || idle[idle.size() - 1] - first != idle.size() - 1)
+      fail($sformatf("stand-alone partition: st_idle high for %0d cycles from %0d after the last take, cfg_start at %0d",
+                     idle.size(), first, offset));
+    $display("stand-alone partition: cfg_start %0d cycles after the last take, st_idle high for %0d cycles from %0d",
+             offset, idle.size(), first);
+
+    part_write(3);
+    part_drain(3, 2);
+  endtask
+
+  task automatic partition_step();
+    part_clock_on = 1'b1;
+    part_rst_n = 1'b0;
+    repeat (PART_RESET_CYCLES)
+      part_cycle();
+    part_rst_n = 1'b1;
+    repeat (PART_LAG + 2)
+      part_cycle();
+    if (part_st_free !== 1'b1 || part_st_idle !== 1'b1)
+      fail($sformatf("stand-alone partition: st_free %b and st_idle %b after reset, expected both high", part_st_free,
+                     part_st_idle));
+    for (int offset = 0; offset <= 2; offset++)
+      part_open_after_take(offset);
+    part_clock_on = 1'b0;
+  endtask
+
   // results
   function automatic bit all_lines_left();
     for (int beam = 0; beam < BEAMS; beam++) begin
@@ -1248,8 +1677,8 @@ module kdbf_tb;
     end
     foreach (status_seen[index]) begin
       if (!status_seen[index])
-        fail($sformatf("status code %0d seq %s (case line %0d) did not appear", status_code[index],
-                       status_seq[index] < 0 ? "--" : $sformatf("%02h", status_seq[index]), status_line[index]));
+        fail($sformatf("status code %0d seq %s (%s) did not appear", status_code[index],
+                       status_seq[index] < 0 ? "--" : $sformatf("%02h", status_seq[index]), status_place[index]));
     end
   endfunction
 
@@ -1321,6 +1750,14 @@ module kdbf_tb;
   endtask
 
   initial begin
+`ifdef PART_LANES
+    // a partition of another size runs its own step alone, beside an idle top
+    test = "partition";
+    $display("stand-alone partition of %0d lanes", `PART_LANES);
+    initial_reset();
+    partition_step();
+    finish_run();
+`else
     if (!$value$plusargs("test=%s", test))
       $fatal(1, "BENCH FAIL: no +test=NAME given");
     read_case();
@@ -1346,9 +1783,20 @@ module kdbf_tb;
 
     while (!(all_seen() && core_cycle - last_output >= QUIET_CYCLES && desc_accepted == desc_pushed))
       @(posedge clk);
+
+    // steps after the case
+    case (test)
+      "unarmed": window_steps();
+      "pause": partition_step();
+      default: ;
+    endcase
+    while (!(all_seen() && core_cycle - last_output >= QUIET_CYCLES && desc_accepted == desc_pushed))
+      @(posedge clk);
+
     check_pulses();
     judge_writes();
     finish_run();
+`endif
   end
 
 endmodule

@@ -101,10 +101,12 @@ Sequence of one line at a partition's ports:
 1. ``cfg_start`` with the line's parameters on ``bw_data``, while ``st_free`` is high. The partition takes the free
    half; if both are free it takes the one that it did not write last.
 2. For every gate ``g`` from 0 to N-1, ``bw_valid`` with ``bw_pair`` 0 and then, in the next cycle, with ``bw_pair``
-   1, both with ``bw_gate`` = ``g``. A write presented before rising edge E is in the SRAM after edge E+1.
+   1, both with ``bw_gate`` = ``g``. Gates may follow at any spacing, back to back included. A write presented
+   before rising edge E is in the SRAM after edge E+1.
 3. The write of pair 1 at gate N-1 completes the line. It is compressed as soon as the other half's compression, if any,
    has ended, and the half is free again when its compression ends.
-4. ``cfg_abort`` instead of the last writes discards the line.
+4. ``cfg_abort`` instead of the last writes discards the line. It comes only between whole gates and never with
+   ``bw_valid``.
 
 Coefficient words are written only while ``st_idle`` is high in all four partitions, and no line opens until the last
 word has been written. A word presented before rising edge E has its long-pulse tap in the coefficient SRAM after
@@ -167,7 +169,8 @@ COEFS against a line in any state        COEFS waits at its header until no line
 WEIGHTS against a pending dwell copy     WEIGHTS waits at its header until the copy has been made at the window
                                          start of the dwell PULSE.
 WEIGHTS or COEFS held for 131,072        The armed pulse is disarmed, its dwell copy made, DISARMED sent, and the
-cycles behind an armed pulse             packet goes on.
+consecutive cycles behind an armed       packet goes on. A running window restarts the count.
+pulse with no window running
 PULSE against a running window           The PULSE arms the next window; the running window keeps its parameters.
 PULSE against an armed PULSE             The new PULSE replaces the armed one, the dwell flags are ORed, and
                                          REPLACED is sent.

@@ -195,18 +195,25 @@ At each window start ``kdbf_desc_dec`` decides once for all four partitions:
 3. A pulse is armed and some partition has no free half: the pulse is dropped in all partitions, and one OVERRUN
    status word is sent.
 
-In cases 2 and 3 the armed pulse is consumed, and its dwell copy, if flagged, is made at this window start. Snapshots of
-a window beyond its N gates are discarded, and one EXCESS status word with their count is sent when the window ends.
-When gate N-1 has been written into the partitions a LINE_DONE status word is sent, and each partition starts
-compressing that line as soon as it is free to, with the parameters stored with its half. Lines are compressed in
-arrival order. A half is free again when its compression ends.
+In cases 2 and 3 the armed pulse is consumed, and its dwell copy, if flagged, is made at this window start. When gate
+N-1 has been written into the partitions a LINE_DONE status word is sent, and each partition starts compressing that
+line as soon as it is free to, with the parameters stored with its half. Lines are compressed in arrival order. A half
+is free again when its compression ends.
+
+Snapshots of a window beyond its N gates are discarded. EXCESS counts every snapshot that completes after gate N-1
+until the window ends, and a framing error in that time neither cuts the line nor stops the count. One EXCESS status
+word with the count is sent when the window ends, if the count is not zero. A cut line, an UNARMED window and an
+OVERRUN window send no EXCESS.
 
 A line whose window is cut short is discarded in all four partitions. This happens when the window ends before gate
 N-1, when the word-clock domain is reset, and when ``kdbf_deskew`` finds a framing or skew error. The half is freed,
-none of its samples are sent, and a CUT status word reports the number of gates written.
+none of its samples are sent, and a CUT status word reports the number of gates that entered the line, those still on
+their way to the SRAMs included.
 
-At four lanes the sustained rate is one line per 32,768 cycles (3.8 kHz). A half can be reused safely while two pulse
-intervals are at least 25,600 + 32,768 cycles (a full 512-gate window plus one compression).
+At four lanes the sustained rate is one line per 32,778 cycles (3.8 kHz), because 10 cycles pass between the last tap
+of one line and the first tap of the next. A half is reused safely when the window of every pulse starts at least
+204.8 us plus 32,868 core cycles after the window of the pulse two before it. That is a full 512-gate window, the
+100-cycle latency limit and one compression (58,468 cycles at 8.0 ns), and it holds at both speed grades.
 
 Lane deskew and framing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,7 +224,9 @@ are full, the 16 elements go to the FFT as one snapshot and the registers are em
 errors: a frame strobe on any of words 1 to 7, a word without the strobe where word 0 is expected, and a snapshot whose
 last lane completes more than 24 core cycles after its first lane. On a framing error the partial snapshot is dropped,
 a FRAMING status word is sent, the lanes discard words until each has a frame strobe at its head, and a window in
-progress is cut. One FRAMING status word is sent for each error.
+progress is cut. One FRAMING status word is sent for each error. The word that carries a stray strobe stays at the
+head of its lane as word 0 of the next snapshot, so the next strobe on that lane gives a second FRAMING. With skewed
+lanes, further FRAMING words can follow on later snapshots until the window ends.
 
 Lane skew of up to 8 word-clock cycles is absorbed. The lanes carry no snapshot number, so a skew of a whole snapshot
 period cannot be seen, and the link must keep its lanes within 8 word-clock cycles. Skew beyond the FIFO depth whose
@@ -226,7 +235,8 @@ framing error on every snapshot and no samples. No snapshot then completes, so n
 stays armed.
 
 After the FIFO read sides are released from reset, each lane discards words until its first frame strobe without
-reporting an error, since the link may restart in the middle of a snapshot.
+reporting an error, since the link may restart in the middle of a snapshot. With skewed lanes, FRAMING words can follow
+such a restart inside a window until the window ends.
 
 Descriptors
 -----------
@@ -284,15 +294,20 @@ every decoder word, and if it finds the queue full it is lost and counted in REP
 nothing and count nothing, so the lost-word count keeps its meaning. Release 1.2 and earlier send one BAD_PARAM for
 every rejected PULSE.
 
-Holds. The decoder holds a packet at its header, with ``desc_ready`` low, in these cases:
+Holds. The decoder holds a packet at its header in these cases:
 
 * WEIGHTS waits while a dwell copy is pending, so the shadow set is never overwritten before the copy.
 * COEFS waits until no line is armed, being received, waiting or being compressed in any partition, and until no
   compressed sample waits in a partition's output FIFO. A partition is idle only when all of these hold. The new taps
   then apply from the next PULSE, and every line uses one coefficient set. COEFS writes all four coefficient SRAMs.
-* If a WEIGHTS or COEFS packet has waited 131,072 core cycles (1.05 ms, longer than any pulse interval) while a pulse is
-  armed and no window is running, the pulse is disarmed, its pending dwell copy is made, a DISARMED status word is sent,
-  and the packet goes on. A link that has failed can therefore be repaired by a PHY packet sent behind it.
+* If a WEIGHTS or COEFS packet has been held for 131,072 consecutive core cycles (1.05 ms, longer than any pulse
+  interval) in which a pulse is armed and no window is running, the pulse is disarmed, its pending dwell copy is made, a
+  DISARMED status word is sent, and the packet goes on. A running window restarts the count. A link that has failed
+  can therefore be repaired by a PHY packet sent behind it.
+
+The port register and its skid register still take the two words after a held header, so ``desc_ready`` is low from
+the third payload word until the hold ends. No payload word reaches the shadow set or the taps before the header is
+taken.
 
 Output stream
 -------------
@@ -305,12 +320,14 @@ bits       content of ``out_tag``
 =========  =========================================================================================
 7:6        kind: 0 sample, 1 sample of gate N-1 (last of its line), 2 status, 3 not used
 5:2        global beam index 0 to 15 for samples, status code for status words
-1:0        low two bits of the pulse sequence number (status: of the pulse concerned, else 0)
+1:0        low two bits of the pulse sequence number (status: of the pulse concerned, the new pulse's for
+           REPLACED, and 0 for REPORT, UNARMED, HEADER_ERROR and FRAMING)
 =========  =========================================================================================
 
 Within one beam's line the gates leave in order. The merger takes words round-robin from the four partitions and
-the status queue, one word per grant. The status queue holds 8 words, and status words that find it full are lost and
-counted.
+the status queue, one word per grant. The status queue holds 8 words. With the four registers of the output path, up
+to 12 status words wait behind a stalled output before one is lost. A status word that finds the queue full is lost
+and counted in REPORT.
 
 ======  ============  =================================================================================
 code    name          ``out_data``
@@ -320,7 +337,7 @@ code    name          ``out_data``
                       lost status words
 1       LINE_DONE     bits 31:24 sequence number, bits 15:0 time stamp of the write of gate N-1
 2       OVERRUN       bits 31:24 sequence number of the dropped pulse
-3       CUT           bits 31:24 sequence number, bits 9:0 gates written
+3       CUT           bits 31:24 sequence number, bits 9:0 gates that entered the line
 4       UNARMED       zero
 5       EXCESS        bits 31:24 sequence number, bits 15:0 snapshots discarded
 6       HEADER_ERROR  the first discarded word
@@ -330,13 +347,18 @@ code    name          ``out_data``
 10      BAD_PARAM     bits 31:24 sequence number (from release 1.3, of the first PULSE of a run of rejected PULSEs)
 ======  ============  =================================================================================
 
+REPORT bit 28 is 1 from a window start until the window ends at a quiet count of 40 or a reset of the word-clock
+domain, whatever the window's outcome. Bits 23:16 are 0 while no pulse is armed. Bits 15:0 count the status words
+lost since the core reset. REPORT does not clear them, and the count stops at 65,535.
+
 Status words from different sources (the decoder, the window logic and the line-done event) meet in the status
 queue, and their order across sources is free. A packet that follows a window on the descriptor stream can therefore
 report before that window's LINE_DONE, EXCESS or CUT.
 
-The time stamp is a 16-bit count of core cycles that is 0 in the first cycle after the core reset ends. LINE_DONE
-carries its value in the cycle whose rising edge writes the last steered-beam pair of gate N-1 into the partitions'
-SRAMs, so the controller and the testbench can measure the fixed latency.
+The time stamp is a 16-bit count of core cycles. It is 0 in the cycle that begins with the edge at which the core
+reset ends (Resets). LINE_DONE carries the count of the cycle that begins with the edge that writes the last
+steered-beam pair of gate N-1 into the partitions' SRAMs, so the controller and the testbench can measure the fixed
+latency.
 
 Latency budget
 --------------
@@ -435,15 +457,20 @@ their defaults (link reset 0, lane enable 0xF, polarity 0, equalizer 0), sets bo
 every buffer half, empties the status queue and ends a run of rejected PULSEs (from release 1.3). The coefficient SRAMs keep no defined content, so the controller loads
 COEFS before the first PULSE. The partitions take the top's synchronized reset as a synchronous input.
 
-The word-clock domain alone is reset by the link reset setting or by the loss of ``LOCK``, always from the core side
-first. The read side of every lane FIFO and its pointer synchronizers are held in reset, and then the word-clock reset
-is asserted through its synchronizer. On release the word-clock side comes out first, and the read side follows once
-the synchronized write pointers have read zero for two cycles. ``kdbf_deskew`` drops its partial snapshot, a line in
-progress is cut, an armed pulse stays armed, a run of rejected PULSEs stays open, and work resumes at the next window
-start that follows a full quiet period.
+The word-clock domain alone is reset by the link reset setting or by the loss of ``LOCK``, always from the core side.
+The read side of every lane FIFO is held in reset first, and the word-clock reset is asserted through its synchronizer
+in the next cycle. The synchronizers of the write pointers keep running throughout. Once the request has ended, the
+synchronized write pointers must read zero in two consecutive cycles while the word-clock side is still in reset. The
+word-clock side is then released, and the read side follows 16 core cycles later. ``kdbf_deskew`` drops its partial
+snapshot, a line in progress is cut, an armed pulse stays armed, a run of rejected PULSEs stays open, and work resumes
+at the next window start that follows a full quiet period.
 
-No port accepts a transfer while the logic behind it is in reset. ``desc_ready`` and ``out_valid`` are low while the
-core domain is in reset and may rise in the first cycle after it ends.
+``WCLK`` runs whenever ``LOCK`` is high and may stop while ``LOCK`` is low, at power-up too. The core domain then
+runs, and the word-clock domain stays in reset until ``LOCK`` rises.
+
+The core reset ends at the second rising edge of ``clk`` after ``rst_n`` rises. No port accepts a transfer while the
+logic behind it is in reset. ``desc_ready`` and ``out_valid`` are low while the core domain is in reset and may rise
+in the first cycle after it ends.
 
 Test
 ~~~~

@@ -21,14 +21,14 @@ CHECK_CHAINS_kdbf = 28
 CHECK_NETLISTS_kdbf_part = $(CHECK_DIR)/kdbf_part/scan.v
 CHECK_NETLISTS_kdbf = $(CHECK_DIR)/kdbf/scan.v $(CHECK_DIR)/kdbf_part/scan.v
 CHECK_SETTINGS = TECH_LEF SC_LEF MACRO_LEFS DIE_AREA MACRO_HALO SIGNAL_LAYERS TIE_LOW TIE_HIGH SPARE_PREFIX SPARE_CELLS \
-  SPARE_REACH SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_TIE_FANOUT SPARE_USED
+  SPARE_REACH SPARE_HIGH_PINS SPARE_CLOCK_PINS SPARE_CLOCK_PORT SPARE_TIE_FANOUT SPARE_USED PHY_GDS
 
-.PHONY: checks check-xprop check-scan-sample check-scan-kdbf_part check-scan-kdbf \
+.PHONY: checks check-xprop check-part-idle check-scan-sample check-scan-kdbf_part check-scan-kdbf \
   check-floorplan-kdbf_part check-floorplan-kdbf
 # check-budgets holds the top's share of every partition port at each placement to its budget (Makefile)
 # flat timing and the interface report run at both grades of the core clock; the sinks' arrivals and the port
 # shares do not depend on the period, and check-budgets holds the shares to each grade's budget
-checks: check-xprop check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
+checks: check-xprop check-part-idle check-scan-kdbf_part check-floorplan-kdbf_part check-scan-kdbf check-floorplan-kdbf \
   check-flat check-clock report-interface check-budgets check-flat-133 report-interface-133
 
 .PHONY: check-flat-133 report-interface-133
@@ -88,6 +88,19 @@ check-xprop:
 	  --netlist $(XPROP_NETLISTS) --library $(CHECK_CELL_MODELS) --bench checks/kdbf_reset_tb.sv
 	$(call check_simulate,$(CHECK_DIR)/xprop,kdbf_reset_tb,reset check)
 
+# the testbench's partition step alone, on a stand-alone partition of two lanes; a header ahead of the testbench
+# sets the size, which the sign-off's runs leave at its default
+check-part-idle:
+	@mkdir -p $(CHECK_DIR)/part_idle
+	printf '`define PART_LANES 2\n' > $(CHECK_DIR)/part_idle/lanes.svh
+	python3 checks/sim_files.py $(CHECK_DIR)/part_idle/files.f --design designs/kdbf.json --model $(CHECK_PHY_MODEL) \
+	  --library $(CHECK_CELL_MODELS) --bench $(CHECK_DIR)/part_idle/lanes.svh tb/kdbf_tb.sv
+	$(SIM_GATES) $(SIM_FILE_LIST) $(CHECK_DIR)/part_idle/files.f $(SIM_TOP) kdbf_tb > $(CHECK_DIR)/part_idle/sim.log 2>&1; \
+	  status=$$?; grep -E 'BENCH|^stand-alone' $(CHECK_DIR)/part_idle/sim.log | tail -20; \
+	  if test $$status -eq 0 && test "$$(grep -E '^BENCH ' $(CHECK_DIR)/part_idle/sim.log | tail -1)" = "BENCH PASS"; then \
+	    echo "PASS partition idle check at two lanes"; \
+	  else echo "FAIL partition idle check at two lanes: see $(CHECK_DIR)/part_idle/sim.log"; exit 1; fi
+
 # scan shift through every chain of a level's stitched netlist
 check-scan-kdbf_part check-scan-kdbf: THREADS = 2
 check-scan-kdbf_part:
@@ -113,5 +126,6 @@ check-scan-sample:
 check-floorplan-kdbf_part:
 	$(call check_floorplan,kdbf_part)
 
-check-floorplan-kdbf:
+# the top's check also reads the PHY's GDS
+check-floorplan-kdbf: views
 	$(call check_floorplan,kdbf)

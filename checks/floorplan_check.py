@@ -5,12 +5,14 @@ import re
 import sys
 from pathlib import Path
 
+import klayout.db as kdb
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import chain_trace  # noqa: E402
 import layout_files  # noqa: E402
 import pending  # noqa: E402
 import spares  # noqa: E402
-from layout_files import ORIENT_NAMES, layer_number, overlap, placed_box, union_area  # noqa: E402
+from layout_files import ORIENT_NAMES, layer_number, macro_shape, overlap, placed_box, union_area  # noqa: E402
 
 # targets of the specification
 UTILIZATION_PCT = 62.0
@@ -26,6 +28,18 @@ DIE_LIMIT_UM2 = 7.0e6
 ASPECT = 1.3
 PLAIN_CHANNEL_UM = 25.0
 PHY_KEEPOUT_UM = 20.0
+
+# the PHY blocks these layers, and its GDS draws the blockage on them 1 um inside its outline and 1 um from its pins
+PHY_INSTANCE = "u_phy"
+PHY_BLOCKED_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+PHY_BLOCKED_CUTS = ("Via1", "Via2", "Via3", "Via4", "TopVia1")
+PHY_OPEN_LAYERS = ("TopMetal1", "TopVia2", "TopMetal2")
+PHY_BLOCKAGE_MARGIN_UM = 1.0
+# a wire ending on a pin keeps its spacing to the obstruction in this clearance, and no other wire of 0.2 um fits
+# there with 0.21 um of spacing on both sides
+PHY_PIN_CLEARANCE_UM = 0.3
+GDS_DRAWING = 0
+GDS_PIN = 2
 
 # floorplan of the specification: the die around four partitions, and the SRAM column from the top
 SPINE_UM = 502.0
@@ -297,7 +311,162 @@ def check_density(check, standard, column):
                f"{width:.1f} um wide, at most {LANE_COLUMN_DENSITY_PCT:.0f}%")
 
 
-def check_top(check, layout, lef, settings, design, report):
+def clip(box, window):
+    return (max(box[0], window[0]), max(box[1], window[1]), min(box[2], window[2]), min(box[3], window[3]))
+
+
+def box_text(box, units=1.0):
+    return "(" + " ".join(f"{value / units:g}" for value in box) + ")"
+
+
+def phy_lef_obstructions(macro):
+    outline = (0.0, 0.0, macro.width, macro.height)
+    pins = [(layer, box) for shapes in macro.pins.values() for layer, box in shapes]
+    uncovered = []
+    on_pins = []
+    counts = []
+    for layer in PHY_BLOCKED_LAYERS:
+        blocked = [box for shape_layer, box in macro.obstructions if shape_layer == layer]
+        pin_boxes = [box for shape_layer, box in pins if shape_layer == layer]
+        counts.append(str(len(blocked)))
+        cleared = [(box[0] - PHY_PIN_CLEARANCE_UM, box[1] - PHY_PIN_CLEARANCE_UM, box[2] + PHY_PIN_CLEARANCE_UM,
+                    box[3] + PHY_PIN_CLEARANCE_UM) for box in pin_boxes]
+        clipped = [clip(box, outline) for box in blocked + cleared if overlap(box, outline) > 0]
+        missing = macro.width * macro.height - union_area(clipped)
+        if missing > 1e-6:
+            uncovered.append(f"{layer} {missing:.3f} um2")
+        on_pins += [f"{layer} {box_text(box)}" for box in blocked if any(overlap(box, pin) > 1e-9 for pin in pin_boxes)]
+
+    detail = (f"{macro.name} {macro.width:g} x {macro.height:g} um, OBS rectangles on Metal1 to Metal5 "
+              f"{'/'.join(counts)}")
+    if uncovered:
+        detail += (f", not covered by OBS or by the pins with {PHY_PIN_CLEARANCE_UM:g} um around them: "
+                   + ", ".join(uncovered))
+    else:
+        detail += f", which with the pins and {PHY_PIN_CLEARANCE_UM:g} um around them cover the outline on every layer"
+    if on_pins:
+        detail += f", {len(on_pins)} OBS rectangles over a pin ({', '.join(on_pins[:3])})"
+    return not uncovered and not on_pins, detail
+
+
+def phy_gds_obstructions(macro, gds_path):
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    cell = layout.cell(macro.name)
+    if cell is None:
+        raise ValueError(f"{gds_path} has no cell {macro.name}")
+    units = lambda value: round(value / layout.dbu)
+    margin = units(PHY_BLOCKAGE_MARGIN_UM)
+    inside = kdb.Box(margin, margin, units(macro.width) - margin, units(macro.height) - margin)
+
+    unblocked = []
+    touching = []
+    pin_count = 0
+    for layer, number in PHY_BLOCKED_LAYERS.items():
+        shapes = lambda datatype: kdb.Region(cell.begin_shapes_rec(layout.layer(number, datatype)))
+        drawn = shapes(GDS_DRAWING).merged()
+        pins = shapes(GDS_PIN)
+        pin_count += pins.count()
+        missing = (kdb.Region(inside) - pins.sized(margin)) - drawn
+        if not missing.is_empty():
+            unblocked.append(f"{layer} {missing.area() * layout.dbu ** 2:.3f} um2")
+
+        # a pin's own drawn shape merges into exactly its pin box, anything else on a pin is a short
+        own = {pin.bbox() for pin in pins.each() if pin.is_box()}
+        for polygon in drawn.interacting(pins).each():
+            if not (polygon.is_box() and polygon.bbox() in own):
+                box = polygon.bbox().to_dtype(layout.dbu)
+                touching.append(f"{layer} {box_text((box.left, box.bottom, box.right, box.top))}")
+
+    layers = ", ".join(f"{number}/{GDS_DRAWING}" for number in PHY_BLOCKED_LAYERS.values())
+    detail = (f"{gds_path}, drawn blockage on {layers} {PHY_BLOCKAGE_MARGIN_UM:g} um inside the outline and from "
+              f"{pin_count} pin shapes")
+    if unblocked:
+        detail += ", left open: " + ", ".join(unblocked)
+    if touching:
+        detail += f", {len(touching)} drawn shapes touch a pin: " + ", ".join(touching[:3])
+    return not unblocked and not touching, detail
+
+
+def phy_outline_clear(layout, component, macro, settings, def_path):
+    technology = layout_files.read_technology(setting(settings, "TECH_LEF"))
+    outline_um = placed_box(component, macro)
+    window = tuple(round(value * layout.units, 3) for value in outline_um)
+    wiring = layout_files.read_wiring(def_path, technology, window)
+
+    # the PHY's pin shapes, each with the top's net on it
+    pin_nets = {pin: net for net, connections in layout.nets.items()
+                for instance, pin in connections if instance == component.name}
+    pin_boxes = {}
+    for pin, shapes in macro.pins.items():
+        for layer, box in shapes:
+            placed = tuple(round(value * layout.units, 3) for value in macro_shape(box, component, macro))
+            pin_boxes.setdefault((pin_nets.get(pin), layer), []).append(placed)
+
+    # a metal shape whose part inside the outline lies on PHY pins of its own net reaches that pin, as the link
+    # pads and their wires do and as a wire that enters a north pin from outside does
+    offenders = []
+    on_pins = 0
+    for net, source, layer, box in wiring.shapes:
+        if layer in PHY_OPEN_LAYERS:
+            continue
+        if layer not in PHY_BLOCKED_CUTS:
+            clipped = clip(box, window)
+            covers = [clip(clipped, pin) for pin in pin_boxes.get((net, layer), []) if overlap(clipped, pin) > 0]
+            area = (clipped[2] - clipped[0]) * (clipped[3] - clipped[1])
+            if covers and area - union_area(covers) <= 1e-6:
+                on_pins += 1
+                continue
+        offenders.append((net, source, layer, box))
+
+    where = f"{component.name} {box_text(outline_um)}"
+    if offenders:
+        nets = {net for net, _, _, _ in offenders}
+        layers = {}
+        for _, _, layer, _ in offenders:
+            layers[layer] = layers.get(layer, 0) + 1
+        shown = [f"{net} {source} {layer} {box_text(box, layout.units)}" for net, source, layer, box in offenders[:4]]
+        detail = (f"{len(offenders)} shapes of {len(nets)} nets inside {where} "
+                  f"({', '.join(f'{count} on {layer}' for layer, count in sorted(layers.items()))}): "
+                  + ", ".join(shown))
+        detail += f" and {len(offenders) - len(shown)} more" if len(offenders) > len(shown) else ""
+    else:
+        detail = (f"no shape on Metal1 to Metal5 or a cut from Via1 to TopVia1 inside {where}, "
+                  f"{on_pins} shapes on a PHY pin of their own net")
+    if wiring.routed_nets:
+        detail += f"; {wiring.routed_nets} routed and {wiring.special_nets} special nets read"
+    else:
+        detail += (f"; the DEF has no regular wiring, so only its pins and {wiring.special_nets} special nets "
+                   f"were judged")
+    return not offenders, detail
+
+
+def check_phy(check, layout, settings, def_path):
+    rules = ("phy lef obstructions", "phy gds obstructions", "phy outline clear")
+    component = layout.components.get(PHY_INSTANCE)
+    try:
+        if component is None or component.status == "UNPLACED":
+            raise ValueError(f"{PHY_INSTANCE} missing or not placed")
+        macro = layout_files.read_macro(setting(settings, "MACRO_LEFS").split(), component.master)
+    except (ValueError, OSError) as error:
+        for name in rules:
+            check.rule(name, False, str(error))
+        return
+
+    judges = (
+        lambda: phy_lef_obstructions(macro),
+        lambda: phy_gds_obstructions(macro, setting(settings, "PHY_GDS")),
+        lambda: phy_outline_clear(layout, component, macro, settings, def_path),
+    )
+    for name, judge in zip(rules, judges):
+        try:
+            passed, detail = judge()
+        except (ValueError, OSError, IndexError, KeyError, RuntimeError) as error:
+            passed, detail = False, str(error)
+        check.rule(name, passed, detail)
+
+
+def check_top(check, layout, lef, settings, design, report, def_path):
     die, rectangle = die_box(layout)
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
@@ -348,6 +517,7 @@ def check_top(check, layout, lef, settings, design, report):
         check.rule("phy keep-out", not intruders,
                    f"{len(intruders)} instances within {PHY_KEEPOUT_UM:g} um of the PHY's west, east and north sides"
                    + (f" ({', '.join(intruders[:3])})" if intruders else ""))
+    check_phy(check, layout, settings, def_path)
 
     # pins by interface
     wrong = []
@@ -399,7 +569,7 @@ def main():
         if args.level == "partition":
             check_partition(check, layout, lef, settings, args.design, args.report)
         else:
-            check_top(check, layout, lef, settings, args.design, args.report)
+            check_top(check, layout, lef, settings, args.design, args.report, args.def_path)
         check_spares(check, layout, lef, settings, lef_paths, args.spare_start, args.spare_plan)
     except (ValueError, KeyError, IndexError, OSError) as error:
         check.rule("input", False, str(error))

@@ -114,9 +114,10 @@ pins, west to east                     x (um)
 Link pads
 ~~~~~~~~~
 
-The PHY's receiver inputs pass straight through to the south edge. Each link pin stands one PHY pin step (3.36 um)
-beside the receiver pin that it feeds, ``phy_rx_p`` to the west and ``phy_rx_n`` to the east, and a short Metal2 wire
-along the PHY's south edge joins the two. No cell lies on these nets.
+The PHY's receiver inputs pass straight through to the south edge. Each link pin lies on the receiver pin that it
+feeds, and a Metal2 wire inside the receiver pin joins the two. No cell lies on these nets, and apart from these pins
+and wires no metal of the block below TopMetal1 lies inside the PHY's outline. The SoC reaches the link pins from
+the south, outside the block.
 
 =================  ===========================  ==============  =========================================
 pin                x (um), n = 0 to 3           PHY pin         load
@@ -291,8 +292,9 @@ Reset
 ``rst_n`` is active low and asserted asynchronously. A reset synchronizer releases it into each clock domain, so the
 SDC bounds its paths by a maximum delay of 8.0 ns and checks no hold at the port. The partitions take the
 synchronized reset through a register at their port and reset synchronously, so ``clk`` must run while ``rst_n`` is
-low. The reset check holds it low for 16 cycles. ``desc_ready`` and ``out_valid`` are low while the core domain is
-in reset and may rise in the first cycle after it ends. What a reset clears is given in :doc:`plan`.
+low. ``rst_n`` may be low for as little as one cycle of ``clk``, and the reset check holds it low for 16 cycles.
+``desc_ready`` and ``out_valid`` are low while the core domain is in reset and may rise in the first cycle after it
+ends. What a reset clears is given in :doc:`plan`.
 
 Test
 ----

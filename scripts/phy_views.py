@@ -22,7 +22,15 @@ PIN_LAYER = "Metal2"
 PIN_WIDTH = 260
 RX_WIDTH = 1000
 PIN_DEPTH = 1000
-ACCESS_DEPTH = 2000
+
+# every layer up to Metal5 is blocked over the whole outline but for the pin shapes. On the pin layer the blockage
+# stands 0.3 um clear of each pin, so that a wire ending on the pin keeps its spacing, and no other wire fits beside
+# it. The GDS draws the blockage as metal, so that DRC and LVS see a wire that comes too near or touches it, kept
+# 1 um inside the outline and 1 um from each pin so that it neither shorts a pin nor breaks the wide-metal spacing
+BLOCKED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+OBS_PIN_GAP = 300
+BLOCKAGE_INSET = 1000
+BLOCKAGE_PIN_GAP = 1000
 
 SUPPLY_LAYER = "TopMetal1"
 STRAP_WIDTH = 6000
@@ -33,7 +41,7 @@ BAR_INSET = 1000
 AVDD_BAR = (4000, 14000)
 AVSS_BAR = (20000, 30000)
 
-GDS_LAYERS = {"Metal2": 10, "TopMetal1": 126}
+GDS_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 GDS_DRAWING = 0
 GDS_PIN = 2
 GDS_TEXT = 25
@@ -67,8 +75,8 @@ NORTH = [
     (94, lane_pins(3)),
 ]
 
-# south edge, one differential pair in each quarter of the width
-SOUTH = [(14 + 28 * pair, [f"RX_P[{pair}]", f"RX_N[{pair}]"]) for pair in range(4)]
+# south edge, one differential pair in each quarter of the width, its two pins three slots apart
+SOUTH = [(13 + 28 * pair, [f"RX_P[{pair}]", None, None, f"RX_N[{pair}]"]) for pair in range(4)]
 
 OUTPUTS = {"WCLK", "LOCK"} | {pin for lane in range(4) for pin in lane_pins(lane)}
 CLOCKS = {"CCLK", "WCLK"}
@@ -87,6 +95,8 @@ def pin_shapes():
             shapes.append((name, box))
     for first, names in SOUTH:
         for offset, name in enumerate(names):
+            if name is None:
+                continue
             center = (first + offset) * SLOT
             box = (center - RX_WIDTH // 2, 0, center + RX_WIDTH // 2, PIN_DEPTH)
             shapes.append((name, box))
@@ -113,6 +123,34 @@ def supply_shapes():
     shapes.append(("AVDD", (BAR_INSET, AVDD_BAR[0], WIDTH - BAR_INSET, AVDD_BAR[1])))
     shapes.append(("AVSS", (BAR_INSET, AVSS_BAR[0], WIDTH - BAR_INSET, AVSS_BAR[1])))
     return shapes
+
+
+def blockage_boxes(layer):
+    if layer != PIN_LAYER:
+        return [(0, 0, WIDTH, HEIGHT)]
+
+    # the pin layer: the middle, and each pin edge between its pins
+    depth = PIN_DEPTH + OBS_PIN_GAP
+    boxes = [(0, depth, WIDTH, HEIGHT - depth)]
+    for low, high in ((0, depth), (HEIGHT - depth, HEIGHT)):
+        edges = sorted((box[0] - OBS_PIN_GAP, box[2] + OBS_PIN_GAP) for _, box in pin_shapes()
+                       if low <= box[1] and box[3] <= high)
+        start = 0
+        for left, right in edges:
+            if left > start:
+                boxes.append((start, low, left, high))
+            start = right
+        if start < WIDTH:
+            boxes.append((start, low, WIDTH, high))
+    return boxes
+
+
+def blockage_region(layer):
+    region = kdb.Region(kdb.Box(BLOCKAGE_INSET, BLOCKAGE_INSET, WIDTH - BLOCKAGE_INSET, HEIGHT - BLOCKAGE_INSET))
+    if layer == PIN_LAYER:
+        for _, box in pin_shapes():
+            region -= kdb.Region(kdb.Box(*box).enlarged(BLOCKAGE_PIN_GAP, BLOCKAGE_PIN_GAP))
+    return region
 
 
 def um(value):
@@ -163,13 +201,10 @@ def write_lef():
         lines += [f"        {rect(box)}" for shape_net, box in supplies if shape_net == net]
         lines += ["    END", f"  END {net}"]
 
-    # every routing layer below TopMetal1 is blocked, but for a strip along each pin edge on the pin layer and the
-    # layer above, where the router reaches the pins
     lines.append("  OBS")
-    for layer in ("Metal1", "Metal4", "Metal5"):
-        lines += [f"    LAYER {layer} ;", f"      {rect((0, 0, WIDTH, HEIGHT))}"]
-    for layer in ("Metal2", "Metal3"):
-        lines += [f"    LAYER {layer} ;", f"      {rect((0, ACCESS_DEPTH, WIDTH, HEIGHT - ACCESS_DEPTH))}"]
+    for layer in BLOCKED_LAYERS:
+        lines.append(f"    LAYER {layer} ;")
+        lines += [f"      {rect(box)}" for box in blockage_boxes(layer)]
     lines += ["  END", f"END {CELL}", "", "END LIBRARY", ""]
     return "\n".join(lines)
 
@@ -396,6 +431,9 @@ def write_gds(path):
             cell.shapes(layout.layer(number, datatype)).insert(kdb.Box(*box))
         center = kdb.Trans((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
         cell.shapes(layout.layer(number, GDS_TEXT)).insert(kdb.Text(name, center))
+
+    for layer in BLOCKED_LAYERS:
+        cell.shapes(layout.layer(GDS_LAYERS[layer], GDS_DRAWING)).insert(blockage_region(layer))
 
     options = kdb.SaveLayoutOptions()
     options.format = "GDS2"

@@ -34,7 +34,7 @@ def floor_to(value, grid):
 
 
 def lef_pins(lef_path, pattern):
-    """Lower-left x of each pin whose name matches, from the first rectangle of its port."""
+    """Centre x of each pin whose name matches, from the first rectangle of its port."""
     pins = {}
     name = None
     with open(lef_path) as text:
@@ -180,16 +180,14 @@ def main(netlist_path, out_path):
            spine_east - centre - (len(east_chains) + 1) * NORTH_PIN_PITCH) < 0:
         sys.exit("floorplan: the north pins do not fit over the spine")
 
-    # a pad pin laid on its receiver pin joins it with no wire, which leaves its net nothing to
-    # extract, so each stands one pin step outward and the router joins them along the PHY's edge
+    # the PHY blocks every layer up to Metal5 over its outline, so each link pad lies on its receiver pin
     lines.append("")
-    lines.append("# link pads below the PHY's receiver pins, P to the west and N to the east of each")
+    lines.append("# link pads on the PHY's receiver pins")
     receivers = lef_pins(phy_lef, r"RX_[PN]\[\d+\]")
     for port in ports(r"phy_rx_[pn]\["):
         lane = re.search(r"\[(\d+)\]", port).group(1)
         phy_pin = f"RX_{port[7].upper()}[{lane}]"
-        step = -PHY_GRID if port[7] == "p" else PHY_GRID
-        lines.append(pin(port, north_layer, round(phy_x + receivers[phy_pin] + step, 3), 0))
+        lines.append(pin(port, north_layer, round(phy_x + receivers[phy_pin], 3), 0))
         placed.add(port)
 
     missing = sorted(set(bits) - placed)

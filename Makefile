@@ -126,7 +126,8 @@ SHARE_FIGURES = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(
 share_table = $(foreach entry,$(PART_BUDGETS),python3 checks/share_table.py $(SHARE_FIGURES) \
   --budget $(lastword $(subst :, ,$(entry))) --partitions $(PART_INSTANCES) \
   --text $(HANDOFF_WORK)/kdbf_part_budgets_$(firstword $(subst :, ,$(entry))).txt \
-  --rst $(HANDOFF_WORK)/kdbf_part_budgets_$(firstword $(subst :, ,$(entry))).rst --layouts "$(handoff_layouts)" $(1) || exit 1;)
+  --rst $(HANDOFF_WORK)/kdbf_part_budgets_$(firstword $(subst :, ,$(entry))).rst --layouts "$(handoff_layouts)" \
+  --check budgets_$(firstword $(subst :, ,$(entry))) $(1) || exit 1;)
 handoff-budgets check-budgets: THREADS = 4
 handoff-budgets: handoff-layouts
 	@mkdir -p $(HANDOFF_WORK)/shares
@@ -242,10 +243,10 @@ ci-level-%: ci-flow-%
 ci-checks: ci-flow-kdbf_part ci-flow-kdbf
 	$(MAKE) --no-print-directory -k checks
 
-# every level from a clean checkout to GDS, and release 1.4's layouts from its commit for the frozen checks, then the
+# every level from a clean checkout to GDS, and release 1.5's layouts from its commit for the frozen checks, then the
 # project's own checks and the whole sign-off of each level at each grade, the partition's ahead of the top's
 SIGNOFF_GRADES = 125 133
-signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds kdbf-abstract release-1.4 checks
+signoff: views kdbf_part-gds kdbf_part-abstract kdbf-gds kdbf-abstract release-1.5 checks
 	$(foreach grade,$(SIGNOFF_GRADES),$(SIGNOFF) run signoff/kdbf_part.toml -D grade=$(grade) -j $(SIGNOFF_JOBS) && \
 	  $(SIGNOFF) run signoff/kdbf.toml -D grade=$(grade) -j $(SIGNOFF_JOBS) &&) true
 	$(MAKE) --no-print-directory check-supplies
@@ -266,6 +267,15 @@ RELEASE_LAYOUT_1.4_kdbf_part = kdbf_part
 RELEASE_LAYOUT_1.4_kdbf = kdbf
 # runs/release-1.4.rst (Clean build)
 RELEASE_DIGESTS_1.4 = kdbf_part/6_final.odb:f1f184b7a038 kdbf/6_final.odb:c314a0954786
+RELEASE_COMMIT_1.5 = dc77002
+RELEASE_THREADS_1.5 = 8
+RELEASE_TARGETS_1.5_kdbf_part = kdbf_part-abstract kdbf_part-gds
+RELEASE_TARGETS_1.5_kdbf = views kdbf-gds kdbf-abstract
+RELEASE_ABSTRACT_1.5 = kdbf-abstract
+RELEASE_LAYOUT_1.5_kdbf_part = kdbf_part
+RELEASE_LAYOUT_1.5_kdbf = kdbf
+# runs/release-1.5.rst (Clean build)
+RELEASE_DIGESTS_1.5 = kdbf_part/6_final.odb:8a245a38371f kdbf/6_final.odb:9f7df6209094
 
 release_dir = build/release-$(1)
 release_source = $(call release_dir,$(1))/src

@@ -3,6 +3,9 @@ import argparse
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import pending  # noqa: E402
+
 GROUPS = [
     ("bw_cfg", "``bw_*``, ``cfg_*``", "in"),
     ("cq_ready", "``cq_ready``", "in"),
@@ -38,6 +41,8 @@ def main():
     parser.add_argument("--rst", help="the same table as reStructuredText")
     parser.add_argument("--layouts", default="", help="the layouts the figures came from, for the heading")
     parser.add_argument("--strict", action="store_true", help="fail on a share over its budget")
+    parser.add_argument("--check", default="budgets", help="the check's name in signoff/pending keys, "
+                        "kdbf_part/CHECK/PLACEMENT/GROUP/CORNER")
     args = parser.parse_args()
 
     figures = read_figures(args.figures)
@@ -56,7 +61,8 @@ def main():
                 mode, late, early, *_ = figures[(partition, group, corner)]
                 row += [f"{late:.3f}", f"{early:.3f}"]
                 if late > args.budget or early < 0.0:
-                    over.append(f"{partition} {group} {corner}: {late:.3f} ns, earliest {early:.3f} ns")
+                    over.append((f"{partition}/{group}/{corner}",
+                                 f"{partition} {group} {corner}: {late:.3f} ns, earliest {early:.3f} ns"))
             rows.append(row)
 
     header = ["placement", "ports", "dir", "mode", "slow share", "slow earliest", "fast share", "fast earliest"]
@@ -72,7 +78,7 @@ def main():
         lines.append("  ".join(str(value).replace("``", "").ljust(width) for value, width in zip(row, widths)).rstrip())
     lines.append("")
     lines.append(f"{len(over)} of {len(rows) * len(CORNERS)} entries over their budget" + (":" if over else ""))
-    lines += [f"  {entry}" for entry in over]
+    lines += [f"  {entry}" for _, entry in over]
     Path(args.text).write_text("\n".join(lines) + "\n")
 
     if args.rst:
@@ -84,9 +90,16 @@ def main():
         Path(args.rst).write_text("\n".join(table) + "\n")
 
     print(f"share_table: {len(rows)} rows, {len(over)} entries over their budget")
-    for entry in over:
-        print(f"OVER {entry}")
-    if args.strict and over:
+    if not args.strict:
+        for _, entry in over:
+            print(f"OVER {entry}")
+        return
+
+    # over budget fails unless signoff/pending lists the entry, and a listed entry that meets its budget fails too
+    judge = pending.Judge(args.check, level="kdbf_part")
+    for key, entry in over:
+        judge.rule("share", False, entry.split(": ", 1)[1] + f" over {args.budget:.2f} ns", item=key)
+    if judge.finish():
         sys.exit(1)
 
 

@@ -8,8 +8,8 @@ name = "kdbf_part-$grade"
 [vars]
 grade = "125"
 
-# release 1.4's layout, rebuilt from its commit by make release-1.4
+# release 1.5's layout, rebuilt from its commit by make release-1.5
 [frozen]
-start = "build/release-1.4/src/build/kdbf_part/6_final.def"
+start = "build/release-1.5/src/build/kdbf_part/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 is laid out afresh and keeps the abstract of release 1.4, which the SoC has integrated"
+reason = "release 1.6 is laid out afresh and keeps the abstract of release 1.5, which the SoC has integrated"

@@ -52,8 +52,12 @@ proc capture_clock_pins {sram} {
   return $pins
 }
 
+proc earliest_capture {sram} {
+  return [lindex [lsort -real [lmap pin [capture_clock_pins $sram] {get_property $pin arrival_max_rise}]] 0]
+}
+
 # margins holds each SRAM cell's margin, as pairs of cell and margin
-proc delay_capture_gates {margins cell rounds} {
+proc delay_capture_gates {margins cell trims rounds} {
   set inserted 0
   foreach sram [get_cells -filter "is_memory"] {
     set name [get_full_name $sram]
@@ -62,6 +66,7 @@ proc delay_capture_gates {margins cell rounds} {
       error "capture clocks: no margin for $master"
     }
     set margin [dict get $margins $master]
+    set buffers {}
     for {set round 0} {$round < $rounds} {incr round} {
       set sram_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
       set early {}
@@ -80,15 +85,33 @@ proc delay_capture_gates {margins cell rounds} {
       foreach gate [dict keys $early] {
         set base [string map {. _ / _ \[ _ \] _} $gate]_delay$round
         insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] -buffer_name $base -net_name $base
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $gate/CLK]] -filter "direction == output"]
+        lappend buffers [get_full_name [get_cells -of_objects $driver]]
         incr inserted
       }
       estimate_parasitics -placement
     }
-    set captures [lmap pin [capture_clock_pins $sram] {get_property $pin arrival_max_rise}]
-    set earliest [lindex [lsort -real $captures] 0]
+
+    # one buffer can overshoot the margin by 0.1 ns, which makes its capture flops the level's latest sinks, so each
+    # takes the strongest of the trim cells that still keeps the margin
     set sram_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-    puts [format "capture clocks: %s clock %.3f ns, %d capture flops from %.3f ns" $name $sram_arrival \
-      [llength $captures] $earliest]
+    foreach buffer $buffers {
+      foreach trim $trims {
+        set kept [get_property [get_cells $buffer] ref_name]
+        replace_cell [get_cells $buffer] $trim
+        estimate_parasitics -placement
+        if {[earliest_capture $sram] < $sram_arrival + $margin} {
+          replace_cell [get_cells $buffer] $kept
+          estimate_parasitics -placement
+          break
+        }
+      }
+    }
+    set earliest [earliest_capture $sram]
+    set sram_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    puts [format "capture clocks: %s clock %.3f ns, %d capture flops from %.3f ns%s" $name $sram_arrival \
+      [llength [capture_clock_pins $sram]] $earliest \
+      [join [lmap buffer $buffers {format ", %s %s" $buffer [get_property [get_cells $buffer] ref_name]}] ""]]
     if {$earliest < $sram_arrival + $margin} {
       error "capture clocks: $name still has capture flops before its clock plus $margin ns"
     }

@@ -1,8 +1,35 @@
 # spare flip-flops onto leaves of the built tree: each clock pin joins the nearest leaf of the port's
 # tree, a net that drives registers and no buffer or clock gate, with room under the leaf fanout, so that
 # no leaf is built for a spare alone. A leaf that clocks a macro is left as it is, since a later clock
-# there takes from the hold of the macro's inputs
-proc attach_spare_clocks {block port prefix clock_pins fanout} {
+# there takes from the hold of the macro's inputs. Where every leaf with room lies across a macro, whose wire goes
+# round it (a spare in a pin channel once took a leaf 450 um away across two SRAMs, routed for 1,500 um, and broke
+# the clock slew limit), the spare gets a leaf of its own beside it, fed from the nearest parent of a leaf on its
+# side of the macros
+proc crosses_macro {macros x0 y0 x1 y1} {
+  foreach macro $macros {
+    lassign $macro mx0 my0 mx1 my1
+    if {min($x0, $x1) < $mx1 && max($x0, $x1) > $mx0 && min($y0, $y1) < $my1 && max($y0, $y1) > $my0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# neither L-shaped path between the points runs clear of the macros
+proc blocked_path {macros x0 y0 x1 y1} {
+  set first [expr {[crosses_macro $macros $x0 $y0 $x1 $y0] || [crosses_macro $macros $x1 $y0 $x1 $y1]}]
+  set second [expr {[crosses_macro $macros $x0 $y0 $x0 $y1] || [crosses_macro $macros $x0 $y1 $x1 $y1]}]
+  return [expr {$first && $second}]
+}
+
+proc attach_spare_clocks {block port prefix clock_pins fanout {buffer ""}} {
+  set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
   set kinds [dict create]
   set leaves {}
   set queue [list [[$block findBTerm $port] getNet]]
@@ -60,7 +87,18 @@ proc attach_spare_clocks {block port prefix clock_pins fanout} {
     }
   }
 
+  set parents {}
+  foreach leaf $leaves {
+    set input [[[[lindex $leaf 0] getFirstOutput] getInst] findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
+      set net [$input getNet]
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      dict set parents [$net getName] [list $net $x $y]
+    }
+  }
+
   set attached 0
+  set own 0
   set farthest 0.0
   foreach inst [$block getInsts] {
     if {![string match $prefix* [$inst getName]] || ![[$inst getMaster] isSequential]} {
@@ -80,13 +118,42 @@ proc attach_spare_clocks {block port prefix clock_pins fanout} {
     if {$best eq ""} {
       error "spares: no leaf of $port with room for [$inst getName]"
     }
+    set parent ""
+    lassign [[[$best getFirstOutput] getInst] getLocation] x y
+    if {$buffer ne "" && [blocked_path $macros $x $y $fx $fy]} {
+      set parent_distance 1e30
+      foreach entry [dict values $parents] {
+        lassign $entry net px py
+        set distance [expr {abs($px - $fx) + abs($py - $fy)}]
+        if {$distance < $parent_distance && [llength [$net getITerms]] - 1 < $fanout
+            && ![blocked_path $macros $px $py $fx $fy]} {
+          set parent $net
+          set parent_distance $distance
+        }
+      }
+    }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] in $clock_pins} {
         $iterm connect $best
+        if {$parent ne ""} {
+          set name [$inst getName]
+          set pin [[$iterm getMTerm] getName]
+          set base clkbuf_own_[string map {. _ / _ \[ _ \] _} $name]
+          insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/$pin] -buffer_name $base -net_name $base
+          set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name/$pin]] -filter "direction == output"]
+          set leaf [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+          set input [$leaf findITerm A]
+          $input disconnect
+          $input connect $parent
+          $leaf setLocation $fx $fy
+          set best_distance 0
+          incr own
+        }
       }
     }
     incr attached
     set farthest [expr {max($farthest, $best_distance / double([$block getDbUnitsPerMicron]))}]
   }
-  puts "spares: $attached flip-flops on leaves of $port among [llength $leaves], the farthest [format %.1f $farthest] um away"
+  puts "spares: $attached flip-flops on leaves of $port among [llength $leaves], the farthest [format %.1f $farthest] um away,\
+    $own on leaves of their own"
 }

@@ -87,14 +87,23 @@ foreach bterm [$block getBTerms] {
 }
 set ports [expr {[llength $xs] - $cells}]
 
-# and points every 50 um along the middle of each box of SPARE_COVER (um), where the later repair strings its
-# repeaters along long nets that the first placement leaves empty
+# and points every 50 um along the middle of each box of SPARE_COVER (um), lengthwise, where the later repair strings
+# its repeaters along long nets that the first placement leaves empty
 foreach {x0 y0 x1 y1} $::env(SPARE_COVER) {
-  set y [expr {int(($y0 + $y1) / 2.0 * $dbu)}]
-  for {set x [expr {$x0 * $dbu}]} {$x <= $x1 * $dbu} {set x [expr {$x + 50 * $dbu}]} {
-    lappend xs [expr {int($x)}]
-    lappend ys $y
-    lappend movable 0
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set y [expr {int(($y0 + $y1) / 2.0 * $dbu)}]
+    for {set x [expr {$x0 * $dbu}]} {$x <= $x1 * $dbu} {set x [expr {$x + 50 * $dbu}]} {
+      lappend xs [expr {int($x)}]
+      lappend ys $y
+      lappend movable 0
+    }
+  } else {
+    set x [expr {int(($x0 + $x1) / 2.0 * $dbu)}]
+    for {set y [expr {$y0 * $dbu}]} {$y <= $y1 * $dbu} {set y [expr {$y + 50 * $dbu}]} {
+      lappend xs $x
+      lappend ys [expr {int($y)}]
+      lappend movable 0
+    }
   }
 }
 set count [llength $xs]

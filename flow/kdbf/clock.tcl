@@ -108,7 +108,7 @@ proc unbuffer_port {port} {
 # delay cells between the port and the tree's root, each kind added at the port while one more
 # still fits under the target, coarse first; the first cell of a finer kind can overshoot, so it
 # stays only where it brings the mean nearer the target; then spread evenly from the port toward
-# the root
+# the root, and the last one trimmed
 proc trunk {port target kinds trims} {
   set block [ord::get_db_block]
   set start [mean_arrival $port]
@@ -129,21 +129,6 @@ proc trunk {port target kinds trims} {
     }
   }
 
-  # the last cell takes whichever of the trim cells brings the mean nearest the target, since one more cell of
-  # the trunk moves it by 0.1 to 0.25 ns
-  set last [lindex $cells end]
-  set best [[$last getMaster] getName]
-  set best_gap [expr {abs([mean_arrival $port] - $target)}]
-  foreach kind $trims {
-    $last swapMaster [[ord::get_db] findMaster $kind]
-    set gap [expr {abs([mean_arrival $port] - $target)}]
-    if {$gap < $best_gap} {
-      set best $kind
-      set best_gap $gap
-    }
-  }
-  $last swapMaster [[ord::get_db] findMaster $best]
-
   set loads {}
   foreach iterm [[[[lindex $cells 0] findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -159,6 +144,29 @@ proc trunk {port target kinds trims} {
     [lindex $cells $index] setLocation [expr {int($x_root + $share * ([$pin xCenter] - $x_root))}] \
       [expr {int($y_root + $share * ([$pin yCenter] - $y_root))}]
   }
+
+  # the last two cells take whichever pair of the trim cells brings the mean nearest the target, since one more
+  # cell of the trunk moves it by 0.1 to 0.25 ns and one trimmed cell alone still left 0.04 ns. They are chosen with
+  # the cells in place, whose wires along the spine add up to 0.09 ns
+  set last [lrange $cells end-1 end]
+  set best [lmap cell $last {[$cell getMaster] getName}]
+  set best_gap [expr {abs([mean_arrival $port] - $target)}]
+  foreach first $trims {
+    foreach second $trims {
+      foreach cell $last kind [list $first $second] {
+        $cell swapMaster [[ord::get_db] findMaster $kind]
+      }
+      set gap [expr {abs([mean_arrival $port] - $target)}]
+      if {$gap < $best_gap} {
+        set best [list $first $second]
+        set best_gap $gap
+      }
+    }
+  }
+  foreach cell $last kind $best {
+    $cell swapMaster [[ord::get_db] findMaster $kind]
+  }
+
   puts [format "clock: %d trunk cells take the mean arrival from %.3f to %.3f ns" $count $start [mean_arrival $port]]
 }
 

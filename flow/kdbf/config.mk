@@ -127,8 +127,9 @@ SPARE_CLOCK_PINS = CLK
 SPARE_CLOCK_PORT = clk
 # ungated leaves of clk stand up to 1.3 mm apart at the top, so the spare flip-flops join the root and get leaves
 SPARE_CLOCK_LEAVES = 0
-# the south strips carry the port nets from the die's ends to the spine, and repair strings repeaters along them
-SPARE_COVER = 0 0 1256 60 1756 0 3012 60
+# the south strips carry the port nets from the die's ends to the spine, and repair strings repeaters along them;
+# the corridors beside the PHY's keep-out carry the nets that pass the PHY, which blocks every layer up to Metal5
+SPARE_COVER = 0 0 1256 60 1756 0 3012 60 1255 60 1297 380 1717 60 1757 380
 SPARE_STRIPS = 1
 # the top's placement pads no register
 REGISTER_PADDING = 0
@@ -157,7 +158,7 @@ CLOCK_LATE_BUFFER = sg13g2_buf_16
 # flat mean that the neighbours' offset counts from came out 0.19 to 0.22 ns under the trunk's estimate, while the
 # latest sink on the later Liberty stood 0.42 ns after it; the trunk aims at 4.82 ns and trims its last cell,
 # whose size alone moves the mean by up to 0.2 ns
-CLOCK_TARGET = 4.87
+CLOCK_TARGET = 4.78
 # the partitions' mean sink this far from the top's own flops' mean, without derates; the partitions' latest sinks
 # come 0.11 ns after their mean and the top's 0.05 to 0.13 ns after its own, and the die's latest sink must stay
 # within 0.106 ns of the die's mean (doc/plan.rst, Speed grade)

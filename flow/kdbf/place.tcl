@@ -6,6 +6,10 @@ source flow/common/scan_stitch.tcl
 
 # the link pads go straight to the PHY, unbuffered
 set_dont_touch [get_nets phy_rx_*]
+
+# a synchronizer's first stage drives its second stage and its scan successor alone, so no repair buffers its
+# output, where a hold buffer on the scan branch once loaded the lock synchronizer's first stage
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells *_sync.first*] -filter "direction == output"]]
 buffer_ports
 refence_strips $block
 

@@ -106,6 +106,7 @@ SPARE_CLOCK_PINS = CLK
 SPARE_CLOCK_PORT = clk
 # a leaf of its own for each spare flip-flop would crowd the lane column, so each joins the nearest ungated leaf
 SPARE_CLOCK_LEAVES = 1
+SPARE_CLOCK_BUFFER = sg13g2_buf_4
 SPARE_COVER = 
 SPARE_STRIPS = 0
 
@@ -151,7 +152,17 @@ CLOCK_LATE_BUFFER = sg13g2_buf_16
 # read keeps 1.4 ns and its capture only follows the SRAM (doc/plan.rst, Speed grade)
 CAPTURE_CLOCK_MARGINS = RM_IHPSG13_1P_512x64_c2_bm_bist 0.12 RM_IHPSG13_1P_64x64_c2_bm_bist 0.0
 CAPTURE_CLOCK_BUFFER = sg13g2_buf_1
+# a delay buffer then takes the strongest of these that keeps the margin, since one sg13g2_buf_1 can put its capture
+# flops 0.2 ns after the SRAM and make them the partition's latest sinks
+CAPTURE_CLOCK_TRIMS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 HOLD_MARGIN = 0.15
+# after the tree and its repairs the lane column's densest 100 um windows stand up to 7 points over the column's
+# mean. Each window over 63.5% has its cells padded by two sites for one more legalization, which moved 3,500 cells
+# by 0.7 um on average and took the densest window from 65.2% to 63.9%; one site moved too little, three moved
+# cells up to 220 um into windows that then crowded, and later rounds can undo the first, so the best is kept
+COLUMN_SPREAD_LIMIT = 63.5
+COLUMN_SPREAD_PADDING = 2
+COLUMN_SPREAD_ROUNDS = 6
 ROUTED_HOLD_MARGIN = 0.05
 
 # routing and extraction. The extraction corners are the sign-off's: the nominal extraction with

@@ -9,7 +9,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_TOOL_ARGS)
 if {$::env(SPARE_CLOCK_LEAVES)} {
   attach_spare_clocks [ord::get_db_block] $::env(SPARE_CLOCK_PORT) $::env(SPARE_PREFIX) $::env(SPARE_CLOCK_PINS) \
-    $::env(CTS_CLUSTER_SIZE)
+    $::env(CTS_CLUSTER_SIZE) $::env(SPARE_CLOCK_BUFFER)
 }
 repair_clock_nets
 if {$::env(CLOCK_LEAF_BUFFER) ne ""} {
@@ -38,7 +38,7 @@ if {$::env(CLOCK_LEAF_BUFFER) ne ""} {
 # the sinks' tail, then capture edges after the read edges, ahead of timing repair
 speed_late_leaves [ord::get_db_block] clk clkbuf $::env(CLOCK_LATE_MARGIN) $::env(CLOCK_LATE_BUFFER) 3
 estimate_parasitics -placement
-delay_capture_gates $::env(CAPTURE_CLOCK_MARGINS) $::env(CAPTURE_CLOCK_BUFFER) 8
+delay_capture_gates $::env(CAPTURE_CLOCK_MARGINS) $::env(CAPTURE_CLOCK_BUFFER) $::env(CAPTURE_CLOCK_TRIMS) 8
 detailed_placement
 estimate_parasitics -placement
 
@@ -46,6 +46,12 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # the SRAMs' data and address inputs need 0.3 to 1.05 ns of hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+
+# the lane column's densest windows come out several points over its mean, so the cells of each window over the
+# limit are padded for one more legalization, which moves the excess into the windows around it
+source flow/kdbf_part/column_spread.tcl
+spread_column [ord::get_db_block] $::env(MACRO_HALO) $::env(COLUMN_SPREAD_LIMIT) $::env(COLUMN_SPREAD_PADDING) \
+  $::env(COLUMN_SPREAD_ROUNDS)
 check_placement -verbose
 
 estimate_parasitics -placement

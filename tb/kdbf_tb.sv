@@ -803,6 +803,10 @@ module kdbf_tb;
     int     snapshot = -1;
     longint key;
 
+    // a netlist from a random start may write its SRAMs at the first edges, before its reset has acted
+    if (write.partition < 0 && part_resetting)
+      return;
+
     // the stand-alone partition writes the gates that the bench gives it, in order
     if (write.partition < 0 && part_writes.size() > 0) begin
       int gate = part_writes.pop_front();
@@ -1513,6 +1517,7 @@ module kdbf_tb;
   // A cycle of its clock starts at a rising edge. The bench sets the inputs and reads the registered outputs
   // inside the cycle, and a word with cq_valid and cq_ready in a cycle is taken at the edge that ends it.
   bit part_clock_on = 1'b0;
+  bit part_resetting = 1'b0;
   int part_cycles = 0;
 
   always begin
@@ -1632,12 +1637,14 @@ module kdbf_tb;
 
   task automatic partition_step();
     part_clock_on = 1'b1;
+    part_resetting = 1'b1;
     part_rst_n = 1'b0;
     repeat (PART_RESET_CYCLES)
       part_cycle();
     part_rst_n = 1'b1;
     repeat (PART_LAG + 2)
       part_cycle();
+    part_resetting = 1'b0;
     if (part_st_free !== 1'b1 || part_st_idle !== 1'b1)
       fail($sformatf("stand-alone partition: st_free %b and st_idle %b after reset, expected both high", part_st_free,
                      part_st_idle));

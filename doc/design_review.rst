@@ -693,3 +693,80 @@ with ``PERIOD`` unset. The RTL is unchanged, so no cycle between core-clock even
      - low
      - The fallback takes the movable cell nearest the unit's centre.
      - ``make check-floorplan-kdbf_part`` (spares where planned, reach), sign-off ``routing`` and ``drc``
+
+Release 1.6
+-----------
+
+Release 1.6 mends the window-running state, a partition's ``st_idle`` while a line opens and the PHY's blockage with
+the link pads (:doc:`plan`, Windows, pulses and lines, Descriptors and PHY views; :doc:`interface`, Partition ports).
+This review read the specification alone and worked through a window cut by a framing error against the hold
+timeout, a word-clock reset in each window state, a PULSE in the excess part and at the window-start decision, COEFS
+behind an excess part that outlasts a short line, ``st_idle`` where ``cfg_start`` meets the last output word, REPORT
+bits 27 and 28 in one read, and the PHY's pins, keep-out and supply straps against the drawn blockage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With 8 word-clock cycles of lane skew and valid low for only one snapshot period between windows, no core
+       cycle sees 40 quiet cycles, so the window never ends and the next one has no start.
+     - high
+     - The plan asks for 28 word-clock cycles low on every lane between windows, one snapshot period and the
+       largest skew. The design is unchanged.
+     - not tested: no testbench run drives the shortest gap with the largest skew
+   * - R2
+     - A link that keeps delivering words with ``LOCK`` high keeps a window running, so the hold timeout never
+       ends and a PHY packet behind a held COEFS is never read.
+     - high
+     - The timeout follows the specification's rule, so the plan says that only a link that falls quiet or loses
+       ``LOCK`` is repaired by a packet sent behind a hold.
+     - testbench ``unarmed`` run (timeout 131,072 cycles after the window's end)
+   * - R3
+     - The plan said a reset after gate N-1 has been written ends the window with a complete line, while the
+       deskew takes the line as complete once the snapshot of gate N-1 has completed.
+     - medium
+     - The plan names the completed snapshot.
+     - not tested at that cycle
+   * - R4
+     - REPORT bit 27 had no exact meaning beside the plan's own idle rule for COEFS.
+     - medium
+     - Bit 27 is the AND of the four partitions' ``st_idle``.
+     - the testbench's drain REPORTs, which hold bit 27 against the samples still waiting in each partition
+   * - R5
+     - A design that shows ``st_idle`` high for a cycle after taking ``cfg_start`` passed the two-cycle lag rule.
+     - medium
+     - :doc:`interface` says that ``st_idle`` is low from the edge after the one that takes ``cfg_start``.
+     - testbench ``pause`` run, stand-alone partition step, and ``make check-part-idle`` at two lanes
+   * - R6
+     - A PULSE taken in the cycles around a window-start decision could arm that window or the next.
+     - medium
+     - The window runs from the decoder's decision, which takes no word in its cycle, so a PULSE taken before
+       REPORT shows the window running arms it and a later one arms the next (:doc:`interface`, Where requests
+       meet).
+     - not tested at the decision's cycle
+   * - R7
+     - The integration notes said that the PHY's cell in the block's GDS holds only its outline and pin shapes, and
+       neither document gave the blockage's clearances. A wire of one net that merges with the drawn blockage shows
+       neither in DRC nor in LVS.
+     - medium
+     - Both documents give the 0.3 um and 1 um clearances, and the floorplan check holds the routed top to no metal
+       inside the PHY's outline but on its pins.
+     - ``make check-floorplan-kdbf`` (rules ``phy lef obstructions``, ``phy gds obstructions``, ``phy outline
+       clear``), seen to fail on release 1.5's layout
+   * - R8
+     - "No metal inside the PHY's outline" as first written also forbade the wires that end on the PHY's north
+       pins.
+     - medium
+     - The integration notes except the PHY's pin shapes.
+     - ``make check-floorplan-kdbf``
+   * - R9
+     - The timeout's 1.05 ms holds only at 8.0 ns.
+     - low
+     - The plan gives 0.98 ms at 7.5 ns too.
+     - none needed

@@ -115,9 +115,9 @@ Link pads
 ~~~~~~~~~
 
 The PHY's receiver inputs pass straight through to the south edge. Each link pin lies on the receiver pin that it
-feeds, and a Metal2 wire inside the receiver pin joins the two. No cell lies on these nets, and apart from these pins
-and wires no metal of the block below TopMetal1 lies inside the PHY's outline. The SoC reaches the link pins from
-the south, outside the block.
+feeds and joins it with no wire. No cell lies on these nets. Below TopMetal1 no metal of the block lies inside the
+PHY's outline but on the PHY's pin shapes, where the link pins stand and the wires to its north pins end. The SoC
+reaches the link pins from the south, outside the block.
 
 =================  ===========================  ==============  =========================================
 pin                x (um), n = 0 to 3           PHY pin         load
@@ -403,7 +403,7 @@ its level:
    * - ``manifest.txt``
      - every file with its size, SHA-256, commit and the stage and log that made it
 
-The PHY's cell in ``kdbf.gds`` holds only its outline and pin shapes, so the PHY's own layout must replace the cell
+The PHY's cell in ``kdbf.gds`` holds only its outline, its pin shapes and its obstruction drawn on Metal1 to Metal5, so the PHY's own layout must replace the cell
 ``slink_phy`` when the SoC is merged.
 
 Parasitics by corner

@@ -116,7 +116,8 @@ A partition is idle only once its last compressed sample has been taken by the m
 output FIFO, for example while ``cq_ready`` is held low, keep ``st_idle`` low, because they were computed with the
 coefficients in use and have not left the partition yet.
 
-``st_free`` and ``st_idle`` are registered and lag the events that change them by at most two cycles. The top makes its
+``st_free`` and ``st_idle`` are registered and lag the events that change them by at most two cycles. A ``cfg_start``
+taken at edge E counts as a line being written from E on, so ``st_idle`` is low from edge E+1. The top makes its
 decisions at least 40 cycles apart, so the lag is never seen. The compressed samples of one gate leave in local beam
 order, and a gate starts only when the FIFO has room for its samples and those of the gate before it, so backpressure
 on ``cq_ready`` stalls the compression between gates and never loses a sample.
@@ -172,6 +173,9 @@ WEIGHTS or COEFS held for 131,072        The armed pulse is disarmed, its dwell 
 consecutive cycles behind an armed       packet goes on. A running window restarts the count.
 pulse with no window running
 PULSE against a running window           The PULSE arms the next window; the running window keeps its parameters.
+PULSE at a window start                  A PULSE taken before the cycle in which REPORT would show the window
+                                         running arms that window. In that cycle the decoder decides and takes no
+                                         word, and a later PULSE arms the next window.
 PULSE against an armed PULSE             The new PULSE replaces the armed one, the dwell flags are ORed, and
                                          REPLACED is sent.
 PULSE out of range against an armed      The PULSE is consumed and rejected. The armed pulse stays armed and writes

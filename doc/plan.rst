@@ -168,8 +168,9 @@ Windows, pulses and lines
 
 The link carries only receive windows. ``kdbf_deskew`` keeps a quiet count of the core cycles in which no lane FIFO
 delivered a word. The count is cleared by every delivered word and whenever the FIFO read sides are released from
-reset. Within a window the longest quiet time is 12 word-clock cycles (30 core cycles), and between windows valid is
-low for at least one snapshot period, so the count passes 40 only in a gap.
+reset. Within a window the longest quiet time is 12 word-clock cycles (30 core cycles). Between windows valid must be
+low on every lane for at least 28 word-clock cycles, one snapshot period and the largest lane skew, so the count
+passes 40 only in a gap.
 
 * A snapshot that completes while the quiet count had reached 40 since the previous delivered word is a window start,
   and it is gate 0 of the window. The following snapshots are gates 1, 2 and so on.
@@ -178,7 +179,7 @@ low for at least one snapshot period, so the count passes 40 only in a gap.
 * When the quiet count reaches 40 the window ends.
 * A link reset or loss of lock that ends before the window's first snapshot completes leaves the window unseen, and an
   armed pulse stays armed for the next window.
-* A reset that arrives after gate N-1 has been written ends the window. The line is complete and is compressed, and
+* A reset that arrives after the snapshot of gate N-1 has completed ends the window. The line is complete and is compressed, and
   EXCESS is sent if snapshots beyond N had been discarded.
 
 A PULSE descriptor arms the next window with its gate count N (1 to 512), short-pulse gate count S (0 to 512; S of N
@@ -300,10 +301,11 @@ Holds. The decoder holds a packet at its header in these cases:
 * COEFS waits until no line is armed, being received, waiting or being compressed in any partition, and until no
   compressed sample waits in a partition's output FIFO. A partition is idle only when all of these hold. The new taps
   then apply from the next PULSE, and every line uses one coefficient set. COEFS writes all four coefficient SRAMs.
-* If a WEIGHTS or COEFS packet has been held for 131,072 consecutive core cycles (1.05 ms, longer than any pulse
-  interval) in which a pulse is armed and no window is running, the pulse is disarmed, its pending dwell copy is made, a
-  DISARMED status word is sent, and the packet goes on. A running window restarts the count. A link that has failed
-  can therefore be repaired by a PHY packet sent behind it.
+* If a WEIGHTS or COEFS packet has been held for 131,072 consecutive core cycles (1.05 ms at 8.0 ns and 0.98 ms at
+  7.5 ns, longer than any pulse interval) in which a pulse is armed and no window is running, the pulse is disarmed,
+  its pending dwell copy is made, a DISARMED status word is sent, and the packet goes on. A running window restarts
+  the count. A link that has failed and delivers no words, or has lost ``LOCK``, can therefore be repaired by a PHY
+  packet sent behind it. A link that keeps delivering words inside a window holds the packet until it falls quiet.
 
 The port register and its skid register still take the two words after a held header, so ``desc_ready`` is low from
 the third payload word until the hold ends. No payload word reaches the shadow set or the taps before the header is
@@ -333,7 +335,7 @@ and counted in REPORT.
 code    name          ``out_data``
 ======  ============  =================================================================================
 0       REPORT        bit 31 lock, bit 30 word-clock domain in reset, bit 29 pulse armed, bit 28 window
-                      running, bit 27 all partitions idle, bits 23:16 armed sequence number, bits 15:0
+                      running, bit 27 ``st_idle`` of all four partitions, bits 23:16 armed sequence number, bits 15:0
                       lost status words
 1       LINE_DONE     bits 31:24 sequence number, bits 15:0 time stamp of the write of gate N-1
 2       OVERRUN       bits 31:24 sequence number of the dropped pulse
@@ -348,8 +350,10 @@ code    name          ``out_data``
 ======  ============  =================================================================================
 
 REPORT bit 28 is 1 from a window start until the window ends at a quiet count of 40 or a reset of the word-clock
-domain, whatever the window's outcome. Bits 23:16 are 0 while no pulse is armed. Bits 15:0 count the status words
-lost since the core reset. REPORT does not clear them, and the count stops at 65,535.
+domain, whatever the window's outcome. It rises with the decoder's decision on the start, in the cycle after the
+first snapshot completes, or later while a cut line is still being aborted or the FFT is busy. Bits 23:16 are 0
+while no pulse is armed. Bits 15:0 count the status words lost since the core reset. REPORT does not clear them, and
+the count stops at 65,535.
 
 Status words from different sources (the decoder, the window logic and the line-done event) meet in the status
 queue, and their order across sources is free. A packet that follows a window on the descriptor stream can therefore
@@ -835,9 +839,11 @@ Tried and not kept
 PHY views
 ---------
 
-``slink_phy`` is 380 by 360 um, class BLOCK, with obstructions on Metal1 to Metal5, digital pins on the north edge,
-``RX_P[3:0]`` and ``RX_N[3:0]`` on the south edge, VDD and VSS on TopMetal1 in its northern part, and AVDD and AVSS on
-TopMetal1 in a band along its south edge. It needs a 20 um keep-out on its three inner sides.
+``slink_phy`` is 380 by 360 um, class BLOCK, with digital pins on the north edge, ``RX_P[3:0]`` and ``RX_N[3:0]`` on
+the south edge, VDD and VSS on TopMetal1 in its northern part, and AVDD and AVSS on TopMetal1 in a band along its
+south edge. It needs a 20 um keep-out on its three inner sides. Its LEF obstructs Metal1 to Metal5 over the whole
+outline except the pin shapes, and on the pin layer Metal2 the obstruction stands 0.3 um clear of each pin, so that a
+wire can end on a pin and no other wire fits beside it. Each receiver pin lies under the link pad that it feeds.
 
 =============================  =========  =================================================================
 pin                            direction  timing
@@ -857,7 +863,9 @@ pin                            direction  timing
 
 The project writes a LEF, Liberty at the slow, typical and fast corners, a SystemVerilog model that the testbench feeds
 from a package, a GDS that holds only pin and obstruction shapes, and an empty SPICE subcircuit, so that DRC and LVS
-see its pins and keep AVDD on its own net. All are generated by a committed script.
+see its pins and keep AVDD on its own net. The GDS draws the obstruction as metal on Metal1 to Metal5, 1 um inside the
+outline and 1 um clear of each pin. DRC then sees a wire too near it and LVS a short where two nets touch it, while a
+wire of one net that merges with it is found by the floorplan check of the routed top. All are generated by a committed script.
 
 Size
 ----
@@ -904,4 +912,7 @@ release 1.4             The run rule of release 1.3 in ``kdbf_desc_dec``. Coeffi
                         and clock gates on the SRAMs' capture registers in ``kdbf_ct_buffer`` and
                         ``kdbf_coef_store``, for the power budget (Power budget, ``runs/power-1.3.rst``).
 release 1.5             No RTL change. Release 1.4's RTL is laid out afresh at 7.5 ns for grade 133 (Speed grade).
+release 1.6             ``kdbf_deskew`` gives the decoder a window that runs from its start to its end whatever its
+                        outcome, for REPORT bit 28 and the hold timeout, and ``kdbf_pc_seq`` keeps ``st_idle`` low
+                        while a ``cfg_start`` waits in the port register (``runs/release-1.6.rst``).
 ======================  ============================================================================================

@@ -224,3 +224,18 @@ kdbf-15-4,kdbf,6_final,,,,,,,runs/release-1.5.rst
 kdbf-15-5,kdbf,6_final,,,,,,,runs/release-1.5.rst
 kdbf-15-6,kdbf,6_final,,,,,,,runs/release-1.5.rst
 kdbf-15-7,kdbf,signoff,,,,,0,,runs/release-1.5.rst
+kdbf_part-16-1,kdbf_part,6_final,0.097,0,0.058,,0,,runs/release-1.6.rst
+kdbf_part-16-2,kdbf_part,3_place,,,,,,,runs/release-1.6.rst
+kdbf_part-16-3,kdbf_part,6_final,0.100,0,,,0,,runs/release-1.6.rst
+kdbf_part-16-4,kdbf_part,6_final,0.088,0,0.127,,0,,runs/release-1.6.rst
+kdbf_part-16-5,kdbf_part,6_final,0.100,0,0.113,,0,,runs/release-1.6.rst
+kdbf_part-16-6,kdbf_part,6_final,0.086,0,0.097,,0,,runs/release-1.6.rst
+kdbf_part-16-7,kdbf_part,6_final,0.027,0,0.097,,0,,runs/release-1.6.rst
+kdbf_part-16-8,kdbf_part,6_final,0.111,0,0.106,,0,,runs/release-1.6.rst
+kdbf-16-1,kdbf,6_final,0.106,0,0.053,,0,,runs/release-1.6.rst
+kdbf-16-2,kdbf,5_route,0.039,0,0.052,,200,,runs/release-1.6.rst
+kdbf-16-3,kdbf,6_final,0.121,0,0.052,,0,,runs/release-1.6.rst
+kdbf-16-4,kdbf,6_final,0.058,0,0.100,,0,,runs/release-1.6.rst
+kdbf-16-5,kdbf,6_final,0.076,0,0.090,,0,,runs/release-1.6.rst
+kdbf-16-6,kdbf,6_final,0.159,0,0.066,,0,,runs/release-1.6.rst
+kdbf-16-7,kdbf,6_final,0.123,0,0.067,,0,,runs/release-1.6.rst

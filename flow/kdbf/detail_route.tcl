@@ -29,28 +29,5 @@ filler_placement $::env(FILL_CELLS)
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
 
-# each link pad lies on its receiver pin, where the router draws nothing, so the net gets a wire inside the
-# receiver pin from the pad to the pin's far end, which the extraction sees
-set pad_layer [[[ord::get_db] getTech] findLayer $::env(PIN_LAYER_NORTH_SOUTH)]
-set half_width [expr {[$pad_layer getWidth] / 2}]
-foreach bterm [$block getBTerms] {
-  if {![string match phy_rx_* [$bterm getName]]} {
-    continue
-  }
-  set iterm [lindex [[$bterm getNet] getITerms] 0]
-  set pad [$bterm getBBox]
-  set receiver [$iterm getBBox]
-  set x [expr {([$pad xMin] + [$pad xMax]) / 2}]
-  set wire [odb::dbWire_create [$bterm getNet]]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  $encoder newPath $pad_layer ROUTED
-  $encoder addPoint $x [expr {[$pad yMin] + $half_width}]
-  $encoder addBTerm $bterm
-  $encoder addPoint $x [expr {[$receiver yMax] - $half_width}]
-  $encoder addITerm $iterm
-  $encoder end
-}
-
 check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
 source flow/common/save.tcl

@@ -141,7 +141,7 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sig
 # detailed route, with a last repair on extracted parasitics
 INPUTS_5_route = $(BUILD)/5_1_global_route.odb $(SDC_INPUTS) $(COMMON_TCL) flow/common/extract.tcl \
   flow/common/scale_spef.py flow/kdbf/strips.tcl flow/kdbf/port_repeaters.tcl flow/kdbf/port_loads.tcl flow/kdbf/detail_route.tcl
-SETTINGS_5_route = PERIOD SIGNAL_LAYERS PIN_LAYER_NORTH_SOUTH ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN LOADED_FANOUT LOADED_STRENGTH ROUTED_HOLD_MARGIN CAP_SCALE_SLOW CAP_SCALE_FAST
+SETTINGS_5_route = PERIOD SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_SETUP_MARGIN LOADED_FANOUT LOADED_STRENGTH ROUTED_HOLD_MARGIN CAP_SCALE_SLOW CAP_SCALE_FAST
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sig
 	$(call layout,flow/kdbf/detail_route.tcl,DB_IN=$(BUILD)/5_1_global_route.odb CLOCK_TREE_BUILT=1)
 

@@ -109,5 +109,18 @@ flat hold, fast (platform / kit)        +0.083 / not noted  +0.092 / +0.056 ns
 largest port share                      3.645 ns            3.496 ns
 ======================================  ==================  ==================
 
-Not run: the top's extra DRC rules and the density rules, as in earlier releases; the kit's density rules would
+Whole sign-off runs (``--record``), each from the checkout:
+
+.. code-block:: text
+
+   SIGNOFF PASS kdbf_part-125: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN kdbf_part-133 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, power, ir, goals
+   SIGNOFF OPEN kdbf-125 (not signed off): 32 passed; open: parasitics; not applicable: record
+   SIGNOFF OPEN kdbf-133 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, power, ir, parasitics,
+     levels, goals, faults
+
+Power on the workload at grade 125: partition 31.600 mW, top 184.27 mW; setup and hold at grade 125: partition
++0.593 and +0.108 ns, top +0.796 and +0.059 ns; grade 133 setup: partition +0.093 ns, top +0.296 ns.
+
+No ``--release`` run and no ``make signoff`` from a fresh clone were made for this release. Not run: the top's extra DRC rules and the density rules, as in earlier releases; the kit's density rules would
 read the PHY's drawn obstruction as full metal over 380 by 360 um.

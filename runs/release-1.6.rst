@@ -124,3 +124,7 @@ Power on the workload at grade 125: partition 31.600 mW, top 184.27 mW; setup an
 
 No ``--release`` run and no ``make signoff`` from a fresh clone were made for this release. Not run: the top's extra DRC rules and the density rules, as in earlier releases; the kit's density rules would
 read the PHY's drawn obstruction as full metal over 380 by 360 um.
+
+CI trial: ``.ci/run`` in a fresh clone of 01b55c9 with an empty home folder gave 416 passed, 0 failed in 9 minutes,
+with one item open in ``signoff/pending`` (the link nets without wires), and rebuilt both final databases with the
+same digests (7ce595868fad, c9a26a457d08).

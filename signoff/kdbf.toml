@@ -54,3 +54,17 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/run_ignored.patch"
 fails = "bench"
+
+# the status queue's hold of the decoder, which must stand while a FRAMING or a window word is pending alone: both
+# terms joined, or either one left out, loses a report taken in that cycle, and the unarmed run's status bursts fail
+[[fault]]
+patch = "tests/faults/hold_framing_and_window.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_without_framing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_without_window.patch"
+fails = "bench"

@@ -62,6 +62,9 @@ module kdbf_tb;
   localparam int STATUS_LEAD = 4;
   localparam int WINDOW_END_CYCLES = 100;
   localparam int HOLD_WINDOW = 80;
+  localparam int STATUS_BURST = 12;
+  localparam int BURST_WAIT = 2000;
+  localparam int FRAMING_LEAD = 2;
 
   // stand-alone partition: status lag and waits, in its own clock cycles
   localparam int PART_LAG = 2;
@@ -215,6 +218,7 @@ module kdbf_tb;
   int          status_running[$];
   int          status_count[$];
   longint      status_cycle[$];
+  bit [31:0]   status_data[$];
 
   // played windows
   int          window_first[$];
@@ -302,6 +306,7 @@ module kdbf_tb;
     status_running.push_back(running);
     status_count.push_back(count);
     status_cycle.push_back(-1);
+    status_data.push_back('0);
   endfunction
 
   function automatic void case_error(int line_number, string text);
@@ -670,6 +675,7 @@ module kdbf_tb;
     end
     status_seen[index] = 1'b1;
     status_cycle[index] = core_cycle;
+    status_data[index] = data;
 
     seq = status_seq[index];
     if (seq < 0 && tag[1:0] !== 2'b00)
@@ -1484,6 +1490,98 @@ module kdbf_tb;
     wait_settled();
   endtask
 
+  // A burst of STATUS requests, one a cycle, whose reports are matched to the requests in order
+  task automatic push_report_burst(string place, output int start);
+    start = status_code.size();
+    for (int request = 0; request < STATUS_BURST; request++) begin
+      desc_queue.push_back(header(TYPE_STATUS));
+      desc_pushed++;
+      add_status(REPORT, -1, $sformatf("%s, request %0d of %0d", place, request + 1, STATUS_BURST));
+    end
+  endtask
+
+  // every request of the burst is answered, so a lost report leaves the last request unanswered
+  task automatic wait_report_burst(string place, int start);
+    int     last = start + STATUS_BURST - 1;
+    int     answered = 0;
+    longint waited = 0;
+
+    while (waited < BURST_WAIT && !status_seen[last]) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!status_seen[last]) begin
+      for (int index = start; index <= last; index++)
+        answered += status_seen[index];
+      fail($sformatf("%s: %0d of %0d REPORTs left in %0d cycles", place, answered, STATUS_BURST, BURST_WAIT));
+      report_missing();
+      finish_run();
+    end
+  endtask
+
+  // The decoder waits in the cycle of a window decision, and the UNARMED word is pending in the status queue two
+  // cycles after it, while the burst's next request is at the decoder. REPORT bit 28 rises with the decision, so
+  // the burst's reports show that it fell inside the burst, with two requests or more after it.
+  task automatic decision_burst(string place);
+    int first;
+    int key;
+    int start;
+    int rising = -1;
+
+    play_zero_window(16, first, key);
+    expect_window(place, -1, 0, 16, key, 1'b0);
+    wait_snapshot(first);
+    push_report_burst(place, start);
+    wait_report_burst(place, start);
+
+    for (int index = start; index < start + STATUS_BURST; index++) begin
+      if (status_data[index][28] && rising < 0) begin
+        rising = index - start;
+      end else if (!status_data[index][28] && rising >= 0) begin
+        fail($sformatf("REPORT %h (%s) shows no window running after an earlier report of the burst did",
+                       status_data[index], status_place[index]));
+      end
+    end
+    if (rising >= 1 && rising <= STATUS_BURST - 2)
+      $display("%s: the decision fell after request %0d of %0d", place, rising, STATUS_BURST);
+    else
+      fail($sformatf("%s: the decision fell outside the burst (first report with the window running: %0d of %0d)",
+                     place, rising + 1, STATUS_BURST));
+    wait_settled();
+  endtask
+
+  // A word without the strobe where word 0 is due breaks a lane's framing behind the last snapshot of an unarmed
+  // window. The FRAMING word is pending for a cycle, while the burst's next request is at the decoder, and the
+  // status queue sends its words in the order that it takes them: the FRAMING word must leave between two reports.
+  task automatic framing_burst(string place);
+    int         first;
+    int         key;
+    int         start;
+    int         framing;
+    int         earlier = 0;
+    lane_word_t stray = '{valid: 1'b1, frame: 1'b0, data: 16'h5a5a, snapshot: -1};
+
+    play_zero_window(8, first, key);
+    expect_window(place, -1, 0, 8, key, 1'b0);
+    lane_queue[0][lane_queue[0].size() - (CYCLES_PER_SNAPSHOT - WORDS_PER_SNAPSHOT)] = stray;
+    add_status(FRAMING, -1, place);
+    framing = status_code.size() - 1;
+    wait_snapshot(first + 7);
+    wait_cycles(FRAMING_LEAD);
+    push_report_burst(place, start);
+    wait_report_burst(place, start);
+
+    while (!status_seen[framing])
+      @(posedge clk);
+    for (int index = start; index < start + STATUS_BURST; index++)
+      earlier += status_cycle[index] < status_cycle[framing];
+    if (earlier >= 1 && earlier <= STATUS_BURST - 2)
+      $display("%s: FRAMING left after report %0d of %0d", place, earlier, STATUS_BURST);
+    else
+      fail($sformatf("%s: FRAMING left after report %0d of %0d, outside the burst", place, earlier, STATUS_BURST));
+    wait_settled();
+  endtask
+
   task automatic window_steps();
     int first;
     int key;
@@ -1495,6 +1593,8 @@ module kdbf_tb;
     wait_settled();
     window_running_bit("unarmed window", -1, 0, 16, 8, 1'b0);
     wait_settled();
+    decision_burst("status burst across an unarmed window's decision");
+    framing_burst("status burst across a framing error");
 
     // two lines fill both halves while the output is held, so the third pulse is dropped
     ready_mode = READY_HELD;

@@ -95,7 +95,7 @@ repair.
 Results
 -------
 
-Layouts: partition 7ce595868fad, top 77e72ae72d3e. Flow figures are at 7.5 ns, sign-off and own checks at both grades.
+Layouts: partition 7ce595868fad, top c9a26a457d08. Flow figures are at 7.5 ns, sign-off and own checks at both grades.
 
 ======================================  ==================  ==================
 figure                                  release 1.5         release 1.6

@@ -553,6 +553,47 @@ clear after every line has left. Of the 14 REPORTs in the run, 12 are requested 
 the mutant the ``pause`` run fails with ``REPORT 5 shows all partitions idle while partition 0 still holds 7
 samples``. The cycle in which a held COEFS goes on is checked in Testbench timing.
 
+Status hold
+~~~~~~~~~~~
+
+The status queue holds the decoder while a LINE_DONE, CUT, EXCESS, FRAMING or window word (UNARMED, OVERRUN) is
+pending, because the queue takes a pending word ahead of the decoder's. If the FRAMING and window terms are joined
+by AND rather than OR, the decoder is not held while one of them is pending alone, and a report that it takes in that
+cycle is lost. With the testbench of release 1.6 all 12 runs pass on RTL with this one-line fault, since none has a
+descriptor at the decoder in that cycle.
+
+The ``unarmed`` run now ends its window steps with two bursts of 12 STATUS requests, each sent one per cycle. Every
+request must be answered within 2000 cycles. Reports are matched to requests in order, so a lost report leaves the
+last request unanswered.
+
+* The first burst starts when the first snapshot of an unarmed window leaves the PHY model. The decoder waits in the
+  cycle of the window decision, and the UNARMED word is pending two cycles later. REPORT bit 28 rises at the
+  decision, so the first report with the bit set marks where the decision fell. The run fails unless at least one
+  report comes before that one and at least one after it.
+* The second burst runs across a framing error. Behind the last snapshot of an unarmed window, lane 0 sends a valid
+  word without the frame strobe where word 0 is due. The FRAMING word is pending for one cycle. The queue sends its
+  words in the order that it takes them, so the FRAMING word must leave between two reports of the burst.
+
+The RTL testbench was built by the simulator with the kit's cell and SRAM models and the PHY model, and run at
+``+period_ns=8.0``:
+
+=====================================================  ==========================================================
+RTL                                                    ``unarmed`` run
+=====================================================  ==========================================================
+as committed                                           passes; the decision falls after request 6 of 12, and the
+                                                       FRAMING word after report 6 (after 6 and 7 at 7.5 ns)
+FRAMING and window terms joined by AND                 fails: ``status burst across an unarmed window's decision:
+                                                       11 of 12 REPORTs left in 2000 cycles``
+the same, with the decision burst taken out of the     fails the same way in the framing burst
+bench
+FRAMING term left out                                  passes the decision burst, fails the framing burst
+window term left out                                   fails the decision burst
+=====================================================  ==========================================================
+
+The three faults are planted by the sign-off's fault check from ``tests/faults/hold_framing_and_window.patch``,
+``tests/faults/hold_without_framing.patch`` and ``tests/faults/hold_without_window.patch``. With the two bursts, the
+12 runs take 35 s together on the RTL.
+
 Not visible at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
